@@ -1,0 +1,310 @@
+Aljezur-MPA specification
+=========================
+
+Aljezur-MPA is the digital input network of an eight-port multiport amplifier.
+Eight beams enter from the beam router, a fixed 8x8 mixing matrix at the top
+level turns them into eight amplifier paths, and four identical partitions
+equalize two paths each and drive the DAC interface. Each partition also
+correlates the isolation-monitor stream against its two drives and integrates
+the result in memory, which the payload computer reads over APB. The design is
+built for IHP SG13G2 at 137.5 MHz, with a synthesis-only sky130 reference at
+80 MHz. Ports and registers are given in :doc:`interface`.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - level
+     - contents
+   * - ``mpa_top``
+     - beam input register, mixer, dwell unit, monitor distribution, APB
+       bridge and top registers, and four instances ``u_part0`` to
+       ``u_part3`` of ``mpa_part``
+   * - ``mpa_part``
+     - hardened partition; ``u_partQ`` handles paths 2Q and 2Q+1
+   * - ``mpa_top_sky130``
+     - the same RTL, flat, synthesized for sky130 at 80 MHz with the sky130
+       wrapper layer
+
+Every memory, clock gate and synchronizer is reached through a wrapper
+(``tap_ram``, ``acc_ram``, ``clock_gate``, ``sync_cell``) with one version in
+``rtl/ihp`` and one in ``rtl/sky130``. All other RTL is shared.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func period
+     - shift period
+     - reaches
+   * - ``clk``
+     - 7.272 ns
+     - 40 ns
+     - top core logic and every partition
+   * - ``pclk``
+     - 20 ns, asynchronous to ``clk``
+     - 40 ns
+     - APB side of the bridge
+
+The modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift``
+(``scan_en`` = 1, ``test_mode`` = 1). The only clock-domain crossing is inside
+the APB bridge.
+
+The core reset is synchronized on both edges. Its assertion is a timed path
+like its release, so every register of the core domain, and in particular the
+registers that drive memory pins, enters reset on one clock edge. An
+asynchronous assertion would clear address registers ahead of the enables and
+could turn a write in progress into a clean write of another word. The
+partitions resynchronize the reset through two registers of their own, so
+recovery and removal paths stay inside one level. The APB reset is asserted
+asynchronously and released through two ``pclk`` registers.
+
+Datapath
+--------
+
+Mixer
+~~~~~
+
+Path p carries DFT bin r(p) of the eight beams, where r is the 3-bit reversal
+of p, so paths 0 to 7 carry bins 0, 4, 2, 6, 1, 5, 3, 7. The DFT uses
+W = exp(-j 2 pi / 8) with no scaling. The mixer is a radix-2 decimation in
+frequency over three stages:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 20 20
+
+   * - stage
+     - operation
+     - word
+     - cycle
+   * - 1
+     - a(n) = x(n) + x(n+4), b(n) = (x(n) - x(n+4)) W^n, n = 0 to 3
+     - 14 bits
+     - 1, 2
+   * - 2
+     - in each half (g0 to g3): g0 + g2, g1 + g3, g0 - g2, (g1 - g3)(-j)
+     - 15 bits
+     - 3
+   * - 3
+     - in each pair: sum, difference; stage-3 butterfly Q feeds partition Q
+     - 16 bits
+     - 4
+
+W^2 = -j is exact. For W^1 and W^3 the product with a difference d is formed as
+R(dI + dQ), R(dQ - dI) for W^1 and R(dQ - dI), R(-dI - dQ) for W^3, where
+R(v) = floor((23170 v + 16384) / 32768). The peak after stage 3 is 19,777,
+reached by bin 1 with every beam at a full-scale corner, so 16 bits hold every
+input without saturation.
+
+Path equalizer
+~~~~~~~~~~~~~~
+
+Each path applies a real FIR of TAPS taps h(k) to I and Q separately, over
+the path's own samples (the delay line advances on each valid sample and is
+zero after reset), then a complex gain g = gI + j gQ:
+
+.. code-block:: text
+
+   y(n) = sat16(floor((sum h(k) x(n-k) + 8192) / 16384))
+   z    = y g                        (complex)
+   out  = sat12(floor((z + 8192) / 16384))   for I and Q
+
+sat16 and sat12 clamp to the signed range. Taps and gains are signed 16-bit
+with 16384 for 1.0. I and Q share one set of TAPS multipliers over the two
+cycles of a sample, and the gain uses two multipliers: I in the first cycle,
+Q in the second.
+
+TAPS is the sizing parameter, 3 to 6. The fractional-delay error at the
+chosen value is given in `Sizes and margins`_.
+
+Latency
+~~~~~~~
+
+From the beam input register to the drive output register is a fixed number
+of cycles, equal on every path and at most 20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - cycle
+   * - beam input register
+     - 0
+   * - stage 1 sums, then W products
+     - 1, 2
+   * - stage 2, stage 3 beside its partition
+     - 3, 4
+   * - partition input register
+     - 5
+   * - FIR products (two stages), sum and rounding
+     - 6 to 9
+   * - I and Q alignment, gain products (two stages)
+     - 10 to 12
+   * - gain sums, rounding and saturation
+     - 13
+   * - drive output register
+     - 14
+
+Dwell switching
+~~~~~~~~~~~~~~~
+
+A strobe is accepted unless a marked sample is in flight or it follows an
+accepted strobe in the next cycle. An accepted strobe at dwell input register
+cycle s sends its index to every partition with equal latency, and each
+partition's configuration loader reads words 2d and 2d+1 of both tap memories
+into pending registers. The switch takes effect on the first beam sample
+accepted at a beam input register cycle of s + 8 or later, which the top marks
+on ``mix_switch``. The mark travels with the sample, and each stage copies its
+pending configuration to its active registers when the marked sample passes
+it, so every output sample takes its taps and its gain from one dwell.
+
+While the switch waits, a new strobe replaces it and restarts the count of 8.
+From the cycle m in which the marked sample is in the beam input register,
+strobes at dwell input register cycles m to m + 15 are ignored and counted.
+After that the unit is idle again. A strobe and an eligible sample in the same
+cycle leave the sample unmarked.
+
+Correlator
+~~~~~~~~~~
+
+Each partition keeps, for each path, a history of the sign of its drive
+samples that advances every cycle, with an entry of zero in cycles with no
+drive sample. A drive sample leaving the drive output register at cycle t_d is
+at lag l of a monitor sample captured by the top's monitor input register at
+cycle t_m when t_m - t_d is 2l or 2l + 1. Since drive samples are at least two
+cycles apart, each lag holds at most one sample. Lags are in time, so after
+the beams stop the last samples stay at their true lags and empty lags
+contribute zero.
+
+With r = sgn(drive I) + j sgn(drive Q), sgn(v) = +1 for v >= 0 and -1
+otherwise, or r = 0 for an empty lag, each monitor sample m adds m conj(r) to
+the lag's integrator: I += mI rI + mQ rQ, Q += mQ rI - mI rQ. A partition has
+32 integrators of 20 bits in registers.
+
+While ``CORR_EN`` is 1, every accepted monitor sample is integrated. The
+64th sample of a window closes it: the 32 partial sums are copied to a
+snapshot and the integrators start the next window from zero. Clearing
+``CORR_EN`` clears the integrators and the window count and drops the partial
+window. Monitor samples are not time-aligned to ``CONTROL`` writes, so
+software sets ``CORR_EN`` while the monitor stream is idle when it needs a
+window to start on a known sample.
+
+Accumulator
+~~~~~~~~~~~
+
+The accumulator controller adds each snapshot into the integrating bank by
+read-modify-write, word 0 to 31 in order. A read goes out in one cycle, the
+data is captured in the next, and the sum is written in the cycle after; reads
+and writes interleave, so a dump takes about 66 cycles of the 128 that a
+window lasts at full rate, and ``cfg_`` accesses use the cycles left. The first
+write into each word of a bank after it becomes integrating, and into both
+banks after a core reset, stores the partial sum instead of adding it.
+
+A window belongs to the bank that is integrating when it starts. A swap
+request is taken at the next window end: the window that ends still goes to
+the old bank, and the new window belongs to the new bank. After the last of
+the old window's 32 writes, the integrating bank changes, the new bank's
+window count is cleared and its words are armed to store. Each bank's window
+count rises after the last write of each of its windows. Software reads the
+free bank, whose contents then match its window count.
+
+Register access
+~~~~~~~~~~~~~~~
+
+The APB bridge carries one access at a time from ``pclk`` into ``clk`` by a
+request and acknowledge handshake with a one-bit sequence tag, then decodes it
+and drives a registered ``cfg_`` bus to one partition, or to all four for a
+``CONTROL`` write. The request's address, data and direction are held in
+registers that ``presetn`` does not clear, so a core side that is capturing
+them never sees a partly cleared request. The core side starts a request only
+if the synchronized APB reset was high one cycle earlier as well.
+
+When either side leaves reset, it loads its tag from the other side's
+synchronized tag, and the APB side starts nothing until the core side reports
+idle, so a stale acknowledge is never taken for a new access and no access is
+replayed. A core reset sets a flag on the ``pclk`` side asynchronously, and
+the flag is held until the open access has ended with ``apb_pslverr``. An
+acknowledge is accepted only if that flag is still clear one ``pclk`` cycle
+later. The core side accepts no request until every partition has left reset.
+
+Clock gating
+------------
+
+Each path's datapath, the correlator and the mixer sit behind one coarse
+clock gate near their clock roots, enabled from the registered valid while
+samples are in flight and for the pipeline depth after. Input registers (beam,
+monitor, dwell and each partition's input registers) stay on the ungated
+trunk, because a gate's enable cannot rise before the edge that captures the
+first sample after a gap. Synthesis infers finer gates on register banks with
+enables. Every gate is the ``clock_gate`` wrapper (``sg13g2_slgcp_1``, sky130
+``sky130_fd_sc_hd__sdlclkp_1``) with ``scan_en`` as its test enable, and no
+path from a clock port to a register passes more than two gates.
+
+Scan
+----
+
+Mux-D scan flops replace every flop except the synchronizers' first stages,
+which end no chain. Chains never mix clocks. A partition has eight chains,
+stitched by location. The top has four ``clk`` chains and one ``pclk`` chain
+of its own, and its scan ports carry the partitions' chains. Shift runs at
+25 MHz, timed at 40 ns.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle, taller than wide. The four partitions stack along
+the east edge with ``u_part0`` at the north, so each drives its share of the
+drive bus straight onto the east edge in path order. Channels between
+partitions are 20 um (limit 30). A west strip holds the beam input register
+along the edge, mixer stages 1 and 2 at mid-height, and each stage-3
+butterfly beside its partition's input pins. A north band holds the APB
+bridge and a south band the monitor and dwell input registers and the start of
+their distribution. The clock enters at the middle of the west edge and a
+trunk runs along the strip to each partition's ``clk`` pin at the middle of
+its west edge.
+
+In the partition both tap memories sit side by side along the north edge
+with their pins facing south, and the accumulator memory sits on the south
+edge at the east end, mirrored so that its pins face north, beside the
+correlator. The read-capture register rows lie along the memories' pin edges.
+Path 0 runs west to east in the northern half of the logic and path 1 in the
+southern half. Inputs enter on the west edge and the drive bus leaves on the
+east edge, path 2Q at the north end.
+
+Partitions route on Metal1 to Metal5, with power straps on Metal5 (horizontal,
+crossing the memories' Metal4 supply pins) and TopMetal1 (vertical, the block
+pins). The top routes signals up to TopMetal1 in the strip, bands and
+channels, and its TopMetal2 straps feed the partitions' TopMetal1 pins.
+
+Sizes and margins
+-----------------
+
+The partition's core is sized from 53% utilization, counting cells and macros
+over the core. The macros take 2 x 784.48 x 118.78 + 784.48 x 64.36 =
+236,850 um2. Cell area comes from the first synthesis; the figures and the
+chosen TAPS are recorded in ``runs/``.
+
+The static IR drop of 3% a rail is shared as 1.5% in the partition and 1.5% at
+the top.
+
+Port budgets count from the mean clock arrival at the registers, and every
+register on a port path must arrive within 300 ps of that mean. All port
+registers sit on ungated branches, and the top's tree is balanced against the
+partitions' internal latency from their timing views. Insertion delay is at
+most 5.1 ns flat, aimed at about 3 ns (1.2 ns to each partition's pin and
+1.8 ns inside), with flat skew at most 0.7 ns. At the partition boundary,
+inputs arrive and outputs leave within 30% of the period, counted from the
+partition's own mean clock arrival.
+
+The IHP memories' read access is 5.15 to 5.3 ns at the slow corner, so read
+data goes straight into a capture register. ``A_DLY`` is tied to 1 and the
+BIST inputs are tied inactive. The registers that drive memory pins take the
+reset synchronously, and the reset's assertion is itself synchronous, so no
+reset moves a memory pin inside its hold window.

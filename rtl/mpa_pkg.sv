@@ -1,0 +1,9 @@
+package mpa_pkg;
+
+  // fractional-delay taps per path, the sizing parameter (3 to 6)
+  parameter int TAPS = 4;
+
+  parameter int SNAP_WIDTH = 20;
+  parameter int SNAP_WORDS = 32;
+
+endpackage
