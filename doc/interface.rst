@@ -332,8 +332,10 @@ be held low for at least three cycles of a running ``clk``; a shorter pulse
 either resets the whole core domain or none of it. While the core domain is in
 reset, ``drive_valid`` is low, beam, monitor and dwell inputs are ignored, and
 the integrators, banks' window counts, control and status registers return to
-zero. Both accumulator banks are armed to store on their first write, so no
-earlier sum survives. Memory contents are kept.
+zero. The pending and active dwell configurations of every path become zero,
+so every path drives zeros until the first dwell switch after the reset. The
+equalizers' delay lines are cleared. Both accumulator banks are armed to store
+on their first write, so no earlier sum survives. Memory contents are kept.
 
 ``presetn`` resets the APB side of the bridge. It is asserted asynchronously
 and released through two ``pclk`` registers. While it is low ``apb_pready``
