@@ -99,9 +99,10 @@ frequency over three stages:
 
 W^2 = -j is exact. For W^1 and W^3 the product with a difference d is formed as
 R(dI + dQ), R(dQ - dI) for W^1 and R(dQ - dI), R(-dI - dQ) for W^3, where
-R(v) = floor((23170 v + 16384) / 32768). The peak after stage 3 is 19,777,
-reached by bin 1 with every beam at a full-scale corner, so 16 bits hold every
-input without saturation.
+R(v) = floor((23170 v + 16384) / 32768). A bin's components are bounded by
+2048 (4 + 4 sqrt 2) = 19,777 for bins 1, 3, 5 and 7, and the largest value
+that the rounded stages reach over every full-scale corner pattern is 19,772,
+so 16 bits hold every input without saturation.
 
 Path equalizer
 ~~~~~~~~~~~~~~
@@ -166,10 +167,10 @@ pending configuration to its active registers when the marked sample passes
 it, so every output sample takes its taps and its gain from one dwell.
 
 While the switch waits, a new strobe replaces it and restarts the count of 8.
-From the cycle m in which the marked sample is in the beam input register,
-strobes at dwell input register cycles m to m + 15 are ignored and counted.
-After that the unit is idle again. A strobe and an eligible sample in the same
-cycle leave the sample unmarked.
+A strobe and an eligible sample in the same cycle leave the sample unmarked.
+When the marked sample is in the beam input register at cycle m, strobes at
+dwell input register cycles m + 1 to m + 15 are ignored and counted. After that
+the unit is idle again.
 
 Correlator
 ~~~~~~~~~~

@@ -1,0 +1,190 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan. Each row is a fault they showed with a concrete
+case, the fix that is now in the specification, and the test or run that
+covers it. Rows R16 to R20 come from a second reading of the plan. Bench runs
+are named by their plusargs (``test=...``) in ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - One bit of growth a stage gives 15-bit mixer words. Beam 1 at
+       2047 + j2047 and beam 5 at -2048 - j2048 give a W^1 product of 5,791,
+       which a 13-bit word wraps to -2,401, so paths 4 to 7 go wrong.
+     - serious
+     - 14 bits after stage 1, 15 after stage 2, 16 after stage 3 (peak
+       19,777)
+     - bench ``test=corners``: every full-scale corner pattern against the
+       model on all paths
+   * - R2
+     - With the beams off the coarse gate is closed, and its earliest enable
+       rises at the edge that must capture the first sample, so the FIR uses
+       the previous burst's data. The first monitor sample is lost the same
+       way.
+     - serious
+     - input registers of the top and of each partition stay on the ungated
+       trunk
+     - bench ``test=bursts``: gaps of 1 to 40 cycles, first output of each
+       burst on all paths and in the correlator
+   * - R3
+     - presetn alone resets the APB tag in mid-access, and the next access
+       completes with the old access's data. rst_n alone replays an access
+       already answered with an error.
+     - serious
+     - each side loads its tag from the other's synchronized tag on leaving
+       reset; the APB side waits for the core side to report idle; the core
+       side waits for every partition to leave reset
+     - bench ``test=reset_apb`` and ``test=reset_core``: each reset alone in
+       mid-access, then an access in the first cycle after
+   * - R4
+     - A second strobe reloads pending while the marked sample is between
+       the FIR copy and the gain copy, so the sample takes one dwell's taps
+       and another's gain.
+     - serious
+     - one switch outstanding; a strobe while the mark waits replaces it, a
+       strobe while the mark is in flight is ignored and counted; the mark
+       issues 8 cycles after the latest accepted strobe
+     - bench ``test=dwell``: strobe pairs at spacings 1 to 40 with the beams
+       resuming at every offset; assertions in the dwell unit and the
+       equalizer
+   * - R5
+     - Store-on-first-write is armed only by a swap, so after a core reset
+       the first bank adds to old contents.
+     - serious
+     - a core reset arms both banks; status gives the integrating bank and
+       window counts
+     - bench ``test=reset_core``: rst_n in mid-integration, then both banks
+       against the model's sums since reset
+   * - R6
+     - Read from the clock port, a 4.9 ns insertion leaves the drive bus
+       2.3 ns short of its output delay and the beam bus short of hold.
+     - serious
+     - port budgets count from the mean clock arrival; port registers on
+       ungated branches; the top's tree balanced against the partitions'
+       latency; insertion aimed at 3 ns
+     - early sign-off run on every level; flat timing at both corners
+   * - R7
+     - 30% of the period counted from the partition's clock pin is less than
+       its own internal latency, so every output fails at partition level.
+     - minor
+     - the boundary budget counts from the partition's own mean clock
+       arrival
+     - partition sign-off timing
+   * - R8
+     - (16,000 x 21 + 236,850) / 0.53 is 1.08 mm2, not 1.2; 1,700 x 700 um
+       gives 48% utilization.
+     - minor
+     - about 1,650 x 655 um, set from the first synthesis
+     - floorplan check on the placed partition
+   * - R9
+     - One tap step moves about 2,000 cells, so the nearest count may add
+       taps.
+     - minor
+     - none: TAPS is the sizing parameter and each tap widens the accurate
+       fractional-delay band, so every cell serves the function
+     - model run of delay and amplitude error for each TAPS value, recorded
+       in ``runs/``
+   * - R10
+     - A cfg write between a read-modify-write's read and write is
+       overwritten.
+     - minor
+     - writes to the integrating bank complete with an error
+     - bench ``test=apb_map``: the write returns apb_pslverr and the word is
+       unchanged
+   * - R11
+     - Four cycles a word fill the whole 128-cycle window.
+     - minor
+     - reads and writes interleave, about 66 cycles a dump
+     - assertion in the accumulator controller; bench ``test=swap`` with
+       back-to-back accumulator reads during dumps
+   * - R12
+     - Path p carries bin r(p), the bit reversal of p, which a natural
+       reading of the plan misses.
+     - minor
+     - stated in the specification and used by the model
+     - bench ``test=onebeam``: one beam at a time, every path checked
+   * - R13
+     - The synchronized APB reset can swallow the setup phase of the first
+       access after it.
+     - minor
+     - apb_pready low while the bridge is in reset; a transfer starts on
+       apb_psel in either phase
+     - bench ``test=reset_apb``: an access in the first pclk cycle after
+       presetn
+   * - R14
+     - An asynchronous reset can move a memory pin inside its hold window
+       (up to 1.4 ns at the slow corner) and corrupt another word.
+     - minor
+     - registers that drive memory pins take the reset synchronously
+     - bench ``test=reset_core``: rst_n during writes, other words unchanged
+   * - R15
+     - A strobe during a four-write update of a dwell loads a mixture.
+     - minor
+     - 64-bit words are written whole with their high half; rewriting a
+       selectable dwell is forbidden
+     - bench ``test=dwell``: a strobe between the two halves of a write
+       selects the old word
+   * - R16
+     - rst_n falls just before the edge that loads the memory-pin registers
+       during a tap write. The address registers clear asynchronously while
+       enable and write still capture 1, so the memory cleanly writes word
+       15 and dwell 7 loses its gains. Zero-delay simulation and timing that
+       treats the assertion as asynchronous both pass.
+     - serious
+     - the core reset is synchronized on assertion as well as release, at
+       the top before any core register uses it, so the assertion is a timed
+       path up to the memory-pin registers
+     - timing run: recovery and removal on every core register, including
+       the memory-pin registers; structure of the reset synchronizer in the
+       crossings check
+   * - R17
+     - presetn falls while the core is capturing a request's address, data
+       and direction. They clear at different times, and the core can capture
+       0x803C with the write bit still 1, overwriting a word of dwell 3.
+     - serious
+     - presetn does not clear the request's address, data and direction
+       registers; the core starts a request only if the synchronized presetn
+       was high one cycle earlier too
+     - bench ``test=reset_apb``: presetn during writes, every tap word
+       checked afterwards; crossings check of the qualified request
+   * - R18
+     - A swap is pending when window N ends. Its 32 read-modify-writes run
+       for about 66 cycles while status already shows the old bank as free,
+       so software reads a bank that lacks part of window N.
+     - serious
+     - a window belongs to the bank that was integrating when it began;
+       status and the banks' access rules change after the last of the
+       window's 32 writes
+     - bench ``test=swap``: a swap request just before a window end, the
+       released bank read at once against its window count
+   * - R19
+     - rst_n falls for one clk period during a write, between two pclk
+       edges. The core reloads its tag from the APB side and drops the
+       request, so the write either completes without error unmade or never
+       completes.
+     - serious
+     - a core reset sets a flag on the pclk side asynchronously, held until
+       the open access ends with apb_pslverr; an acknowledge counts only if
+       the synchronized flag is still clear one pclk later; the minimum
+       rst_n width is stated
+     - bench ``test=reset_core``: a short core reset during an open access
+       ends it with apb_pslverr
+   * - R20
+     - Lags are undefined across beam gaps. If the drive history advances on
+       each valid drive, the returns of the last five samples of a burst fall
+       into lags 4 to 0 instead of 5.
+     - serious
+     - lags are defined in time: the history advances every cycle, empty
+       lags contribute zero, and lag l of a monitor sample captured at t_m is
+       the drive sample launched at t_m - 2l or t_m - 2l - 1
+     - bench ``test=bursts``: a burst ending while the monitor continues,
+       correlator sums against the model
