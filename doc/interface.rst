@@ -317,8 +317,12 @@ word's high half; a read of the high half returns the latched half when the
 partition's previous accumulator read was the low half of the same word, and
 reads the memory otherwise.
 
-Reads of the integrating bank return live values. Writes of either half to the
-integrating bank complete with ``apb_pslverr`` and have no effect.
+Reads of the integrating bank return live values. A word still armed to store
+its first sum, after a core reset or after its bank became integrating, reads
+as zero. A write of the high half to a word of the free bank clears that arm.
+Writes of either half to the integrating bank complete with ``apb_pslverr`` and
+have no effect. The bank is checked when the access is made, so a write that
+waited behind a dump in which the bank became integrating also fails.
 
 Resets
 ------
@@ -330,7 +334,8 @@ two more, so a core reset takes effect two to three cycles after ``rst_n``
 falls and ends three to four cycles after it rises at the partitions. It must
 be held low for at least three cycles of a running ``clk``; a shorter pulse
 either resets the whole core domain or none of it. While the core domain is in
-reset, ``drive_valid`` is low, beam, monitor and dwell inputs are ignored, and
+reset, ``drive_valid`` and ``drive_data`` are zero, beam, monitor and dwell
+inputs are ignored, and
 the integrators, banks' window counts, control and status registers return to
 zero. The pending and active dwell configurations of every path become zero,
 so every path drives zeros until the first dwell switch after the reset. The

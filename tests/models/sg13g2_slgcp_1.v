@@ -1,0 +1,17 @@
+// behavioral clock gate for developer runs; the enable is latched while CLK is low
+module sg13g2_slgcp_1 (
+  output GCLK,
+  input  GATE,
+  input  CLK,
+  input  SCE
+);
+
+  reg enable;
+
+  always @(*)
+    if (!CLK)
+      enable = GATE | SCE;
+
+  assign GCLK = CLK & enable;
+
+endmodule
