@@ -1,0 +1,69 @@
+include tools/tools.mk
+-include flow/flow.mk
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+STAMP = $(PYTHON) scripts/stamp.py
+STAMPS = build/stamps
+
+# sources
+PKG = rtl/mpa_pkg.sv
+PART_RTL = $(addprefix rtl/,mpa_part.sv part_regs.sv cfg_loader.sv path_eq.sv correlator.sv acc_ctrl.sv)
+TOP_RTL = $(filter-out $(PKG) $(PART_RTL),$(wildcard rtl/*.sv))
+IHP_WRAPPERS = $(sort $(wildcard rtl/ihp/*.sv))
+SKY130_WRAPPERS = $(sort $(wildcard rtl/sky130/*.sv))
+
+# files of each level's synthesis; the top reads the partition as a black box
+FILES_mpa_part = $(PKG) $(PART_RTL) $(IHP_WRAPPERS)
+FILES_mpa_top = $(PKG) $(TOP_RTL) rtl/mpa_part.sv $(IHP_WRAPPERS)
+FILES_mpa_top_sky130 = $(PKG) $(TOP_RTL) $(PART_RTL) $(SKY130_WRAPPERS)
+LEVELS = mpa_part mpa_top mpa_top_sky130
+
+.PHONY: synth synth-part synth-top synth-sky130 equiv-part bench early $(addprefix early-,$(LEVELS)) FORCE
+.DELETE_ON_ERROR:
+.PRECIOUS: $(STAMPS)/%.synth build/%/synth/netlist.v
+
+# synthesis
+synth: synth-part synth-top synth-sky130
+synth-part: build/mpa_part/synth/netlist.v
+synth-top: build/mpa_top/synth/netlist.v
+synth-sky130: build/mpa_top_sky130/synth/netlist.v
+
+$(STAMPS)/%.synth: FORCE
+	@$(STAMP) $@ --text "$(SYNTH_VERSION) $(PDK_ROOT)" $(SYNTH_SCRIPT) constraints/$*.sdc /opt/signoff/sdc.tcl $(FILES_$*)
+
+build/%/synth/netlist.v: $(STAMPS)/%.synth
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(SYNTH) $* $(@D) $(FILES_$*) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@cat $(@D)/counts.txt
+
+# equivalence of the partition's netlist with its RTL
+equiv-part: build/mpa_part/equiv/pass
+
+$(STAMPS)/mpa_part.equiv: build/mpa_part/synth/netlist.v FORCE
+	@$(STAMP) $@ --text "$(EQUIV_VERSION)" $(EQUIV_SCRIPT) build/mpa_part/synth
+
+build/mpa_part/equiv/pass: $(STAMPS)/mpa_part.equiv
+	$(EQUIV) mpa_part build/mpa_part/synth $(@D)
+	touch $@
+
+# testbench of the top on the RTL
+bench:
+	@test -f signoff/mpa_top.toml || { echo "bench: signoff/mpa_top.toml does not exist"; exit 1; }
+	$(SIGNOFF) run signoff/mpa_top.toml --only design,bench --out build/signoff-bench
+
+# constraints of every level, on the placed design where the flow gives one,
+# else on the synthesized netlist
+EARLY_mpa_part ?= build/mpa_part/synth/netlist.v
+EARLY_mpa_top ?= build/mpa_top/synth/netlist.v
+EARLY_mpa_top_sky130 ?= build/mpa_top_sky130/synth/netlist.v
+
+early: $(addprefix early-,$(LEVELS))
+
+.SECONDEXPANSION:
+$(addprefix early-,$(LEVELS)): early-%: $$(EARLY_$$*)
+	@test -f signoff/$*.toml || { echo "early: signoff/$*.toml does not exist"; exit 1; }
+	$(SIGNOFF) run signoff/$*.toml --early $(EARLY_$*) --out build/signoff-early/$*
+
+FORCE:

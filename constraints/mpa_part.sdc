@@ -1,0 +1,75 @@
+# SIGNOFF_MODE selects func or shift. The layout flow leaves it unset and gets
+# the func clock with scan_en and test_mode free, so that repair sees the shift
+# paths as well.
+set mode layout
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+switch -- $mode {
+    func - layout { set period 7.272 }
+    shift { set period 40.0 }
+    default { error "mpa_part.sdc: unknown mode $mode" }
+}
+
+# core clock
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 0.22 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# test controls
+if {$mode eq "func"} {
+    # scan_en and test_mode are tied low in functional operation
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "shift"} {
+    # the tester holds scan_en and test_mode high for the whole shift
+    set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 [get_ports test_mode]
+}
+
+# variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# drivers and loads
+# The partition's timing views are written with TIMING_VIEW set, because a
+# driver's delay would count into every arc of the view.
+if {![info exists ::env(TIMING_VIEW)]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
+set_load 0.020 [get_ports drive_*]
+set_load 0.010 [get_ports {cfg_ack cfg_err cfg_rdata[*] scan_out[*]}]
+set_max_fanout 8 [current_design]
+
+# boundary, counted from the partition's own mean clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set arrive [expr {0.3 * $period}]
+set leave [expr {0.7 * $period}]
+
+# mixed paths, dwell and monitor
+set stream [get_ports {mix_* dwell_* monitor_*}]
+set_input_delay {*}$outside -max $arrive $stream
+set_input_delay {*}$outside -min 0 $stream
+
+# register access
+set request [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
+set_input_delay {*}$outside -max $arrive $request
+set_input_delay {*}$outside -min 0 $request
+set answer [get_ports {cfg_ack cfg_err cfg_rdata[*]}]
+set_output_delay {*}$outside -max $leave $answer
+set_output_delay {*}$outside -min 0 $answer
+
+# drive
+set_output_delay {*}$outside -max $leave [get_ports drive_*]
+set_output_delay {*}$outside -min 0 [get_ports drive_*]
+
+# reset and test
+# rst_n leaves a register of the top's reset synchronizer, so it is timed as data.
+set control [get_ports {rst_n test_mode scan_en scan_in[*]}]
+set_input_delay {*}$outside -max $arrive $control
+set_input_delay {*}$outside -min 0 $control
+set_output_delay {*}$outside -max $leave [get_ports scan_out[*]]
+set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]

@@ -1,0 +1,278 @@
+Constraints
+===========
+
+Each level has one SDC file in ``constraints/``: ``mpa_part.sdc`` for the
+partition, ``mpa_top.sdc`` for the top with each partition as a hardened block
+timed by its own view, and ``mpa_top_sky130.sdc`` for the flat sky130
+reference. The files name ports only, never a module's pins, so that
+synthesis, the layout flow and sign-off read them alike. Every port budget
+counts from the mean clock arrival at the registers (``at_mean_arrival``), so
+the clock tree's insertion delay does not consume it.
+
+Modes
+-----
+
+The variable ``SIGNOFF_MODE`` selects the mode. Sign-off sets it for each mode
+and synthesis reads the files in ``func``. The layout flow leaves it unset and
+gets the ``layout`` mode, which has the func clocks but leaves ``scan_en`` and
+``test_mode`` free, so that repair in the flow also sees the shift paths and
+fixes their hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``clk``
+     - ``pclk``
+     - read by
+   * - ``func``
+     - 0
+     - 0
+     - 7.272 ns
+     - 20 ns
+     - synthesis, sign-off
+   * - ``shift``
+     - 1
+     - 1
+     - 40 ns
+     - 40 ns
+     - sign-off
+   * - ``layout``
+     - free
+     - free
+     - 7.272 ns
+     - 20 ns
+     - the layout flow
+
+The sky130 reference has the ``func`` mode only, with ``clk`` at 12.5 ns and
+``pclk`` at 20 ns, and holds ``scan_en`` and ``test_mode`` low because it is
+not scanned.
+
+Every clock has an uncertainty of 0.22 ns for setup and 0.05 ns for hold. Cell
+and net delays are derated by 5% early and late. The sky130 memory has a
+typical view only, so its own delays are derated by 10% each way. Fan-out is
+limited to 8, as the IHP library already requires.
+
+The partition's timing views are written with the environment variable
+``TIMING_VIEW`` set, which leaves out the input drivers. A driver's delay
+would otherwise count into every arc of the view.
+
+Top ports
+---------
+
+The top's budgets are the specification's port targets. Inputs are driven by
+``sg13g2_buf_4``, clocks included, and the minimum delay is 0 on every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+     - load
+   * - ``beam_valid``, ``beam_data``
+     - ``clk``
+     - 2.6 ns
+     -
+     -
+   * - ``monitor_*``, ``dwell_*``
+     - ``clk``
+     - 3.3 ns
+     -
+     -
+   * - ``drive_valid``, ``drive_data``
+     - ``clk``
+     -
+     - 3.6 ns
+     - 20 fF
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``
+     - ``pclk``
+     - 8 ns
+     -
+     -
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - ``pclk``
+     -
+     - 8 ns
+     - 10 fF
+   * - ``test_mode``, ``scan_en``, ``scan_in[35:0]``
+     - ``clk``
+     - 0.3 T
+     -
+     -
+   * - ``scan_in[36]``
+     - ``pclk``
+     - 0.3 T
+     -
+     -
+   * - ``scan_out[35:0]``
+     - ``clk``
+     -
+     - 0.5 T
+     - 10 fF
+   * - ``scan_out[36]``
+     - ``pclk``
+     -
+     - 0.5 T
+     - 10 fF
+
+T is the period of the port's clock in the mode. The test ports have no
+target in the specification. Scan inputs arrive within 30% of the period, as
+at a partition's boundary. Scan outputs may leave as late as half the period,
+because the partitions' chains end at their west edges and still cross the top
+to the south edge. In the shift mode the functional ports keep the budgets
+that they have in the func mode.
+
+The sky130 reference keeps the share of the period that each budget has in
+SG13G2. At 12.5 ns this gives 4.47 ns for the beam bus, 5.67 ns for monitor
+and dwell, and 6.19 ns for the drive bus. The APB budgets stay at 8 ns, as
+``pclk`` is unchanged.
+
+Partition boundary
+------------------
+
+Every partition input is captured in a register beside its pin and every
+output leaves a register beside its pin. The specification shares the period
+at the boundary so that an input arrives at the pin, and an output leaves it,
+within 30% of the period, counted from the partition's own mean clock
+arrival. An input that arrives 0.3 T after the clock edge is described by an
+input delay of 0.3 T, which leaves 0.7 T for the pin-to-register path inside.
+An output that must leave within 0.3 T of the edge has 0.7 T outside, which is
+its output delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - T
+     - input delay (0.3 T)
+     - output delay (0.7 T)
+   * - ``func``
+     - 7.272 ns
+     - 2.182 ns
+     - 5.090 ns
+   * - ``shift``
+     - 40 ns
+     - 12 ns
+     - 28 ns
+
+The rule covers every port of the partition, the test ports included.
+``rst_n`` leaves a register of the top's reset synchronizer, so it is timed
+as data. Outputs carry 20 fF on the drive bus and 10 fF elsewhere, as at the
+top.
+
+Asynchronous inputs and crossings
+---------------------------------
+
+``rst_n`` and ``presetn`` are asynchronous. Each enters a two-register
+synchronizer of its own clock, ``rst_n`` on the data pin of
+``u_core_reset_sync`` and ``presetn`` on the clears of the APB side's release
+registers. Each path from them is bounded by ``set_max_delay
+-ignore_clock_latency`` to one period of that clock, so that the first
+register sees an edge within one cycle, and their hold checks are cut. In the
+layout mode they also get an input delay of 0, which only keeps the flow's own
+check of unclocked inputs quiet. The bound still rules there.
+
+``clk`` and ``pclk`` meet only in the APB bridge. Every path between them is
+bounded to one ``clk`` period in each direction, with hold cut, and no false
+path or clock group removes the bound. The bound is derived from the
+handshake. The request tag and the held request registers change on the same
+``pclk`` edge. The tag passes ``u_request_sync`` and one more register, and
+the command registers load only when both show the new tag, two ``clk`` edges
+after the synchronizer's output has changed. Data that arrives within one
+``clk`` period of its launch has settled by the time the synchronizer's first
+register has taken the tag and passed it on, so it is stable two periods
+before it is used. On the way back the answer registers and the acknowledge
+tag change on one ``clk`` edge, and the APB side loads the answer two ``pclk``
+edges after its synchronizer shows the tag, so the same bound leaves more
+margin there.
+
+The crossings that the sign-off crossing check needs are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - into
+     - scheme
+     - modes
+   * - ``rst_n``
+     - ``u_core_reset_sync``
+     - synchronizer
+     - func
+   * - ``presetn``
+     - ``u_bridge.u_apb_slave.reset_meta``, ``reset_sync``
+     - reset
+     - func
+   * - ``u_core_reset_sync.sync_q``
+     - ``u_bridge.u_apb_slave.core_reset_meta``, ``core_reset_sync``
+     - reset
+     - func
+   * - ``rst_n``, ``presetn``
+     - every register, through the synchronizers' bypass
+     - other
+     - shift
+   * - ``u_bridge.u_apb_slave.request_tag``, ``link_ready``
+     - ``u_bridge.u_cfg_master.u_request_sync``, ``u_link_sync``
+     - synchronizer
+     - all
+   * - ``u_bridge.u_cfg_master.acknowledge_tag``, ``core_linked``
+     - ``u_bridge.u_apb_slave.u_acknowledge_sync``, ``u_linked_sync``
+     - synchronizer
+     - all
+   * - ``u_bridge.u_apb_slave.request_write``, ``request_addr``, ``request_wdata``
+     - ``u_bridge.u_cfg_master.command_*``, loaded on the synchronized tag
+     - qualified
+     - all
+   * - ``u_bridge.u_cfg_master.response_error``, ``response_rdata``
+     - ``apb_pslverr``, ``apb_prdata``, loaded on the synchronized tag
+     - qualified
+     - all
+
+``test_mode`` and ``scan_en`` are held by case analysis in each sign-off mode
+and cross nothing there.
+
+Exceptions
+----------
+
+Every exception below has its reason written above it in the file. None lies
+inside one clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - files
+     - exception
+     - reason
+   * - all
+     - ``set_case_analysis`` on ``scan_en`` and ``test_mode``
+     - both are static in a mode: low in func, high for the whole shift
+   * - top, sky130
+     - ``set_max_delay -ignore_clock_latency`` from ``rst_n`` (one ``clk``
+       period) and from ``presetn`` (one ``pclk`` period)
+     - asynchronous inputs into two-register synchronizers
+   * - top, sky130
+     - ``set_false_path -hold`` from ``rst_n`` and from ``presetn``
+     - hold has no meaning for an asynchronous input
+   * - top, sky130
+     - ``set_max_delay -ignore_clock_latency`` between ``clk`` and ``pclk``,
+       one ``clk`` period each way
+     - asynchronous clocks that meet only in synchronizers and in held data
+       qualified by a synchronized tag
+   * - top, sky130
+     - ``set_false_path -hold`` between ``clk`` and ``pclk``
+     - hold has no meaning between asynchronous clocks
+
+Ports without a target
+----------------------
+
+The locked limits give budgets only to the functional ports of the top in the
+func mode. The sign-off configuration gives the others, from the rules above:
+the partition's ports at 30% in and 70% out in both modes, the top's scan
+ports at 30% in and 50% out, the top's functional ports in the shift mode at
+their func budgets, and ``sg13g2_buf_4`` (``sky130_fd_sc_hd__buf_4`` in the
+reference) as the driver of every input.
