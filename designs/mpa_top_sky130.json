@@ -1,0 +1,95 @@
+{
+  "top": "mpa_top",
+  "files": [
+    "rtl/mpa_pkg.sv",
+    "rtl/path_eq.sv",
+    "rtl/correlator.sv",
+    "rtl/acc_ctrl.sv",
+    "rtl/cfg_loader.sv",
+    "rtl/part_regs.sv",
+    "rtl/mpa_part.sv",
+    "rtl/sky130/tap_ram.sv",
+    "rtl/sky130/acc_ram.sv",
+    "rtl/sky130/clock_gate.sv",
+    "rtl/sky130/sync_cell.sv",
+    "rtl/sample_input.sv",
+    "rtl/mix_stage12.sv",
+    "rtl/mix_stage3.sv",
+    "rtl/dist_pipe.sv",
+    "rtl/dwell_unit.sv",
+    "rtl/monitor_dist.sv",
+    "rtl/apb_slave.sv",
+    "rtl/cfg_master.sv",
+    "rtl/top_regs.sv",
+    "rtl/apb_bridge.sv",
+    "rtl/mpa_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "mpa_tb",
+    "files": [
+      "tb/mpa_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=dwell",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=apb_map +pclk_ns=19.1",
+      "+test=corners",
+      "+test=bursts",
+      "+test=swap"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/mpa_model.py",
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/mpa_top_sky130.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
