@@ -76,7 +76,8 @@
   "model": "model/mpa_model.py",
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
-    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "mpa_part"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

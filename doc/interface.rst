@@ -356,13 +356,15 @@ With ``test_mode`` high, both synchronizers are bypassed.
    * - event
      - outcome
    * - ``rst_n`` alone, no access open
-     - APB keeps working; any access reaching the core while it is in reset,
-       or before every partition has left reset, completes with
-       ``apb_pslverr`` and has no effect
+     - APB keeps working; an access that starts while the core domain is in
+       reset completes with ``apb_pslverr`` and has no effect; an access whose
+       setup phase starts five or more ``pclk`` cycles after ``rst_n`` rises
+       is served normally
    * - ``rst_n`` alone, access open
-     - the access completes with ``apb_pslverr``; a write so answered may or
-       may not have been made, a read's data is discarded; no later access is
-       affected
+     - an access that the core had not answered when its reset took effect
+       completes with ``apb_pslverr``, and a write so answered may or may not
+       have been made; an access that completes without ``apb_pslverr`` was
+       made in full and returns true read data; no later access is affected
    * - ``presetn`` alone, no access open
      - the core domain runs on; beam, drive, monitor and dwell traffic is
        unaffected

@@ -259,6 +259,7 @@ module mpa_tb;
   bit apb_now = 1'b0;
   realtime apb_free_time = -1.0;
   bit last_other = 1'b0;
+  bit reset_write_ok = 1'b0;
   logic [31:0] last_data = '0;
 
   task automatic apb_transfer(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
@@ -426,6 +427,9 @@ module mpa_tb;
       last_other = (data & mask) === (other & mask);
       if ((data & mask) !== (expected & mask) && !last_other)
         fail($sformatf("read of %h gave %h, expected %h or %h", addr, data, expected, other));
+      else if (reset_write_ok && !last_other)
+        fail($sformatf("write to %h answered without pslverr across a core reset was not made", addr));
+      reset_write_ok = 1'b0;
     end else if (flags[EITHER_FOLLOW]) begin
       if (last_other)
         expected = other;
@@ -438,15 +442,26 @@ module mpa_tb;
 
   // resets
   task automatic core_reset(int width, int after);
+    realtime rise;
     hold_check = 1'b0;
     clk_step();
     rst_n = 1'b0;
     repeat (width) clk_step();
     rst_n = 1'b1;
+    rise = $realtime;
     repeat (after) clk_step();
     @(negedge clk);
     @(negedge clk);
     hold_check = 1'b1;
+    wait_core_reset_end(rise);
+  endtask
+
+  // the APB port serves accesses whose setup phase starts five pclk cycles
+  // or more after rst_n rises; the next access starts in that first cycle
+  task automatic wait_core_reset_end(realtime rise);
+    while ($realtime < rise + 4.0 * pclk_ns)
+      @(posedge pclk);
+    pclk_step();
   endtask
 
   task automatic wait_access_phase();
@@ -583,8 +598,8 @@ module mpa_tb;
         end
 
         OP_CORE_RESET_IN_ACCESS: begin
-          bit completed_first = 1'b0;
           bit aborted;
+          realtime rise;
           pclk_step();
           fork
             apb_transfer(flags[0], addr, b, data, error, aborted);
@@ -592,19 +607,23 @@ module mpa_tb;
               wait_access_phase();
               repeat (int'(c[15:0])) @(posedge clk);
               #(period_ns / 4.0);
-              completed_first = access_done;
               hold_check = 1'b0;
               rst_n = 1'b0;
               repeat (int'(c[31:16])) clk_step();
               rst_n = 1'b1;
+              rise = $realtime;
             end
           join
-          if (!completed_first && !error)
-            fail($sformatf("access to %h open across a core reset completed without pslverr", addr));
+          // an answer without pslverr must be true: a read returns the word,
+          // and a write is checked by the reads that follow
+          if (!error && !flags[0] && data !== b)
+            fail($sformatf("read of %h open across a core reset gave %h without pslverr, expected %h", addr, data, b));
+          reset_write_ok = !error && flags[0];
           last_error = error;
           repeat (int'(d)) clk_step();
           @(negedge clk);
           hold_check = 1'b1;
+          wait_core_reset_end(rise);
         end
 
         OP_APB_RESET_IN_ACCESS: begin
@@ -695,6 +714,7 @@ module mpa_tb;
         end
 
         OP_ACCESS_IN_CORE_RESET: begin
+          realtime rise;
           hold_check = 1'b0;
           clk_step();
           rst_n = 1'b0;
@@ -707,9 +727,11 @@ module mpa_tb;
             fail($sformatf("read of %h during a core reset gave %h, pslverr %0d", addr, data, error));
           clk_step();
           rst_n = 1'b1;
+          rise = $realtime;
           repeat (int'(c)) clk_step();
           @(negedge clk);
           hold_check = 1'b1;
+          wait_core_reset_end(rise);
         end
 
         OP_MARK: begin

@@ -504,11 +504,12 @@ def run_reset_core(name):
     case.write(TOP_CONTROL, 0)
 
     # read open across a core reset, then a write in the first cycle after
-    case.command(OP_CORE_RESET_IN_ACCESS, tap_addr(0, 0, 2 * first), 0, (5 << 16) | 2, 4)
+    low = case.model.tap_word(0, 0, 2 * first) & 0xFFFFFFFF
+    case.command(OP_CORE_RESET_IN_ACCESS, tap_addr(0, 0, 2 * first), low, (5 << 16) | 2, 4)
     case.model.core_reset()
-    case.command(OP_WRITE, TOP_DWELL_IGNORED, 0, flags=EITHER_BY_ERROR)
-    case.command(OP_WRITE, TOP_CONTROL, 1, flags=EITHER_BY_ERROR)
-    case.command(OP_READ, TOP_CONTROL, 1, 0xFFFFFFFF, 0, flags=EITHER_BY_ERROR)
+    case.write(TOP_DWELL_IGNORED, 0)
+    case.write(TOP_CONTROL, 1)
+    case.read(TOP_CONTROL)
     case.write(TOP_CONTROL, 0)
 
     # writes open across a core reset at each phase of the memory write
