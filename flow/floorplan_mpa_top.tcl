@@ -1,0 +1,250 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+
+read_libraries
+read_verilog $::env(SYNTH_NETLIST_FILES)
+link_design $design
+read_constraints
+check_constraints
+
+set block [ord::get_db_block]
+set site [placement_site]
+set site_width [um [$site getWidth]]
+set row_height [um [$site getHeight]]
+
+# partitions, from their abstract
+set partitions [macros_of mpa_part]
+if {[llength $partitions] != 4} {
+  fail "expected four partitions"
+}
+set part_width [um [[[lindex $partitions 0] getMaster] getWidth]]
+set part_height [um [[[lindex $partitions 0] getMaster] getHeight]]
+set halo $::env(MACRO_HALO)
+set channel [expr {ceil($::env(PARTITION_CHANNEL) / $row_height) * $row_height}]
+set stack [expr {4 * $part_height + 3 * $channel}]
+
+# own logic, with the scan flops that the scan stage puts in
+set cells {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    lappend cells $inst
+  }
+}
+set logic_area [expr {[area_with_scan $cells] / ($::env(CORE_UTILIZATION) / 100.0)}]
+
+# outline
+# The die is a fixed portrait rectangle, so the stack of partitions sets its
+# height and, through the aspect ratio, its width. The west strip is what is
+# left beside the partitions. The die only grows further if the strip and the
+# bands cannot hold the top's own logic.
+set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
+set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
+set aspect $::env(TOP_ASPECT)
+set least_band $::env(TOP_BAND)
+set least_strip $::env(TOP_STRIP)
+set die_width [expr {max($part_width + $least_strip + 2 * $margin_x,
+  ($stack + 2 * $least_band + 2 * $margin_y) / $aspect)}]
+while {1} {
+  set core_width [expr {ceil(($die_width - 2 * $margin_x) / $site_width) * $site_width}]
+  set core_height [expr {round(($aspect * ($core_width + 2 * $margin_x) - 2 * $margin_y) / $row_height) * $row_height}]
+  set free [expr {$core_width * $core_height - 4 * ($part_width + 2 * $halo) * ($part_height + 2 * $halo)}]
+  if {$free >= $logic_area} {
+    break
+  }
+  set die_width [expr {$die_width + 10 * $site_width}]
+}
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+set core_left $margin_x
+set core_right [expr {$margin_x + $core_width}]
+set core_bottom $margin_y
+set core_top [expr {$margin_y + $core_height}]
+set band [expr {floor(($core_height - $stack) / 2 / $row_height) * $row_height}]
+set strip [expr {$core_width - $part_width - $halo}]
+puts [format "outline: own logic %.0f um2 at target, partitions %.2f x %.2f um, core %.2f x %.2f um, die %.2f x %.2f um, strip %.1f um, bands %.1f um, channels %.2f um" \
+  $logic_area $part_width $part_height $core_width $core_height $die_width $die_height $strip $band $channel]
+
+initialize_floorplan -site $::env(PLACE_SITE) \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_left $core_bottom $core_right $core_top]
+
+# tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_pitch 0.48 -y_pitch 0.42 -x_offset 0 -y_offset 0
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# partitions stacked on the east edge, u_part0 at the north
+set part_left [expr {$core_right - $part_width}]
+set y [expr {$core_top - $band}]
+foreach part $partitions {
+  set y [expr {$y - $part_height}]
+  place_macro -macro_name [$part getName] -location [list $part_left $y] -orientation R0 -exact
+  set y [expr {$y - $channel}]
+}
+set halo_dbu [expr {round($halo * [dbu])}]
+foreach part $partitions {
+  $part setPlacementStatus FIRM
+  $part setHalo $halo_dbu $halo_dbu $halo_dbu $halo_dbu
+}
+check_macros
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# placement regions
+set stack_bottom [expr {$core_top - $band - $stack}]
+set stack_top [expr {$core_top - $band}]
+set strip_right [expr {$part_left - $halo}]
+set fill $::env(TOP_REGION_FILL)
+
+# A region is at least a few of its widest cells wide, or legalizing has
+# nowhere to put them.
+proc region_width {instances height} {
+  set widest [tcl::mathfunc::max {*}[lmap inst $instances {um [[$inst getMaster] getWidth]}]]
+  set width [expr {max([area_with_scan $instances] / $::fill / $height, 4 * $widest)}]
+  return [expr {ceil($width / $::site_width) * $::site_width}]
+}
+
+# beam input register, a column along the west edge
+# The beam pins are packed around mid-height, level with the mixer, and the
+# register sits beside them. Spread over the whole edge, the words of the
+# outer beams would cross half the die to reach stage 1.
+set middle [expr {($core_bottom + $core_top) / 2}]
+set beam_ports [llength [port_nets beam_*]]
+set beam_span [expr {$beam_ports * $::env(TOP_BEAM_PIN_PITCH)}]
+set beam_bottom [snap_to_row [expr {$middle - $beam_span / 2}] floor]
+set beam_top [snap_to_row [expr {$middle + $beam_span / 2}] ceil]
+set beam [instances_matching u_beam_input.*]
+set beam_right [expr {$core_left + [region_width $beam [expr {$beam_top - $beam_bottom}]]}]
+fence beam_input [list $core_left $beam_bottom $beam_right $beam_top] $beam
+
+# stage-3 butterflies beside their partition's mixed-path pins
+set butterflies {}
+foreach part $partitions {
+  set index [string index [$part getName] end]
+  set pins {}
+  foreach iterm [$part getITerms] {
+    if {[string match mix_* [[$iterm getMTerm] getName]]} {
+      set box [$iterm getBBox]
+      lappend pins [um [$box yMin]] [um [$box yMax]]
+    }
+  }
+  set bottom [snap_to_row [tcl::mathfunc::min {*}$pins] floor]
+  set top [snap_to_row [tcl::mathfunc::max {*}$pins] ceil]
+  set butterfly [instances_matching u_mix3_$index.*]
+  lappend butterflies $index $butterfly $bottom $top [region_width $butterfly [expr {$top - $bottom}]]
+}
+set column [tcl::mathfunc::max {*}[lmap {index butterfly bottom top width} $butterflies {set width}]]
+foreach {index butterfly bottom top width} $butterflies {
+  fence butterfly_$index [list [expr {$strip_right - $column}] $bottom $strip_right $top] $butterfly
+}
+
+# mixer stages 1 and 2, a square at mid-height beside the beam register
+set mixer [instances_matching u_mix12.*]
+set side [expr {sqrt([area_with_scan $mixer] / $fill)}]
+set mixer_right [expr {$beam_right + ceil($side / $site_width) * $site_width}]
+fence mixer [list $beam_right [snap_to_row [expr {$middle - $side / 2}] floor] \
+  $mixer_right [snap_to_row [expr {$middle + $side / 2}] ceil]] $mixer
+
+# bands
+# The bridge and the head of the monitor and dwell units get compact
+# regions in their bands, above and below the middle of the strip, so that
+# the logic behind an input register stays beside it.
+proc band_fence {name instances bottom top} {
+  set width [region_width $instances [expr {$top - $bottom}]]
+  set centre [expr {($::core_left + $::strip_right) / 2}]
+  set left [expr {max($::core_left, floor(($centre - $width / 2) / $::site_width) * $::site_width)}]
+  fence $name [list $left $bottom [expr {$left + $width}] $top] $instances
+}
+
+band_fence bridge [instances_matching u_bridge.*] $stack_top $core_top
+
+set head {}
+foreach inst [concat [instances_matching u_monitor.*] [instances_matching u_dwell.*]] {
+  if {![string match *u_pipe_part* [$inst getName]]} {
+    lappend head $inst
+  }
+}
+band_fence monitor_dwell $head $core_bottom $stack_bottom
+
+# pins
+set sides {
+  left   {beam_* clk rst_n}
+  right  {drive_*}
+  bottom {monitor_* dwell_* test_mode scan_*}
+  top    {apb_* pclk presetn}
+}
+dict for {side patterns} $sides {
+  dict set pins_of $side {}
+}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set found {}
+  dict for {side patterns} $sides {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend found $side
+        break
+      }
+    }
+  }
+  if {[llength $found] != 1} {
+    fail "port $name has no single edge"
+  }
+  dict lappend pins_of [lindex $found 0] $name
+}
+
+set horizontal $::env(IO_PLACER_H)
+set vertical $::env(IO_PLACER_V)
+place_pin -pin_name clk -layer $horizontal -location [list 0 [expr {$die_height / 2}]] -force_to_die_boundary
+place_pin -pin_name rst_n -layer $horizontal -location [list 0 [expr {$die_height / 2 - 5}]] -force_to_die_boundary
+
+# Each drive pin lies level with the partition pin that feeds it, found back
+# through any port buffers, so the drive bus leaves in path order with no turns.
+proc partition_pin_behind {net} {
+  for {set step 0} {$step < 4} {incr step} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return $driver
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+foreach port [dict get $pins_of right] {
+  set pin [partition_pin_behind [[$block findBTerm $port] getNet]]
+  if {$pin eq ""} {
+    fail "no partition pin drives $port"
+  }
+  set box [$pin getBBox]
+  place_pin -pin_name $port -layer $horizontal \
+    -location [list $die_width [um [expr {([$box yMin] + [$box yMax]) / 2}]]] -force_to_die_boundary
+}
+
+set_io_pin_constraint -pin_names [lsearch -all -inline -not -regexp [dict get $pins_of left] {^(clk|rst_n)$}] \
+  -region left:$beam_bottom-$beam_top
+set_io_pin_constraint -pin_names [dict get $pins_of bottom] -region bottom:*
+foreach {clock first count} $::env(SCAN_CHAINS) {
+  for {set port $first} {$port < $first + $count} {incr port} {
+    set_io_pin_constraint -pin_names [list "scan_in\[$port\]" "scan_out\[$port\]"] -group
+  }
+}
+set_io_pin_constraint -pin_names [dict get $pins_of top] -region top:*
+place_pins -hor_layers $horizontal -ver_layers $vertical
+
+save_stage floorplan
