@@ -176,9 +176,10 @@ beside its pin.
      - out
      - path 2Q in bits 23:0, path 2Q+1 in bits 47:24, Q above I
 
-At most one ``cfg_`` request is open per partition. ``cfg_ack`` comes at the
-earliest two cycles after ``cfg_req``, and a new request may follow in the
-cycle after ``cfg_ack``.
+At most one ``cfg_`` request is open per partition. ``cfg_write``,
+``cfg_addr`` and ``cfg_wdata`` are held from ``cfg_req`` until the next
+request. ``cfg_ack`` comes at the earliest two cycles after ``cfg_req``, and a
+new request may follow in the cycle after ``cfg_ack``.
 
 Address map
 -----------

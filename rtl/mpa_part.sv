@@ -86,11 +86,11 @@ module mpa_part (
         monitor_data_q <= monitor_data;
       end
       cfg_req_q <= cfg_req;
-      if (cfg_req) begin
-        cfg_write_q <= cfg_write;
-        cfg_addr_q <= cfg_addr;
-        cfg_wdata_q <= cfg_wdata;
-      end
+      // the top holds the request fields until the answer, so they load
+      // every cycle and cfg_req drives no enable tree from the pin
+      cfg_write_q <= cfg_write;
+      cfg_addr_q <= cfg_addr;
+      cfg_wdata_q <= cfg_wdata;
     end
   end
 
