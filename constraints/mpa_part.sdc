@@ -27,6 +27,12 @@ if {$mode eq "func"} {
     set_case_analysis 1 [get_ports test_mode]
 }
 
+# In the flow's own mode test_mode stays at 0, because it only bypasses the
+# reset synchronizers while the resets are held.
+if {$mode eq "layout"} {
+    set_case_analysis 0 [get_ports test_mode]
+}
+
 # variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -73,3 +79,10 @@ set_input_delay {*}$outside -max $arrive $control
 set_input_delay {*}$outside -min 0 $control
 set_output_delay {*}$outside -max $leave [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
+
+# The flow's own mode leaves scan_en free so that hold repair sees the shift
+# paths. scan_en is static in func and moves only at the shift period, so it
+# gets no input budget at the func period.
+if {$mode eq "layout"} {
+    set_input_delay {*}$outside -max 0 [get_ports scan_en]
+}

@@ -38,6 +38,12 @@ if {$mode eq "func"} {
     set_case_analysis 1 [get_ports test_mode]
 }
 
+# In the flow's own mode test_mode stays at 0, because it only bypasses the
+# reset synchronizers while the resets are held.
+if {$mode eq "layout"} {
+    set_case_analysis 0 [get_ports test_mode]
+}
+
 # variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -120,3 +126,10 @@ set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] $clk_period
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# The flow's own mode leaves scan_en free so that hold repair sees the shift
+# paths. scan_en is static in func and moves only at the shift period, so it
+# gets no input budget at the func period.
+if {$mode eq "layout"} {
+    set_input_delay {*}$core -max 0 [get_ports scan_en]
+}
