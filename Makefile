@@ -67,3 +67,32 @@ $(addprefix early-,$(LEVELS)): early-%: $$(EARLY_$$*)
 	$(SIGNOFF) run signoff/$*.toml --early $(EARLY_$*) --out build/signoff-early/$*
 
 FORCE:
+
+# continuous integration: function, the partition's flow through placement,
+# equivalence of its placed netlist, early sign-off of every level, and the
+# floorplan check
+CI_THREADS ?= 8
+LAYOUT_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+
+.PHONY: ci ci-function ci-layout ci-equiv ci-early
+
+ci: ci-function ci-layout ci-equiv ci-early
+
+ci-function:
+	$(SIGNOFF) run signoff/mpa_top.toml --only lock,design,bench,mutants --out build/ci/function
+
+ci-layout:
+	$(MAKE) THREADS=$(CI_THREADS) mpa_part-place mpa_part-timing check-floorplan-mpa_part
+
+build/mpa_part/place.v: build/mpa_part/place.odb scripts/write_netlist.tcl
+	TECH_LEF=$(word 1,$(LAYOUT_LEFS)) SC_LEF=$(word 2,$(LAYOUT_LEFS)) ADDITIONAL_LEFS="$(mpa_part_LEFS)" \
+		NETLIST_DEF=build/mpa_part/place.def NETLIST_OUT=$@ $(OPENROAD) scripts/write_netlist.tcl > build/mpa_part/logs/netlist.log 2>&1
+
+ci-equiv: build/mpa_part/place.v build/mpa_part/synth/netlist.v
+	rm -rf build/mpa_part/equiv_place
+	$(EQUIV) mpa_part build/mpa_part/synth build/mpa_part/equiv_place build/mpa_part/place.v
+
+ci-early: ci-layout build/mpa_top/synth/netlist.v build/mpa_top_sky130/synth/netlist.v
+	$(SIGNOFF) run signoff/mpa_part.toml --early build/mpa_part/place.def --out build/ci/early-mpa_part
+	$(SIGNOFF) run signoff/mpa_top.toml --early build/mpa_top/synth/netlist.v --out build/ci/early-mpa_top
+	$(SIGNOFF) run signoff/mpa_top_sky130.toml --early build/mpa_top_sky130/synth/netlist.v --out build/ci/early-mpa_top_sky130
