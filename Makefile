@@ -74,9 +74,9 @@ FORCE:
 CI_THREADS ?= 8
 LAYOUT_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
-.PHONY: ci ci-function ci-layout ci-equiv ci-early
+.PHONY: ci ci-function ci-layout ci-equiv ci-early ci-structure
 
-ci: ci-function ci-layout ci-equiv ci-early
+ci: ci-function ci-layout ci-equiv ci-structure ci-early
 
 ci-function:
 	$(SIGNOFF) run signoff/mpa_top.toml --only lock,design,bench,mutants --out build/ci/function
@@ -96,3 +96,8 @@ ci-early: ci-layout build/mpa_top/synth/netlist.v build/mpa_top_sky130/synth/net
 	$(SIGNOFF) run signoff/mpa_part.toml --early build/mpa_part/place.def --out build/ci/early-mpa_part
 	$(SIGNOFF) run signoff/mpa_top.toml --early build/mpa_top/synth/netlist.v --out build/ci/early-mpa_top
 	$(SIGNOFF) run signoff/mpa_top_sky130.toml --early build/mpa_top_sky130/synth/netlist.v --out build/ci/early-mpa_top_sky130
+
+# memory-pin and APB request registers take no asynchronous reset
+ci-structure: build/mpa_part/place.v build/mpa_top/synth/netlist.v
+	$(PYTHON) scripts/check_reset_structure.py build/mpa_part/place.v --level mpa_part
+	$(PYTHON) scripts/check_reset_structure.py build/mpa_top/synth/netlist.v --level mpa_top

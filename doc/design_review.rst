@@ -125,7 +125,9 @@ are named by their plusargs (``test=...``) in ``design.json``.
        (up to 1.4 ns at the slow corner) and corrupt another word.
      - minor
      - registers that drive memory pins take the reset synchronously
-     - bench ``test=reset_core``: rst_n during writes, other words unchanged
+     - bench ``test=reset_core``: rst_n during writes, other words unchanged;
+       ``scripts/check_reset_structure.py``: no register that drives a memory
+       pin has an asynchronous reset
    * - R15
      - A strobe during a four-write update of a dwell loads a mixture.
      - minor
@@ -143,9 +145,10 @@ are named by their plusargs (``test=...``) in ``design.json``.
      - the core reset is synchronized on assertion as well as release, at
        the top before any core register uses it, so the assertion is a timed
        path up to the memory-pin registers
-     - timing run: recovery and removal on every core register, including
-       the memory-pin registers; structure of the reset synchronizer in the
-       crossings check
+     - crossings check: rst_n reaches the core only through a two-register
+       synchronizer; timing: recovery and removal on every core register;
+       ``scripts/check_reset_structure.py``: the memory-pin registers take no
+       asynchronous reset
    * - R17
      - presetn falls while the core is capturing a request's address, data
        and direction. They clear at different times, and the core can capture
@@ -154,8 +157,10 @@ are named by their plusargs (``test=...``) in ``design.json``.
      - presetn does not clear the request's address, data and direction
        registers; the core starts a request only if the synchronized presetn
        was high one cycle earlier too
-     - bench ``test=reset_apb``: presetn during writes, every tap word
-       checked afterwards; crossings check of the qualified request
+     - ``scripts/check_reset_structure.py``: the request registers take no
+       asynchronous reset; crossings check of the qualified request; bench
+       ``test=reset_apb``: presetn during writes, then an access in the first
+       cycle after
    * - R18
      - A swap is pending when window N ends. Its 32 read-modify-writes run
        for about 66 cycles while status already shows the old bank as free,
