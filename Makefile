@@ -101,3 +101,17 @@ ci-early: ci-layout build/mpa_top/synth/netlist.v build/mpa_top_sky130/synth/net
 ci-structure: build/mpa_part/place.v build/mpa_top/synth/netlist.v
 	$(PYTHON) scripts/check_reset_structure.py build/mpa_part/place.v --level mpa_part
 	$(PYTHON) scripts/check_reset_structure.py build/mpa_top/synth/netlist.v --level mpa_top
+
+# four-state simulation from unknown registers; FOUR_STATE_RTL points at a modified copy
+FOUR_STATE_RTL ?= rtl
+
+.PHONY: four-state
+four-state:
+	$(PYTHON) scripts/four_state.py --sim "$(SIM)" --rtl $(FOUR_STATE_RTL) --out build/four_state
+
+# scan shift through every chain of the placed partition and top
+SCAN_SHIFT_ARGS ?=
+
+.PHONY: scan-shift
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py --openroad "$(OPENROAD)" --threads $(THREADS) --out build/scan_shift $(SCAN_SHIFT_ARGS)

@@ -154,7 +154,7 @@ class Banks:
         self.known = np.zeros((4, 64), dtype=bool)
         self.integrating = [0] * 4
         self.windows = [[0, 0] for _ in range(4)]
-        self.armed = [[True, True] for _ in range(4)]
+        self.armed = np.ones((4, 64), dtype=bool)
         self.swap_pending = [False] * 4
         self.swap_at = None
         self.closed = [0] * 4
@@ -162,14 +162,13 @@ class Banks:
     def reset(self):
         self.integrating = [0] * 4
         self.windows = [[0, 0] for _ in range(4)]
-        self.armed = [[True, True] for _ in range(4)]
+        self.armed[:] = True
         self.swap_pending = [False] * 4
         self.swap_at = None
 
     def view(self, q, word):
-        """(known, values over latency) of a read; an integrating bank reads zero until its first window."""
-        bank = word >> 5
-        if self.integrating[q] == bank and self.armed[q][bank]:
+        """(known, values over latency) of a read; a word armed to store reads zero, in either bank."""
+        if self.armed[q, word]:
             return True, np.zeros(self.nlat, dtype=np.int64)
         return bool(self.known[q, word]), self.mem[:, q, word]
 
@@ -177,19 +176,17 @@ class Banks:
         new = 1 - self.integrating[q]
         self.integrating[q] = new
         self.windows[q][new] = 0
-        self.armed[q][new] = True
+        self.armed[q, 32 * new:32 * new + 32] = True
         self.swap_pending[q] = False
 
     def dump(self, q, partial):
         """partial: (nlat, 32) window sums of partition q."""
         bank = self.integrating[q]
         words = slice(32 * bank, 32 * bank + 32)
-        if self.armed[q][bank]:
-            self.mem[:, q, words] = partial
-            self.armed[q][bank] = False
-            self.known[q, words] = True
-        else:
-            self.mem[:, q, words] += partial
+        armed = self.armed[q, words]
+        self.mem[:, q, words] = np.where(armed, partial, self.mem[:, q, words] + partial)
+        self.known[q, words] |= armed
+        self.armed[q, words] = False
         self.windows[q][bank] += 1
         if self.swap_pending[q]:
             self.swap(q)
@@ -366,13 +363,12 @@ class Model:
                 assert bank == keep.integrating[q]
                 assert banks.windows[q][bank] == keep.windows[q][bank]
                 words = slice(32 * bank, 32 * bank + 32)
-                if not keep.armed[q][bank]:
+                if not keep.armed[q, words].any():
                     assert np.array_equal(banks.mem[:, q, words], keep.mem[:, q, words])
         for q in range(4):
             bank = keep.integrating[q]
             keep.known[q, 32 * (1 - bank):32 * (2 - bank)] = False
-            if keep.armed[q][bank]:
-                keep.known[q, 32 * bank:32 * bank + 32] = False
+            keep.known[q, 32 * bank:32 * bank + 32] &= ~keep.armed[q, 32 * bank:32 * bank + 32]
         self.candidates = [keep]
 
     def settle(self):
@@ -494,6 +490,7 @@ class Model:
                 for banks in self.candidates:
                     banks.mem[:, q, word] = value
                     banks.known[q, word] = True
+                    banks.armed[q, word] = False
             return 0, False
         assert len(self.candidates) == 1
         known, values = self.candidates[0].view(q, word)

@@ -46,3 +46,6 @@ load_ff = 10
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
+[files]
+synth = "build/mpa_top_sky130/synth/netlist.v"

@@ -30,6 +30,7 @@ module mpa_tb;
   localparam logic [7:0] OP_ID_CHECK = 8'h11;
   localparam logic [7:0] OP_ACCESS_IN_CORE_RESET = 8'h12;
   localparam logic [7:0] OP_APB_RESET_INTO_ACCESS = 8'h13;
+  localparam logic [7:0] OP_TEST_MODE = 8'h14;
 
   // flags of reads and writes
   localparam int EXPECT_ERROR = 0;
@@ -53,6 +54,7 @@ module mpa_tb;
   logic [23:0] monitor_data = '0;
   logic dwell_strobe = 1'b0;
   logic [6:0] dwell_index = '0;
+  logic test_mode = 1'b0;
   logic apb_psel = 1'b0;
   logic apb_penable = 1'b0;
   logic apb_pwrite = 1'b0;
@@ -87,7 +89,7 @@ module mpa_tb;
     .apb_prdata    (apb_prdata),
     .apb_pready    (apb_pready),
     .apb_pslverr   (apb_pslverr),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_en       (1'b0),
     .scan_in       (37'd0),
     .scan_out      (scan_out)
@@ -195,12 +197,15 @@ module mpa_tb;
   longint first_launch [4];
   longint last_launch [4];
   logic [47:0] held [4];
+  bit drive_check = 1'b0;
   bit hold_check = 1'b0;
   int drive_total = 0;
 
   always @(negedge clk) begin
     for (int q = 0; q < 4; q++) begin
       logic [47:0] seen;
+      if (!drive_check)
+        break;
       seen = drive_data[48 * q +: 48];
       if (drive_valid[q] === 1'b1) begin
         if (consumed[q] >= captured) begin
@@ -519,7 +524,10 @@ module mpa_tb;
     $readmemh({folder, "acc.hex"}, acc);
 
     // power-up reset of both domains
+    // the drive outputs are judged only once the synchronized reset has
+    // reached the partitions, because registers start at random
     repeat (8) clk_step();
+    drive_check = 1'b1;
     presetn = 1'b1;
     rst_n = 1'b1;
     apb_check = 1'b1;
@@ -719,6 +727,15 @@ module mpa_tb;
           clk_step();
           rst_n = 1'b0;
           repeat (8) clk_step();
+          // flag 5: presetn pulses as well, and the write starts in the first
+          // cycle after its release while the APB side is still linking
+          if (flags[5]) begin
+            pclk_step();
+            presetn = 1'b0;
+            repeat (3) pclk_step();
+            presetn = 1'b1;
+            apb_now = 1'b1;
+          end
           apb_write(addr, b, error);
           if (!error)
             fail($sformatf("write to %h during a core reset completed without pslverr", addr));
@@ -732,6 +749,13 @@ module mpa_tb;
           @(negedge clk);
           hold_check = 1'b1;
           wait_core_reset_end(rise);
+        end
+
+        // test_mode is static, so it changes only while both domains are quiet
+        OP_TEST_MODE: begin
+          clk_step();
+          test_mode = b[0];
+          clk_step();
         end
 
         OP_MARK: begin

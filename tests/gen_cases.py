@@ -35,6 +35,7 @@ OP_REPORT = 0x0F
 OP_ID_CHECK = 0x11
 OP_ACCESS_IN_CORE_RESET = 0x12
 OP_APB_RESET_INTO_ACCESS = 0x13
+OP_TEST_MODE = 0x14
 
 EXPECT_ERROR = 1
 EITHER_BY_ERROR = 2
@@ -43,6 +44,9 @@ EITHER_VALUE = 8
 EITHER_FOLLOW = 16
 
 STREAM_TAIL = 120
+
+# beam input register to drive output register, from the latency table
+LATENCY = 14
 
 TOP_CONTROL = mm.TOP_CONTROL
 TOP_OVERRUN = mm.TOP_OVERRUN
@@ -532,6 +536,23 @@ def run_reset_core(name):
     case.model.core_reset()
     case.read_word(tap_addr(2, 1, 2 * second))
 
+    # both resets, with the access made while the APB side is still linking
+    case.command(OP_ACCESS_IN_CORE_RESET, tap_addr(2, 1, 2 * second), 0x9ABCDEF0, 10, flags=32)
+    case.model.core_reset()
+    case.read_word(tap_addr(2, 1, 2 * second))
+
+    # with test_mode high the core reset acts without its synchronizers
+    case.write(TOP_CONTROL, 1)
+    case.write(part(3, mm.PART_PCONTROL), 2)
+    case.command(OP_TEST_MODE, b=1)
+    case.command(OP_CORE_RESET, b=5, c=10)
+    case.model.core_reset()
+    case.command(OP_TEST_MODE, b=0)
+    case.read(TOP_CONTROL)
+    for q in range(4):
+        case.read(part(q, mm.PART_PCONTROL))
+        case.read(part(q, mm.PART_PSTATUS))
+
     # traffic after all of it
     case.write(TOP_CONTROL, 1)
     case.stream(full_rate(case, 2 * 150, strobes={0: first}))
@@ -698,6 +719,24 @@ def run_apb_map(name):
         case.read(acc_addr(q, 63, 1))
         case.read(acc_addr(q, 32 + 5, 1))
 
+    # a high-half write to the free bank disarms that word alone, and a
+    # low-half write disarms nothing
+    for bank in (1, 0):
+        for q in range(4):
+            if case.model.candidates[0].integrating[q] == bank:
+                case.write(part(q, mm.PART_PCONTROL), 2)
+            for word in range(32 * bank, 32 * bank + 32):
+                case.write_word(acc_addr(q, word), int(case.rng.integers(1, 1 << 62)))
+            case.write(part(q, mm.PART_PCONTROL), 2)
+            case.write(part(q, mm.PART_PCONTROL), 2)
+            case.read(part(q, mm.PART_PSTATUS))
+            written, held = 32 * bank + 9, 32 * bank + 20
+            case.read_word(acc_addr(q, written))
+            case.write_word(acc_addr(q, written), int(case.rng.integers(1, 1 << 62)))
+            case.write(acc_addr(q, held), int(case.rng.integers(1, 1 << 32)))
+            for word in range(32 * bank, 32 * bank + 32):
+                case.read_word(acc_addr(q, word))
+
     # unmapped, unlisted and unaligned addresses
     errors = [0x0014, 0x0018, 0x0020, 0x00FC, 0x0100, 0x4000, 0x7FFC, 0xFFFC,
               0x0001, 0x0002, 0x0007, 0x8001, 0x8802, 0x9003, 0x9806]
@@ -830,6 +869,22 @@ def run_bursts(name):
         case.write(TOP_CONTROL, 0)
         case.write(TOP_CONTROL, 2)
         case.write(TOP_CONTROL, 1)
+    case.acc_check()
+
+    # a window whose only step comes with its closing sample, then a window
+    # with no drive in any lag, which must add zeros
+    case.write(TOP_CONTROL, 0)
+    case.write(TOP_CONTROL, 1)
+    samples = []
+    for offset in (0, 1):
+        block = [Sample() for _ in range(2 * 128 + 80)]
+        for k in range(64):
+            block[2 * k].monitor = case.random_monitor()
+            block[168 + 2 * k].monitor = case.random_monitor()
+        block[126 - LATENCY - offset].beams = case.random_beams()
+        samples += block
+    case.stream(samples)
+    case.idle(200)
     case.acc_check()
     case.finish()
 
