@@ -6,9 +6,9 @@ a timing view for each corner. The top ``mpa_top`` then places four copies of
 that abstract in a stack along its east edge. The scripts in ``flow/`` size
 and lay out both levels from the synthesized netlists. They find every macro,
 register group and port by name or by connection, so the same scripts follow
-the netlist as it changes. The sizes below are those of the run of
-``make layout-place`` on the netlists synthesized with TAPS = 3 (29,050 cells
-in the partition and 8,047 of the top's own).
+the netlist as it changes. The sizes and figures below are those of the run
+of ``make layout views`` on the netlists synthesized with TAPS = 3 (29,080
+cells in the partition and 8,047 of the top's own).
 
 Partition outline
 -----------------
@@ -38,7 +38,7 @@ width of the core: two memory widths and two keep-outs of 10 um, rounded up
 to whole sites, give 1,589.28 um. The height follows from the area and is
 rounded up to whole rows, 225 rows or 850.50 um. A margin of about 10 um
 (a whole number of sites and rows) gives a die of 1,609.44 x 873.18 um.
-After placement, with repair buffers, the utilization is 54.3%.
+After placement, with port and repair buffers, the utilization is 54.2%.
 
 Memories
 --------
@@ -108,12 +108,15 @@ Top outline
 -----------
 
 The die is a portrait rectangle 1.5 times as tall as wide. The four
-partitions stand in a stack against the east edge of the core with
-``u_part0`` at the north. Channels between them are rounded up to whole rows
+partitions stand in a stack at the east edge of the core with ``u_part0`` at
+the north. A column 30 um wide is left between the stack and the edge of the
+core. Its outer 20 um are rows that hold the drive bus's port buffers, each
+level with the partition pin that feeds it, and the rest is the partitions'
+keep-out. Channels between them are rounded up to whole rows
 from 20 um, to 22.68 um. The stack is 4 x 873.18 + 3 x 22.68 = 3,560.76 um
 tall, and with bands of about 100 um above and below it sets the height,
 and through the aspect ratio the width. The die is 2,522.40 x 3,783.78 um.
-The west strip beside the stack is 882.8 um wide. The die would only grow
+The west strip beside the stack is 852.8 um wide. The die would only grow
 further if the strip and bands could not hold the top's own logic at 53%.
 At the present size they hold it at about 5%.
 
@@ -131,7 +134,9 @@ At the present size they hold it at about 5%.
      - a column at the east side of the strip, level with the ``mix_*`` pins
        of the partition that each one feeds
    * - APB bridge (``u_bridge``)
-     - north band, above the middle of the strip
+     - north band, above the middle of the strip, less the copies of the
+       ``cfg_`` request registers, one for each partition, which are placed
+       freely so that each settles toward its partition's pins
    * - monitor and dwell input stages (``u_monitor`` and ``u_dwell`` less
        their distribution pipelines)
      - south band, below the middle of the strip
@@ -211,11 +216,11 @@ Placement
 ---------
 
 Global placement is timing-driven at a target density of 0.65. It is
-followed by the scan stitch, repair of slew, load, fanout and wire length
-(nets longer than 600 um are buffered, because the kit's slew limit of 2.5 ns
-lets one buffer drive a net across the top), setup repair and detailed
-placement. Timing is read at the slow corner with ideal clocks, the
-constraints' uncertainty and 5% derates.
+followed by the scan stitch, a buffer on every port that switches, repair of
+slew, load, fanout and wire length (nets longer than 600 um are buffered,
+because the kit's slew limit of 2.5 ns lets one buffer drive a net across
+the top), setup repair and detailed placement. Timing is read at the slow
+corner with ideal clocks, the constraints' uncertainty and 5% derates.
 
 The flow reads the constraints with ``scan_en`` and ``test_mode`` free, so
 that paths of the shift mode are timed at the functional period too. The
@@ -234,52 +239,238 @@ placed design is also timed in the ``func`` and ``shift`` modes.
      - utilization
    * - ``mpa_part``
      - flow, func
-     - 0.936 ns
+     - 0.814 ns
      - 0
-     - -0.623 ns
-     - 31,715
-     - 496,928 um2
-     - 54.3%
+     - -0.625 ns
+     - 31,965
+     - 496,296 um2
+     - 54.2%
    * - ``mpa_part``
      - shift
-     - 10.870 ns
+     - 10.747 ns
      - 0
-     - -0.623 ns
+     - -0.625 ns
      -
      -
      -
    * - ``mpa_top``
-     - flow
-     - -0.476 ns
-     - -4.06 ns
-     - 0.197 ns
-     - 10,565
-     - 207,689 um2
+     - flow, func
+     - 0.683 ns
+     - 0
+     - 0.308 ns
+     - 10,419
+     - 204,869 um2
      - 61.9% (with partitions)
    * - ``mpa_top``
-     - func
-     - 0.090 ns
-     - 0
-     - 0.197 ns
-     -
-     -
-     -
-   * - ``mpa_top``
      - shift
-     - 15.523 ns
+     - 15.506 ns
      - 0
-     - 0.197 ns
+     - 0.308 ns
      -
      -
      -
 
 Hold is not repaired before the clock tree. The partition's hold misses are
 at the memories' inputs, whose hold time is about 0.9 ns at the slow corner.
-The top's misses in the flow's mode are all test paths timed at the
-functional period, from ``test_mode`` and ``scan_en`` into the partitions'
-``rst_n``, ``test_mode`` and scan enable trees. A trial global route finds no
-overflow in the partition and 9 tracks over in the top, at the edges of the
-mixer and butterfly regions.
+
+At the top, the drive bus runs from each partition pin through its port
+buffer to its port, and no later repair adds a cell to it. Any further cell
+would find a row only in a channel or a band, and the bus would leave in a
+detour. Hold at the drive ports is held by the partition's own margin.
+
+Clock tree
+----------
+
+Each level's tree is built from its clock ports by the stage script
+``flow/cts.tcl``. Leaf clusters hold at most 8 sinks within 60 um, because
+the kit's fan-out limit of 8 binds clock nets too. Skew is bounded at
+0.15 ns, so that the builder spends none of it on data paths, and clock
+gates are not copied. The builder chooses the spacing of its buffers. A
+fixed spacing of 150 um gave paths of 21 to 26 cells and 1.79 to 1.89 ns of
+latency in the partition, against 7 or 8 cells and 1.28 to 1.38 ns without
+it. A
+clock that is left with no tree, as one of ten registers or fewer can be, is
+given a buffer at its port.
+
+In the partition the three coarse gates (``u_path0.u_gate``,
+``u_path1.u_gate`` and ``u_corr.u_gate``) are first moved to the centre of
+the registers that each drives. The gate then starts its subtree in the
+middle of its branch and is reached early, and every port register stays on
+the ungated trunk. The top's gate ``u_mixer_gate`` is treated alike.
+
+At the top, each partition's ``clk`` pin is a sink whose latency inside the
+partition is read from the partition's timing view, so the trunk along the
+west strip reaches the partition pins early by that latency. The drive
+output registers inside the partitions then arrive with the top's own
+registers.
+
+After the tree the constraints are read again, so that the port budgets
+count from the new mean arrival. Setup is repaired with a margin of 0.05 ns
+and hold at the slow and fast corners together, with a margin of 0.1 ns in
+the partition, where the memories' hold times leave little for the wires,
+and 0.05 ns at the top. ``scan_en`` is buffered as a tree of fan-out 8 by
+the placement's repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, clock
+     - corner
+     - register latency
+     - spread
+     - clock gates reached at
+     - port registers from the mean
+   * - ``mpa_part``, ``clk``
+     - slow
+     - 1.152 to 1.318 ns, mean 1.245 ns
+     - 0.165 ns
+     - 0.357 to 0.485 ns
+     - 0.067 ns at most
+   * - ``mpa_part``, ``clk``
+     - fast
+     - 0.509 to 0.562 ns, mean 0.545 ns
+     - 0.053 ns
+     - 0.166 to 0.220 ns
+     - 0.025 ns at most
+   * - ``mpa_top``, ``clk``
+     - slow
+     - 1.728 to 1.882 ns, mean 1.820 ns
+     - 0.154 ns
+     - 0.856 ns
+     - 0.049 ns at most
+   * - ``mpa_top``, ``clk``
+     - fast
+     - 0.743 to 0.818 ns, mean 0.779 ns
+     - 0.076 ns
+     - 0.368 ns
+     - 0.028 ns at most
+   * - ``mpa_top``, ``pclk``
+     - slow
+     - 0.306 to 0.340 ns, mean 0.321 ns
+     - 0.033 ns
+     -
+     - 0.019 ns at most
+
+The partition pins of the top are reached at 0.550 to 0.561 ns at the slow
+corner. With 1.259 to 1.266 ns inside, the partitions' registers arrive at
+1.809 to 1.825 ns, within 0.010 ns of the top's mean, and within 0.016 ns
+at the fast corner. The flat insertion delay is therefore about 1.9 ns at
+the slow corner. The figures are those of ``reports/route_tree.rpt`` of each
+level, after routing.
+
+Routing
+-------
+
+Global routing derates Metal2 and Metal3, which also carry the pin access.
+The partition uses 0.65 on Metal2, 0.5 on Metal3 and 0.15 above. The top's
+logic crowds only at the edges of its regions, where many nets leave a
+packed region at once, so it uses 0.5 and 0.35 and gives each cell one free
+site on either side before the route. The top also places an
+``sg13g2_antennanp`` beside each partition input and beside each gate that a
+partition drives, because the partition's abstract carries no antenna
+figures. Timing is then repaired on the global routes, antennas are repaired
+with diodes at a ratio margin of 10%, and the design is routed globally
+afresh. Detailed routing starts only when no gcell edge is short of real
+tracks and the overflow over the derated capacity is at most 10 tracks.
+
+Plain fill cells (``sg13g2_fill_8`` to ``sg13g2_fill_1``) are placed before
+detailed routing. The kit's decap cells are not used, because they break
+rule M1.b. The partition routes on Metal1 to Metal5 and the top on Metal1 to
+TopMetal1. TopMetal2 carries only the top's supply straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - stage
+     - worst setup slack
+     - TNS
+     - worst hold slack
+     - overflow
+     - router violations
+     - cell area
+     - cells
+   * - ``mpa_part``
+     - clock tree
+     - 0.775 ns
+     - 0
+     - 0.100 ns
+     -
+     -
+     - 515,337 um2
+     - 33,221
+   * - ``mpa_part``
+     - global route
+     - 0.712 ns
+     - 0
+     - 0.093 ns
+     - 0
+     -
+     - 517,989 um2
+     - 33,590
+   * - ``mpa_part``
+     - detailed route
+     - 0.750 ns
+     - 0
+     - 0.089 ns
+     -
+     - 0
+     - 517,995 um2
+     - 33,591
+   * - ``mpa_top``
+     - clock tree
+     - 0.415 ns
+     - 0
+     - 0.050 ns
+     -
+     -
+     - 214,651 um2
+     - 11,120
+   * - ``mpa_top``
+     - global route
+     - 0.712 ns
+     - 0
+     - 0.054 ns
+     - 0
+     -
+     - 220,486 um2
+     - 12,141
+   * - ``mpa_top``
+     - detailed route
+     - 0.707 ns
+     - 0
+     - 0.050 ns
+     -
+     - 0
+     - 220,486 um2
+     - 12,141
+
+Slacks are those of the flow's mode at the slow and fast corners together,
+on estimated wires after the tree, on global routes, and on wires extracted
+with the kit's nominal rules after detailed routing. Cells exclude fill.
+Both levels end with no antenna violation.
+
+Layout and views
+----------------
+
+``scripts/layout_gds.py`` streams the routed DEF to GDS with KLayout and the
+kit's layer map, and fills each cell and memory with its layout from the
+kit's GDS. The map writes every pin on its metal's drawing and pin purposes
+with its label, so no pin shapes need to be copied. At the top the
+partition's own GDS fills the four partition instances.
+
+The views are written from the routed database. The abstract closes every
+layer that the partition uses, and on TopMetal1 only between its supply
+straps. Each corner's timing view and SPEF come from a session of their own,
+with the constraints less ``set_driving_cell``. The extraction uses the
+kit's nominal rules, with capacitance scaled by 1.12 at the slow corner and
+0.88 at the fast one. The top is built from these views, and ``make views``
+collects the GDS, abstract, timing views, netlist, SPEF and constraints of
+each level in ``build/handoff/LEVEL/``.
+
+Every stage depends on a content stamp of its scripts, settings, tool
+version and the database before it, so make redoes a stage only when one of
+these has changed.
 
 Checks
 ------

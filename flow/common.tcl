@@ -34,12 +34,28 @@ proc read_constraints {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
+# Behind the tree, an input delay with a reference pin turns an input port
+# that drives nothing (apb_penable, which the bridge does not need) into an
+# endpoint of its own. Such ports are taken off the list of unconstrained
+# endpoints, and every other warning still stops the flow.
 proc check_constraints {} {
   redirect_string_begin
   check_setup -verbose
   set messages [redirect_string_end]
   puts -nonewline $messages
-  if {[regexp -line {^Warning: There (is|are) } $messages]} {
+  set block [ord::get_db_block]
+  set rest {}
+  foreach {- group} [regexp -all -inline {(?n)^Warning: There (?:is|are) \d+ unconstrained endpoints?\.\n((?:  \S+\n?)+)} $messages] {
+    foreach name [split [string trim $group] \n] {
+      set bterm [$block findBTerm [string trim $name]]
+      if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT" || [llength [[$bterm getNet] getITerms]]} {
+        lappend rest [string trim $name]
+      }
+    }
+  }
+  set others [regexp -all -line -inline {^Warning: There (?:is|are) .*$} $messages]
+  set others [lsearch -all -inline -not -regexp $others {unconstrained endpoint}]
+  if {[llength $rest] || [llength $others]} {
     fail "check_setup is not clean"
   }
 }
@@ -50,6 +66,23 @@ proc load_stage {stage} {
   }
   read_db $::env(RESULTS_DIR)/$stage.odb
   read_constraints
+}
+
+# slow and fast corners in one session, for the stages from the clock tree on
+proc load_corners {stage {clock_tree 1}} {
+  define_corners slow fast
+  foreach lib $::env(LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
+  read_db $::env(RESULTS_DIR)/$stage.odb
+  set ::clock_tree_built $clock_tree
+  read_constraints
+  if {$clock_tree} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
 proc dbu {} {
@@ -288,4 +321,347 @@ proc fence {name box instances} {
   }
   puts [format "fence %s: %d cells in %.1f x %.1f um at (%.1f, %.1f)" $name [llength $instances] \
     [um [expr {$x1 - $x0}]] [um [expr {$y1 - $y0}]] [um $x0] [um $y0]]
+}
+
+# clock tree
+proc clock_gates {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command compare_names $found]
+}
+
+# Registers whose outputs reach the given nets through at most a few gates:
+# the launch registers of output ports.
+proc registers_driving {nets depth} {
+  set found {}
+  for {set level 0} {$level < $depth && [llength $nets]} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} {
+          continue
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isBlock]} {
+          continue
+        }
+        if {[$inst findITerm CLK] ne "NULL"} {
+          dict set found [$inst getName] $inst
+          continue
+        }
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return [dict values $found]
+}
+
+# clock arrival at one pin, midway between early and late, as at_mean_arrival
+# takes it
+proc clock_arrival_at {pin clock corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
+  set head "([get_name $clock] ^) r "
+  set at [string first $head $text]
+  if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+    return [expr {($early + $late) / 2}]
+  }
+  return ""
+}
+
+# whether a register's clock passes a clock gate on its way from the port
+proc behind_gate {inst} {
+  set iterm [$inst findITerm CLK]
+  for {set level 0} {$level < 64 && $iterm ne "NULL"} {incr level} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return 0
+    }
+    if {[[$driver getMaster] getName] eq "sg13g2_slgcp_1"} {
+      return 1
+    }
+    set iterm [$driver findITerm A]
+  }
+  return 0
+}
+
+proc port_registers {} {
+  set inputs {}
+  set outputs {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      if {[$bterm getName] ni {scan_en test_mode}} {
+        lappend inputs $net
+      }
+    } elseif {[$bterm getIoType] eq "OUTPUT" && ![string match scan_out* [$bterm getName]]} {
+      lappend outputs $net
+    }
+  }
+  set found {}
+  foreach inst [concat [registers_fed_by $inputs 4] [registers_driving $outputs 4]] {
+    dict set found [string map {\\ ""} [$inst getName]] $inst
+  }
+  return $found
+}
+
+# Latency of each clock at each corner: the registers' spread and mean, the
+# clock gates, the functional port registers against the mean (chain ends at
+# the scan outputs are left out), and at the top each partition's pin with
+# the latency inside it.
+proc report_clock_tree {name} {
+  set file $::env(REPORTS_DIR)/$name.rpt
+  set ports [port_registers]
+  set lines {}
+  dict for {clock pins} [clock_sinks] {
+    dict for {corner times} $pins {
+      set values [dict values $times]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      set worst 0.0
+      set worst_pin ""
+      set count 0
+      dict for {pin time} $times {
+        if {[dict exists $ports [string map {\\ ""} [get_name [$pin instance]]]]} {
+          incr count
+          if {abs($time - $mean) > abs($worst)} {
+            set worst [expr {$time - $mean}]
+            set worst_pin [get_full_name $pin]
+          }
+        }
+      }
+      lappend lines [format "%s %s: %d registers, latency min %.3f mean %.3f max %.3f ns, spread %.3f ns" \
+        $clock $corner [llength $values] [tcl::mathfunc::min {*}$values] $mean \
+        [tcl::mathfunc::max {*}$values] [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+      lappend lines [format "%s %s: %d port registers, farthest from the mean by %+.3f ns (%s)" \
+        $clock $corner $count $worst $worst_pin]
+      if {$corner eq [lindex [dict keys $pins] 0]} {
+        set gated 0
+        dict for {register inst} $ports {
+          incr gated [behind_gate $inst]
+        }
+        lappend lines "$clock: $gated port registers behind a clock gate"
+      }
+      foreach gate [clock_gates] {
+        set time [clock_arrival_at [get_pins [$gate getName]/CLK] [get_clocks $clock] $corner]
+        if {$time ne ""} {
+          lappend lines [format "%s %s: gate %s at %.3f ns" $clock $corner [$gate getName] $time]
+        }
+      }
+      foreach block [macros_of mpa_part] {
+        set pin [get_pins [$block getName]/clk]
+        set time [clock_arrival_at $pin [get_clocks $clock] $corner]
+        if {$time ne ""} {
+          set inside [block_clock_latency $pin $corner]
+          lappend lines [format "%s %s: partition %s pin at %.3f ns, %.3f ns inside, registers at %.3f ns (%+.3f from the top's mean)" \
+            $clock $corner [$block getName] $time $inside [expr {$time + $inside}] [expr {$time + $inside - $mean}]]
+        }
+      }
+    }
+  }
+  set out [open $file w]
+  puts $out [join $lines \n]
+  close $out
+  puts [join $lines \n]
+  redirect_file_append $file
+  puts ""
+  report_clock_latency -include_internal_latency
+  report_clock_skew
+  report_clock_skew -hold
+  redirect_file_end
+}
+
+# the registers that at_mean_arrival averages, for every clock and corner
+proc clock_sinks {} {
+  set found {}
+  foreach clock [all_clocks] {
+    set pins [::clock_arrival::sinks [get_name $clock]]
+    if {[dict size $pins]} {
+      dict set found [get_name $clock] $pins
+    }
+  }
+  return $found
+}
+
+# Latency inside a hardened block, midway between the clock tree arcs of its
+# timing view at that corner, at the clock's slew on the pin.
+proc block_clock_latency {pin corner} {
+  set master [[[ord::get_db_block] findInst [get_name [$pin instance]]] getMaster]
+  set files [expr {$corner eq "fast" ? $::env(FAST_LIB_FILES) : $::env(LIB_FILES)}]
+  set slew [get_property $pin slew_max_rise]
+  foreach file $files {
+    if {![string match "*/[$master getName]_*" $file]} {
+      continue
+    }
+    set in [open $file]
+    set text [read $in]
+    close $in
+    set times {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+      set pattern [string map [list KIND $kind] {timing_type : KIND;\s*cell_rise\(([\w]+)\) \{\s*values\("([-\d.,]+)"}]
+      if {![regexp $pattern $text - template values]} {
+        continue
+      }
+      set values [split $values ,]
+      set slews {0}
+      if {$template ne "scalar"} {
+        set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\) \{[^\}]*?index_1\("([-\d.,]+)"}]
+        regexp $pattern $text - slews
+        set slews [split $slews ,]
+      }
+      lappend times [interpolate $slews $values $slew]
+    }
+    if {[llength $times] == 2} {
+      return [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
+    }
+  }
+  return 0.0
+}
+
+proc interpolate {xs ys x} {
+  if {[llength $xs] < 2 || $x <= [lindex $xs 0]} {
+    return [lindex $ys 0]
+  }
+  for {set i 1} {$i < [llength $xs]} {incr i} {
+    set x1 [lindex $xs $i]
+    if {$x <= $x1 || $i == [llength $xs] - 1} {
+      set x0 [lindex $xs [expr {$i - 1}]]
+      set y0 [lindex $ys [expr {$i - 1}]]
+      set y1 [lindex $ys $i]
+      return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
+    }
+  }
+}
+
+# scan enable tree: levels, buffers, largest fanout and the enables reached
+proc report_scan_enable {} {
+  set net [[ord::get_db_block] findNet scan_en]
+  if {$net eq "NULL"} {
+    return
+  }
+  set nets [list $net]
+  set levels 0
+  set buffers 0
+  set widest 0
+  set enables 0
+  while {[llength $nets]} {
+    incr levels
+    set next {}
+    foreach net $nets {
+      set loads 0
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        incr loads
+        set inst [$load getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master]} {
+          incr buffers
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        } elseif {[[$load getMTerm] getName] in {SCE GATE}} {
+          incr enables
+        }
+      }
+      set widest [expr {max($widest, $loads)}]
+    }
+    set nets $next
+  }
+  puts "scan_en: $levels levels, $buffers buffers and inverters, largest fanout $widest, $enables scan and gate enables"
+}
+
+# Global route, returning the overflow of its final report against the
+# derated capacity and the count of gcell edges short of real tracks.
+proc route_globally {} {
+  with_output_to_variable text {
+    global_route -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/grt_congestion.rpt
+  }
+  puts -nonewline $text
+  set overflow ""
+  regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $text - overflow
+  if {$overflow eq ""} {
+    fail "global route gave no congestion report"
+  }
+  set short 0
+  foreach {- count} [regexp -all -inline {(\d+) edges short of tracks} $text] {
+    set short $count
+  }
+  puts "global route: overflow $overflow tracks over the derated capacity, $short gcell edges short of tracks"
+  return [list $overflow $short]
+}
+
+# wires as far as the stage knows them
+proc stage_parasitics {stage} {
+  switch -- $stage {
+    cts {
+      estimate_parasitics -placement
+    }
+    grt {
+      estimate_parasitics -global_routing
+    }
+    default {
+      extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+    }
+  }
+}
+
+# The drive bus at the top runs from a partition's output through one port
+# buffer to its port, and repair adds nothing to it. The partitions stand
+# against a narrow column of rows at the east edge of the core, which holds
+# the port buffers, and any further cell would find a row only in a channel
+# or a band and send the bus on a detour. The partition's own output
+# register and hold margin drive the port.
+proc keep_block_outputs {} {
+  set kept 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set nets [list $net]
+    set driver [net_driver $net]
+    if {$driver ne "" && ![[$driver getMaster] isBlock] && [$driver findITerm A] ne "NULL"} {
+      set input [[$driver findITerm A] getNet]
+      if {$input ne "NULL"} {
+        lappend nets $input
+        set driver [net_driver $input]
+      }
+    }
+    if {$driver ne "" && [[$driver getMaster] isBlock]} {
+      foreach kept_net $nets {
+        $kept_net setDoNotTouch 1
+      }
+      incr kept
+    }
+  }
+  if {$kept} {
+    puts "kept $kept nets from partition outputs to ports free of further cells"
+  }
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
 }

@@ -42,7 +42,8 @@ set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
 set aspect $::env(TOP_ASPECT)
 set least_band $::env(TOP_BAND)
 set least_strip $::env(TOP_STRIP)
-set die_width [expr {max($part_width + $least_strip + 2 * $margin_x,
+set column $::env(TOP_PORT_COLUMN)
+set die_width [expr {max($part_width + $column + $least_strip + 2 * $margin_x,
   ($stack + 2 * $least_band + 2 * $margin_y) / $aspect)}]
 while {1} {
   set core_width [expr {ceil(($die_width - 2 * $margin_x) / $site_width) * $site_width}]
@@ -60,7 +61,7 @@ set core_right [expr {$margin_x + $core_width}]
 set core_bottom $margin_y
 set core_top [expr {$margin_y + $core_height}]
 set band [expr {floor(($core_height - $stack) / 2 / $row_height) * $row_height}]
-set strip [expr {$core_width - $part_width - $halo}]
+set strip [expr {$core_width - $part_width - $column - $halo}]
 puts [format "outline: own logic %.0f um2 at target, partitions %.2f x %.2f um, core %.2f x %.2f um, die %.2f x %.2f um, strip %.1f um, bands %.1f um, channels %.2f um" \
   $logic_area $part_width $part_height $core_width $core_height $die_width $die_height $strip $band $channel]
 
@@ -77,7 +78,9 @@ make_tracks TopMetal2
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # partitions stacked on the east edge, u_part0 at the north
-set part_left [expr {$core_right - $part_width}]
+# A column of rows between the stack and the east edge of the core holds the
+# drive bus's port buffers, each level with its partition pin.
+set part_left [expr {floor(($core_right - $column - $part_width) / $site_width) * $site_width}]
 set y [expr {$core_top - $band}]
 foreach part $partitions {
   set y [expr {$y - $part_height}]
@@ -158,7 +161,17 @@ proc band_fence {name instances bottom top} {
   fence $name [list $left $bottom [expr {$left + $width}] $top] $instances
 }
 
-band_fence bridge [instances_matching u_bridge.*] $stack_top $core_top
+# The bridge keeps a copy of the cfg_ request registers for each partition.
+# They stay out of the band, so that each copy can settle toward its own
+# partition's pins and the four request buses do not all leave the band
+# through the bottom of one small region.
+set bridge {}
+foreach inst [instances_matching u_bridge.*] {
+  if {![string match u_bridge.u_cfg_master.cfg_* [$inst getName]]} {
+    lappend bridge $inst
+  }
+}
+band_fence bridge $bridge $stack_top $core_top
 
 set head {}
 foreach inst [concat [instances_matching u_monitor.*] [instances_matching u_dwell.*]] {

@@ -2,7 +2,8 @@
 flow_default_goal := $(.DEFAULT_GOAL)
 
 FLOW_LEVELS := mpa_part mpa_top
-FLOW_STAGES := floorplan scan pdn place
+FLOW_STAGES := floorplan scan pdn place cts grt route
+FLOW_STAMPS := build/stamps
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 FLOW_MEMORIES := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
@@ -18,24 +19,34 @@ build/flow_views/%.lib: $(PLATFORM_DIR)/lib/%.lib
 	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@
 
 FLOW_MEMORY_LIBS = $(foreach memory,$(FLOW_MEMORIES),build/flow_views/$(memory)_$(call FLOW_MEMORY_CORNER,$(1)).lib)
+FLOW_CHECK_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+FLOW_CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+FLOW_LAYER_MAP = $(PLATFORM_DIR)/sg13g2.map
+FLOW_GDS = python3 scripts/layout_gds.py
 
 # partition
 mpa_part_NETLIST ?= build/mpa_part/synth/netlist.v
 mpa_part_SDC := constraints/mpa_part.sdc
 mpa_part_LEFS := $(foreach memory,$(FLOW_MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)
 mpa_part_LIBS := $(call FLOW_CELL_LIB,slow_1p08V_125C) $(call FLOW_MEMORY_LIBS,slow_1p08V_125C)
+mpa_part_FAST_LIBS := $(call FLOW_CELL_LIB,fast_1p32V_m40C) $(call FLOW_MEMORY_LIBS,fast_1p32V_m40C)
+mpa_part_GDS := $(foreach memory,$(FLOW_MEMORIES),$(PLATFORM_DIR)/gds/$(memory).gds)
 mpa_part_SCAN_CHAINS := clk 0 8
 mpa_part_MIN_ROUTING_LAYER := Metal2
 mpa_part_MAX_ROUTING_LAYER := Metal5
+mpa_part_SUPPLY_PIN_LAYER := TopMetal1
 
-# top, with the partition from its placed views
+# top, with the partition from its routed views
 mpa_top_NETLIST ?= build/mpa_top/synth/netlist.v
 mpa_top_SDC := constraints/mpa_top.sdc
 mpa_top_LEFS := build/mpa_part/views/mpa_part.lef
 mpa_top_LIBS := $(call FLOW_CELL_LIB,slow_1p08V_125C) build/mpa_part/views/mpa_part_slow_1p08V_125C.lib
+mpa_top_FAST_LIBS := $(call FLOW_CELL_LIB,fast_1p32V_m40C) build/mpa_part/views/mpa_part_fast_1p32V_m40C.lib
+mpa_top_GDS := build/mpa_part/final.gds
 mpa_top_SCAN_CHAINS := clk 32 4 pclk 36 1
 mpa_top_MIN_ROUTING_LAYER := Metal2
 mpa_top_MAX_ROUTING_LAYER := TopMetal1
+mpa_top_SUPPLY_PIN_LAYER :=
 
 # floorplan
 FLOW_UTILIZATION := 53
@@ -48,12 +59,43 @@ FLOW_TOP_BAND := 100
 FLOW_TOP_STRIP := 200
 FLOW_TOP_REGION_FILL := 0.5
 FLOW_TOP_BEAM_PIN_PITCH := 2
+FLOW_TOP_PORT_COLUMN := 30
 
 # placement
 FLOW_PLACE_DENSITY := 0.65
 FLOW_GPL_TIMING_DRIVEN := 1
 FLOW_PLACE_REPAIR_TIMING := 1
 FLOW_MAX_WIRE_LENGTH := 600
+
+# clock tree and repair
+FLOW_CTS_CLUSTER_SIZE := 8
+FLOW_CTS_CLUSTER_DIAMETER := 60
+FLOW_CTS_MAX_SKEW := 0.15
+FLOW_CTS_ROOT_BUFFER := sg13g2_buf_8
+FLOW_SETUP_MARGIN := 0.05
+
+# The partition keeps 0.1 ns of hold in hand because its memories' hold
+# times (up to 1.4 ns at the slow corner) leave little for the wires to
+# eat. The top has no memories and keeps half as much.
+mpa_part_HOLD_MARGIN := 0.1
+mpa_top_HOLD_MARGIN := 0.05
+
+# routing
+# Metal2 and Metal3 are derated most because they also carry the pin
+# access. The top's logic sits at half the partition's density, and its
+# crowding is at the edges of the regions, where the full derating leaves
+# the global route short of tracks that detailed routing still has.
+mpa_part_LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+mpa_top_LAYER_ADJUSTMENTS := Metal2 0.5 Metal3 0.35 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
+FLOW_GRT_OVERFLOW_LIMIT := 10
+mpa_part_CELL_PADDING := 0
+mpa_top_CELL_PADDING := 1
+FLOW_DETAIL_MIN_LAYER := Metal1
+FLOW_ANTENNA_CELL := sg13g2_antennanp
+FLOW_ANTENNA_MARGIN := 10
+FLOW_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+FLOW_RCX_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+FLOW_RC_SCALES := slow 1.12 typ 1.0 fast 0.88
 
 flow_environment = \
 	DESIGN_NAME=$(1) \
@@ -62,6 +104,7 @@ flow_environment = \
 	SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	ADDITIONAL_LEFS="$($(1)_LEFS)" \
 	LIB_FILES="$($(1)_LIBS)" \
+	FAST_LIB_FILES="$($(1)_FAST_LIBS)" \
 	SYNTH_NETLIST_FILES=$($(1)_NETLIST) \
 	SDC_FILE=$($(1)_SDC) \
 	RESULTS_DIR=build/$(1) \
@@ -77,6 +120,7 @@ flow_environment = \
 	TOP_STRIP=$(FLOW_TOP_STRIP) \
 	TOP_REGION_FILL=$(FLOW_TOP_REGION_FILL) \
 	TOP_BEAM_PIN_PITCH=$(FLOW_TOP_BEAM_PIN_PITCH) \
+	TOP_PORT_COLUMN=$(FLOW_TOP_PORT_COLUMN) \
 	MIN_ROUTING_LAYER=$($(1)_MIN_ROUTING_LAYER) \
 	MAX_ROUTING_LAYER=$($(1)_MAX_ROUTING_LAYER) \
 	IO_PLACER_H=Metal3 \
@@ -85,71 +129,137 @@ flow_environment = \
 	GPL_TIMING_DRIVEN=$(FLOW_GPL_TIMING_DRIVEN) \
 	PLACE_REPAIR_TIMING=$(FLOW_PLACE_REPAIR_TIMING) \
 	MAX_WIRE_LENGTH=$(FLOW_MAX_WIRE_LENGTH) \
-	SCAN_CHAINS="$($(1)_SCAN_CHAINS)"
+	SCAN_CHAINS="$($(1)_SCAN_CHAINS)" \
+	CTS_CLUSTER_SIZE=$(FLOW_CTS_CLUSTER_SIZE) \
+	CTS_CLUSTER_DIAMETER=$(FLOW_CTS_CLUSTER_DIAMETER) \
+	CTS_MAX_SKEW=$(FLOW_CTS_MAX_SKEW) \
+	CTS_ROOT_BUFFER=$(FLOW_CTS_ROOT_BUFFER) \
+	SETUP_MARGIN=$(FLOW_SETUP_MARGIN) \
+	HOLD_MARGIN=$($(1)_HOLD_MARGIN) \
+	LAYER_ADJUSTMENTS="$($(1)_LAYER_ADJUSTMENTS)" \
+	CELL_PADDING=$($(1)_CELL_PADDING) \
+	GRT_OVERFLOW_LIMIT=$(FLOW_GRT_OVERFLOW_LIMIT) \
+	DETAIL_MIN_LAYER=$(FLOW_DETAIL_MIN_LAYER) \
+	ANTENNA_CELL=$(FLOW_ANTENNA_CELL) \
+	ANTENNA_MARGIN=$(FLOW_ANTENNA_MARGIN) \
+	FILL_CELLS="$(FLOW_FILL_CELLS)" \
+	RCX_RULES=$(FLOW_RCX_RULES) \
+	RC_SCALES="$(FLOW_RC_SCALES)" \
+	SUPPLY_PIN_LAYER="$($(1)_SUPPLY_PIN_LAYER)"
 
 # $(call flow_run,LEVEL,LOG,SCRIPT[,MORE VARIABLES])
 flow_run = echo "flow: $(1) $(2)" && mkdir -p build/$(1)/logs && \
 	$(call flow_environment,$(1)) $(4) $(PNR) $(3) > build/$(1)/logs/$(2).log 2>&1 || \
 	{ tail -n 30 build/$(1)/logs/$(2).log; exit 1; }
 
+# Each stage depends on a content stamp of its scripts, settings, tool
+# version and the database before it, so a stage is redone when one of these
+# changes, not when a date moves.
+flow_settings = '$(PNR_VERSION) $(call flow_environment,$(1))'
+flow_common = flow/common.tcl $$($(1)_SDC) /opt/signoff/sdc.tcl $$($(1)_LEFS) $$($(1)_LIBS) $$($(1)_FAST_LIBS)
+
+# $(call flow_stage,LEVEL,STAGE,SCRIPT,MORE SCRIPTS,DATABASE BEFORE)
+define flow_stage
+$(FLOW_STAMPS)/$(1).$(2): $(5) $$($(1)_LEFS) $$($(1)_LIBS) $$($(1)_FAST_LIBS) FORCE
+	@$$(STAMP) $$@ --text $(call flow_settings,$(1)) $(3) $(4) $(5) $(call flow_common,$(1))
+
+build/$(1)/$(2).odb: $(FLOW_STAMPS)/$(1).$(2)
+	@$$(call flow_run,$(1),$(2),$(3))
+endef
+
 define flow_level
-build/$(1)/floorplan.odb: flow/floorplan_$(1).tcl flow/common.tcl flow/scan.tcl flow/flow.mk $$($(1)_NETLIST) $$($(1)_SDC) $$($(1)_LEFS) $$($(1)_LIBS)
-	@$$(call flow_run,$(1),floorplan,flow/floorplan_$(1).tcl)
-
-build/$(1)/scan.odb: build/$(1)/floorplan.odb flow/scan_replace.tcl flow/scan.tcl flow/common.tcl
-	@$$(call flow_run,$(1),scan,flow/scan_replace.tcl)
-
-build/$(1)/pdn.odb: build/$(1)/scan.odb flow/pdn_$(1).tcl flow/common.tcl
-	@$$(call flow_run,$(1),pdn,flow/pdn_$(1).tcl)
-
-build/$(1)/place.odb: build/$(1)/pdn.odb flow/place.tcl flow/scan.tcl flow/common.tcl
-	@$$(call flow_run,$(1),place,flow/place.tcl)
+$(call flow_stage,$(1),floorplan,flow/floorplan_$(1).tcl,flow/scan.tcl,$$($(1)_NETLIST))
+$(call flow_stage,$(1),scan,flow/scan_replace.tcl,flow/scan.tcl,build/$(1)/floorplan.odb)
+$(call flow_stage,$(1),pdn,flow/pdn_$(1).tcl,,build/$(1)/scan.odb)
+$(call flow_stage,$(1),place,flow/place.tcl,flow/scan.tcl,build/$(1)/pdn.odb)
+$(call flow_stage,$(1),cts,flow/cts.tcl,,build/$(1)/place.odb)
+$(call flow_stage,$(1),grt,flow/grt.tcl,,build/$(1)/cts.odb)
+$(call flow_stage,$(1),route,flow/route.tcl,,build/$(1)/grt.odb)
 
 build/$(1)/logs/congestion.log: build/$(1)/place.odb flow/congestion.tcl flow/common.tcl
 	@$$(call flow_run,$(1),congestion,flow/congestion.tcl)
 
-build/$(1)/place.png: build/$(1)/place.odb flow/picture.tcl
-	@echo "flow: $(1) picture"
-	@$(call flow_environment,$(1)) PICTURE_DEF=build/$(1)/place.def PICTURE_PNG=$$@ \
-		$$(OPENROAD) flow/picture.tcl > build/$(1)/logs/picture.log 2>&1
+# pictures
+build/$(1)/%.png: build/$(1)/%.odb flow/picture.tcl
+	@echo "flow: $(1) picture $$*"
+	@$(call flow_environment,$(1)) PICTURE_DEF=build/$(1)/$$*.def PICTURE_PNG=$$@ \
+		$$(OPENROAD) flow/picture.tcl > build/$(1)/logs/picture_$$*.log 2>&1
 
-build/$(1)/reports/place_%.rpt: build/$(1)/place.odb flow/timing.tcl flow/common.tcl
-	@$$(call flow_run,$(1),timing_$$*,flow/timing.tcl,TIMING_STAGE=place SIGNOFF_MODE=$$*)
+# timing of a stage in one mode
+build/$(1)/reports/%_func.rpt build/$(1)/reports/%_shift.rpt: build/$(1)/%.odb flow/timing.tcl flow/common.tcl
+	@$$(call flow_run,$(1),timing_$$*_func,flow/timing.tcl,TIMING_STAGE=$$* SIGNOFF_MODE=func)
+	@$$(call flow_run,$(1),timing_$$*_shift,flow/timing.tcl,TIMING_STAGE=$$* SIGNOFF_MODE=shift)
+
+# GDS, the cells' and memories' layouts merged into the routed DEF
+$(FLOW_STAMPS)/$(1).gds: build/$(1)/route.odb $$($(1)_GDS) FORCE
+	@$$(STAMP) $$@ --text $(call flow_settings,$(1)) scripts/layout_gds.py build/$(1)/route.def \
+		$$($(1)_LEFS) $$($(1)_GDS) $(FLOW_CELL_GDS) $(FLOW_LAYER_MAP)
+
+build/$(1)/final.gds: $(FLOW_STAMPS)/$(1).gds
+	@echo "flow: $(1) gds"
+	@$(FLOW_GDS) --def build/$(1)/route.def --top $(1) --out $$@ \
+		--lef $(FLOW_CHECK_LEFS) $$($(1)_LEFS) --gds $(FLOW_CELL_GDS) $$($(1)_GDS) \
+		--map $(FLOW_LAYER_MAP) > build/$(1)/logs/gds.log 2>&1 || { tail -n 30 build/$(1)/logs/gds.log; exit 1; }
+
+# views of the routed level
+# Each corner's timing view and parasitics are written in a session of its
+# own, from the constraints without set_driving_cell, so that no corner
+# borrows another's delays and no arc carries the driver of the clock port.
+build/$(1)/views/$(1).sdc: $$($(1)_SDC)
+	mkdir -p $$(@D)
+	grep -v set_driving_cell $$< > $$@
+
+$(FLOW_STAMPS)/$(1).views: build/$(1)/route.odb build/$(1)/views/$(1).sdc FORCE
+	@$$(STAMP) $$@ --text $(call flow_settings,$(1)) flow/views.tcl flow/common.tcl build/$(1)/route.odb \
+		build/$(1)/views/$(1).sdc $(foreach corner,$(FLOW_CORNERS),$(call FLOW_CELL_LIB,$(corner)))
+
+build/$(1)/views/$(1).lef build/$(1)/views/$(1).v &: $(FLOW_STAMPS)/$(1).views
+	@$$(call flow_run,$(1),views_lef,flow/views.tcl,VIEWS_LEF=build/$(1)/views/$(1).lef \
+		VIEWS_NETLIST=build/$(1)/views/$(1).v SDC_FILE=build/$(1)/views/$(1).sdc)
 
 $(foreach stage,$(FLOW_STAGES),$(1)-$(stage)): $(1)-%: build/$(1)/%.odb
-$(1)-timing: build/$(1)/reports/place_func.rpt build/$(1)/reports/place_shift.rpt
-
+$(1)-timing: build/$(1)/reports/place_func.rpt
+$(1)-timing-route: build/$(1)/reports/route_func.rpt
 $(1)-congestion: build/$(1)/logs/congestion.log
 $(1)-picture: build/$(1)/place.png
+$(1)-gds: build/$(1)/final.gds build/$(1)/route.png
+$(1)-views: build/$(1)/views/$(1).lef $(foreach corner,$(FLOW_CORNERS),build/$(1)/views/$(1)_$(corner).lib)
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
-# partition views for the top
-# Each corner's timing view is written in a session of its own, from the
-# constraints without set_driving_cell, so that no corner borrows another's
-# delays and no arc carries the driver of the clock port.
-build/mpa_part/views/mpa_part.sdc: $(mpa_part_SDC)
-	mkdir -p $(@D)
-	grep -v set_driving_cell $< > $@
-
-build/mpa_part/views/mpa_part.lef: build/mpa_part/place.odb flow/views.tcl flow/common.tcl build/mpa_part/views/mpa_part.sdc
-	@$(call flow_run,mpa_part,views_lef,flow/views.tcl,VIEWS_LEF=$@ SDC_FILE=build/mpa_part/views/mpa_part.sdc)
-
+# $(call flow_view,LEVEL,CORNER)
 define flow_view
-build/mpa_part/views/mpa_part_$(1).lib: build/mpa_part/place.odb flow/views.tcl flow/common.tcl \
-		build/mpa_part/views/mpa_part.sdc $(call FLOW_CELL_LIB,$(1)) $(call FLOW_MEMORY_LIBS,$(1))
-	@$$(call flow_run,mpa_part,views_$(1),flow/views.tcl,VIEWS_LIB=$$@ VIEWS_CORNER=$(1) \
-		LIB_FILES="$(call FLOW_CELL_LIB,$(1)) $(call FLOW_MEMORY_LIBS,$(1))" SDC_FILE=build/mpa_part/views/mpa_part.sdc)
+build/$(1)/views/$(1)_$(2).lib build/$(1)/views/$(1)_$(2).spef &: $(FLOW_STAMPS)/$(1).views \
+		$(call FLOW_CELL_LIB,$(2)) $$(call $(1)_CORNER_LIBS,$(2))
+	@$$(call flow_run,$(1),views_$(2),flow/views.tcl,VIEWS_LIB=build/$(1)/views/$(1)_$(2).lib \
+		VIEWS_SPEF=build/$(1)/views/$(1)_$(2).spef VIEWS_CORNER=$(2) \
+		LIB_FILES="$(call FLOW_CELL_LIB,$(2)) $$(call $(1)_CORNER_LIBS,$(2))" SDC_FILE=build/$(1)/views/$(1).sdc)
 endef
 
-$(foreach corner,$(FLOW_CORNERS),$(eval $(call flow_view,$(corner))))
+mpa_part_CORNER_LIBS = $(call FLOW_MEMORY_LIBS,$(1))
+mpa_top_CORNER_LIBS = build/mpa_part/views/mpa_part_$(1).lib
 
-mpa_part-views: build/mpa_part/views/mpa_part.lef $(foreach corner,$(FLOW_CORNERS),build/mpa_part/views/mpa_part_$(corner).lib)
+$(foreach level,$(FLOW_LEVELS),$(foreach corner,$(FLOW_CORNERS),$(eval $(call flow_view,$(level),$(corner)))))
+
+# hand-off views
+FLOW_HANDOFF_VIEWS = final.gds views/$(1).lef views/$(1).v \
+	$(foreach corner,$(FLOW_CORNERS),views/$(1)_$(corner).lib views/$(1)_$(corner).spef)
+
+define flow_handoff
+build/handoff/$(1)/.done: $(addprefix build/$(1)/,$(call FLOW_HANDOFF_VIEWS,$(1))) $$($(1)_SDC)
+	rm -rf $$(@D)
+	mkdir -p $$(@D)
+	cp build/$(1)/final.gds $$(@D)/$(1).gds
+	cp $(addprefix build/$(1)/views/,$(notdir $(filter-out final.gds,$(call FLOW_HANDOFF_VIEWS,$(1))))) $$(@D)/
+	cp $$($(1)_SDC) $$(@D)/$(1).sdc
+	touch $$@
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_handoff,$(level))))
 
 # checks
 FLOW_CHECK = python3 scripts/check_floorplan.py
-FLOW_CHECK_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
 check-floorplan-mpa_part: build/mpa_part/place.odb
 	$(FLOW_CHECK) --def build/mpa_part/place.def --level partition --lef $(FLOW_CHECK_LEFS) $(mpa_part_LEFS) \
@@ -159,13 +269,16 @@ check-floorplan-mpa_part: build/mpa_part/place.odb
 check-floorplan-mpa_top: build/mpa_top/place.odb
 	$(FLOW_CHECK) --def build/mpa_top/place.def --level top --lef $(FLOW_CHECK_LEFS) $(mpa_top_LEFS) \
 		--margin $(FLOW_CORE_MARGIN) --halo $(FLOW_MACRO_HALO) --max-layer $(mpa_top_MAX_ROUTING_LAYER) \
-		--channel $(FLOW_PARTITION_CHANNEL) --aspect $(FLOW_TOP_ASPECT)
+		--channel $(FLOW_PARTITION_CHANNEL) --aspect $(FLOW_TOP_ASPECT) --port-column $(FLOW_TOP_PORT_COLUMN)
 
 check-floorplan: check-floorplan-mpa_part check-floorplan-mpa_top
 
 layout-place: $(foreach level,$(FLOW_LEVELS),$(level)-place $(level)-timing $(level)-picture)
+layout: $(foreach level,$(FLOW_LEVELS),$(level)-gds)
+views: $(foreach level,$(FLOW_LEVELS),build/handoff/$(level)/.done)
 
-.PHONY: $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES) congestion picture timing,$(level)-$(stage))) \
-	mpa_part-views check-floorplan check-floorplan-mpa_part check-floorplan-mpa_top layout-place
+.PHONY: $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES) congestion picture timing timing-route gds views,$(level)-$(stage))) \
+	check-floorplan check-floorplan-mpa_part check-floorplan-mpa_top layout-place layout views
+.PRECIOUS: build/%.odb build/%.png
 
 .DEFAULT_GOAL := $(flow_default_goal)

@@ -32,6 +32,13 @@ if {$stitched != $scan_flops} {
   fail "$stitched of $scan_flops scan flops stitched"
 }
 
+# port buffers
+# Every port that switches meets a buffer first, so that the level above
+# sees one known load or driver. At the top the drive bus then keeps to
+# that buffer alone.
+buffer_ports -inputs -outputs
+keep_block_outputs
+
 # repair and legalize
 # Long nets are also cut for length, because the kit's slew limit of 2.5 ns
 # lets a single buffer drive a net across the whole top.

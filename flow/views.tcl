@@ -1,11 +1,8 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage place
-estimate_parasitics -placement
-
-# The abstract closes every layer that the partition uses. On TopMetal1 that
-# would also cover its own supply pins, where the top's grid must land, so
-# that layer is closed only between and around the pin straps.
+# The abstract closes every layer that the level uses. On the supply pin
+# layer that would also cover its own supply pins, where the level above
+# must land, so that layer is closed only between and around the pin straps.
 proc open_supply_pins {lef_file layer} {
   set in [open $lef_file]
   set text [read $in]
@@ -50,10 +47,45 @@ proc open_supply_pins {lef_file layer} {
   close $out
 }
 
+# abstract and netlist
 if {[info exists ::env(VIEWS_LEF)]} {
+  read_db $::env(RESULTS_DIR)/route.odb
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS_LEF)
-  open_supply_pins $::env(VIEWS_LEF) TopMetal1
+  if {$::env(SUPPLY_PIN_LAYER) ne ""} {
+    open_supply_pins $::env(VIEWS_LEF) $::env(SUPPLY_PIN_LAYER)
+  }
+  write_verilog $::env(VIEWS_NETLIST)
 }
+
+# timing view and parasitics of one corner
+# The rules are nominal. Capacitance is scaled by the spread that sign-off
+# takes for the kit's other rule sets (1.12 at the slow corner, 0.88 at the
+# fast one), so the view and the SPEF see the wires that sign-off will.
 if {[info exists ::env(VIEWS_LIB)]} {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
+  read_db $::env(RESULTS_DIR)/route.odb
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set nominal $::env(VIEWS_SPEF).nominal
+  write_spef $nominal
+  set scale [dict get $::env(RC_SCALES) [lindex [split $::env(VIEWS_CORNER) _] 0]]
+  set in [open $nominal]
+  set text [read $in]
+  close $in
+  file delete $nominal
+  if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text]} {
+    fail "no capacitance unit in the extracted parasitics"
+  }
+  set out [open $::env(VIEWS_SPEF) w]
+  puts -nonewline $out $text
+  close $out
+  read_spef $::env(VIEWS_SPEF)
+
+  report_stage views_$::env(VIEWS_CORNER)
   write_timing_model -library_name ${design}_$::env(VIEWS_CORNER) $::env(VIEWS_LIB)
 }

@@ -216,6 +216,7 @@ def main():
     parser.add_argument("--max-layer", required=True)
     parser.add_argument("--channel", type=float)
     parser.add_argument("--aspect", type=float)
+    parser.add_argument("--port-column", type=float, default=0.0, help="width of the port buffer column east of the partitions, in um")
     args = parser.parse_args()
 
     macros, layers, sites = read_lef(args.lef)
@@ -322,8 +323,8 @@ def main():
             if a[1] - b[3] > MAX_CHANNEL:
                 misses.append(f"the channel between {upper} and {lower} is {a[1] - b[3]:.1f} um")
         for name, box in parts:
-            if core[2] - box[2] > 1.0:
-                misses.append(f"{name} does not reach the east edge of the core")
+            if core[2] - box[2] > args.port_column + 1.0:
+                misses.append(f"{name} stands {core[2] - box[2]:.1f} um from the east edge of the core")
 
     # scan
     chains = {"partition": {"clk": (0, PARTITION_CHAINS)}, "top": TOP_CHAINS}[args.level]

@@ -1,6 +1,11 @@
 include = "signoff/mpa_part.limits.toml"
 design = "designs/mpa_part.json"
 
+[files]
+synth = "build/mpa_part/synth/netlist.v"
+def = "build/mpa_part/route.def"
+gds = "build/mpa_part/final.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mpa_part.sdc"]

@@ -1,6 +1,11 @@
 include = "signoff/mpa_top.limits.toml"
 design = "design.json"
 
+[files]
+synth = "build/mpa_top/synth/netlist.v"
+def = "build/mpa_top/route.def"
+gds = "build/mpa_top/final.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mpa_top.sdc"]

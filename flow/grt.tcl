@@ -1,0 +1,95 @@
+source [file join [file dirname [info script]] common.tcl]
+
+load_corners cts
+keep_block_outputs
+
+# antenna cells at the partitions
+# The partition's abstract has no antenna figures, so a long top-level net
+# into one of its inputs, or from one of its outputs into a gate, can break
+# the rule inside the partition's layout unseen. A diode beside each such
+# pin stands in for the figures.
+set diodes 0
+set diode_master [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
+foreach block [macros_of mpa_part] {
+  foreach iterm [$block getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set targets [list $iterm]
+    } else {
+      set targets {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          lappend targets $load
+        }
+      }
+    }
+    foreach target $targets {
+      set box [$target getBBox]
+      set diode [odb::dbInst_create [ord::get_db_block] $diode_master \
+        "antenna_[incr diodes]"]
+      $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      $diode setPlacementStatus PLACED
+      set kept [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      [$diode findITerm A] connect $net
+      $net setDoNotTouch $kept
+    }
+  }
+}
+if {$diodes} {
+  puts "antenna cells at the partitions: $diodes"
+  global_connect
+  detailed_placement
+}
+
+# padding
+# The top's crowding is at the edges of its placement regions, where many
+# nets leave a packed region at once. A free site beside each cell there
+# leaves room for the pin access.
+if {$::env(CELL_PADDING) > 0} {
+  set_placement_padding -global -left $::env(CELL_PADDING) -right $::env(CELL_PADDING)
+  detailed_placement
+}
+
+# global route
+set top [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+  if {[[[ord::get_db_tech] findLayer $layer] getRoutingLevel] <= $top} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+route_globally
+
+# repair on the global routes
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental
+
+# antennas
+repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+global_connect
+detailed_placement
+check_placement -verbose
+check_macros
+check_supplies
+
+# A fresh route after the diodes gives the guides and the overflow that
+# detailed routing starts from.
+lassign [route_globally] overflow short
+set out [open $::env(REPORTS_DIR)/grt_overflow.rpt w]
+puts $out "$overflow $short"
+close $out
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.rpt
+
+estimate_parasitics -global_routing
+report_clock_tree grt_tree
+check_constraints
+save_stage grt
