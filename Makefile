@@ -8,14 +8,14 @@ STAMPS = build/stamps
 
 # sources
 PKG = rtl/mpa_pkg.sv
-PART_RTL = $(addprefix rtl/,mpa_part.sv part_regs.sv cfg_loader.sv path_eq.sv correlator.sv acc_ctrl.sv)
+PART_RTL = $(addprefix rtl/,mpa_part.sv part_regs.sv cfg_loader.sv path_eq.sv correlator.sv acc_ctrl.sv check_arm.sv)
 TOP_RTL = $(filter-out $(PKG) $(PART_RTL),$(wildcard rtl/*.sv))
 IHP_WRAPPERS = $(sort $(wildcard rtl/ihp/*.sv))
 SKY130_WRAPPERS = $(sort $(wildcard rtl/sky130/*.sv))
 
 # files of each level's synthesis; the top reads the partition as a black box
 FILES_mpa_part = $(PKG) $(PART_RTL) $(IHP_WRAPPERS)
-FILES_mpa_top = $(PKG) $(TOP_RTL) rtl/mpa_part.sv $(IHP_WRAPPERS)
+FILES_mpa_top = $(PKG) $(TOP_RTL) rtl/check_arm.sv rtl/mpa_part.sv $(IHP_WRAPPERS)
 FILES_mpa_top_sky130 = $(PKG) $(TOP_RTL) $(PART_RTL) $(SKY130_WRAPPERS)
 LEVELS = mpa_part mpa_top mpa_top_sky130
 

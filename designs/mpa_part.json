@@ -2,6 +2,7 @@
   "top": "mpa_part",
   "files": [
     "rtl/mpa_pkg.sv",
+    "rtl/check_arm.sv",
     "rtl/path_eq.sv",
     "rtl/correlator.sv",
     "rtl/acc_ctrl.sv",
@@ -29,6 +30,7 @@
   "bench": {
     "top": "mpa_tb",
     "files": [
+      "rtl/check_arm.sv",
       "rtl/sample_input.sv",
       "rtl/mix_stage12.sv",
       "rtl/mix_stage3.sv",

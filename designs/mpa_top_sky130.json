@@ -2,6 +2,7 @@
   "top": "mpa_top",
   "files": [
     "rtl/mpa_pkg.sv",
+    "rtl/check_arm.sv",
     "rtl/path_eq.sv",
     "rtl/correlator.sv",
     "rtl/acc_ctrl.sv",

@@ -281,8 +281,17 @@ module acc_ctrl (
     end
   end
 
+  // assertions start once this unit has been through its reset
+  logic checks_armed;
+
+  check_arm u_check_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (checks_armed)
+  );
+
   // checks
-  snapshot_spacing: assert property (@(posedge clk) disable iff (!rst_n) snap_valid |-> !dump_busy);
-  one_memory_access: assert property (@(posedge clk) disable iff (!rst_n) !(read_now && write_now));
+  snapshot_spacing: assert property (@(posedge clk) disable iff (checks_armed !== 1'b1) snap_valid |-> !dump_busy);
+  one_memory_access: assert property (@(posedge clk) disable iff (checks_armed !== 1'b1) !(read_now && write_now));
 
 endmodule

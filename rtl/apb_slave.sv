@@ -191,13 +191,22 @@ module apb_slave (
     end
   end
 
+  // assertions start once this unit has been through its reset
+  logic checks_armed;
+
+  check_arm u_check_arm (
+    .clk   (pclk),
+    .rst_n (apb_rst_n),
+    .armed (checks_armed)
+  );
+
   // handshake checks
-  a_pready_pulse: assert property (@(posedge pclk) apb_pready |=> !apb_pready);
-  a_pslverr_with_pready: assert property (@(posedge pclk) apb_pslverr |-> apb_pready);
-  a_prdata_zero: assert property (@(posedge pclk) !apb_pready |-> (apb_prdata == '0));
-  a_pready_in_access: assert property (@(posedge pclk) apb_pready |-> (apb_psel && apb_penable));
-  a_one_outstanding: assert property (@(posedge pclk) open_request |-> answered);
-  a_request_held: assert property (@(posedge pclk) (state == WAIT) |=> $stable(request_addr) && $stable(request_wdata) && $stable(request_write));
-  a_tag_held: assert property (@(posedge pclk) (state == WAIT) |=> $stable(request_tag) || (state == LOAD));
+  a_pready_pulse: assert property (@(posedge pclk) disable iff (checks_armed !== 1'b1) apb_pready |=> !apb_pready);
+  a_pslverr_with_pready: assert property (@(posedge pclk) disable iff (checks_armed !== 1'b1) apb_pslverr |-> apb_pready);
+  a_prdata_zero: assert property (@(posedge pclk) disable iff (checks_armed !== 1'b1) !apb_pready |-> (apb_prdata == '0));
+  a_pready_in_access: assert property (@(posedge pclk) disable iff (checks_armed !== 1'b1) apb_pready |-> (apb_psel && apb_penable));
+  a_one_outstanding: assert property (@(posedge pclk) disable iff (checks_armed !== 1'b1) open_request |-> answered);
+  a_request_held: assert property (@(posedge pclk) disable iff (checks_armed !== 1'b1) (state == WAIT) |=> $stable(request_addr) && $stable(request_wdata) && $stable(request_write));
+  a_tag_held: assert property (@(posedge pclk) disable iff (checks_armed !== 1'b1) (state == WAIT) |=> $stable(request_tag) || (state == LOAD));
 
 endmodule

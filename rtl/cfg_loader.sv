@@ -222,7 +222,16 @@ module cfg_loader (
     end
   end
 
+  // assertions start once this unit has been through its reset
+  logic checks_armed;
+
+  check_arm u_check_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (checks_armed)
+  );
+
   // checks
-  strobe_spacing: assert property (@(posedge clk) disable iff (!rst_n) dwell_strobe |-> !strobe_d1);
+  strobe_spacing: assert property (@(posedge clk) disable iff (checks_armed !== 1'b1) dwell_strobe |-> !strobe_d1);
 
 endmodule

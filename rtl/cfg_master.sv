@@ -245,6 +245,15 @@ module cfg_master (
     end
   end
 
+  // assertions start once this unit has been through its reset
+  logic checks_armed;
+
+  check_arm u_check_arm (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .armed (checks_armed)
+  );
+
   // cfg bus, one register set per partition
   for (genvar q = 0; q < 4; q++) begin : g_port
     always_ff @(posedge clk or negedge core_rst_n) begin
@@ -263,13 +272,13 @@ module cfg_master (
       end
     end
 
-    a_req_pulse: assert property (@(posedge clk) cfg_req[q] |=> !cfg_req[q]);
-    a_req_one_open: assert property (@(posedge clk) cfg_req[q] |-> (state == WAIT) && wait_mask[q]);
+    a_req_pulse: assert property (@(posedge clk) disable iff (checks_armed !== 1'b1) cfg_req[q] |=> !cfg_req[q]);
+    a_req_one_open: assert property (@(posedge clk) disable iff (checks_armed !== 1'b1) cfg_req[q] |-> (state == WAIT) && wait_mask[q]);
   end
 
   // handshake checks
-  a_start_idle: assert property (@(posedge clk) start |-> (wait_mask == 4'd0) && (cfg_req == 4'd0));
-  a_issue_idle: assert property (@(posedge clk) (issue != 4'd0) |-> (wait_mask == 4'd0));
-  a_wait_answered: assert property (@(posedge clk) (state == WAIT) |-> (wait_mask != 4'd0));
+  a_start_idle: assert property (@(posedge clk) disable iff (checks_armed !== 1'b1) start |-> (wait_mask == 4'd0) && (cfg_req == 4'd0));
+  a_issue_idle: assert property (@(posedge clk) disable iff (checks_armed !== 1'b1) (issue != 4'd0) |-> (wait_mask == 4'd0));
+  a_wait_answered: assert property (@(posedge clk) disable iff (checks_armed !== 1'b1) (state == WAIT) |-> (wait_mask != 4'd0));
 
 endmodule

@@ -166,11 +166,20 @@ module dwell_unit (
     .out_data(part_index[27:21])
   );
 
+  // assertions start once this unit has been through its reset
+  logic checks_armed;
+
+  check_arm u_check_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (checks_armed)
+  );
+
   // one switch outstanding
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(waiting && in_flight));
+  assert property (@(posedge clk) disable iff (checks_armed !== 1'b1) !(waiting && in_flight));
 
   // no mark within 8 cycles of an accepted strobe
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (checks_armed !== 1'b1)
     mark |-> !accept && !$past(accept, 1) && !$past(accept, 2) && !$past(accept, 3)
              && !$past(accept, 4) && !$past(accept, 5) && !$past(accept, 6) && !$past(accept, 7));
 

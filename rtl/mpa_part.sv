@@ -268,7 +268,16 @@ module mpa_part (
     .windows1         (windows1)
   );
 
+  // assertions start once this unit has been through its reset
+  logic checks_armed;
+
+  check_arm u_check_arm (
+    .clk   (clk),
+    .rst_n (part_rst_n),
+    .armed (checks_armed)
+  );
+
   // both paths see the same valid and mark, so their outputs move together
-  paths_in_step: assert property (@(posedge clk) disable iff (!part_rst_n) (out_valid0 == out_valid1) && (active_index0 == active_index1));
+  paths_in_step: assert property (@(posedge clk) disable iff (checks_armed !== 1'b1) (out_valid0 == out_valid1) && (active_index0 == active_index1));
 
 endmodule

@@ -259,9 +259,18 @@ module path_eq (
     end
   end
 
+  // assertions start once this unit has been through its reset
+  logic checks_armed;
+
+  check_arm u_check_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (checks_armed)
+  );
+
   // pending configuration must hold from the tap copy to the gain copy
   pending_stable : assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (checks_armed !== 1'b1)
     (|switch_at) |-> ($stable(pend_taps) && $stable(pend_gain_i) && $stable(pend_gain_q) && $stable(pend_index))
   );
 
