@@ -14,6 +14,8 @@ module check_arm (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pattern <= ARMED;
+    end else begin
+      pattern <= pattern;
     end
   end
 

@@ -107,6 +107,11 @@ scheme = "qualified"
 from = ["u_bridge.u_cfg_master.response_error", "u_bridge.u_cfg_master.response_rdata"]
 reason = "held from the answer tag's change until the next request; the APB answer loads after the synchronized answer tag"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the bridge answers no earlier than the seventh pclk cycle of a transfer, always inside its access phase, so it needs only apb_psel to start and never reads apb_penable"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
