@@ -115,3 +115,63 @@ SCAN_SHIFT_ARGS ?=
 .PHONY: scan-shift
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py --openroad "$(OPENROAD)" --threads $(THREADS) --out build/scan_shift $(SCAN_SHIFT_ARGS)
+
+# project checks beside sign-off, on the routed levels and their hand-off views
+CHECKS_OUT = build/signoff-scripts
+FINAL_DIR ?= build/handoff
+STA ?= sta -threads $(THREADS) -no_init -no_splash -exit
+
+.PHONY: flat-timing flat-clocks check-outline idle-power
+
+# flat timing, one session for each mode and corner
+# With several corners in one session the clock latencies mix, so each
+# corner is read alone.
+FLAT_MODES = func shift
+FLAT_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+FLAT_NETLISTS = $(FINAL_DIR)/mpa_top/mpa_top.v $(FINAL_DIR)/mpa_part/mpa_part.v
+FLAT_LIBS = $(call FLOW_CELL_LIB,$(1)) \
+	$(foreach memory,$(FLOW_MEMORIES),$(PLATFORM_DIR)/lib/$(memory)_$(call FLOW_MEMORY_CORNER,$(1)).lib)
+
+define flat_session
+$(CHECKS_OUT)/flat/$(1)_$(2)/summary.txt: scripts/flat_timing.tcl $(mpa_top_SDC) $(FLAT_NETLISTS) \
+		$(FINAL_DIR)/mpa_top/mpa_top_$(2).spef $(FINAL_DIR)/mpa_part/mpa_part_$(2).spef
+	@mkdir -p $$(@D)
+	@echo "flat timing: $(1) mode at $(2)"
+	@SIGNOFF_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$$(@D) FLAT_LIBS="$(call FLAT_LIBS,$(2))" \
+		FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_TOP=mpa_top FLAT_PARTITION=mpa_part \
+		FLAT_TOP_SPEF=$(FINAL_DIR)/mpa_top/mpa_top_$(2).spef \
+		FLAT_PARTITION_SPEF=$(FINAL_DIR)/mpa_part/mpa_part_$(2).spef FLAT_SDC=$(mpa_top_SDC) \
+		$(STA) scripts/flat_timing.tcl > $$(@D)/session.log 2>&1 || { tail -n 20 $$(@D)/session.log; exit 1; }
+endef
+
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_session,$(mode),$(corner)))))
+
+FLAT_SESSIONS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS_OUT)/flat/$(mode)_$(corner)))
+FLAT_FUNC_SESSIONS = $(foreach corner,$(FLAT_CORNERS),$(CHECKS_OUT)/flat/func_$(corner))
+
+flat-timing: $(addsuffix /summary.txt,$(FLAT_SESSIONS))
+	$(PYTHON) scripts/flat_timing.py $(FLAT_SESSIONS)
+
+flat-clocks: $(addsuffix /summary.txt,$(FLAT_FUNC_SESSIONS))
+	$(PYTHON) scripts/flat_clocks.py $(FLAT_FUNC_SESSIONS)
+
+# partition utilization and channels, from the routed DEFs
+OUTLINE_PARTITION_DEF ?= build/mpa_part/route.def
+OUTLINE_TOP_DEF ?= build/mpa_top/route.def
+
+check-outline:
+	$(PYTHON) scripts/check_outline.py --partition-def $(OUTLINE_PARTITION_DEF) --top-def $(OUTLINE_TOP_DEF) \
+		--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(mpa_part_LEFS) $(FINAL_DIR)/mpa_part/mpa_part.lef
+
+# idle over full-load power of the standard cells, from the testbench's runs on the final netlists
+POWER_CORNER = typ_1p20V_25C
+POWER_MEMORY_MODELS = $(foreach memory,$(FLOW_MEMORIES),$(PLATFORM_DIR)/verilog/$(memory).v) \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+idle-power:
+	$(PYTHON) scripts/idle_power.py --out $(CHECKS_OUT)/power --netlists $(FLAT_NETLISTS) \
+		--top-spef $(FINAL_DIR)/mpa_top/mpa_top_$(POWER_CORNER).spef \
+		--partition-spef $(FINAL_DIR)/mpa_part/mpa_part_$(POWER_CORNER).spef --sdc $(mpa_top_SDC) \
+		--cell-lib $(call FLOW_CELL_LIB,$(POWER_CORNER)) --power-libs $(call FLAT_LIBS,$(POWER_CORNER)) \
+		--memory-models $(POWER_MEMORY_MODELS) --own-models tests/power/sg13g2_slgcp_1.v \
+		--bench tb/mpa_tb.sv --window tests/power/power_window.sv --sta "$(STA)" --threads $(THREADS)
