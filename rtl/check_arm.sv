@@ -4,14 +4,15 @@ module check_arm (
   output logic armed
 );
 
-  // A reset loads this pattern and nothing else changes it, so no start
-  // state, random or all ones, arms the assertions before the unit has been
-  // through its reset. Nothing but assertions reads it.
+  // Only a reset seen at a clock edge loads this pattern, and nothing else
+  // changes it, so no start state, random or all ones, and no reset glitch
+  // of a random start arms the assertions before the unit has been through
+  // a clocked reset. Nothing but assertions reads it.
   localparam logic [15:0] ARMED = 16'hA5C3;
 
   logic [15:0] pattern;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       pattern <= ARMED;
     end else begin

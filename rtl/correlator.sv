@@ -73,7 +73,9 @@ module correlator (
 
   // With an empty history no lag can step, so the monitor stream alone keeps
   // the gate closed. The window count and snap_valid run on the trunk.
-  assign gate_enable = drv_valid | history_busy | (touched & ~corr_en) | (stage_close & (touched | snapshot_dirty));
+  // The gate also stays open in reset, so the registers behind it reset on a
+  // clock edge where the simulator sees no edge of the reset.
+  assign gate_enable = drv_valid | history_busy | (touched & ~corr_en) | (stage_close & (touched | snapshot_dirty)) | ~rst_n;
 
   clock_gate u_gate (
     .clk(clk),

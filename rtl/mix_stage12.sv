@@ -134,6 +134,8 @@ module mix_stage12 (
   assign out_switch = switch3;
 
   // the gate opens for each edge that moves a valid sample into the next stage
-  assign gate_enable = in_valid | valid1 | valid2 | valid3;
+  // the gate stays open in reset, so the registers behind it also reset on a
+  // clock edge where the simulator sees no edge of the reset
+  assign gate_enable = in_valid | valid1 | valid2 | valid3 | ~rst_n;
 
 endmodule

@@ -67,7 +67,9 @@ module path_eq (
 
   // in_valid comes straight from the input register, so the gate is already
   // open for the edge that takes a sample after a gap
-  assign gate_enable = in_valid | gate_hold;
+  // the gate stays open in reset, so the registers behind it also reset on a
+  // clock edge where the simulator sees no edge of the reset
+  assign gate_enable = in_valid | gate_hold | ~rst_n;
 
   clock_gate u_gate (
     .clk(clk),
