@@ -18,3 +18,4 @@ route-1,2624bc0,mpa_top,route,0.707,0,0.050,0,0,220486,12141,router violations 0
 so-slack-1,2624bc0,mpa_part,signoff slack,0.666,0,0.077,,,,,extracted; fast-corner hold at SRAM A_DIN
 so-slack-1,2624bc0,mpa_top,signoff slack,0.644,0,0.048,,,,,extracted; fast-corner hold at the beam input register
 so-full-1,c142183,mpa_part,signoff (whole),0.666,0,0.077,0,0,517995,29077,SIGNOFF PASS; 28 checks passed; DRC and LVS clean
+so-full-1,8adc25f,mpa_top,signoff (whole),0.644,0,0.048,0,0,220490,8047,28 passed; gatesim failed on paths_in_step from random starts (fixed in 23d9ecd); levels failed as the RTL had changed since the partition's run; DRC and LVS clean
