@@ -10,19 +10,23 @@ set_thread_count $threads
 
 # level
 set blackboxes {}
+set coarse_gated {}
 switch -- $level {
     mpa_part {
         set kit ihp
         set top mpa_part
+        set coarse_gated {u_path0 u_path1 u_corr}
     }
     mpa_top {
         set kit ihp
         set top mpa_top
         set blackboxes mpa_part
+        set coarse_gated {u_mix12 u_mix3_*}
     }
     mpa_top_sky130 {
         set kit sky130
         set top mpa_top
+        set coarse_gated {u_mix12 u_mix3_* u_part*.u_path0 u_part*.u_path1 u_part*.u_corr}
     }
     default {
         error "synth.tcl: unknown level $level"
@@ -46,9 +50,10 @@ if {$kit eq "ihp"} {
     set tie_high {sg13g2_tiehi L_HI}
     set tie_low {sg13g2_tielo L_LO}
 
-    # Scan flops are swapped in after the floorplan, and the only clock gate
-    # is the one that the wrapper instantiates.
-    set barred {sg13g2_sdf* sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* sg13g2_lgcp_1 sg13g2_slgcp_1
+    # Scan flops are swapped in after the floorplan. Inferred clock gates use
+    # the gate with a test enable, as the wrapper does, so scan shift can
+    # open them.
+    set barred {sg13g2_sdf* sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* sg13g2_lgcp_1
                 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill* sg13g2_decap*}
 } else {
     set cells $pdk/sky130A/libs.ref/sky130_fd_sc_hd
@@ -65,7 +70,8 @@ if {$kit eq "ihp"} {
     set tie_low {sky130_fd_sc_hd__conb_1 LO}
     set barred {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*
                 sky130_fd_sc_hd__dl* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__ebufn*
-                sky130_fd_sc_hd__einv* sky130_fd_sc_hd__*clkp_* sky130_fd_sc_hd__tap* sky130_fd_sc_hd__fill*
+                sky130_fd_sc_hd__einv* sky130_fd_sc_hd__dlclkp_* sky130_fd_sc_hd__sdlclkp_2
+                sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__tap* sky130_fd_sc_hd__fill*
                 sky130_fd_sc_hd__decap* sky130_fd_sc_hd__diode*}
 }
 
@@ -100,6 +106,12 @@ set gates [get_cells -hierarchical -filter "ref_name == $clock_gate_cell"]
 if {[llength $gates]} {
     set_dont_touch $gates
 }
+
+# Banks of registers with an enable get gates of their own. The units
+# behind a wrapper's coarse gate get none, so no register is behind more
+# than two gates. -not_behind_gates would leave out the whole top, whose
+# own module holds the mixer's gate.
+set_clock_gating -cells $clock_gate_cell -min_bits 8 -except $coarse_gated
 
 synthesize -stages $out/stages
 
