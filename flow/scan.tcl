@@ -218,3 +218,96 @@ proc drive_scan_out {net port} {
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $port_net
 }
+
+# clock gates
+# Synthesis ties the test enable of the gates that it infers. Each is moved
+# to scan_en here, so that scan shift clocks every chain through its gates.
+proc open_clock_gates_in_shift {} {
+  set block [ord::get_db_block]
+  set scan_enable [$block findNet scan_en]
+  set count 0
+  foreach gate [clock_gates] {
+    set pin [$gate findITerm SCE]
+    set net [$pin getNet]
+    if {$net eq $scan_enable} {
+      continue
+    }
+    $pin disconnect
+    $pin connect $scan_enable
+    incr count
+    if {$net eq "NULL"} {
+      continue
+    }
+
+    # a tie cell left without loads goes with its net
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        incr loads
+      }
+    }
+    if {!$loads && ![llength [$net getBTerms]]} {
+      set driver [net_driver $net]
+      if {$driver ne "" && [string match sg13g2_tie* [[$driver getMaster] getName]]} {
+        odb::dbInst_destroy $driver
+      }
+      odb::dbNet_destroy $net
+    }
+  }
+  return $count
+}
+
+# Clock gates between a register and its clock port, through buffers,
+# inverters and other gates.
+proc gates_in_series {inst} {
+  set gates 0
+  set iterm [$inst findITerm CLK]
+  for {set level 0} {$level < 64 && $iterm ne "NULL"} {incr level} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    if {[[$driver getMaster] getName] eq "sg13g2_slgcp_1"} {
+      incr gates
+      set iterm [$driver findITerm CLK]
+    } else {
+      set iterm [$driver findITerm A]
+    }
+  }
+  return $gates
+}
+
+proc check_clock_gates {limit} {
+  set block [ord::get_db_block]
+  set scan_enable [$block findNet scan_en]
+  set tied {}
+  foreach gate [clock_gates] {
+    if {[[$gate findITerm SCE] getNet] ne $scan_enable} {
+      lappend tied [$gate getName]
+    }
+  }
+  if {[llength $tied]} {
+    fail "[llength $tied] clock gates have no scan_en on SCE, such as [lindex $tied 0]"
+  }
+
+  set deepest 0
+  set counts {}
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm CLK] eq "NULL" || [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+      continue
+    }
+    set gates [gates_in_series $inst]
+    dict incr counts $gates
+    if {$gates > $limit} {
+      fail "[$inst getName] is behind $gates clock gates in series"
+    }
+  }
+  set summary [lmap gates [lsort -integer [dict keys $counts]] {
+    format "%d behind %d" [dict get $counts $gates] $gates
+  }]
+  puts "clock gates: [llength [clock_gates]], all opened by scan_en; registers [join $summary {, }]"
+}

@@ -10,4 +10,8 @@ if {[llength [scan_candidates]]} {
   fail "[llength [scan_candidates]] flops have no scan twin in place"
 }
 
+set opened [open_clock_gates_in_shift]
+puts "scan: test enable of $opened clock gates moved to scan_en"
+check_clock_gates 2
+
 save_stage scan
