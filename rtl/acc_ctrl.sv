@@ -166,14 +166,28 @@ module acc_ctrl (
   end
 
   // read capture and partial sum
-  // the capture row loads every cycle with nothing ahead of it, because the
-  // macro's read access takes most of the period
+  // The capture row loads only in the cycle after a read. The enable comes
+  // from a register and goes to the row's clock gates, so the read data
+  // still reaches the flops with nothing ahead of them, because the macro's
+  // read access takes most of the period.
+  logic read_tag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_tag <= 1'b0;
+    end else begin
+      read_tag <= ram_cs & ~ram_we;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture <= '0;
       partial <= '0;
     end else begin
-      capture <= ram_rdata;
+      if (read_tag) begin
+        capture <= ram_rdata;
+      end
       if (dump_read_c1) begin
         partial <= snap_data[WIDTH*addr_c1[4:0] +: WIDTH];
       end
@@ -223,10 +237,11 @@ module acc_ctrl (
   end
 
   // a reset arms both banks and a swap arms the new one
+  // the flags change only on a swap or a write, which one enable covers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       armed <= '1;
-    end else begin
+    end else if (flip | write_now | cfg_mem_write) begin
       for (int w = 0; w < 64; w++) begin
         if (flip && (w[5] != integrating_bank)) begin
           armed[w] <= 1'b1;
@@ -271,11 +286,13 @@ module acc_ctrl (
     end else begin
       cfg_done <= (cfg_go & ~cfg_mem_read) | cfg_read_c2;
       cfg_fail <= cfg_go & cfg_locked;
+      // read data stands only beside cfg_done, so it is cleared after that
+      // cycle and held otherwise
       if (cfg_read_c2) begin
         cfg_rdata <= cfg_high ? stored[63:32] : stored[31:0];
       end else if (cfg_go & latch_hit) begin
         cfg_rdata <= latch_high;
-      end else begin
+      end else if (cfg_done) begin
         cfg_rdata <= '0;
       end
     end

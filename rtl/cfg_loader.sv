@@ -126,15 +126,32 @@ module cfg_loader (
   end
 
   // read capture rows
-  // loaded every cycle with nothing ahead of them, because the macro's read
-  // access takes most of the period
+  // Each row loads only in the cycle after its memory was read. The enable
+  // comes from a register and goes to the row's clock gates, so the read
+  // data still reaches the flops with nothing ahead of them, because the
+  // macro's read access takes most of the period.
+  logic [1:0]       read_tag;
   logic [1:0][63:0] capture;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_tag <= '0;
+    end else begin
+      for (int m = 0; m < 2; m++) begin
+        read_tag[m] <= ram_cs[m] & ~ram_we[m];
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture <= '0;
     end else begin
-      capture <= ram_rdata;
+      for (int m = 0; m < 2; m++) begin
+        if (read_tag[m]) begin
+          capture[m] <= ram_rdata[m];
+        end
+      end
     end
   end
 
@@ -214,9 +231,11 @@ module cfg_loader (
       cfg_read_c1 <= cfg_read_p;
       cfg_read_c2 <= cfg_read_c1;
       cfg_done <= (cfg_go & ~cfg_mem_read) | cfg_read_c2;
+      // read data stands only beside cfg_done, so it is cleared after that
+      // cycle and held otherwise
       if (cfg_read_c2) begin
         cfg_rdata <= cfg_high ? capture[cfg_memory][63:32] : capture[cfg_memory][31:0];
-      end else begin
+      end else if (cfg_done) begin
         cfg_rdata <= '0;
       end
     end
