@@ -86,11 +86,14 @@ module mpa_part (
         monitor_data_q <= monitor_data;
       end
       cfg_req_q <= cfg_req;
-      // the top holds the request fields until the answer, so they load
-      // every cycle and cfg_req drives no enable tree from the pin
-      cfg_write_q <= cfg_write;
-      cfg_addr_q <= cfg_addr;
-      cfg_wdata_q <= cfg_wdata;
+      // The top changes the request fields only with cfg_req, so loading
+      // them on the request alone gives the same values. cfg_req then feeds
+      // only the enables of their clock gates.
+      if (cfg_req) begin
+        cfg_write_q <= cfg_write;
+        cfg_addr_q <= cfg_addr;
+        cfg_wdata_q <= cfg_wdata;
+      end
     end
   end
 

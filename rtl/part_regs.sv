@@ -79,9 +79,11 @@ module part_regs (
     end else begin
       cfg_ack <= reg_access | tap_done | acc_done;
       cfg_err <= (reg_access & reg_fail) | (acc_done & acc_fail);
+      // read data stands only beside cfg_ack, so it is cleared after that
+      // cycle and held otherwise
       if (reg_access && !reg_fail && !write) begin
         cfg_rdata <= reg_rdata;
-      end else begin
+      end else if (reg_access | tap_done | acc_done | cfg_ack) begin
         cfg_rdata <= tap_rdata | acc_rdata;
       end
     end
