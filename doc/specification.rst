@@ -241,12 +241,24 @@ Clock gating
 Each path's datapath, the correlator and the mixer sit behind one coarse
 clock gate near their clock roots, enabled from the registered valid while
 samples are in flight and for the pipeline depth after. Input registers (beam,
-monitor, dwell and each partition's input registers) stay on the ungated
-trunk, because a gate's enable cannot rise before the edge that captures the
-first sample after a gap. Synthesis infers finer gates on register banks with
-enables. Every gate is the ``clock_gate`` wrapper (``sg13g2_slgcp_1``, sky130
-``sky130_fd_sc_hd__sdlclkp_1``) with ``scan_en`` as its test enable, and no
-path from a clock port to a register passes more than two gates.
+monitor, dwell and each partition's input registers) stay off the coarse
+gates, because such a gate's enable cannot rise before the edge that captures
+the first sample after a gap.
+
+Synthesis infers finer gates on banks of at least 8 register bits that share
+an enable, outside the units behind a coarse gate. A partition input register
+whose enable is its own port (``mix_valid``, ``monitor_valid``, ``cfg_req``)
+can take such a gate, because the gate opens for the very edge that loads it.
+The read-capture rows of all three memories load only in the cycle after a
+read of their memory, from a registered read flag that enables their clock
+gates. The read data still goes straight into the capture flops.
+
+Every gate is ``sg13g2_slgcp_1`` (sky130 ``sky130_fd_sc_hd__sdlclkp_1``),
+the coarse ones inside the ``clock_gate`` wrapper. Its test enable is
+``scan_en``, so scan shift clocks every chain. Synthesis ties the test enable
+of the gates that it infers, and the layout flow's scan stage connects it to
+``scan_en`` and fails if any gate is left tied. No path from a clock port to a
+register passes more than two gates, which the same stage checks.
 
 Scan
 ----
@@ -296,9 +308,10 @@ The static IR drop of 3% a rail is shared as 1.5% in the partition and 1.5% at
 the top.
 
 Port budgets count from the mean clock arrival at the registers, and every
-register on a port path must arrive within 300 ps of that mean. All port
-registers sit on ungated branches, and the top's tree is balanced against the
-partitions' internal latency from their timing views. Insertion delay is at
+register on a port path must arrive within 300 ps of that mean. No port
+register sits behind a coarse gate. The tree balances the branches of the
+inferred gates against the ungated ones, and the top's tree is balanced
+against the partitions' internal latency from their timing views. Insertion delay is at
 most 5.1 ns flat, aimed at about 3 ns (1.2 ns to each partition's pin and
 1.8 ns inside), with flat skew at most 0.7 ns. At the partition boundary,
 inputs arrive and outputs leave within 30% of the period, counted from the
