@@ -138,7 +138,11 @@ foreach part $partitions {
   set butterfly [instances_matching u_mix3_$index.*]
   lappend butterflies $index $butterfly $bottom $top [region_width $butterfly [expr {$top - $bottom}]]
 }
-set column [tcl::mathfunc::max {*}[lmap {index butterfly bottom top width} $butterflies {set width}]]
+# The column is twice what the cells need: the mixed paths, the cfg_
+# request buses and the monitor and dwell pipes all turn toward the same
+# partition pins here, and a column as wide as its cells overflowed the
+# vertical tracks beside the partitions by up to two a gcell.
+set column [expr {2 * [tcl::mathfunc::max {*}[lmap {index butterfly bottom top width} $butterflies {set width}]]}]
 foreach {index butterfly bottom top width} $butterflies {
   fence butterfly_$index [list [expr {$strip_right - $column}] $bottom $strip_right $top] $butterfly
 }
