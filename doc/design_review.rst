@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan. Each row is a fault they showed with a concrete
 case, the fix that is now in the specification, and the test or run that
-covers it. Rows R16 to R20 come from a second reading of the plan. Bench runs
+covers it. Rows R16 to R20 come from a second reading of the plan, and later
+rows from changes to the plan's architecture. Bench runs
 are named by their plusargs (``test=...``) in ``design.json``.
 
 .. list-table::
@@ -193,3 +194,17 @@ are named by their plusargs (``test=...``) in ``design.json``.
        the drive sample launched at t_m - 2l or t_m - 2l - 1
      - bench ``test=bursts``: a burst ending while the monitor continues,
        correlator sums against the model
+   * - R21
+     - With only the coarse gates, idle power was 36.8% of full load: the
+       memory capture rows, pending and holding registers and the partitions'
+       input data registers were clocked every cycle with nothing to load.
+       Gating them by a registered valid would repeat R2.
+     - serious
+     - synthesis gates every bank of 8 bits or more that shares an enable;
+       the capture rows load from a registered read flag; a partition input
+       register is gated only by its own port valid, which opens the gate for
+       the edge that loads it; the scan stage ties every gate's test enable to
+       scan_en and allows at most two gates in series
+     - bench ``test=bursts`` on the gated design; ``make scan-shift`` through
+       every chain; ``make idle-power`` (22.7%, still open)
+
