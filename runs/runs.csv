@@ -19,3 +19,7 @@ so-slack-1,2624bc0,mpa_part,signoff slack,0.666,0,0.077,,,,,extracted; fast-corn
 so-slack-1,2624bc0,mpa_top,signoff slack,0.644,0,0.048,,,,,extracted; fast-corner hold at the beam input register
 so-full-1,c142183,mpa_part,signoff (whole),0.666,0,0.077,0,0,517995,29077,SIGNOFF PASS; 28 checks passed; DRC and LVS clean
 so-full-1,8adc25f,mpa_top,signoff (whole),0.644,0,0.048,0,0,220490,8047,28 passed; gatesim failed on paths_in_step from random starts (fixed in 23d9ecd); levels failed as the RTL had changed since the partition's run; DRC and LVS clean
+power-1,41730b6,mpa_top,idle power,,,,,,,,36.8% (55.7 of 151.5 mW) at typical; standard cells only
+route-2,bfd3b21,mpa_part,route,0.521,0,0.090,0,0,508150,31928,inferred clock gates; capture rows on read flags
+route-2,bfd3b21,mpa_top,route,0.662,0,0.056,4,0,222315,12385,stage-3 column doubled after 12 tracks of overflow
+power-2,bfd3b21,mpa_top,idle power,,,,,,,,22.7% (28.4 of 125.2 mW) at typical; standard cells only

@@ -1,0 +1,69 @@
+Idle power
+==========
+
+``make idle-power`` runs the testbench's idle run (beams off, monitor
+streaming, dwell strobes continuing, APB idle) and its workload run on the
+routed netlists, with cell models from the kit's Liberty, and reports the
+standard-cell power of each over its steady window at the typical corner with
+the typical SPEFs. Memories are left out of both figures.
+
+power-1
+-------
+
+On the first routed design (commit 41730b6) idle power was 36.8% of full
+load:
+
+.. code-block:: text
+
+   idle over workload, standard cells: 36.8% (limit 15%)
+   idle 55.7 mW: each partition 13.9 mW (clock buffers 3.6, configuration
+   loader 3.06, accumulator controller 2.52, memories 2.66); the top about
+   10.9 mW
+
+The only clock gates were the three coarse ones in each partition and the
+mixer's. The loader's and accumulator's capture rows took the memory's read
+data every cycle, and pending, holding, write-data and window registers were
+clocked every cycle with nothing to load.
+
+power-2
+-------
+
+Synthesis now gates every bank of 8 bits or more that shares an enable, on
+``sg13g2_slgcp_1``, outside the units behind a coarse gate; the scan stage
+ties each gate's test enable to ``scan_en``. The capture rows load only in the
+cycle after a read of their memory, from a registered read flag, and the
+partition's request fields load on ``cfg_req``. The partition has 134 inferred
+gates, and 191 of its 3,702 registers remain on the ungated trunk. The first
+build of the top then overflowed its global route by 12 tracks beside the
+partitions (``capacity:20 usage:22``), which a stage-3 column twice as wide
+cured (4 tracks, no router violation).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - workload (mW)
+     - idle (mW)
+     - idle share
+   * - power-1
+     - 151.5
+     - 55.7
+     - 36.8%
+   * - power-2
+     - 125.2
+     - 28.4
+     - 22.7%
+
+In power-2 each partition's standard cells take about 4.3 mW in idle, half
+of it the clock trunk up to the 137 gates that sit on it (2.0 mW); the top's
+own take about 11 mW: clock tree 3.2, monitor pipes 2.7 (moving monitor data,
+which the idle run requires), APB bridge 2.2, beam input register 1.1, dwell
+unit 0.8. Synthesis inferred no gate at the top ("0 clock gates ... no gate
+for 49 bits in small sets and 51 with a late or untimed enable"). The target
+is missed, and the item stays in ``signoff/pending``. The next step is to
+pull gating toward the roots: coarse gates on the loader, the accumulator
+controller and the bridge, and the top's input data registers gated by their
+own valid ports.
+
+The workload figure fell with the gates too, so the share is computed
+against the gated design's own full load.
