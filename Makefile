@@ -175,3 +175,18 @@ idle-power:
 		--cell-lib $(call FLOW_CELL_LIB,$(POWER_CORNER)) --power-libs $(call FLAT_LIBS,$(POWER_CORNER)) \
 		--memory-models $(POWER_MEMORY_MODELS) --own-models tests/power/sg13g2_slgcp_1.v \
 		--bench tb/mpa_tb.sv --window tests/power/power_window.sv --sta "$(STA)" --threads $(THREADS)
+
+# every level from its sources to GDS, the sign-off command on each level and
+# the project's own checks; every step runs, and the target fails if any did
+SIGNOFF_SKY130_CHECKS = lock,design,bench,gatesim,size,sdc,constrained,exceptions
+PROJECT_CHECKS = scan-shift four-state flat-timing flat-clocks check-outline idle-power
+
+.PHONY: signoff
+signoff:
+	$(MAKE) THREADS=$(CI_THREADS) synth layout views
+	status=0; \
+	$(SIGNOFF) run signoff/mpa_part.toml --out build/signoff/mpa_part || status=1; \
+	$(SIGNOFF) run signoff/mpa_top.toml --out build/signoff/mpa_top || status=1; \
+	$(SIGNOFF) run signoff/mpa_top_sky130.toml --only $(SIGNOFF_SKY130_CHECKS) --out build/signoff/mpa_top_sky130 || status=1; \
+	for check in $(PROJECT_CHECKS); do $(MAKE) THREADS=$(CI_THREADS) $$check || status=1; done; \
+	exit $$status

@@ -10,32 +10,41 @@ reads over APB. It is built for IHP SG13G2 at 137.5 MHz as one partition
 (`mpa_part`, placed four times) and a top (`mpa_top`), with a synthesis-only
 sky130 reference at 80 MHz (`mpa_top_sky130`).
 
-![placed top](runs/mpa_top_place.png)
+![routed top](runs/mpa_top_route.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
-`doc/interface.rst`, and the review of the plan is `doc/design_review.rst`.
+`doc/interface.rst`, the constraints are derived in `doc/constraints.rst`,
+the floorplan in `doc/floorplan.rst`, and the review of the plan is
+`doc/design_review.rst`.
 
 ## Targets and results
 
-The design is not signed off. Figures name the run in `runs/runs.csv` and
-the commit that made them.
+The design is not signed off: idle power misses its target (see below).
+Each figure names its run in `runs/runs.csv` and the commit it was made at.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 137.5 MHz (7.272 ns) at slow corner with OCV | placed setup slack +1.002 ns (partition), +0.586 ns (top); not yet routed | place-2, 3f980b5 |
-| throughput | 2 clocks a sample a path | 2.000 | bench workload, beb333c |
-| latency, beam register to drive register | at most 20, equal on all paths | 14 on every path, spread 0 | bench workload, beb333c |
-| partition utilization | 53% | 54.1% placed | place-2, 3f980b5 |
-| channels between partitions | at most 30 um | 22.68 um | place-2, 3f980b5 |
-| partition size | about 16,000 cells (estimate) | 27,978 logic cells at TAPS 3 | syn-taps3, 515e0c5 |
-| top's own size | about 12,000 cells (estimate) | 8,037 cells | syn-top1, 5e0f5b7 |
-| TAPS | 3 to 6, nearest 16,000 cells | 3 | beb333c |
-| skew, insertion delay | 0.7 ns, 5.1 ns | not yet measured (no clock tree) | |
-| idle power over full load | at most 15% | not yet measured | |
-| static IR drop | 1.5% a level | not yet measured | |
-| sky130 reference | passes the top testbench at 80 MHz | not yet run on its netlist | |
+| core clock, slow corner with OCV | 137.5 MHz (7.272 ns) | setup slack +0.666 ns (partition), +0.644 ns (top), from sign-off | so-full-1, c142183 / 8adc25f |
+| hold, fast corner | 50 ps uncertainty | hold slack +0.077 ns (partition), +0.048 ns (top) | so-full-1 |
+| flat timing across the hierarchy | no negative slack, slow and fast, func and shift | setup +0.552 ns, hold +0.056 ns | make flat-timing, 41730b6 |
+| throughput | 2 clocks a sample a path | 2.000 | bench workload, so-full-1 |
+| latency, beam register to drive register | at most 20, equal on all paths | 14 on every path, spread 0 | bench workload, so-full-1 |
+| skew, insertion delay (flat) | 0.7 ns, 5.1 ns | 0.189 ns, 2.062 ns at slow | make flat-clocks, 41730b6 |
+| partition utilization | 53% | 55.8% routed (53% at sizing) | make check-outline, 41730b6 |
+| channels between partitions | at most 30 um | 22.68 um | make check-outline, 41730b6 |
+| static IR drop | 1.5% a level | 0.06% in the partition | so-full-1, c142183 |
+| idle standard-cell power | at most 15% of full load | **22.7%** (28.4 of 125.2 mW) | power-2, bfd3b21 |
+| partition size | about 16,000 cells (estimate) | 27,824 logic cells at TAPS 3 | so-full-1 |
+| top's own size | about 12,000 cells (estimate) | 8,047 cells | so-full-1 |
+| TAPS | 3 to 6, nearest 16,000 cells | 3 | syn-taps3, beb333c |
+| partition outline | from 53% | 1,609.44 x 873.18 um | route-1, 2624bc0 |
+| die outline | 3:2 | 2,522.40 x 3,783.78 um | route-1, 2624bc0 |
+| sky130 reference | passes the top testbench at 80 MHz | all nine runs pass on its netlist, from three random starts and all ones | signoff mpa_top_sky130 gatesim |
 
-Open items are listed in `signoff/pending`.
+Open items, each with its figure, are listed in `signoff/pending`. The
+partition's whole sign-off run gave SIGNOFF PASS (`runs/signoff/mpa_part.txt`);
+the top's first whole run passed every check but gate simulation and the
+partition's level (`runs/signoff/mpa_top.txt`), both since mended.
 
 ## Building and testing
 
@@ -45,13 +54,17 @@ The test command, which CI runs from `.ci/run`, is:
 
 It runs the testbench with its mutants, the partition's layout flow through
 placement with its floorplan check, the equivalence of the placed partition
-netlist with the RTL, and the early sign-off of every level. Other targets:
-`make synth`, `make layout-place`, `make bench`, `make early`. `build/` may
-be a link to a cache folder.
+netlist with the RTL, the reset-structure check, and the early sign-off of
+every level. `make layout views` builds both levels to GDS and collects the
+hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) under
+`build/handoff/`; `make signoff` rebuilds every level and runs the sign-off
+command and the project's own checks (`scan-shift`, `four-state`,
+`flat-timing`, `flat-clocks`, `check-outline`, `idle-power`). `build/` may be
+a link to a cache folder.
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off,
 and the synthesis, layout, simulation and equivalence tools named in
-`tools/README.rst`, together with OpenROAD, Verilator, KLayout and the IHP
-SG13G2 and sky130 kits under `$PDK_ROOT`.
+`tools/README.rst`, together with OpenROAD, OpenSTA, Yosys, Verilator,
+KLayout and the IHP SG13G2 and sky130 kits under `$PDK_ROOT`.
