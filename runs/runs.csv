@@ -23,3 +23,8 @@ power-1,41730b6,mpa_top,idle power,,,,,,,,36.8% (55.7 of 151.5 mW) at typical; s
 route-2,bfd3b21,mpa_part,route,0.521,0,0.090,0,0,508150,31928,inferred clock gates; capture rows on read flags
 route-2,bfd3b21,mpa_top,route,0.662,0,0.056,4,0,222315,12385,stage-3 column doubled after 12 tracks of overflow
 power-2,bfd3b21,mpa_top,idle power,,,,,,,,22.7% (28.4 of 125.2 mW) at typical; standard cells only
+so-full-2,5e383df,mpa_part,signoff (whole),0.504,0,0.084,0,0,508150,27524,SIGNOFF PASS; 28 checks passed; DRC and LVS clean; power 15.3 mW
+flat-2,5e383df,mpa_top,flat timing,0.425,0,0.073,,,,,func slow setup; fast hold; shift setup +17.023 ns; all four sessions pass
+clocks-2,5e383df,mpa_top,flat clocks,,,,,,,,insertion 2.168 ns and skew 0.298 ns at slow; 0.854 and 0.138 ns at fast
+outline-2,5e383df,mpa_part,outline,,,,,,,,utilization 55.9% (52.0% without flow-added cells); channels 22.68 um; partition 1609.44 x 861.84 um; die 2492.16 x 3738.42 um
+scan-2,5e383df,mpa_top,scan shift,,,,,,,,all 8 partition chains and all 37 top chains shift

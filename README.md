@@ -24,27 +24,26 @@ Each figure names its run in `runs/runs.csv` and the commit it was made at.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner with OCV | 137.5 MHz (7.272 ns) | setup slack +0.666 ns (partition), +0.644 ns (top), from sign-off | so-full-1, c142183 / 8adc25f |
-| hold, fast corner | 50 ps uncertainty | hold slack +0.077 ns (partition), +0.048 ns (top) | so-full-1 |
-| flat timing across the hierarchy | no negative slack, slow and fast, func and shift | setup +0.552 ns, hold +0.056 ns | make flat-timing, 41730b6 |
-| throughput | 2 clocks a sample a path | 2.000 | bench workload, so-full-1 |
-| latency, beam register to drive register | at most 20, equal on all paths | 14 on every path, spread 0 | bench workload, so-full-1 |
-| skew, insertion delay (flat) | 0.7 ns, 5.1 ns | 0.189 ns, 2.062 ns at slow | make flat-clocks, 41730b6 |
-| partition utilization | 53% | 55.8% routed (53% at sizing) | make check-outline, 41730b6 |
-| channels between partitions | at most 30 um | 22.68 um | make check-outline, 41730b6 |
-| static IR drop | 1.5% a level | 0.06% in the partition | so-full-1, c142183 |
+| core clock, slow corner with OCV | 137.5 MHz (7.272 ns) | setup slack +0.504 ns (partition, sign-off) | so-full-2 |
+| hold, fast corner | 50 ps uncertainty | hold slack +0.084 ns (partition, sign-off) | so-full-2 |
+| flat timing across the hierarchy | no negative slack, slow and fast, func and shift | setup +0.425 ns, hold +0.073 ns | flat-2 |
+| throughput | 2 clocks a sample a path | 2.000 | bench workload, so-full-2 |
+| latency, beam register to drive register | at most 20, equal on all paths | 14 on every path, spread 0 | bench workload, so-full-2 |
+| skew, insertion delay (flat) | 0.7 ns, 5.1 ns | 0.298 ns, 2.168 ns at slow | clocks-2 |
+| partition utilization | 53% | 55.9% routed, 52.0% without the cells the flow adds | outline-2 |
+| channels between partitions | at most 30 um | 22.68 um | outline-2 |
+| static IR drop | 1.5% a level | 0.061% in the partition (fed at its TopMetal1 pins) | so-full-2 |
 | idle standard-cell power | at most 15% of full load | **22.7%** (28.4 of 125.2 mW) | power-2, bfd3b21 |
-| partition size | about 16,000 cells (estimate) | 27,824 logic cells at TAPS 3 | so-full-1 |
-| top's own size | about 12,000 cells (estimate) | 8,047 cells | so-full-1 |
+| partition size | about 16,000 cells (estimate) | 27,524 cells after synthesis at TAPS 3 | so-full-2 |
+| top's own size | about 12,000 cells (estimate) | 8,047 cells after synthesis | so-full-1 |
 | TAPS | 3 to 6, nearest 16,000 cells | 3 | syn-taps3, beb333c |
-| partition outline | from 53% | 1,609.44 x 873.18 um | route-1, 2624bc0 |
-| die outline | 3:2 | 2,522.40 x 3,783.78 um | route-1, 2624bc0 |
+| partition outline | from 53% | 1,609.44 x 861.84 um | outline-2 |
+| die outline | 3:2 | 2,492.16 x 3,738.42 um | outline-2 |
 | sky130 reference | passes the top testbench at 80 MHz | all nine runs pass on its netlist, from three random starts and all ones | signoff mpa_top_sky130 gatesim |
 
 Open items, each with its figure, are listed in `signoff/pending`. The
-partition's whole sign-off run gave SIGNOFF PASS (`runs/signoff/mpa_part.txt`);
-the top's first whole run passed every check but gate simulation and the
-partition's level (`runs/signoff/mpa_top.txt`), both since mended.
+partition's whole sign-off run gives SIGNOFF PASS (`runs/signoff/mpa_part.txt`).
+Run names are those of `runs/runs.csv`, where each row gives its commit.
 
 ## Building and testing
 
