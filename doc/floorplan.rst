@@ -25,20 +25,21 @@ flop's scan twin.
    * - item
      - area
    * - cells of the netlist
-     - 423,528 um2
+     - 413,885 um2
    * - growth from scan flops
-     - 53,677 um2
+     - 53,721 um2
    * - memories (2 x 784.48 x 118.78 + 784.48 x 64.36)
      - 236,850 um2
    * - core at 53%
-     - 1,347,274 um2
+     - 1,327,686 um2
 
 Both tap memories sit side by side along the north edge, so they set the
 width of the core: two memory widths and two keep-outs of 10 um, rounded up
 to whole sites, give 1,589.28 um. The height follows from the area and is
-rounded up to whole rows, 225 rows or 850.50 um. A margin of about 10 um
-(a whole number of sites and rows) gives a die of 1,609.44 x 873.18 um.
-After placement, with port and repair buffers, the utilization is 54.2%.
+rounded up to whole rows, 222 rows or 839.16 um. A margin of about 10 um
+(a whole number of sites and rows) gives a die of 1,609.44 x 861.84 um.
+After routing, with port, repair, clock and antenna cells, the utilization is
+55.9% (run outline-2).
 
 Memories
 --------
@@ -113,10 +114,10 @@ the north. A column 30 um wide is left between the stack and the edge of the
 core. Its outer 20 um are rows that hold the drive bus's port buffers, each
 level with the partition pin that feeds it, and the rest is the partitions'
 keep-out. Channels between them are rounded up to whole rows
-from 20 um, to 22.68 um. The stack is 4 x 873.18 + 3 x 22.68 = 3,560.76 um
-tall, and with bands of about 100 um above and below it sets the height,
-and through the aspect ratio the width. The die is 2,522.40 x 3,783.78 um.
-The west strip beside the stack is 852.8 um wide. The die would only grow
+from 20 um, to 22.68 um. The stack is 4 x 861.84 + 3 x 22.68 = 3,515.40 um
+tall, and with bands of 98.3 um above and below it sets the height, and
+through the aspect ratio the width. The die is 2,492.16 x 3,738.42 um. The
+west strip beside the stack is 822.6 um wide. The die would only grow
 further if the strip and bands could not hold the top's own logic at 53%.
 At the present size they hold it at about 5%.
 

@@ -301,18 +301,18 @@ Sizes and margins
 
 The partition's core is sized from 53% utilization, counting cells and macros
 over the core. The macros take 2 x 784.48 x 118.78 + 784.48 x 64.36 =
-236,850 um2. At TAPS 3 synthesis gives 423,528 um2 of cells, and the swap to
-scan flops adds 53,677 um2, so the core needs 1,351,700 um2. Its width is set
-by the two tap memories side by side with their keep-outs, which gives a core
-of 1,589.28 x 850.50 um and a partition of 1,609.44 x 873.18 um. The clock
-tree, repair and antenna cells then raise utilization to 55.8% in the routed
-partition. The plan's 1,650 x 655 um assumed 16,000 cells of 21 um2; the
-partition has 27,824 logic cells, because each path equalizer and the
+236,850 um2. At TAPS 3 synthesis gives 27,524 cells, and with their scan
+twins the core needs about 1,333,700 um2. Its width is set by the two tap
+memories side by side with their keep-outs, which gives a core of
+1,589.28 x 839.16 um and a partition of 1,609.44 x 861.84 um. The clock tree,
+repair and antenna cells then raise utilization to 55.9% in the routed
+partition (52.0% without them). The plan's 1,650 x 655 um assumed 16,000
+cells of 21 um2; the partition is larger because each path equalizer and the
 correlator are larger than planned (``runs/synthesis-taps.rst``).
 
 Four partitions stacked with 22.68 um channels, north and south bands of
 about 100 um and a column of port buffers east of the partitions give a die
-of 2,522.40 x 3,783.78 um at 3:2, with a west strip about 880 um wide for
+of 2,492.16 x 3,738.42 um at 3:2, with a west strip about 880 um wide for
 the top's own logic.
 
 The static IR drop of 3% a rail is shared as 1.5% in the partition and 1.5% at
