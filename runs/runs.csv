@@ -28,3 +28,4 @@ flat-2,5e383df,mpa_top,flat timing,0.425,0,0.073,,,,,func slow setup; fast hold;
 clocks-2,5e383df,mpa_top,flat clocks,,,,,,,,insertion 2.168 ns and skew 0.298 ns at slow; 0.854 and 0.138 ns at fast
 outline-2,5e383df,mpa_part,outline,,,,,,,,utilization 55.9% (52.0% without flow-added cells); channels 22.68 um; partition 1609.44 x 861.84 um; die 2492.16 x 3738.42 um
 scan-2,5e383df,mpa_top,scan shift,,,,,,,,all 8 partition chains and all 37 top chains shift
+so-full-2,1e77693,mpa_top,signoff (whole),0.627,0,0.084,4,0,222310,8045,SIGNOFF PASS; 30 checks passed; DRC and LVS of the 9.3 mm2 die clean; levels pass on the partition's run

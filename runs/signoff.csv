@@ -21,16 +21,16 @@ mpa_top,bench_latency_cycles,14
 mpa_top,bench_latency_spread_cycles,0
 mpa_top,bench_window_end_ns,130299
 mpa_top,bench_window_start_ns,23598
-mpa_top,cell_area_um2,220486
-mpa_top,core_area_um2,9.41117e+06
-mpa_top,die_area_um2,9.54421e+06
-mpa_top,excepted_endpoints,1086
+mpa_top,cell_area_um2,222315
+mpa_top,core_area_um2,9.18531e+06
+mpa_top,die_area_um2,9.31674e+06
+mpa_top,excepted_endpoints,1090
 mpa_top,exceptions,12
-mpa_top,hold_slack_ns,0.048262
+mpa_top,hold_slack_ns,0.084203
 mpa_top,max_delays_ns,67.272
 mpa_top,period_ns,7.272
-mpa_top,power_mw,101.536
-mpa_top,setup_slack_ns,0.644008
-mpa_top,synth_cells,8047
-mpa_top,timed_endpoints,10686
-mpa_top,wire_length_um,1.61977e+06
+mpa_top,power_mw,74.3148
+mpa_top,setup_slack_ns,0.62672
+mpa_top,synth_cells,8045
+mpa_top,timed_endpoints,10687
+mpa_top,wire_length_um,1.58958e+06
