@@ -1,6 +1,7 @@
 module acc_ctrl (
   input  logic                                            clk,
   input  logic                                            rst_n,
+  input  logic                                            scan_en,
   input  logic                                            corr_en,
   input  logic                                            swap_request,
   input  logic                                            snap_valid,
@@ -38,10 +39,33 @@ module acc_ctrl (
     .rdata (ram_rdata)
   );
 
+  // coarse gate, open in reset and through dumps, swaps and cfg_ accesses
+  // The memory stays on the free clock.
+  logic read_active;
+  logic dump_read_p;
+  logic dump_read_c1;
+  logic dump_read_c2;
+  logic cfg_pending;
+  logic cfg_read_p;
+  logic cfg_read_c1;
+  logic cfg_read_c2;
+  logic gate_enable;
+  logic gated_clk;
+
+  assign gate_enable = snap_valid | read_active | dump_read_p | dump_read_c1 | dump_read_c2 |
+                       cfg_req | cfg_pending | cfg_read_p | cfg_read_c1 | cfg_read_c2 | cfg_done |
+                       swap_request | swap_pending | ~rst_n;
+
+  clock_gate u_gate (
+    .clk(clk),
+    .en(gate_enable),
+    .test_en(scan_en),
+    .gclk(gated_clk)
+  );
+
   // dump reads
   // word 0 is read in the snapshot cycle and words 1 to 31 every second cycle
   // after it, and each write goes out three cycles after its read, between reads
-  logic       read_active;
   logic [5:0] read_step;
   logic       read_now;
   logic [4:0] read_word;
@@ -49,7 +73,7 @@ module acc_ctrl (
   assign read_now = snap_valid | (read_active & ~read_step[0]);
   assign read_word = read_step[5:1];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_active <= 1'b0;
       read_step <= '0;
@@ -63,12 +87,6 @@ module acc_ctrl (
   end
 
   // read pipeline
-  logic        dump_read_p;
-  logic        dump_read_c1;
-  logic        dump_read_c2;
-  logic        cfg_read_p;
-  logic        cfg_read_c1;
-  logic        cfg_read_c2;
   logic        armed_p;
   logic        armed_c1;
   logic        armed_c2;
@@ -87,7 +105,6 @@ module acc_ctrl (
   assign sum = stored + 64'(partial);
 
   // cfg access
-  logic        cfg_pending;
   logic        cfg_go;
   logic        cfg_locked;
   logic        latch_hit;
@@ -114,7 +131,7 @@ module acc_ctrl (
 
   // memory pin registers
   // synchronous reset, so a reset never moves a pin inside the macro's hold window
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       ram_cs <= 1'b0;
       ram_we <= 1'b0;
@@ -137,7 +154,7 @@ module acc_ctrl (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       dump_read_p <= 1'b0;
       dump_read_c1 <= 1'b0;
@@ -172,7 +189,7 @@ module acc_ctrl (
   // read access takes most of the period.
   logic read_tag;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_tag <= 1'b0;
     end else begin
@@ -180,7 +197,7 @@ module acc_ctrl (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       capture <= '0;
       partial <= '0;
@@ -204,7 +221,7 @@ module acc_ctrl (
   assign idle_swap = swap_pending & ~corr_en & ~dump_busy & ~snap_valid;
   assign flip = (last_write & swap_taken) | idle_swap;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       integrating_bank <= 1'b0;
       swap_pending <= 1'b0;
@@ -218,7 +235,7 @@ module acc_ctrl (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       windows0 <= '0;
       windows1 <= '0;
@@ -238,7 +255,7 @@ module acc_ctrl (
 
   // a reset arms both banks and a swap arms the new one
   // the flags change only on a swap or a write, which one enable covers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       armed <= '1;
     end else if (flip | write_now | cfg_mem_write) begin
@@ -255,7 +272,7 @@ module acc_ctrl (
   end
 
   // cfg state
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_pending <= 1'b0;
       hold_low <= '0;
@@ -278,7 +295,7 @@ module acc_ctrl (
   end
 
   // cfg answer
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_done <= 1'b0;
       cfg_fail <= 1'b0;

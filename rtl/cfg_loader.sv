@@ -1,6 +1,7 @@
 module cfg_loader (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
   input  logic                          dwell_strobe,
   input  logic [6:0]                    dwell_index,
   input  logic                          cfg_req,
@@ -49,13 +50,32 @@ module cfg_loader (
     .rdata (ram_rdata[1])
   );
 
+  // coarse gate, open in reset and through strobe reads and cfg_ accesses
+  // The memories stay on the free clock.
+  logic strobe_d1;
+  logic strobe_d2;
+  logic strobe_d3;
+  logic strobe_d4;
+  logic cfg_pending;
+  logic cfg_read_p;
+  logic cfg_read_c1;
+  logic cfg_read_c2;
+  logic gate_enable;
+  logic gated_clk;
+
+  assign gate_enable = dwell_strobe | strobe_d1 | strobe_d2 | strobe_d3 | strobe_d4 |
+                       cfg_req | cfg_pending | cfg_read_p | cfg_read_c1 | cfg_read_c2 | cfg_done | ~rst_n;
+
+  clock_gate u_gate (
+    .clk(clk),
+    .en(gate_enable),
+    .test_en(scan_en),
+    .gclk(gated_clk)
+  );
+
   // strobe sequence
   // words 2d and 2d+1 are read in the two cycles after the strobe, so the
   // pending registers hold the whole dwell five cycles after it
-  logic       strobe_d1;
-  logic       strobe_d2;
-  logic       strobe_d3;
-  logic       strobe_d4;
   logic [6:0] index_d1;
   logic [6:0] index_d2;
   logic       fetch_first;
@@ -64,7 +84,7 @@ module cfg_loader (
   assign fetch_first = dwell_strobe;
   assign fetch_second = strobe_d1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       strobe_d1 <= 1'b0;
       strobe_d2 <= 1'b0;
@@ -87,7 +107,6 @@ module cfg_loader (
   end
 
   // cfg access, behind the strobe reads
-  logic             cfg_pending;
   logic             cfg_go;
   logic             cfg_mem_read;
   logic             cfg_mem_write;
@@ -101,7 +120,7 @@ module cfg_loader (
 
   // memory pin registers
   // synchronous reset, so a reset never moves a pin inside the macro's hold window
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     for (int m = 0; m < 2; m++) begin
       if (!rst_n) begin
         ram_cs[m] <= 1'b0;
@@ -133,7 +152,7 @@ module cfg_loader (
   logic [1:0]       read_tag;
   logic [1:0][63:0] capture;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_tag <= '0;
     end else begin
@@ -143,7 +162,7 @@ module cfg_loader (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       capture <= '0;
     end else begin
@@ -160,7 +179,7 @@ module cfg_loader (
   logic [1:0][15:0]              pend_gain_i;
   logic [1:0][15:0]              pend_gain_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       pend_first <= '0;
       pend_gain_i <= '0;
@@ -191,7 +210,7 @@ module cfg_loader (
   if (SECOND_TAPS > 0) begin : upper_taps
     logic [1:0][16*SECOND_TAPS-1:0] pend_second;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
         pend_second <= '0;
       end else if (strobe_d4) begin
@@ -209,11 +228,7 @@ module cfg_loader (
   end
 
   // cfg read pipeline and answer
-  logic cfg_read_p;
-  logic cfg_read_c1;
-  logic cfg_read_c2;
-
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_pending <= 1'b0;
       hold_low <= '0;

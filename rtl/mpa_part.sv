@@ -154,6 +154,7 @@ module mpa_part (
   cfg_loader u_loader (
     .clk          (clk),
     .rst_n        (part_rst_n),
+    .scan_en      (scan_en),
     .dwell_strobe (dwell_strobe_q),
     .dwell_index  (dwell_index_q),
     .cfg_req      (tap_req),
@@ -252,6 +253,7 @@ module mpa_part (
   acc_ctrl u_acc (
     .clk              (clk),
     .rst_n            (part_rst_n),
+    .scan_en          (scan_en),
     .corr_en          (corr_en),
     .swap_request     (swap_request),
     .snap_valid       (snap_valid),
