@@ -1,6 +1,7 @@
 module dwell_unit (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        dwell_strobe,
   input  logic [6:0]  dwell_index,
   input  logic        sample_valid,
@@ -33,7 +34,17 @@ module dwell_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the index loads on the port's own strobe
+  logic index_clk;
+
+  clock_gate u_index_gate (
+    .clk(clk),
+    .en(dwell_strobe | ~rst_n),
+    .test_en(scan_en),
+    .gclk(index_clk)
+  );
+
+  always_ff @(posedge index_clk) begin
     index_in <= dwell_index;
   end
 

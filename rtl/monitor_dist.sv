@@ -1,6 +1,7 @@
 module monitor_dist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        monitor_valid,
   input  logic [23:0] monitor_data,
   output logic [3:0]  part_valid,
@@ -19,6 +20,7 @@ module monitor_dist (
   ) u_input (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(monitor_valid),
     .in_data(monitor_data),
     .sample_valid(input_valid),
@@ -35,10 +37,17 @@ module monitor_dist (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (input_valid) begin
-      shared_data <= input_data;
-    end
+  logic shared_clk;
+
+  clock_gate u_shared_gate (
+    .clk(clk),
+    .en(input_valid | ~rst_n),
+    .test_en(scan_en),
+    .gclk(shared_clk)
+  );
+
+  always_ff @(posedge shared_clk) begin
+    shared_data <= input_data;
   end
 
   // one pipe per partition, placed along the route to it
@@ -48,6 +57,7 @@ module monitor_dist (
   ) u_pipe_part0 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(shared_valid),
     .in_data(shared_data),
     .out_valid(part_valid[0]),
@@ -60,6 +70,7 @@ module monitor_dist (
   ) u_pipe_part1 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(shared_valid),
     .in_data(shared_data),
     .out_valid(part_valid[1]),
@@ -72,6 +83,7 @@ module monitor_dist (
   ) u_pipe_part2 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(shared_valid),
     .in_data(shared_data),
     .out_valid(part_valid[2]),
@@ -84,6 +96,7 @@ module monitor_dist (
   ) u_pipe_part3 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(shared_valid),
     .in_data(shared_data),
     .out_valid(part_valid[3]),

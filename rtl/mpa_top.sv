@@ -77,6 +77,7 @@ module mpa_top (
   ) u_beam_input (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(beam_valid),
     .in_data(beam_data),
     .sample_valid(beam_sample_valid),
@@ -157,6 +158,7 @@ module mpa_top (
   dwell_unit u_dwell (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .dwell_strobe(dwell_strobe),
     .dwell_index(dwell_index),
     .sample_valid(beam_sample_valid),
@@ -174,6 +176,7 @@ module mpa_top (
   monitor_dist u_monitor (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .monitor_valid(monitor_valid),
     .monitor_data(monitor_data),
     .part_valid(monitor_part_valid),

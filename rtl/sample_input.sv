@@ -3,6 +3,7 @@ module sample_input #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
   output logic             sample_valid,
@@ -21,7 +22,18 @@ module sample_input #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The data bits load on the port's own valid, so their gate opens for the
+  // very edge that captures the first sample after a gap.
+  logic data_clk;
+
+  clock_gate u_data_gate (
+    .clk(clk),
+    .en(in_valid | ~rst_n),
+    .test_en(scan_en),
+    .gclk(data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     sample_data <= in_data;
   end
 
