@@ -12,6 +12,7 @@ module apb_bridge (
   input  logic              clk,
   input  logic              core_rst_n,
   input  logic              test_mode,
+  input  logic              scan_en,
   output logic [3:0]        cfg_req,
   output logic [3:0]        cfg_write,
   output logic [4*11-1:0]   cfg_addr,
@@ -76,6 +77,7 @@ module apb_bridge (
   cfg_master u_cfg_master (
     .clk(clk),
     .core_rst_n(core_rst_n),
+    .scan_en(scan_en),
     .request_tag(request_tag),
     .request_write(request_write),
     .request_addr(request_addr),

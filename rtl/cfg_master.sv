@@ -1,6 +1,7 @@
 module cfg_master (
   input  logic              clk,
   input  logic              core_rst_n,
+  input  logic              scan_en,
   input  logic              request_tag,
   input  logic              request_write,
   input  logic [15:0]       request_addr,
@@ -126,10 +127,25 @@ module cfg_master (
     end
   end
 
+  // Everything below moves only while a request is open or under way, so it
+  // sits behind one gate. The tag compare comes from registers, so the gate
+  // is open for the edge that starts the request.
+  logic busy;
+  logic busy_clk;
+
+  assign busy = (state != IDLE) | (request_sync != acknowledge_tag) | ~core_rst_n;
+
+  clock_gate u_busy_gate (
+    .clk(clk),
+    .en(busy),
+    .test_en(scan_en),
+    .gclk(busy_clk)
+  );
+
   // answer, held until the next request is taken
   // Written on a refusal only while that request is open, so an answer the
   // apb side may be sampling is never overwritten.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge busy_clk) begin
     if (follow && (request_sync != acknowledge_tag)) begin
       response_error <= 1'b1;
       response_rdata <= '0;
@@ -140,7 +156,7 @@ module cfg_master (
   end
 
   // command, sampled once the synchronized tag has moved
-  always_ff @(posedge clk) begin
+  always_ff @(posedge busy_clk) begin
     if (start) begin
       command_write <= request_write;
       command_addr <= request_addr;
@@ -207,7 +223,7 @@ module cfg_master (
   end
 
   // request sequence
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge busy_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       state <= IDLE;
       wait_mask <= 4'd0;
@@ -256,7 +272,7 @@ module cfg_master (
 
   // cfg bus, one register set per partition
   for (genvar q = 0; q < 4; q++) begin : g_port
-    always_ff @(posedge clk or negedge core_rst_n) begin
+    always_ff @(posedge busy_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
         cfg_req[q] <= 1'b0;
         cfg_write[q] <= 1'b0;

@@ -199,6 +199,7 @@ module mpa_top (
     .clk(clk),
     .core_rst_n(core_rst_n),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .cfg_req(cfg_req),
     .cfg_write(cfg_write),
     .cfg_addr(cfg_addr),
