@@ -52,9 +52,12 @@ module acc_ctrl (
   logic gate_enable;
   logic gated_clk;
 
+  // ram_cs keeps the gate open for the edge after the last write of a dump,
+  // which nothing else covers. Without it the memory would go on writing the
+  // same word in every cycle until the next dump.
   assign gate_enable = snap_valid | read_active | dump_read_p | dump_read_c1 | dump_read_c2 |
                        cfg_req | cfg_pending | cfg_read_p | cfg_read_c1 | cfg_read_c2 | cfg_done |
-                       swap_request | swap_pending | ~rst_n;
+                       swap_request | swap_pending | ram_cs | ~rst_n;
 
   clock_gate u_gate (
     .clk(clk),
