@@ -208,3 +208,18 @@ are named by their plusargs (``test=...``) in ``design.json``.
      - bench ``test=bursts`` on the gated design; ``make scan-shift`` through
        every chain; ``make idle-power`` (22.7%, still open)
 
+   * - R22
+     - With R21 in place, idle power was still 22.7% of full load. The clock
+       trunk of each partition ran on to the configuration loader and the
+       accumulator controller, which idle between strobes and dumps. The
+       top's beam register loaded every cycle, and synthesis inferred no gate
+       in the top, so its pipes and bridge registers were clocked with
+       nothing to load.
+     - serious
+     - the loader, the accumulator controller and the bridge's core side get
+       coarse gates, open in reset and while they have work; the top's input
+       data bits are gated by their port's own valid and each pipe stage by
+       the valid beside it, all in the RTL; the memories and the bridge's
+       synchronizers stay on the free clock
+     - bench ``test=bursts`` and ``test=swap``; gate simulation from random
+       starts; ``make scan-shift``; ``make idle-power``

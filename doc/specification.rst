@@ -240,21 +240,53 @@ Clock gating
 
 Each path's datapath, the correlator and the mixer sit behind one coarse
 clock gate near their clock roots, enabled from the registered valid while
-samples are in flight and for the pipeline depth after. Input registers (beam,
-monitor, dwell and each partition's input registers) stay off the coarse
-gates, because such a gate's enable cannot rise before the edge that captures
-the first sample after a gap.
+samples are in flight and for the pipeline depth after. The configuration
+loader, the accumulator controller and the core side of the APB bridge have a
+coarse gate of their own, open only while they have work, as the table shows.
+The tap and accumulator memories stay on the free clock. Every coarse gate is
+also open while its unit's reset is asserted, so the registers behind it
+reset whether or not the simulator sees an edge of the reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - unit
+     - gate open while
+   * - ``u_loader`` (``cfg_loader``)
+     - ``dwell_strobe`` or a strobe read in its four following cycles, a
+       ``cfg_`` request pending, its read pipeline or ``cfg_done``
+   * - ``u_acc`` (``acc_ctrl``)
+     - ``snap_valid``, a dump read or its three-cycle pipeline, a ``cfg_``
+       request pending, its read pipeline or ``cfg_done``, a swap requested or
+       pending
+   * - ``u_bridge.u_cfg_master``
+     - an APB request not yet acknowledged (the synchronized tag differs from
+       the acknowledged one) or the request sequence not idle
+
+Its synchronizers, the acknowledge tag and the link state of the bridge stay
+on the free clock, because they must follow the APB side in every cycle.
+
+Input registers (beam, monitor, dwell and each partition's input registers)
+stay off the coarse gates, because such a gate's enable cannot rise before
+the edge that captures the first sample after a gap. Their valid bits are
+clocked every cycle. Their data bits are gated by the port's own valid
+(``beam_valid``, ``monitor_valid``, ``dwell_strobe``, ``mix_valid``,
+``cfg_req``), which opens the gate for the very edge that loads them, so the
+data hold between samples. Each stage of the monitor and dwell pipes to the
+partitions loads only with the valid beside it, through a gate of its own.
 
 Synthesis infers finer gates on banks of at least 8 register bits that share
-an enable, outside the units behind a coarse gate. A partition input register
-whose enable is its own port (``mix_valid``, ``monitor_valid``, ``cfg_req``)
-can take such a gate, because the gate opens for the very edge that loads it.
-The read-capture rows of all three memories load only in the cycle after a
-read of their memory, from a registered read flag that enables their clock
-gates. The read data still goes straight into the capture flops.
+an enable, outside the units behind the path, correlator and mixer gates. It
+infers none in the top, whose own register banks are gated in the RTL. A bank
+behind the loader's or the accumulator controller's gate can take an inferred
+gate, which makes two in series. The read-capture rows of all three memories
+load only in the cycle after a read of their memory, from a registered read
+flag that enables their clock gates. The read data still goes straight into
+the capture flops.
 
 Every gate is ``sg13g2_slgcp_1`` (sky130 ``sky130_fd_sc_hd__sdlclkp_1``),
-the coarse ones inside the ``clock_gate`` wrapper. Its test enable is
+the hand-placed ones inside the ``clock_gate`` wrapper. Its test enable is
 ``scan_en``, so scan shift clocks every chain. Synthesis ties the test enable
 of the gates that it infers, and the layout flow's scan stage connects it to
 ``scan_en`` and fails if any gate is left tied. No path from a clock port to a
