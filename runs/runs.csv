@@ -19,3 +19,5 @@ so-slack-1,2624bc0,mpa_part,signoff slack,0.666,0,0.077,,,,,extracted; fast-corn
 so-slack-1,2624bc0,mpa_top,signoff slack,0.644,0,0.048,,,,,extracted; fast-corner hold at the beam input register
 so-full-1,c142183,mpa_part,signoff (whole),0.666,0,0.077,0,0,517995,29077,SIGNOFF PASS; 28 checks passed; DRC and LVS clean
 so-full-1,8adc25f,mpa_top,signoff (whole),0.644,0,0.048,0,0,220490,8047,28 passed; gatesim failed on paths_in_step from random starts (fixed in 23d9ecd); levels failed as the RTL had changed since the partition's run; DRC and LVS clean
+route-power-2,d10f569,mpa_part,route,0.554,0,0.081,,,510652,32471,coarse gates on the loader and accumulator controller; idle power 14.2% of full load (16.28 of 114.62 mW)
+route-power-2,d10f569,mpa_top,route,0.717,0,0.062,,,219372,11596,input data and pipe stages gated by their valid; bridge core side behind a coarse gate
