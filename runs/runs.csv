@@ -29,3 +29,6 @@ clocks-2,5e383df,mpa_top,flat clocks,,,,,,,,insertion 2.168 ns and skew 0.298 ns
 outline-2,5e383df,mpa_part,outline,,,,,,,,utilization 55.9% (52.0% without flow-added cells); channels 22.68 um; partition 1609.44 x 861.84 um; die 2492.16 x 3738.42 um
 scan-2,5e383df,mpa_top,scan shift,,,,,,,,all 8 partition chains and all 37 top chains shift
 so-full-2,1e77693,mpa_top,signoff (whole),0.627,0,0.084,4,0,222310,8045,SIGNOFF PASS; 30 checks passed; DRC and LVS of the 9.3 mm2 die clean; levels pass on the partition's run
+route-3,d10f569,mpa_part,route,0.554,0,0.081,,,510652,32471,coarse gates on the loader and accumulator controller
+route-3,d10f569,mpa_top,route,0.717,0,0.062,,,219372,11596,input data and pipe stages gated by their valid; bridge core side behind a coarse gate
+power-3,d10f569,mpa_top,idle power,,,,,,,,14.2% (16.28 of 114.62 mW) at typical; standard cells only
