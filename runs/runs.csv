@@ -32,3 +32,8 @@ so-full-2,1e77693,mpa_top,signoff (whole),0.627,0,0.084,4,0,222310,8045,SIGNOFF 
 route-3,d10f569,mpa_part,route,0.554,0,0.081,,,510652,32471,coarse gates on the loader and accumulator controller
 route-3,d10f569,mpa_top,route,0.717,0,0.062,,,219372,11596,input data and pipe stages gated by their valid; bridge core side behind a coarse gate
 power-3,d10f569,mpa_top,idle power,,,,,,,,14.2% (16.28 of 114.62 mW) at typical; standard cells only
+flat-3,2dfdd02,mpa_top,flat timing,0.427,0,0.075,,,,,func slow setup; fast hold; shift setup +17.044 ns; all four sessions pass
+clocks-3,2dfdd02,mpa_top,flat clocks,,,,,,,,insertion 2.789 ns and skew 0.352 ns at slow; 1.090 and 0.158 ns at fast
+outline-3,2dfdd02,mpa_part,outline,,,,,,,,FAIL: utilization 56.05% (52.1% without flow-added cells) against 53% within 3 points; channels 22.68 um
+scan-3,2dfdd02,mpa_top,scan shift,,,,,,,,all 8 partition chains and all 37 top chains shift
+four-state-3,2dfdd02,mpa_top,four-state,,,,,,,,no control output unknown after reset; 2425 samples
