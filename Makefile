@@ -177,8 +177,10 @@ idle-power:
 		--bench tb/mpa_tb.sv --window tests/power/power_window.sv --sta "$(STA)" --threads $(THREADS)
 
 # every level from its sources to GDS, the sign-off command on each level and
-# the project's own checks; every step runs, and the target fails if any did
-SIGNOFF_SKY130_CHECKS = lock,design,bench,gatesim,size,sdc,constrained,exceptions
+# the project's own checks; every step runs, and the target fails if any did.
+# The sky130 reference is synthesis-only, so its constraints are judged by an
+# early run on its netlist.
+SIGNOFF_SKY130_CHECKS = lock,design,bench,gatesim,size
 PROJECT_CHECKS = scan-shift four-state flat-timing flat-clocks check-outline idle-power
 
 .PHONY: signoff
@@ -188,5 +190,6 @@ signoff:
 	$(SIGNOFF) run signoff/mpa_part.toml --out build/signoff/mpa_part || status=1; \
 	$(SIGNOFF) run signoff/mpa_top.toml --out build/signoff/mpa_top || status=1; \
 	$(SIGNOFF) run signoff/mpa_top_sky130.toml --only $(SIGNOFF_SKY130_CHECKS) --out build/signoff/mpa_top_sky130 || status=1; \
+	$(SIGNOFF) run signoff/mpa_top_sky130.toml --early build/mpa_top_sky130/synth/netlist.v --out build/signoff/mpa_top_sky130.early || status=1; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) THREADS=$(CI_THREADS) $$check || status=1; done; \
 	exit $$status

@@ -37,3 +37,4 @@ clocks-3,2dfdd02,mpa_top,flat clocks,,,,,,,,insertion 2.789 ns and skew 0.352 ns
 outline-3,2dfdd02,mpa_part,outline,,,,,,,,FAIL: utilization 56.05% (52.1% without flow-added cells) against 53% within 3 points; channels 22.68 um
 scan-3,2dfdd02,mpa_top,scan shift,,,,,,,,all 8 partition chains and all 37 top chains shift
 four-state-3,2dfdd02,mpa_top,four-state,,,,,,,,no control output unknown after reset; 2425 samples
+so-sky130-2,47d179e,mpa_top_sky130,signoff (function),,,,,,,88788,bench and gate simulation of the synthesized netlist pass at 12.5 ns (nine runs from three random starts and all ones); final netlist open (synthesis-only)
