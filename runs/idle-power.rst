@@ -60,10 +60,51 @@ own take about 11 mW: clock tree 3.2, monitor pipes 2.7 (moving monitor data,
 which the idle run requires), APB bridge 2.2, beam input register 1.1, dwell
 unit 0.8. Synthesis inferred no gate at the top ("0 clock gates ... no gate
 for 49 bits in small sets and 51 with a late or untimed enable"). The target
-is missed, and the item stays in ``signoff/pending``. The next step is to
-pull gating toward the roots: coarse gates on the loader, the accumulator
-controller and the bridge, and the top's input data registers gated by their
-own valid ports.
+was still missed.
 
 The workload figure fell with the gates too, so the share is computed
 against the gated design's own full load.
+
+power-3
+-------
+
+Gating moved toward the roots (commits dbf1325 to d10f569): coarse gates on
+the configuration loader and the accumulator controller in each partition,
+and on the bridge's core side at the top, each open while its reset is
+asserted and while its unit has work; the top's beam, monitor and dwell input
+data and the distribution pipes load through gates of their own valid. The
+first build showed the accumulator's gate closing with the memory's enable
+and write still set after a dump, so the memory rewrote one word every cycle
+(``u_acc.ram_cs`` high for 97% of the idle run, the memory at 5.49 mW in
+place of 2.49); the enable now keeps the gate open for the edge after the
+last write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - workload (mW)
+     - idle (mW)
+     - idle share
+   * - power-2
+     - 125.2
+     - 28.4
+     - 22.7%
+   * - power-3
+     - 114.6
+     - 16.3
+     - 14.2%
+
+.. code-block:: text
+
+   idle over workload, standard cells: 14.2% (limit 15%)
+   idle power: PASS
+
+What is left in idle: each partition's clock trunk (1.09 mW), its
+accumulator controller (0.62 mW, open about half the time because the
+correlator still dumps while the monitor streams), the top's tree
+(1.82 mW) and the four monitor pipes (1.62 mW), whose data moves every second
+cycle. The margin is 0.8 points. Memories are left out of both figures; in
+idle they take 10.7 mW. A mutant that dropped the memory enable from the
+accumulator gate's enable would change only power, and no test watches it.
+
