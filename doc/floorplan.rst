@@ -39,7 +39,7 @@ to whole sites, give 1,589.28 um. The height follows from the area and is
 rounded up to whole rows, 222 rows or 839.16 um. A margin of about 10 um
 (a whole number of sites and rows) gives a die of 1,609.44 x 861.84 um.
 After routing, with port, repair, clock and antenna cells, the utilization is
-55.9% (run outline-2).
+56.05% (run outline-3), 3.05 points over the sizing target.
 
 Memories
 --------

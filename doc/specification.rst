@@ -337,8 +337,8 @@ over the core. The macros take 2 x 784.48 x 118.78 + 784.48 x 64.36 =
 twins the core needs about 1,333,700 um2. Its width is set by the two tap
 memories side by side with their keep-outs, which gives a core of
 1,589.28 x 839.16 um and a partition of 1,609.44 x 861.84 um. The clock tree,
-repair and antenna cells then raise utilization to 55.9% in the routed
-partition (52.0% without them). The plan's 1,650 x 655 um assumed 16,000
+repair and antenna cells then raise utilization to 56.05% in the routed
+partition (52.1% without them). The plan's 1,650 x 655 um assumed 16,000
 cells of 21 um2; the partition is larger because each path equalizer and the
 correlator are larger than planned (``runs/synthesis-taps.rst``).
 
