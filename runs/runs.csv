@@ -38,3 +38,5 @@ outline-3,2dfdd02,mpa_part,outline,,,,,,,,FAIL: utilization 56.05% (52.1% withou
 scan-3,2dfdd02,mpa_top,scan shift,,,,,,,,all 8 partition chains and all 37 top chains shift
 four-state-3,2dfdd02,mpa_top,four-state,,,,,,,,no control output unknown after reset; 2425 samples
 so-sky130-2,47d179e,mpa_top_sky130,signoff (function),,,,,,,88788,bench and gate simulation of the synthesized netlist pass at 12.5 ns (nine runs from three random starts and all ones); final netlist open (synthesis-only)
+so-full-3,2dfdd02,mpa_part,signoff (whole),0.495,0,0.092,0,0,510652,27514,SIGNOFF PASS; 28 checks passed; DRC and LVS clean; IR 0.057%; power 13.4 mW
+so-full-3,2dfdd02,mpa_top,signoff (whole),0.648,0,0.077,4,0,219370,7337,SIGNOFF PASS; 30 checks passed, levels included; DRC and LVS clean; IR 0.098%

@@ -1,0 +1,80 @@
+Whole sign-off runs
+===================
+
+so-full-1
+---------
+
+The partition's first whole run failed two checks:
+
+.. code-block:: text
+
+   FAIL gatesim  0 of 18 items passed
+        %Error: cfg_master.sv:267: Assertion failed in
+        mpa_tb.dut.u_bridge.u_cfg_master.g_port[2].a_req_one_open
+   ERROR rtl     read_slang: ... rtl/check_arm.sv:15:5: error: simple if-else
+        pattern expected in modeling an asynchronous load on a flip-flop
+
+Gate simulation starts from random states and from all ones, and the top's
+assertions judged that state before the synchronized reset had acted. Each
+unit's assertions now wait for a pattern that only a clocked reset loads
+(``check_arm``), which the RTL check could read once written in the if-else
+form. The partition's next run gave SIGNOFF PASS. The top's first whole run
+then failed gate simulation from random starts 2 and 3 on
+``u_u_part1.paths_in_step``: in that start the partition's reset net began at
+0, so the simulator saw no edge of it, and the registers behind the closed
+coarse gates kept their random values. The coarse gates now open while their
+reset is asserted (commit 23d9ecd). Its ``levels`` check also failed, since
+the RTL had changed since the partition's run. DRC, LVS and every other check
+passed on the 9.5 mm2 die (DRC took 1,245 s).
+
+so-full-2 and so-full-3
+-----------------------
+
+so-full-2 ran on the design with inferred clock gates and so-full-3 on the
+final design with coarse gates on the loader, accumulator controller and
+bridge. Both levels gave SIGNOFF PASS in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - setup (ns)
+     - hold (ns)
+     - IR drop
+     - synthesized cells
+     - verdict
+   * - so-full-2
+     - mpa_part
+     - +0.504
+     - +0.084
+     - 0.061%
+     - 27,524
+     - PASS
+   * - so-full-2
+     - mpa_top
+     - +0.627
+     - +0.084
+     -
+     - 8,045
+     - PASS
+   * - so-full-3
+     - mpa_part
+     - +0.495
+     - +0.092
+     - 0.057%
+     - 27,514
+     - PASS
+   * - so-full-3
+     - mpa_top
+     - +0.648
+     - +0.077
+     - 0.098%
+     - 7,337
+     - PASS
+
+The IR drop is static, fed at each level's block pins on TopMetal1 and
+TopMetal2; the top's figure counts each partition with the power of its own
+run. Density rules were not checked by the DRC deck, and the stricter
+antenna deck of the kit was not run on the top's GDS. Excerpts of the
+reports are in ``runs/signoff/``.

@@ -19,31 +19,29 @@ the floorplan in `doc/floorplan.rst`, and the review of the plan is
 
 ## Targets and results
 
-The design is not signed off: idle power misses its target (see below).
-Each figure names its run in `runs/runs.csv` and the commit it was made at.
+Each figure names its run in `runs/runs.csv`, which gives the commit it was
+made at. The partition and the top each give SIGNOFF PASS in a whole run of
+the sign-off command (`runs/signoff/`); the design is not yet signed off,
+because the project's outline check misses (see below and `signoff/pending`).
 
-| target | specification | measured | run, commit |
+| target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner with OCV | 137.5 MHz (7.272 ns) | setup slack +0.504 ns (partition, sign-off) | so-full-2 |
-| hold, fast corner | 50 ps uncertainty | hold slack +0.084 ns (partition, sign-off) | so-full-2 |
-| flat timing across the hierarchy | no negative slack, slow and fast, func and shift | setup +0.425 ns, hold +0.073 ns | flat-2 |
-| throughput | 2 clocks a sample a path | 2.000 | bench workload, so-full-2 |
-| latency, beam register to drive register | at most 20, equal on all paths | 14 on every path, spread 0 | bench workload, so-full-2 |
-| skew, insertion delay (flat) | 0.7 ns, 5.1 ns | 0.298 ns, 2.168 ns at slow | clocks-2 |
-| partition utilization | 53% | 55.9% routed, 52.0% without the cells the flow adds | outline-2 |
-| channels between partitions | at most 30 um | 22.68 um | outline-2 |
-| static IR drop | 1.5% a level | 0.061% in the partition (fed at its TopMetal1 pins) | so-full-2 |
-| idle standard-cell power | at most 15% of full load | **22.7%** (28.4 of 125.2 mW) | power-2, bfd3b21 |
-| partition size | about 16,000 cells (estimate) | 27,524 cells after synthesis at TAPS 3 | so-full-2 |
-| top's own size | about 12,000 cells (estimate) | 8,047 cells after synthesis | so-full-1 |
-| TAPS | 3 to 6, nearest 16,000 cells | 3 | syn-taps3, beb333c |
-| partition outline | from 53% | 1,609.44 x 861.84 um | outline-2 |
-| die outline | 3:2 | 2,492.16 x 3,738.42 um | outline-2 |
-| sky130 reference | passes the top testbench at 80 MHz | all nine runs pass on its netlist, from three random starts and all ones | signoff mpa_top_sky130 gatesim |
-
-Open items, each with its figure, are listed in `signoff/pending`. The
-partition's whole sign-off run gives SIGNOFF PASS (`runs/signoff/mpa_part.txt`).
-Run names are those of `runs/runs.csv`, where each row gives its commit.
+| core clock, slow corner with OCV | 137.5 MHz (7.272 ns) | setup slack +0.495 ns (partition), +0.648 ns (top) | so-full-3 |
+| hold, fast corner | 50 ps uncertainty | hold slack +0.092 ns (partition), +0.077 ns (top) | so-full-3 |
+| flat timing across the hierarchy | no negative slack, slow and fast, func and shift | setup +0.427 ns, hold +0.075 ns | flat-3 |
+| throughput | 2 clocks a sample a path | 2.000 | so-full-3 (bench workload) |
+| latency, beam register to drive register | at most 20, equal on all paths | 14 on every path, spread 0 | so-full-3 (bench workload) |
+| skew, insertion delay (flat) | 0.7 ns, 5.1 ns | 0.352 ns, 2.789 ns at slow | clocks-3 |
+| idle standard-cell power | at most 15% of full load | 14.2% (16.3 of 114.6 mW) | power-3 |
+| static IR drop | 1.5% a level | 0.057% (partition), 0.098% (top) | so-full-3 |
+| partition utilization | 53% | **56.05%** routed, 52.1% without the cells the flow adds | outline-3 |
+| channels between partitions | at most 30 um | 22.68 um | outline-3 |
+| partition size | about 16,000 cells (estimate) | 27,514 cells after synthesis at TAPS 3 | so-full-3 |
+| top's own size | about 12,000 cells (estimate) | 7,337 cells after synthesis | so-full-3 |
+| TAPS | 3 to 6, nearest 16,000 cells | 3 | syn-taps3 |
+| partition outline | from 53% | 1,609.44 x 861.84 um | outline-3 |
+| die outline | 3:2 | 2,492.16 x 3,738.42 um | outline-3 |
+| sky130 reference | passes the top testbench at 80 MHz | all nine runs pass on its netlist, from three random starts and all ones | so-sky130-2 |
 
 ## Building and testing
 
