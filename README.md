@@ -21,8 +21,12 @@ the floorplan in `doc/floorplan.rst`, and the review of the plan is
 
 Each figure names its run in `runs/runs.csv`, which gives the commit it was
 made at. The partition and the top each give SIGNOFF PASS in a whole run of
-the sign-off command (`runs/signoff/`); the design is not yet signed off,
-because the project's outline check misses (see below and `signoff/pending`).
+the sign-off command (`runs/signoff/`). The design is not signed off: the
+project's outline check misses on partition utilization, and the sky130
+reference, being synthesis-only, has no final netlist for the gate-level run
+that its sign-off asks for. Both are listed in `signoff/pending`, with the
+difference between the locked planned cell count and the requirement's
+estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
