@@ -78,3 +78,34 @@ TopMetal2; the top's figure counts each partition with the power of its own
 run. Density rules were not checked by the DRC deck, and the stricter
 antenna deck of the kit was not run on the top's GDS. Excerpts of the
 reports are in ``runs/signoff/``.
+
+Known weaknesses
+----------------
+
+The mutant bars pass in so-full-3 (26 of 30 overall, 19 of 20 in control
+logic), and five mutants survive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why it survives
+   * - ``apb_slave.sv:173`` response_error stuck at 0 before apb_prdata
+     - unreachable: every error answer already carries zero data
+   * - ``apb_slave.sv:135`` link_ready after one cycle in place of three
+     - the three-cycle count guards against synchronizer skew, which a
+       zero-delay simulation never shows
+   * - ``acc_ctrl.sv:249`` bit 23 of a window count stuck at 1
+     - a long counter that no short run reaches
+   * - ``mpa_top.sv:72`` test_mode stuck at 0 in the core reset bypass
+     - with the clock running, the synchronizer resets the core two cycles
+       later anyway; only the assertion arming sees the difference
+   * - ``mpa_part.sv:61`` u_part1.cfg_wdata_q[10] inverted
+     - not understood: apb_map writes random words into partition 1's tap
+       memories and reads them back, and the mutant's run still passes
+
+A mutant that dropped the memory enable from the accumulator controller's
+gate enable would change only power, and no test watches memory activity
+after a dump. Synthesis infers no clock gate at the top ("0 clock gates ...
+51 with a late or untimed enable") for a reason not found, so the top's gates
+are written in its RTL. The idle-power margin is 0.8 points.
