@@ -101,8 +101,10 @@ logic), and five mutants survive:
      - with the clock running, the synchronizer resets the core two cycles
        later anyway; only the assertion arming sees the difference
    * - ``mpa_part.sv:61`` u_part1.cfg_wdata_q[10] inverted
-     - not understood: apb_map writes random words into partition 1's tap
-       memories and reads them back, and the mutant's run still passes
+     - not understood: apb_map writes random, all-ones and all-zeros words
+       into partition 1's tap memories and reads them back, and the mutant's
+       run still passes; in the mutated netlist the inversion sits only on
+       some readers of the register
 
 A mutant that dropped the memory enable from the accumulator controller's
 gate enable would change only power, and no test watches memory activity

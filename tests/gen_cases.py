@@ -680,6 +680,11 @@ def run_apb_map(name):
         for mem in range(2):
             for word in (0, 255):
                 case.read_word(tap_addr(q, mem, word))
+    # every data bit set, then clear, in each partition's request path
+    for q in range(4):
+        for pattern in (0xFFFFFFFFFFFFFFFF, 0):
+            case.write_word(tap_addr(q, 0, 1), pattern)
+            case.read_word(tap_addr(q, 0, 1))
     case.write(tap_addr(3, 1, 255), 0x13579BDF)
     case.read_word(tap_addr(3, 1, 255))
     case.read_word(tap_addr(3, 0, 255))
