@@ -14,9 +14,13 @@ Modes
 
 The variable ``SIGNOFF_MODE`` selects the mode. Sign-off sets it for each mode
 and synthesis reads the files in ``func``. The layout flow leaves it unset and
-gets the ``layout`` mode, which has the func clocks but leaves ``scan_en`` and
-``test_mode`` free, so that repair in the flow also sees the shift paths and
-fixes their hold.
+gets the ``layout`` mode, which has the func clocks but leaves ``scan_en``
+free, so that repair in the flow also sees the shift paths and fixes their
+hold. It holds ``test_mode`` at 0, because the reset bypass only acts while
+the resets are held, and gives ``scan_en`` no input budget at the func
+period, because it is static in func and moves only at the shift period
+(run place-1 in ``runs/place-trial.rst`` timed both at 7.272 ns and missed
+by 0.476 ns on these test-only paths).
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +45,7 @@ fixes their hold.
      - sign-off
    * - ``layout``
      - free
-     - free
+     - 0
      - 7.272 ns
      - 20 ns
      - the layout flow
