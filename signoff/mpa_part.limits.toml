@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 32000
+cells = 56000
 
 [limits]
 ir_drop_pct = 1.5
@@ -20,3 +20,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
+
+# outline at 53% routed utilization, shaped for the smallest 3:2 die
+[[goal]]
+figure = "die_area_um2"
+max = 1520000

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 24000
+cells = 15000
 
 [limits]
 ir_drop_pct = 1.5
@@ -74,3 +74,8 @@ max = 20
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0
+
+# 3:2 die around the stack of four partitions and the top's own logic
+[[goal]]
+figure = "die_area_um2"
+max = 7800000

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "sky130hd"
-cells = 152000
+cells = 178000
 
 # original 80 MHz core, 50 MHz APB; the reference is not scanned
 [[timing.clock]]
