@@ -69,7 +69,8 @@
       "+test=apb_map +pclk_ns=19.1",
       "+test=corners",
       "+test=bursts",
-      "+test=swap"
+      "+test=swap",
+      "+test=collisions"
     ],
     "timescale": "1ns/1ps"
   },

@@ -9,6 +9,7 @@ module mpa_tb;
   localparam int ACC_DEPTH = 1 << 17;
   localparam int CMD_DEPTH = 1 << 14;
   localparam int APB_TIMEOUT = 400;
+  localparam int LINK_EDGES = 16;
 
   // command codes
   localparam logic [7:0] OP_END = 8'h00;
@@ -38,6 +39,10 @@ module mpa_tb;
   localparam int NO_CHECK = 2;
   localparam int EITHER_VALUE = 3;
   localparam int EITHER_FOLLOW = 4;
+
+  // flags of OP_CORE_RESET and OP_APB_RESET
+  localparam int RESET_AT_ONCE = 0;
+  localparam int TIME_LINK = 0;
 
   real period_ns = 7.272;
   real pclk_ns = 20.0;
@@ -125,6 +130,13 @@ module mpa_tb;
 
   always @(posedge clk)
     edge_count <= edge_count + 1;
+
+  // pclk edges since the last timed release of presetn
+  bit link_timing = 1'b0;
+  int link_edges = 0;
+
+  always @(posedge pclk)
+    link_edges++;
 
   task automatic clk_step();
     @(posedge clk);
@@ -293,6 +305,10 @@ module mpa_tb;
         rdata = apb_prdata;
         error = apb_pslverr;
         access_done = 1'b1;
+        if (link_timing && link_edges < LINK_EDGES)
+          fail($sformatf("access to %h completed %0d pclk edges after presetn rose, before the link can be up (%0d)",
+                         addr, link_edges, LINK_EDGES));
+        link_timing = 1'b0;
         break;
       end
       waited++;
@@ -339,7 +355,7 @@ module mpa_tb;
   endfunction
 
   task automatic acc_check(int base, int candidates, logic [1:0] banks, bit free_only);
-    logic [32:0] state [4];
+    logic [64:0] state [4];
     logic [31:0] value;
     bit error;
     int chosen = -1;
@@ -355,24 +371,26 @@ module mpa_tb;
       logic [15:0] part;
       part = 16'h8000 + 16'(q) * 16'h2000;
       apb_read(part + 16'h1804, value, error);
-      state[q][32] = value[0];
+      state[q][64] = value[0];
       apb_read(part + 16'h1808, value, error);
-      state[q][31:16] = value[15:0];
+      state[q][63:32] = value;
       apb_read(part + 16'h180C, value, error);
-      state[q][15:0] = value[15:0];
+      state[q][31:0] = value;
     end
-    block_words = 4 + 128 * (int'(banks[0]) + int'(banks[1]));
+    block_words = 8 + 128 * (int'(banks[0]) + int'(banks[1]));
     for (int c = 0; c < candidates && chosen < 0; c++) begin
       int block;
       bit match = 1'b1;
       block = base + (index * candidates + c) * block_words;
       for (int q = 0; q < 4; q++) begin
-        logic [32:0] mask;
+        logic [64:0] mask;
+        logic [64:0] modelled;
         mask = '1;
         // a bank that integrates while the check runs has a moving count
         if (free_only)
-          mask = state[q][32] ? 33'h1_FFFF_0000 : 33'h1_0000_FFFF;
-        if ((acc[block + q][32:0] & mask) !== (state[q] & mask))
+          mask = state[q][64] ? {1'b1, 32'hFFFF_FFFF, 32'd0} : {1'b1, 32'd0, 32'hFFFF_FFFF};
+        modelled = {acc[block + q][32:0], acc[block + 4 + q][31:0]};
+        if ((modelled & mask) !== (state[q] & mask))
           match = 1'b0;
       end
       if (match)
@@ -380,7 +398,7 @@ module mpa_tb;
     end
     if (chosen < 0) begin
       fail($sformatf("no modelled bank history matches bank %b%b%b%b, counts %0d/%0d",
-                     state[3][32], state[2][32], state[1][32], state[0][32], state[0][31:16], state[0][15:0]));
+                     state[3][64], state[2][64], state[1][64], state[0][64], state[0][63:32], state[0][31:0]));
       return;
     end
     for (int bank = 0; bank < 2; bank++) begin
@@ -396,7 +414,7 @@ module mpa_tb;
           logic [15:0] addr;
           bit low_error;
           bit high_error;
-          expected = acc[chosen + 4 + (position - 1) * 128 + q * 32 + w];
+          expected = acc[chosen + 8 + (position - 1) * 128 + q * 32 + w];
           if (!expected[48])
             continue;
           sum = {{16{expected[47]}}, expected[47:0]};
@@ -446,11 +464,24 @@ module mpa_tb;
   endtask
 
   // resets
-  task automatic core_reset(int width, int after);
+  task automatic core_reset(int width, int after, bit at_once);
     realtime rise;
+    logic [191:0] last_drive;
     hold_check = 1'b0;
     clk_step();
+    last_drive = drive_data;
     rst_n = 1'b0;
+    // with test_mode high the reset reaches every partition before the next edge
+    if (at_once) begin
+      @(negedge clk);
+      for (int q = 0; q < 4; q++) begin
+        if (last_drive[48 * q +: 48] == '0)
+          fail($sformatf("partition %0d drive_data was zero before the reset, so its clearing shows nothing", q));
+        if (drive_valid[q] !== 1'b0 || drive_data[48 * q +: 48] !== '0)
+          fail($sformatf("partition %0d drive outputs %b/%h half a cycle into a test_mode reset", q,
+                         drive_valid[q], drive_data[48 * q +: 48]));
+      end
+    end
     repeat (width) clk_step();
     rst_n = 1'b1;
     rise = $realtime;
@@ -595,13 +626,15 @@ module mpa_tb;
               fail($sformatf("partition %0d gave %0d drive samples, expected %0d", q, consumed[q], drive_total));
         end
 
-        OP_CORE_RESET: core_reset(int'(b), int'(c));
+        OP_CORE_RESET: core_reset(int'(b), int'(c), flags[RESET_AT_ONCE]);
 
         OP_APB_RESET: begin
           pclk_step();
           presetn = 1'b0;
           repeat (int'(b)) pclk_step();
           presetn = 1'b1;
+          link_edges = 0;
+          link_timing = flags[TIME_LINK];
           apb_now = 1'b1;
         end
 

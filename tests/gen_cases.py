@@ -43,6 +43,10 @@ NO_CHECK = 4
 EITHER_VALUE = 8
 EITHER_FOLLOW = 16
 
+# flags of OP_CORE_RESET and OP_APB_RESET
+RESET_AT_ONCE = 1
+TIME_LINK = 1
+
 STREAM_TAIL = 120
 
 # beam input register to drive output register, from the latency table
@@ -198,9 +202,10 @@ class Case:
         for index in range(model.nlat):
             for candidate in model.candidates:
                 for q in range(4):
-                    header = (candidate.integrating[q] << 32)
-                    header |= (candidate.windows[q][0] << 16) | candidate.windows[q][1]
-                    self.acc.append((1 << 48) | header)
+                    assert all(0 <= count < (1 << 32) for count in candidate.windows[q])
+                    self.acc.append((1 << 48) | (candidate.integrating[q] << 32) | candidate.windows[q][0])
+                for q in range(4):
+                    self.acc.append((1 << 48) | candidate.windows[q][1])
                 for bank in [b for b in range(2) if banks >> b & 1]:
                     for q in range(4):
                         for w in range(32):
@@ -541,17 +546,36 @@ def run_reset_core(name):
     case.model.core_reset()
     case.read_word(tap_addr(2, 1, 2 * second))
 
-    # with test_mode high the core reset acts without its synchronizers
+    # with test_mode high the core reset acts without its synchronizers, so
+    # the drive outputs, which a stream has just set, clear before the next edge
     case.write(TOP_CONTROL, 1)
+    case.stream(full_rate(case, 2 * 40, monitor=False, strobes={0: first}), tail=40)
     case.write(part(3, mm.PART_PCONTROL), 2)
     case.command(OP_TEST_MODE, b=1)
-    case.command(OP_CORE_RESET, b=5, c=10)
+    case.command(OP_CORE_RESET, b=5, c=10, flags=RESET_AT_ONCE)
     case.model.core_reset()
     case.command(OP_TEST_MODE, b=0)
     case.read(TOP_CONTROL)
     for q in range(4):
         case.read(part(q, mm.PART_PCONTROL))
         case.read(part(q, mm.PART_PSTATUS))
+
+    # a low half held before a core reset is gone after it: the next high-half
+    # write stores a zero low half
+    for q in range(4):
+        free = 1 - case.model.candidates[0].integrating[q]
+        case.write(acc_addr(q, 32 * free + 3), 0x5A5A5A5A | (1 << q))
+        case.write(tap_addr(q, q % 2, 200), 0xA5A5A5A5 ^ (1 << q))
+    case.command(OP_CORE_RESET, b=5, c=10)
+    case.model.core_reset()
+    for q in range(4):
+        mem = q % 2
+        case.model.acc_hold[q] = 0
+        case.model.tap_hold[q][mem] = 0
+        case.write(acc_addr(q, 40, 1), int(case.rng.integers(1, 1 << 32)))
+        case.read_word(acc_addr(q, 40))
+        case.write(tap_addr(q, mem, 200, 1), int(case.rng.integers(1, 1 << 32)))
+        case.read_word(tap_addr(q, mem, 200))
 
     # traffic after all of it
     case.write(TOP_CONTROL, 1)
@@ -614,11 +638,11 @@ def run_reset_apb(name):
     case.write(TOP_CONTROL, 1)
     case.stream(full_rate(case, 2400, strobes={2: index}), background=True)
     case.idle(500)
-    case.command(OP_APB_RESET, b=3)
+    case.command(OP_APB_RESET, b=3, flags=TIME_LINK)
     case.read(TOP_CONTROL)
     case.read(tap_addr(*words[0]))
     case.idle(500)
-    case.command(OP_APB_RESET, b=1)
+    case.command(OP_APB_RESET, b=1, flags=TIME_LINK)
     case.read(mm.TOP_ID)
     case.wait_stream()
     case.idle(200)
@@ -945,6 +969,50 @@ def run_swap(name):
     case.finish()
 
 
+def run_collisions(name):
+    case = Case(name, 1010)
+    dwells = [6, 7]
+    for index in dwells:
+        case.random_dwell(index)
+
+    # tap accesses against dwell reads: a strobe every third cycle leaves the
+    # loader one free cycle in three, and the accesses land at every phase
+    spacing = 3
+    storm = 2400
+    samples = [Sample() for _ in range(storm)]
+    for k, t in enumerate(range(0, storm - 40, spacing)):
+        samples[t].strobe = dwells[k % 2]
+    case.stream(samples, background=True)
+    for round_ in range(2):
+        for q in range(4):
+            for mem in range(2):
+                word = 100 + 8 * round_ + 2 * q + mem
+                case.write_word(tap_addr(q, mem, word), int(case.rng.integers(0, 1 << 63)))
+                case.read_word(tap_addr(q, mem, word))
+    case.wait_stream()
+    case.read(TOP_DWELL_STATUS)
+    case.read(TOP_OVERRUN)
+    for q in range(4):
+        for mem in range(2):
+            for word in [2 * d + h for d in dwells for h in (0, 1)]:
+                case.read_word(tap_addr(q, mem, word))
+
+    # accumulator accesses against dumps: the monitor alone closes a window
+    # every 128 cycles, and its dump leaves two of 66 cycles free
+    case.write(TOP_CONTROL, 1)
+    case.stream(full_rate(case, 2400, beams=False), background=True)
+    for q in range(4):
+        free = 1 - case.model.candidates[0].integrating[q]
+        for word in range(32 * free, 32 * free + 32, 4):
+            value = int(case.rng.integers(-(1 << 46), 1 << 46)) & ((1 << 64) - 1)
+            case.write_word(acc_addr(q, word), value)
+            case.read_word(acc_addr(q, word))
+    case.wait_stream()
+    case.idle(200)
+    case.acc_check()
+    case.finish()
+
+
 RUNS = {
     "workload": run_workload,
     "idle": run_idle,
@@ -955,6 +1023,7 @@ RUNS = {
     "corners": run_corners,
     "bursts": run_bursts,
     "swap": run_swap,
+    "collisions": run_collisions,
 }
 
 

@@ -1,0 +1,216 @@
+Testbench
+=========
+
+The testbench ``tb/mpa_tb.sv`` (module ``mpa_tb``) drives ``mpa_top`` at its
+ports as the single instance ``dut`` and judges it only at its ports. A
+command list, a core-side stream and the expected results come from
+``tests/gen_cases.py``, which runs the bit-exact model ``model/mpa_model.py``
+and writes one folder per run under ``tests/cases`` (``commands.hex``,
+``core.hex``, ``drive.hex`` and ``acc.hex``). The generated files are
+rewritten by ``python3 tests/gen_cases.py`` and are never edited by hand. The
+partition is tested through the same bench, with ``mpa_part`` standing as
+``dut.u_part0`` (``designs/mpa_part.json``).
+
+The bench runs in Verilator, as the sign-off command builds it, and in the
+project's simulator with four-state registers. A run passes when its last
+line is ``BENCH PASS``. Any ``BENCH FAIL`` line, failed assertion, APB access
+left unanswered for 400 ``pclk`` cycles or the 2 ms watchdog fails it.
+
+Operation
+---------
+
+A command sequencer reads ``commands.hex`` and performs APB reads and writes,
+resets, idle time and checks. Core traffic (beams, monitor samples and dwell
+strobes) is played from ``core.hex`` on ``clk``, either in line with the
+commands or in the background while APB commands go on. Inputs change a
+quarter period after the rising edge of their clock, and outputs are taken at
+the falling edge. Both clocks run at their stated periods, ``clk`` at the
+period that the sign-off command passes and ``pclk`` at 20 ns unless a run
+gives ``+pclk_ns``.
+
+The model does not know how the two clocks meet, so where an outcome depends
+on it the generator writes every candidate. The accumulator check picks the
+candidate history whose bank and window counts match, for the latency that
+the drive checker measured, and then compares every word that the model
+knows. Accesses open across a reset accept either of the outcomes that
+:doc:`interface` allows.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - contents
+   * - ``test=workload``
+     - four dwells, beams and monitor at full rate for 9,000 cycles with a
+       strobe every 500 cycles, a swap written during the stream, register
+       and tap reads during traffic, and both banks checked at the end, with
+       the latency and window figures printed
+   * - ``test=idle``
+     - monitor only, with strobes, then swaps with the correlator off and
+       both banks checked
+   * - ``test=dwell``
+     - strobe pairs at every spacing from 1 to 40 cycles with beams resuming
+       at every offset, the waiting switch, overruns of every input, and a
+       strobe between the halves of a tap write
+   * - ``test=reset_core``
+     - core resets during integration, during an open read and at every
+       phase of an open write, accesses while the core is held in reset,
+       both resets with an access made while the APB side links, a reset
+       with ``test_mode`` high, and the held low halves after a reset
+   * - ``test=reset_apb``
+     - ``presetn`` during reads and writes at several points, accesses in the
+       first cycle after release, ``presetn`` alone while the core streams
+       (with the link timed), and a core reset shorter than a ``pclk`` period
+       inside an access
+   * - ``test=apb_map +pclk_ns=19.1``
+     - every register and memory range, refused writes, unmapped and
+       unaligned addresses, all-ones and all-zeros words through each
+       partition's request path, the high-half latch, arming and the sticky
+       status bits
+   * - ``test=corners``
+     - full-scale corner patterns on every path through five dwells, then
+       one beam at a time
+   * - ``test=bursts``
+     - beam and monitor bursts after every gap from 1 to 40 cycles, a window
+       whose only step comes with its closing sample and a window with empty
+       lags
+   * - ``test=swap``
+     - a swap request four samples before a window end, refused writes to
+       the integrating bank, and swaps while the monitor streams with
+       accumulator reads during the dumps
+   * - ``test=collisions``
+     - tap writes and reads during a strobe every third cycle, so the
+       accesses meet the loader's dwell reads at every phase, and writes and
+       reads of the free bank during dumps
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - check
+     - rule
+   * - drive
+     - every drive sample equals the model's, each partition keeps one
+       latency, ``drive_data`` holds while ``drive_valid`` is low, and every
+       partition gives one drive sample per accepted beam sample
+   * - APB protocol
+     - ``apb_pready`` is low while ``presetn`` is low and high only in an
+       access phase, ``apb_pslverr`` comes only with ``apb_pready``,
+       ``apb_prdata`` is zero outside a completing read, and neither control
+       output is unknown
+   * - reads
+     - read data and ``apb_pslverr`` equal the model's, under the run's mask
+   * - accumulator
+     - the integrating bank bit and the full 32-bit ``WINDOWS0`` and
+       ``WINDOWS1`` match a candidate history, and so does every known word
+       of the banks checked
+   * - ``ID``
+     - the design's TAPS is the one the cases were generated for
+   * - reset in access
+     - an access answered without ``apb_pslverr`` across a core reset was
+       made in full, and an access made while the core is in reset fails
+   * - ``test_mode`` reset
+     - with ``test_mode`` high, half a cycle after ``rst_n`` falls every
+       partition's ``drive_valid`` and ``drive_data`` are zero, and
+       ``drive_data`` was not zero before
+   * - link time
+     - the first access after a timed release of ``presetn`` completes no
+       earlier than the 16th ``pclk`` edge after the release
+
+The link time follows from the bridge's link sequence. The APB reset is
+released through two registers, the tag is loaded in one cycle and the link
+must hold for three more, so ``link_ready`` rises at the 6th edge. The core
+side reports itself linked at least three ``clk`` periods later, after the
+7th edge, which the synchronizer passes at the 9th, and the access starts at
+the 11th. The earliest answer, from a top register, leaves the core side at
+least four ``clk`` periods later, after the 12th edge, passes the
+synchronizer at the 14th, and ``apb_pready`` rises at the 16th. The bound
+holds while ``pclk`` is shorter than three ``clk`` periods.
+
+The RTL carries its own assertions, which fail a run in both simulators:
+``a_pready_pulse``, ``a_pslverr_with_pready``, ``a_prdata_zero``,
+``a_pready_in_access``, ``a_one_outstanding``, ``a_request_held`` and
+``a_tag_held`` in ``apb_slave``, ``a_req_pulse``, ``a_req_one_open``,
+``a_start_idle``, ``a_issue_idle`` and ``a_wait_answered`` in ``cfg_master``,
+``strobe_spacing`` in ``cfg_loader``, ``snapshot_spacing`` and
+``one_memory_access`` in ``acc_ctrl``, ``paths_in_step`` in ``mpa_part``,
+``pending_stable`` in ``path_eq`` and two in ``dwell_unit``. They are armed
+only after their unit has been through a clocked reset.
+
+Mutants
+-------
+
+The sign-off command plants one mutant at a time in the RTL as Yosys reads
+it, without the RTL's assertions, and runs every run against it. A
+mutant is caught when a run fails or hangs. The command draws its mutants,
+so a mutant that a draw leaves out is tested by a targeted run: the same
+mutation is made in a copy of the RTL, or selected in the command's own
+mutated netlist, and the whole bench is run against it.
+
+Some faults show only when requests meet. The partition input register
+``cfg_wdata_q`` loads on ``cfg_req`` and otherwise reloads its own output, so
+a fault that inverts one of its output bits makes that bit alternate after
+the load: readers see it inverted in the first cycle, right in the second,
+inverted in the third and so on. The loader and the accumulator controller
+take the write data when their request goes, which is the second cycle after
+the load unless a dwell read or a dump holds it back. A write that meets
+nothing, such as every tap and accumulator write of ``test=apb_map``, stores
+the correct word. Only a request held back by an odd number of cycles stores
+the inverted bit, which ``test=collisions`` arranges with dwell reads and
+dumps.
+
+Mutants argued equivalent
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``history_busy`` of the correlator without its reset. The register is loaded
+in every cycle with ``drv_valid`` or any ``history_valid`` bit, which the
+partition reset clears asynchronously, so at the first clock edge inside a
+reset it loads zero and from then on equals the reset version. A core reset
+lasts at least three ``clk`` cycles, so this edge always comes. Before that
+edge the register's only reader is the correlator's gate enable, which
+``~rst_n`` already holds open. No other register and no port differs at any
+time.
+
+``response_error`` left out of the gate on ``apb_prdata`` in the APB slave's
+answer cycle. The slave reads ``response_error`` and ``response_rdata`` only
+in ``CHECK``, after the core side has answered, and every answer writes both.
+Each answer that sets the error also sets the data to zero: a refused
+request, an address that decodes nowhere, a failing top register, a
+partition answer with ``cfg_err`` (a partition returns zero data with it) and
+a broadcast. ``apb_prdata`` therefore loads zero in an error answer with the
+gate or without it. An assertion of this rule placed in a copy of the RTL held
+in every run and was reached in four of them.
+
+Known weaknesses
+----------------
+
+- The bench sees only ports, so nothing checks the memory macros' pins. A
+  check there needs a bench that reaches inside the design, which the sign-off
+  command refuses, and the command's mutant netlists are flat, so such a
+  check could not be built against them. The rule that the accumulator
+  memory is enabled only in cycles in which it is read or written is
+  therefore unchecked, and a fault that keeps that enable high survives,
+  because the extra reads change no output. The same holds for
+  the loader's gate enable without its ``~rst_n`` term. The tap memories' pin
+  registers then keep their values through a reset until the loader's next
+  access, and the macros repeat the access that those registers hold, which
+  leaves every memory word as the reset version does.
+- The link-time bound is the only check on the three cycles of steady link
+  that the APB side waits for. In simulation both synchronizers settle in the
+  same cycle, so the metastability that the wait guards against is never
+  seen.
+- The held low halves are checked to be zero after a core reset, which the
+  RTL gives but :doc:`interface` does not state.
+- The model gives no timing across the clock domains, so APB accesses during
+  traffic can be checked only against candidate outcomes, and latency is
+  checked only as a bound.
+- The window counts and ``DWELL_IGNORED`` are checked at small values only.
+  A carry into their upper bits and the saturation of ``DWELL_IGNORED`` at
+  0xFFFF are never reached.
