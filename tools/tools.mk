@@ -15,7 +15,7 @@ SYNTH = THREADS=$(THREADS) $(GATESYN) $(SYNTH_SCRIPT)
 PNR = $(LAYPNR) -threads $(THREADS) -no_init -no_splash -exit
 
 # $(SIM) FILE.. [+plusargs]
-SIM = $(POPPY) sim
+SIM = $(POPPY) sim --threads $(THREADS) --build-threads $(THREADS)
 
 # $(EQUIV) LEVEL SYNTH_DIR OUT [NETLIST]
 EQUIV_SCRIPT = tools/eqcheck/job.py
