@@ -305,8 +305,11 @@ signed, with 16384 standing for 1.0.
 Taps at and above TAPS are stored but not used. A write of a low half is held
 in the partition, one holding register per memory, and the memory word is
 written whole, from the held low half and the written high half, when the high
-half is written. Reads return the memory word's halves directly. Tap memories
-are not cleared by any reset.
+half is written. A core reset clears the held low halves of the tap and
+accumulator memories, so a high half written with no low half written to the
+same memory since the reset leaves the word's low half reading zero. Reads
+return the memory word's halves directly. Tap memories are not cleared by any
+reset.
 
 Accumulator memory
 ------------------

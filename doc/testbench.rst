@@ -144,6 +144,52 @@ The RTL carries its own assertions, which fail a run in both simulators:
 ``pending_stable`` in ``path_eq`` and two in ``dwell_unit``. They are armed
 only after their unit has been through a clocked reset.
 
+The memory pins are checked by ``make memory-checks``, outside the sign-off
+command, because the bench may not reach inside the design and the command's
+mutant netlists are flat and drop the RTL's assertions. The target binds the
+checkers of ``tests/memory_checks.sv`` into ``cfg_loader`` and ``acc_ctrl``
+and runs every run that ``design.json`` lists, with the unchanged bench and
+``+period_ns`` added last as the command does, in the project's simulator with
+four-state registers. ``MEMORY_CHECKS_RTL`` names a copy of the RTL to run
+instead of ``rtl``. A run passes when the simulator exits without error, the
+log holds ``BENCH PASS`` and no ``BENCH FAIL``, all twelve checkers (three in
+each partition) report at the end, and every reset checker saw at least one
+reset edge. The target fails if any run fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - assertion
+     - unit
+     - rule
+   * - ``pins_low_in_reset``
+     - ``cfg_loader``, ``acc_ctrl``
+     - after every rising edge of ``clk`` at which the unit's ``rst_n`` is
+       low, ``ram_cs`` and ``ram_we`` of each of its memories are 0 and
+       known. Edges at which ``rst_n`` is unknown, before the power-up reset
+       reaches the unit, are not judged.
+   * - ``enable_known``
+     - ``acc_ctrl``
+     - while ``rst_n`` is high, ``ram_cs`` and ``ram_we`` are never unknown
+   * - ``enabled_for_write``
+     - ``acc_ctrl``
+     - while ``rst_n`` is high, ``ram_cs`` with ``ram_we`` high follows a
+       cycle with ``write_now`` (a dump's write) or ``cfg_mem_write``
+   * - ``enabled_for_taken_read``
+     - ``acc_ctrl``
+     - while ``rst_n`` is high, ``ram_cs`` with ``ram_we`` low follows a
+       cycle with ``read_now`` or ``cfg_mem_read``, and two cycles later
+       ``write_now`` or ``cfg_read_c2`` takes the read data into the dump's
+       sum or the ``cfg_`` answer
+
+The reset rule follows from the pin registers' synchronous reset and from
+the coarse gate that is open while the unit's reset is asserted, so the
+first edge inside a reset clears the enables. The enable rules are written
+from the controller's own read and write requests and its read pipeline, not
+from ``ram_cs``. A read of a word still armed to store counts as taken,
+although the controller replaces its data with zero.
+
 Mutants
 -------
 
@@ -165,6 +211,32 @@ nothing, such as every tap and accumulator write of ``test=apb_map``, stores
 the correct word. Only a request held back by an odd number of cycles stores
 the inverted bit, which ``test=collisions`` arranges with dwell reads and
 dumps.
+
+Two faults change only the memory pins, so no run of the bench fails on
+them, and the command's mutant score counts both as survivors. One holds
+``read_now | write_now`` at 1 in the next value of the accumulator
+controller's ``ram_cs``, which enables the accumulator memory in every cycle
+once the controller's gate has opened. The other drops the ``~rst_n`` term
+of the loader's ``gate_enable``, so the tap memories' pin registers are not
+clocked in reset. The memory checks catch both. Each mutation was made in a
+copy of the RTL under ``build/memory-checks-scratch`` and run by
+``make memory-checks`` with ``MEMORY_CHECKS_RTL`` and ``MEMORY_CHECKS_OUT``
+pointing into that copy, and the target failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - mutation
+     - failing assertion
+     - runs failed
+   * - ``ram_cs`` enable held high
+     - ``enabled_for_taken_read``
+     - 8 of 10, all but ``test=dwell`` and ``test=corners``, which never
+       access the accumulator memory
+   * - loader gate without ``~rst_n``
+     - ``pins_low_in_reset``
+     - 10 of 10, at the power-up reset in every partition
 
 Mutants argued equivalent
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -191,23 +263,20 @@ in every run and was reached in four of them.
 Known weaknesses
 ----------------
 
-- The bench sees only ports, so nothing checks the memory macros' pins. A
-  check there needs a bench that reaches inside the design, which the sign-off
-  command refuses, and the command's mutant netlists are flat, so such a
-  check could not be built against them. The rule that the accumulator
-  memory is enabled only in cycles in which it is read or written is
-  therefore unchecked, and a fault that keeps that enable high survives,
-  because the extra reads change no output. The same holds for
-  the loader's gate enable without its ``~rst_n`` term. The tap memories' pin
-  registers then keep their values through a reset until the loader's next
-  access, and the macros repeat the access that those registers hold, which
-  leaves every memory word as the reset version does.
+- The bench sees only ports, so the memory pins are checked only by
+  ``make memory-checks``, outside the sign-off command. The command's mutant
+  score still counts the accumulator enable held high and the loader's gate
+  enable without ``~rst_n`` as survivors, although the memory checks catch
+  both.
+- The loader's gate fault is caught only at the power-up reset, where its pin
+  registers stay unknown. At every later reset of the runs the pins are
+  already low, so the unclocked registers hold the right value. A reset that
+  arrived in a cycle with a tap memory access at the pins would show it, and
+  none of the runs has one.
 - The link-time bound is the only check on the three cycles of steady link
   that the APB side waits for. In simulation both synchronizers settle in the
   same cycle, so the metastability that the wait guards against is never
   seen.
-- The held low halves are checked to be zero after a core reset, which the
-  RTL gives but :doc:`interface` does not state.
 - The model gives no timing across the clock domains, so APB accesses during
   traffic can be checked only against candidate outcomes, and latency is
   checked only as a bound.
