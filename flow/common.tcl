@@ -288,6 +288,108 @@ proc registers_fed_by {nets depth} {
   return [dict values $found]
 }
 
+# The gates that serve only the given registers: their fan-in, back to other
+# registers and ports, through gates whose every load is already inside.
+# Synthesis leaves these gates without their unit's name, so a region built
+# from names alone would push them outside and stretch every net across its edge.
+proc logic_cone {registers} {
+  set inside {}
+  foreach inst $registers {
+    dict set inside [$inst getName] 1
+  }
+  set added {}
+  set front $registers
+  while {[llength $front]} {
+    set next {}
+    foreach inst $front {
+      foreach input [$inst getITerms] {
+        set net [$input getNet]
+        if {![$input isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach driver [$net getITerms] {
+          if {![$driver isOutputSignal]} {
+            continue
+          }
+          set gate [$driver getInst]
+          if {[dict exists $inside [$gate getName]] || [[$gate getMaster] isBlock]
+              || [$gate findITerm CLK] ne "NULL"} {
+            continue
+          }
+          set served 1
+          foreach output [$gate getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+              continue
+            }
+            if {[llength [[$output getNet] getBTerms]]} {
+              set served 0
+            }
+            foreach load [[$output getNet] getITerms] {
+              if {[$load isInputSignal] && ![dict exists $inside [[$load getInst] getName]]} {
+                set served 0
+              }
+            }
+          }
+          if {$served} {
+            dict set inside [$gate getName] 1
+            lappend added $gate
+            lappend next $gate
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $added
+}
+
+# Buffers that repair adds after global placement belong to no region, and
+# the placer keeps cells out of regions they are not in, so a port buffer or
+# repeater of a fenced net lands beyond the region's edge and its nets turn
+# back across it. A new cell joins a region when every cell it touches is in
+# that region. Cells named in earlier are left alone.
+proc instance_names {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+
+proc join_regions {earlier} {
+  set joined 0
+  foreach pass {1 2} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [dict exists $earlier [$inst getName]]} {
+        continue
+      }
+      set groups {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          if {[$other getInst] eq $inst || [[[$other getInst] getMaster] isBlock]} {
+            continue
+          }
+          set group [[$other getInst] getGroup]
+          if {$group eq "NULL"} {
+            dict set groups "" ""
+          } else {
+            dict set groups [$group getName] $group
+          }
+        }
+      }
+      if {[dict size $groups] == 1 && ![dict exists $groups ""]} {
+        [lindex [dict values $groups] 0] addInst $inst
+        incr joined
+      }
+    }
+  }
+  puts "cells joined to regions: $joined"
+}
+
 proc port_nets {pattern} {
   set nets {}
   foreach bterm [[ord::get_db_block] getBTerms] {

@@ -75,9 +75,11 @@ estimate_parasitics -placement
 report_clock_tree cts_tree
 
 # repair at both corners
+set earlier [instance_names]
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+join_regions $earlier
 detailed_placement
 check_placement -verbose
 check_macros

@@ -25,11 +25,18 @@ set cell_area [instance_area $cells]
 set scan_area [expr {[area_with_scan $cells] - $cell_area}]
 set macro_area [instance_area [macros]]
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set core_area [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
+
+# core area
+# The core is sized from the routed cell area of the last full run, not from
+# this netlist: the clock tree, repair, hold and antenna cells come later and
+# add 10 to 12 percent, and the window for the routed partition is one point wide.
+set routed_area $::env(PART_ROUTED_CELL_AREA)
+set core_area [expr {($routed_area + $macro_area) / $utilization}]
 
 # outline
-# Both tap memories sit side by side along the north edge, so they set the
-# width of the core. The height follows from the area.
+# The width is the one that gives the smallest 3:2 die around a stack of four
+# partitions, the west strip, the port column and the bands. Both tap memories
+# must still fit side by side along the north edge.
 set taps [macros_of RM_IHPSG13_1P_256x64_c2_bm_bist]
 set accumulator [macros_of RM_IHPSG13_1P_64x64_c2_bm_bist]
 if {[llength $taps] != 2 || [llength $accumulator] != 1} {
@@ -41,16 +48,30 @@ set accumulator_width [um [[$accumulator getMaster] getWidth]]
 set accumulator_height [um [[$accumulator getMaster] getHeight]]
 set halo $::env(MACRO_HALO)
 
-set sites [expr {int(ceil((2 * $tap_width + 2 * $halo) / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-set rows [expr {int(ceil($core_area / $core_width / $row_height))}]
-set core_height [expr {$rows * $row_height}]
 set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
 set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
+set channel [expr {ceil($::env(PARTITION_CHANNEL) / $row_height) * $row_height}]
+set aspect $::env(TOP_ASPECT)
+set beside [expr {$::env(TOP_STRIP) + $halo + $::env(TOP_PORT_COLUMN) + 4 * $margin_x}]
+set above [expr {3 * $channel + 2 * $::env(TOP_BAND) + 2 * $margin_y + 8 * $margin_y}]
+set least_sites [expr {int(ceil((2 * $tap_width + 2 * $halo) / $site_width))}]
+set best_die 0
+for {set sites $least_sites} {$sites < 2 * $least_sites} {incr sites} {
+  set width [expr {$sites * $site_width}]
+  set height [expr {ceil($core_area / $width / $row_height) * $row_height}]
+  set die_side [expr {max($width + $beside, (4 * $height + $above) / $aspect)}]
+  set die [expr {$aspect * $die_side * $die_side}]
+  if {$best_die == 0 || $die < $best_die} {
+    set best_die $die
+    set core_width $width
+    set core_height $height
+  }
+}
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "outline: cells %.0f um2, scan %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $scan_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "outline: cells %.0f um2, scan %.0f um2, routed cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, planned utilization %.2f%%, top die %.0f um2" \
+  $cell_area $scan_area $routed_area $macro_area $core_width $core_height $die_width $die_height \
+  [expr {100.0 * ($routed_area + $macro_area) / ($core_width * $core_height)}] $best_die]
 
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $die_width $die_height] \

@@ -43,7 +43,7 @@ set aspect $::env(TOP_ASPECT)
 set least_band $::env(TOP_BAND)
 set least_strip $::env(TOP_STRIP)
 set column $::env(TOP_PORT_COLUMN)
-set die_width [expr {max($part_width + $column + $least_strip + 2 * $margin_x,
+set die_width [expr {max($part_width + $column + $halo + $least_strip + 2 * $margin_x,
   ($stack + 2 * $least_band + 2 * $margin_y) / $aspect)}]
 while {1} {
   set core_width [expr {ceil(($die_width - 2 * $margin_x) / $site_width) * $site_width}]
@@ -109,50 +109,67 @@ proc region_width {instances height} {
   return [expr {ceil($width / $::site_width) * $::site_width}]
 }
 
-# beam input register, a column along the west edge
-# The beam pins are packed around mid-height, level with the mixer, and the
-# register sits beside them. Spread over the whole edge, the words of the
-# outer beams would cross half the die to reach stage 1.
+# beam input register and mixer stages 1 and 2, across the strip at mid-height
+# The beam pins, the register's column and the mixer share one height, so
+# the beam words run straight across into stage 1. Beam pins packed tighter
+# than the mixer is tall left every word at the column's ends to turn upright
+# there, and the vertical tracks overflowed.
 set middle [expr {($core_bottom + $core_top) / 2}]
-set beam_ports [llength [port_nets beam_*]]
-set beam_span [expr {$beam_ports * $::env(TOP_BEAM_PIN_PITCH)}]
-set beam_bottom [snap_to_row [expr {$middle - $beam_span / 2}] floor]
-set beam_top [snap_to_row [expr {$middle + $beam_span / 2}] ceil]
 set beam [instances_matching u_beam_input.*]
+lappend beam {*}[logic_cone $beam]
+set mixer [instances_matching u_mix12.*]
+lappend mixer {*}[logic_cone $mixer]
+set mixer_span [expr {([area_with_scan $beam] + [area_with_scan $mixer]) / $fill / ($strip_right - $core_left)}]
+set beam_bottom [snap_to_row [expr {$middle - $mixer_span / 2}] floor]
+set beam_top [snap_to_row [expr {$middle + $mixer_span / 2}] ceil]
 set beam_right [expr {$core_left + [region_width $beam [expr {$beam_top - $beam_bottom}]]}]
 fence beam_input [list $core_left $beam_bottom $beam_right $beam_top] $beam
+set mixer_bottom $beam_bottom
+set mixer_top $beam_top
+fence mixer [list $beam_right $mixer_bottom $strip_right $mixer_top] $mixer
 
-# stage-3 butterflies beside their partition's mixed-path pins
-set butterflies {}
+# beside each partition
+# Its stage-3 butterfly and its copy of the cfg_ request registers share one
+# column level with the partition's west pins and clear of the mixer, so the
+# mixed paths and the request bus run straight in and only the shared command
+# bus and the answers travel along the strip.
+set request_widths {cfg_req 1 cfg_write 1 cfg_addr 11 cfg_wdata 32}
+set column_cells {}
 foreach part $partitions {
   set index [string index [$part getName] end]
   set pins {}
   foreach iterm [$part getITerms] {
-    if {[string match mix_* [[$iterm getMTerm] getName]]} {
+    if {[string match {mix_*} [[$iterm getMTerm] getName]] || [string match {cfg_*} [[$iterm getMTerm] getName]]} {
       set box [$iterm getBBox]
       lappend pins [um [$box yMin]] [um [$box yMax]]
     }
   }
   set bottom [snap_to_row [tcl::mathfunc::min {*}$pins] floor]
   set top [snap_to_row [tcl::mathfunc::max {*}$pins] ceil]
-  set butterfly [instances_matching u_mix3_$index.*]
-  lappend butterflies $index $butterfly $bottom $top [region_width $butterfly [expr {$top - $bottom}]]
+  if {$bottom < $mixer_top && $top > $mixer_top} {
+    set bottom $mixer_top
+  } elseif {$top > $mixer_bottom && $bottom < $mixer_bottom} {
+    set top $mixer_bottom
+  }
+  set cells [instances_matching u_mix3_$index.*]
+  foreach inst [instances_matching u_bridge.u_cfg_master.cfg_*] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^u_bridge\.u_cfg_master\.(cfg_[a-z]+)\[(\d+)\]} $name - register bit]
+        && $bit / [dict get $request_widths $register] == $index} {
+      lappend cells $inst
+    }
+  }
+  lappend cells {*}[logic_cone $cells]
+  lappend column_cells $index $cells $bottom $top [region_width $cells [expr {$top - $bottom}]]
 }
 # The column is twice what the cells need: the mixed paths, the cfg_
 # request buses and the monitor and dwell pipes all turn toward the same
 # partition pins here, and a column as wide as its cells overflowed the
 # vertical tracks beside the partitions by up to two a gcell.
-set column [expr {2 * [tcl::mathfunc::max {*}[lmap {index butterfly bottom top width} $butterflies {set width}]]}]
-foreach {index butterfly bottom top width} $butterflies {
-  fence butterfly_$index [list [expr {$strip_right - $column}] $bottom $strip_right $top] $butterfly
+set column [expr {2 * [tcl::mathfunc::max {*}[lmap {index cells bottom top width} $column_cells {set width}]]}]
+foreach {index cells bottom top width} $column_cells {
+  fence beside_$index [list [expr {$strip_right - $column}] $bottom $strip_right $top] $cells
 }
-
-# mixer stages 1 and 2, a square at mid-height beside the beam register
-set mixer [instances_matching u_mix12.*]
-set side [expr {sqrt([area_with_scan $mixer] / $fill)}]
-set mixer_right [expr {$beam_right + ceil($side / $site_width) * $site_width}]
-fence mixer [list $beam_right [snap_to_row [expr {$middle - $side / 2}] floor] \
-  $mixer_right [snap_to_row [expr {$middle + $side / 2}] ceil]] $mixer
 
 # bands
 # The bridge and the head of the monitor and dwell units get compact
@@ -165,17 +182,10 @@ proc band_fence {name instances bottom top} {
   fence $name [list $left $bottom [expr {$left + $width}] $top] $instances
 }
 
-# The bridge keeps a copy of the cfg_ request registers for each partition.
-# They stay out of the band, so that each copy can settle toward its own
-# partition's pins and the four request buses do not all leave the band
-# through the bottom of one small region.
-set bridge {}
-foreach inst [instances_matching u_bridge.*] {
-  if {![string match u_bridge.u_cfg_master.cfg_* [$inst getName]]} {
-    lappend bridge $inst
-  }
-}
-band_fence bridge $bridge $stack_top $core_top
+# The north band holds only the APB slave with its synchronizers. The core
+# side of the bridge settles in the strip between it and the partitions.
+set bridge [concat [instances_matching u_bridge.u_apb_slave.*] [instances_matching u_bridge.u_cfg_master.u_*_sync.*]]
+band_fence bridge [concat $bridge [logic_cone $bridge]] $stack_top $core_top
 
 set head {}
 foreach inst [concat [instances_matching u_monitor.*] [instances_matching u_dwell.*]] {
@@ -183,7 +193,7 @@ foreach inst [concat [instances_matching u_monitor.*] [instances_matching u_dwel
     lappend head $inst
   }
 }
-band_fence monitor_dwell $head $core_bottom $stack_bottom
+band_fence monitor_dwell [concat $head [logic_cone $head]] $core_bottom $stack_bottom
 
 # pins
 set sides {
@@ -253,15 +263,36 @@ foreach port [dict get $pins_of right] {
     -location [list $die_width [um [expr {([$box yMin] + [$box yMax]) / 2}]]] -force_to_die_boundary
 }
 
-set_io_pin_constraint -pin_names [lsearch -all -inline -not -regexp [dict get $pins_of left] {^(clk|rst_n)$}] \
-  -region left:$beam_bottom-$beam_top
+# Beam words enter in the order of stage 1's pairs (n, n+4), taken in
+# bit-reversed order so that stage 2's pairs (n, n+2) are neighbours too, and
+# the two words of a pair are interleaved bit by bit. Stage 1 then adds
+# bits that enter side by side.
+set beam_order {}
+foreach {first second} {0 4 2 6 1 5 3 7} {
+  for {set bit 0} {$bit < 24} {incr bit} {
+    lappend beam_order [expr {24 * $first + $bit}] [expr {24 * $second + $bit}]
+  }
+}
+set beam_pitch [expr {($beam_top - $beam_bottom - 20.0) / [llength $beam_order]}]
+set centre [expr {$die_height / 2}]
+set index 0
+foreach bit $beam_order {
+  if {$index < 96} {
+    set y [expr {$centre + 10.0 + (95 - $index + 0.5) * $beam_pitch}]
+  } else {
+    set y [expr {$centre - 10.0 - ($index - 96 + 0.5) * $beam_pitch}]
+  }
+  place_pin -pin_name "beam_data\[$bit\]" -layer $horizontal -location [list 0 $y] -force_to_die_boundary
+  incr index
+}
+place_pin -pin_name beam_valid -layer $horizontal -location [list 0 [expr {$centre + 5}]] -force_to_die_boundary
 set_io_pin_constraint -pin_names [dict get $pins_of bottom] -region bottom:*
 foreach {clock first count} $::env(SCAN_CHAINS) {
   for {set port $first} {$port < $first + $count} {incr port} {
     set_io_pin_constraint -pin_names [list "scan_in\[$port\]" "scan_out\[$port\]"] -group
   }
 }
-set_io_pin_constraint -pin_names [dict get $pins_of top] -region top:*
+set_io_pin_constraint -pin_names [dict get $pins_of top] -region top:$core_left-$strip_right
 place_pins -hor_layers $horizontal -ver_layers $vertical
 
 save_stage floorplan

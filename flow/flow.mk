@@ -49,16 +49,19 @@ mpa_top_MAX_ROUTING_LAYER := TopMetal1
 mpa_top_SUPPLY_PIN_LAYER :=
 
 # floorplan
-FLOW_UTILIZATION := 53
+# The partition's core is sized for the middle of its utilization window
+# from the routed cell area (fill and decap left out) of the last full run,
+# route-3 at commit d10f569.
+FLOW_UTILIZATION := 52.5
+FLOW_PART_ROUTED_CELL_AREA := 510652
 FLOW_MACRO_HALO := 10
 FLOW_CORE_MARGIN := 10
 FLOW_CAPTURE_ROW_FILL := 0.5
 FLOW_PARTITION_CHANNEL := 20
 FLOW_TOP_ASPECT := 1.5
-FLOW_TOP_BAND := 100
-FLOW_TOP_STRIP := 200
+FLOW_TOP_BAND := 80
+FLOW_TOP_STRIP := 340
 FLOW_TOP_REGION_FILL := 0.5
-FLOW_TOP_BEAM_PIN_PITCH := 2
 FLOW_TOP_PORT_COLUMN := 30
 
 # placement
@@ -111,6 +114,7 @@ flow_environment = \
 	REPORTS_DIR=build/$(1)/reports \
 	PLACE_SITE=CoreSite \
 	CORE_UTILIZATION=$(FLOW_UTILIZATION) \
+	PART_ROUTED_CELL_AREA=$(FLOW_PART_ROUTED_CELL_AREA) \
 	CORE_MARGIN=$(FLOW_CORE_MARGIN) \
 	MACRO_HALO=$(FLOW_MACRO_HALO) \
 	CAPTURE_ROW_FILL=$(FLOW_CAPTURE_ROW_FILL) \
@@ -119,7 +123,6 @@ flow_environment = \
 	TOP_BAND=$(FLOW_TOP_BAND) \
 	TOP_STRIP=$(FLOW_TOP_STRIP) \
 	TOP_REGION_FILL=$(FLOW_TOP_REGION_FILL) \
-	TOP_BEAM_PIN_PITCH=$(FLOW_TOP_BEAM_PIN_PITCH) \
 	TOP_PORT_COLUMN=$(FLOW_TOP_PORT_COLUMN) \
 	MIN_ROUTING_LAYER=$($(1)_MIN_ROUTING_LAYER) \
 	MAX_ROUTING_LAYER=$($(1)_MAX_ROUTING_LAYER) \
@@ -263,8 +266,8 @@ FLOW_CHECK = python3 scripts/check_floorplan.py
 
 check-floorplan-mpa_part: build/mpa_part/place.odb
 	$(FLOW_CHECK) --def build/mpa_part/place.def --level partition --lef $(FLOW_CHECK_LEFS) $(mpa_part_LEFS) \
-		--utilization $(FLOW_UTILIZATION) --margin $(FLOW_CORE_MARGIN) --halo $(FLOW_MACRO_HALO) \
-		--max-layer $(mpa_part_MAX_ROUTING_LAYER)
+		--utilization $(FLOW_UTILIZATION) --routed-area $(FLOW_PART_ROUTED_CELL_AREA) \
+		--margin $(FLOW_CORE_MARGIN) --halo $(FLOW_MACRO_HALO) --max-layer $(mpa_part_MAX_ROUTING_LAYER)
 
 check-floorplan-mpa_top: build/mpa_top/place.odb
 	$(FLOW_CHECK) --def build/mpa_top/place.def --level top --lef $(FLOW_CHECK_LEFS) $(mpa_top_LEFS) \

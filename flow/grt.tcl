@@ -67,9 +67,11 @@ route_globally
 # repair on the global routes
 estimate_parasitics -global_routing
 global_route -start_incremental
+set earlier [instance_names]
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+join_regions $earlier
 detailed_placement
 global_route -end_incremental
 

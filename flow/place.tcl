@@ -36,6 +36,7 @@ if {$stitched != $scan_flops} {
 # Every port that switches meets a buffer first, so that the level above
 # sees one known load or driver. At the top the drive bus then keeps to
 # that buffer alone.
+set earlier [instance_names]
 buffer_ports -inputs -outputs
 keep_block_outputs
 
@@ -47,6 +48,7 @@ repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 if {$::env(PLACE_REPAIR_TIMING)} {
   repair_timing -setup
 }
+join_regions $earlier
 detailed_placement
 global_connect
 check_placement -verbose
