@@ -13,8 +13,8 @@ import sys
 from collections import defaultdict
 
 # targets
-UTILIZATION = 53.0
-UTILIZATION_TOLERANCE = 3.0
+UTILIZATION = 52.5
+UTILIZATION_WINDOW = (52.0, 53.0)
 PARTITION_CHAINS = 8
 TOP_CHAINS = {"clk": (32, 4), "pclk": (36, 1)}
 MAX_CHANNEL = 30.0
@@ -211,6 +211,7 @@ def main():
     parser.add_argument("--level", choices=["partition", "top"], required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--utilization", type=float, help="the flow's target in percent")
+    parser.add_argument("--routed-area", type=float, help="the routed cell area the core is sized from, in um2")
     parser.add_argument("--margin", type=float, required=True, help="core margin in um")
     parser.add_argument("--halo", type=float, required=True)
     parser.add_argument("--max-layer", required=True)
@@ -229,6 +230,8 @@ def main():
         misses.append(f"routing layers end at {args.max_layer}, not {SIGNAL_LAYER[args.level]}")
     if args.level == "partition" and args.utilization != UTILIZATION:
         misses.append(f"the flow sizes the core at {args.utilization}%, not {UTILIZATION}%")
+    if args.level == "partition" and not args.routed_area:
+        misses.append("no routed cell area is given for the partition")
     if args.level == "top":
         if args.aspect != ASPECT:
             misses.append(f"the flow's aspect ratio is {args.aspect}, not {ASPECT}")
@@ -255,8 +258,18 @@ def main():
     area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in list(blocks.values()) + list(cells.values()))
     utilization = 100.0 * area / core_area
     print(f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, utilization {utilization:.1f}%")
-    if args.level == "partition" and abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-        misses.append(f"utilization {utilization:.1f}% is not within {UTILIZATION_TOLERANCE} of {UTILIZATION}%")
+
+    # The placed partition lacks the tree and repair cells, so the core is
+    # judged with the routed cell area that it was sized from.
+    if args.level == "partition" and args.routed_area:
+        macro_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in blocks.values())
+        planned = 100.0 * (macro_area + args.routed_area) / core_area
+        print(f"planned routed utilization {planned:.2f}%")
+        if not UTILIZATION_WINDOW[0] <= round(planned, 2) <= UTILIZATION_WINDOW[1]:
+            misses.append(f"the routed cells would fill {planned:.2f}% of the core, "
+                          f"outside {UTILIZATION_WINDOW[0]}% to {UTILIZATION_WINDOW[1]}%")
+        if utilization > UTILIZATION_WINDOW[1]:
+            misses.append(f"placed utilization {utilization:.1f}% is already over {UTILIZATION_WINDOW[1]}%")
 
     # macros: inside the core, keep-outs clear, pins facing the logic
     middle = ((core[0] + core[2]) / 2, (core[1] + core[3]) / 2)
@@ -325,6 +338,12 @@ def main():
         for name, box in parts:
             if core[2] - box[2] > args.port_column + 1.0:
                 misses.append(f"{name} stands {core[2] - box[2]:.1f} um from the east edge of the core")
+
+        # APB pins over the strip, clear of the partitions
+        stack_left = min((box[0] for _, box in parts), default=die[2])
+        for name, pin in design["pins"].items():
+            if re.fullmatch(r"apb_.*|pclk|presetn", name) and any(x > stack_left - args.halo for x, _ in pin["points"]):
+                misses.append(f"pin {name} is not over the west strip")
 
     # scan
     chains = {"partition": {"clk": (0, PARTITION_CHAINS)}, "top": TOP_CHAINS}[args.level]

@@ -4,14 +4,8 @@ import re
 import sys
 from itertools import combinations
 
-UTILIZATION = 53.0
+UTILIZATION = (52.0, 53.0)
 MAX_CHANNEL_UM = 30.0
-
-# The core is sized at 53% from the netlist with its scan flops, and then
-# rounded up to whole rows and sites. Placement repair, the clock tree, hold
-# buffers and antenna cells come after that, so the routed figure may lie up
-# to 3 points off, the tolerance that the floorplan check also allows.
-TOLERANCE = 3.0
 
 # name prefixes of the cells that the flow adds, for the breakdown only
 ADDED = ("rebuffer", "remap", "fanout", "max_length", "load_slew", "hold", "clkbuf", "clkload", "clone",
@@ -152,9 +146,11 @@ def utilization(path, masters, misses):
           "(fill and decap left out)")
     print(f"  of which added by the flow, by name: {added:,.0f} um2; without them "
           f"{100.0 * (blocks + sum(cells.values()) - added) / area(core):.1f}%")
-    print(f"partition utilization {percent:.1f}% (target {UTILIZATION}%, tolerance {TOLERANCE} points)")
-    if abs(percent - UTILIZATION) > TOLERANCE:
-        misses.append(f"partition utilization {percent:.1f}%, not within {TOLERANCE} points of {UTILIZATION}%")
+    print(f"partition utilization {percent:.2f}% (window {UTILIZATION[0]}% to {UTILIZATION[1]}%)")
+    print(f"partition die {design['die'][2] - design['die'][0]:.2f} x {design['die'][3] - design['die'][1]:.2f} um, "
+          f"{area(design['die']):,.0f} um2")
+    if not UTILIZATION[0] <= round(percent, 2) <= UTILIZATION[1]:
+        misses.append(f"partition utilization {percent:.2f}%, outside {UTILIZATION[0]}% to {UTILIZATION[1]}%")
 
 
 def channels(path, masters, partition, misses):
@@ -181,6 +177,8 @@ def channels(path, masters, partition, misses):
             continue
         if not between:
             found.append((first, second, gap))
+    print(f"top die {design['die'][2] - design['die'][0]:.2f} x {design['die'][3] - design['die'][1]:.2f} um, "
+          f"{area(design['die']):,.0f} um2")
     if len(found) < 3:
         misses.append(f"only {len(found)} channels between the four partitions")
     for first, second, gap in found:
