@@ -276,12 +276,17 @@ check-floorplan-mpa_top: build/mpa_top/place.odb
 
 check-floorplan: check-floorplan-mpa_part check-floorplan-mpa_top
 
+# nets across the worst horizontal cut of the top's west strip, after the tree
+cut-demand: build/mpa_top/grt.odb
+	python3 scripts/cut_demand.py --def build/mpa_top/grt.def --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+		--adjust $(mpa_top_LAYER_ADJUSTMENTS)
+
 layout-place: $(foreach level,$(FLOW_LEVELS),$(level)-place $(level)-timing $(level)-picture)
 layout: $(foreach level,$(FLOW_LEVELS),$(level)-gds)
 views: $(foreach level,$(FLOW_LEVELS),build/handoff/$(level)/.done)
 
 .PHONY: $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES) congestion picture timing timing-route gds views,$(level)-$(stage))) \
-	check-floorplan check-floorplan-mpa_part check-floorplan-mpa_top layout-place layout views
+	check-floorplan check-floorplan-mpa_part check-floorplan-mpa_top cut-demand layout-place layout views
 .PRECIOUS: build/%.odb build/%.png
 
 .DEFAULT_GOAL := $(flow_default_goal)
