@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan. Each row is a fault they showed with a concrete
 case, the fix that is now in the specification, and the test or run that
-covers it. Rows R16 to R20 come from a second reading of the plan, and later
-rows from changes to the plan's architecture. Bench runs
+covers it. Rows R16 to R20 come from a second reading of the plan, R23 to R26
+from a reading of the outline change at RTL freeze, and the other
+later rows from changes to the plan's architecture. Bench runs
 are named by their plusargs (``test=...``) in ``design.json``.
 
 .. list-table::
@@ -223,3 +224,44 @@ are named by their plusargs (``test=...``) in ``design.json``.
        synchronizers stay on the free clock
      - bench ``test=bursts`` and ``test=swap``; gate simulation from random
        starts; ``make scan-shift``; ``make idle-power``
+
+   * - R23
+     - A partition sized for 53% from cells measured in a narrower partition
+       starts at the top of its 52% to 53% window. The repeaters of longer
+       nets, hold buffers and any ECO then push the routed figure over 53%.
+     - serious
+     - the core is sized for 52.5% of the last routed cell area (route-3,
+       510,652 um2), the middle of the window, and confirmed on a routed
+       partition before the outline was kept
+     - ``make check-outline`` on the routed partition, 52% to 53% with no
+       tolerance (outline-1: 52.42%); ``make check-floorplan`` in CI
+   * - R24
+     - A 200 um strip cannot carry the nets across its worst horizontal cut
+       beside the mixer (stage-2 words, two partitions' ``cfg_`` buses,
+       monitor and dwell distribution, scan chains) with Metal2 taken by the
+       mixer's pin access.
+     - serious
+     - the strip is sized from a per-layer cut table at about 70% use and
+       made 340 um wide; the ``cfg_`` request copies and stage-3 butterflies
+       sit beside their partitions, and the beam pins, beam register and
+       mixer share one height
+     - ``make cut-demand`` (outline-1: 636 nets, 287 um at 70%); the top's
+       global route (outline-1: 6 tracks over on six gcell edges, open)
+   * - R25
+     - A die goal of 7.4 mm2 fixes the strip at 280 um or less before the cut
+       study has sized it.
+     - serious
+     - the die goal is 7.8 mm2; the partition's width is derived for the
+       smallest 3:2 die with a 340 um strip and 80 um bands
+     - ``die_area_um2`` goals in the sign-off of both levels (outline-1:
+       1.482 mm2 and 7.77 mm2)
+   * - R26
+     - The bridge's four ``cfg_`` request copies (180 flops) do not fit in a
+       60 um north band beside the APB slave, spill over ``u_part0`` and
+       bring every request and answer wire back across the band's cut.
+     - serious
+     - each partition's request copy is placed beside it in the strip, the
+       north band holds only the APB slave and its synchronizers, and the APB
+       pins lie on the north edge over the strip
+     - ``make check-floorplan`` (APB pins over the strip); the top's global
+       route (no overflow in the band in outline-1)

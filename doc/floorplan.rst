@@ -6,17 +6,18 @@ a timing view for each corner. The top ``mpa_top`` then places four copies of
 that abstract in a stack along its east edge. The scripts in ``flow/`` size
 and lay out both levels from the synthesized netlists. They find every macro,
 register group and port by name or by connection, so the same scripts follow
-the netlist as it changes. The sizes and figures below are those of the run
-of ``make layout views`` on the netlists synthesized with TAPS = 3 (29,080
-cells in the partition and 8,047 of the top's own).
+the netlist as it changes. Figures below are from run outline-1 (commit
+cdc340e, TAPS = 3, 27,514 cells in the partition and 7,337 of the top's own
+after synthesis) unless another run is named.
 
 Partition outline
 -----------------
 
-The core is sized so that the cells and the three memories fill 53% of it.
-The cell area is taken from the netlist, and the scan flops that replace the
-plain ones after the floorplan are counted in already, from the area of each
-flop's scan twin.
+The routed partition must lie between 52% and 53% utilization, counting
+every placed cell except fill cells, plus the three memories, over the core.
+The netlist lacks the clock tree, repair, hold and antenna cells, which add
+10 to 12% to the cell area, so the core is sized from the routed cell area
+of the last full run, for 52.5%, the middle of the window.
 
 .. list-table::
    :header-rows: 1
@@ -24,22 +25,81 @@ flop's scan twin.
 
    * - item
      - area
-   * - cells of the netlist
-     - 413,885 um2
-   * - growth from scan flops
-     - 53,721 um2
+   * - routed cells of run route-3 (fill left out)
+     - 510,652 um2
    * - memories (2 x 784.48 x 118.78 + 784.48 x 64.36)
      - 236,850 um2
-   * - core at 53%
-     - 1,327,686 um2
+   * - core at 52.5%
+     - 1,423,813 um2
+   * - core chosen, 1,855.68 x 767.34 um (203 rows)
+     - 1,423,937 um2
 
-Both tap memories sit side by side along the north edge, so they set the
-width of the core: two memory widths and two keep-outs of 10 um, rounded up
-to whole sites, give 1,589.28 um. The height follows from the area and is
-rounded up to whole rows, 222 rows or 839.16 um. A margin of about 10 um
-(a whole number of sites and rows) gives a die of 1,609.44 x 861.84 um.
-After routing, with port, repair, clock and antenna cells, the utilization is
-56.05% (run outline-3), 3.05 points over the sizing target.
+The partition's shape is chosen for the smallest die. With a core width
+``w``, the core height is the area over ``w`` rounded up to whole rows
+(``h``). The top's die is then
+
+``W = w + 4 mx + k + c + S`` wide and ``H = 4 (h + 2 my) + 3 g + 2 B + 2 my``
+tall,
+
+with core margins ``mx`` = 10.08 um and ``my`` = 11.34 um (whole sites and
+rows), the keep-out ``k`` = 10 um, the port column ``c`` = 30 um, the west
+strip ``S`` = 340 um, channels ``g`` = 22.68 um and bands ``B`` = 80 um. The
+die is 1.5 times as tall as wide, so its area is ``1.5 max(W, H / 1.5)^2``.
+``W`` grows with ``w`` and ``H`` shrinks, and the smallest die lies where
+``W = H / 1.5``. The floorplan script steps ``w`` over whole sites from the
+width of the two tap memories and keeps the smallest die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - core width
+     - rows
+     - ``W``
+     - ``H``
+     - 3:2 die
+     - die area
+   * - 1,589.28 um (two tap memories)
+     - 238
+     - 2,009.60 um
+     - 3,940.00 um
+     - 2,626.67 x 3,940.00 um
+     - 10.35 mm2
+   * - 1,700.16 um
+     - 222
+     - 2,120.48 um
+     - 3,698.08 um
+     - 2,465.39 x 3,698.08 um
+     - 9.12 mm2
+   * - 1,800.00 um
+     - 210
+     - 2,220.32 um
+     - 3,516.64 um
+     - 2,344.43 x 3,516.64 um
+     - 8.25 mm2
+   * - 1,855.68 um
+     - 203
+     - 2,276.00 um
+     - 3,410.80 um
+     - 2,276.00 x 3,414.00 um
+     - 7.77 mm2
+   * - 1,900.32 um
+     - 199
+     - 2,320.64 um
+     - 3,350.32 um
+     - 2,320.64 x 3,480.96 um
+     - 8.08 mm2
+   * - 2,000.16 um
+     - 189
+     - 2,420.48 um
+     - 3,199.12 um
+     - 2,420.48 x 3,630.72 um
+     - 8.79 mm2
+
+With its margins the partition is 1,875.84 x 790.02 um (1.482 mm2, against
+the goal of at most 1.52 mm2). Both tap memories still stand side by side
+along the north edge, with 267 um of logic between them. After routing the
+cells and memories fill 52.42% of the core (509,649 um2 of cells, run
+outline-1, ``make check-outline``).
 
 Memories
 --------
@@ -113,13 +173,66 @@ partitions stand in a stack at the east edge of the core with ``u_part0`` at
 the north. A column 30 um wide is left between the stack and the edge of the
 core. Its outer 20 um are rows that hold the drive bus's port buffers, each
 level with the partition pin that feeds it, and the rest is the partitions'
-keep-out. Channels between them are rounded up to whole rows
-from 20 um, to 22.68 um. The stack is 4 x 861.84 + 3 x 22.68 = 3,515.40 um
-tall, and with bands of 98.3 um above and below it sets the height, and
-through the aspect ratio the width. The die is 2,492.16 x 3,738.42 um. The
-west strip beside the stack is 822.6 um wide. The die would only grow
-further if the strip and bands could not hold the top's own logic at 53%.
-At the present size they hold it at about 5%.
+keep-out. Channels between partitions are rounded up to whole rows from
+20 um, to 22.68 um. The stack is 4 x 790.02 + 3 x 22.68 = 3,228.12 um tall,
+and with bands of 79.4 um above and below it sets the height, and through
+the aspect ratio the width. The die is 2,276.16 x 3,413.34 um (7.77 mm2,
+against the goal of at most 7.8 mm2), and the west strip beside the stack is
+340.2 um wide.
+
+West strip
+~~~~~~~~~~
+
+The strip's width is set by the routing demand across its worst horizontal
+cut, not by its cells, which fill about a fifth of the strip and bands.
+``make cut-demand`` counts, on the top after the clock tree, the nets whose
+pins lie on both sides of each horizontal cut with at least one pin in the
+strip, and holds the worst cut against the vertical tracks that the global
+route gives each layer. At the north edge of the mixer it finds 636 nets
+(run outline-1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets across the worst cut
+     - count
+   * - mixer: stage-1 and stage-2 words inside it, stage-2 words to stage 3
+     - 283
+   * - clock tree
+     - 87
+   * - monitor and dwell distribution
+     - 44
+   * - scan chains
+     - 16
+   * - ``cfg_`` buses, repeater nets and unnamed logic
+     - 206
+
+.. list-table::
+   :header-rows: 1
+
+   * - vertical layer
+     - pitch
+     - global-route derating
+     - tracks a um
+   * - Metal2
+     - 0.48 um
+     - 0.50 (pin access)
+     - 1.04
+   * - Metal4
+     - 0.48 um
+     - 0.15
+     - 1.77
+   * - TopMetal1
+     - 2.28 um
+     - 0.15, less the straps (4.4 um in 75.6 um)
+     - 0.35
+
+At 3.16 tracks a um and 70% use, 636 nets need 287 um. The strip is made
+340 um wide because the demand peaks at the mixer's edges, where the mixer's
+own pins take Metal2, and because a 306 um strip left 10 tracks of overflow
+there. The west strip of run so-full-3 was 822.6 um wide and had 912 nets
+across its worst cut, with the four ``cfg_`` request copies packed beside the
+north band.
 
 .. list-table::
    :header-rows: 1
@@ -128,23 +241,29 @@ At the present size they hold it at about 5%.
    * - region
      - contents and place
    * - beam input register (``u_beam_input``)
-     - a column along the west edge, level with the beam pins
+     - a column along the west edge, as tall as the mixer and level with it
    * - mixer stages 1 and 2 (``u_mix12``)
-     - a square at mid-height beside the beam input register
-   * - stage-3 butterflies (``u_mix3_0`` to ``u_mix3_3``)
-     - a column at the east side of the strip, level with the ``mix_*`` pins
-       of the partition that each one feeds
-   * - APB bridge (``u_bridge``)
-     - north band, above the middle of the strip, less the copies of the
-       ``cfg_`` request registers, one for each partition, which are placed
-       freely so that each settles toward its partition's pins
+     - across the rest of the strip at mid-height, 287.6 x 495.2 um
+   * - beside each partition (``u_mix3_Q`` and the ``cfg_`` request
+       registers of partition Q in ``u_bridge.u_cfg_master``)
+     - a column at the east side of the strip, level with the ``mix_*`` and
+       ``cfg_*`` pins of partition Q and clear of the mixer
+   * - APB slave and its synchronizers (``u_bridge.u_apb_slave`` and the
+       core side's two ``sync_cell`` instances)
+     - north band, above the middle of the strip
    * - monitor and dwell input stages (``u_monitor`` and ``u_dwell`` less
        their distribution pipelines)
      - south band, below the middle of the strip
 
 Each region is sized from the area of its cells so that they fill half of
-it, and at least four of its widest cells wide. Cells of other units may
-also be placed inside.
+it, and at least four of its widest cells wide. A region holds its registers
+and the gates that serve only them, found by walking back from the
+registers' inputs through gates whose every load is already inside, because
+synthesis leaves those gates without their unit's name. Port buffers and
+repair cells added later join a region when every cell they touch is in it.
+The rest of the bridge (the command registers, decode and answers) is placed
+freely between the band and the copies. The answer registers of each
+partition are its own output registers, next to its west pins.
 
 Top pins
 --------
@@ -156,8 +275,10 @@ Top pins
    * - edge
      - ports
    * - west
-     - ``clk`` at the middle and ``rst_n`` beside it; ``beam_*`` packed at
-       2 um a pin around mid-height, level with the mixer
+     - ``clk`` at the middle with ``rst_n`` and ``beam_valid`` beside it, and
+       ``beam_data`` spread over the mixer's height in the order of stage 1's
+       pairs (beams 0 and 4, 2 and 6, 1 and 5, 3 and 7), the two words of a
+       pair interleaved bit by bit
    * - east
      - ``drive_valid[Q]`` and ``drive_data[48Q+47:48Q]``, each level with the
        partition pin that drives it, so the bus leaves in path order
@@ -165,7 +286,7 @@ Top pins
      - ``monitor_*``, ``dwell_*``, ``test_mode``, ``scan_*`` (each
        ``scan_in[k]`` beside its ``scan_out[k]``)
    * - north
-     - ``apb_*``, ``pclk``, ``presetn``
+     - ``apb_*``, ``pclk``, ``presetn``, over the west strip
 
 Top power grid
 --------------
@@ -240,36 +361,38 @@ placed design is also timed in the ``func`` and ``shift`` modes.
      - utilization
    * - ``mpa_part``
      - flow, func
-     - 0.814 ns
+     - 0.747 ns
      - 0
-     - -0.625 ns
-     - 31,965
-     - 496,296 um2
-     - 54.2%
+     - -0.658 ns
+     - 30,731
+     - 489,812 um2
+     - 51.0%
    * - ``mpa_part``
      - shift
-     - 10.747 ns
+     - 10.611 ns
      - 0
-     - -0.625 ns
-     -
-     -
-     -
+     - -0.658 ns
+     - 
+     - 
+     - 
    * - ``mpa_top``
      - flow, func
-     - 0.683 ns
+     - 0.451 ns
      - 0
-     - 0.308 ns
-     - 10,419
-     - 204,869 um2
-     - 61.9% (with partitions)
+     - 0.284 ns
+     - 9,481
+     - 197,390 um2
+     - 
    * - ``mpa_top``
      - shift
-     - 15.506 ns
+     - 15.886 ns
      - 0
-     - 0.308 ns
-     -
-     -
-     -
+     - 0.284 ns
+     - 
+     - 
+     - 
+
+Figures of run outline-1.
 
 Hold is not repaired before the clock tree. The partition's hold misses are
 at the memories' inputs, whose hold time is about 0.9 ns at the slow corner.
@@ -319,45 +442,40 @@ the placement's repair.
      - corner
      - register latency
      - spread
-     - clock gates reached at
      - port registers from the mean
    * - ``mpa_part``, ``clk``
      - slow
-     - 1.152 to 1.318 ns, mean 1.245 ns
-     - 0.165 ns
-     - 0.357 to 0.485 ns
-     - 0.067 ns at most
+     - 1.449 to 1.736 ns, mean 1.620 ns
+     - 0.287 ns
+     - 0.095 ns at most
    * - ``mpa_part``, ``clk``
      - fast
-     - 0.509 to 0.562 ns, mean 0.545 ns
-     - 0.053 ns
-     - 0.166 to 0.220 ns
-     - 0.025 ns at most
+     - 0.625 to 0.750 ns, mean 0.702 ns
+     - 0.126 ns
+     - 0.044 ns at most
    * - ``mpa_top``, ``clk``
      - slow
-     - 1.728 to 1.882 ns, mean 1.820 ns
-     - 0.154 ns
-     - 0.856 ns
-     - 0.049 ns at most
+     - 1.978 to 2.351 ns, mean 2.095 ns
+     - 0.372 ns
+     - 0.255 ns at most
    * - ``mpa_top``, ``clk``
      - fast
-     - 0.743 to 0.818 ns, mean 0.779 ns
-     - 0.076 ns
-     - 0.368 ns
-     - 0.028 ns at most
+     - 0.846 to 0.996 ns, mean 0.893 ns
+     - 0.150 ns
+     - 0.103 ns at most
    * - ``mpa_top``, ``pclk``
      - slow
-     - 0.306 to 0.340 ns, mean 0.321 ns
-     - 0.033 ns
-     -
-     - 0.019 ns at most
+     - 0.246 to 0.266 ns, mean 0.257 ns
+     - 0.019 ns
+     - 0.011 ns at most
 
-The partition pins of the top are reached at 0.550 to 0.561 ns at the slow
-corner. With 1.259 to 1.266 ns inside, the partitions' registers arrive at
-1.809 to 1.825 ns, within 0.010 ns of the top's mean, and within 0.016 ns
-at the fast corner. The flat insertion delay is therefore about 1.9 ns at
-the slow corner. The figures are those of ``reports/route_tree.rpt`` of each
-level, after routing.
+The partition pins of the top are reached at 0.428 to 0.468 ns at the slow
+corner. With 1.615 to 1.637 ns inside, the partitions' registers arrive at
+2.043 to 2.092 ns, within 0.052 ns of the top's mean, and within 0.042 ns
+at the fast corner. The port register farthest from the mean is a beam input
+register at the north end of the beam column (+0.255 ns, against 0.3 ns).
+The figures are those of ``reports/route_tree.rpt`` of each level in run
+outline-1, after routing.
 
 Routing
 -------
@@ -393,58 +511,63 @@ TopMetal1. TopMetal2 carries only the top's supply straps.
      - cells
    * - ``mpa_part``
      - clock tree
-     - 0.775 ns
+     - 0.649 ns
      - 0
      - 0.100 ns
-     -
-     -
-     - 515,337 um2
-     - 33,221
+     - 
+     - 
+     - 506,546 um2
+     - 31,785
    * - ``mpa_part``
      - global route
-     - 0.712 ns
+     - 0.743 ns
      - 0
-     - 0.093 ns
-     - 0
-     -
-     - 517,989 um2
-     - 33,590
+     - 0.073 ns
+     - 1
+     - 
+     - 509,649 um2
+     - 32,150
    * - ``mpa_part``
      - detailed route
-     - 0.750 ns
+     - 0.782 ns
      - 0
-     - 0.089 ns
-     -
+     - 0.058 ns
+     - 
      - 0
-     - 517,995 um2
-     - 33,591
+     - 509,649 um2
+     - 32,150
    * - ``mpa_top``
      - clock tree
-     - 0.415 ns
+     - 0.439 ns
      - 0
-     - 0.050 ns
-     -
-     -
-     - 214,651 um2
-     - 11,120
+     - 0.051 ns
+     - 
+     - 
+     - 209,411 um2
+     - 10,279
    * - ``mpa_top``
      - global route
-     - 0.712 ns
+     - 0.781 ns
      - 0
-     - 0.054 ns
-     - 0
-     -
-     - 220,486 um2
-     - 12,141
+     - 0.067 ns
+     - 6
+     - 
+     - 218,867 um2
+     - 11,594
    * - ``mpa_top``
      - detailed route
-     - 0.707 ns
+     - 0.823 ns
      - 0
-     - 0.050 ns
-     -
+     - 0.056 ns
+     - 
      - 0
-     - 220,486 um2
-     - 12,141
+     - 218,873 um2
+     - 11,595
+
+The top's six tracks of overflow are one track each on six gcell edges along
+the south edge of the mixer (y about 1,440 um), where its pins meet the
+through traffic of the strip. Zero overflow is the target, so this is listed
+as open. Detailed routing ends with no violation.
 
 Slacks are those of the flow's mode at the slow and fast corners together,
 on estimated wires after the tree, on global routes, and on wires extracted
@@ -481,8 +604,10 @@ warning (unconstrained endpoints, missing port delays, unclocked registers,
 loops), on a macro that is not fixed, lies outside the core, is off the
 manufacturing grid or overlaps another, and on an unconnected supply pin or
 supply net. ``make check-floorplan`` runs ``scripts/check_floorplan.py`` on
-each placed DEF. It holds the partition to 53% utilization within 3 points,
-both levels to their macro keep-outs, pin edges, drive bus order, pin and
-supply layers and pin-facing memories, the top to its aspect ratio, channels
-and stack, and both to their scan chains, traced through the netlist of the
-DEF.
+each placed DEF. It holds both levels to their macro keep-outs, pin edges, drive bus order, pin and
+supply layers and pin-facing memories, the top to its aspect ratio, channels,
+stack and APB pins over the strip, and both to their scan chains, traced
+through the netlist of the DEF. For the partition it checks that the routed
+cell area the core was sized from fills 52% to 53% of it, and that the placed
+cells alone do not already exceed 53%. ``make check-outline`` holds the
+routed partition to 52% to 53%, with no tolerance.
