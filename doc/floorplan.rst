@@ -7,7 +7,7 @@ that abstract in a stack along its east edge. The scripts in ``flow/`` size
 and lay out both levels from the synthesized netlists. They find every macro,
 register group and port by name or by connection, so the same scripts follow
 the netlist as it changes. Figures below are from run outline-1 (commit
-cdc340e, TAPS = 3, 27,514 cells in the partition and 7,337 of the top's own
+34d7e03, TAPS = 3, 27,514 cells in the partition and 7,337 of the top's own
 after synthesis) unless another run is named.
 
 Partition outline
