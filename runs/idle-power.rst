@@ -4,8 +4,11 @@ Idle power
 ``make idle-power`` runs the testbench's idle run (beams off, monitor
 streaming, dwell strobes continuing, APB idle) and its workload run on the
 routed netlists, with cell models from the kit's Liberty, and reports the
-standard-cell power of each over its steady window at the typical corner with
-the typical SPEFs. Memories are left out of both figures.
+standard-cell power of each over its steady window. The activity of each run
+is read at the slow corner (1.08 V, 125 C), where the limit of 15% is judged,
+and at the typical corner beside it, each with its own Liberty and SPEFs.
+Memories are left out of both figures. Runs up to power-3 were measured at
+the typical corner alone.
 
 power-1
 -------
@@ -108,3 +111,61 @@ cycle. The margin is 0.8 points. Memories are left out of both figures; in
 idle they take 10.7 mW. A mutant that dropped the memory enable from the
 accumulator gate's enable would change only power, and no test watches it.
 
+power-4
+-------
+
+The requirement's targets hold at the slow corner, so the check is now judged
+there (commit <commit>). The netlists are those of power-3, from the last
+full build. Switching activity does not depend on the corner, so each run is
+simulated once and its SAIF is read with each corner's Liberty and SPEFs. The
+simulation now takes the clock gate's model from ``tests/models``, as the
+testbench does, and the typical figures equal power-3's to the microwatt.
+
+.. code-block:: text
+
+   slow_1p08V_125C (1.08 V, 125 C):
+     workload: ... standard cells 94.470 mW (clock 18.777, sequential 48.917,
+       combinational 26.778, leakage 0.129), memories 7.146 mW left out
+     idle: ... standard cells 13.530 mW (clock 5.797, sequential 6.256,
+       combinational 1.479, leakage 0.120), memories 9.220 mW left out
+   idle over workload, standard cells, slow_1p08V_125C: 14.32% (limit 15%)
+   idle over workload, standard cells, typ_1p20V_25C: 14.21% (not judged)
+   idle power: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - corner
+     - workload (mW)
+     - idle (mW)
+     - idle share
+   * - power-3
+     - typical
+     - 114.62
+     - 16.28
+     - 14.2%
+   * - power-4
+     - typical
+     - 114.62
+     - 16.28
+     - 14.21%
+   * - power-4
+     - slow
+     - 94.47
+     - 13.53
+     - 14.32%
+
+At 1.08 V the dynamic power of both runs falls to 0.82 of its typical value,
+and without leakage the share is 14.21% at the slow corner against 14.18% at
+the typical one. Leakage does not fall with activity, and at 125 C it is
+0.12 mW in idle (0.03 mW at 25 C), so it adds 0.11 points to the share at the
+slow corner and 0.03 at the typical one. The margin at the slow corner is
+0.68 points.
+
+The check was seen to fail on bad input twice: with the partition's slow SPEF
+missing it stops before the simulation (``MISS: ...
+mpa_part_slow_1p08V_125C.spef does not exist``), and with the limit lowered to
+14.25% in a copy of the script it fails at the slow corner although the
+typical figure is under it. The activity comes from a zero-delay simulation,
+so glitch power is counted at neither corner.

@@ -120,28 +120,47 @@ def trim(raw, saif, start_ns, end_ns):
     return saif
 
 
-def power(args, out, test, saif):
-    env = dict(os.environ, SIGNOFF_MODE="func", POWER_LIBS=" ".join(need(path) for path in args.power_libs),
+class Corner:
+    def __init__(self, words):
+        if len(words) < 4:
+            raise Failure(f"--corner {' '.join(words)}: give a name, the top's SPEF, the partition's SPEF "
+                          "and the Liberty files")
+        self.name = words[0]
+        self.top_spef, self.partition_spef = need(words[1]), need(words[2])
+        self.libs = [need(path) for path in words[3:]]
+
+        # the standard cells' Liberty comes first and names the corner's operating point
+        head = Path(self.libs[0]).read_text(errors="replace")[:20000]
+        voltage = re.search(r"^\s*nom_voltage\s*:\s*([\d.]+)", head, re.M)
+        temperature = re.search(r"^\s*nom_temperature\s*:\s*(-?[\d.]+)", head, re.M)
+        if not voltage or not temperature:
+            raise Failure(f"{self.libs[0]}: no nominal voltage or temperature")
+        self.point = f"{float(voltage.group(1)):g} V, {float(temperature.group(1)):g} C"
+
+
+def power(args, out, corner, saif):
+    env = dict(os.environ, SIGNOFF_MODE="func", POWER_LIBS=" ".join(corner.libs),
                POWER_NETLISTS=" ".join(args.netlists), POWER_TOP=args.top, POWER_PARTITION=args.partition,
-               POWER_TOP_SPEF=need(args.top_spef), POWER_PARTITION_SPEF=need(args.partition_spef),
+               POWER_TOP_SPEF=corner.top_spef, POWER_PARTITION_SPEF=corner.partition_spef,
                POWER_SDC=need(args.sdc), POWER_SAIF=str(saif), POWER_SCOPE=f"{Path(args.window).stem}/bench/dut",
-               POWER_OUT=str(out / test))
-    run(shlex.split(args.sta) + ["scripts/idle_power.tcl"], out / f"{test}.power.log", env=env)
+               POWER_OUT=str(out))
+    out.mkdir(parents=True, exist_ok=True)
+    run(shlex.split(args.sta) + ["scripts/idle_power.tcl"], out / "session.log", env=env)
 
     # pins by the source of their activity
-    activity = (out / test / "activity.rpt").read_text()
+    activity = (out / "activity.rpt").read_text()
     sources = {name: int(count) for name, count in re.findall(r"^(\w+)\s+(\d+)\s*$", activity, re.M)}
     if "saif" not in sources or "unannotated" not in sources:
-        raise Failure(f"{out / test / 'activity.rpt'}: no pin counts")
+        raise Failure(f"{out / 'activity.rpt'}: no pin counts")
     pins = sum(sources.values())
     annotated = sources["saif"]
 
-    report = (out / test / "power.rpt").read_text()
+    report = (out / "power.rpt").read_text()
     groups = {}
     for name in ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"):
         match = re.search(rf"^{name}\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", report, re.M)
         if not match:
-            raise Failure(f"{out / test / 'power.rpt'}: no {name} row")
+            raise Failure(f"{out / 'power.rpt'}: no {name} row")
         groups[name] = [float(value) for value in match.groups()]
     return groups, annotated, pins
 
@@ -152,11 +171,11 @@ def main():
     parser.add_argument("--netlists", nargs="+", required=True)
     parser.add_argument("--top", default="mpa_top")
     parser.add_argument("--partition", default="mpa_part")
-    parser.add_argument("--top-spef", required=True)
-    parser.add_argument("--partition-spef", required=True)
+    parser.add_argument("--corner", nargs="+", action="append", required=True,
+                        metavar=("NAME", "PATH"),
+                        help="the first corner given is judged, the others are reported beside it")
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--cell-lib", required=True)
-    parser.add_argument("--power-libs", nargs="+", required=True)
     parser.add_argument("--memory-models", nargs="+", required=True)
     parser.add_argument("--own-models", nargs="+", required=True)
     parser.add_argument("--bench", nargs="+", required=True)
@@ -170,33 +189,46 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     results = {}
     try:
+        corners = [Corner(words) for words in args.corner]
+        if len({corner.name for corner in corners}) != len(corners):
+            raise Failure("a corner is given twice")
         binary = build(args, out, cell_models(args, out))
+        saifs = {}
         for test in TESTS:
-            saif, window = simulate(args, out, binary, test)
-            groups, annotated, pins = power(args, out, test, saif)
-            if annotated < MIN_ANNOTATED * pins:
-                raise Failure(f"+test={test}: activity for {annotated} of {pins} pins only")
-            cells = groups["Total"][3] - groups["Macro"][3] - groups["Pad"][3]
-            results[test] = cells
-            print(f"{test}: window {window} ns, activity on {annotated} of {pins} pins, "
-                  f"standard cells {1e3 * cells:.3f} mW (clock {1e3 * groups['Clock'][3]:.3f}, "
-                  f"sequential {1e3 * groups['Sequential'][3]:.3f}, combinational "
-                  f"{1e3 * groups['Combinational'][3]:.3f}), memories {1e3 * groups['Macro'][3]:.3f} mW left out")
+            saifs[test], window = simulate(args, out, binary, test)
+            print(f"{test}: window {window} ns")
+
+        for corner in corners:
+            print(f"{corner.name} ({corner.point}):")
+            for test in TESTS:
+                groups, annotated, pins = power(args, out / corner.name / test, corner, saifs[test])
+                if annotated < MIN_ANNOTATED * pins:
+                    raise Failure(f"+test={test} at {corner.name}: activity for {annotated} of {pins} pins only")
+                cells = groups["Total"][3] - groups["Macro"][3] - groups["Pad"][3]
+                results[corner.name, test] = cells
+                print(f"  {test}: activity on {annotated} of {pins} pins, standard cells {1e3 * cells:.3f} mW "
+                      f"(clock {1e3 * groups['Clock'][3]:.3f}, sequential {1e3 * groups['Sequential'][3]:.3f}, "
+                      f"combinational {1e3 * groups['Combinational'][3]:.3f}, leakage "
+                      f"{1e3 * (groups['Total'][2] - groups['Macro'][2]):.3f}), "
+                      f"memories {1e3 * groups['Macro'][3]:.3f} mW left out")
+            if results[corner.name, "workload"] <= 0:
+                raise Failure(f"no power under the workload at {corner.name}")
     except Failure as error:
         print(f"MISS: {error}")
         print("idle power: FAIL")
         return 1
 
-    if results["workload"] <= 0:
-        print("MISS: no power under the workload")
+    ratios = {corner.name: results[corner.name, "idle"] / results[corner.name, "workload"] for corner in corners}
+    judged = corners[0].name
+    for corner in corners:
+        note = f"(limit {100 * MAX_RATIO:g}%)" if corner.name == judged else "(not judged)"
+        print(f"idle over workload, standard cells, {corner.name}: {100 * ratios[corner.name]:.2f}% {note}")
+    if ratios[judged] > MAX_RATIO:
+        print(f"MISS: idle standard-cell power at {judged} is {100 * ratios[judged]:.2f}% of full load")
         print("idle power: FAIL")
         return 1
-    ratio = results["idle"] / results["workload"]
-    print(f"idle over workload, standard cells: {100 * ratio:.1f}% (limit {100 * MAX_RATIO:.0f}%)")
-    if ratio > MAX_RATIO:
-        print(f"MISS: idle standard-cell power is {100 * ratio:.1f}% of full load")
-    print(f"idle power: {'FAIL' if ratio > MAX_RATIO else 'PASS'}")
-    return 1 if ratio > MAX_RATIO else 0
+    print("idle power: PASS")
+    return 0
 
 
 if __name__ == "__main__":

@@ -18,18 +18,7 @@ CHAINS = {"mpa_part": 8, "mpa_top": 37}
 OUTPUTS = {"Q", "Q_N", "X", "Y", "GCLK", "L_HI", "L_LO", "A_DOUT"}
 
 # the kit's clock gate has no function in its Liberty
-CLOCK_GATE_MODEL = """module sg13g2_slgcp_1 (GCLK, GATE, CLK, SCE);
-  output GCLK;
-  input GATE;
-  input CLK;
-  input SCE;
-  reg enable;
-  always @(CLK or GATE or SCE)
-    if (!CLK)
-      enable = GATE | SCE;
-  assign GCLK = CLK & enable;
-endmodule
-"""
+CLOCK_GATE_MODEL = os.path.join(ROOT, "tests", "models", "sg13g2_slgcp_1.v")
 
 
 def run(command, log, cwd=None):
@@ -306,7 +295,7 @@ def write_models(args, out):
     own = os.path.join(out, "own_cells.v")
     memories = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "verilog")
     with open(own, "w") as handle:
-        handle.write(CLOCK_GATE_MODEL)
+        handle.write(open(CLOCK_GATE_MODEL).read())
         for memory in MEMORIES:
             text = open(os.path.join(memories, memory + ".v")).read()
             declarations = re.findall(r"^\s*(input|output)\s*(\[\d+:\d+\])?\s*(\w+)\s*;", text, re.M)

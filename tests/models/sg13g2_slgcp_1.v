@@ -1,10 +1,10 @@
-// behavioral clock gate for developer runs; the enable is latched while CLK is low
-module sg13g2_slgcp_1 (
-  output GCLK,
-  input  GATE,
-  input  CLK,
-  input  SCE
-);
+// The kit's Liberty gives this clock gate no function, so cell models made
+// from it leave the gate out. The enable is latched while CLK is low.
+module sg13g2_slgcp_1 (GCLK, GATE, CLK, SCE);
+  output GCLK;
+  input GATE;
+  input CLK;
+  input SCE;
 
   reg enable;
 
