@@ -38,6 +38,30 @@ build/%/synth/netlist.v: $(STAMPS)/%.synth
 	$(SYNTH) $* $(@D) $(FILES_$*) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/counts.txt
 
+# cells, flops and area of each unit
+# The tables describe a named synthesis run, so the netlists are read as
+# they stand and not rebuilt first.
+UNIT_TABLE = $(PYTHON) scripts/unit_table.py --liberty $(call FLOW_CELL_LIB,slow_1p08V_125C)
+
+.PHONY: unit-table
+unit-table:
+	$(UNIT_TABLE) build/mpa_part/synth/netlist.v \
+		$(foreach memory,$(FLOW_MEMORIES),--macro-liberty $(PLATFORM_DIR)/lib/$(memory)_slow_1p08V_125C.lib)
+	$(UNIT_TABLE) build/mpa_top/synth/netlist.v --macro mpa_part
+
+# unplaced database of the sky130 reference, for the sign-off checks on its netlist
+SKY130_LIBS_REF = $(PDK_ROOT)/sky130A/libs.ref
+SKY130_LEFS = $(SKY130_LIBS_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+	$(SKY130_LIBS_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+	$(SKY130_LIBS_REF)/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+
+.PHONY: database-sky130
+database-sky130: build/mpa_top_sky130/netlist.odb
+
+build/mpa_top_sky130/netlist.odb: build/mpa_top_sky130/synth/netlist.v scripts/netlist_database.tcl
+	DATABASE_LEFS="$(SKY130_LEFS)" DATABASE_NETLIST=$< DATABASE_TOP=mpa_top DATABASE_OUT=$@ \
+		$(OPENROAD) scripts/netlist_database.tcl > $(@D)/netlist_database.log 2>&1 || { tail -20 $(@D)/netlist_database.log; exit 1; }
+
 # equivalence of the partition's netlist with its RTL
 equiv-part: build/mpa_part/equiv/pass
 
@@ -52,6 +76,50 @@ build/mpa_part/equiv/pass: $(STAMPS)/mpa_part.equiv
 bench:
 	@test -f signoff/mpa_top.toml || { echo "bench: signoff/mpa_top.toml does not exist"; exit 1; }
 	$(SIGNOFF) run signoff/mpa_top.toml --only design,bench --out build/signoff-bench
+
+# the memory pin rules, asserted by checkers bound into the RTL, in every run
+# of the testbench; MEMORY_CHECKS_RTL points at a modified copy
+MEMORY_CHECKS_RTL ?= rtl
+MEMORY_CHECKS_OUT ?= build/memory-checks
+KIT_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MEMORY_CHECKS_MODELS = $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(foreach memory,$(FLOW_MEMORIES),$(KIT_VERILOG)/sg13g2_sram/verilog/$(memory).v)
+DESIGN_FILES = $(shell $(PYTHON) -c 'import json; print(*json.load(open("design.json"))["files"])')
+DESIGN_BENCH = $(PYTHON) -c 'import json, sys; print(*json.load(open("design.json"))["bench"][sys.argv[1]], sep="\n")'
+DESIGN_PERIOD = $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+# four partitions with three checkers each
+MEMORY_CHECKERS = 12
+
+.PHONY: memory-checks
+memory-checks:
+	rm -rf $(MEMORY_CHECKS_OUT)
+	mkdir -p $(MEMORY_CHECKS_OUT)
+	printf '`define FUNCTIONAL\n' > $(MEMORY_CHECKS_OUT)/defines.v
+	$(DESIGN_BENCH) plusargs > $(MEMORY_CHECKS_OUT)/runs.txt
+	@status=0; runs=0; \
+	while read -r args; do \
+		runs=$$((runs + 1)); \
+		name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+		log=$(MEMORY_CHECKS_OUT)/$$name.log; \
+		$(SIM) $(MEMORY_CHECKS_OUT)/defines.v $(MEMORY_CHECKS_MODELS) \
+			$(patsubst rtl/%,$(MEMORY_CHECKS_RTL)/%,$(DESIGN_FILES)) $$($(DESIGN_BENCH) files) \
+			tests/memory_checks.sv $$args +period_ns=$(DESIGN_PERIOD) < /dev/null > $$log 2>&1; \
+		code=$$?; \
+		checkers=$$(grep -c '^MEMORY CHECKS ' $$log); \
+		if [ $$code -eq 0 ] && [ $$checkers -eq $(MEMORY_CHECKERS) ] && grep -qx 'BENCH PASS' $$log && \
+				! grep -q 'BENCH FAIL' $$log && ! grep -q ': 0 reset edges' $$log; then \
+			echo "memory-checks: $$name passed"; \
+		else \
+			grep -i -m 4 -A 1 -E 'error|BENCH FAIL' $$log; \
+			echo "memory-checks: $$name FAILED (exit $$code, $$checkers of $(MEMORY_CHECKERS) checkers reported), log in $$log"; \
+			status=1; \
+		fi; \
+	done < $(MEMORY_CHECKS_OUT)/runs.txt; \
+	[ $$runs -gt 0 ] || { echo "memory-checks: design.json lists no runs"; status=1; }; \
+	exit $$status
 
 # constraints of every level, on the placed design where the flow gives one,
 # else on the synthesized netlist
@@ -164,24 +232,42 @@ check-outline:
 		--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(mpa_part_LEFS) $(FINAL_DIR)/mpa_part/mpa_part.lef
 
 # idle over full-load power of the standard cells, from the testbench's runs on the final netlists
-POWER_CORNER = typ_1p20V_25C
+# The limit is judged at the first corner, the slow one. The typical figure
+# is printed beside it.
+POWER_CORNERS = slow_1p08V_125C typ_1p20V_25C
+POWER_CORNER_ARGS = $(foreach corner,$(POWER_CORNERS),--corner $(corner) $(FINAL_DIR)/mpa_top/mpa_top_$(corner).spef \
+	$(FINAL_DIR)/mpa_part/mpa_part_$(corner).spef $(call FLAT_LIBS,$(corner)))
 POWER_MEMORY_MODELS = $(foreach memory,$(FLOW_MEMORIES),$(PLATFORM_DIR)/verilog/$(memory).v) \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 idle-power:
-	$(PYTHON) scripts/idle_power.py --out $(CHECKS_OUT)/power --netlists $(FLAT_NETLISTS) \
-		--top-spef $(FINAL_DIR)/mpa_top/mpa_top_$(POWER_CORNER).spef \
-		--partition-spef $(FINAL_DIR)/mpa_part/mpa_part_$(POWER_CORNER).spef --sdc $(mpa_top_SDC) \
-		--cell-lib $(call FLOW_CELL_LIB,$(POWER_CORNER)) --power-libs $(call FLAT_LIBS,$(POWER_CORNER)) \
-		--memory-models $(POWER_MEMORY_MODELS) --own-models tests/power/sg13g2_slgcp_1.v \
+	$(PYTHON) scripts/idle_power.py --out $(CHECKS_OUT)/power --netlists $(FLAT_NETLISTS) $(POWER_CORNER_ARGS) \
+		--sdc $(mpa_top_SDC) --cell-lib $(call FLOW_CELL_LIB,$(firstword $(POWER_CORNERS))) \
+		--memory-models $(POWER_MEMORY_MODELS) --own-models tests/models/sg13g2_slgcp_1.v \
 		--bench tb/mpa_tb.sv --window tests/power/power_window.sv --sta "$(STA)" --threads $(THREADS)
+
+# current density of the supply nets against the kit's DC limits, from each level's sign-off IR run
+DENSITY_LEVELS ?= build/signoff/mpa_part build/signoff/mpa_top
+
+.PHONY: current-density
+current-density:
+	$(PYTHON) scripts/current_density.py --out $(CHECKS_OUT)/current_density --levels $(DENSITY_LEVELS) \
+		--tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+		--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(mpa_part_LEFS) $(FINAL_DIR)/mpa_part/mpa_part.lef
 
 # every level from its sources to GDS, the sign-off command on each level and
 # the project's own checks; every step runs, and the target fails if any did.
-# The sky130 reference is synthesis-only, so its constraints are judged by an
-# early run on its netlist.
-SIGNOFF_SKY130_CHECKS = lock,design,bench,gatesim,size
-PROJECT_CHECKS = scan-shift four-state flat-timing flat-clocks check-outline idle-power
+# The sky130 reference is synthesis-only. Its netlist is judged through an
+# unplaced database, and its constraints by an early run on the netlist,
+# because a whole run times only an extracted layout.
+SIGNOFF_SKY130_CHECKS = lock,design,bench,size,gatesim,equiv,rtl,structure,crossings
+PROJECT_CHECKS = scan-shift four-state memory-checks flat-timing flat-clocks check-outline idle-power current-density
+SIGNOFF_REPORTS = worst-paths cut-demand unit-table
+
+# worst setup and hold path of each level's sign-off run
+.PHONY: worst-paths
+worst-paths:
+	$(PYTHON) scripts/worst_paths.py build/signoff/mpa_part build/signoff/mpa_top
 
 .PHONY: signoff
 signoff:
@@ -189,7 +275,8 @@ signoff:
 	status=0; \
 	$(SIGNOFF) run signoff/mpa_part.toml --out build/signoff/mpa_part || status=1; \
 	$(SIGNOFF) run signoff/mpa_top.toml --out build/signoff/mpa_top || status=1; \
-	$(SIGNOFF) run signoff/mpa_top_sky130.toml --only $(SIGNOFF_SKY130_CHECKS) --out build/signoff/mpa_top_sky130 || status=1; \
+	$(MAKE) THREADS=$(CI_THREADS) database-sky130 && \
+		$(SIGNOFF) run signoff/mpa_top_sky130.toml --only $(SIGNOFF_SKY130_CHECKS) --out build/signoff/mpa_top_sky130 || status=1; \
 	$(SIGNOFF) run signoff/mpa_top_sky130.toml --early build/mpa_top_sky130/synth/netlist.v --out build/signoff/mpa_top_sky130.early || status=1; \
-	for check in $(PROJECT_CHECKS); do $(MAKE) THREADS=$(CI_THREADS) $$check || status=1; done; \
+	for check in $(PROJECT_CHECKS) $(SIGNOFF_REPORTS); do $(MAKE) THREADS=$(CI_THREADS) $$check || status=1; done; \
 	exit $$status
