@@ -115,11 +115,12 @@ power-4
 -------
 
 The requirement's targets hold at the slow corner, so the check is now judged
-there (commit <commit>). The netlists are those of power-3, from the last
+there (commit 54fdc78). The netlists are those of power-3, from the last
 full build. Switching activity does not depend on the corner, so each run is
 simulated once and its SAIF is read with each corner's Liberty and SPEFs. The
-simulation now takes the clock gate's model from ``tests/models``, as the
-testbench does, and the typical figures equal power-3's to the microwatt.
+simulation now takes the clock gate's model from ``tests/models``, the one
+that the scan-shift check also reads, and the typical figures equal
+power-3's to the microwatt.
 
 .. code-block:: text
 
