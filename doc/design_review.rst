@@ -234,7 +234,7 @@ are named by their plusargs (``test=...``) in ``design.json``.
        510,652 um2), the middle of the window, and confirmed on a routed
        partition before the outline was kept
      - ``make check-outline`` on the routed partition, 52% to 53% with no
-       tolerance (outline-1: 52.42%); ``make check-floorplan`` in CI
+       tolerance (outline-4: 52.42%); ``make check-floorplan`` in CI
    * - R24
      - A 200 um strip cannot carry the nets across its worst horizontal cut
        beside the mixer (stage-2 words, two partitions' ``cfg_`` buses,
@@ -245,15 +245,15 @@ are named by their plusargs (``test=...``) in ``design.json``.
        made 340 um wide; the ``cfg_`` request copies and stage-3 butterflies
        sit beside their partitions, and the beam pins, beam register and
        mixer share one height
-     - ``make cut-demand`` (outline-1: 636 nets, 287 um at 70%); the top's
-       global route (outline-1: 6 tracks over on six gcell edges, open)
+     - ``make cut-demand`` (cut-1: 636 nets, 287 um at 70%); the top's
+       global route (route-4: 6 tracks over on six gcell edges, open)
    * - R25
      - A die goal of 7.4 mm2 fixes the strip at 280 um or less before the cut
        study has sized it.
      - serious
      - the die goal is 7.8 mm2; the partition's width is derived for the
        smallest 3:2 die with a 340 um strip and 80 um bands
-     - ``die_area_um2`` goals in the sign-off of both levels (outline-1:
+     - ``die_area_um2`` goals in the sign-off of both levels (so-full-4:
        1.482 mm2 and 7.77 mm2)
    * - R26
      - The bridge's four ``cfg_`` request copies (180 flops) do not fit in a
@@ -264,4 +264,4 @@ are named by their plusargs (``test=...``) in ``design.json``.
        north band holds only the APB slave and its synchronizers, and the APB
        pins lie on the north edge over the strip
      - ``make check-floorplan`` (APB pins over the strip); the top's global
-       route (no overflow in the band in outline-1)
+       route (no overflow in the band in route-4)

@@ -6,7 +6,7 @@ a timing view for each corner. The top ``mpa_top`` then places four copies of
 that abstract in a stack along its east edge. The scripts in ``flow/`` size
 and lay out both levels from the synthesized netlists. They find every macro,
 register group and port by name or by connection, so the same scripts follow
-the netlist as it changes. Figures below are from run outline-1 (commit
+the netlist as it changes. Figures below are from run route-4 (commit
 34d7e03, TAPS = 3, 27,514 cells in the partition and 7,337 of the top's own
 after synthesis) unless another run is named.
 
@@ -99,7 +99,7 @@ With its margins the partition is 1,875.84 x 790.02 um (1.482 mm2, against
 the goal of at most 1.52 mm2). Both tap memories still stand side by side
 along the north edge, with 267 um of logic between them. After routing the
 cells and memories fill 52.42% of the core (509,649 um2 of cells, run
-outline-1, ``make check-outline``).
+outline-4, ``make check-outline``).
 
 Memories
 --------
@@ -189,7 +189,7 @@ cut, not by its cells, which fill about a fifth of the strip and bands.
 pins lie on both sides of each horizontal cut with at least one pin in the
 strip, and holds the worst cut against the vertical tracks that the global
 route gives each layer. At the north edge of the mixer it finds 636 nets
-(run outline-1).
+(run cut-1).
 
 .. list-table::
    :header-rows: 1
@@ -230,9 +230,10 @@ route gives each layer. At the north edge of the mixer it finds 636 nets
 At 3.16 tracks a um and 70% use, 636 nets need 287 um. The strip is made
 340 um wide because the demand peaks at the mixer's edges, where the mixer's
 own pins take Metal2, and because a 306 um strip left 10 tracks of overflow
-there. The west strip of run so-full-3 was 822.6 um wide and had 912 nets
-across its worst cut, with the four ``cfg_`` request copies packed beside the
-north band.
+there, and a 368.5 um strip with 56.7 um bands (7.78 mm2) still left 4. The
+same count on the database of run so-full-3 (an 822.6 um strip, with the
+four ``cfg_`` request copies packed beside the north band) gives 912 nets
+across the worst cut.
 
 .. list-table::
    :header-rows: 1
@@ -392,7 +393,7 @@ placed design is also timed in the ``func`` and ``shift`` modes.
      - 
      - 
 
-Figures of run outline-1.
+Figures of run route-4.
 
 Hold is not repaired before the clock tree. The partition's hold misses are
 at the memories' inputs, whose hold time is about 0.9 ns at the slow corner.
@@ -475,7 +476,7 @@ corner. With 1.615 to 1.637 ns inside, the partitions' registers arrive at
 at the fast corner. The port register farthest from the mean is a beam input
 register at the north end of the beam column (+0.255 ns, against 0.3 ns).
 The figures are those of ``reports/route_tree.rpt`` of each level in run
-outline-1, after routing.
+route-4, after routing.
 
 Routing
 -------
