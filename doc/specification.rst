@@ -502,21 +502,22 @@ to the partitions.
 Sizes and margins
 -----------------
 
-The partition's core is sized from 53% utilization, counting cells and macros
-over the core. The macros take 2 x 784.48 x 118.78 + 784.48 x 64.36 =
-236,850 um2. At TAPS 3 synthesis gives 27,524 cells, and with their scan
-twins the core needs about 1,333,700 um2. Its width is set by the two tap
-memories side by side with their keep-outs, which gives a core of
-1,589.28 x 839.16 um and a partition of 1,609.44 x 861.84 um. The clock tree,
-repair and antenna cells then raise utilization to 56.05% in the routed
-partition (52.1% without them). The plan's 1,650 x 655 um assumed 16,000
-cells of 21 um2; the partition is larger because each path equalizer and the
-correlator are larger than planned (``runs/synthesis-taps.rst``).
+The routed partition must fill 52% to 53% of its core, counting every placed
+cell except fill cells, plus the macros. The macros take
+2 x 784.48 x 118.78 + 784.48 x 64.36 = 236,850 um2. The core is sized for
+52.5% of the routed cell area of the last full run (510,652 um2), because the
+clock tree, repair, hold and antenna cells add 10 to 12% to the 27,514 cells
+of synthesis at TAPS 3. Its width is the one that gives the smallest 3:2 die
+around the stack (``doc/floorplan.rst``): a core of 1,855.68 x 767.34 um and
+a partition of 1,875.84 x 790.02 um (1.482 mm2, at most 1.52 mm2). Routed, it
+is at 52.42%. The plan's 1,650 x 655 um assumed 16,000 cells of 21 um2; the
+partition is larger because each path equalizer and the correlator are
+larger than planned (section Size by unit).
 
 Four partitions stacked with 22.68 um channels, north and south bands of
-about 100 um and a column of port buffers east of the partitions give a die
-of 2,492.16 x 3,738.42 um at 3:2, with a west strip about 880 um wide for
-the top's own logic.
+about 80 um, a west strip of 340 um sized from the nets across its worst
+horizontal cut, and a column of port buffers east of the partitions give a
+die of 2,276.16 x 3,413.34 um at 3:2 (7.77 mm2, at most 7.8 mm2).
 
 The static IR drop of 3% a rail is shared as 1.5% in the partition and 1.5% at
 the top.

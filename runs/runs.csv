@@ -40,3 +40,21 @@ four-state-3,2dfdd02,mpa_top,four-state,,,,,,,,no control output unknown after r
 so-sky130-2,47d179e,mpa_top_sky130,signoff (function),,,,,,,88788,bench and gate simulation of the synthesized netlist pass at 12.5 ns (nine runs from three random starts and all ones); final netlist open (synthesis-only)
 so-full-3,2dfdd02,mpa_part,signoff (whole),0.495,0,0.092,0,0,510652,27514,SIGNOFF PASS; 28 checks passed; DRC and LVS clean; IR 0.057%; power 13.4 mW
 so-full-3,2dfdd02,mpa_top,signoff (whole),0.648,0,0.077,4,0,219370,7337,SIGNOFF PASS; 30 checks passed, levels included; DRC and LVS clean; IR 0.098%
+route-4,34d7e03,mpa_part,cts,0.649,0,0.100,,,506546,31785,core sized for 52.5% of route-3's routed cells; width for the smallest 3:2 die
+route-4,34d7e03,mpa_part,grt,0.743,0,0.073,1,,509649,32150,
+route-4,34d7e03,mpa_part,route,0.782,0,0.058,,0,509649,32150,router violations 0; antenna 0; 1875.84 x 790.02 um
+route-4,34d7e03,mpa_top,cts,0.439,0,0.051,,,209411,10279,340 um strip; cfg_ copies beside the partitions; regions with their unnamed gates
+route-4,34d7e03,mpa_top,grt,0.781,0,0.067,6,,218867,11594,one track over on six gcell edges at the mixer's south edge
+route-4,34d7e03,mpa_top,route,0.823,0,0.056,,0,218873,11595,router violations 0; antenna 0; 2276.16 x 3413.34 um
+cut-1,74bb758,mpa_top,cut demand,,,,,,,,636 nets across the worst cut (y = 1945 um); 287 um of strip at 70% use
+outline-4,74bb758,mpa_part,outline,,,,,,,,utilization 52.42% (window 52% to 53%); channels 22.68 um; partition 1481951 um2; die 7769308 um2
+four-state-4,74bb758,mpa_top,four-state,,,,,,,,no control output unknown after reset; 2425 samples
+memory-1,74bb758,mpa_top,memory checks,,,,,,,,all ten runs pass with the bound memory-pin checkers
+scan-4,74bb758,mpa_top,scan shift,,,,,,,,all 8 partition chains and all 37 top chains shift
+flat-4,74bb758,mpa_top,flat timing,0.664,0,0.063,,,,,func slow setup; fast hold; shift setup +16.652 ns; all four sessions pass
+clocks-4,74bb758,mpa_top,flat clocks,,,,,,,,insertion 2.578 ns and skew 0.478 ns at slow; 1.003 and 0.162 ns at fast
+power-5,74bb758,mpa_top,idle power,,,,,,,,14.75% (13.900 of 94.213 mW) at slow; 14.64% (16.739 of 114.310 mW) at typical; standard cells only
+density-1,c636b89,mpa_top,current density,,,,,,,,worst 0.199 of the DC limit (mpa_top VSS Metal1 cell pin); 0.141 on the grid's own wires; both nets at both levels
+so-full-4,74bb758,mpa_part,signoff (whole),0.736,0,0.058,1,0,509649,27514,SIGNOFF PASS; 29 checks passed; DRC and LVS clean; IR 0.060%; power 13.5 mW; die 1.482 mm2
+so-full-4,c636b89,mpa_top,signoff (whole),0.803,0,0.077,6,0,218873,7337,SIGNOFF PASS; 30 checks passed, levels and die-area goals included; DRC and LVS clean; IR 0.133%; mutants 29 of 30 and 20 of 20
+so-sky130-3,c636b89,mpa_top_sky130,signoff (scope),,,,,,,88788,SIGNOFF PARTIAL by design: lock design bench size structure crossings equiv gatesim rtl pass on the unplaced database; early run passes sdc constrained exceptions

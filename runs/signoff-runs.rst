@@ -111,3 +111,96 @@ gate enable would change only power, and no test watches memory activity
 after a dump. Synthesis infers no clock gate at the top ("0 clock gates ...
 51 with a late or untimed enable") for a reason not found, so the top's gates
 are written in its RTL. The idle-power margin is 0.8 points.
+
+The table above is as so-full-3 left it. The survivors and their tests
+since then are below.
+
+so-full-4
+---------
+
+so-full-4 ran on the new outline (``runs/outline-change.rst``), with the
+collisions run and the new reset, link and window checks in the testbench.
+Both levels gave SIGNOFF PASS, the partition at commit 74bb758 and the top,
+levels included, at commit c636b89. Both die-area goals are met.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup (ns)
+     - hold (ns)
+     - IR drop
+     - die
+     - mutants
+     - DRC time
+     - verdict
+   * - mpa_part
+     - +0.736
+     - +0.058
+     - 0.060%
+     - 1.482 mm2 (at most 1.52)
+     - 27 of 30, 20 of 20
+     - 1,253 s
+     - PASS
+   * - mpa_top
+     - +0.803
+     - +0.077
+     - 0.133%
+     - 7.769 mm2 (at most 7.8)
+     - 29 of 30, 20 of 20
+     - 661 s
+     - PASS
+
+.. code-block:: text
+
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS mpa_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS mpa_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Both runs were made with ``--record``, so ``record`` was not compared and
+``runs/signoff.csv`` holds their figures. A first pass of the partition on
+the same layout, with the testbench of so-full-3, failed only ``record``,
+because the figures had moved with the outline. The first pass of the top
+passed every check up to DRC, whose extra rules had run for an hour on a
+loaded machine when the run was stopped to leave memory for so-full-4. In
+so-full-4 the top's DRC took 661 s.
+
+The survivors of so-full-3 now have these tests (``doc/testbench.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - caught by, or why it stays
+   * - ``cfg_loader.sv:116`` ``~fetch_second`` stuck at 1
+     - ``test=collisions``
+   * - ``mpa_part.sv:61`` u_part1.cfg_wdata_q[10] inverted
+     - ``test=collisions``: the inverted bit feeds its own hold path, so it
+       is wrong only in odd cycles after the load, and only a request held
+       back by a strobe or a dump stores it
+   * - ``acc_ctrl.sv:278`` hold_low never reset
+     - ``test=reset_core``: a low half written before a core reset reads zero
+   * - ``mpa_top.sv:72`` test_mode stuck at 0 in the reset bypass
+     - ``test=reset_core``: with test_mode high the drive outputs clear half
+       a cycle after rst_n falls
+   * - ``apb_slave.sv:135`` link_ready after one cycle
+     - ``test=reset_apb``: no access after presetn completes before the 16th
+       pclk edge
+   * - ``acc_ctrl.sv:249`` bit 23 of a window count
+     - every run that checks the accumulator, now over all 32 bits
+   * - ``correlator.sv:44`` history_busy never reset
+     - argued equivalent: it loads zero at the first edge in reset, and until
+       then only a gate enable that the reset already holds open reads it
+   * - ``apb_slave.sv:173`` the error-data gate
+     - argued equivalent: every error answer already carries zero data
+   * - ``acc_ctrl.sv:144`` the accumulator memory enabled in every cycle
+     - ``make memory-checks`` (a checker bound into the RTL); the sign-off
+       bench cannot see it, since it judges only ports
+   * - ``cfg_loader.sv:67`` the loader's gate closed in reset
+     - ``make memory-checks``, at the power-up reset only
+
+In so-full-4 the partition's draw leaves three survivors and the top's one
+(``apb_slave.sv:173``). Synthesis still infers no clock gate at the top. The
+idle margin at the slow corner is 0.25 points (power-5).
