@@ -52,6 +52,16 @@ is SIGNOFF PARTIAL by design (below).
 | coverage | 90% of lines and branches | 100% and 100% (partition), 98.6% and 98.5% (top) | so-full-4 |
 | sky130 reference | passes the top testbench at 80 MHz | all ten runs pass on its synthesized and final netlists, from three random starts and all ones | so-sky130-3 |
 
+The thinnest margins of so-full-4 (`make worst-paths`, over both modes and
+all three corners):
+
+| level | check | slack | startpoint | endpoint | corner, mode |
+|---|---|---|---|---|---|
+| `mpa_part` | setup | +0.736 ns | `mix_valid_q` | `u_path0.fir_low[0][23]` | slow, func |
+| `mpa_part` | hold | +0.058 ns | `scan_in[7]` | `u_loader.capture[1]` | fast, func |
+| `mpa_top` | setup | +0.803 ns | `u_mix12.pre3_q[1]` | `u_mix12.word_q[7][13]` | slow, func |
+| `mpa_top` | hold | +0.077 ns | `u_bridge.u_cfg_master.command_addr[0]` | `u_bridge.u_cfg_master.wake_count[1]` | fast, func |
+
 The partition's core is sized for 52.5% of the routed cell area of the last
 full run, and its width gives the smallest 3:2 die around the stack, the
 340 um west strip and the bands (`doc/floorplan.rst`). The size by unit,
