@@ -136,9 +136,9 @@ $(addprefix early-,$(LEVELS)): early-%: $$(EARLY_$$*)
 
 FORCE:
 
-# continuous integration: function, the partition's flow through placement,
-# equivalence of its placed netlist, early sign-off of every level, and the
-# floorplan check
+# continuous integration: function and the memory-pin checks, the
+# partition's flow through placement, equivalence of its placed netlist,
+# early sign-off of every level, and the floorplan check
 CI_THREADS ?= 8
 LAYOUT_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
@@ -148,6 +148,7 @@ ci: ci-function ci-layout ci-equiv ci-structure ci-early
 
 ci-function:
 	$(SIGNOFF) run signoff/mpa_top.toml --only lock,design,bench,mutants --out build/ci/function
+	$(MAKE) THREADS=4 memory-checks
 
 ci-layout:
 	$(MAKE) THREADS=$(CI_THREADS) mpa_part-place mpa_part-timing check-floorplan-mpa_part

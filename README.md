@@ -115,10 +115,10 @@ The test command, which CI runs from `.ci/run`, is:
 
     make ci
 
-It runs the testbench with its mutants, the partition's layout flow through
-placement with its floorplan check, the equivalence of the placed partition
-netlist with the RTL, the reset-structure check, and the early sign-off of
-every level. `make layout views` builds both levels to GDS and collects the
+It runs the testbench with its mutants and the memory-pin checks, the
+partition's layout flow through placement with its floorplan check, the
+equivalence of the placed partition netlist with the RTL, the
+reset-structure check, and the early sign-off of every level. `make layout views` builds both levels to GDS and collects the
 hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) under
 `build/handoff/`; `make signoff` rebuilds every level and runs the sign-off
 command and the project's own checks (`scan-shift`, `four-state`,
