@@ -24,7 +24,9 @@ made at; the outline change and its before-and-after table are in
 `runs/outline-change.rst`. The partition and the top each give SIGNOFF PASS
 in a whole run of the sign-off command on the new outline (so-full-4,
 excerpts in `runs/signoff/`), with the die-area goals met, and every project
-check passes on the same databases. The design is not signed off: the top's
+check passes on the same databases. `make signoff` on a clean checkout
+rebuilt every level and repeated all of it, with the same figures, in 62
+minutes (clean-1). The design is not signed off: the top's
 global route still ends 6 tracks over its derated capacity, which is listed
 in `signoff/pending`. The sky130 reference is synthesis-only, so its verdict
 is SIGNOFF PARTIAL by design (below).
