@@ -26,9 +26,9 @@ in a whole run of the sign-off command on the new outline (so-full-4,
 excerpts in `runs/signoff/`), with the die-area goals met, and every project
 check passes on the same databases. `make signoff` on a clean checkout
 rebuilt every level and repeated all of it, with the same figures, in 62
-minutes (clean-1). The design is not signed off: the top's
-global route still ends 6 tracks over its derated capacity, which is listed
-in `signoff/pending`. The sky130 reference is synthesis-only, so its verdict
+minutes (clean-1). One target of the plan is still missed, and it is
+listed in `signoff/pending`: the top's global route ends 6 tracks over its
+derated capacity. The sky130 reference is synthesis-only, so its verdict
 is SIGNOFF PARTIAL by design (below).
 
 | target | specification | measured | run |
