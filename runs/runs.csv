@@ -60,3 +60,4 @@ so-full-4,c636b89,mpa_top,signoff (whole),0.803,0,0.077,6,0,218873,7337,SIGNOFF 
 so-sky130-3,c636b89,mpa_top_sky130,signoff (scope),,,,,,,88788,SIGNOFF PARTIAL by design: lock design bench size structure crossings equiv gatesim rtl pass on the unplaced database; early run passes sdc constrained exceptions
 clean-1,4c609e1,all,make signoff (clean checkout),,,,,,,,exit 0 in 61 min 54 s; both levels SIGNOFF PASS with record compared; sky130 scope and early run PARTIAL with nothing failing; every project check passes; figures equal so-full-4
 ci-5,3d22e38,all,.ci/run (clean clone),,,,,,,,passed in 8 min 10 s with an empty HOME; the memory-pin checks joined make ci after it
+ci-6,ecba0ba,all,.ci/run (clean clone),,,,,,,,passed with an empty HOME, memory-pin checks included
