@@ -611,4 +611,8 @@ stack and APB pins over the strip, and both to their scan chains, traced
 through the netlist of the DEF. For the partition it checks that the routed
 cell area the core was sized from fills 52% to 53% of it, and that the placed
 cells alone do not already exceed 53%. ``make check-outline`` holds the
-routed partition to 52% to 53%, with no tolerance.
+routed partition to 52% to 53%, with no tolerance. The new checks were seen to fail:
+the floorplan check on the placed partition with a routed cell area of
+560,000 um2 (55.96%), and on the placed top with ``apb_pwrite`` moved over
+``u_part0``; the outline check on the routed partition of so-full-3
+(56.05%).
