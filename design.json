@@ -13,6 +13,7 @@
     "rtl/ihp/acc_ram.sv",
     "rtl/ihp/clock_gate.sv",
     "rtl/ihp/sync_cell.sv",
+    "rtl/ihp/reset_sync_cell.sv",
     "rtl/sample_input.sv",
     "rtl/mix_stage12.sv",
     "rtl/mix_stage3.sv",

@@ -13,6 +13,7 @@
     "rtl/sky130/acc_ram.sv",
     "rtl/sky130/clock_gate.sv",
     "rtl/sky130/sync_cell.sv",
+    "rtl/sky130/reset_sync_cell.sv",
     "rtl/sample_input.sv",
     "rtl/mix_stage12.sv",
     "rtl/mix_stage3.sv",

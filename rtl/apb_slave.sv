@@ -32,10 +32,9 @@ module apb_slave (
   } state_t;
 
   state_t      state;
-  logic        reset_meta;
   logic        reset_sync;
   logic        apb_rst_n;
-  logic        core_reset_meta;
+  logic        core_released;
   logic        core_reset_sync;
   logic        core_fault;
   logic        fault_at_ack;
@@ -48,30 +47,24 @@ module apb_slave (
   logic        answered;
 
   // apb reset, released through two registers
-  always_ff @(posedge pclk or negedge presetn) begin
-    if (!presetn) begin
-      reset_meta <= 1'b0;
-      reset_sync <= 1'b0;
-    end else begin
-      reset_meta <= 1'b1;
-      reset_sync <= reset_meta;
-    end
-  end
+  reset_sync_cell u_reset_sync (
+    .clk(pclk),
+    .clear_n(presetn),
+    .q(reset_sync)
+  );
 
   assign apb_rst_n = test_mode ? presetn : reset_sync;
 
   // core reset seen from pclk
   // Set at once by the core reset, so it is set before any acknowledge that
   // the reset causes can arrive, and released through two registers.
-  always_ff @(posedge pclk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      core_reset_meta <= 1'b1;
-      core_reset_sync <= 1'b1;
-    end else begin
-      core_reset_meta <= 1'b0;
-      core_reset_sync <= core_reset_meta;
-    end
-  end
+  reset_sync_cell u_core_reset_sync (
+    .clk(pclk),
+    .clear_n(core_rst_n),
+    .q(core_released)
+  );
+
+  assign core_reset_sync = ~core_released;
 
   // core side answers
   sync_cell u_acknowledge_sync (
