@@ -356,6 +356,51 @@ proc instance_names {} {
   return $names
 }
 
+# With REGION_JOIN set to loads, a new cell joins the region of everything
+# that it drives, clock nets included, and a diode that of the gates on its
+# net. At the top, clock leaf buffers, repeaters and diodes of the mixer's
+# registers otherwise gathered along its edges at up to 0.7 density, and
+# their nets crossed the edge where the global route overflowed.
+proc neighbour_groups {inst} {
+  set by_loads [expr {$::env(REGION_JOIN) eq "loads"}]
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr outputs
+    }
+  }
+  set groups {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set type [$net getSigType]
+    if {$by_loads} {
+      if {!($type eq "SIGNAL" || $type eq "CLOCK") || ($outputs && ![$iterm isOutputSignal])} {
+        continue
+      }
+    } elseif {$type ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst || [[[$other getInst] getMaster] isBlock]} {
+        continue
+      }
+      if {$by_loads && ![$other isInputSignal]} {
+        continue
+      }
+      set group [[$other getInst] getGroup]
+      if {$group eq "NULL"} {
+        dict set groups "" ""
+      } else {
+        dict set groups [$group getName] $group
+      }
+    }
+  }
+  return $groups
+}
+
 proc join_regions {earlier} {
   set joined 0
   foreach pass {1 2} {
@@ -363,24 +408,7 @@ proc join_regions {earlier} {
       if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [dict exists $earlier [$inst getName]]} {
         continue
       }
-      set groups {}
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-          continue
-        }
-        foreach other [$net getITerms] {
-          if {[$other getInst] eq $inst || [[[$other getInst] getMaster] isBlock]} {
-            continue
-          }
-          set group [[$other getInst] getGroup]
-          if {$group eq "NULL"} {
-            dict set groups "" ""
-          } else {
-            dict set groups [$group getName] $group
-          }
-        }
-      }
+      set groups [neighbour_groups $inst]
       if {[dict size $groups] == 1 && ![dict exists $groups ""]} {
         [lindex [dict values $groups] 0] addInst $inst
         incr joined

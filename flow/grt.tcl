@@ -76,8 +76,10 @@ detailed_placement
 global_route -end_incremental
 
 # antennas
+set earlier [instance_names]
 repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
 global_connect
+join_regions $earlier
 detailed_placement
 check_placement -verbose
 check_macros
