@@ -31,7 +31,26 @@ proc read_constraints {} {
   if {[llength $misses]} {
     fail "constraints name objects that do not exist:\n[join $misses \n]"
   }
+  if {![info exists ::lef_via_resistance]} {
+    set ::lef_via_resistance {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+      if {[$layer getType] eq "CUT"} {
+        dict set ::lef_via_resistance [$layer getName] [$layer getResistance]
+      }
+    }
+  }
   source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# The platform's wire settings also set every via to a tenth of the
+# resistance in the technology LEF (2 against 20 ohms a cut), which suits the
+# placement estimates but not extraction. Extraction takes the LEF's values,
+# as sign-off does.
+proc extract_with_lef_vias {args} {
+  dict for {name resistance} $::lef_via_resistance {
+    [[ord::get_db_tech] findLayer $name] setResistance $resistance
+  }
+  extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$args
 }
 
 # Behind the tree, an input delay with a reference pin turns an input port
@@ -356,11 +375,13 @@ proc instance_names {} {
   return $names
 }
 
-# With REGION_JOIN set to loads, a new cell joins the region of everything
-# that it drives, clock nets included, and a diode that of the gates on its
-# net. At the top, clock leaf buffers, repeaters and diodes of the mixer's
-# registers otherwise gathered along its edges at up to 0.7 density, and
-# their nets crossed the edge where the global route overflowed.
+# With REGION_JOIN set to loads, a new cell within REGION_JOIN_REACH of a
+# region joins it when everything that it drives is there, clock nets
+# included, and a diode when the gates on its net are. At the top, clock leaf
+# buffers, repeaters and diodes of the mixer's registers otherwise gathered
+# along its edges at up to 0.7 density, and their nets crossed the edge where
+# the global route overflowed. A repeater further out stays where repair put
+# it, or its driver's net would stretch to the region.
 proc neighbour_groups {inst} {
   set by_loads [expr {$::env(REGION_JOIN) eq "loads"}]
   set outputs 0
@@ -401,6 +422,17 @@ proc neighbour_groups {inst} {
   return $groups
 }
 
+proc distance_to_region {inst group} {
+  lassign [$inst getLocation] x y
+  set distance inf
+  foreach box [[$group getRegion] getBoundaries] {
+    set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
+    set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
+    set distance [expr {min($distance, [um [expr {hypot($dx, $dy)}]])}]
+  }
+  return $distance
+}
+
 proc join_regions {earlier} {
   set joined 0
   foreach pass {1 2} {
@@ -409,10 +441,15 @@ proc join_regions {earlier} {
         continue
       }
       set groups [neighbour_groups $inst]
-      if {[dict size $groups] == 1 && ![dict exists $groups ""]} {
-        [lindex [dict values $groups] 0] addInst $inst
-        incr joined
+      if {[dict size $groups] != 1 || [dict exists $groups ""]} {
+        continue
       }
+      set group [lindex [dict values $groups] 0]
+      if {$::env(REGION_JOIN) eq "loads" && [distance_to_region $inst $group] > $::env(REGION_JOIN_REACH)} {
+        continue
+      }
+      $group addInst $inst
+      incr joined
     }
   }
   puts "cells joined to regions: $joined"
@@ -748,7 +785,7 @@ proc stage_parasitics {stage} {
       estimate_parasitics -global_routing
     }
     default {
-      extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+      extract_with_lef_vias -for_timing
     }
   }
 }

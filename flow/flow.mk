@@ -95,6 +95,7 @@ mpa_part_CELL_PADDING := 0
 mpa_top_CELL_PADDING := 1
 mpa_part_REGION_JOIN := neighbours
 mpa_top_REGION_JOIN := loads
+FLOW_REGION_JOIN_REACH := 30
 FLOW_DETAIL_MIN_LAYER := Metal1
 FLOW_ANTENNA_CELL := sg13g2_antennanp
 FLOW_ANTENNA_MARGIN := 10
@@ -144,6 +145,7 @@ flow_environment = \
 	LAYER_ADJUSTMENTS="$($(1)_LAYER_ADJUSTMENTS)" \
 	CELL_PADDING=$($(1)_CELL_PADDING) \
 	REGION_JOIN=$($(1)_REGION_JOIN) \
+	REGION_JOIN_REACH=$(FLOW_REGION_JOIN_REACH) \
 	GRT_OVERFLOW_LIMIT=$(FLOW_GRT_OVERFLOW_LIMIT) \
 	DETAIL_MIN_LAYER=$(FLOW_DETAIL_MIN_LAYER) \
 	ANTENNA_CELL=$(FLOW_ANTENNA_CELL) \
@@ -190,6 +192,11 @@ build/$(1)/%.png: build/$(1)/%.odb flow/picture.tcl
 	@echo "flow: $(1) picture $$*"
 	@$(call flow_environment,$(1)) PICTURE_DEF=build/$(1)/$$*.def PICTURE_PNG=$$@ \
 		$$(OPENROAD) flow/picture.tcl > build/$(1)/logs/picture_$$*.log 2>&1
+
+# a small one of the routed level, for the README
+build/$(1)/route_small.png: build/$(1)/route.odb flow/picture.tcl
+	@$(call flow_environment,$(1)) PICTURE_DEF=build/$(1)/route.def PICTURE_PNG=$$@ PICTURE_PIXELS=640 \
+		$$(OPENROAD) flow/picture.tcl > build/$(1)/logs/picture_route_small.log 2>&1
 
 # timing of a stage in one mode
 build/$(1)/reports/%_func.rpt build/$(1)/reports/%_shift.rpt: build/$(1)/%.odb flow/timing.tcl flow/common.tcl
@@ -248,21 +255,58 @@ mpa_top_CORNER_LIBS = build/mpa_part/views/mpa_part_$(1).lib
 
 $(foreach level,$(FLOW_LEVELS),$(foreach corner,$(FLOW_CORNERS),$(eval $(call flow_view,$(level),$(corner)))))
 
+# each corner's Liberty and parasitics of a level, as Tcl dictionaries
+flow_corner_libs = $(foreach corner,$(FLOW_CORNERS),$(corner) {$(call FLOW_CELL_LIB,$(corner)) $(call $(1)_CORNER_LIBS,$(corner))})
+flow_corner_spefs = $(foreach corner,$(FLOW_CORNERS),$(corner) build/$(1)/views/$(1)_$(corner).spef)
+
+# $(call flow_mode_view,LEVEL,MODE)
+define flow_mode_view
+build/$(1)/views/$(1)_$(2).sdc: $(FLOW_STAMPS)/$(1).views $$($(1)_SDC) \
+		$(foreach corner,$(FLOW_CORNERS),build/$(1)/views/$(1)_$(corner).spef) \
+		$(foreach corner,$(FLOW_CORNERS),$(call FLOW_CELL_LIB,$(corner)) $(call $(1)_CORNER_LIBS,$(corner)))
+	@$$(call flow_run,$(1),views_sdc_$(2),flow/views.tcl,VIEWS_SDC=$$@ SIGNOFF_MODE=$(2) \
+		VIEWS_CORNER_LIBS="$(call flow_corner_libs,$(1))" VIEWS_CORNER_SPEFS="$(call flow_corner_spefs,$(1))")
+endef
+
+FLOW_MODES := func shift
+
+$(foreach level,$(FLOW_LEVELS),$(foreach mode,$(FLOW_MODES),$(eval $(call flow_mode_view,$(level),$(mode)))))
+
 # hand-off views
 FLOW_HANDOFF_VIEWS = final.gds views/$(1).lef views/$(1).v \
-	$(foreach corner,$(FLOW_CORNERS),views/$(1)_$(corner).lib views/$(1)_$(corner).spef)
+	$(foreach corner,$(FLOW_CORNERS),views/$(1)_$(corner).lib views/$(1)_$(corner).spef) \
+	$(foreach mode,$(FLOW_MODES),views/$(1)_$(mode).sdc)
 
 define flow_handoff
-build/handoff/$(1)/.done: $(addprefix build/$(1)/,$(call FLOW_HANDOFF_VIEWS,$(1))) $$($(1)_SDC)
+build/handoff/$(1)/.done: $(addprefix build/$(1)/,$(call FLOW_HANDOFF_VIEWS,$(1)))
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
 	cp build/$(1)/final.gds $$(@D)/$(1).gds
 	cp $(addprefix build/$(1)/views/,$(notdir $(filter-out final.gds,$(call FLOW_HANDOFF_VIEWS,$(1))))) $$(@D)/
-	cp $$($(1)_SDC) $$(@D)/$(1).sdc
 	touch $$@
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_handoff,$(level))))
+
+# The sky130 reference is handed off as its synthesized netlist with the
+# func constraints, written from a session on that netlist. The constraint
+# reader also loads the platform's wire settings, here those of sky130hd.
+FLOW_SKY130_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+
+build/handoff/mpa_top_sky130/.done: build/mpa_top_sky130/synth/netlist.v constraints/mpa_top_sky130.sdc \
+		flow/views.tcl flow/common.tcl
+	rm -rf $(@D)
+	mkdir -p $(@D) build/mpa_top_sky130/logs
+	DESIGN_NAME=mpa_top RESULTS_DIR=build/mpa_top_sky130 REPORTS_DIR=build/mpa_top_sky130/reports \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd SDC_FILE=constraints/mpa_top_sky130.sdc \
+		VIEWS_SOURCE=$< VIEWS_LEFS="$(SKY130_LEFS)" LIB_FILES="$(FLOW_SKY130_LIBS)" VIEWS_SDC=$(@D)/mpa_top_sky130_func.sdc \
+		$(PNR) flow/views.tcl > build/mpa_top_sky130/logs/views_sdc_func.log 2>&1 || \
+		{ tail -n 30 build/mpa_top_sky130/logs/views_sdc_func.log; exit 1; }
+	cp $< $(@D)/mpa_top_sky130.v
+	touch $@
+
+views: build/handoff/mpa_top_sky130/.done
 
 # checks
 FLOW_CHECK = python3 scripts/check_floorplan.py

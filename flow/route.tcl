@@ -37,6 +37,6 @@ check_supplies
 write_db $::env(RESULTS_DIR)/route.odb
 write_def $::env(RESULTS_DIR)/route.def
 
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+extract_with_lef_vias -for_timing
 report_clock_tree route_tree
 report_stage route

@@ -70,7 +70,7 @@ if {[info exists ::env(VIEWS_LIB)]} {
   read_constraints
   set_propagated_clock [all_clocks]
 
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  extract_with_lef_vias
   set nominal $::env(VIEWS_SPEF).nominal
   write_spef $nominal
   set scale [dict get $::env(RC_SCALES) [lindex [split $::env(VIEWS_CORNER) _] 0]]
@@ -88,4 +88,64 @@ if {[info exists ::env(VIEWS_LIB)]} {
 
   report_stage views_$::env(VIEWS_CORNER)
   write_timing_model -library_name ${design}_$::env(VIEWS_CORNER) $::env(VIEWS_LIB)
+}
+
+# constraints of one mode, as plain SDC
+# The port budgets count from the register nearest the mean clock arrival,
+# which the sign-off helper finds at run time and a receiver of the views
+# does not have. The constraints are read here on the routed level with its
+# parasitics at every corner, so that the register is the one nearest the
+# mean at all of them, and written out with its clock pin named. The
+# synthesis-only reference has no tree, and its budgets count from the clock.
+if {[info exists ::env(VIEWS_SDC)]} {
+  if {[info exists ::env(VIEWS_SOURCE)]} {
+    foreach lef $::env(VIEWS_LEFS) {
+      read_lef $lef
+    }
+    foreach lib $::env(LIB_FILES) {
+      read_liberty $lib
+    }
+    read_verilog $::env(VIEWS_SOURCE)
+    link_design $design
+    read_constraints
+  } else {
+    define_corners {*}[dict keys $::env(VIEWS_CORNER_LIBS)]
+    dict for {corner libs} $::env(VIEWS_CORNER_LIBS) {
+      foreach lib $libs {
+        read_liberty -corner $corner $lib
+      }
+    }
+    read_db $::env(RESULTS_DIR)/route.odb
+    dict for {corner spef} $::env(VIEWS_CORNER_SPEFS) {
+      read_spef -corner $corner $spef
+    }
+    set ::clock_tree_built 1
+    read_constraints
+    set_propagated_clock [all_clocks]
+  }
+  write_sdc -no_timestamp $::env(VIEWS_SDC)
+
+  # The writer names the library of the first corner in each driving cell
+  # and library cell, which a session at another corner does not have, so
+  # the name is replaced by a wildcard. The values are in the units of the
+  # session, which are stated for the reader.
+  with_output_to_variable units { report_units }
+  if {![regexp -line {^\s*time 1(\w+)$} $units - time_unit]
+      || ![regexp -line {^\s*capacitance 1(\w+)$} $units - capacitance_unit]} {
+    fail "no time or capacitance unit in:\n$units"
+  }
+  set in [open $::env(VIEWS_SDC)]
+  set text [read $in]
+  close $in
+  if {![regexp -line {^create_clock } $text]} {
+    fail "no clock in the written constraints"
+  }
+  regsub -all -line {^(set_driving_cell) -library \S+} $text {\1} text
+  regsub -all {get_lib_cells \{[^/\}]+/} $text "get_lib_cells \{*/" text
+  if {![regsub -line {^current_design .*$} $text "&\nset_units -time $time_unit -capacitance $capacitance_unit" text]} {
+    fail "no current_design in the written constraints"
+  }
+  set out [open $::env(VIEWS_SDC) w]
+  puts -nonewline $out $text
+  close $out
 }
