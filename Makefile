@@ -49,6 +49,20 @@ unit-table:
 		$(foreach memory,$(FLOW_MEMORIES),--macro-liberty $(PLATFORM_DIR)/lib/$(memory)_slow_1p08V_125C.lib)
 	$(UNIT_TABLE) build/mpa_top/synth/netlist.v --macro mpa_part
 
+# kit cells behind the wrappers, counted in the netlists as they stand, and
+# the memories' read timing from their Liberty at every corner
+PORT_RECORD_LIBS = $(foreach memory,$(FLOW_MEMORIES),$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,\
+	$(PLATFORM_DIR)/lib/$(memory)_$(corner).lib)) \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+
+.PHONY: port-record
+port-record:
+	$(PYTHON) scripts/port_record.py \
+		--part build/mpa_part/synth/netlist.v build/mpa_part/views/mpa_part.v \
+		--top build/mpa_top/synth/netlist.v build/mpa_top/views/mpa_top.v \
+		--sky130 build/mpa_top_sky130/synth/netlist.v \
+		$(addprefix --liberty ,$(PORT_RECORD_LIBS))
+
 # unplaced database of the sky130 reference, for the sign-off checks on its netlist
 SKY130_LIBS_REF = $(PDK_ROOT)/sky130A/libs.ref
 SKY130_LEFS = $(SKY130_LIBS_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
@@ -216,13 +230,18 @@ endef
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_session,$(mode),$(corner)))))
 
 FLAT_SESSIONS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS_OUT)/flat/$(mode)_$(corner)))
-FLAT_FUNC_SESSIONS = $(foreach corner,$(FLAT_CORNERS),$(CHECKS_OUT)/flat/func_$(corner))
 
 flat-timing: $(addsuffix /summary.txt,$(FLAT_SESSIONS))
 	$(PYTHON) scripts/flat_timing.py $(FLAT_SESSIONS)
 
-flat-clocks: $(addsuffix /summary.txt,$(FLAT_FUNC_SESSIONS))
-	$(PYTHON) scripts/flat_clocks.py $(FLAT_FUNC_SESSIONS)
+# clock arrivals in the func mode at all three corners, for the chip's clock
+# plan; the typical session is read by flat-clocks only
+FLAT_CLOCK_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+$(eval $(call flat_session,func,typ_1p20V_25C))
+FLAT_CLOCK_SESSIONS = $(foreach corner,$(FLAT_CLOCK_CORNERS),$(CHECKS_OUT)/flat/func_$(corner))
+
+flat-clocks: $(addsuffix /summary.txt,$(FLAT_CLOCK_SESSIONS))
+	$(PYTHON) scripts/flat_clocks.py $(FLAT_CLOCK_SESSIONS)
 
 # partition utilization and channels, from the routed DEFs
 OUTLINE_PARTITION_DEF ?= build/mpa_part/route.def
@@ -256,14 +275,36 @@ current-density:
 		--tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 		--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(mpa_part_LEFS) $(FINAL_DIR)/mpa_part/mpa_part.lef
 
+# hand-off views read back by the tools that take them, with the slack of
+# each mode against the sign-off run of the same layout
+.PHONY: views-readback
+views-readback:
+	$(PYTHON) scripts/read_views.py --handoff $(FINAL_DIR) --out $(CHECKS_OUT)/views_readback \
+		--sta "$(STA)" --openroad "$(OPENROAD)" --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+		$(foreach corner,$(FLOW_CORNERS),--corner $(corner) $(call FLAT_LIBS,$(corner))) \
+		--setup-corner slow_1p08V_125C --hold-corner fast_1p32V_m40C --modes $(FLOW_MODES) \
+		--sky130-libs $(FLOW_SKY130_LIBS) --signoff build/signoff
+
 # every level from its sources to GDS, the sign-off command on each level and
 # the project's own checks; every step runs, and the target fails if any did.
 # The sky130 reference is synthesis-only. Its netlist is judged through an
 # unplaced database, and its constraints by an early run on the netlist,
 # because a whole run times only an extracted layout.
 SIGNOFF_SKY130_CHECKS = lock,design,bench,size,gatesim,equiv,rtl,structure,crossings
-PROJECT_CHECKS = scan-shift four-state memory-checks flat-timing flat-clocks check-outline idle-power current-density
-SIGNOFF_REPORTS = worst-paths cut-demand unit-table
+PROJECT_CHECKS = scan-shift four-state memory-checks flat-timing flat-clocks check-outline idle-power current-density \
+	views-readback
+SIGNOFF_REPORTS = worst-paths cut-demand unit-table port-record
+
+# release bars on both SG13G2 levels, on the databases of make signoff
+RELEASE_LEVELS = mpa_part mpa_top
+
+.PHONY: release
+release:
+	status=0; \
+	for level in $(RELEASE_LEVELS); do \
+		$(SIGNOFF) run signoff/$$level.toml --release --out build/signoff-release/$$level || status=1; \
+	done; \
+	exit $$status
 
 # worst setup and hold path of each level's sign-off run
 .PHONY: worst-paths
