@@ -424,6 +424,10 @@ proc neighbour_groups {inst} {
 
 proc distance_to_region {inst group} {
   lassign [$inst getLocation] x y
+  return [point_to_region $x $y $group]
+}
+
+proc point_to_region {x y group} {
   set distance inf
   foreach box [[$group getRegion] getBoundaries] {
     set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
@@ -431,6 +435,23 @@ proc distance_to_region {inst group} {
     set distance [expr {min($distance, [um [expr {hypot($dx, $dy)}]])}]
   }
   return $distance
+}
+
+# the region nearest a point, within REGION_JOIN_REACH, or NULL
+proc region_near {x y} {
+  set nearest NULL
+  set least $::env(REGION_JOIN_REACH)
+  foreach group [[ord::get_db_block] getGroups] {
+    if {[$group getRegion] eq "NULL"} {
+      continue
+    }
+    set distance [point_to_region $x $y $group]
+    if {$distance <= $least} {
+      set nearest $group
+      set least $distance
+    }
+  }
+  return $nearest
 }
 
 proc join_regions {earlier} {

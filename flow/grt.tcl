@@ -7,7 +7,10 @@ keep_block_outputs
 # The partition's abstract has no antenna figures, so a long top-level net
 # into one of its inputs, or from one of its outputs into a gate, can break
 # the rule inside the partition's layout unseen. A diode beside each such
-# pin stands in for the figures.
+# pin stands in for the figures. Each diode joins the region of its gate, or
+# the region beside its partition pin, because the placer keeps other cells
+# out of regions: a diode left outside was moved up to 150 um from its pin,
+# joined the net only through Metal5, and protected nothing below it.
 set diodes 0
 set diode_master [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
 foreach block [macros_of mpa_part] {
@@ -28,10 +31,20 @@ foreach block [macros_of mpa_part] {
     }
     foreach target $targets {
       set box [$target getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
       set diode [odb::dbInst_create [ord::get_db_block] $diode_master \
         "antenna_[incr diodes]"]
-      $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      $diode setLocation $x $y
       $diode setPlacementStatus PLACED
+      if {[[[$target getInst] getMaster] isBlock]} {
+        set group [region_near $x $y]
+      } else {
+        set group [[$target getInst] getGroup]
+      }
+      if {$group ne "NULL"} {
+        $group addInst $diode
+      }
       set kept [$net isDoNotTouch]
       $net setDoNotTouch 0
       [$diode findITerm A] connect $net
