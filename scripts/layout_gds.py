@@ -72,7 +72,10 @@ def main():
     if missing:
         sys.exit(f"layout_gds.py: no layout for {', '.join(sorted(missing))}")
 
-    layout.write(args.out)
+    # no dates in the library header, so the same layout gives the same file
+    saving = db.SaveLayoutOptions()
+    saving.gds2_write_timestamps = False
+    layout.write(args.out, saving)
     print(f"{args.out}: {layout.cells()} cells, top {args.top}")
 
 
