@@ -31,24 +31,27 @@ proc read_constraints {} {
   if {[llength $misses]} {
     fail "constraints name objects that do not exist:\n[join $misses \n]"
   }
-  if {![info exists ::lef_via_resistance]} {
-    set ::lef_via_resistance {}
-    foreach layer [[ord::get_db_tech] getLayers] {
-      if {[$layer getType] eq "CUT"} {
-        dict set ::lef_via_resistance [$layer getName] [$layer getResistance]
-      }
-    }
-  }
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
 # The platform's wire settings also set every via to a tenth of the
 # resistance in the technology LEF (2 against 20 ohms a cut), which suits the
-# placement estimates but not extraction. Extraction takes the LEF's values,
-# as sign-off does.
+# placement estimates but not extraction. The databases keep the changed
+# values, so extraction takes them from the LEF file itself, as sign-off does.
 proc extract_with_lef_vias {args} {
-  dict for {name resistance} $::lef_via_resistance {
-    [[ord::get_db_tech] findLayer $name] setResistance $resistance
+  set in [open $::env(TECH_LEF)]
+  set text [read $in]
+  close $in
+  regsub -all -line {#.*$} $text {} text
+  set vias 0
+  foreach {- name body} [regexp -all -inline {LAYER (\S+)\s*\n(.*?)\nEND \1\M} $text] {
+    if {[regexp {TYPE\s+CUT} $body] && [regexp {RESISTANCE\s+([0-9.eE+-]+)} $body - resistance]} {
+      [[ord::get_db_tech] findLayer $name] setResistance $resistance
+      incr vias
+    }
+  }
+  if {!$vias} {
+    fail "no via resistance in $::env(TECH_LEF)"
   }
   extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$args
 }
