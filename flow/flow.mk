@@ -223,7 +223,7 @@ build/$(1)/views/$(1).sdc: $$($(1)_SDC)
 	grep -v set_driving_cell $$< > $$@
 
 $(FLOW_STAMPS)/$(1).views: build/$(1)/route.odb build/$(1)/views/$(1).sdc FORCE
-	@$$(STAMP) $$@ --text $(call flow_settings,$(1)) flow/views.tcl flow/common.tcl build/$(1)/route.odb \
+	@$$(STAMP) $$@ --text $(call flow_settings,$(1)) flow/views.tcl flow/spef.tcl flow/common.tcl build/$(1)/route.odb \
 		build/$(1)/views/$(1).sdc $(foreach corner,$(FLOW_CORNERS),$(call FLOW_CELL_LIB,$(corner)))
 
 build/$(1)/views/$(1).lef build/$(1)/views/$(1).v &: $(FLOW_STAMPS)/$(1).views
@@ -243,10 +243,16 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
 # $(call flow_view,LEVEL,CORNER)
 define flow_view
-build/$(1)/views/$(1)_$(2).lib build/$(1)/views/$(1)_$(2).spef &: $(FLOW_STAMPS)/$(1).views \
+build/$(1)/views/$(1)_$(2).spef: $(FLOW_STAMPS)/$(1).views
+	@echo "flow: $(1) parasitics $(2)"
+	@$(call flow_environment,$(1)) SPEF_LEFS="$(FLOW_CHECK_LEFS) $$($(1)_LEFS)" SPEF_DEF=build/$(1)/route.def \
+		SPEF_OUT=$$@ SPEF_CORNER=$(2) $$(OPENROAD) flow/spef.tcl > build/$(1)/logs/spef_$(2).log 2>&1 || \
+		{ tail -n 30 build/$(1)/logs/spef_$(2).log; exit 1; }
+
+build/$(1)/views/$(1)_$(2).lib: $(FLOW_STAMPS)/$(1).views \
 		$(call FLOW_CELL_LIB,$(2)) $$(call $(1)_CORNER_LIBS,$(2))
 	@$$(call flow_run,$(1),views_$(2),flow/views.tcl,VIEWS_LIB=build/$(1)/views/$(1)_$(2).lib \
-		VIEWS_SPEF=build/$(1)/views/$(1)_$(2).spef VIEWS_CORNER=$(2) \
+		VIEWS_SPEF=build/$(1)/views/router_$(2).spef VIEWS_CORNER=$(2) \
 		LIB_FILES="$(call FLOW_CELL_LIB,$(2)) $$(call $(1)_CORNER_LIBS,$(2))" SDC_FILE=build/$(1)/views/$(1).sdc)
 endef
 

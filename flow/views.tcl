@@ -57,10 +57,14 @@ if {[info exists ::env(VIEWS_LEF)]} {
   write_verilog $::env(VIEWS_NETLIST)
 }
 
-# timing view and parasitics of one corner
-# The rules are nominal. Capacitance is scaled by the spread that sign-off
-# takes for the kit's other rule sets (1.12 at the slow corner, 0.88 at the
-# fast one), so the view and the SPEF see the wires that sign-off will.
+# timing view of one corner
+# The view is written over the router's own extraction, from which the top
+# is built. Its wire capacitance is 3.6% above that of the extractor that
+# sign-off runs, which writes the hand-off SPEF (flow/spef.tcl), so the
+# view's arcs are a little slow. A top built from views over that SPEF
+# overflowed its global route by 4 tracks. The rules are nominal, and
+# capacitance is scaled by the spread that sign-off takes for the kit's
+# other rule sets (1.12 at the slow corner, 0.88 at the fast one).
 if {[info exists ::env(VIEWS_LIB)]} {
   foreach lib $::env(LIB_FILES) {
     read_liberty $lib
