@@ -21,16 +21,16 @@ mpa_top,bench_latency_cycles,14
 mpa_top,bench_latency_spread_cycles,0
 mpa_top,bench_window_end_ns,130299
 mpa_top,bench_window_start_ns,23598
-mpa_top,cell_area_um2,218873
+mpa_top,cell_area_um2,218031
 mpa_top,core_area_um2,7.64933e+06
 mpa_top,die_area_um2,7.76931e+06
 mpa_top,excepted_endpoints,1146
 mpa_top,exceptions,12
-mpa_top,hold_slack_ns,0.076679
+mpa_top,hold_slack_ns,0.087604
 mpa_top,max_delays_ns,67.272
 mpa_top,period_ns,7.272
-mpa_top,power_mw,61.8669
-mpa_top,setup_slack_ns,0.803137
+mpa_top,power_mw,61.7995
+mpa_top,setup_slack_ns,0.8339
 mpa_top,synth_cells,7337
-mpa_top,timed_endpoints,10744
-mpa_top,wire_length_um,1.34298e+06
+mpa_top,timed_endpoints,10740
+mpa_top,wire_length_um,1.28399e+06
