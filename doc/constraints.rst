@@ -173,10 +173,11 @@ Asynchronous inputs and crossings
 
 ``rst_n`` and ``presetn`` are asynchronous. Each enters a two-register
 synchronizer of its own clock, ``rst_n`` on the data pin of
-``u_core_reset_sync`` and ``presetn`` on the clears of the APB side's release
-registers. Each path from them is bounded by ``set_max_delay
--ignore_clock_latency`` to one period of that clock, so that the first
-register sees an edge within one cycle, and their hold checks are cut. In the
+``u_core_reset_sync`` and ``presetn`` on the clears of
+``u_bridge.u_apb_slave.u_reset_sync``. Each path from them is bounded by
+``set_max_delay -ignore_clock_latency`` to one period of that clock, so that
+the first register sees an edge within one cycle, and their hold checks are
+cut. In the
 layout mode they also get an input delay of 0, which only keeps the flow's own
 check of unclocked inputs quiet. The bound still rules there.
 
@@ -208,11 +209,11 @@ The crossings that the sign-off crossing check needs are these.
      - synchronizer
      - func
    * - ``presetn``
-     - ``u_bridge.u_apb_slave.reset_meta``, ``reset_sync``
+     - ``u_bridge.u_apb_slave.u_reset_sync``
      - reset
      - func
    * - ``u_core_reset_sync.sync_q``
-     - ``u_bridge.u_apb_slave.core_reset_meta``, ``core_reset_sync``
+     - ``u_bridge.u_apb_slave.u_core_reset_sync``
      - reset
      - func
    * - ``rst_n``, ``presetn``

@@ -244,9 +244,12 @@ are named by their plusargs (``test=...``) in ``design.json``.
      - the strip is sized from a per-layer cut table at about 70% use and
        made 340 um wide; the ``cfg_`` request copies and stage-3 butterflies
        sit beside their partitions, and the beam pins, beam register and
-       mixer share one height
+       mixer share one height; clock leaf buffers, repeaters and antenna
+       diodes of fenced registers join the region, so that they do not
+       gather at the mixer's edges
      - ``make cut-demand`` (cut-1: 636 nets, 287 um at 70%); the top's
-       global route (route-4: 6 tracks over on six gcell edges, open)
+       global route (route-9: no overflow; route-4 left 6 tracks,
+       ``runs/top-overflow.rst``)
    * - R25
      - A die goal of 7.4 mm2 fixes the strip at 280 um or less before the cut
        study has sized it.
@@ -264,4 +267,4 @@ are named by their plusargs (``test=...``) in ``design.json``.
        north band holds only the APB slave and its synchronizers, and the APB
        pins lie on the north edge over the strip
      - ``make check-floorplan`` (APB pins over the strip); the top's global
-       route (no overflow in the band in route-4)
+       route (no overflow in route-9)

@@ -30,8 +30,10 @@ Levels
        wrapper layer
 
 Every memory, clock gate and synchronizer is reached through a wrapper
-(``tap_ram``, ``acc_ram``, ``clock_gate``, ``sync_cell``) with one version in
-``rtl/ihp`` and one in ``rtl/sky130``. All other RTL is shared.
+(``tap_ram``, ``acc_ram``, ``clock_gate``, ``sync_cell``,
+``reset_sync_cell``) with one version in ``rtl/ihp`` and one in
+``rtl/sky130``. All other RTL is shared. ``reset_sync_cell`` is cleared at
+once and released through two registers, for the APB side's two resets.
 
 Clocks, modes and resets
 ------------------------

@@ -61,3 +61,29 @@ so-sky130-3,c636b89,mpa_top_sky130,signoff (scope),,,,,,,88788,SIGNOFF PARTIAL b
 clean-1,4c609e1,all,make signoff (clean checkout),,,,,,,,exit 0 in 61 min 54 s; both levels SIGNOFF PASS with record compared; sky130 scope and early run PARTIAL with nothing failing; every project check passes; figures equal so-full-4
 ci-5,3d22e38,all,.ci/run (clean clone),,,,,,,,passed in 8 min 10 s with an empty HOME; the memory-pin checks joined make ci after it
 ci-6,ecba0ba,all,.ci/run (clean clone),,,,,,,,passed with an empty HOME, memory-pin checks included
+clocks-5,1839623,mpa_top,flat clocks,,,,,,,,route-4 views; insertion 2.578 ns and skew 0.478 ns at slow; 1.572 and 0.281 at typical; 1.003 and 0.162 at fast; pclk insertion 0.287 0.180 0.117 ns
+ports-1,1839623,all,port record,,,,,,,,route-4 netlists; 12 memories in the chip (8 tap 4 accumulator); 50 wrapper clock gates and 536 inferred; 9 sync_cell pairs; 4 APB reset flops outside a wrapper
+views-1,1839623,all,views read-back,,,,,,,,route-4 views; every read passes; 3 slack comparisons fail the 50 ps bar (partition setup -72 ps; top setup -85 ps; top shift +100 ps) from the router's extraction
+route-5,1acd244,mpa_top,grt,,,,12,,,,reset synchronizers behind reset_sync_cell; first route 7; route stage refused (limit 10); edge density 0.64 to 0.74 outside the mixer
+route-5-fill,1acd244,mpa_top,grt,,,,10,,,,regions sized for 45% fill; first route 14; not pursued
+route-5-strip,1acd244,mpa_top,grt,,,,29,,,,west strip 350 um (die 2284.32 x 3424.68 um); first route 13; not pursued
+route-6,b9cb6fe,mpa_top,route,0.847,0,0.047,3,0,220446,11651,new cells join the region of their loads; electrical failed (input1747/X 438.7 fF against 300)
+route-7,6087efc,mpa_top,grt,,,,1,,,,joins only within 30 um of a region; first route 2
+route-8,f51c201,mpa_top,route,0.734,0,0.079,1,0,220486,11558,same layout as route-7; sign-off antenna failed (net296 Metal4 ratio 303.35 at u_part1/scan_in[7])
+route-9,bab4400,mpa_top,route,0.853,0,0.074,0,0,220566,11558,diodes join the region beside their pin; antenna electrical slack pass (setup 0.864 hold 0.080)
+route-10,f40ba30,mpa_top,grt,,,,1,,,,views with the LEF's via resistance and straps at 75.6 um; first route 5; overflow on a strap column (capacity 13)
+route-11,f40ba30,mpa_top,route,0.347,0,0.056,0,0,218031,11523,TopMetal1 straps at 151.2 um; first route 2; flow worst is scan_en into u_part3 in the layout mode
+so-full-5,f40ba30,mpa_part,signoff (whole),0.736,0,0.058,1,0,509649,27514,SIGNOFF PASS; 29 checks; recorded; figures as so-full-4
+so-full-5,f40ba30,mpa_top,signoff (whole),0.834,0,0.088,0,0,218031,7337,SIGNOFF PASS; 30 checks with levels and goals; recorded; IR 0.197%; port skew 0.2999 ns; mutants 29 of 30 and 20 of 20
+scan-5,f40ba30,all,scan shift,,,,,,,,route-11; 8 partition chains and 37 top chains shifted; pass
+four-state-5,f40ba30,mpa_top,four-state,,,,,,,,2425 samples; 240 and 242 drives; pass
+memory-2,f40ba30,mpa_top,memory checks,,,,,,,,ten runs with 12 bound checkers each; pass
+outline-5,f40ba30,mpa_part,outline,,,,,,,,52.42% routed; channels 22.68 um; pass
+ports-2,f40ba30,all,port record,,,,,,,,route-11 netlists; reset_sync_cell 2 pairs at the top; counts as ports-1 otherwise
+cut-2,f40ba30,mpa_top,cut demand,,,,,,,,worst cut y 1505.0 um; 603 nets; 272 um at 70% use
+antenna-strict-1,f40ba30,mpa_top,strict antenna deck,,,,,0,,,the kit's antenna deck without diode credit through higher metal on the top GDS with partitions; 0 markers; 14 min 41 s; 2.8 GB
+density-2,f40ba30,mpa_top,current density,,,,,,,,worst 0.287 of the DC limit (mpa_top VDD Metal1 cell pin)
+views-2,a860c42,all,views read-back,,,,,,,,hand-off SPEF from OpenROAD's extractor; every read passes; slacks equal sign-off's within 0.3 ps
+flat-5,a860c42,mpa_top,flat timing,0.736,,0.069,,,,,setup 0.736 ns (func slow); hold 0.069 ns (func fast); crossings 0.860 ns setup
+clocks-6,a860c42,mpa_top,flat clocks,,,,,,,,insertion 2.729 ns and skew 0.557 ns at slow; 1.693 and 0.325 at typical; 1.104 and 0.192 at fast; pclk 0.307 0.194 0.128 ns
+power-6,a860c42,mpa_top,idle power,,,,,,,,14.68% (13.701 of 93.315 mW) at slow; standard cells only
