@@ -248,7 +248,7 @@ are named by their plusargs (``test=...``) in ``design.json``.
        diodes of fenced registers join the region, so that they do not
        gather at the mixer's edges
      - ``make cut-demand`` (cut-1: 636 nets, 287 um at 70%); the top's
-       global route (route-9: no overflow; route-4 left 6 tracks,
+       global route (route-11: no overflow; route-4 left 6 tracks,
        ``runs/top-overflow.rst``)
    * - R25
      - A die goal of 7.4 mm2 fixes the strip at 280 um or less before the cut
@@ -267,4 +267,4 @@ are named by their plusargs (``test=...``) in ``design.json``.
        north band holds only the APB slave and its synchronizers, and the APB
        pins lie on the north edge over the strip
      - ``make check-floorplan`` (APB pins over the strip); the top's global
-       route (no overflow in route-9)
+       route (no overflow in route-11)

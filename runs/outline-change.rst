@@ -158,9 +158,12 @@ partition, ``scan_in[27]`` to ``u_part3/cfg_wdata_q[3]`` at the fast corner
 Pictures
 --------
 
-``mpa_part_route.png`` and ``mpa_top_route.png`` show the routed levels of
-route-4, and ``mpa_part_place.png`` and ``mpa_top_place.png`` the placed
-ones. The pictures of so-full-3 are those of commit e27b3bd.
+``mpa_part_route.png`` shows the routed partition of route-4, and
+``mpa_part_place.png`` and ``mpa_top_place.png`` the placed levels of
+route-4. ``mpa_top_route.png`` now shows the routed top of route-11
+(``runs/top-overflow.rst``), and ``mpa_top_small.png`` is the same at 640
+pixels (``build/mpa_top/route_small.png``). The pictures of so-full-3 are
+those of commit e27b3bd.
 
 Not checked
 -----------

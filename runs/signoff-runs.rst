@@ -204,3 +204,59 @@ The survivors of so-full-3 now have these tests (``doc/testbench.rst``):
 In so-full-4 the partition's draw leaves three survivors and the top's one
 (``apb_slave.sv:173``). Synthesis still infers no clock gate at the top. The
 idle margin at the slow corner is 0.25 points (power-5).
+
+so-full-5
+---------
+
+so-full-5 ran on route-11 (commit f40ba30), after the reset synchronizers
+of the APB slave moved behind ``reset_sync_cell`` and the top was laid out
+again (``runs/top-overflow.rst``). The partition's layout is byte for byte
+that of route-4, and its figures are those of so-full-4. Both runs were
+made with ``--record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup (ns)
+     - hold (ns)
+     - IR drop
+     - port registers from the mean
+     - mutants
+     - verdict
+   * - mpa_part
+     - +0.736
+     - +0.058
+     - 0.060%
+     - 0.113 ns
+     - 27 of 30, 20 of 20
+     - PASS
+   * - mpa_top
+     - +0.834
+     - +0.088
+     - 0.197%
+     - 0.2999 ns (at most 0.3)
+     - 29 of 30, 20 of 20
+     - PASS
+
+.. code-block:: text
+
+   SIGNOFF PASS mpa_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  lvs          10 of 10 items passed, 374 s
+           note: black boxes, not checked inside: mpa_part (passed in .../signoff/mpa_part/report.json)
+   PASS  drc          3 of 3 items passed, 677 s
+   SIGNOFF PASS mpa_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+On the way to route-11, partial runs of the command failed twice and were
+answered in the flow: ``electrical`` on route-6 (``input1747/X`` drove
+438.7 fF against 300 fF) and ``antenna`` on route-8 (``net296`` at
+``u_part1/scan_in[7]``, a Metal4 ratio of 303.35 against 200). A whole run
+of the top on a rebuilt partition GDS first ended with ``ERROR lvs ...
+nothing shows that this macro is clean``, because the GDS carried the time
+of writing and no longer matched the partition's sign-off run; the GDS is
+now written without dates.
+
+The top's survivor is the error-data gate of the APB slave
+(``apb_slave.sv:166`` after the change), argued equivalent in
+``doc/testbench.rst``. The margin of the beam port register to the 0.3 ns
+limit is 0.1 ps, and the idle ratio is 14.68% (power-6).
