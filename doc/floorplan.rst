@@ -6,9 +6,11 @@ a timing view for each corner. The top ``mpa_top`` then places four copies of
 that abstract in a stack along its east edge. The scripts in ``flow/`` size
 and lay out both levels from the synthesized netlists. They find every macro,
 register group and port by name or by connection, so the same scripts follow
-the netlist as it changes. Figures below are from run route-4 (commit
-34d7e03, TAPS = 3, 27,514 cells in the partition and 7,337 of the top's own
-after synthesis) unless another run is named.
+the netlist as it changes. Figures of the partition are from run route-4
+(commit 34d7e03, TAPS = 3, 27,514 cells after synthesis), and those of the
+top from run route-11 (commit f40ba30, 7,337 cells of its own after
+synthesis), unless another run is named. Run route-11 changed only the top,
+and the partition's routed DEF in it is byte for byte that of route-4.
 
 Partition outline
 -----------------
@@ -99,7 +101,7 @@ With its margins the partition is 1,875.84 x 790.02 um (1.482 mm2, against
 the goal of at most 1.52 mm2). Both tap memories still stand side by side
 along the north edge, with 267 um of logic between them. After routing the
 cells and memories fill 52.42% of the core (509,649 um2 of cells, run
-outline-4, ``make check-outline``).
+outline-5, ``make check-outline``).
 
 Memories
 --------
@@ -185,27 +187,27 @@ West strip
 
 The strip's width is set by the routing demand across its worst horizontal
 cut, not by its cells, which fill about a fifth of the strip and bands.
-``make cut-demand`` counts, on the top after the clock tree, the nets whose
-pins lie on both sides of each horizontal cut with at least one pin in the
+``make cut-demand`` counts, on the top's global route, the nets whose pins
+lie on both sides of each horizontal cut with at least one pin in the
 strip, and holds the worst cut against the vertical tracks that the global
-route gives each layer. At the north edge of the mixer it finds 636 nets
-(run cut-1).
+route gives each layer. On route-11 the worst cut lies at y = 1,505.0 um,
+46 um above the mixer's south edge, with 603 nets (run cut-2).
 
 .. list-table::
    :header-rows: 1
 
    * - nets across the worst cut
      - count
+   * - repeater nets and other unnamed data and control
+     - 249
    * - mixer: stage-1 and stage-2 words inside it, stage-2 words to stage 3
-     - 283
+     - 227
    * - clock tree
-     - 87
+     - 56
    * - monitor and dwell distribution
-     - 44
+     - 56
    * - scan chains
-     - 16
-   * - ``cfg_`` buses, repeater nets and unnamed logic
-     - 206
+     - 15
 
 .. list-table::
    :header-rows: 1
@@ -227,13 +229,16 @@ route gives each layer. At the north edge of the mixer it finds 636 nets
      - 0.15, less the straps (4.4 um in 75.6 um)
      - 0.35
 
-At 3.16 tracks a um and 70% use, 636 nets need 287 um. The strip is made
-340 um wide because the demand peaks at the mixer's edges, where the mixer's
-own pins take Metal2, and because a 306 um strip left 10 tracks of overflow
-there, and a 368.5 um strip with 56.7 um bands (7.78 mm2) still left 4. The
-same count on the database of run so-full-3 (an 822.6 um strip, with the
-four ``cfg_`` request copies packed beside the north band) gives 912 nets
-across the worst cut.
+At 3.16 tracks a um and 70% use, 603 nets need 272 um. The script counts the
+TopMetal1 straps at their former pitch of 75.6 um. At the pitch of 151.2 um
+(Top power grid) TopMetal1 gives 0.36 tracks a um, and the need is 271 um.
+The strip is made 340 um wide because the demand peaks at the mixer's edges,
+where the mixer's own pins take Metal2. At that width the top's global route
+ended 6 tracks over in route-4 and with no overflow in route-11, after the
+change of the region rule below and of the top's TopMetal1 pitch
+(``runs/top-overflow.rst``). The same count on the database of run so-full-3
+(an 822.6 um strip, with the four ``cfg_`` request copies packed beside the
+north band) gives 912 nets across the worst cut.
 
 .. list-table::
    :header-rows: 1
@@ -249,8 +254,10 @@ across the worst cut.
        registers of partition Q in ``u_bridge.u_cfg_master``)
      - a column at the east side of the strip, level with the ``mix_*`` and
        ``cfg_*`` pins of partition Q and clear of the mixer
-   * - APB slave and its synchronizers (``u_bridge.u_apb_slave`` and the
-       core side's two ``sync_cell`` instances)
+   * - APB slave (``u_bridge.u_apb_slave``, with its two ``reset_sync_cell``
+       and two ``sync_cell`` instances) and the two ``sync_cell`` instances
+       of the core side (``u_bridge.u_cfg_master.u_request_sync`` and
+       ``u_link_sync``)
      - north band, above the middle of the strip
    * - monitor and dwell input stages (``u_monitor`` and ``u_dwell`` less
        their distribution pipelines)
@@ -260,8 +267,22 @@ Each region is sized from the area of its cells so that they fill half of
 it, and at least four of its widest cells wide. A region holds its registers
 and the gates that serve only them, found by walking back from the
 registers' inputs through gates whose every load is already inside, because
-synthesis leaves those gates without their unit's name. Port buffers and
-repair cells added later join a region when every cell they touch is in it.
+synthesis leaves those gates without their unit's name.
+
+Cells added after the floorplan (port buffers, tree buffers, repair cells
+and antenna diodes) join a region by one of two rules (``REGION_JOIN`` in
+``flow/flow.mk``). In the partition a new cell joins a region when every
+cell on its signal nets is in that region. At the top a new cell joins a
+region when every cell that it drives is in the region, clock nets included,
+and it lies within 30 um of the region (``FLOW_REGION_JOIN_REACH``). A diode
+joins when the gates on its net are in the region. Pins of macros (memories
+and partitions) count for neither rule. Under the partition's rule the top's
+tree leaf buffers and the repeaters of the mixer's registers were kept out
+of the mixer, gathered along its edges and crowded the routes there. Without
+the reach a slew buffer on ``scan_in[36]`` was pulled 3.3 mm into the
+bridge's region. In route-11, 300 cells joined after placement, 271 after
+the tree and 14 after the repair on the global routes.
+
 The rest of the bridge (the command registers, decode and answers) is placed
 freely between the band and the copies. The answer registers of each
 partition are its own output registers, next to its west pins.
@@ -284,32 +305,52 @@ Top pins
      - ``drive_valid[Q]`` and ``drive_data[48Q+47:48Q]``, each level with the
        partition pin that drives it, so the bus leaves in path order
    * - south
-     - ``monitor_*``, ``dwell_*``, ``test_mode``, ``scan_*`` (each
-       ``scan_in[k]`` beside its ``scan_out[k]``)
+     - ``monitor_*``, ``dwell_*``, ``test_mode``, ``scan_*``
    * - north
      - ``apb_*``, ``pclk``, ``presetn``, over the west strip
+
+The scan ports of the top's own chains (32 to 36) lie at x 214.56 to
+223.20 um on the south edge, each ``scan_in[k]`` next to its
+``scan_out[k]``, 0.96 um apart. The ports of the partitions' chains (0 to
+31) lie further east, at x 329.76 to 390.24 um. All 32 ``scan_in`` ports
+stand in the middle of that group, and the ``scan_out`` ports in two groups
+of 16 on either side, each 15.36 um from its ``scan_in[k]``. The order
+within each group is set by the pin placer (route-11).
 
 Top power grid
 --------------
 
 The top has Metal1 rails, TopMetal1 straps north to south and TopMetal2
-straps east to west, both 2.2 um wide at 75.6 um. The TopMetal2 straps are
-the top's supply pins and cross the partitions, where vias join them to the
-partitions' TopMetal1 pins. In the partition's abstract TopMetal1 is closed
-everywhere but on those pins.
+straps east to west, all 2.2 um wide. The TopMetal2 straps of each net are
+75.6 um apart over the whole core, with ``VSS`` and ``VDD`` alternating every
+37.8 um. They are the top's supply pins and cross the partitions, where vias
+join them to the partitions' TopMetal1 pins. In the partition's abstract
+TopMetal1 is closed everywhere but on those pins.
+
+The top's TopMetal1 straps stand outside the partitions, over the full height
+of the west strip, in the north and south bands, and one for each net in the
+port column east of the stack. Each meets the rails through a via stack in
+every row, which takes 7 of the 20 upright tracks of its gcell column. With
+the straps of each net 75.6 um apart, the top's global route of route-10
+ended 1 track over on such a column (x = 172.8 um). The straps of each net
+are therefore 151.2 um apart, twice the TopMetal2 pitch, so ``VSS`` and
+``VDD`` alternate every 75.6 um and the strip holds five straps (x = 23.68
+to 326.08 um). The top's IR drop is 0.197% in so-full-5, against 0.133% at
+the former pitch in so-full-4 and the 1.5% allowed
+(``flow/pdn_mpa_top.tcl``).
 
 Scan chains
 -----------
 
-Every flop except a synchronizer's first stage (``meta_q``) is replaced by
-its scan twin after the floorplan (``sg13g2_dfrbpq_1`` by
-``sg13g2_sdfrbpq_1``, and so on). The chains are stitched after a first
-global placement. A flop's clock is found by walking back from its clock pin
-through buffers and clock gates to a port, so chains never mix clocks. The
-flops of one clock are cut into bands of equal count across the long side of
-their spread, and the bands go to the ports in the same order. Each chain
-runs out along its band through every other flop and back through the rest,
-so it starts and ends near its scan ports.
+Every flop except a synchronizer's first stage (``meta_q`` in ``sync_cell``
+and ``reset_sync_cell``) is replaced by its scan twin after the floorplan
+(``sg13g2_dfrbpq_1`` by ``sg13g2_sdfrbpq_1``, and so on). The chains are
+stitched after a first global placement. A flop's clock is found by walking
+back from its clock pin through buffers and clock gates to a port, so chains
+never mix clocks. The flops of one clock are cut into bands of equal count
+across the long side of their spread, and the bands go to the ports in the
+same order. Each chain runs out along its band through every other flop and
+back through the rest, so it starts and ends near its scan ports.
 
 .. list-table::
    :header-rows: 1
@@ -329,7 +370,7 @@ so it starts and ends near its scan ports.
    * - ``mpa_top``
      - ``pclk``
      - 36
-     - 98
+     - 96
 
 ``scan_en`` reaches every scan enable and is buffered by the placement's
 repair. Chains 0 to 31 of the top are the partitions' own, passed through
@@ -346,14 +387,12 @@ the top), setup repair and detailed placement. Timing is read at the slow
 corner with ideal clocks, the constraints' uncertainty and 5% derates.
 
 The flow reads the constraints with ``scan_en`` and ``test_mode`` free, so
-that paths of the shift mode are timed at the functional period too. The
-placed design is also timed in the ``func`` and ``shift`` modes.
+that paths of the shift mode are timed at the functional period too.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - mode
      - worst setup slack
      - TNS
      - worst hold slack
@@ -361,39 +400,22 @@ placed design is also timed in the ``func`` and ``shift`` modes.
      - cell area
      - utilization
    * - ``mpa_part``
-     - flow, func
-     - 0.747 ns
+     - 0.811 ns
      - 0
-     - -0.658 ns
-     - 30,731
-     - 489,812 um2
-     - 51.0%
-   * - ``mpa_part``
-     - shift
-     - 10.611 ns
-     - 0
-     - -0.658 ns
-     - 
-     - 
-     - 
+     - -0.664 ns
+     - 30,527
+     - 488,562 um2
+     - 50.9%
    * - ``mpa_top``
-     - flow, func
-     - 0.451 ns
+     - 0.281 ns
      - 0
-     - 0.284 ns
-     - 9,481
-     - 197,390 um2
-     - 
-   * - ``mpa_top``
-     - shift
-     - 15.886 ns
-     - 0
-     - 0.284 ns
-     - 
-     - 
-     - 
+     - 0.285 ns
+     - 9,457
+     - 197,111 um2
+     -
 
-Figures of run route-4.
+Figures of the placement stage, ``mpa_part`` in route-4 and ``mpa_top`` in
+route-11. The ``func`` and ``shift`` modes are not timed apart at this stage.
 
 Hold is not repaired before the clock tree. The partition's hold misses are
 at the memories' inputs, whose hold time is about 0.9 ns at the slow corner.
@@ -413,9 +435,8 @@ the kit's fan-out limit of 8 binds clock nets too. Skew is bounded at
 gates are not copied. The builder chooses the spacing of its buffers. A
 fixed spacing of 150 um gave paths of 21 to 26 cells and 1.79 to 1.89 ns of
 latency in the partition, against 7 or 8 cells and 1.28 to 1.38 ns without
-it. A
-clock that is left with no tree, as one of ten registers or fewer can be, is
-given a buffer at its port.
+it. A clock that is left with no tree, as one of ten registers or fewer can
+be, is given a buffer at its port.
 
 In the partition the three coarse gates (``u_path0.u_gate``,
 ``u_path1.u_gate`` and ``u_corr.u_gate``) are first moved to the centre of
@@ -426,8 +447,8 @@ the ungated trunk. The top's gate ``u_mixer_gate`` is treated alike.
 At the top, each partition's ``clk`` pin is a sink whose latency inside the
 partition is read from the partition's timing view, so the trunk along the
 west strip reaches the partition pins early by that latency. The drive
-output registers inside the partitions then arrive with the top's own
-registers.
+output registers inside the partitions then arrive within the spread of the
+top's own registers.
 
 After the tree the constraints are read again, so that the port budgets
 count from the new mean arrival. Setup is repaired with a margin of 0.05 ns
@@ -446,37 +467,42 @@ the placement's repair.
      - port registers from the mean
    * - ``mpa_part``, ``clk``
      - slow
-     - 1.449 to 1.736 ns, mean 1.620 ns
-     - 0.287 ns
-     - 0.095 ns at most
+     - 1.488 to 1.780 ns, mean 1.661 ns
+     - 0.293 ns
+     - 0.094 ns at most
    * - ``mpa_part``, ``clk``
      - fast
-     - 0.625 to 0.750 ns, mean 0.702 ns
-     - 0.126 ns
+     - 0.670 to 0.806 ns, mean 0.752 ns
+     - 0.136 ns
      - 0.044 ns at most
    * - ``mpa_top``, ``clk``
      - slow
-     - 1.978 to 2.351 ns, mean 2.095 ns
-     - 0.372 ns
-     - 0.255 ns at most
+     - 2.148 to 2.639 ns, mean 2.319 ns
+     - 0.491 ns
+     - 0.320 ns at most
    * - ``mpa_top``, ``clk``
      - fast
-     - 0.846 to 0.996 ns, mean 0.893 ns
-     - 0.150 ns
-     - 0.103 ns at most
+     - 0.949 to 1.161 ns, mean 1.037 ns
+     - 0.211 ns
+     - 0.124 ns at most
    * - ``mpa_top``, ``pclk``
      - slow
-     - 0.246 to 0.266 ns, mean 0.257 ns
-     - 0.019 ns
-     - 0.011 ns at most
+     - 0.254 to 0.292 ns, mean 0.275 ns
+     - 0.038 ns
+     - 0.017 ns at most
 
-The partition pins of the top are reached at 0.428 to 0.468 ns at the slow
-corner. With 1.615 to 1.637 ns inside, the partitions' registers arrive at
-2.043 to 2.092 ns, within 0.052 ns of the top's mean, and within 0.042 ns
-at the fast corner. The port register farthest from the mean is a beam input
-register at the north end of the beam column (+0.255 ns, against 0.3 ns).
-The figures are those of ``reports/route_tree.rpt`` of each level in run
-route-4, after routing.
+The partition pins of the top are reached at 0.485 to 0.504 ns at the slow
+corner. With 1.664 to 1.685 ns inside, the partitions' registers arrive at
+2.149 to 2.189 ns, 0.130 to 0.170 ns before the top's mean, and 0.078 to
+0.099 ns before it at the fast corner. The port register farthest from the
+mean is the beam input register ``u_beam_input.sample_data[53]``, at
++0.320 ns at the slow corner, over the 0.3 ns of the specification. This
+report times the router's own extraction. Sign-off, with the extractor that
+also writes the hand-off SPEF, puts the same register at +0.2999 ns
+(so-full-5), within the limit by 0.1 ps (:doc:`integration`, section Port
+budgets). The figures are those of ``reports/route_tree.rpt`` of route-11
+after routing. For the partition they differ from route-4's only because the
+wires are now extracted with the LEF's via resistance (Layout and views).
 
 Routing
 -------
@@ -485,13 +511,27 @@ Global routing derates Metal2 and Metal3, which also carry the pin access.
 The partition uses 0.65 on Metal2, 0.5 on Metal3 and 0.15 above. The top's
 logic crowds only at the edges of its regions, where many nets leave a
 packed region at once, so it uses 0.5 and 0.35 and gives each cell one free
-site on either side before the route. The top also places an
-``sg13g2_antennanp`` beside each partition input and beside each gate that a
-partition drives, because the partition's abstract carries no antenna
-figures. Timing is then repaired on the global routes, antennas are repaired
-with diodes at a ratio margin of 10%, and the design is routed globally
-afresh. Detailed routing starts only when no gcell edge is short of real
-tracks and the overflow over the derated capacity is at most 10 tracks.
+site on either side before the route.
+
+Before the first global route the top places an ``sg13g2_antennanp`` beside
+each partition input and beside each gate that a partition drives (986
+diodes in route-11). Each diode joins the region of its gate, or the region
+within 30 um of its partition pin, and is legalized there. In route-8 a
+diode left outside the regions was moved up to 150 um from its pin and
+joined its net only through Metal5, and sign-off's antenna check then found
+a Metal4 ratio of 303 against 200 at ``u_part1/scan_in[7]``, which the
+router's own check had passed (``runs/top-overflow.rst``). Timing is then
+repaired on the global routes, antennas are repaired with diodes at a ratio
+margin of 10%, and the design is routed globally afresh. Detailed routing
+starts only when no gcell edge is short of real tracks and the overflow over
+the derated capacity is at most 10 tracks.
+
+The partition's abstract carries antenna figures for the level above. Every
+input pin has its gate area and the largest cumulative area, side-area and
+cut ratios inside the partition, every output pin its diffusion area, and
+175 of the 247 signal pins the partial metal and side areas of the
+partition's own wires. The top's abstract carries the same kinds of figures,
+with no gate area on ``apb_penable``, which drives nothing.
 
 Plain fill cells (``sg13g2_fill_8`` to ``sg13g2_fill_1``) are placed before
 detailed routing. The kit's decap cells are not used, because they break
@@ -530,50 +570,59 @@ TopMetal1. TopMetal2 carries only the top's supply straps.
      - 32,150
    * - ``mpa_part``
      - detailed route
-     - 0.782 ns
+     - 0.780 ns
      - 0
-     - 0.058 ns
+     - 0.054 ns
      - 
      - 0
      - 509,649 um2
      - 32,150
    * - ``mpa_top``
      - clock tree
-     - 0.439 ns
+     - 0.297 ns
      - 0
      - 0.051 ns
      - 
      - 
-     - 209,411 um2
-     - 10,279
+     - 211,145 um2
+     - 10,425
    * - ``mpa_top``
      - global route
-     - 0.781 ns
+     - 0.310 ns
      - 0
-     - 0.067 ns
-     - 6
+     - 0.079 ns
+     - 0
      - 
-     - 218,867 um2
-     - 11,594
+     - 218,026 um2
+     - 11,522
    * - ``mpa_top``
      - detailed route
-     - 0.823 ns
+     - 0.347 ns
      - 0
      - 0.056 ns
      - 
      - 0
-     - 218,873 um2
-     - 11,595
+     - 218,031 um2
+     - 11,523
 
-The top's six tracks of overflow are one track each on six gcell edges along
-the south edge of the mixer (y about 1,440 um), where its pins meet the
-through traffic of the strip. Zero overflow is the target, so this is listed
-as open. Detailed routing ends with no violation.
+The partition's rows are those of route-4, except the detailed route, whose
+slacks are those of route-11 on the same layout, extracted with the LEF's via
+resistance. The top's rows are those of route-11. The overflow is that of
+the last global route, over the derated capacity. The partition's is one
+track. The top's first global route, before the repair on the global
+routes, ended 2 tracks over, and the last one with none. Route-4 had left 6
+tracks at the mixer's south edge, and the region rule and the TopMetal1
+pitch of route-11 closed them (``runs/top-overflow.rst``). Detailed routing
+of both levels ends with no violation.
 
 Slacks are those of the flow's mode at the slow and fast corners together,
 on estimated wires after the tree, on global routes, and on wires extracted
-with the kit's nominal rules after detailed routing. Cells exclude fill.
-Both levels end with no antenna violation.
+after detailed routing (Layout and views). Cells exclude fill. Both levels
+end with no antenna violation. At the top the worst setup path of every
+stage ends at a scan enable (``scan_en`` into ``u_part3`` after routing),
+which the flow's mode times at the core clock. Sign-off holds ``scan_en`` by
+case analysis, and its worst setup slack at the top is +0.834 ns
+(so-full-5).
 
 Layout and views
 ----------------
@@ -582,16 +631,47 @@ Layout and views
 kit's layer map, and fills each cell and memory with its layout from the
 kit's GDS. The map writes every pin on its metal's drawing and pin purposes
 with its label, so no pin shapes need to be copied. At the top the
-partition's own GDS fills the four partition instances.
+partition's own GDS fills the four partition instances. The stream carries
+no timestamp, so the same layout gives the same file, and the top's LVS can
+take the partition's GDS as the one that its own sign-off run judged.
 
-The views are written from the routed database. The abstract closes every
-layer that the partition uses, and on TopMetal1 only between its supply
-straps. Each corner's timing view and SPEF come from a session of their own,
-with the constraints less ``set_driving_cell``. The extraction uses the
-kit's nominal rules, with capacitance scaled by 1.12 at the slow corner and
-0.88 at the fast one. The top is built from these views, and ``make views``
-collects the GDS, abstract, timing views, netlist, SPEF and constraints of
-each level in ``build/handoff/LEVEL/``.
+The views are written from the routed database. The partition's abstract
+closes every layer that the partition uses, and on TopMetal1 only between
+and around its supply straps. The top's abstract closes Metal1 to TopMetal2
+over the whole outline. Every extraction uses the kit's nominal rules, with
+capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one.
+
+The platform's wire settings give the vias a tenth of the resistance in the
+technology LEF (2 against 20 ohm a cut on Via1 to Via4), which suits the
+placement estimates but not extraction. Before each extraction after routing
+the flow sets the cut layers to the resistances read from the LEF file
+itself, less its commented lines (``extract_with_lef_vias`` in
+``flow/common.tcl``). The values cannot be taken from the database, which
+already holds the platform's. The route stage's report and the sessions that
+write the timing views extract this way, with 20 ohm a cut, from route-10 on.
+
+The hand-off SPEF of each corner comes from a separate session
+(``flow/spef.tcl``), which reads the routed DEF and extracts it with the same
+extractor, rules and via resistance as sign-off. The router's own extraction
+gives more wire capacitance (232.3 against 224.2 pF, or 3.6%, in the
+partition at the typical corner, and 0.6% at the top, route-11). Timed over
+it, the netlists fell 74 ps (partition) and 96 ps (top) below sign-off's
+setup slack (commit a860c42). The timing views are still written over the
+router's extraction, each corner in a session of its own with the
+constraints less ``set_driving_cell``, because the top is built from the
+partition's views, and a top built from views over the new SPEF overflowed
+its global route by 4 tracks (commit a860c42). The arcs of the views are
+therefore a little slow.
+
+The constraints are written per mode, as ``LEVEL_func.sdc`` and
+``LEVEL_shift.sdc``. Each is the level's constraint file read on the routed
+level with its parasitics at all three corners and written back as plain
+SDC, with the reference register near the mean clock arrival named. The
+sky130 reference is handed off as its synthesized netlist with
+``mpa_top_sky130_func.sdc``. ``make views`` collects the GDS, abstract,
+timing views, netlist, SPEF and per-mode constraints of each level in
+``build/handoff/LEVEL/``, and ``make views-readback`` reads them back
+(:doc:`integration`, section Read back).
 
 Every stage depends on a content stamp of its scripts, settings, tool
 version and the database before it, so make redoes a stage only when one of

@@ -1,0 +1,1031 @@
+Integration
+===========
+
+``mpa_top`` is the die of Aljezur-MPA in IHP SG13G2, 2,276.16 x 3,413.34 um.
+It holds four placements of the hardened partition ``mpa_part`` in a stack
+along its east edge, and its own logic (beam input register, mixer, dwell
+unit, monitor distribution and APB bridge) in a west strip and two bands.
+The chip that carries it adds the pad ring and the power grid. The partition
+can also be placed alone in another top. The ports and registers are
+specified in :doc:`interface`, the constraints are derived in
+:doc:`constraints` and the floorplan in :doc:`floorplan`. Layout figures of
+the partition are from run route-4 and those of the top from run route-11.
+Route-11 changed only the top, and its partition layout is byte for byte
+that of route-4. Sign-off figures are from run so-full-5, which signed off
+both levels of route-11. Its partition figures equal those of so-full-4.
+``runs/runs.csv`` gives the commit of each run.
+
+Hand-off views
+--------------
+
+``make views`` collects the views of each level in ``build/handoff/LEVEL/``.
+For ``mpa_part`` and ``mpa_top`` LEVEL is the level's name and CORNER is one
+of ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - file
+     - contents
+     - corner or mode
+   * - ``LEVEL.gds``
+     - layout, with the cells, the memories and, at the top, the partitions
+       merged in
+     -
+   * - ``LEVEL.lef``
+     - abstract with the outline, the pins and their antenna figures, and the
+       obstructions
+     -
+   * - ``LEVEL_slow_1p08V_125C.lib``
+     - timing view
+     - slow, 1.08 V, 125 C
+   * - ``LEVEL_typ_1p20V_25C.lib``
+     - timing view
+     - typical, 1.20 V, 25 C
+   * - ``LEVEL_fast_1p32V_m40C.lib``
+     - timing view
+     - fast, 1.32 V, -40 C (memories at -55 C)
+   * - ``LEVEL_CORNER.spef``
+     - parasitics of the routed level
+     - the corner of the same name
+   * - ``LEVEL.v``
+     - gate netlist of the routed level
+     -
+   * - ``LEVEL_func.sdc``
+     - constraints
+     - ``func``
+   * - ``LEVEL_shift.sdc``
+     - constraints
+     - ``shift``
+   * - ``mpa_top_sky130.v``
+     - synthesized netlist of the sky130 reference
+     -
+   * - ``mpa_top_sky130_func.sdc``
+     - constraints of the sky130 reference
+     - ``func``, 12.5 ns
+
+Each corner's SPEF is extracted from the routed DEF by the extractor and
+rules that sign-off runs. These are the kit's nominal rules with capacitance
+scaled by 1.12 at the slow corner and 0.88 at the fast one, and the via
+resistance of the technology LEF. Each corner's timing view is written in a
+session of its own from the routed database, with the level's constraints
+less ``set_driving_cell``, so that no corner borrows another's delays and no
+arc carries the driver of a port. That session reads the constraints in the
+layout flow's mode, which has the func clocks with ``test_mode`` at 0 and
+``scan_en`` free. It times the level over the router's own extraction, with
+the same rules and via resistance, which gives more wire capacitance than the
+SPEF (3.6% in the partition and 0.6% at the top, typical corner, route-11).
+The arcs of the timing views are therefore a little slow (:doc:`floorplan`,
+section Layout and views). No timing view is written for the shift mode,
+which is given by the netlist, the SPEF and ``LEVEL_shift.sdc``. The kit has
+no memory view at -40 C, and the partition's fast view times its memories at
+1.32 V and -55 C (``FLOW_MEMORY_CORNER`` in ``flow/flow.mk``). The top's
+views are written over the partition's views of the same corner and describe
+the whole die. They carry ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on ``clk`` and ``pclk``.
+
+Each ``LEVEL_MODE.sdc`` is the level's constraint file read in one mode on
+the routed level, with its parasitics at all three corners, and written back
+as plain SDC. The port budgets in it name the register that was chosen as
+the reference near the mean clock arrival, the units are stated, and no
+other file is sourced. The sky130 reference's file is read on its
+synthesized netlist.
+
+The netlists hold the fill cells and antenna diodes and have no supply
+ports. In ``mpa_top.v`` the partitions are instances of ``mpa_part``, whose
+netlist is ``mpa_part.v``. The sky130 reference is synthesis-only (below).
+
+Read back
+~~~~~~~~~
+
+``make views-readback`` reads the hand-off views back with the tools that
+take them. Run views-2 read those of route-11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - views
+     - read back
+   * - ``LEVEL.gds``, both levels
+     - in KLayout, with the top cell's name and its outline held against the
+       abstract
+   * - ``LEVEL.lef``, both levels
+     - by the layout tool, with the count of signal ports and the size.
+       ``mpa_part.lef`` is also read by the top's own flow.
+   * - ``mpa_top`` timing views, all three corners
+     - in static timing against the abstract's pins, with the clocks and the
+       clock, setup, hold and clock-to-output arcs
+   * - ``mpa_part`` timing views, slow and fast
+     - by the top's flow, and as the partition's model in the top's timing
+       sessions
+   * - ``mpa_part.v`` with its slow SPEF and both per-mode SDCs
+     - in static timing, with setup and hold at the slow corner
+   * - ``mpa_top.v`` with its slow and fast SPEFs and both per-mode SDCs
+     - in static timing, with setup at the slow corner and hold at the fast
+       one
+   * - ``mpa_top_sky130.v`` with ``mpa_top_sky130_func.sdc``
+     - in static timing, with ideal clocks
+
+Every SDC must be self-contained. Every timing session must find no
+unconstrained endpoint. Those on the routed levels must also find every
+driver annotated and a worst slack within 50 ps of that of the sign-off run
+on the same GDS. In views-2 every check passed, and the netlists with their
+SPEFs and SDCs matched so-full-5 to 0.3 ps.
+
+.. list-table:: Read back against sign-off (ns, views-2 and so-full-5)
+   :header-rows: 1
+
+   * - level
+     - mode
+     - corner
+     - check
+     - views
+     - sign-off
+   * - ``mpa_part``
+     - func
+     - slow
+     - setup
+     - 0.7362
+     - 0.7362
+   * - ``mpa_part``
+     - func
+     - slow
+     - hold
+     - 0.2404
+     - 0.2406
+   * - ``mpa_top``
+     - func
+     - slow
+     - setup
+     - 0.8339
+     - 0.8339
+   * - ``mpa_top``
+     - func
+     - fast
+     - hold
+     - 0.0876
+     - 0.0876
+   * - ``mpa_top``
+     - shift
+     - slow
+     - setup
+     - 16.2620
+     - 16.2620
+
+The read-back leaves out the typical SPEFs (only ``make idle-power`` and
+``make flat-clocks`` read them), the partition's typical timing view (only
+the top's views session at the typical corner reads it), the partition's
+fast SPEF, the partition's timing views against its own abstract, any SDC at
+the typical corner, and the GDS content beyond the top cell and its outline.
+The partition's hold is not checked at the fast corner.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outline
+     - core margin
+     - signal pin layers
+   * - ``mpa_part``
+     - 1,875.84 x 790.02 um (1.482 mm2)
+     - 10.08 um east and west, 11.34 um north and south
+     - Metal3 on the west and east edges
+   * - ``mpa_top``
+     - 2,276.16 x 3,413.34 um (7.769 mm2)
+     - 10.08 um east and west, 11.34 um north and south
+     - Metal3 on the west and east edges, Metal2 on the north and south
+       edges
+
+Signal pins are rectangles of 0.72 x 0.20 um that touch the die edge, with
+the long side across it. The partitions stand in the top with their origins
+at these points, all in R0, with a keep-out of 10 um around each and
+channels of 22.68 um between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - origin (um)
+     - paths
+   * - ``u_part0``
+     - 360.00, 2,532.60
+     - 0, 1
+   * - ``u_part1``
+     - 360.00, 1,719.90
+     - 2, 3
+   * - ``u_part2``
+     - 360.00, 907.20
+     - 4, 5
+   * - ``u_part3``
+     - 360.00, 94.50
+     - 6, 7
+
+The tables below and the supply pin tables are generated by
+``scripts/pin_table.py`` from the routed DEFs of run route-11, with this
+command:
+
+.. code-block:: text
+
+   python3 scripts/pin_table.py build/mpa_part/route.def build/mpa_top/route.def
+
+West and east edges are read from north to south, north and south edges from
+west to east. A bus's bit order is given as its indices in that reading
+direction. Where it is "unordered", the pin placer set the order by wire
+length inside the place given, and it can move with the next layout.
+
+.. list-table:: ``mpa_part`` signal pins
+   :header-rows: 1
+   :widths: 8 22 10 22 38
+
+   * - edge
+     - ports
+     - layer
+     - place (um)
+     - bit order
+   * - west
+     - ``mix_data[63:0]``
+     - Metal3
+     - y 616.14 to 490.14
+     - unordered
+   * - west
+     - ``mix_switch``
+     - Metal3
+     - y 570.78
+     -
+   * - west
+     - ``mix_valid``
+     - Metal3
+     - y 557.34
+     -
+   * - west
+     - ``dwell_index[6:0]``
+     - Metal3
+     - y 548.10 to 541.38
+     - unordered
+   * - west
+     - ``dwell_strobe``
+     - Metal3
+     - y 540.54
+     -
+   * - west
+     - ``scan_en``
+     - Metal3
+     - y 435.54
+     -
+   * - west
+     - ``cfg_rdata[31:0]``
+     - Metal3
+     - y 416.22 to 298.62
+     - unordered
+   * - west
+     - ``clk``
+     - Metal3
+     - y 395.22
+     -
+   * - west
+     - ``cfg_addr[10:0]``
+     - Metal3
+     - y 387.66 to 267.54
+     - unordered
+   * - west
+     - ``cfg_wdata[31:0]``
+     - Metal3
+     - y 380.94 to 175.98
+     - unordered
+   * - west
+     - ``test_mode``
+     - Metal3
+     - y 356.58
+     -
+   * - west
+     - ``rst_n``
+     - Metal3
+     - y 354.90
+     -
+   * - west
+     - ``cfg_ack``
+     - Metal3
+     - y 311.22
+     -
+   * - west
+     - ``cfg_err``
+     - Metal3
+     - y 294.42
+     -
+   * - west
+     - ``cfg_req``
+     - Metal3
+     - y 255.78
+     -
+   * - west
+     - ``cfg_write``
+     - Metal3
+     - y 249.06
+     -
+   * - west
+     - ``monitor_valid``
+     - Metal3
+     - y 237.30
+     -
+   * - west
+     - ``monitor_data[23:0]``
+     - Metal3
+     - y 235.62 to 201.18
+     - unordered
+   * - west
+     - ``scan_out[7:0]``
+     - Metal3
+     - y 90.30 to 20.16
+     - 7 to 0
+   * - west
+     - ``scan_in[7:0]``
+     - Metal3
+     - y 86.52 to 16.38
+     - 7 to 0
+   * - east
+     - ``drive_valid``
+     - Metal3
+     - y 638.82
+     -
+   * - east
+     - ``drive_data[47:0]``
+     - Metal3
+     - y 627.48 to 97.02
+     - 0 to 47
+
+In the partition, ``clk`` is at the middle of the west edge and the scan
+ports sit in pairs at its south end, each ``scan_in[k]`` just below its
+``scan_out[k]``. The drive bus leaves the east edge in path order between
+the tap and accumulator memories, ``drive_valid`` at the north end.
+
+.. list-table:: ``mpa_top`` signal pins
+   :header-rows: 1
+   :widths: 8 22 10 22 38
+
+   * - edge
+     - ports
+     - layer
+     - place (um)
+     - bit order
+   * - west
+     - ``beam_data[191:0]``
+     - Metal3
+     - y 1953.00 to 1460.34
+     - 0 to 23 interleaved with 96 to 119, then 48 to 71 interleaved with 144 to 167, then 24 to 47 interleaved with 120 to 143, then 72 to 95 interleaved with 168 to 191
+   * - west
+     - ``beam_valid``
+     - Metal3
+     - y 1711.50
+     -
+   * - west
+     - ``clk``
+     - Metal3
+     - y 1706.88
+     -
+   * - west
+     - ``rst_n``
+     - Metal3
+     - y 1701.84
+     -
+   * - north
+     - ``apb_penable``
+     - Metal2
+     - x 11.04
+     -
+   * - north
+     - ``presetn``
+     - Metal2
+     - x 145.44
+     -
+   * - north
+     - ``apb_psel``
+     - Metal2
+     - x 163.68
+     -
+   * - north
+     - ``apb_pready``
+     - Metal2
+     - x 165.60
+     -
+   * - north
+     - ``apb_pslverr``
+     - Metal2
+     - x 168.48
+     -
+   * - north
+     - ``apb_prdata[31:0]``
+     - Metal2
+     - x 176.16 to 254.88
+     - unordered
+   * - north
+     - ``apb_pwrite``
+     - Metal2
+     - x 181.92
+     -
+   * - north
+     - ``pclk``
+     - Metal2
+     - x 195.36
+     -
+   * - north
+     - ``apb_pwdata[31:0]``
+     - Metal2
+     - x 207.84 to 279.84
+     - unordered
+   * - north
+     - ``apb_paddr[15:0]``
+     - Metal2
+     - x 210.72 to 257.76
+     - unordered
+   * - east
+     - ``drive_valid[3:0]``
+     - Metal3
+     - y 3171.42 to 733.32
+     - 0 to 3
+   * - east
+     - ``drive_data[191:0]``
+     - Metal3
+     - y 3160.08 to 191.52
+     - 0 to 191
+   * - south
+     - ``dwell_index[6:0]``
+     - Metal2
+     - x 162.72 to 179.04
+     - unordered
+   * - south
+     - ``dwell_strobe``
+     - Metal2
+     - x 184.80
+     -
+   * - south
+     - ``monitor_data[23:0]``
+     - Metal2
+     - x 190.56 to 233.76
+     - unordered
+   * - south
+     - ``scan_in[36:0]``
+     - Metal2
+     - x 214.56 to 374.88
+     - unordered
+   * - south
+     - ``scan_out[36:0]``
+     - Metal2
+     - x 215.52 to 390.24
+     - unordered
+   * - south
+     - ``monitor_valid``
+     - Metal2
+     - x 224.16
+     -
+   * - south
+     - ``scan_en``
+     - Metal2
+     - x 238.56
+     -
+   * - south
+     - ``test_mode``
+     - Metal2
+     - x 276.96
+     -
+
+At the top, ``beam_data`` enters in the order of the mixer's stage-1 pairs
+(beams 0 and 4, 2 and 6, then 1 and 5, 3 and 7), the two words of a pair
+interleaved bit by bit, with ``beam_valid``, ``clk`` and ``rst_n`` at the
+middle of the bus. Each ``drive_valid[Q]`` and the 48 bits of ``drive_data``
+that partition Q drives lie level with the partition pins behind them, and
+the bus leaves in path order from the north. On the south edge the top's
+own chains (ports 32 to 36) lie at x 214.56 to 223.20 um, each
+``scan_in[k]`` next to its ``scan_out[k]``. The partitions' chains (ports 0
+to 31) lie at x 329.76 to 390.24 um, with the 32 ``scan_in`` ports in the
+middle and the ``scan_out`` ports in two groups of 16 on either side, each
+15.36 um from its ``scan_in[k]``. Their order has no fixed pattern.
+
+Power
+-----
+
+There is one supply, ``VDD`` and ``VSS``, at 1.2 V nominal (1.08 V to 1.32 V
+over the corners). Inside the partition the memories' ``VDD!`` and
+``VDDARRAY!`` are tied to ``VDD`` and ``VSS!`` to ``VSS``. In the supply
+pin tables, centres are across the straps and extents along them.
+
+.. list-table:: ``mpa_part`` supply pins
+   :header-rows: 1
+
+   * - net
+     - layer
+     - straps
+     - width (um)
+     - pitch (um)
+     - centres (um)
+     - extent (um)
+   * - ``VDD``
+     - TopMetal1
+     - 24
+     - 2.20
+     - 75.60
+     - x 61.48 to 1800.28
+     - y 11.12 to 779.31
+   * - ``VSS``
+     - TopMetal1
+     - 25
+     - 2.20
+     - 75.60
+     - x 23.68 to 1838.08
+     - y 10.71 to 778.90
+
+.. list-table:: ``mpa_top`` supply pins
+   :header-rows: 1
+
+   * - net
+     - layer
+     - straps
+     - width (um)
+     - pitch (um)
+     - centres (um)
+     - extent (um)
+   * - ``VDD``
+     - TopMetal2
+     - 45
+     - 2.20
+     - 75.60
+     - y 62.74 to 3389.14
+     - x 10.08 to 2266.08
+   * - ``VSS``
+     - TopMetal2
+     - 45
+     - 2.20
+     - 75.60
+     - y 24.94 to 3351.34
+     - x 10.08 to 2266.08
+
+In the partition, Metal1 rails follow the rows, and TopMetal1 straps 2.2 um
+wide run north to south over them, ``VSS`` and ``VDD`` alternating every
+37.8 um. These straps are the partition's supply pins. Over each memory,
+Metal5 straps 2.0 um wide at a pitch of 12 um cross the memory's Metal4
+supply pins and meet the TopMetal1 straps (``flow/pdn_mpa_part.tcl``).
+
+The top has Metal1 rails, TopMetal1 straps north to south outside the
+partitions and TopMetal2 straps east to west over the whole core, all 2.2 um
+wide. The TopMetal2 straps of each net are 75.6 um apart and the TopMetal1
+straps 151.2 um apart (:doc:`floorplan`, section Top power grid). Vias join
+the TopMetal2 straps to the top's TopMetal1 straps and to the partitions'
+TopMetal1 pins wherever the same net crosses. The TopMetal2 straps are the
+top's supply pins (``flow/pdn_mpa_top.tcl``).
+
+The top's abstract gives each supply net as 45 rectangles on TopMetal2, 2.2
+um wide and running from x = 10.08 um to x = 2,266.08 um, with no other
+supply shape. Its obstruction covers every layer from Metal1 to TopMetal2
+over the whole outline (0 to 2,276.16 um by 0 to 3,413.34 um), so it also
+covers the pin straps and the 10.08 um margins at their ends. TopMetal2 is
+the kit's highest metal, and TopMetal1 below it is closed. The chip's grid
+can therefore reach a strap only on TopMetal2, at one of its ends, and no
+wire of the chip can cross ``mpa_top``. The straps lie at ``VSS`` y = 24.94
++ 75.6 n um and ``VDD`` y = 62.74 + 75.6 n um (n = 0 to 44) above the die's
+south edge. An extension from a strap's end to the die edge crosses the
+margin, which holds no TopMetal1 or TopMetal2 of the top in the routed DEF
+of route-11 but lies under the abstract's obstruction. The chip's grid tool
+must therefore be allowed to draw these extensions over the obstruction. The
+beam router abuts the west edge, and the straps can be fed there only where
+the router leaves TopMetal2 free.
+
+The specification's static drop of 3% a rail is shared as 1.5% in the
+partition and 1.5% at the top, and the chip's grid, pad ring and package
+come on top of it. so-full-5 measured 0.060% in the partition and 0.197%
+(2.364 mV) at the top, at 1.2 V with each supply ideal along the whole length
+of each pin strap. The top's figure counts each partition as one load of
+13.52 mW, from the partition's run, and is an estimate on that account. Fed
+only at its two ends, a strap adds the drop along itself. A strap is 2,256
+um of TopMetal2, 2.2 um wide, at 0.0145 ohm a square (14.9 ohm), and carries
+a 45th of the 51.5 mA that the 61.80 mW of so-full-5's grid run draws at
+1.2 V. With that current spread evenly along it, the drop at its middle is
+I R / 8 = 2.1 mV, or 0.18% (estimate). Fed from one end only it is I R / 2,
+or 0.71%. Added to the 0.197% of the grid run, these give 0.37% and 0.91%
+(estimates), both within the top's 1.5%. The current density of both nets
+at both levels is at most 0.287 of the kit's DC limit, at the Metal1 supply
+pin of a buffer at the top (density-2, on the grid runs of so-full-5).
+
+Blockages
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - ``mpa_part`` abstract
+     - ``mpa_top`` abstract
+   * - Metal1 to Metal5
+     - closed over the outline
+     - closed over the outline
+   * - TopMetal1
+     - closed, except the supply straps
+     - closed over the outline
+   * - TopMetal2
+     - open
+     - closed over the outline, the supply straps included
+
+Nothing routes over ``mpa_top``. Over ``mpa_part`` only TopMetal2 is open,
+and ``mpa_top`` uses it there for supply straps alone. The partition's
+signals route up to Metal5 and the top's up to TopMetal1. A top that places
+``mpa_part`` keeps 10 um clear around it, as ``mpa_top`` does, where its
+rows are cut. For the antenna check of the level above, both abstracts
+give the gate area and the largest cumulative ratios of every input pin
+(except ``apb_penable`` of ``mpa_top``, which drives nothing), the
+diffusion area of every output pin, and the partial metal areas of the
+level's own wires where they reach a pin (175 of 247 signal pins of
+``mpa_part``, 348 of 587 of ``mpa_top``).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 18 14 32
+
+   * - clock
+     - pin
+     - func
+     - shift
+     - reaches
+   * - ``clk``
+     - west edge, y 1,706.88 um, Metal3
+     - 7.272 ns (137.5 MHz)
+     - 40 ns (25 MHz)
+     - 16,764 registers, 14,808 of them in the partitions, and the 12
+       memories (clocks-6)
+   * - ``pclk``
+     - north edge, x 195.36 um, Metal2
+     - 20 ns (50 MHz), asynchronous to ``clk``
+     - 40 ns (25 MHz)
+     - 100 registers on the APB side of the bridge (clocks-6)
+
+In the shift mode the same two ports carry the shift clocks. The two clocks
+need no phase relation, because no chain mixes them and the paths between
+them are bounded to one ``clk`` period in each mode with the hold check cut.
+The scan shift testbench runs them in phase. Inside the top a trunk runs
+from ``clk`` along the west strip to each partition's ``clk`` pin at the
+middle of its west edge (y 395.22 um in the partition). The tree reads each
+partition's internal latency from its timing view and reaches the partition
+pins early by that much. The partitions' registers then arrive with the
+top's (:doc:`floorplan`, section Clock tree).
+
+.. list-table:: Clock arrivals, func mode (ns, run clocks-6)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - at the port
+     - earliest register
+     - insertion
+     - spread
+     - memories
+   * - ``clk``
+     - slow
+     - 0.089
+     - 2.172
+     - 2.729
+     - 0.557
+     - 2.087 to 2.160
+   * - ``clk``
+     - typical
+     - 0.056
+     - 1.368
+     - 1.693
+     - 0.325
+     - 1.312 to 1.355
+   * - ``clk``
+     - fast
+     - 0.036
+     - 0.913
+     - 1.104
+     - 0.192
+     - 0.875 to 0.901
+   * - ``pclk``
+     - slow
+     - 0.091
+     - 0.269
+     - 0.307
+     - 0.038
+     -
+   * - ``pclk``
+     - typical
+     - 0.059
+     - 0.171
+     - 0.194
+     - 0.024
+     -
+   * - ``pclk``
+     - fast
+     - 0.040
+     - 0.113
+     - 0.128
+     - 0.016
+     -
+
+``make flat-clocks`` times the hand-off netlists of both levels as one
+design, with each level's SPEF of the corner (the partition's read into each
+instance), one corner a session, with propagated clocks, the top's
+constraints and their 5% late derate. Times count from the ideal edge at the
+input of the ``sg13g2_buf_4`` that the constraints place on each clock port,
+and the column "at the port" is that driver's share, which the chip's tree
+replaces. Insertion is the latest arrival at any register, and spread is the
+latest less the earliest over every register of the clock, not only over
+those that exchange data. Memory clock pins are listed apart. The latest
+``clk`` register is the beam input register
+``u_beam_input.sample_data[53]`` at the slow and typical corners and
+``u_beam_input.sample_data[138]`` at the fast one. The earliest is
+``u_part3/monitor_valid_q`` at the slow corner, ``u_part0/monitor_valid_q``
+at the typical one and ``u_part0/drive_valid`` at the fast one. Run clocks-6
+timed the hand-off views of route-11. The specification's limits are 5.1 ns
+of insertion and 0.7 ns of skew at the slow corner.
+
+The port budgets below count from the mean clock arrival at the registers,
+which lies between the earliest and the latest arrival above. The chip's
+tree should therefore bring the registers that launch into and capture from
+``mpa_top``'s ports to that mean, not to the clock pin.
+
+``make flat-timing`` times the same netlists and SPEFs as one design in both
+modes at the slow and fast corners. Run flat-5 gave the worst slacks below.
+The worst setup slack of a path between the top and a partition is 0.860 ns
+(func mode, slow corner).
+
+.. list-table:: Flat timing (ns, run flat-5)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup
+     - hold
+   * - func
+     - slow
+     - 0.736
+     - 0.144
+   * - func
+     - fast
+     - 2.515
+     - 0.069
+   * - shift
+     - slow
+     - 16.262
+     - 0.144
+   * - shift
+     - fast
+     - 18.549
+     - 0.069
+
+Port budgets
+------------
+
+The budgets are those of ``constraints/mpa_top.sdc``. Each counts from the
+clock arrival at a reference register near the mean (``at_mean_arrival``),
+which the per-mode SDC names. The minimum delay is 0 on all ports. Both
+clocks have an uncertainty of 0.22 ns for setup and 0.05 ns for hold, and
+cell and net delays are derated by 5% each way. T is the period of the
+port's clock in the mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 18 18 26
+
+   * - ports
+     - clock
+     - func (ns)
+     - shift (ns)
+     - driver or load
+   * - ``beam_valid``, ``beam_data``
+     - ``clk``
+     - input 2.6
+     - input 2.6
+     - ``sg13g2_buf_4``
+   * - ``monitor_valid``, ``monitor_data``, ``dwell_strobe``,
+       ``dwell_index``
+     - ``clk``
+     - input 3.3
+     - input 3.3
+     - ``sg13g2_buf_4``
+   * - ``drive_valid``, ``drive_data``
+     - ``clk``
+     - output 3.6
+     - output 3.6
+     - 20 fF
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
+       ``apb_pwdata``
+     - ``pclk``
+     - input 8
+     - input 8
+     - ``sg13g2_buf_4``
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - ``pclk``
+     - output 8
+     - output 8
+     - 10 fF
+   * - ``scan_in[35:0]``
+     - ``clk``
+     - input 2.182 (0.3 T)
+     - input 12 (0.3 T)
+     - ``sg13g2_buf_4``
+   * - ``scan_in[36]``
+     - ``pclk``
+     - input 6 (0.3 T)
+     - input 12 (0.3 T)
+     - ``sg13g2_buf_4``
+   * - ``scan_out[35:0]``
+     - ``clk``
+     - output 3.636 (0.5 T)
+     - output 20 (0.5 T)
+     - 10 fF
+   * - ``scan_out[36]``
+     - ``pclk``
+     - output 10 (0.5 T)
+     - output 20 (0.5 T)
+     - 10 fF
+   * - ``scan_en``, ``test_mode``
+     -
+     - held at 0
+     - held at 1
+     - ``sg13g2_buf_4``
+   * - ``rst_n``
+     - ``clk``
+     - max delay 7.272
+     - max delay 40
+     - ``sg13g2_buf_4``
+   * - ``presetn``
+     - ``pclk``
+     - max delay 20
+     - max delay 40
+     - ``sg13g2_buf_4``
+   * - ``clk``, ``pclk``
+     -
+     -
+     -
+     - ``sg13g2_buf_4``
+
+Every register on a port path must arrive within 0.3 ns of the mean
+(:doc:`specification`, section Sizes and margins). In so-full-5 the farthest
+is the beam input register ``u_beam_input.sample_data[53]`` at the slow
+corner, 0.2999 ns late (2.599 ns against a mean of 2.299 ns). It meets the
+limit by 0.1 ps only, and any new layout of the top must check it again.
+An input delay is the time after the reference edge by which the input has
+settled at the pin, and an output delay is the time that the outside takes
+from the pin to its capture. The functional ports keep their func budgets
+in the shift mode. ``rst_n`` and ``presetn`` are bounded by ``set_max_delay
+-ignore_clock_latency`` to one period of their clock and have no hold check.
+Because ``scan_en`` is held by case analysis in both modes, its transitions
+are not signed off. The layout flow timed it from the port with no input
+delay at the func period.
+
+A top that places ``mpa_part`` must meet the partition's boundary budgets of
+``constraints/mpa_part.sdc``. Inputs arrive and outputs leave within 0.3 T
+of the partition's mean clock arrival (input delay 2.182 ns and output delay
+5.090 ns in func, 12 ns and 28 ns in shift), ``rst_n`` included, with 20 fF
+on the drive bus and 10 fF on the other outputs (:doc:`constraints`, section
+Partition boundary).
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. Their outcome at
+the ports, alone and together and with an access open, is given in
+:doc:`interface`, section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 18 40
+
+   * - reset
+     - synchronization
+     - low for at least
+     - while in reset
+   * - ``rst_n``
+     - asserted and released through two ``clk`` registers at the top
+       (``sync_cell`` ``u_core_reset_sync``) and two more in each partition
+       (``sync_cell`` ``u_reset_sync``), so a reset takes effect two to three
+       cycles after the fall and ends at the partitions three to four
+       cycles after the rise
+     - three cycles of a running ``clk``
+     - ``drive_valid`` and ``drive_data`` are zero, beam, monitor and dwell
+       inputs are ignored, and an APB access that starts completes with
+       ``apb_pslverr``
+   * - ``presetn``
+     - asserted at once, released through two ``pclk`` registers
+       (``reset_sync_cell`` ``u_bridge.u_apb_slave.u_reset_sync``)
+     - no minimum is specified
+     - ``apb_pready`` is low, and the core domain runs on
+
+A shorter ``rst_n`` pulse resets either the whole core domain or none of it.
+The APB side sees the core reset through a second ``reset_sync_cell``
+(``u_bridge.u_apb_slave.u_core_reset_sync``), which flags it at once and
+clears the flag through two ``pclk`` registers. After a core reset every
+path drives zeros until the first dwell switch, and an APB access whose
+setup phase starts five or more ``pclk`` cycles after ``rst_n`` rises is
+served normally. After ``presetn`` a transfer may start in the first
+``pclk`` cycle. With ``test_mode`` high the synchronizers of ``rst_n`` and
+``presetn`` are bypassed.
+
+Scan
+----
+
+Mux-D scan flops replace all flops except the first stage (``meta_q``) of
+each ``sync_cell`` and ``reset_sync_cell``. Each chain shifts on one clock,
+and the clock gates' test enable is ``scan_en``, which keeps the chains
+clocked while they shift. Chain lengths are those that the layout flow
+stitched, in route-4 for the partition and in route-11 for the top. The
+shift simulation (``make scan-shift``) traced and shifted all 8 chains of
+the partition and all 37 of the top on the placed levels of route-11 (run
+scan-5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - top ports
+     - chains
+     - clock
+     - flops a chain
+   * - ``scan_in[8Q+k]``, ``scan_out[8Q+k]``, Q = 0 to 3, k = 0 to 7
+     - chain k of ``u_partQ`` (its ports ``scan_in[k]``, ``scan_out[k]``)
+     - ``clk``
+     - 462 or 463
+   * - ``scan_in[35:32]``, ``scan_out[35:32]``
+     - the top's four ``clk`` chains
+     - ``clk``
+     - 488 or 489
+   * - ``scan_in[36]``, ``scan_out[36]``
+     - the top's ``pclk`` chain
+     - ``pclk``
+     - 96
+
+To shift, ``test_mode`` and ``scan_en`` are held at 1, ``rst_n`` and
+``presetn`` are held high, and ``clk`` and ``pclk`` run at 25 MHz (40 ns),
+the shift mode of the constraints. A load of the longest chain takes 489
+cycles (19.56 us). ``scan_en`` reaches the scan flops through a buffer tree
+of fan-out 8.
+
+Register access
+---------------
+
+The payload computer reaches the registers and memories over APB3 on
+``pclk``, with 16-bit byte addresses and 32-bit data. The map is given in
+full in :doc:`interface`, section Address map.
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte address
+     - contents
+   * - 0x0000 to 0x00FF
+     - top registers (``ID``, ``CONTROL``, ``OVERRUN``, ``DWELL_STATUS``,
+       ``DWELL_IGNORED``)
+   * - 0x8000 + Q x 0x2000 + 0x0000 to 0x0FFF
+     - partition Q, tap memories of paths 2Q and 2Q+1
+   * - 0x8000 + Q x 0x2000 + 0x1000 to 0x11FF
+     - partition Q, accumulator memory
+   * - 0x8000 + Q x 0x2000 + 0x1800 to 0x18FF
+     - partition Q registers
+
+An unaligned or unmapped access completes with ``apb_pslverr`` and has no
+effect. The bridge carries one access at a time across to ``clk``. It starts
+on ``apb_psel`` and does not read ``apb_penable``, because it answers no
+earlier than the seventh ``pclk`` cycle of a transfer, always in its access
+phase. ``apb_pready`` is high for the completing cycle only, and
+``apb_prdata`` is zero outside it.
+
+Not covered by sign-off
+-----------------------
+
+Both levels of route-11 gave SIGNOFF PASS in so-full-5, the partition with
+29 checks and the top with 30, the levels and goals included. Beyond the
+sign-off command, the kit's stricter antenna deck was run on the top's final
+GDS with the partitions merged and found no marker (antenna-strict-1, 14 min
+41 s and 2.8 GB). These items were not checked, or rest on a model that is
+coarser than the layout.
+
+- The DRC deck's density rules were not run, and neither GDS contains metal
+  fill. Fill is left to the chip, inside the die outline as well, and the
+  SPEF files count no fill capacitance.
+- The top's DRC and LVS took ``mpa_part`` as a black box, which passed both
+  in the partition's run. No DRC of the merged die was run flat.
+- The static IR drop assumes ideal supplies along the pin straps, and the
+  top's figure counts each partition as one load (estimate). No dynamic drop
+  was analyzed.
+- Power figures rest on activity from a run without cell delays, so glitch
+  power is not counted. The idle and full-load figures of power-6 count the
+  standard cells only.
+- The sign-off command holds port registers to 0.5 ns of the mean clock
+  arrival. The specification's 0.3 ns is read from its report (Port
+  budgets).
+- Only the shift mode is timed for test. A capture cycle with ``test_mode``
+  high was not timed as a separate mode, and no test patterns or fault
+  coverage are delivered.
+- The partition's fast corner times its memories at -55 C beside cells at
+  -40 C (Hand-off views).
+- The timing views are written over the router's extraction, which gives
+  3.6% more wire capacitance than the hand-off SPEF in the partition and
+  0.6% more at the top, so their arcs are a little slow (Hand-off views).
+- The sky130 reference is synthesis-only and not laid out. Its constraints
+  and netlist were judged without wires (so-sky130-3, SIGNOFF PARTIAL by
+  design). Any timing figure of it is an estimate, because its memory has a
+  typical view only.
