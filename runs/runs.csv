@@ -87,3 +87,10 @@ views-2,a860c42,all,views read-back,,,,,,,,hand-off SPEF from OpenROAD's extract
 flat-5,a860c42,mpa_top,flat timing,0.736,,0.069,,,,,setup 0.736 ns (func slow); hold 0.069 ns (func fast); crossings 0.860 ns setup
 clocks-6,a860c42,mpa_top,flat clocks,,,,,,,,insertion 2.729 ns and skew 0.557 ns at slow; 1.693 and 0.325 at typical; 1.104 and 0.192 at fast; pclk 0.307 0.194 0.128 ns
 power-6,a860c42,mpa_top,idle power,,,,,,,,14.68% (13.701 of 93.315 mW) at slow; standard cells only
+ci-7,fd3c037,all,.ci/run (clean clone),,,,,,,,passed in 6 min 13 s with an empty HOME
+release-1,c344225,mpa_part,make signoff (clean checkout),0.736,0,0.058,1,0,509649,27514,SIGNOFF PASS; 29 checks; record compared
+release-1,c344225,mpa_top,make signoff (clean checkout),0.834,0,0.088,0,0,218031,7337,SIGNOFF PASS; 30 checks with levels goals and record; port skew 0.2999 ns
+release-1,c344225,mpa_top_sky130,make signoff (clean checkout),,,,,,,89240,SIGNOFF PARTIAL by design; scope and early run pass; lock compared
+release-1,c344225,all,make signoff (clean checkout),,,,,,,,exit 0 in 59 min 27 s; every project check passes with the figures of so-full-5 flat-5 clocks-6 power-6 density-2 views-2
+release-1,c344225,mpa_part,signoff --release,0.736,0,0.058,,0,509649,27514,SIGNOFF PASS; 30 checks with lock and record; extra DRC rules left out at a release over 10000 cells
+release-1,c344225,mpa_top,signoff --release,0.834,0,0.088,,0,218031,7337,SIGNOFF PASS; 31 checks with lock levels goals and record; make release exit 0 in 13 min 25 s
