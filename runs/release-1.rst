@@ -92,6 +92,11 @@ count and the GDS carries no date.
    views-readback: PASS
    port-record: PASS
 
+``make check-floorplan`` is not part of ``make signoff``. It was run
+afterwards on the same databases and passed at both levels (partition
+chains of 462 and 463 flops, top chains of 488 and 489 on ``clk`` and 96 on
+``pclk``).
+
 Not covered
 -----------
 

@@ -94,3 +94,4 @@ release-1,c344225,mpa_top_sky130,make signoff (clean checkout),,,,,,,89240,SIGNO
 release-1,c344225,all,make signoff (clean checkout),,,,,,,,exit 0 in 59 min 27 s; every project check passes with the figures of so-full-5 flat-5 clocks-6 power-6 density-2 views-2
 release-1,c344225,mpa_part,signoff --release,0.736,0,0.058,,0,509649,27514,SIGNOFF PASS; 30 checks with lock and record; extra DRC rules left out at a release over 10000 cells
 release-1,c344225,mpa_top,signoff --release,0.834,0,0.088,,0,218031,7337,SIGNOFF PASS; 31 checks with lock levels goals and record; make release exit 0 in 13 min 25 s
+floorplan-1,c344225,all,floorplan check,,,,,,,,make check-floorplan on the placed databases of release-1; partition and top pass
