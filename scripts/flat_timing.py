@@ -10,17 +10,23 @@ class Unreadable(Exception):
     pass
 
 
+def read_table(path):
+    """The lines of a session's table, which ends in a line 'end'."""
+    if not path.is_file():
+        raise Unreadable(f"{path} does not exist")
+    lines = path.read_text().splitlines()
+    if not lines or lines[-1] != "end":
+        raise Unreadable(f"{path} is cut short")
+    return lines[:-1]
+
+
 def read_session(folder):
     folder = Path(folder)
     summary = folder / "summary.txt"
-    if not summary.is_file():
-        raise Unreadable(f"{summary} does not exist")
-    lines = summary.read_text().splitlines()
-    if not lines or lines[-1] != "end":
-        raise Unreadable(f"{summary} is cut short")
+    lines = read_table(summary)
 
     session = {"folder": folder, "paths": {key: [] for key in SLACKS}, "clocks": {}, "memories": {}}
-    for line in lines[:-1]:
+    for line in lines:
         words = line.split()
         key = words[0] if words else ""
         if key in ("mode", "corner", "partitions") and len(words) == 2:

@@ -26,7 +26,8 @@ foreach lib [need FLAT_LIBS] {
 foreach netlist [need FLAT_NETLISTS] {
     read_verilog [need_file $netlist]
 }
-link_design [need FLAT_TOP]
+set top [need FLAT_TOP]
+link_design $top
 
 set partitions [lsort [lmap cell [get_cells -filter "ref_name == [need FLAT_PARTITION]" *] {get_full_name $cell}]]
 if {[llength $partitions] != 4} {
@@ -119,6 +120,7 @@ report_checks -path_delay min -group_path_count 3 -sort_by_slack -format full_cl
 # The late arrival is taken at each register, so the spread is that of the
 # tree and not the 10% between the early and late derates. Memories are not
 # registers and are listed apart.
+set arrivals {}
 foreach clock [all_clocks] {
     set name [get_name $clock]
     set count 0
@@ -140,6 +142,7 @@ foreach clock [all_clocks] {
             continue
         }
         incr count
+        dict set arrivals [get_full_name $pin] [list $name [expr {($early + $late) / 2}]]
         if {[lsearch -exact $partitions [lindex [split [get_full_name $pin] /] 0]] >= 0} {
             incr inside
         }
@@ -166,6 +169,65 @@ foreach clock [all_clocks] {
             [llength $macro_arrivals] [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals]]
     }
 }
+
+# registers behind the top's ports and behind each partition's pins
+# A register counts where a path from an input ends at it or a path to an
+# output starts at it. A path without a launching clock comes from an input
+# that has no budget (a reset bounded by set_max_delay) and is skipped. The
+# timer gives one path to each endpoint, so every register in the fan-in of
+# an output that the worst paths leave out is asked for a path of its own.
+proc owner {pin} {
+    return [string range $pin 0 [string last / $pin]-1]
+}
+
+proc mark_ports {level side option pins} {
+    set found {}
+    foreach path [find_timing_paths $option $pins -path_delay min_max -group_path_count 1000000 -endpoint_path_count 1] {
+        if {[get_property $path startpoint_clock] ne "NULL"} {
+            dict set found [owner [get_full_name [get_property $path $side]]] 1
+        }
+    }
+    if {$side eq "startpoint"} {
+        foreach pin [get_fanin -to $pins -flat -startpoints_only] {
+            set name [get_full_name $pin]
+            if {[dict exists $::arrivals $name] && ![dict exists $found [owner $name]]
+                && [llength [find_timing_paths -from $pin $option $pins -path_delay min_max]]} {
+                dict set found [owner $name] 1
+            }
+        }
+    }
+    dict for {pin _} $::arrivals {
+        if {[dict exists $found [owner $pin]] && ($level eq $::top || [string match $level/* $pin])} {
+            dict lappend ::ports $pin $level
+        }
+    }
+}
+
+set ports {}
+mark_ports $top endpoint -from [all_inputs -no_clocks]
+mark_ports $top startpoint -to [all_outputs]
+foreach instance $partitions {
+    mark_ports $instance endpoint -through [get_pins $instance/* -filter "direction == input"]
+    mark_ports $instance startpoint -through [get_pins $instance/* -filter "direction == output"]
+}
+
+# one line a register: clock, arrival midway between early and late, the
+# level that holds it, the levels whose ports it is behind, its clock pin
+set table [open $out/arrivals.txt w]
+dict for {pin entry} $arrivals {
+    lassign $entry clock arrival
+    set level $top
+    if {[lsearch -exact $partitions [lindex [split $pin /] 0]] >= 0} {
+        set level [lindex [split $pin /] 0]
+    }
+    set behind -
+    if {[dict exists $ports $pin]} {
+        set behind [join [lsort -unique [dict get $ports $pin]] ,]
+    }
+    puts $table [format "%s %.6f %s %s %s" $clock $arrival $level $behind $pin]
+}
+puts $table "end"
+close $table
 
 puts $summary "end"
 close $summary
