@@ -43,8 +43,9 @@ register.
    * - ``drive_data[191:0]``
      - out
      - ``clk``
-     - path p at bits 24p+23:24p, Q above I, 12 bits each, signed; holds its
-       last value while the partition's ``drive_valid`` bit is low
+     - path p at bits 24p+23:24p, Q above I, 12 bits each, signed, from
+       -2047 to +2047; holds its last value while the partition's
+       ``drive_valid`` bit is low
    * - ``monitor_valid``
      - in
      - ``clk``

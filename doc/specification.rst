@@ -117,12 +117,17 @@ zero after reset), then a complex gain g = gI + j gQ:
 
    y(n) = sat16(floor((sum h(k) x(n-k) + 8192) / 16384))
    z    = y g                        (complex)
-   out  = sat12(floor((z + 8192) / 16384))   for I and Q
+   out  = clamp(floor((z + 8192) / 16384))   for I and Q
 
-sat16 and sat12 clamp to the signed range. Taps and gains are signed 16-bit
-with 16384 for 1.0. I and Q share one set of TAPS multipliers over the two
-cycles of a sample, and the gain uses two multipliers: I in the first cycle,
-Q in the second.
+sat16 clamps to the signed 16-bit range, -32768 to +32767. clamp limits each
+drive part to -2047 to +2047, so the drive is symmetric about zero and a
+rounded sum of -2048 or below is driven as -2047. This is the rule of release
+1.1 (functional ECO 1). Release 1.0 saturated the drive to the full signed
+12-bit range, -2048 to +2047.
+
+Taps and gains are signed 16-bit with 16384 for 1.0. I and Q share one set of
+TAPS multipliers over the two cycles of a sample, and the gain uses two
+multipliers: I in the first cycle, Q in the second.
 
 TAPS is the sizing parameter, 3 to 6. The fractional-delay error at the
 chosen value is given in `Sizes and margins`_.

@@ -7,7 +7,8 @@ command list, a core-side stream and the expected results come from
 ``tests/gen_cases.py``, which runs the bit-exact model ``model/mpa_model.py``
 and writes one folder per run under ``tests/cases`` (``commands.hex``,
 ``core.hex``, ``drive.hex`` and ``acc.hex``). The generated files are
-rewritten by ``python3 tests/gen_cases.py`` and are never edited by hand. The
+rewritten by ``python3 tests/gen_cases.py`` and are never edited by hand,
+except ``tests/cases/clamp``, which ``python3 tests/gen_clamp.py`` writes. The
 partition is tested through the same bench, with ``mpa_part`` standing as
 ``dut.u_part0`` (``designs/mpa_part.json``).
 
@@ -86,6 +87,10 @@ Runs
      - tap writes and reads during a strobe every third cycle, so the
        accesses meet the loader's dwell reads at every phase, and writes and
        reads of the free bank during dumps
+   * - ``test=clamp``
+     - gain sums on both sides of the drive limits on every path, in I and
+       Q, and the FIR saturated at -32768 with gains that show the value in
+       the drive (`Drive clamp`_)
 
 Checks
 ------
@@ -259,6 +264,94 @@ partition answer with ``cfg_err`` (a partition returns zero data with it) and
 a broadcast. ``apb_prdata`` therefore loads zero in an error answer with the
 gate or without it. An assertion of this rule placed in a copy of the RTL held
 in every run and was reached in four of them.
+
+Drive clamp
+-----------
+
+Release 1.1 (functional ECO 1) clamps the drive to -2047 to +2047, where
+release 1.0 allowed -2048 (:doc:`specification`, Path equalizer). Release
+1.0's testbench, model and cases stay as they are. ``eco/eco1/testbench.patch``
+changes the copy under ``build/eco1/src`` that ``make eco1-sources`` makes: the
+copy's model clamps at -2047, its generator gains ``test=clamp``, its design
+files list that run as the eleventh, and its testbench reads
+``build/eco1/src/tests/cases``. The make rule that writes the copy then runs
+the copy's generator there, so every run of release 1.1 is judged against the
+1.1 model. The release's own ``tests/cases/clamp`` holds the 1.0 expectations,
+so release 1.0's testbench also runs ``+test=clamp`` and passes on the 1.0 RTL.
+
+``test=clamp`` plays eleven dwells through beam 0 alone, which gives every
+path the same sample. Eight dwells have unity taps and each place one of eight
+gains on every path in turn. Their samples put the rounded gain sums, in I and
+in Q, at -2049, -2048, -2047, +2047, +2048 and beyond +-4096 on every path, and
+put the gain total exactly on the lower edge of the -2048 step and one unit
+below its upper edge. Three dwells have every tap at 32767 and full-scale
+patterns aimed at each path's bin, so the FIR saturates at -32768 in one part
+and +32767 in the other. The gains (8192, -8193) in I and (8192, 8193) in Q
+then give a rounded sum of 1, which a FIR saturating at -32767 would give as
+2. The last dwell reaches sums near +-131072. The generator asserts all of
+this before it writes the case.
+
+The run was checked against mutations of the ECO's ``saturate12`` and of
+``saturate16``, each made in a copy of the RTL and run with the patched
+testbench in the simulator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - mutation
+     - ``test=clamp``
+     - other ten runs
+   * - lower bound -2048 in place of -2047
+     - 216 errors
+     - 5 fail, with 1 to 10 errors
+   * - lower bound -2045
+     - 248 errors
+     - 6 fail, with 1 to 8 errors
+   * - -2048 returned below the bound
+     - 777 errors
+     - 8 fail
+   * - upper bound +2048
+     - 192 errors
+     - 6 fail
+   * - +2046 returned above the bound
+     - 767 errors
+     - 8 fail
+   * - ``saturate16`` low limit 0x8001
+     - 66 errors
+     - only ``test=corners`` fails, with 1 error
+
+Release 1.0's testbench on the ECO's netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco1-bench-r10`` runs release 1.0's testbench and cases, unchanged, on
+the ECO's partition netlist in all four partitions of the top's RTL, in the
+project's simulator with the kit's cell and memory models. It runs every run
+of the ECO's design files, ``test=clamp`` included. ``tests/drive_trace.sv``
+prints every drive sample that the testbench judges, and
+``scripts/eco1_release_bench.py`` compares each 12-bit field with the 1.0
+expectations. ``ECO1_BENCH_NETLIST`` names the netlist (the synthesized one by
+default) and ``ECO1_BENCH_OUT`` the folder of the logs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - run
+     - rule
+   * - expected drives hold 0x800
+     - the testbench fails, every expected 0x800 is seen as 0x801, no other
+       field differs, and the testbench's error count equals the number of
+       drive samples that differ
+   * - expected drives hold no 0x800
+     - the testbench passes and no field differs
+   * - every run
+     - each partition gives as many drive samples as the run expects, and the
+       simulator exits without error within 900 s
+
+The target prints a table of every run and fails if any run breaks its rule.
+On release 1.0's netlist it fails, because the nine runs whose expected drives
+hold 0x800 pass there.
 
 Known weaknesses
 ----------------
