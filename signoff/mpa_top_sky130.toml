@@ -108,5 +108,5 @@ reason = "no chain is stitched in the reference, so the RTL's scan outputs stay 
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 
 [files]
-synth = "build/mpa_top_sky130/synth/netlist.v"
+synth = "build/mpa_top_sky130/buffered.v"
 odb = "build/mpa_top_sky130/netlist.odb"
