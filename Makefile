@@ -1,5 +1,6 @@
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/eco.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
@@ -38,28 +39,70 @@ build/%/synth/netlist.v: $(STAMPS)/%.synth
 	$(SYNTH) $* $(@D) $(FILES_$*) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/counts.txt
 
+# ECO 1: the released sources with eco/eco1's patches applied, in a copy;
+# the copy is synthesized by the same script as the released partition
+ECO1_SOURCES = build/eco1/src
+ECO1_PATCHES = $(sort $(wildcard eco/eco1/*.patch))
+FILES_mpa_part_eco1 = $(patsubst %,$(ECO1_SOURCES)/%,$(FILES_mpa_part))
+
+.PHONY: eco1-sources synth-part-eco1
+eco1-sources: $(ECO1_SOURCES)/design.json
+synth-part-eco1: build/mpa_part_eco1/synth/netlist.v
+
+$(STAMPS)/eco1.sources: FORCE
+	@$(STAMP) $@ scripts/eco_sources.py $(ECO1_PATCHES) rtl model tests tb designs design.json
+
+# the copy's generator writes the expectations of every run into the copy,
+# where its testbench reads them
+$(ECO1_SOURCES)/design.json: $(STAMPS)/eco1.sources
+	$(PYTHON) scripts/eco_sources.py --eco eco/eco1 --out $(ECO1_SOURCES)
+	$(PYTHON) $(ECO1_SOURCES)/tests/gen_cases.py > $(ECO1_SOURCES)/gen_cases.log || { cat $(ECO1_SOURCES)/gen_cases.log; exit 1; }
+
+$(STAMPS)/mpa_part_eco1.synth: $(ECO1_SOURCES)/design.json FORCE
+	@$(STAMP) $@ --text "$(SYNTH_VERSION) $(PDK_ROOT)" $(SYNTH_SCRIPT) constraints/mpa_part.sdc /opt/signoff/sdc.tcl \
+		$(FILES_mpa_part_eco1)
+
+build/mpa_part_eco1/synth/netlist.v: $(STAMPS)/mpa_part_eco1.synth
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(SYNTH) mpa_part $(@D) $(FILES_mpa_part_eco1) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@cat $(@D)/counts.txt
+
+# release 1.0's testbench and cases on the ECO's partition netlist, read as
+# it stands, in all four partitions of the top's RTL
+ECO1_BENCH_NETLIST ?= build/mpa_part_eco1/synth/netlist.v
+ECO1_BENCH_OUT ?= build/eco1-bench-r10
+
+.PHONY: eco1-bench-r10
+eco1-bench-r10: eco1-sources
+	$(PYTHON) scripts/eco1_release_bench.py --sim "$(SIM)" --design $(ECO1_SOURCES)/designs/mpa_part.json \
+		--out $(ECO1_BENCH_OUT) $(MEMORY_CHECKS_MODELS) $(filter-out rtl/mpa_part.sv,$(FILES_mpa_top)) \
+		$(ECO1_BENCH_NETLIST) tb/mpa_tb.sv tests/drive_trace.sv
+
 # cells, flops and area of each unit
 # The tables describe a named synthesis run, so the netlists are read as
 # they stand and not rebuilt first.
 UNIT_TABLE = $(PYTHON) scripts/unit_table.py --liberty $(call FLOW_CELL_LIB,slow_1p08V_125C)
+UNIT_TABLE_PART ?= build/mpa_part/synth/netlist.v
+UNIT_TABLE_TOP ?= build/mpa_top/synth/netlist.v
 
 .PHONY: unit-table
 unit-table:
-	$(UNIT_TABLE) build/mpa_part/synth/netlist.v \
+	$(UNIT_TABLE) $(UNIT_TABLE_PART) \
 		$(foreach memory,$(FLOW_MEMORIES),--macro-liberty $(PLATFORM_DIR)/lib/$(memory)_slow_1p08V_125C.lib)
-	$(UNIT_TABLE) build/mpa_top/synth/netlist.v --macro mpa_part
+	$(UNIT_TABLE) $(UNIT_TABLE_TOP) --macro mpa_part
 
 # kit cells behind the wrappers, counted in the netlists as they stand, and
 # the memories' read timing from their Liberty at every corner
 PORT_RECORD_LIBS = $(foreach memory,$(FLOW_MEMORIES),$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,\
 	$(PLATFORM_DIR)/lib/$(memory)_$(corner).lib)) \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+PORT_RECORD_PART ?= build/mpa_part/synth/netlist.v build/mpa_part/views/mpa_part.v
+PORT_RECORD_TOP ?= build/mpa_top/synth/netlist.v build/mpa_top/views/mpa_top.v
 
 .PHONY: port-record
 port-record:
-	$(PYTHON) scripts/port_record.py \
-		--part build/mpa_part/synth/netlist.v build/mpa_part/views/mpa_part.v \
-		--top build/mpa_top/synth/netlist.v build/mpa_top/views/mpa_top.v \
+	$(PYTHON) scripts/port_record.py --part $(PORT_RECORD_PART) --top $(PORT_RECORD_TOP) \
 		--sky130 build/mpa_top_sky130/synth/netlist.v \
 		$(addprefix --liberty ,$(PORT_RECORD_LIBS))
 
@@ -72,7 +115,7 @@ SKY130_LEFS = $(SKY130_LIBS_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tl
 .PHONY: database-sky130
 database-sky130: build/mpa_top_sky130/netlist.odb
 
-build/mpa_top_sky130/netlist.odb: build/mpa_top_sky130/synth/netlist.v scripts/netlist_database.tcl
+build/mpa_top_sky130/netlist.odb: $(FLOW_SKY130_NETLIST) scripts/netlist_database.tcl
 	DATABASE_LEFS="$(SKY130_LEFS)" DATABASE_NETLIST=$< DATABASE_TOP=mpa_top DATABASE_OUT=$@ \
 		$(OPENROAD) scripts/netlist_database.tcl > $(@D)/netlist_database.log 2>&1 || { tail -20 $(@D)/netlist_database.log; exit 1; }
 
@@ -92,17 +135,19 @@ bench:
 	$(SIGNOFF) run signoff/mpa_top.toml --only design,bench --out build/signoff-bench
 
 # the memory pin rules, asserted by checkers bound into the RTL, in every run
-# of the testbench; MEMORY_CHECKS_RTL points at a modified copy
+# of the testbench; MEMORY_CHECKS_RTL points at a modified copy, and
+# CHECKS_DESIGN at the design file of its testbench
 MEMORY_CHECKS_RTL ?= rtl
+CHECKS_DESIGN ?= design.json
 MEMORY_CHECKS_OUT ?= build/memory-checks
 KIT_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 MEMORY_CHECKS_MODELS = $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(foreach memory,$(FLOW_MEMORIES),$(KIT_VERILOG)/sg13g2_sram/verilog/$(memory).v)
-DESIGN_FILES = $(shell $(PYTHON) -c 'import json; print(*json.load(open("design.json"))["files"])')
-DESIGN_BENCH = $(PYTHON) -c 'import json, sys; print(*json.load(open("design.json"))["bench"][sys.argv[1]], sep="\n")'
-DESIGN_PERIOD = $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+DESIGN_FILES = $(shell $(PYTHON) -c 'import json; print(*json.load(open("$(CHECKS_DESIGN)"))["files"])')
+DESIGN_BENCH = $(PYTHON) -c 'import json, sys; print(*json.load(open("$(CHECKS_DESIGN)"))["bench"][sys.argv[1]], sep="\n")'
+DESIGN_PERIOD = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(CHECKS_DESIGN)"))["clocks"][0]["period_ns"])')
 
 # four partitions with three checkers each
 MEMORY_CHECKERS = 12
@@ -132,14 +177,14 @@ memory-checks:
 			status=1; \
 		fi; \
 	done < $(MEMORY_CHECKS_OUT)/runs.txt; \
-	[ $$runs -gt 0 ] || { echo "memory-checks: design.json lists no runs"; status=1; }; \
+	[ $$runs -gt 0 ] || { echo "memory-checks: $(CHECKS_DESIGN) lists no runs"; status=1; }; \
 	exit $$status
 
 # constraints of every level, on the placed design where the flow gives one,
 # else on the synthesized netlist
 EARLY_mpa_part ?= build/mpa_part/synth/netlist.v
 EARLY_mpa_top ?= build/mpa_top/synth/netlist.v
-EARLY_mpa_top_sky130 ?= build/mpa_top_sky130/synth/netlist.v
+EARLY_mpa_top_sky130 ?= $(FLOW_SKY130_NETLIST)
 
 early: $(addprefix early-,$(LEVELS))
 
@@ -175,10 +220,10 @@ ci-equiv: build/mpa_part/place.v build/mpa_part/synth/netlist.v
 	rm -rf build/mpa_part/equiv_place
 	$(EQUIV) mpa_part build/mpa_part/synth build/mpa_part/equiv_place build/mpa_part/place.v
 
-ci-early: ci-layout build/mpa_top/synth/netlist.v build/mpa_top_sky130/synth/netlist.v
+ci-early: ci-layout build/mpa_top/synth/netlist.v $(FLOW_SKY130_NETLIST)
 	$(SIGNOFF) run signoff/mpa_part.toml --early build/mpa_part/place.def --out build/ci/early-mpa_part
 	$(SIGNOFF) run signoff/mpa_top.toml --early build/mpa_top/synth/netlist.v --out build/ci/early-mpa_top
-	$(SIGNOFF) run signoff/mpa_top_sky130.toml --early build/mpa_top_sky130/synth/netlist.v --out build/ci/early-mpa_top_sky130
+	$(SIGNOFF) run signoff/mpa_top_sky130.toml --early $(FLOW_SKY130_NETLIST) --out build/ci/early-mpa_top_sky130
 
 # memory-pin and APB request registers take no asynchronous reset
 ci-structure: build/mpa_part/place.v build/mpa_top/synth/netlist.v
@@ -187,17 +232,19 @@ ci-structure: build/mpa_part/place.v build/mpa_top/synth/netlist.v
 
 # four-state simulation from unknown registers; FOUR_STATE_RTL points at a modified copy
 FOUR_STATE_RTL ?= rtl
+FOUR_STATE_OUT ?= build/four_state
 
 .PHONY: four-state
 four-state:
-	$(PYTHON) scripts/four_state.py --sim "$(SIM)" --rtl $(FOUR_STATE_RTL) --out build/four_state
+	$(PYTHON) scripts/four_state.py --sim "$(SIM)" --rtl $(FOUR_STATE_RTL) --out $(FOUR_STATE_OUT)
 
 # scan shift through every chain of the placed partition and top
 SCAN_SHIFT_ARGS ?=
+SCAN_SHIFT_OUT ?= build/scan_shift
 
 .PHONY: scan-shift
 scan-shift:
-	$(PYTHON) scripts/scan_shift.py --openroad "$(OPENROAD)" --threads $(THREADS) --out build/scan_shift $(SCAN_SHIFT_ARGS)
+	$(PYTHON) scripts/scan_shift.py --openroad "$(OPENROAD)" --threads $(THREADS) --out $(SCAN_SHIFT_OUT) $(SCAN_SHIFT_ARGS)
 
 # project checks beside sign-off, on the routed levels and their hand-off views
 CHECKS_OUT = build/signoff-scripts
@@ -235,7 +282,8 @@ flat-timing: $(addsuffix /summary.txt,$(FLAT_SESSIONS))
 	$(PYTHON) scripts/flat_timing.py $(FLAT_SESSIONS)
 
 # clock arrivals in the func mode at all three corners, for the chip's clock
-# plan; the typical session is read by flat-clocks only
+# plan, and each port register's distance from its level's mean arrival; the
+# typical session is read by flat-clocks only
 FLAT_CLOCK_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 $(eval $(call flat_session,func,typ_1p20V_25C))
 FLAT_CLOCK_SESSIONS = $(foreach corner,$(FLAT_CLOCK_CORNERS),$(CHECKS_OUT)/flat/func_$(corner))
@@ -264,7 +312,7 @@ idle-power:
 	$(PYTHON) scripts/idle_power.py --out $(CHECKS_OUT)/power --netlists $(FLAT_NETLISTS) $(POWER_CORNER_ARGS) \
 		--sdc $(mpa_top_SDC) --cell-lib $(call FLOW_CELL_LIB,$(firstword $(POWER_CORNERS))) \
 		--memory-models $(POWER_MEMORY_MODELS) --own-models tests/models/sg13g2_slgcp_1.v \
-		--bench tb/mpa_tb.sv --window tests/power/power_window.sv --sta "$(STA)" --threads $(THREADS)
+		--bench $(shell $(DESIGN_BENCH) files) --window tests/power/power_window.sv --sta "$(STA)" --threads $(THREADS)
 
 # current density of the supply nets against the kit's DC limits, from each level's sign-off IR run
 DENSITY_LEVELS ?= build/signoff/mpa_part build/signoff/mpa_top
@@ -277,26 +325,39 @@ current-density:
 
 # hand-off views read back by the tools that take them, with the slack of
 # each mode against the sign-off run of the same layout
+READBACK_ARGS ?=
+
 .PHONY: views-readback
 views-readback:
 	$(PYTHON) scripts/read_views.py --handoff $(FINAL_DIR) --out $(CHECKS_OUT)/views_readback \
 		--sta "$(STA)" --openroad "$(OPENROAD)" --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 		$(foreach corner,$(FLOW_CORNERS),--corner $(corner) $(call FLAT_LIBS,$(corner))) \
 		--setup-corner slow_1p08V_125C --hold-corner fast_1p32V_m40C --modes $(FLOW_MODES) \
-		--sky130-libs $(FLOW_SKY130_LIBS) --signoff build/signoff
+		--sky130-libs $(FLOW_SKY130_LIBS) --signoff build/signoff $(READBACK_ARGS)
 
-# every level from its sources to GDS, the sign-off command on each level and
-# the project's own checks; every step runs, and the target fails if any did.
+# setup and hold of the handed-off sky130 reference at the corner of its
+# synthesis, with ideal clocks and no wires
+SKY130_TIMING_NETLIST ?= $(FINAL_DIR)/mpa_top_sky130/mpa_top_sky130.v
+SKY130_TIMING_OUT ?= $(CHECKS_OUT)/sky130_timing
+
+.PHONY: sky130-timing
+sky130-timing:
+	$(PYTHON) scripts/sky130_timing.py --sta "$(STA)" --libs $(FLOW_SKY130_LIBS) --netlist $(SKY130_TIMING_NETLIST) \
+		--sdc $(FINAL_DIR)/mpa_top_sky130/mpa_top_sky130_func.sdc --top mpa_top --out $(SKY130_TIMING_OUT)
+
+# every level of both releases from its sources to GDS, the sign-off command
+# on each level and the project's own checks; every step runs, and the target
+# fails if any did.
 # The sky130 reference is synthesis-only. Its netlist is judged through an
 # unplaced database, and its constraints by an early run on the netlist,
 # because a whole run times only an extracted layout.
 SIGNOFF_SKY130_CHECKS = lock,design,bench,size,gatesim,equiv,rtl,structure,crossings
 PROJECT_CHECKS = scan-shift four-state memory-checks flat-timing flat-clocks check-outline idle-power current-density \
-	views-readback
+	views-readback sky130-timing
 SIGNOFF_REPORTS = worst-paths cut-demand unit-table port-record
 
-# release bars on both SG13G2 levels, on the databases of make signoff
-RELEASE_LEVELS = mpa_part mpa_top
+# release bars on the SG13G2 levels of both releases, on the databases of make signoff
+RELEASE_LEVELS ?= mpa_part mpa_top mpa_part_eco1 mpa_top_eco1
 
 .PHONY: release
 release:
@@ -307,18 +368,105 @@ release:
 	exit $$status
 
 # worst setup and hold path of each level's sign-off run
+WORST_PATHS_RUNS ?= build/signoff/mpa_part build/signoff/mpa_top
+
 .PHONY: worst-paths
 worst-paths:
-	$(PYTHON) scripts/worst_paths.py build/signoff/mpa_part build/signoff/mpa_top
+	$(PYTHON) scripts/worst_paths.py $(WORST_PATHS_RUNS)
 
-.PHONY: signoff
+# $(call keep_going,LIST,NAME,COMMAND) is a recipe line that runs COMMAND and
+# adds NAME to the file LIST if it fails, so that the next line still runs
+define keep_going
+@echo "step: $(2)"; $(3) || echo $(2) >> $(1)
+
+endef
+failures = if [ -s $(1) ]; then echo "$(2): failed: $$(tr '\n' ' ' < $(1))"; exit 1; fi; echo "$(2): no step failed"
+
+# project checks on the ECO 1 levels, each with its output under
+# ECO1_CHECKS_OUT. The patched RTL and its testbench stand in for the
+# released ones. The top's own layout and global route are release 1.0's,
+# and the sky130 reference is not part of the ECO.
+ECO1_CHECKS_OUT ?= build/signoff-scripts-eco1
+ECO1_SIGNOFF_RUNS ?= build/signoff/mpa_part_eco1 build/signoff/mpa_top_eco1
+ECO1_CHECKS = $(filter-out sky130-timing,$(PROJECT_CHECKS) $(SIGNOFF_REPORTS))
+ECO1_CHECK_SETTINGS = FINAL_DIR=build/handoff-eco1 CHECKS_OUT=$(ECO1_CHECKS_OUT) \
+	CHECKS_DESIGN=$(ECO1_SOURCES)/design.json SCAN_SHIFT_OUT=$(ECO1_CHECKS_OUT)/scan_shift \
+	SCAN_SHIFT_ARGS="--part-def build/mpa_part_eco1/route.def --part-lef build/mpa_part_eco1/views/mpa_part.lef" \
+	FOUR_STATE_RTL=$(ECO1_SOURCES)/rtl FOUR_STATE_OUT=$(ECO1_CHECKS_OUT)/four_state \
+	MEMORY_CHECKS_RTL=$(ECO1_SOURCES)/rtl MEMORY_CHECKS_OUT=$(ECO1_CHECKS_OUT)/memory-checks \
+	OUTLINE_PARTITION_DEF=build/mpa_part_eco1/route.def OUTLINE_TOP_DEF=build/mpa_top_eco1/route.def \
+	DENSITY_LEVELS="$(ECO1_SIGNOFF_RUNS)" WORST_PATHS_RUNS="$(ECO1_SIGNOFF_RUNS)" \
+	READBACK_ARGS="--sky130-handoff build/handoff $(foreach run,$(ECO1_SIGNOFF_RUNS),\
+		--run $(call flow_design,$(notdir $(run))) $(run) build/$(notdir $(run))/final.gds)" \
+	UNIT_TABLE_PART=build/mpa_part_eco1/synth/netlist.v \
+	PORT_RECORD_PART="build/mpa_part_eco1/synth/netlist.v build/mpa_part_eco1/views/mpa_part.v" \
+	PORT_RECORD_TOP="build/mpa_top/synth/netlist.v build/mpa_top_eco1/views/mpa_top.v"
+eco1_check = ( mkdir -p $(ECO1_CHECKS_OUT) && $(MAKE) --no-print-directory $(ECO1_CHECK_SETTINGS) $(1) \
+	> $(ECO1_CHECKS_OUT)/$(1).log 2>&1; status=$$?; cat $(ECO1_CHECKS_OUT)/$(1).log; exit $$status )
+
+# the ECO's top against release 1.0's: the same DEF, and the same shapes and
+# placements in the top cell of the GDS
+.PHONY: eco1-top-unchanged
+eco1-top-unchanged:
+	$(PYTHON) scripts/check_top_unchanged.py --def build/mpa_top/route.def build/mpa_top_eco1/route.def \
+		--gds build/mpa_top/final.gds build/mpa_top_eco1/final.gds --top mpa_top
+
+.PHONY: eco1-checks
+eco1-checks: $(ECO1_SOURCES)/design.json
+	@rm -f $(ECO1_CHECKS_OUT)/failed.txt
+	$(foreach check,$(ECO1_CHECKS),$(call keep_going,$(ECO1_CHECKS_OUT)/failed.txt,$(check),$(call eco1_check,$(check))))
+	$(call keep_going,$(ECO1_CHECKS_OUT)/failed.txt,eco1-top-unchanged,$(MAKE) --no-print-directory eco1-top-unchanged)
+	@$(call failures,$(ECO1_CHECKS_OUT)/failed.txt,eco1-checks)
+
+# A sign-off run takes most of the machine, so the runs go one at a time:
+# release 1.0's levels, the ECO's and the sky130 reference. The ECO's layout
+# and then the project checks run beside them on CHECK_THREADS, and a check
+# that reads a sign-off run waits for it. The layout keeps CI_THREADS,
+# because the router's result depends on its thread count.
+SIGNOFF_FAILED = build/signoff-failed.txt
+CHECK_THREADS ?= 6
+RUN_CHECKS = current-density views-readback worst-paths
+LAYOUT_CHECKS = $(filter-out $(RUN_CHECKS),$(PROJECT_CHECKS) $(SIGNOFF_REPORTS))
+signoff_step = $(call keep_going,$(SIGNOFF_FAILED),$(1),$(2))
+signoff_run = $(call signoff_step,$(1),$(SIGNOFF) run signoff/$(1).toml --out build/signoff/$(1))
+signoff_checks = $(foreach check,$(1),$(call signoff_step,$(check),$(MAKE) --no-print-directory $(check)))
+signoff_eco1_checks = $(foreach check,$(filter $(1),$(ECO1_CHECKS)),$(call signoff_step,$(check)-eco1,$(call eco1_check,$(check))))
+ECO1_LAYOUT = $(MAKE) THREADS=$(CI_THREADS) layout-eco1 views-eco1
+SKY130_SIGNOFF = $(MAKE) THREADS=$(CI_THREADS) database-sky130 && \
+	$(SIGNOFF) run signoff/mpa_top_sky130.toml --only $(SIGNOFF_SKY130_CHECKS) --out build/signoff/mpa_top_sky130
+SKY130_EARLY = $(SIGNOFF) run signoff/mpa_top_sky130.toml --early $(FLOW_SKY130_NETLIST) --out build/signoff/mpa_top_sky130.early
+
+.PHONY: signoff signoff-runs signoff-runs-eco1 signoff-runs-sky130 signoff-layout-eco1 signoff-checks \
+	signoff-checks-runs signoff-checks-runs-eco1
+
 signoff:
-	$(MAKE) THREADS=$(CI_THREADS) synth layout views
-	status=0; \
-	$(SIGNOFF) run signoff/mpa_part.toml --out build/signoff/mpa_part || status=1; \
-	$(SIGNOFF) run signoff/mpa_top.toml --out build/signoff/mpa_top || status=1; \
-	$(MAKE) THREADS=$(CI_THREADS) database-sky130 && \
-		$(SIGNOFF) run signoff/mpa_top_sky130.toml --only $(SIGNOFF_SKY130_CHECKS) --out build/signoff/mpa_top_sky130 || status=1; \
-	$(SIGNOFF) run signoff/mpa_top_sky130.toml --early build/mpa_top_sky130/synth/netlist.v --out build/signoff/mpa_top_sky130.early || status=1; \
-	for check in $(PROJECT_CHECKS) $(SIGNOFF_REPORTS); do $(MAKE) THREADS=$(CI_THREADS) $$check || status=1; done; \
-	exit $$status
+	$(MAKE) THREADS=$(CI_THREADS) synth layout views-1.0
+	rm -f $(SIGNOFF_FAILED)
+	$(MAKE) -j2 --output-sync=line THREADS=$(CHECK_THREADS) signoff-runs-sky130 signoff-checks-runs-eco1
+	@$(call failures,$(SIGNOFF_FAILED),signoff)
+
+signoff-runs:
+	$(call signoff_run,mpa_part)
+	$(call signoff_run,mpa_top)
+
+signoff-layout-eco1:
+	$(call signoff_step,layout-eco1,$(ECO1_LAYOUT))
+
+signoff-runs-eco1: signoff-runs signoff-layout-eco1
+	$(call signoff_run,mpa_part_eco1)
+	$(call signoff_run,mpa_top_eco1)
+
+signoff-runs-sky130: signoff-runs-eco1
+	$(call signoff_step,mpa_top_sky130,$(SKY130_SIGNOFF))
+	$(call signoff_step,mpa_top_sky130.early,$(SKY130_EARLY))
+
+signoff-checks: signoff-layout-eco1
+	$(call signoff_checks,$(LAYOUT_CHECKS))
+	$(call signoff_eco1_checks,$(LAYOUT_CHECKS))
+	$(call signoff_checks,eco1-top-unchanged)
+
+signoff-checks-runs: signoff-runs signoff-checks
+	$(call signoff_checks,$(RUN_CHECKS))
+
+signoff-checks-runs-eco1: signoff-runs-eco1 signoff-checks-runs
+	$(call signoff_eco1_checks,$(RUN_CHECKS))

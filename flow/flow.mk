@@ -48,6 +48,26 @@ mpa_top_MIN_ROUTING_LAYER := Metal2
 mpa_top_MAX_ROUTING_LAYER := TopMetal1
 mpa_top_SUPPLY_PIN_LAYER :=
 
+# ECO 1 levels
+# The ECO partition is release 1.0's routed partition after the stages of
+# flow/eco.mk, and the ECO top is release 1.0's routed top with the ECO
+# partition's views. A setting not named here is the released level's.
+FLOW_ECO_LEVELS := mpa_part_eco1 mpa_top_eco1
+FLOW_ROUTED_LEVELS := $(FLOW_LEVELS) $(FLOW_ECO_LEVELS)
+mpa_part_eco1_DESIGN := mpa_part
+mpa_part_eco1_HANDOFF := build/handoff-eco1/mpa_part
+mpa_part_eco1_NETLIST := build/mpa_part_eco1/synth/netlist.v
+mpa_top_eco1_DESIGN := mpa_top
+mpa_top_eco1_HANDOFF := build/handoff-eco1/mpa_top
+mpa_top_eco1_LEFS := build/mpa_part_eco1/views/mpa_part.lef
+mpa_top_eco1_LIBS := $(call FLOW_CELL_LIB,slow_1p08V_125C) build/mpa_part_eco1/views/mpa_part_slow_1p08V_125C.lib
+mpa_top_eco1_FAST_LIBS := $(call FLOW_CELL_LIB,fast_1p32V_m40C) build/mpa_part_eco1/views/mpa_part_fast_1p32V_m40C.lib
+mpa_top_eco1_GDS := build/mpa_part_eco1/final.gds
+FLOW_LEVEL_SETTINGS := NETLIST SDC LEFS LIBS FAST_LIBS GDS SCAN_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+	SUPPLY_PIN_LAYER HOLD_MARGIN LAYER_ADJUSTMENTS CELL_PADDING REGION_JOIN
+$(foreach level,$(FLOW_ECO_LEVELS),$(foreach setting,$(FLOW_LEVEL_SETTINGS),\
+	$(eval $(level)_$(setting) ?= $$($($(level)_DESIGN)_$(setting)))))
+
 # floorplan
 # The partition's core is sized for the middle of its utilization window
 # from the routed cell area (fill and decap left out) of the last full run,
@@ -103,8 +123,13 @@ FLOW_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 FLOW_RCX_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 FLOW_RC_SCALES := slow 1.12 typ 1.0 fast 0.88
 
+# An ECO level keeps the cell name of the level it changes, and its views
+# are named for the cell, since the integrator takes them as that cell.
+flow_design = $(or $($(1)_DESIGN),$(1))
+flow_views = build/$(1)/views/$(call flow_design,$(1))
+
 flow_environment = \
-	DESIGN_NAME=$(1) \
+	DESIGN_NAME=$(call flow_design,$(1)) \
 	PLATFORM_DIR=$(PLATFORM_DIR) \
 	TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
@@ -187,6 +212,14 @@ $(call flow_stage,$(1),route,flow/route.tcl,,build/$(1)/grt.odb)
 build/$(1)/logs/congestion.log: build/$(1)/place.odb flow/congestion.tcl flow/common.tcl
 	@$$(call flow_run,$(1),congestion,flow/congestion.tcl)
 
+$(foreach stage,$(FLOW_STAGES),$(1)-$(stage)): $(1)-%: build/$(1)/%.odb
+$(1)-timing: build/$(1)/reports/place_func.rpt
+$(1)-congestion: build/$(1)/logs/congestion.log
+$(1)-picture: build/$(1)/place.png
+endef
+
+# pictures, GDS and views of a routed level
+define flow_outputs
 # pictures
 build/$(1)/%.png: build/$(1)/%.odb flow/picture.tcl
 	@echo "flow: $(1) picture $$*"
@@ -210,7 +243,7 @@ $(FLOW_STAMPS)/$(1).gds: build/$(1)/route.odb $$($(1)_GDS) FORCE
 
 build/$(1)/final.gds: $(FLOW_STAMPS)/$(1).gds
 	@echo "flow: $(1) gds"
-	@$(FLOW_GDS) --def build/$(1)/route.def --top $(1) --out $$@ \
+	@$(FLOW_GDS) --def build/$(1)/route.def --top $(call flow_design,$(1)) --out $$@ \
 		--lef $(FLOW_CHECK_LEFS) $$($(1)_LEFS) --gds $(FLOW_CELL_GDS) $$($(1)_GDS) \
 		--map $(FLOW_LAYER_MAP) > build/$(1)/logs/gds.log 2>&1 || { tail -n 30 build/$(1)/logs/gds.log; exit 1; }
 
@@ -218,57 +251,56 @@ build/$(1)/final.gds: $(FLOW_STAMPS)/$(1).gds
 # Each corner's timing view and parasitics are written in a session of its
 # own, from the constraints without set_driving_cell, so that no corner
 # borrows another's delays and no arc carries the driver of the clock port.
-build/$(1)/views/$(1).sdc: $$($(1)_SDC)
+$(call flow_views,$(1)).sdc: $$($(1)_SDC)
 	mkdir -p $$(@D)
 	grep -v set_driving_cell $$< > $$@
 
-$(FLOW_STAMPS)/$(1).views: build/$(1)/route.odb build/$(1)/views/$(1).sdc FORCE
+$(FLOW_STAMPS)/$(1).views: build/$(1)/route.odb $(call flow_views,$(1)).sdc FORCE
 	@$$(STAMP) $$@ --text $(call flow_settings,$(1)) flow/views.tcl flow/spef.tcl flow/common.tcl build/$(1)/route.odb \
-		build/$(1)/views/$(1).sdc $(foreach corner,$(FLOW_CORNERS),$(call FLOW_CELL_LIB,$(corner)))
+		$(call flow_views,$(1)).sdc $(foreach corner,$(FLOW_CORNERS),$(call FLOW_CELL_LIB,$(corner)))
 
-build/$(1)/views/$(1).lef build/$(1)/views/$(1).v &: $(FLOW_STAMPS)/$(1).views
-	@$$(call flow_run,$(1),views_lef,flow/views.tcl,VIEWS_LEF=build/$(1)/views/$(1).lef \
-		VIEWS_NETLIST=build/$(1)/views/$(1).v SDC_FILE=build/$(1)/views/$(1).sdc)
+$(call flow_views,$(1)).lef $(call flow_views,$(1)).v &: $(FLOW_STAMPS)/$(1).views
+	@$$(call flow_run,$(1),views_lef,flow/views.tcl,VIEWS_LEF=$(call flow_views,$(1)).lef \
+		VIEWS_NETLIST=$(call flow_views,$(1)).v SDC_FILE=$(call flow_views,$(1)).sdc)
 
-$(foreach stage,$(FLOW_STAGES),$(1)-$(stage)): $(1)-%: build/$(1)/%.odb
-$(1)-timing: build/$(1)/reports/place_func.rpt
 $(1)-timing-route: build/$(1)/reports/route_func.rpt
-$(1)-congestion: build/$(1)/logs/congestion.log
-$(1)-picture: build/$(1)/place.png
 $(1)-gds: build/$(1)/final.gds build/$(1)/route.png
-$(1)-views: build/$(1)/views/$(1).lef $(foreach corner,$(FLOW_CORNERS),build/$(1)/views/$(1)_$(corner).lib)
+$(1)-views: $(call flow_views,$(1)).lef $(foreach corner,$(FLOW_CORNERS),$(call flow_views,$(1))_$(corner).lib)
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+$(foreach level,$(FLOW_ROUTED_LEVELS),$(eval $(call flow_outputs,$(level))))
 
 # $(call flow_view,LEVEL,CORNER)
 define flow_view
-build/$(1)/views/$(1)_$(2).spef: $(FLOW_STAMPS)/$(1).views
+$(call flow_views,$(1))_$(2).spef: $(FLOW_STAMPS)/$(1).views
 	@echo "flow: $(1) parasitics $(2)"
 	@$(call flow_environment,$(1)) SPEF_LEFS="$(FLOW_CHECK_LEFS) $$($(1)_LEFS)" SPEF_DEF=build/$(1)/route.def \
 		SPEF_OUT=$$@ SPEF_CORNER=$(2) $$(OPENROAD) flow/spef.tcl > build/$(1)/logs/spef_$(2).log 2>&1 || \
 		{ tail -n 30 build/$(1)/logs/spef_$(2).log; exit 1; }
 
-build/$(1)/views/$(1)_$(2).lib: $(FLOW_STAMPS)/$(1).views \
+$(call flow_views,$(1))_$(2).lib: $(FLOW_STAMPS)/$(1).views \
 		$(call FLOW_CELL_LIB,$(2)) $$(call $(1)_CORNER_LIBS,$(2))
-	@$$(call flow_run,$(1),views_$(2),flow/views.tcl,VIEWS_LIB=build/$(1)/views/$(1)_$(2).lib \
+	@$$(call flow_run,$(1),views_$(2),flow/views.tcl,VIEWS_LIB=$(call flow_views,$(1))_$(2).lib \
 		VIEWS_SPEF=build/$(1)/views/router_$(2).spef VIEWS_CORNER=$(2) \
-		LIB_FILES="$(call FLOW_CELL_LIB,$(2)) $$(call $(1)_CORNER_LIBS,$(2))" SDC_FILE=build/$(1)/views/$(1).sdc)
+		LIB_FILES="$(call FLOW_CELL_LIB,$(2)) $$(call $(1)_CORNER_LIBS,$(2))" SDC_FILE=$(call flow_views,$(1)).sdc)
 endef
 
 mpa_part_CORNER_LIBS = $(call FLOW_MEMORY_LIBS,$(1))
 mpa_top_CORNER_LIBS = build/mpa_part/views/mpa_part_$(1).lib
+mpa_part_eco1_CORNER_LIBS = $(call mpa_part_CORNER_LIBS,$(1))
+mpa_top_eco1_CORNER_LIBS = build/mpa_part_eco1/views/mpa_part_$(1).lib
 
-$(foreach level,$(FLOW_LEVELS),$(foreach corner,$(FLOW_CORNERS),$(eval $(call flow_view,$(level),$(corner)))))
+$(foreach level,$(FLOW_ROUTED_LEVELS),$(foreach corner,$(FLOW_CORNERS),$(eval $(call flow_view,$(level),$(corner)))))
 
 # each corner's Liberty and parasitics of a level, as Tcl dictionaries
 flow_corner_libs = $(foreach corner,$(FLOW_CORNERS),$(corner) {$(call FLOW_CELL_LIB,$(corner)) $(call $(1)_CORNER_LIBS,$(corner))})
-flow_corner_spefs = $(foreach corner,$(FLOW_CORNERS),$(corner) build/$(1)/views/$(1)_$(corner).spef)
+flow_corner_spefs = $(foreach corner,$(FLOW_CORNERS),$(corner) $(call flow_views,$(1))_$(corner).spef)
 
 # $(call flow_mode_view,LEVEL,MODE)
 define flow_mode_view
-build/$(1)/views/$(1)_$(2).sdc: $(FLOW_STAMPS)/$(1).views $$($(1)_SDC) \
-		$(foreach corner,$(FLOW_CORNERS),build/$(1)/views/$(1)_$(corner).spef) \
+$(call flow_views,$(1))_$(2).sdc: $(FLOW_STAMPS)/$(1).views $$($(1)_SDC) \
+		$(foreach corner,$(FLOW_CORNERS),$(call flow_views,$(1))_$(corner).spef) \
 		$(foreach corner,$(FLOW_CORNERS),$(call FLOW_CELL_LIB,$(corner)) $(call $(1)_CORNER_LIBS,$(corner)))
 	@$$(call flow_run,$(1),views_sdc_$(2),flow/views.tcl,VIEWS_SDC=$$@ SIGNOFF_MODE=$(2) \
 		VIEWS_CORNER_LIBS="$(call flow_corner_libs,$(1))" VIEWS_CORNER_SPEFS="$(call flow_corner_spefs,$(1))")
@@ -276,37 +308,64 @@ endef
 
 FLOW_MODES := func shift
 
-$(foreach level,$(FLOW_LEVELS),$(foreach mode,$(FLOW_MODES),$(eval $(call flow_mode_view,$(level),$(mode)))))
+$(foreach level,$(FLOW_ROUTED_LEVELS),$(foreach mode,$(FLOW_MODES),$(eval $(call flow_mode_view,$(level),$(mode)))))
 
 # hand-off views
-FLOW_HANDOFF_VIEWS = final.gds views/$(1).lef views/$(1).v \
-	$(foreach corner,$(FLOW_CORNERS),views/$(1)_$(corner).lib views/$(1)_$(corner).spef) \
-	$(foreach mode,$(FLOW_MODES),views/$(1)_$(mode).sdc)
+FLOW_HANDOFF_VIEWS = final.gds $(addprefix views/$(call flow_design,$(1)),.lef .v \
+	$(foreach corner,$(FLOW_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(FLOW_MODES),_$(mode).sdc))
+flow_handoff_dir = $(or $($(1)_HANDOFF),build/handoff/$(1))
 
 define flow_handoff
-build/handoff/$(1)/.done: $(addprefix build/$(1)/,$(call FLOW_HANDOFF_VIEWS,$(1)))
+$(call flow_handoff_dir,$(1))/.done: $(addprefix build/$(1)/,$(call FLOW_HANDOFF_VIEWS,$(1)))
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
-	cp build/$(1)/final.gds $$(@D)/$(1).gds
+	cp build/$(1)/final.gds $$(@D)/$(call flow_design,$(1)).gds
 	cp $(addprefix build/$(1)/views/,$(notdir $(filter-out final.gds,$(call FLOW_HANDOFF_VIEWS,$(1))))) $$(@D)/
 	touch $$@
 endef
 
-$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_handoff,$(level))))
+$(foreach level,$(FLOW_ROUTED_LEVELS),$(eval $(call flow_handoff,$(level))))
 
-# The sky130 reference is handed off as its synthesized netlist with the
-# func constraints, written from a session on that netlist. The constraint
-# reader also loads the platform's wire settings, here those of sky130hd.
+# The sky130 reference is handed off as its buffered netlist with the func
+# constraints, written from a session on that netlist. The constraint reader
+# also loads the platform's wire settings, here those of sky130hd.
 FLOW_SKY130_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+FLOW_SKY130_NETLIST = build/mpa_top_sky130/buffered.v
 
-build/handoff/mpa_top_sky130/.done: build/mpa_top_sky130/synth/netlist.v constraints/mpa_top_sky130.sdc \
-		flow/views.tcl flow/common.tcl
+sky130_environment = DESIGN_NAME=mpa_top RESULTS_DIR=build/mpa_top_sky130 REPORTS_DIR=build/mpa_top_sky130/reports \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd SDC_FILE=constraints/mpa_top_sky130.sdc LIB_FILES="$(FLOW_SKY130_LIBS)"
+
+# buffers on the unplaced netlist
+# The repair keeps 60% of the kit's 1.5 ns slew limit in hand, for the wires
+# that the unplaced netlist lacks. Tighter fanout limits gave chains of
+# single-strength buffers, since nothing is placed to build trees from.
+FLOW_SKY130_MAX_FANOUT := 64
+FLOW_SKY130_SLEW_MARGIN := 60
+FLOW_SKY130_DONT_USE := sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_* \
+	sky130_fd_sc_hd__dl* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__ebufn* sky130_fd_sc_hd__einv* \
+	sky130_fd_sc_hd__sdlclkp_*
+sky130_buffer_settings = BUFFER_SOURCE=build/mpa_top_sky130/synth/netlist.v BUFFER_NETLIST=$(FLOW_SKY130_NETLIST) \
+	BUFFER_MAX_FANOUT=$(FLOW_SKY130_MAX_FANOUT) BUFFER_SLEW_MARGIN=$(FLOW_SKY130_SLEW_MARGIN) \
+	BUFFER_DONT_USE="$(FLOW_SKY130_DONT_USE)" BUFFER_LEFS="$(SKY130_LEFS)"
+
+$(FLOW_STAMPS)/mpa_top_sky130.buffer: build/mpa_top_sky130/synth/netlist.v FORCE
+	@$(STAMP) $@ --text '$(PNR_VERSION) $(sky130_environment) $(sky130_buffer_settings)' flow/buffer_sky130.tcl \
+		flow/common.tcl $< constraints/mpa_top_sky130.sdc /opt/signoff/sdc.tcl $(FLOW_SKY130_LIBS) $(SKY130_LEFS)
+
+$(FLOW_SKY130_NETLIST): $(FLOW_STAMPS)/mpa_top_sky130.buffer
+	@echo "flow: mpa_top_sky130 buffers"
+	@mkdir -p build/mpa_top_sky130/logs
+	@$(sky130_environment) $(sky130_buffer_settings) $(PNR) flow/buffer_sky130.tcl > build/mpa_top_sky130/logs/buffer.log 2>&1 || \
+		{ tail -n 30 build/mpa_top_sky130/logs/buffer.log; exit 1; }
+
+.PHONY: buffer-sky130
+buffer-sky130: $(FLOW_SKY130_NETLIST)
+
+build/handoff/mpa_top_sky130/.done: $(FLOW_SKY130_NETLIST) constraints/mpa_top_sky130.sdc flow/views.tcl flow/common.tcl
 	rm -rf $(@D)
 	mkdir -p $(@D) build/mpa_top_sky130/logs
-	DESIGN_NAME=mpa_top RESULTS_DIR=build/mpa_top_sky130 REPORTS_DIR=build/mpa_top_sky130/reports \
-		PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd SDC_FILE=constraints/mpa_top_sky130.sdc \
-		VIEWS_SOURCE=$< VIEWS_LEFS="$(SKY130_LEFS)" LIB_FILES="$(FLOW_SKY130_LIBS)" VIEWS_SDC=$(@D)/mpa_top_sky130_func.sdc \
+	$(sky130_environment) VIEWS_SOURCE=$< VIEWS_LEFS="$(SKY130_LEFS)" VIEWS_SDC=$(@D)/mpa_top_sky130_func.sdc \
 		$(PNR) flow/views.tcl > build/mpa_top_sky130/logs/views_sdc_func.log 2>&1 || \
 		{ tail -n 30 build/mpa_top_sky130/logs/views_sdc_func.log; exit 1; }
 	cp $< $(@D)/mpa_top_sky130.v
@@ -337,9 +396,26 @@ cut-demand: build/mpa_top/grt.odb
 layout-place: $(foreach level,$(FLOW_LEVELS),$(level)-place $(level)-timing $(level)-picture)
 layout: $(foreach level,$(FLOW_LEVELS),$(level)-gds)
 views: $(foreach level,$(FLOW_LEVELS),build/handoff/$(level)/.done)
+views-1.0: $(foreach level,$(FLOW_LEVELS),build/handoff/$(level)/.done) build/handoff/mpa_top_sky130/.done
 
 .PHONY: $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES) congestion picture timing timing-route gds views,$(level)-$(stage))) \
-	check-floorplan check-floorplan-mpa_part check-floorplan-mpa_top cut-demand layout-place layout views
+	check-floorplan check-floorplan-mpa_part check-floorplan-mpa_top cut-demand layout-place layout views views-1.0
 .PRECIOUS: build/%.odb build/%.png
+
+# The ECO top's database is a copy of release 1.0's, made once the ECO
+# partition's views exist, so that its own views and pictures find them.
+# Its parasitics also wait for the partition's abstract, which the content
+# stamp of a level's views leaves out.
+build/mpa_top_eco1/route.odb: build/mpa_top/route.odb $(mpa_top_eco1_LEFS) $(mpa_top_eco1_LIBS) $(mpa_top_eco1_FAST_LIBS)
+	mkdir -p $(@D)/logs
+	cp build/mpa_top/route.odb build/mpa_top/route.def $(@D)/
+
+$(foreach corner,$(FLOW_CORNERS),$(call flow_views,mpa_top_eco1)_$(corner).spef): $(mpa_top_eco1_LEFS)
+
+layout-eco1: $(foreach level,$(FLOW_ECO_LEVELS),$(level)-gds)
+views-eco1: $(foreach level,$(FLOW_ECO_LEVELS),$(call flow_handoff_dir,$(level))/.done)
+views: views-eco1
+
+.PHONY: $(foreach level,$(FLOW_ECO_LEVELS),$(level)-timing-route $(level)-gds $(level)-views) layout-eco1 views-eco1
 
 .DEFAULT_GOAL := $(flow_default_goal)

@@ -164,9 +164,9 @@ def read_constraints(path):
 
 
 def signoff_figures(args, level):
-    report = args.signoff / level / "report.json"
+    folder, key = args.runs[level]
+    report = folder / "report.json"
     data = json.loads(Path(need(report)).read_text())
-    key = f"build/{level}/final.gds"
     handed = hashlib.sha256((args.handoff / level / f"{level}.gds").read_bytes()).hexdigest()
     if data.get("inputs", {}).get(key) != handed:
         raise Failure(f"{report} was run on another layout than {args.handoff / level / f'{level}.gds'}")
@@ -202,7 +202,17 @@ def main():
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--sky130-libs", nargs="+", required=True)
     parser.add_argument("--signoff", type=Path, required=True)
+    parser.add_argument("--run", nargs=3, action="append", default=[], metavar=("LEVEL", "FOLDER", "LAYOUT"),
+                        help="a level's sign-off run and the GDS its configuration names, in place of those of "
+                        "--signoff")
+    parser.add_argument("--sky130-handoff", type=Path, help="hand-off folder of the sky130 reference, if not --handoff")
     args = parser.parse_args()
+    args.runs = {level: (args.signoff / level, f"build/{level}/final.gds") for level in LEVELS}
+    for level, folder, layout in args.run:
+        if level not in LEVELS:
+            parser.error(f"--run names {level}, not one of {' '.join(LEVELS)}")
+        args.runs[level] = (Path(folder), layout)
+    sky130 = args.sky130_handoff or args.handoff
     corners = {words[0]: words[1:] for words in args.corner}
     for corner in (args.setup_corner, args.hold_corner):
         if corner not in corners or not corners[corner]:
@@ -229,7 +239,7 @@ def main():
         for mode in args.modes:
             path = args.handoff / level / f"{level}_{mode}.sdc"
             check(f"{path.name} is self-contained", lambda path=path: read_constraints(path))
-    path = args.handoff / SKY130 / f"{SKY130}_func.sdc"
+    path = sky130 / SKY130 / f"{SKY130}_func.sdc"
     check(f"{path.name} is self-contained", lambda: read_constraints(path))
 
     # abstracts and layouts
@@ -258,7 +268,7 @@ def main():
 
         def signoff(level=level, figures=figures):
             figures.update(signoff_figures(args, level))
-            return f"{args.signoff / level / 'report.json'}, run on the handed-off GDS"
+            return f"{args.runs[level][0] / 'report.json'}, run on the handed-off GDS"
         check(f"sign-off figures of {level}", signoff)
         level_corners = (args.setup_corner, args.hold_corner) if level == "mpa_top" else (args.setup_corner,)
         for mode in args.modes:
@@ -286,8 +296,8 @@ def main():
     def reference():
         result = read_timing(args, args.out, f"timing_{SKY130}_func", {
             "READ_LIBS": " ".join(need(lib) for lib in args.sky130_libs),
-            "READ_NETLISTS": need(args.handoff / SKY130 / f"{SKY130}.v"), "READ_TOP": "mpa_top",
-            "READ_SDC": need(args.handoff / SKY130 / f"{SKY130}_func.sdc")})
+            "READ_NETLISTS": need(sky130 / SKY130 / f"{SKY130}.v"), "READ_TOP": "mpa_top",
+            "READ_SDC": need(sky130 / SKY130 / f"{SKY130}_func.sdc")})
         return (f"no unconstrained endpoint; setup {result['setup'][0]:.4f} ns and hold {result['hold'][0]:.4f} ns "
                 "with ideal clocks, not judged")
     check(f"{SKY130}.v with {SKY130}_func.sdc", reference)

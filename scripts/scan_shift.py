@@ -272,14 +272,16 @@ def write_netlist(args, level, out):
     lefs = [os.path.join(lef, "sg13g2_tech.lef"), os.path.join(lef, "sg13g2_stdcell.lef")]
     if level == "mpa_part":
         lefs += [os.path.join(lef, memory + ".lef") for memory in MEMORIES]
+        layout = args.part_def
     else:
-        lefs.append(os.path.join(ROOT, "build/mpa_part/views/mpa_part.lef"))
+        lefs.append(os.path.join(ROOT, args.part_lef))
+        layout = args.top_def
     script = os.path.join(out, "netlist.tcl")
     netlist = os.path.join(out, level + ".v")
     with open(script, "w") as handle:
         for path in lefs:
             handle.write("read_lef %s\n" % path)
-        handle.write("read_def %s\n" % os.path.join(ROOT, "build", level, "place.def"))
+        handle.write("read_def %s\n" % os.path.join(ROOT, layout))
         handle.write("write_verilog %s\n" % netlist)
     run("%s %s" % (args.openroad, script), os.path.join(out, "netlist.log"))
     return netlist
@@ -345,6 +347,9 @@ def main():
     parser.add_argument("--level", choices=["mpa_part", "mpa_top", "both"], default="both")
     parser.add_argument("--part-netlist", help="partition netlist to use instead of the one from its placed DEF")
     parser.add_argument("--top-netlist", help="top netlist to use instead of the one from its placed DEF")
+    parser.add_argument("--part-def", default="build/mpa_part/place.def")
+    parser.add_argument("--top-def", default="build/mpa_top/place.def")
+    parser.add_argument("--part-lef", default="build/mpa_part/views/mpa_part.lef", help="partition abstract, for the top")
     parser.add_argument("--out", default="build/scan_shift")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
