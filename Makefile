@@ -418,11 +418,12 @@ eco1-checks: $(ECO1_SOURCES)/design.json
 	$(call keep_going,$(ECO1_CHECKS_OUT)/failed.txt,eco1-top-unchanged,$(MAKE) --no-print-directory eco1-top-unchanged)
 	@$(call failures,$(ECO1_CHECKS_OUT)/failed.txt,eco1-checks)
 
-# A sign-off run takes most of the machine, so the runs go one at a time:
-# release 1.0's levels, the ECO's and the sky130 reference. The ECO's layout
-# and then the project checks run beside them on CHECK_THREADS, and a check
-# that reads a sign-off run waits for it. The layout keeps CI_THREADS,
-# because the router's result depends on its thread count.
+# A sign-off run takes four to five cores, so two go side by side: release
+# 1.0's levels and then the sky130 reference in one lane, the ECO's layout
+# and levels in the other. The project checks run in a third lane on
+# CHECK_THREADS, and a check that reads a sign-off run waits for it. The
+# layout keeps CI_THREADS, because the router's result depends on its thread
+# count.
 SIGNOFF_FAILED = build/signoff-failed.txt
 CHECK_THREADS ?= 6
 RUN_CHECKS = current-density views-readback worst-paths
@@ -442,7 +443,7 @@ SKY130_EARLY = $(SIGNOFF) run signoff/mpa_top_sky130.toml --early $(FLOW_SKY130_
 signoff:
 	$(MAKE) THREADS=$(CI_THREADS) synth layout views-1.0
 	rm -f $(SIGNOFF_FAILED)
-	$(MAKE) -j2 --output-sync=line THREADS=$(CHECK_THREADS) signoff-runs-sky130 signoff-checks-runs-eco1
+	$(MAKE) -j3 --output-sync=line THREADS=$(CHECK_THREADS) signoff-runs-sky130 signoff-runs-eco1 signoff-checks-runs-eco1
 	@$(call failures,$(SIGNOFF_FAILED),signoff)
 
 signoff-runs:
@@ -452,11 +453,11 @@ signoff-runs:
 signoff-layout-eco1:
 	$(call signoff_step,layout-eco1,$(ECO1_LAYOUT))
 
-signoff-runs-eco1: signoff-runs signoff-layout-eco1
+signoff-runs-eco1: signoff-layout-eco1
 	$(call signoff_run,mpa_part_eco1)
 	$(call signoff_run,mpa_top_eco1)
 
-signoff-runs-sky130: signoff-runs-eco1
+signoff-runs-sky130: signoff-runs
 	$(call signoff_step,mpa_top_sky130,$(SKY130_SIGNOFF))
 	$(call signoff_step,mpa_top_sky130.early,$(SKY130_EARLY))
 
