@@ -5,8 +5,9 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan. Each row is a fault they showed with a concrete
 case, the fix that is now in the specification, and the test or run that
 covers it. Rows R16 to R20 come from a second reading of the plan, R23 to R26
-from a reading of the outline change at RTL freeze, and the other
-later rows from changes to the plan's architecture. Bench runs
+from a reading of the outline change at RTL freeze, R27 to R30 from a
+reading of functional ECO 1 (release 1.1), and the other later rows from
+changes to the plan's architecture. Bench runs
 are named by their plusargs (``test=...``) in ``design.json``.
 
 .. list-table::
@@ -268,3 +269,40 @@ are named by their plusargs (``test=...``) in ``design.json``.
        pins lie on the north edge over the strip
      - ``make check-floorplan`` (APB pins over the strip); the top's global
        route (no overflow in route-11)
+   * - R27
+     - The ECO's new gates between ``gain_sum`` and ``out_i``/``out_q`` are
+       placed in free sites near their loads, and a fast short path through
+       them could break hold at the fast corner, which has 0.058 ns left in
+       the partition.
+     - serious
+     - the repair round on the edited database may buffer only the ECO's
+       nets, with a hold margin of 0.05 ns; it found no hold miss
+     - sign-off of ``mpa_part_eco1`` at the fast corner (release-1.1: hold
+       +0.058 ns, unchanged path); ``make flat-timing`` on the ECO views
+   * - R28
+     - Nets whose pins changed are routed again and may run longer on one
+       layer than before, which can break the antenna ratio in the
+       partition's GDS.
+     - moderate
+     - the router cures antennas on the rerouted nets (one net took two
+       jumpers in eco-1), and ``check_antennas`` ends each route
+     - sign-off antenna check of ``mpa_part_eco1`` (release-1.1: clean)
+   * - R29
+     - The top's beam input register is 0.2999 ns from the mean clock
+       arrival. Any change of the partition's timing views moves the top's
+       mean and could push it past 0.3 ns.
+     - serious
+     - the ECO keeps the partition's clock tree and pins (frozen), and the
+       0.3 ns limit is now judged by ``make flat-clocks`` at every corner
+     - ``make flat-clocks`` on the ECO views (release-1.1); sign-off port
+       skew of ``mpa_top_eco1``
+   * - R30
+     - The top is signed off with the partition's timing views. Views
+       written with several corners loaded, or left over from release 1.0,
+       would hide a hold miss at the top.
+     - serious
+     - each corner's view of the ECO partition is written in a session of
+       its own from the ECO database, and ``mpa_top_eco1`` names the ECO's
+       views; the top's own layout is held equal to release 1.0's
+     - sign-off of ``mpa_top_eco1`` (release-1.1); ``make views-readback``
+       against the ECO's sign-off runs; ``make eco1-top-unchanged``

@@ -59,11 +59,44 @@ of ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
      - constraints
      - ``shift``
    * - ``mpa_top_sky130.v``
-     - synthesized netlist of the sky130 reference
+     - synthesized netlist of the sky130 reference, with its high-fanout nets
+       buffered
      -
    * - ``mpa_top_sky130_func.sdc``
      - constraints of the sky130 reference
      - ``func``, 12.5 ns
+
+Release 1.1 (functional ECO 1, :doc:`specification`, section Path
+equalizer) changes the partition's drive clamp and nothing at the top. ``make views``
+also writes its views in ``build/handoff-eco1/LEVEL/``, with the same file
+names, because the chip takes the ECO partition as the same cell
+``mpa_part``. These are the current views:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view in ``build/handoff-eco1/``
+     - against release 1.0
+   * - ``mpa_part.gds``, ``mpa_part.v``, ``mpa_part_CORNER.lib``,
+       ``mpa_part_CORNER.spef``
+     - changed: 167 cells added and 166 removed in the drive clamp's cones,
+       nets rerouted around them
+   * - ``mpa_part.lef``, ``mpa_part_MODE.sdc``
+     - equal: outline, pins, pin order, obstructions and constraints
+   * - ``mpa_top.gds``
+     - the top cell equal, with the ECO partition merged in
+   * - ``mpa_top.lef``, ``mpa_top.v``, ``mpa_top_MODE.sdc``
+     - equal
+   * - ``mpa_top_CORNER.spef``
+     - equal apart from the date line
+   * - ``mpa_top_CORNER.lib``
+     - written again over the ECO partition's timing views
+
+The partition's clock tree, pins and unchanged cells did not move
+(``signoff/mpa_part_eco1.toml``, section frozen), so a chip that placed
+release 1.0 replaces the partition's GDS, netlist, Liberty and SPEF and
+keeps its floorplan.
 
 Each corner's SPEF is extracted from the routed DEF by the extractor and
 rules that sign-off runs. These are the kit's nominal rules with capacitance
@@ -90,7 +123,7 @@ the routed level, with its parasitics at all three corners, and written back
 as plain SDC. The port budgets in it name the register that was chosen as
 the reference near the mean clock arrival, the units are stated, and no
 other file is sourced. The sky130 reference's file is read on its
-synthesized netlist.
+buffered netlist.
 
 The netlists hold the fill cells and antenna diodes and have no supply
 ports. In ``mpa_top.v`` the partitions are instances of ``mpa_part``, whose
@@ -743,6 +776,60 @@ at the typical one and ``u_part0/drive_valid`` at the fast one. Run clocks-6
 timed the hand-off views of route-11. The specification's limits are 5.1 ns
 of insertion and 0.7 ns of skew at the slow corner.
 
+``make flat-clocks`` also holds every register on a port path to 0.3 ns of
+the mean clock arrival of its level, at every corner (:doc:`specification`,
+section Sizes and margins). A register is on a port path when a path from an
+input with a budget ends at it or a path to an output starts at it. At the
+top the mean is taken over the top's own registers, as sign-off takes it
+with the partitions read as macros, and the registers behind the top's ports
+include each partition's drive and scan registers. In a partition the mean
+is taken over that instance's registers. Memories are left out of every mean.
+
+.. list-table:: Port registers from the mean clock arrival (ns, ``clk``, release 1.0's views)
+   :header-rows: 1
+
+   * - corner
+     - level
+     - mean
+     - farthest
+     - register
+   * - slow
+     - ``mpa_top``
+     - 2.299
+     - +0.2999
+     - ``u_beam_input.sample_data[53]``
+   * - typical
+     - ``mpa_top``
+     - 1.442
+     - +0.1708
+     - ``u_beam_input.sample_data[53]``
+   * - fast
+     - ``mpa_top``
+     - 0.958
+     - +0.0935
+     - ``u_beam_input.sample_data[138]``
+   * - slow
+     - ``mpa_part``
+     - 2.163
+     - -0.0899
+     - ``u_part1/monitor_valid_q``
+   * - typical
+     - ``mpa_part``
+     - 1.369
+     - -0.0649
+     - ``u_part1/monitor_valid_q``
+   * - fast
+     - ``mpa_part``
+     - 0.925
+     - -0.0455
+     - ``u_part3/drive_valid``
+
+The ``pclk`` registers lie within 0.02 ns of their mean. The partitions'
+registers arrive about 0.11 ns before the top's own, so against a mean over
+every register of the die the beam input register would be 0.412 ns late at
+the slow corner. The hand-off constraints name reference registers at the
+top's own mean, and the budgets count from that mean.
+
 The port budgets below count from the mean clock arrival at the registers,
 which lies between the earliest and the latest arrival above. The chip's
 tree should therefore bring the registers that launch into and capture from
@@ -868,7 +955,7 @@ Every register on a port path must arrive within 0.3 ns of the mean
 (:doc:`specification`, section Sizes and margins). In so-full-5 the farthest
 is the beam input register ``u_beam_input.sample_data[53]`` at the slow
 corner, 0.2999 ns late (2.599 ns against a mean of 2.299 ns). It meets the
-limit by 0.1 ps only, and any new layout of the top must check it again.
+limit by 0.1 ps only, and ``make flat-clocks`` checks it on every layout.
 An input delay is the time after the reference edge by which the input has
 settled at the pin, and an output delay is the time that the outside takes
 from the pin to its capture. The functional ports keep their func budgets
@@ -1015,8 +1102,8 @@ coarser than the layout.
   power is not counted. The idle and full-load figures of power-6 count the
   standard cells only.
 - The sign-off command holds port registers to 0.5 ns of the mean clock
-  arrival. The specification's 0.3 ns is read from its report (Port
-  budgets).
+  arrival. ``make flat-clocks`` judges the specification's 0.3 ns on the
+  hand-off views (Clocks).
 - Only the shift mode is timed for test. A capture cycle with ``test_mode``
   high was not timed as a separate mode, and no test patterns or fault
   coverage are delivered.
@@ -1026,6 +1113,8 @@ coarser than the layout.
   3.6% more wire capacitance than the hand-off SPEF in the partition and
   0.6% more at the top, so their arcs are a little slow (Hand-off views).
 - The sky130 reference is synthesis-only and not laid out. Its constraints
-  and netlist were judged without wires (so-sky130-3, SIGNOFF PARTIAL by
-  design). Any timing figure of it is an estimate, because its memory has a
-  typical view only.
+  and netlist were judged without wires (SIGNOFF PARTIAL by design). Its
+  high-fanout nets are buffered on the unplaced netlist, and its timing at
+  80 MHz (``make sky130-timing``) is an estimate with ideal clocks and no
+  wires, because its memory has a typical view only
+  (``runs/sky130-buffer.rst``).

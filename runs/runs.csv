@@ -95,3 +95,11 @@ release-1,c344225,all,make signoff (clean checkout),,,,,,,,exit 0 in 59 min 27 s
 release-1,c344225,mpa_part,signoff --release,0.736,0,0.058,,0,509649,27514,SIGNOFF PASS; 30 checks with lock and record; extra DRC rules left out at a release over 10000 cells
 release-1,c344225,mpa_top,signoff --release,0.834,0,0.088,,0,218031,7337,SIGNOFF PASS; 31 checks with lock levels goals and record; make release exit 0 in 13 min 25 s
 floorplan-1,c344225,all,floorplan check,,,,,,,,make check-floorplan on the placed databases of release-1; partition and top pass
+clocks-7,4f4d62a,all,flat clocks,,,,,,,,port registers from their level's mean at release 1.0's views: top +0.2999 ns slow (u_beam_input.sample_data[53]) +0.171 typical +0.094 fast; partition 0.090 ns
+sky130-buffer-1,747fa27,mpa_top_sky130,buffering and signoff --only,1.448,,0.034,,,,89959,estimates at 80 MHz (ss_100C_1v60; typical memory; ideal clocks; no wires); was -5.689 ns; scope 9 of 9 and early run pass
+eco-1,aeec12b,mpa_part_eco1,ECO netlist route and repair,0.780,0,0.054,0,0,509750,32151,flow figures; 165 cells added and 166 removed; repair round added 2 fanout buffers; 11 s
+so-eco1-1,aeec12b,mpa_part_eco1,signoff (layout groups),0.736,0,0.058,,0,509736,,electrical failed: valid_at[11] fanout 11 and 9 over 8 before the repair round ran repair_design; frozen listed 166 removed gates
+so-eco1-2,aeec12b,mpa_part_eco1,signoff --record,0.736,0,0.058,,0,509750,27438,SIGNOFF PASS; 30 checks; 167 added 166 removed 0 moved 0 resized; 443 nets rerouted
+so-eco1-top-1,aeec12b,mpa_top_eco1,signoff,0.834,0,0.088,,,218031,7337,frozen refused a start equal to the final DEF; power ir drc lvs had no ECO partition run yet
+bench-r10-1,53082b3,mpa_part_eco1,release 1.0 bench on the ECO netlist,,,,,,,,9 of 11 runs fail; every mismatch is 0x800 seen as 0x801; idle and collisions pass; same on the routed netlist
+eco1-checks-1,d0080bc,all,project checks on the ECO layouts,0.736,,0.069,,,,,flat timing; idle 14.67% slow; port register +0.2999 ns; utilization 52.43%; views-readback failed against release 1.0's runs as expected
