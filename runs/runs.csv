@@ -103,3 +103,14 @@ so-eco1-2,aeec12b,mpa_part_eco1,signoff --record,0.736,0,0.058,,0,509750,27438,S
 so-eco1-top-1,aeec12b,mpa_top_eco1,signoff,0.834,0,0.088,,,218031,7337,frozen refused a start equal to the final DEF; power ir drc lvs had no ECO partition run yet
 bench-r10-1,53082b3,mpa_part_eco1,release 1.0 bench on the ECO netlist,,,,,,,,9 of 11 runs fail; every mismatch is 0x800 seen as 0x801; idle and collisions pass; same on the routed netlist
 eco1-checks-1,d0080bc,all,project checks on the ECO layouts,0.736,,0.069,,,,,flat timing; idle 14.67% slow; port register +0.2999 ns; utilization 52.43%; views-readback failed against release 1.0's runs as expected
+so-eco1-top-2,aeec12b,mpa_top_eco1,signoff --record,0.834,0,0.088,,0,218031,7337,SIGNOFF PASS; 31 checks; frozen from the released top's routed netlist; figures equal release 1.0's top
+antenna-strict-2,4072d33,mpa_top_eco1,strict antenna deck,,,,,0,,,the kit's antenna deck without diode credit through higher metal on release 1.1's top GDS (equal to release-1.1's); 0 markers; 24 min 33 s
+release-1.1,4072d33,mpa_part,make signoff (clean checkout),0.736,0,0.058,,0,509649,27514,SIGNOFF PASS; 30 checks with lock and record; figures equal release-1
+release-1.1,4072d33,mpa_top,make signoff (clean checkout),0.834,0,0.088,,0,218031,7337,SIGNOFF PASS; 31 checks with lock levels goals and record; figures equal release-1
+release-1.1,4072d33,mpa_part_eco1,make signoff (clean checkout),0.736,0,0.058,,0,509750,27438,SIGNOFF PASS; 31 checks with lock frozen goals and record; 167 added 166 removed 0 moved 0 resized; 443 nets rerouted
+release-1.1,4072d33,mpa_top_eco1,make signoff (clean checkout),0.834,0,0.088,,0,218031,7337,SIGNOFF PASS; 32 checks with lock frozen levels goals and record
+release-1.1,4072d33,mpa_top_sky130,make signoff (clean checkout),1.448,,0.034,,,,89959,SIGNOFF PARTIAL by design; scope and early run pass on the buffered netlist; timing estimates from make sky130-timing
+release-1.1,4072d33,all,make signoff (clean checkout),,,,,,,,exit 0 in 81 min 0 s; every project check passes on both releases; ECO idle 14.67% flat 0.736/0.069 port register 0.2999 ns utilization 52.43% density 0.287
+release-1.1,4072d33,mpa_part_eco1,signoff --release,0.736,0,0.058,,0,509750,27438,SIGNOFF PASS; 31 checks with lock frozen goals and record; extra DRC rules left out at a release over 10000 cells
+release-1.1,4072d33,mpa_top_eco1,signoff --release,0.834,0,0.088,,0,218031,7337,SIGNOFF PASS; 32 checks; make release on all four configurations exit 0 in 28 min 21 s (mpa_part 30 and mpa_top 31 checks pass too)
+ci-8,4072d33,all,.ci/run (clean clone),,,,,,,,passed in 19 min 39 s with an empty HOME; run at low priority beside release-1.1
