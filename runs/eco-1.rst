@@ -41,6 +41,10 @@ The three stages take 11 s. Signoff counted 167 cells added (the 165 gates
 and two fanout buffers), 166 removed, none resized or moved, and 443 nets
 with other wires, since the router moved neighbours to make way.
 
+The margins before and after the ECO, from the release run, are in
+``runs/release-1.1.rst``. None moved by more than 0.3 ps of slack or 0.01
+points of the idle ratio.
+
 What failed on the way
 ----------------------
 

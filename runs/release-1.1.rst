@@ -99,6 +99,19 @@ unchanged (``mpa_part_eco1``, frozen); the top's ports, netlist, clock tree
 and logic unchanged (``mpa_top_eco1``, frozen), and its DEF and the top
 cell of its GDS equal release 1.0's (``make eco1-top-unchanged``).
 
+Port registers from the mean clock
+----------------------------------
+
+``make flat-clocks`` now judges the specification's 0.3 ns between each port
+register's clock and the mean arrival of its level at every corner, on both
+releases. Both gave the same figures (``mpa_top``: +0.2999 ns slow, +0.1708
+ns typical, +0.0935 ns fast, all at the beam input register; ``mpa_part``:
+0.0899 ns at worst). The check was first run on release 1.0's views (run
+clocks-7), where the slow figure equalled the sign-off report's to 0.1 fs,
+and was seen to fail on a copy of the sessions with one arrival moved by
+0.45 ns, on a session file cut short, on a missing file and on sessions with
+no register marked as a port register.
+
 Not covered
 -----------
 
