@@ -1,6 +1,5 @@
 include tools/tools.mk
 -include flow/flow.mk
--include flow/eco.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
@@ -38,46 +37,6 @@ build/%/synth/netlist.v: $(STAMPS)/%.synth
 	mkdir -p $(@D)
 	$(SYNTH) $* $(@D) $(FILES_$*) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/counts.txt
-
-# ECO 1: the released sources with eco/eco1's patches applied, in a copy;
-# the copy is synthesized by the same script as the released partition
-ECO1_SOURCES = build/eco1/src
-ECO1_PATCHES = $(sort $(wildcard eco/eco1/*.patch))
-FILES_mpa_part_eco1 = $(patsubst %,$(ECO1_SOURCES)/%,$(FILES_mpa_part))
-
-.PHONY: eco1-sources synth-part-eco1
-eco1-sources: $(ECO1_SOURCES)/design.json
-synth-part-eco1: build/mpa_part_eco1/synth/netlist.v
-
-$(STAMPS)/eco1.sources: FORCE
-	@$(STAMP) $@ scripts/eco_sources.py $(ECO1_PATCHES) rtl model tests tb designs design.json
-
-# the copy's generator writes the expectations of every run into the copy,
-# where its testbench reads them
-$(ECO1_SOURCES)/design.json: $(STAMPS)/eco1.sources
-	$(PYTHON) scripts/eco_sources.py --eco eco/eco1 --out $(ECO1_SOURCES)
-	$(PYTHON) $(ECO1_SOURCES)/tests/gen_cases.py > $(ECO1_SOURCES)/gen_cases.log || { cat $(ECO1_SOURCES)/gen_cases.log; exit 1; }
-
-$(STAMPS)/mpa_part_eco1.synth: $(ECO1_SOURCES)/design.json FORCE
-	@$(STAMP) $@ --text "$(SYNTH_VERSION) $(PDK_ROOT)" $(SYNTH_SCRIPT) constraints/mpa_part.sdc /opt/signoff/sdc.tcl \
-		$(FILES_mpa_part_eco1)
-
-build/mpa_part_eco1/synth/netlist.v: $(STAMPS)/mpa_part_eco1.synth
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	$(SYNTH) mpa_part $(@D) $(FILES_mpa_part_eco1) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	@cat $(@D)/counts.txt
-
-# release 1.0's testbench and cases on the ECO's partition netlist, read as
-# it stands, in all four partitions of the top's RTL
-ECO1_BENCH_NETLIST ?= build/mpa_part_eco1/synth/netlist.v
-ECO1_BENCH_OUT ?= build/eco1-bench-r10
-
-.PHONY: eco1-bench-r10
-eco1-bench-r10: eco1-sources
-	$(PYTHON) scripts/eco1_release_bench.py --sim "$(SIM)" --design $(ECO1_SOURCES)/designs/mpa_part.json \
-		--out $(ECO1_BENCH_OUT) $(MEMORY_CHECKS_MODELS) $(filter-out rtl/mpa_part.sv,$(FILES_mpa_top)) \
-		$(ECO1_BENCH_NETLIST) tb/mpa_tb.sv tests/drive_trace.sv
 
 # cells, flops and area of each unit
 # The tables describe a named synthesis run, so the netlists are read as
@@ -357,7 +316,7 @@ PROJECT_CHECKS = scan-shift four-state memory-checks flat-timing flat-clocks che
 SIGNOFF_REPORTS = worst-paths cut-demand unit-table port-record
 
 # release bars on the SG13G2 levels of both releases, on the databases of make signoff
-RELEASE_LEVELS ?= mpa_part mpa_top mpa_part_eco1 mpa_top_eco1
+RELEASE_LEVELS ?= mpa_part mpa_top
 
 .PHONY: release
 release:
@@ -382,48 +341,10 @@ define keep_going
 endef
 failures = if [ -s $(1) ]; then echo "$(2): failed: $$(tr '\n' ' ' < $(1))"; exit 1; fi; echo "$(2): no step failed"
 
-# project checks on the ECO 1 levels, each with its output under
-# ECO1_CHECKS_OUT. The patched RTL and its testbench stand in for the
-# released ones. The top's own layout and global route are release 1.0's,
-# and the sky130 reference is not part of the ECO.
-ECO1_CHECKS_OUT ?= build/signoff-scripts-eco1
-ECO1_SIGNOFF_RUNS ?= build/signoff/mpa_part_eco1 build/signoff/mpa_top_eco1
-ECO1_CHECKS = $(filter-out sky130-timing,$(PROJECT_CHECKS) $(SIGNOFF_REPORTS))
-ECO1_CHECK_SETTINGS = FINAL_DIR=build/handoff-eco1 CHECKS_OUT=$(ECO1_CHECKS_OUT) \
-	CHECKS_DESIGN=$(ECO1_SOURCES)/design.json SCAN_SHIFT_OUT=$(ECO1_CHECKS_OUT)/scan_shift \
-	SCAN_SHIFT_ARGS="--part-def build/mpa_part_eco1/route.def --part-lef build/mpa_part_eco1/views/mpa_part.lef" \
-	FOUR_STATE_RTL=$(ECO1_SOURCES)/rtl FOUR_STATE_OUT=$(ECO1_CHECKS_OUT)/four_state \
-	MEMORY_CHECKS_RTL=$(ECO1_SOURCES)/rtl MEMORY_CHECKS_OUT=$(ECO1_CHECKS_OUT)/memory-checks \
-	OUTLINE_PARTITION_DEF=build/mpa_part_eco1/route.def OUTLINE_TOP_DEF=build/mpa_top_eco1/route.def \
-	DENSITY_LEVELS="$(ECO1_SIGNOFF_RUNS)" WORST_PATHS_RUNS="$(ECO1_SIGNOFF_RUNS)" \
-	READBACK_ARGS="--sky130-handoff build/handoff $(foreach run,$(ECO1_SIGNOFF_RUNS),\
-		--run $(call flow_design,$(notdir $(run))) $(run) build/$(notdir $(run))/final.gds)" \
-	UNIT_TABLE_PART=build/mpa_part_eco1/synth/netlist.v \
-	PORT_RECORD_PART="build/mpa_part_eco1/synth/netlist.v build/mpa_part_eco1/views/mpa_part.v" \
-	PORT_RECORD_TOP="build/mpa_top/synth/netlist.v build/mpa_top_eco1/views/mpa_top.v"
-eco1_check = ( mkdir -p $(ECO1_CHECKS_OUT) && $(MAKE) --no-print-directory $(ECO1_CHECK_SETTINGS) $(1) \
-	> $(ECO1_CHECKS_OUT)/$(1).log 2>&1; status=$$?; cat $(ECO1_CHECKS_OUT)/$(1).log; exit $$status )
-
-# the ECO's top against release 1.0's: the same DEF, and the same shapes and
-# placements in the top cell of the GDS
-.PHONY: eco1-top-unchanged
-eco1-top-unchanged:
-	$(PYTHON) scripts/check_top_unchanged.py --def build/mpa_top/route.def build/mpa_top_eco1/route.def \
-		--gds build/mpa_top/final.gds build/mpa_top_eco1/final.gds --top mpa_top
-
-.PHONY: eco1-checks
-eco1-checks: $(ECO1_SOURCES)/design.json
-	@rm -f $(ECO1_CHECKS_OUT)/failed.txt
-	$(foreach check,$(ECO1_CHECKS),$(call keep_going,$(ECO1_CHECKS_OUT)/failed.txt,$(check),$(call eco1_check,$(check))))
-	$(call keep_going,$(ECO1_CHECKS_OUT)/failed.txt,eco1-top-unchanged,$(MAKE) --no-print-directory eco1-top-unchanged)
-	@$(call failures,$(ECO1_CHECKS_OUT)/failed.txt,eco1-checks)
-
-# A sign-off run takes four to five cores, so two go side by side: release
-# 1.0's levels and then the sky130 reference in one lane, the ECO's layout
-# and levels in the other. The project checks run in a third lane on
-# CHECK_THREADS, and a check that reads a sign-off run waits for it. The
-# layout keeps CI_THREADS, because the router's result depends on its thread
-# count.
+# A sign-off run takes four to five cores, so the SG13G2 levels and then the
+# sky130 reference run in one lane, and the project checks in another on
+# CHECK_THREADS. A check that reads a sign-off run waits for it. The layout
+# keeps CI_THREADS, because the router's result depends on its thread count.
 SIGNOFF_FAILED = build/signoff-failed.txt
 CHECK_THREADS ?= 6
 RUN_CHECKS = current-density views-readback worst-paths
@@ -431,43 +352,30 @@ LAYOUT_CHECKS = $(filter-out $(RUN_CHECKS),$(PROJECT_CHECKS) $(SIGNOFF_REPORTS))
 signoff_step = $(call keep_going,$(SIGNOFF_FAILED),$(1),$(2))
 signoff_run = $(call signoff_step,$(1),$(SIGNOFF) run signoff/$(1).toml --out build/signoff/$(1))
 signoff_checks = $(foreach check,$(1),$(call signoff_step,$(check),$(MAKE) --no-print-directory $(check)))
-signoff_eco1_checks = $(foreach check,$(filter $(1),$(ECO1_CHECKS)),$(call signoff_step,$(check)-eco1,$(call eco1_check,$(check))))
-ECO1_LAYOUT = $(MAKE) THREADS=$(CI_THREADS) layout-eco1 views-eco1
 SKY130_SIGNOFF = $(MAKE) THREADS=$(CI_THREADS) database-sky130 && \
 	$(SIGNOFF) run signoff/mpa_top_sky130.toml --only $(SIGNOFF_SKY130_CHECKS) --out build/signoff/mpa_top_sky130
 SKY130_EARLY = $(SIGNOFF) run signoff/mpa_top_sky130.toml --early $(FLOW_SKY130_NETLIST) --out build/signoff/mpa_top_sky130.early
 
-.PHONY: signoff signoff-runs signoff-runs-eco1 signoff-runs-sky130 signoff-layout-eco1 signoff-checks \
-	signoff-checks-runs signoff-checks-runs-eco1
+.PHONY: signoff signoff-runs signoff-runs-sky130 signoff-checks signoff-checks-runs
 
 signoff:
-	$(MAKE) THREADS=$(CI_THREADS) synth layout views-1.0
+	$(MAKE) THREADS=$(CI_THREADS) synth layout views
 	rm -f $(SIGNOFF_FAILED)
-	$(MAKE) -j3 --output-sync=line THREADS=$(CHECK_THREADS) signoff-runs-sky130 signoff-runs-eco1 signoff-checks-runs-eco1
+	$(MAKE) -j2 --output-sync=line THREADS=$(CHECK_THREADS) signoff-runs-sky130 signoff-checks-runs
 	@$(call failures,$(SIGNOFF_FAILED),signoff)
 
 signoff-runs:
 	$(call signoff_run,mpa_part)
 	$(call signoff_run,mpa_top)
 
-signoff-layout-eco1:
-	$(call signoff_step,layout-eco1,$(ECO1_LAYOUT))
-
-signoff-runs-eco1: signoff-layout-eco1
-	$(call signoff_run,mpa_part_eco1)
-	$(call signoff_run,mpa_top_eco1)
-
 signoff-runs-sky130: signoff-runs
 	$(call signoff_step,mpa_top_sky130,$(SKY130_SIGNOFF))
 	$(call signoff_step,mpa_top_sky130.early,$(SKY130_EARLY))
 
-signoff-checks: signoff-layout-eco1
+signoff-checks:
 	$(call signoff_checks,$(LAYOUT_CHECKS))
-	$(call signoff_eco1_checks,$(LAYOUT_CHECKS))
-	$(call signoff_checks,eco1-top-unchanged)
 
 signoff-checks-runs: signoff-runs signoff-checks
 	$(call signoff_checks,$(RUN_CHECKS))
 
-signoff-checks-runs-eco1: signoff-runs-eco1 signoff-checks-runs
-	$(call signoff_eco1_checks,$(RUN_CHECKS))
+include flow/eco.mk

@@ -71,7 +71,8 @@
       "+test=corners",
       "+test=bursts",
       "+test=swap",
-      "+test=collisions"
+      "+test=collisions",
+      "+test=clamp"
     ],
     "timescale": "1ns/1ps"
   },

@@ -59,7 +59,8 @@
       "+test=corners",
       "+test=bursts",
       "+test=swap",
-      "+test=collisions"
+      "+test=collisions",
+      "+test=clamp"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_part0"

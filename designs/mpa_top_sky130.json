@@ -70,7 +70,9 @@
       "+test=apb_map +pclk_ns=19.1",
       "+test=corners",
       "+test=bursts",
-      "+test=swap"
+      "+test=swap",
+      "+test=collisions",
+      "+test=clamp"
     ],
     "timescale": "1ns/1ps"
   },

@@ -121,7 +121,7 @@ zero after reset), then a complex gain g = gI + j gQ:
 
 sat16 clamps to the signed 16-bit range, -32768 to +32767. clamp limits each
 drive part to -2047 to +2047, so the drive is symmetric about zero and a
-rounded sum of -2048 or below is driven as -2047. This is the rule of release
+rounded sum of -2048 or below is driven as -2047. This is the rule since release
 1.1 (functional ECO 1). Release 1.0 saturated the drive to the full signed
 12-bit range, -2048 to +2047.
 

@@ -7,8 +7,9 @@ command list, a core-side stream and the expected results come from
 ``tests/gen_cases.py``, which runs the bit-exact model ``model/mpa_model.py``
 and writes one folder per run under ``tests/cases`` (``commands.hex``,
 ``core.hex``, ``drive.hex`` and ``acc.hex``). The generated files are
-rewritten by ``python3 tests/gen_cases.py`` and are never edited by hand,
-except ``tests/cases/clamp``, which ``python3 tests/gen_clamp.py`` writes. The
+rewritten by ``python3 tests/gen_cases.py`` and are never edited by hand. The
+clamp run's stimulus comes from ``tests/gen_clamp.py``, which the generator
+calls. The
 partition is tested through the same bench, with ``mpa_part`` standing as
 ``dut.u_part0`` (``designs/mpa_part.json``).
 
@@ -268,16 +269,12 @@ in every run and was reached in four of them.
 Drive clamp
 -----------
 
-Release 1.1 (functional ECO 1) clamps the drive to -2047 to +2047, where
-release 1.0 allowed -2048 (:doc:`specification`, Path equalizer). Release
-1.0's testbench, model and cases stay as they are. ``eco/eco1/testbench.patch``
-changes the copy under ``build/eco1/src`` that ``make eco1-sources`` makes: the
-copy's model clamps at -2047, its generator gains ``test=clamp``, its design
-files list that run as the eleventh, and its testbench reads
-``build/eco1/src/tests/cases``. The make rule that writes the copy then runs
-the copy's generator there, so every run of release 1.1 is judged against the
-1.1 model. The release's own ``tests/cases/clamp`` holds the 1.0 expectations,
-so release 1.0's testbench also runs ``+test=clamp`` and passes on the 1.0 RTL.
+The drive is clamped to -2047 to +2047 since release 1.1 (functional ECO 1),
+where release 1.0 allowed -2048 (:doc:`specification`, Path equalizer). The
+model clamps the same way, and ``test=clamp`` is the eleventh run of every
+design file. Release 1.1 carried this change as patches to a copy of the
+release 1.0 sources. Its sources are now the project's own, and the
+generator reproduces the cases of release 1.1 exactly.
 
 ``test=clamp`` plays eleven dwells through beam 0 alone, which gives every
 path the same sample. Eight dwells have unity taps and each place one of eight
@@ -291,7 +288,7 @@ then give a rounded sum of 1, which a FIR saturating at -32767 would give as
 2. The last dwell reaches sums near +-131072. The generator asserts all of
 this before it writes the case.
 
-The run was checked against mutations of the ECO's ``saturate12`` and of
+The run was checked against mutations of ``saturate12`` and of
 ``saturate16``, each made in a copy of the RTL and run with the patched
 testbench in the simulator.
 
@@ -321,37 +318,10 @@ testbench in the simulator.
      - 66 errors
      - only ``test=corners`` fails, with 1 error
 
-Release 1.0's testbench on the ECO's netlist
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``make eco1-bench-r10`` runs release 1.0's testbench and cases, unchanged, on
-the ECO's partition netlist in all four partitions of the top's RTL, in the
-project's simulator with the kit's cell and memory models. It runs every run
-of the ECO's design files, ``test=clamp`` included. ``tests/drive_trace.sv``
-prints every drive sample that the testbench judges, and
-``scripts/eco1_release_bench.py`` compares each 12-bit field with the 1.0
-expectations. ``ECO1_BENCH_NETLIST`` names the netlist (the synthesized one by
-default) and ``ECO1_BENCH_OUT`` the folder of the logs.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 35 65
-
-   * - run
-     - rule
-   * - expected drives hold 0x800
-     - the testbench fails, every expected 0x800 is seen as 0x801, no other
-       field differs, and the testbench's error count equals the number of
-       drive samples that differ
-   * - expected drives hold no 0x800
-     - the testbench passes and no field differs
-   * - every run
-     - each partition gives as many drive samples as the run expects, and the
-       simulator exits without error within 900 s
-
-The target prints a table of every run and fails if any run breaks its rule.
-On release 1.0's netlist it fails, because the nine runs whose expected drives
-hold 0x800 pass there.
+Release 1.0's testbench, unchanged, fails on release 1.1's partition netlist
+in nine of its eleven runs, every mismatch being an expected 0x800 seen as
+0x801. The target that showed this, ``make eco1-bench-r10``, is part of
+commit 4072d33 (run bench-r10-1, ``runs/eco-1.rst``).
 
 Known weaknesses
 ----------------

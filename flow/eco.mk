@@ -1,41 +1,111 @@
 # The includer keeps its own default goal.
 eco_default_goal := $(.DEFAULT_GOAL)
 
-# ECO 1 on release 1.0's routed partition
-# The stages run on a copy of the released database, so the release's own
-# stages and figures stay as they are. The new cones come from the patched
-# sources' synthesis (Makefile, ECO 1), for the registers named here.
-ECO1_DIR := build/mpa_part_eco1
-ECO1_START := build/mpa_part/route.odb
-ECO1_REGISTERS := u_path*.out_i* u_path*.out_q*
-ECO1_PREFIX := eco1_
-ECO1_HOLD_MARGIN := 0.05
-ECO1_STAGES := eco_netlist eco_route route
+# An ECO on the released routed partition
+# ECO_NAME (flow/flow.mk) names the ECO. Its patches lie in eco/ECO_NAME and
+# are applied to a copy of the sources, which the released partition's
+# synthesis script synthesizes. The stages run on a copy of the released
+# database, so the release's own stages and figures stay as they are. The
+# new cones are those of the registers in ECO_REGISTERS.
+ifneq ($(ECO_NAME),)
 
-eco1_environment = $(call flow_environment,mpa_part) RESULTS_DIR=$(ECO1_DIR) REPORTS_DIR=$(ECO1_DIR)/reports \
-	ECO_START=$(ECO1_START) ECO_CONE=$(ECO1_DIR)/cone.tcl ECO_PREFIX=$(ECO1_PREFIX) ECO_HOLD_MARGIN=$(ECO1_HOLD_MARGIN)
+ECO_PATCH_DIR ?= eco/$(ECO_NAME)
+ECO_SOURCES ?= build/$(ECO_NAME)/src
+ECO_REGISTERS ?=
+ECO_HOLD_MARGIN ?= 0.05
+ECO_DIR := build/$(ECO_PART)
+ECO_START ?= build/mpa_part/route.odb
+ECO_PREFIX ?= $(ECO_NAME)_
+ECO_PATCHES = $(sort $(wildcard $(ECO_PATCH_DIR)/*.patch))
+FILES_$(ECO_PART) = $(patsubst %,$(ECO_SOURCES)/%,$(FILES_mpa_part))
 
-$(ECO1_DIR)/cone.tcl: build/mpa_part_eco1/synth/netlist.v scripts/eco_cone.py
+ifeq ($(strip $(ECO_REGISTERS)),)
+$(error ECO $(ECO_NAME): ECO_REGISTERS names no register)
+endif
+
+.PHONY: eco-sources synth-part-eco eco-checks eco-top-unchanged
+eco-sources: $(ECO_SOURCES)/design.json
+synth-part-eco: $(ECO_DIR)/synth/netlist.v
+
+# the copy's generator writes the expectations of every run into the copy,
+# where its testbench reads them
+$(FLOW_STAMPS)/$(ECO_NAME).sources: FORCE
+	@$(STAMP) $@ scripts/eco_sources.py $(ECO_PATCHES) rtl model tests tb designs design.json
+
+$(ECO_SOURCES)/design.json: $(FLOW_STAMPS)/$(ECO_NAME).sources
+	$(PYTHON) scripts/eco_sources.py --eco $(ECO_PATCH_DIR) --out $(ECO_SOURCES)
+	$(PYTHON) $(ECO_SOURCES)/tests/gen_cases.py > $(ECO_SOURCES)/gen_cases.log || { cat $(ECO_SOURCES)/gen_cases.log; exit 1; }
+
+$(FLOW_STAMPS)/$(ECO_PART).synth: $(ECO_SOURCES)/design.json FORCE
+	@$(STAMP) $@ --text "$(SYNTH_VERSION) $(PDK_ROOT)" $(SYNTH_SCRIPT) constraints/mpa_part.sdc /opt/signoff/sdc.tcl \
+		$(FILES_$(ECO_PART))
+
+$(ECO_DIR)/synth/netlist.v: $(FLOW_STAMPS)/$(ECO_PART).synth
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(SYNTH) mpa_part $(@D) $(FILES_$(ECO_PART)) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@cat $(@D)/counts.txt
+
+# stages
+eco_environment = $(call flow_environment,mpa_part) RESULTS_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_DIR)/reports \
+	ECO_START=$(ECO_START) ECO_CONE=$(ECO_DIR)/cone.tcl ECO_PREFIX=$(ECO_PREFIX) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+
+$(ECO_DIR)/cone.tcl: $(ECO_DIR)/synth/netlist.v scripts/eco_cone.py
 	python3 scripts/eco_cone.py --netlist $< --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(mpa_part_LEFS) \
-		--register $(ECO1_REGISTERS) --out $@
+		--register $(ECO_REGISTERS) --out $@
 
-# $(call eco1_stage,STAGE,SCRIPT,DATABASE BEFORE)
-define eco1_stage
-$(FLOW_STAMPS)/mpa_part_eco1.$(1): $(3) FORCE
-	@$$(STAMP) $$@ --text '$(PNR_VERSION) $$(eco1_environment)' $(2) flow/eco_common.tcl $(3) $(call flow_common,mpa_part)
+# $(call eco_stage,STAGE,SCRIPT,DATABASE BEFORE)
+define eco_stage
+$(FLOW_STAMPS)/$(ECO_PART).$(1): $(3) FORCE
+	@$$(STAMP) $$@ --text '$(PNR_VERSION) $$(eco_environment)' $(2) flow/eco_common.tcl $(3) $(call flow_common,mpa_part)
 
-$(ECO1_DIR)/$(1).odb: $(FLOW_STAMPS)/mpa_part_eco1.$(1)
-	@echo "flow: mpa_part_eco1 $(1)"
-	@mkdir -p $(ECO1_DIR)/logs $(ECO1_DIR)/reports
-	@$$(eco1_environment) $$(PNR) $(2) > $(ECO1_DIR)/logs/$(1).log 2>&1 || \
-		{ tail -n 30 $(ECO1_DIR)/logs/$(1).log; exit 1; }
+$(ECO_DIR)/$(1).odb: $(FLOW_STAMPS)/$(ECO_PART).$(1)
+	@echo "flow: $(ECO_PART) $(1)"
+	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	@$$(eco_environment) $$(PNR) $(2) > $(ECO_DIR)/logs/$(1).log 2>&1 || \
+		{ tail -n 30 $(ECO_DIR)/logs/$(1).log; exit 1; }
 endef
 
-$(eval $(call eco1_stage,eco_netlist,flow/eco_netlist.tcl,$(ECO1_START) $(ECO1_DIR)/cone.tcl))
-$(eval $(call eco1_stage,eco_route,flow/eco_route.tcl,$(ECO1_DIR)/eco_netlist.odb))
-$(eval $(call eco1_stage,route,flow/eco_repair.tcl,$(ECO1_DIR)/eco_route.odb))
+$(eval $(call eco_stage,eco_netlist,flow/eco_netlist.tcl,$(ECO_START) $(ECO_DIR)/cone.tcl))
+$(eval $(call eco_stage,eco_route,flow/eco_route.tcl,$(ECO_DIR)/eco_netlist.odb))
+$(eval $(call eco_stage,route,flow/eco_repair.tcl,$(ECO_DIR)/eco_route.odb))
 
-.PHONY: mpa_part_eco1-route
-mpa_part_eco1-route: $(ECO1_DIR)/route.odb
+.PHONY: $(ECO_PART)-route
+$(ECO_PART)-route: $(ECO_DIR)/route.odb
+
+# project checks on the ECO levels, each with its output under
+# ECO_CHECKS_OUT. The patched RTL and its testbench stand in for the
+# released ones, and the sky130 reference is not part of an ECO.
+ECO_CHECKS_OUT ?= build/signoff-scripts-$(ECO_NAME)
+ECO_SIGNOFF_RUNS ?= build/signoff/$(ECO_PART) build/signoff/$(ECO_TOP)
+ECO_CHECKS = $(filter-out sky130-timing,$(PROJECT_CHECKS) $(SIGNOFF_REPORTS))
+ECO_CHECK_SETTINGS = FINAL_DIR=build/handoff-$(ECO_NAME) CHECKS_OUT=$(ECO_CHECKS_OUT) \
+	CHECKS_DESIGN=$(ECO_SOURCES)/design.json SCAN_SHIFT_OUT=$(ECO_CHECKS_OUT)/scan_shift \
+	SCAN_SHIFT_ARGS="--part-def $(ECO_DIR)/route.def --part-lef $(ECO_DIR)/views/mpa_part.lef" \
+	FOUR_STATE_RTL=$(ECO_SOURCES)/rtl FOUR_STATE_OUT=$(ECO_CHECKS_OUT)/four_state \
+	MEMORY_CHECKS_RTL=$(ECO_SOURCES)/rtl MEMORY_CHECKS_OUT=$(ECO_CHECKS_OUT)/memory-checks \
+	OUTLINE_PARTITION_DEF=$(ECO_DIR)/route.def OUTLINE_TOP_DEF=build/$(ECO_TOP)/route.def \
+	DENSITY_LEVELS="$(ECO_SIGNOFF_RUNS)" WORST_PATHS_RUNS="$(ECO_SIGNOFF_RUNS)" \
+	READBACK_ARGS="--sky130-handoff build/handoff $(foreach run,$(ECO_SIGNOFF_RUNS),\
+		--run $(call flow_design,$(notdir $(run))) $(run) build/$(notdir $(run))/final.gds)" \
+	UNIT_TABLE_PART=$(ECO_DIR)/synth/netlist.v \
+	PORT_RECORD_PART="$(ECO_DIR)/synth/netlist.v $(ECO_DIR)/views/mpa_part.v" \
+	PORT_RECORD_TOP="build/mpa_top/synth/netlist.v build/$(ECO_TOP)/views/mpa_top.v"
+eco_check = ( mkdir -p $(ECO_CHECKS_OUT) && $(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) $(1) \
+	> $(ECO_CHECKS_OUT)/$(1).log 2>&1; status=$$?; cat $(ECO_CHECKS_OUT)/$(1).log; exit $$status )
+
+# the ECO's top against the released one: the same DEF, and the same shapes
+# and placements in the top cell of the GDS
+eco-top-unchanged:
+	$(PYTHON) scripts/check_top_unchanged.py --def build/mpa_top/route.def build/$(ECO_TOP)/route.def \
+		--gds build/mpa_top/final.gds build/$(ECO_TOP)/final.gds --top mpa_top
+
+eco-checks: $(ECO_SOURCES)/design.json
+	@rm -f $(ECO_CHECKS_OUT)/failed.txt
+	$(foreach check,$(ECO_CHECKS),$(call keep_going,$(ECO_CHECKS_OUT)/failed.txt,$(check),$(call eco_check,$(check))))
+	$(call keep_going,$(ECO_CHECKS_OUT)/failed.txt,eco-top-unchanged,$(MAKE) --no-print-directory eco-top-unchanged)
+	@$(call failures,$(ECO_CHECKS_OUT)/failed.txt,eco-checks)
+
+endif
 
 .DEFAULT_GOAL := $(eco_default_goal)

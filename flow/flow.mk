@@ -48,21 +48,28 @@ mpa_top_MIN_ROUTING_LAYER := Metal2
 mpa_top_MAX_ROUTING_LAYER := TopMetal1
 mpa_top_SUPPLY_PIN_LAYER :=
 
-# ECO 1 levels
-# The ECO partition is release 1.0's routed partition after the stages of
-# flow/eco.mk, and the ECO top is release 1.0's routed top with the ECO
-# partition's views. A setting not named here is the released level's.
-FLOW_ECO_LEVELS := mpa_part_eco1 mpa_top_eco1
+# ECO levels
+# An ECO partition is the released routed partition after the stages of
+# flow/eco.mk, and the ECO top is the released routed top with the ECO
+# partition's views. ECO_NAME names the ECO and its patch folder under eco/,
+# and no ECO level exists without it. A setting not named here is the
+# released level's.
+ECO_NAME ?=
+ECO_PART := $(if $(ECO_NAME),mpa_part_$(ECO_NAME))
+ECO_TOP := $(if $(ECO_NAME),mpa_top_$(ECO_NAME))
+FLOW_ECO_LEVELS := $(ECO_PART) $(ECO_TOP)
 FLOW_ROUTED_LEVELS := $(FLOW_LEVELS) $(FLOW_ECO_LEVELS)
-mpa_part_eco1_DESIGN := mpa_part
-mpa_part_eco1_HANDOFF := build/handoff-eco1/mpa_part
-mpa_part_eco1_NETLIST := build/mpa_part_eco1/synth/netlist.v
-mpa_top_eco1_DESIGN := mpa_top
-mpa_top_eco1_HANDOFF := build/handoff-eco1/mpa_top
-mpa_top_eco1_LEFS := build/mpa_part_eco1/views/mpa_part.lef
-mpa_top_eco1_LIBS := $(call FLOW_CELL_LIB,slow_1p08V_125C) build/mpa_part_eco1/views/mpa_part_slow_1p08V_125C.lib
-mpa_top_eco1_FAST_LIBS := $(call FLOW_CELL_LIB,fast_1p32V_m40C) build/mpa_part_eco1/views/mpa_part_fast_1p32V_m40C.lib
-mpa_top_eco1_GDS := build/mpa_part_eco1/final.gds
+ifneq ($(ECO_NAME),)
+$(ECO_PART)_DESIGN := mpa_part
+$(ECO_PART)_HANDOFF := build/handoff-$(ECO_NAME)/mpa_part
+$(ECO_PART)_NETLIST := build/$(ECO_PART)/synth/netlist.v
+$(ECO_TOP)_DESIGN := mpa_top
+$(ECO_TOP)_HANDOFF := build/handoff-$(ECO_NAME)/mpa_top
+$(ECO_TOP)_LEFS := build/$(ECO_PART)/views/mpa_part.lef
+$(ECO_TOP)_LIBS := $(call FLOW_CELL_LIB,slow_1p08V_125C) build/$(ECO_PART)/views/mpa_part_slow_1p08V_125C.lib
+$(ECO_TOP)_FAST_LIBS := $(call FLOW_CELL_LIB,fast_1p32V_m40C) build/$(ECO_PART)/views/mpa_part_fast_1p32V_m40C.lib
+$(ECO_TOP)_GDS := build/$(ECO_PART)/final.gds
+endif
 FLOW_LEVEL_SETTINGS := NETLIST SDC LEFS LIBS FAST_LIBS GDS SCAN_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
 	SUPPLY_PIN_LAYER HOLD_MARGIN LAYER_ADJUSTMENTS CELL_PADDING REGION_JOIN
 $(foreach level,$(FLOW_ECO_LEVELS),$(foreach setting,$(FLOW_LEVEL_SETTINGS),\
@@ -288,8 +295,10 @@ endef
 
 mpa_part_CORNER_LIBS = $(call FLOW_MEMORY_LIBS,$(1))
 mpa_top_CORNER_LIBS = build/mpa_part/views/mpa_part_$(1).lib
-mpa_part_eco1_CORNER_LIBS = $(call mpa_part_CORNER_LIBS,$(1))
-mpa_top_eco1_CORNER_LIBS = build/mpa_part_eco1/views/mpa_part_$(1).lib
+ifneq ($(ECO_NAME),)
+$(ECO_PART)_CORNER_LIBS = $(call mpa_part_CORNER_LIBS,$(1))
+$(ECO_TOP)_CORNER_LIBS = build/$(ECO_PART)/views/mpa_part_$(1).lib
+endif
 
 $(foreach level,$(FLOW_ROUTED_LEVELS),$(foreach corner,$(FLOW_CORNERS),$(eval $(call flow_view,$(level),$(corner)))))
 
@@ -396,26 +405,26 @@ cut-demand: build/mpa_top/grt.odb
 layout-place: $(foreach level,$(FLOW_LEVELS),$(level)-place $(level)-timing $(level)-picture)
 layout: $(foreach level,$(FLOW_LEVELS),$(level)-gds)
 views: $(foreach level,$(FLOW_LEVELS),build/handoff/$(level)/.done)
-views-1.0: $(foreach level,$(FLOW_LEVELS),build/handoff/$(level)/.done) build/handoff/mpa_top_sky130/.done
 
 .PHONY: $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES) congestion picture timing timing-route gds views,$(level)-$(stage))) \
-	check-floorplan check-floorplan-mpa_part check-floorplan-mpa_top cut-demand layout-place layout views views-1.0
+	check-floorplan check-floorplan-mpa_part check-floorplan-mpa_top cut-demand layout-place layout views
 .PRECIOUS: build/%.odb build/%.png
 
-# The ECO top's database is a copy of release 1.0's, made once the ECO
+# The ECO top's database is a copy of the released one, made once the ECO
 # partition's views exist, so that its own views and pictures find them.
 # Its parasitics also wait for the partition's abstract, which the content
 # stamp of a level's views leaves out.
-build/mpa_top_eco1/route.odb: build/mpa_top/route.odb $(mpa_top_eco1_LEFS) $(mpa_top_eco1_LIBS) $(mpa_top_eco1_FAST_LIBS)
+ifneq ($(ECO_NAME),)
+build/$(ECO_TOP)/route.odb: build/mpa_top/route.odb $($(ECO_TOP)_LEFS) $($(ECO_TOP)_LIBS) $($(ECO_TOP)_FAST_LIBS)
 	mkdir -p $(@D)/logs
 	cp build/mpa_top/route.odb build/mpa_top/route.def $(@D)/
 
-$(foreach corner,$(FLOW_CORNERS),$(call flow_views,mpa_top_eco1)_$(corner).spef): $(mpa_top_eco1_LEFS)
+$(foreach corner,$(FLOW_CORNERS),$(call flow_views,$(ECO_TOP))_$(corner).spef): $($(ECO_TOP)_LEFS)
 
-layout-eco1: $(foreach level,$(FLOW_ECO_LEVELS),$(level)-gds)
-views-eco1: $(foreach level,$(FLOW_ECO_LEVELS),$(call flow_handoff_dir,$(level))/.done)
-views: views-eco1
+layout-eco: $(foreach level,$(FLOW_ECO_LEVELS),$(level)-gds)
+views-eco: $(foreach level,$(FLOW_ECO_LEVELS),$(call flow_handoff_dir,$(level))/.done)
 
-.PHONY: $(foreach level,$(FLOW_ECO_LEVELS),$(level)-timing-route $(level)-gds $(level)-views) layout-eco1 views-eco1
+.PHONY: $(foreach level,$(FLOW_ECO_LEVELS),$(level)-timing-route $(level)-gds $(level)-views) layout-eco views-eco
+endif
 
 .DEFAULT_GOAL := $(flow_default_goal)

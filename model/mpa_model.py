@@ -34,6 +34,9 @@ SWITCH_DELAY = 8
 IGNORE_SPAN = 16
 WINDOW_SAMPLES = 64
 
+# drive I and Q are symmetric about zero, so -2048 is never driven
+DRIVE_LIMIT = 2047
+
 
 def read_taps(path=None):
     path = path or os.path.join(ROOT, "rtl", "mpa_pkg.sv")
@@ -52,6 +55,10 @@ def signed(value, bits):
 def saturate(value, bits):
     high = (1 << (bits - 1)) - 1
     return max(-high - 1, min(high, value))
+
+
+def clamp_drive(value):
+    return max(-DRIVE_LIMIT, min(DRIVE_LIMIT, value))
 
 
 def round_w(value):
@@ -131,7 +138,7 @@ def equalize(history, config, taps):
     y_q = saturate((acc_q + 8192) >> 14, 16)
     z_i = y_i * config.gain_i - y_q * config.gain_q
     z_q = y_i * config.gain_q + y_q * config.gain_i
-    return (saturate((z_i + 8192) >> 14, 12), saturate((z_q + 8192) >> 14, 12))
+    return (clamp_drive((z_i + 8192) >> 14), clamp_drive((z_q + 8192) >> 14))
 
 
 def pack_drive(outputs):

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Copy the sources, apply an ECO's patches to the copy, and write its design files.
 
-eco_sources.py --eco eco/eco1 --out build/eco1/src
+eco_sources.py --eco eco/NAME --out build/NAME/src
 
 The released sources stay as they are. Every path that a patch touches is
 read from the copy in the ECO's design files (design.json and designs/*.json

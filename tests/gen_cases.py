@@ -1013,6 +1013,11 @@ def run_collisions(name):
     case.finish()
 
 
+def run_clamp(name):
+    import gen_clamp
+    gen_clamp.run_clamp(name)
+
+
 RUNS = {
     "workload": run_workload,
     "idle": run_idle,
@@ -1024,6 +1029,7 @@ RUNS = {
     "bursts": run_bursts,
     "swap": run_swap,
     "collisions": run_collisions,
+    "clamp": run_clamp,
 }
 
 

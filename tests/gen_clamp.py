@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the drive clamp's run under tests/cases/clamp.
-
-The expectations come from the model of the tree that holds this file, so the
-released tree gets release 1.0's clamp and a patched copy gets its own.
-"""
+"""Writes the drive clamp's run under tests/cases/clamp."""
 
 import math
 import os

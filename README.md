@@ -8,9 +8,10 @@ drive the DAC interface and correlate the isolation-monitor stream against
 their drives into two-bank accumulator memories that the payload computer
 reads over APB. It is built for IHP SG13G2 at 137.5 MHz as one partition
 (`mpa_part`, placed four times) and a top (`mpa_top`), with a synthesis-only
-sky130 reference at 80 MHz (`mpa_top_sky130`). Release 1.1 is a functional
+sky130 reference at 80 MHz (`mpa_top_sky130`). Release 1.1 was a functional
 ECO on the routed release 1.0 that clamps the drive symmetrically to
--2047..+2047 (`mpa_part_eco1`, with the top `mpa_top_eco1` around it).
+-2047..+2047. The sources now hold that clamp, and the next release is built
+from them.
 
 ![routed top, 2,276 x 3,413 um](runs/mpa_top_small.png)
 
@@ -173,15 +174,17 @@ Other targets:
 
 | command | what it does |
 |---|---|
-| `make layout` | both SG13G2 levels of release 1.0 from the RTL to GDS, a database after each stage |
-| `make eco1-sources` | the sources with the patches of `eco/eco1/` applied, and the cases of their testbench, in `build/eco1/src` |
-| `make layout-eco1` | release 1.1: the patched partition's synthesis, the ECO stages on release 1.0's routed partition, and the GDS of both ECO levels |
-| `make views` | the hand-off views of release 1.0 under `build/handoff/` and of release 1.1 under `build/handoff-eco1/` (listed in `doc/integration.rst`) |
+| `make layout` | both SG13G2 levels from the RTL to GDS, a database after each stage |
+| `make views` | the hand-off views under `build/handoff/` (listed in `doc/integration.rst`) |
 | `make views-readback` | reads every hand-off view back with the tool that takes it |
-| `make eco1-checks` | every project check on the layouts of release 1.1, and `eco1-top-unchanged` |
-| `make eco1-bench-r10` | release 1.0's testbench on the ECO netlist, which may differ only where 1.0 expects -2048 |
-| `make signoff` | rebuilds every level of both releases, runs the sign-off command on each and every project check and report |
-| `make release` | the sign-off command with the release bars on the four SG13G2 configurations (`RELEASE_LEVELS` narrows it), on the databases of `make signoff` |
+| `make signoff` | rebuilds every level, runs the sign-off command on each and every project check and report |
+| `make release` | the sign-off command with the release bars on both SG13G2 levels (`RELEASE_LEVELS` narrows it), on the databases of `make signoff` |
+
+An ECO on the routed partition is named by `ECO_NAME`, with its patches in
+`eco/ECO_NAME/` and the registers whose fan-in cones it replaces in
+`ECO_REGISTERS` (`flow/eco.mk`). `make ECO_NAME=N ECO_REGISTERS=.. layout-eco
+views-eco eco-checks` then builds and checks `mpa_part_N` and `mpa_top_N`,
+which need sign-off configurations of their own.
 
 A stage is redone when the content of its inputs changes. `THREADS` pins
 the thread count (`make signoff` uses 8), and the layout repeats exactly
@@ -189,8 +192,9 @@ only at the same count. `build/` may be a link to a cache folder.
 
 ## Hand-off views
 
-`make views` writes, under `build/handoff/` for release 1.0 and under
-`build/handoff-eco1/` for release 1.1, for `mpa_part` and `mpa_top` the GDS,
+`make views` writes under `build/handoff/` (at commit 4072d33, under
+`build/handoff/` for release 1.0 and under `build/handoff-eco1/` for
+release 1.1) for `mpa_part` and `mpa_top` the GDS,
 LEF abstract, gate netlist, Liberty and SPEF at the slow, typical and fast
 corners and the constraints of the func and shift modes, and for
 `mpa_top_sky130` its buffered netlist and func constraints. Release 1.1's
@@ -234,6 +238,11 @@ cover are in `runs/release-1.rst`, and the console output of every sign-off
 run is in `runs/signoff/`.
 
 ## Release 1.1
+
+Releases 1.0 and 1.1 are rebuilt, with every figure above, by `make
+signoff` in a clean checkout of commit 4072d33. After that commit the drive
+clamp moved into the sources, and the ECO's patches and its configurations
+`mpa_part_eco1` and `mpa_top_eco1` left the head.
 
 Release 1.1 is commit 4072d33, functional ECO 1 on release 1.0. From a
 clean checkout with an empty `build/` and an empty `HOME`, `make signoff`
