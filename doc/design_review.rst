@@ -6,8 +6,10 @@ requirements and the plan. Each row is a fault they showed with a concrete
 case, the fix that is now in the specification, and the test or run that
 covers it. Rows R16 to R20 come from a second reading of the plan, R23 to R26
 from a reading of the outline change at RTL freeze, R27 to R30 from a
-reading of functional ECO 1 (release 1.1), and the other later rows from
-changes to the plan's architecture. Bench runs
+reading of functional ECO 1 (release 1.1), R31 to R33 from a reading of
+release 1.1 for its power, R34 to R39 from a reading of the power plan of
+release 2.0, and the other later rows from changes to the plan's
+architecture. Bench runs
 are named by their plusargs (``test=...``) in ``design.json``.
 
 .. list-table::
@@ -306,3 +308,102 @@ are named by their plusargs (``test=...``) in ``design.json``.
        views; the top's own layout is held equal to release 1.0's
      - sign-off of ``mpa_top_eco1`` (release-1.1); ``make views-readback``
        against the ECO's sign-off runs; ``make eco1-top-unchanged``
+   * - R31
+     - The idle share of release 1.1 is 14.67% against 15% at the slow
+       corner, a margin of 0.33 points, and glitch power is not counted,
+       because the activity comes from a simulation without cell delays.
+     - serious
+     - release 2.0's power plan (:doc:`specification`, section Power) cuts
+       idle power to about 9 mW and sets targets of 10.9 mW, 88.6 mW and
+       12.5%; glitch power is still not counted, which the margin to 12.5%
+       is kept for
+     - ``make idle-power``, which judges all three targets at the slow
+       corner (release-2.0)
+   * - R32
+     - The top's beam input register is 0.2999 ns from the top's mean
+       clock arrival at the slow corner, against 0.3 ns, because its 192
+       data bits hang behind one gate whose subtree runs the length of the
+       west edge.
+     - serious
+     - 24 gates of 8 bits each, with no buffer behind them; the partitions'
+       clock pins are delayed at the top's tree until their registers are
+       within 0.2 ns of the top's mean; limit 0.28 ns at every corner
+     - ``make flat-clocks`` at 0.28 ns at every corner (release-2.0)
+   * - R33
+     - The memories draw more in idle (9.22 mW) than under the workload
+       (7.15 mW), and nothing explains it.
+     - moderate
+     - both runs hold the same 70 dumps, and the idle window is 38% shorter;
+       every idle dump adds zero. Quiet dumps and ``A_REN`` with ``A_MEN``
+       remove nearly all of it (:doc:`specification`, section Quiet dumps)
+     - memory figures and pin duties of ``make idle-power`` (power-5 for
+       release 1.1, release-2.0)
+   * - R34
+     - With a touched window pending and both streams stopped, the
+       correlator's gate is closed. ``CORR_EN`` written 0 and then 1 would
+       leave the old sums in the integrators if nothing opened the gate,
+       and the next window, marked clean, would be skipped with a non-zero
+       snapshot.
+     - serious
+     - the plan now states the gate's enable: the wipe of a touched window
+       opens it, and the window count and close run on the free clock
+     - ``make unit-tests`` (``clean_snapshot``: 18 to 26 clears a seed with
+       both streams stopped, checked against a reference model, and seen
+       to fail with the wipe term taken out of the gate's enable); the
+       assertion ``clean_snapshot_zero`` in every testbench run
+   * - R35
+     - The idle budget cannot hold if the monitor stream opens the
+       correlator's gate: its snapshot alone would draw about 10 mW.
+     - serious
+     - the monitor stream alone never opens the gate (R34), which the plan
+       now says; the budget is from measured runs
+     - power-5 and release-2.0: the correlators take 1.01 and under 1 mW in
+       idle
+   * - R36
+     - A quiet dump frees the memory's cycles. A ``cfg_`` write of the
+       free bank in the cycle of the dump's last write, with a swap
+       pending, would be made and acknowledged, and the swap would then arm
+       and lose the word, where release 1.1 waits and fails the write.
+     - serious
+     - a quiet dump holds back ``cfg_`` accesses in exactly the cycles of a
+       full dump's reads and writes
+     - ``make unit-tests`` (``quiet_dump``: two controllers, quiet and full,
+       compared every cycle; 24 to 29 accesses a seed meet a last write; it
+       fails without the fix)
+   * - R37
+     - The memory saving of the plan exceeds the memories' draw, and 0.02 mW
+       for twelve macros on a free clock looks impossible.
+     - minor
+     - the figures follow the macros' Liberty, whose clock energy is zero
+       with ``A_MEN``, ``A_WEN`` and ``A_REN`` low; the savings are now
+       split from measured runs, and the memory figure is noted as resting
+       on independent pin duties
+     - memory pin duties of ``make idle-power`` (release-2.0)
+   * - R38
+     - Sums and citations of the power table were off (93.35 against
+       93.39, a share of 14.67%, the 300 ps limit ascribed to the
+       requirement, a saving on trunks said to stay as they are).
+     - minor
+     - corrected from the runs' own figures
+     - the tables of :doc:`specification`, section Power (power-5,
+       release-2.0)
+   * - R39
+     - The open-in-reset rule covered only the coarse gates; a bank behind
+       a gate placed in the top's RTL could keep an unknown value through
+       reset.
+     - minor
+     - every gate placed in the RTL is open in its unit's reset or its bank
+       resets asynchronously; the APB side's held request is never reset
+       and is written before it is read
+     - ``make four-state`` (release-2.0)
+   * - R40
+     - The partitions' internal clock latency moved by up to 0.34 ns
+       between trial builds of the same RTL, and the top's tree, which
+       aligns each partition's pin with the longest path of its timing
+       view, left the partitions' drive registers up to 0.29 ns early
+       against the top's mean.
+     - serious
+     - the top delays each partition's clock pin at its tree stage while
+       the registers stay at least 0.2 ns early by that stage's estimate
+       (:doc:`floorplan`)
+     - ``make flat-clocks`` (release-2.0)

@@ -266,15 +266,26 @@ reset whether or not the simulator sees an edge of the reset.
      - ``dwell_strobe`` or a strobe read in its four following cycles, a
        ``cfg_`` request pending, its read pipeline or ``cfg_done``
    * - ``u_acc`` (``acc_ctrl``)
-     - ``snap_valid``, a dump read or its three-cycle pipeline, a ``cfg_``
-       request pending, its read pipeline or ``cfg_done``, a swap requested or
-       pending
+     - ``snap_valid``, a dump read or its three-cycle pipeline, the last
+       cycle of a quiet dump, a ``cfg_`` request pending, its read pipeline
+       or ``cfg_done``, a swap requested or pending
    * - ``u_bridge.u_cfg_master``
      - an APB request not yet acknowledged (the synchronized tag differs from
        the acknowledged one) or the request sequence not idle
 
 Its synchronizers, the acknowledge tag and the link state of the bridge stay
-on the free clock, because they must follow the APB side in every cycle.
+on the free clock, because they must follow the APB side in every cycle. On
+the APB side the held request (``request_write``, ``request_addr``,
+``request_wdata``) loads once a transfer, behind a ``pclk`` gate opened by
+the request that loads it.
+
+The correlator's gate opens for a drive sample, while its drive history
+holds one, in the cycle that wipes a touched window after ``CORR_EN`` falls,
+and at a window's close while the window or the last snapshot holds a
+sum. The monitor stream alone never opens it. The window count, the window
+close, ``snap_valid`` and the flags that say whether a window was touched
+run on the free clock, so windows close and ``CORR_EN`` clears the window
+count whether the gate is open or not.
 
 Input registers (beam, monitor, dwell and each partition's input registers)
 stay off the coarse gates, because such a gate's enable cannot rise before
@@ -282,17 +293,26 @@ the edge that captures the first sample after a gap. Their valid bits are
 clocked every cycle. Their data bits are gated by the port's own valid
 (``beam_valid``, ``monitor_valid``, ``dwell_strobe``, ``mix_valid``,
 ``cfg_req``), which opens the gate for the very edge that loads them, so the
-data hold between samples. Each stage of the monitor and dwell pipes to the
+data hold between samples. The beam input register has 24 such gates, each
+driving 8 adjacent bits with no buffer behind it, so that these port
+registers are only a gate's delay behind the tree and stay near the top's
+mean clock arrival. Each stage of the monitor and dwell pipes to the
 partitions loads only with the valid beside it, through a gate of its own.
 
 Synthesis infers finer gates on banks of at least 8 register bits that share
-an enable, outside the units behind the path, correlator and mixer gates. It
-infers none in the top, whose own register banks are gated in the RTL. A bank
-behind the loader's or the accumulator controller's gate can take an inferred
-gate, which makes two in series. The read-capture rows of all three memories
-load only in the cycle after a read of their memory, from a registered read
-flag that enables their clock gates. The read data still goes straight into
-the capture flops.
+an enable, in the partition also behind the path and correlator gates, where
+a bank then sits behind two gates in series. It infers none in the top,
+whose own register banks are gated in the RTL, and none behind the mixer's
+gate. A bank behind the loader's or the accumulator controller's gate can
+take an inferred gate too. The read-capture rows of all three memories load
+only in the cycle after a read of their memory, from a registered read flag
+that enables their clock gates. The read data still goes straight into the
+capture flops. Each path's valid and mark pipe loads only while it holds a
+sample or takes one, so its bits are gated on the trunk like any other bank.
+
+A register behind a gate that the RTL places either resets asynchronously
+or sits behind a gate whose enable includes its unit's reset, except the
+APB side's held request, which is never reset and loads before it is read.
 
 Every gate is ``sg13g2_slgcp_1`` (sky130 ``sky130_fd_sc_hd__sdlclkp_1``),
 the hand-placed ones inside the ``clock_gate`` wrapper. Its test enable is
@@ -300,6 +320,145 @@ the hand-placed ones inside the ``clock_gate`` wrapper. Its test enable is
 of the gates that it infers, and the layout flow's scan stage connects it to
 ``scan_en`` and fails if any gate is left tied. No path from a clock port to a
 register passes more than two gates, which the same stage checks.
+
+Quiet dumps
+~~~~~~~~~~~
+
+A correlator window whose drive history stayed empty closes with an all-zero
+snapshot. The correlator marks such a snapshot clean (``snap_live`` low with
+``snap_valid``), since its integrators are zero whenever no lag has stepped
+since the last wipe. The accumulator controller does not read or write the
+memory for a clean snapshot. A counter on the free clock runs the dump's 65
+cycles instead and ends it in the cycle in which a full dump makes its last
+write, so ``PSTATUS`` bit 2, the window counts and a pending swap change on
+the same edges as before. The controller's gate opens only in the snapshot
+cycle and in that last cycle. Adding zero leaves every word as it was, and a
+word still armed keeps its arm and reads as zero (:doc:`interface`, section
+Accumulator memory), so no port or register sees a difference. A ``cfg_``
+access that meets a quiet dump waits for the cycles that the full dump's
+reads and writes would have taken, so an access next to a swap is answered
+exactly as before, and a write to the free bank in the cycle of the last
+write still waits and then fails against the new integrating bank.
+
+The memories' ``A_REN`` is driven only with ``A_MEN``, since the macros draw
+read-mode clock power on every edge with ``A_REN`` high and no access.
+
+Power
+~~~~~
+
+The figures are standard-cell power at the slow corner from the
+testbench's workload and idle runs on the final netlists, with parasitics
+(``make idle-power``), by unit and class. Release 1.1 (run power-5) gave:
+
+.. list-table:: Release 1.1, slow corner (mW)
+   :header-rows: 1
+   :widths: 34 14 14 38
+
+   * - where
+     - workload
+     - idle
+     - note
+   * - partitions' clock trunks up to their gates
+     - 2.715
+     - 2.715
+     - 32 gates, 53 free registers and 3 memory clocks a partition
+   * - correlators
+     - 31.520
+     - 1.012
+     - snapshot 6.4 and integrators 8.6 under the workload, both clocked
+       every cycle while the drive history holds a sample
+   * - path equalizers
+     - 41.248
+     - 0.501
+     - datapath at full rate; taps, gains, delay lines and output
+       registers clocked in cycles with nothing to load
+   * - accumulator controllers
+     - 3.761
+     - 4.132
+     - a read-modify-write of all 32 words for every window, idle ones
+       adding zero
+   * - partitions' input and drive registers, loader, registers
+     - 3.261
+     - 1.383
+     -
+   * - top: monitor pipes, mixer and its gate, bridge, dwell, beam input
+     - 9.967
+     - 3.046
+     - the monitor stream keeps the pipes at work in idle
+   * - top's clock trunk
+     - 0.918
+     - 0.918
+     -
+   * - total
+     - 93.391
+     - 13.706
+     - idle 14.68% of the workload (14.67% in release-1.1's own run)
+   * - memories, beside
+     - 7.146
+     - 9.221
+     - accumulator memories 6.546 and 8.468
+
+The memories draw more in idle because both runs hold the same 70 dumps,
+and the idle window is 38% shorter, as the workload's window includes APB
+reads after the stream with no window closing. Every idle dump adds zeros.
+
+.. list-table:: Changes of release 2.0 and their expected savings (mW, slow)
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - change
+     - workload
+     - idle
+     - memories, idle
+   * - inferred gates behind the path and correlator gates: the snapshot
+       loads once a window, the integrators every second cycle, taps and
+       gains on a dwell switch, delay lines and output registers every
+       second cycle
+     - -9.9 (correlators -6.6, paths -3.3)
+     - -0.3
+     - 0
+   * - quiet dumps in the accumulator controller
+     - -0.2
+     - -3.9
+     - -8.3
+   * - path valid pipes load only while busy
+     - 0
+     - -0.4
+     - 0
+   * - APB request behind a ``pclk`` gate
+     - -0.1
+     - -0.1
+     - 0
+   * - ``A_REN`` with ``A_MEN``
+     - 0
+     - 0
+     - -0.9
+   * - partition trunks with fewer registers on them
+     - -0.2
+     - -0.2
+     - 0
+   * - expected totals
+     - 83.0
+     - 8.8 (10.6%)
+     - 0.02
+
+The split of the memories' saving between the two changes is computed from
+the macros' Liberty, whose clock energy with ``A_MEN`` low is 0.35 to
+0.40 pJ an edge with ``A_REN`` high and zero with it low. The report weights
+each of the Liberty's conditions by the product of the pins' duties, as if
+the pins were independent, so the memory figures are estimates.
+
+The targets of release 2.0 are an idle figure of at most 10.9 mW, a
+workload figure of at most 88.6 mW and an idle share of at most 12.5%. The
+savings come out of work that was done for nothing, so neither run does
+less of what the testbench sees. The figures were taken from a trial build
+with all of these changes (run power-6), split by unit. The clock trunks
+(3.6 mW in both runs) keep their structure, and lose only the registers
+that the valid pipes take off them: the partition trunk feeds the input
+registers that must stay free (:doc:`design_review`, R2), the memories and
+the coarse gates, and
+a gate nearer the roots would need an enable raised ahead of the sample
+and a third gate in series for the banks behind the coarse gates.
 
 Scan
 ----
@@ -531,8 +690,11 @@ The static IR drop of 3% a rail is shared as 1.5% in the partition and 1.5% at
 the top.
 
 Port budgets count from the mean clock arrival at the registers, and every
-register on a port path must arrive within 300 ps of that mean. No port
-register sits behind a coarse gate. The tree balances the branches of the
+register on a port path must arrive within 300 ps of that mean, and within
+280 ps at every corner from release 2.0. No port
+register sits behind a coarse gate. The drive registers of the partitions
+are port registers of the top as well, so the top's mean and the
+partitions' internal latency are balanced against each other. The tree balances the branches of the
 inferred gates against the ungated ones, and the top's tree is balanced
 against the partitions' internal latency from their timing views. Insertion delay is at
 most 5.1 ns flat, aimed at about 3 ns (1.2 ns to each partition's pin and
