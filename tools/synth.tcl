@@ -15,7 +15,7 @@ switch -- $level {
     mpa_part {
         set kit ihp
         set top mpa_part
-        set coarse_gated {u_path0 u_path1 u_corr}
+        set coarse_gated {}
     }
     mpa_top {
         set kit ihp
@@ -107,9 +107,11 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
-# Banks of registers with an enable get gates of their own. The units
-# behind a wrapper's coarse gate get none, so no register is behind more
-# than two gates. -not_behind_gates would leave out the whole top, whose
+# Banks of registers with an enable get gates of their own. In the
+# partition that includes the path and correlator units behind their coarse
+# gates, whose banks then sit behind two gates; the layout's scan stage
+# checks that none sits behind more. The mixer stages of the top get none,
+# as in release 1.1. -not_behind_gates would leave out the whole top, whose
 # own module holds the mixer's gate.
 set_clock_gating -cells $clock_gate_cell -min_bits 8 -except $coarse_gated
 
