@@ -5,6 +5,7 @@ module acc_ctrl (
   input  logic                                            corr_en,
   input  logic                                            swap_request,
   input  logic                                            snap_valid,
+  input  logic                                            snap_live,
   input  logic [mpa_pkg::SNAP_WORDS*mpa_pkg::SNAP_WIDTH-1:0] snap_data,
   input  logic                                            cfg_req,
   input  logic                                            cfg_write,
@@ -49,13 +50,14 @@ module acc_ctrl (
   logic cfg_read_p;
   logic cfg_read_c1;
   logic cfg_read_c2;
+  logic quiet_last;
   logic gate_enable;
   logic gated_clk;
 
   // ram_cs keeps the gate open for the edge after the last write of a dump,
   // which nothing else covers. Without it the memory would go on writing the
   // same word in every cycle until the next dump.
-  assign gate_enable = snap_valid | read_active | dump_read_p | dump_read_c1 | dump_read_c2 |
+  assign gate_enable = snap_valid | read_active | dump_read_p | dump_read_c1 | dump_read_c2 | quiet_last |
                        cfg_req | cfg_pending | cfg_read_p | cfg_read_c1 | cfg_read_c2 | cfg_done |
                        swap_request | swap_pending | ram_cs | ~rst_n;
 
@@ -73,19 +75,48 @@ module acc_ctrl (
   logic       read_now;
   logic [4:0] read_word;
 
-  assign read_now = snap_valid | (read_active & ~read_step[0]);
+  assign read_now = (snap_valid & snap_live) | (read_active & ~read_step[0]);
   assign read_word = read_step[5:1];
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_active <= 1'b0;
       read_step <= '0;
-    end else if (snap_valid) begin
+    end else if (snap_valid & snap_live) begin
       read_active <= 1'b1;
       read_step <= 6'd1;
     end else if (read_active) begin
       read_active <= (read_step != 6'd62);
       read_step <= (read_step == 6'd62) ? 6'd0 : read_step + 6'd1;
+    end
+  end
+
+  // quiet dumps
+  // A clean snapshot adds nothing, so its dump is only counted out on the
+  // free clock. It ends in the cycle of a full dump's last write, which keeps
+  // the dump flag, window counts and swaps in step, and the memory and the
+  // gated registers stay still in between. A cfg_ access still waits for the
+  // cycles that a full dump's reads and writes would take, so it meets a swap
+  // exactly as before.
+  logic       quiet_active;
+  logic [6:0] quiet_step;
+  logic       quiet_slot;
+
+  assign quiet_last = quiet_active & (quiet_step == 7'd65);
+  assign quiet_slot = (snap_valid & ~snap_live) |
+                      (quiet_active & ~quiet_step[0] & (quiet_step <= 7'd62)) |
+                      (quiet_active & quiet_step[0] & (quiet_step >= 7'd3));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quiet_active <= 1'b0;
+      quiet_step <= '0;
+    end else if (snap_valid & ~snap_live) begin
+      quiet_active <= 1'b1;
+      quiet_step <= 7'd1;
+    end else if (quiet_active) begin
+      quiet_active <= ~quiet_last;
+      quiet_step <= quiet_step + 7'd1;
     end
   end
 
@@ -119,7 +150,7 @@ module acc_ctrl (
   logic [5:0]  latch_word;
   logic [31:0] latch_high;
 
-  assign cfg_go = cfg_pending & ~read_now & ~write_now;
+  assign cfg_go = cfg_pending & ~read_now & ~write_now & ~quiet_slot;
   assign cfg_locked = cfg_write & (cfg_word[5] == integrating_bank);
   assign latch_hit = ~cfg_write & cfg_high & latch_valid & (latch_word == cfg_word);
   assign cfg_mem_read = cfg_go & ~cfg_write & ~latch_hit;
@@ -217,12 +248,14 @@ module acc_ctrl (
   // banks and window counts
   logic swap_taken;
   logic last_write;
+  logic dump_end;
   logic idle_swap;
   logic flip;
 
   assign last_write = write_now & (addr_c2[4:0] == 5'd31);
+  assign dump_end = last_write | quiet_last;
   assign idle_swap = swap_pending & ~corr_en & ~dump_busy & ~snap_valid;
-  assign flip = (last_write & swap_taken) | idle_swap;
+  assign flip = (dump_end & swap_taken) | idle_swap;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -234,7 +267,7 @@ module acc_ctrl (
       integrating_bank <= integrating_bank ^ flip;
       swap_pending <= swap_request | (swap_pending & ~flip);
       swap_taken <= (snap_valid & swap_pending) | (swap_taken & ~flip);
-      dump_busy <= snap_valid | (dump_busy & ~last_write);
+      dump_busy <= snap_valid | (dump_busy & ~dump_end);
     end
   end
 
@@ -245,12 +278,12 @@ module acc_ctrl (
     end else begin
       if (flip & integrating_bank) begin
         windows0 <= '0;
-      end else if (last_write & ~integrating_bank) begin
+      end else if (dump_end & ~integrating_bank) begin
         windows0 <= windows0 + 32'd1;
       end
       if (flip & ~integrating_bank) begin
         windows1 <= '0;
-      end else if (last_write & integrating_bank) begin
+      end else if (dump_end & integrating_bank) begin
         windows1 <= windows1 + 32'd1;
       end
     end

@@ -54,6 +54,7 @@ module apb_bridge (
     .pclk(pclk),
     .presetn(presetn),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .apb_psel(apb_psel),
     .apb_penable(apb_penable),
     .apb_pwrite(apb_pwrite),

@@ -2,6 +2,7 @@ module apb_slave (
   input  logic        pclk,
   input  logic        presetn,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        apb_psel,
   input  logic        apb_penable,
   input  logic        apb_pwrite,
@@ -176,12 +177,20 @@ module apb_slave (
   end
 
   // held request, never reset
-  always_ff @(posedge pclk) begin
-    if (open_request) begin
-      request_write <= apb_pwrite;
-      request_addr <= apb_paddr;
-      request_wdata <= apb_pwdata;
-    end
+  // The request loads once a transfer, so its clock runs only then.
+  logic request_clk;
+
+  clock_gate u_request_gate (
+    .clk(pclk),
+    .en(open_request),
+    .test_en(scan_en),
+    .gclk(request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_write <= apb_pwrite;
+    request_addr <= apb_paddr;
+    request_wdata <= apb_pwdata;
   end
 
   // assertions start once this unit has been through its reset

@@ -9,6 +9,7 @@ module correlator (
   input  logic                      drv_valid,
   input  logic [3:0]                drv_sign,
   output logic                      snap_valid,
+  output logic                      snap_live,
   output logic [32*20-1:0]          snap_data
 );
 
@@ -201,5 +202,19 @@ module correlator (
       snap_data[WIDTH*i +: WIDTH] = snapshot[i];
     end
   end
+
+  // a clean snapshot is all zero, since integrators are zero while untouched
+  assign snap_live = snapshot_dirty;
+
+  // assertions start once this unit has been through its reset
+  logic checks_armed;
+
+  check_arm u_check_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (checks_armed)
+  );
+
+  clean_snapshot_zero: assert property (@(posedge clk) disable iff (checks_armed !== 1'b1) snap_valid && !snap_live |-> snap_data == '0);
 
 endmodule

@@ -233,6 +233,7 @@ module mpa_part (
 
   // correlator
   logic                                              snap_valid;
+  logic                                              snap_live;
   logic [mpa_pkg::SNAP_WORDS*mpa_pkg::SNAP_WIDTH-1:0] snap_data;
 
   correlator u_corr (
@@ -246,6 +247,7 @@ module mpa_part (
     .drv_valid  (drive_valid),
     .drv_sign   ({drive_data[47], drive_data[35], drive_data[23], drive_data[11]}),
     .snap_valid (snap_valid),
+    .snap_live  (snap_live),
     .snap_data  (snap_data)
   );
 
@@ -257,6 +259,7 @@ module mpa_part (
     .corr_en          (corr_en),
     .swap_request     (swap_request),
     .snap_valid       (snap_valid),
+    .snap_live        (snap_live),
     .snap_data        (snap_data),
     .cfg_req          (acc_req),
     .cfg_write        (cfg_write_q),

@@ -73,7 +73,8 @@ module mpa_top (
 
   // beam input register, cycle 0
   sample_input #(
-    .WIDTH(192)
+    .WIDTH(192),
+    .GROUPS(24)
   ) u_beam_input (
     .clk(clk),
     .rst_n(core_rst_n),

@@ -50,12 +50,17 @@ module path_eq (
   logic [8:6]  switch_at;
   logic        gate_hold;
 
+  // the pipe holds only zeros with nothing in flight, so it loads only while busy
+  logic pipe_busy;
+
+  assign pipe_busy = in_valid | gate_hold | (|valid_at) | (|switch_at);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_at <= '0;
       switch_at <= '0;
       gate_hold <= 1'b0;
-    end else begin
+    end else if (pipe_busy) begin
       valid_at <= {valid_at[12:6], in_valid};
       switch_at <= {switch_at[7:6], in_valid & in_switch};
       gate_hold <= in_valid | (|valid_at[11:6]);

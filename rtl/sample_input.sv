@@ -1,5 +1,6 @@
 module sample_input #(
-  parameter int WIDTH = 24
+  parameter int WIDTH = 24,
+  parameter int GROUPS = 1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -24,17 +25,23 @@ module sample_input #(
 
   // The data bits load on the port's own valid, so their gate opens for the
   // very edge that captures the first sample after a gap.
-  logic data_clk;
+  // A gate for each group of a few adjacent bits drives them with no buffer
+  // behind it, so the port registers stay near the mean clock arrival.
+  localparam int GROUP_WIDTH = WIDTH / GROUPS;
 
-  clock_gate u_data_gate (
-    .clk(clk),
-    .en(in_valid | ~rst_n),
-    .test_en(scan_en),
-    .gclk(data_clk)
-  );
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic data_clk;
 
-  always_ff @(posedge data_clk) begin
-    sample_data <= in_data;
+    clock_gate u_data_gate (
+      .clk(clk),
+      .en(in_valid | ~rst_n),
+      .test_en(scan_en),
+      .gclk(data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      sample_data[g*GROUP_WIDTH +: GROUP_WIDTH] <= in_data[g*GROUP_WIDTH +: GROUP_WIDTH];
+    end
   end
 
 endmodule

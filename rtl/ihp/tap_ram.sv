@@ -8,11 +8,12 @@ module tap_ram (
 );
 
   // bist port held off, full write mask, A_DLY tied high as the datasheet asks
+  // A_REN falls with A_MEN, since a clock edge with A_REN high draws power without an access
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (cs),
     .A_WEN       (we),
-    .A_REN       (~we),
+    .A_REN       (cs & ~we),
     .A_ADDR      (addr),
     .A_DIN       (wdata),
     .A_DLY       (1'b1),
