@@ -139,6 +139,41 @@ memory-checks:
 	[ $$runs -gt 0 ] || { echo "memory-checks: $(CHECKS_DESIGN) lists no runs"; status=1; }; \
 	exit $$status
 
+# unit testbenches of the accumulator controller's quiet dumps and of the
+# correlator's clean snapshots, three seeds each; UNIT_TESTS_RTL points at a
+# modified copy
+UNIT_TESTS_RTL ?= rtl
+UNIT_TESTS_OUT ?= build/unit-tests
+UNIT_TESTS_SEEDS ?= 1 2 3
+UNIT_TESTS = quiet_dump clean_snapshot
+UNIT_TESTS_COMMON = mpa_pkg.sv check_arm.sv ihp/clock_gate.sv
+UNIT_FILES_quiet_dump = $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+	$(addprefix $(UNIT_TESTS_RTL)/,$(UNIT_TESTS_COMMON) ihp/acc_ram.sv acc_ctrl.sv)
+UNIT_FILES_clean_snapshot = $(addprefix $(UNIT_TESTS_RTL)/,$(UNIT_TESTS_COMMON) correlator.sv)
+
+.PHONY: unit-tests
+unit-tests:
+	rm -rf $(UNIT_TESTS_OUT)
+	mkdir -p $(UNIT_TESTS_OUT)
+	printf '`define FUNCTIONAL\n' > $(UNIT_TESTS_OUT)/defines.v
+	@status=0; \
+	$(foreach bench,$(UNIT_TESTS),for seed in $(UNIT_TESTS_SEEDS); do \
+		log=$(UNIT_TESTS_OUT)/$(bench)_$$seed.log; \
+		label=$$(echo $(bench) | tr 'a-z_' 'A-Z '); \
+		$(SIM) $(UNIT_TESTS_OUT)/defines.v tests/models/sg13g2_slgcp_1.v $(UNIT_FILES_$(bench)) \
+			tests/units/$(bench)_tb.sv +seed=$$seed < /dev/null > $$log 2>&1; \
+		code=$$?; \
+		if [ $$code -eq 0 ] && grep -q "^$$label PASS " $$log && ! grep -q "$$label FAIL" $$log; then \
+			echo "unit-tests: $(bench) seed $$seed passed: $$(grep "^$$label PASS " $$log)"; \
+		else \
+			grep -i -m 4 -A 1 -E "error|fatal|$$label FAIL" $$log; \
+			echo "unit-tests: $(bench) seed $$seed FAILED (exit $$code), log in $$log"; \
+			status=1; \
+		fi; \
+	done;) \
+	exit $$status
+
 # constraints of every level, on the placed design where the flow gives one,
 # else on the synthesized netlist
 EARLY_mpa_part ?= build/mpa_part/synth/netlist.v
@@ -166,7 +201,7 @@ ci: ci-function ci-layout ci-equiv ci-structure ci-early
 
 ci-function:
 	$(SIGNOFF) run signoff/mpa_top.toml --only lock,design,bench,mutants --out build/ci/function
-	$(MAKE) THREADS=4 memory-checks
+	$(MAKE) THREADS=4 memory-checks unit-tests
 
 ci-layout:
 	$(MAKE) THREADS=$(CI_THREADS) mpa_part-place mpa_part-timing check-floorplan-mpa_part
@@ -311,7 +346,7 @@ sky130-timing:
 # unplaced database, and its constraints by an early run on the netlist,
 # because a whole run times only an extracted layout.
 SIGNOFF_SKY130_CHECKS = lock,design,bench,size,gatesim,equiv,rtl,structure,crossings
-PROJECT_CHECKS = scan-shift four-state memory-checks flat-timing flat-clocks check-outline idle-power current-density \
+PROJECT_CHECKS = scan-shift four-state memory-checks unit-tests flat-timing flat-clocks check-outline idle-power current-density \
 	views-readback sky130-timing
 SIGNOFF_REPORTS = worst-paths cut-demand unit-table port-record
 

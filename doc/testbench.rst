@@ -196,6 +196,41 @@ from the controller's own read and write requests and its read pipeline, not
 from ``ram_cs``. A read of a word still armed to store counts as taken,
 although the controller replaces its data with zero.
 
+Unit benches of the quiet dumps
+-------------------------------
+
+Two power changes of release 2.0 (specification, section Clock gating) are
+invisible at the ports by design, so the bench cannot see them fail.
+``make unit-tests`` runs a bench of its own for each, on three seeds, in the
+project's simulator; ``UNIT_TESTS_RTL`` names a copy of the RTL to run instead
+of ``rtl``. A run passes when the simulator exits without error and the log
+holds the bench's ``PASS`` line and no ``FAIL``. The target is part of
+``make ci`` and ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - bench
+     - what it compares
+   * - ``tests/units/quiet_dump_tb.sv``
+     - two accumulator controllers on the same random stimulus (snapshots,
+       swaps, ``cfg_`` reads and writes of the accumulator memory, resets):
+       copy 0 takes the correlator's clean mark on zero snapshots and makes
+       quiet dumps, copy 1 sees every snapshot as live and makes full dumps.
+       Every ``cfg_`` answer, and the memory's words at the end, must be
+       equal, and each seed must reach at least 20 quiet dumps.
+   * - ``tests/units/clean_snapshot_tb.sv``
+     - the correlator on random monitor and drive traffic with quiet spells:
+       every snapshot marked clean must be all zero, and a bench model of the
+       lag products says which snapshots must be live.
+
+Each was seen to fail on a bad copy of the RTL (run unit-1): with
+``cfg_go`` not held off by ``quiet_slot`` in ``acc_ctrl``, ``quiet_dump``
+fails on all three seeds; with ``snap_live`` tied to 0 in ``correlator``,
+``clean_snapshot`` fails on all three seeds. The other bench passes in each
+case.
+
 Mutants
 -------
 
