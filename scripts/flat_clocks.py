@@ -17,7 +17,8 @@ FIELDS = ("registers", "in_partitions", "insertion", "earliest", "skew", "early_
 # registers, because sign-off reads the partitions as macros, and in a
 # partition over that instance alone. Memories are left out of every mean.
 # The top's port registers include the partitions' drive and scan registers.
-MAX_PORT_DISTANCE_NS = 0.3
+# release 2.0's target; the requirement's limit is 0.3 ns
+MAX_PORT_DISTANCE_NS = 0.28
 TOP = "mpa_top"
 
 

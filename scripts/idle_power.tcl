@@ -38,3 +38,46 @@ set_propagated_clock [all_clocks]
 read_saif -scope [need POWER_SCOPE] [need POWER_SAIF]
 report_activity_annotation > $out/activity.rpt
 report_power -digits 6 > $out/power.rpt
+
+# every leaf instance and the group that report_power puts it in
+# A cell with no output, such as a fill cell, falls in the clock group there.
+set registers [dict create]
+foreach cell [all_registers -cells] {
+    dict set registers [get_full_name $cell] 1
+}
+set memories [dict create]
+set scene [sta::cmd_scene]
+set stream [open $out/instances.tsv w]
+foreach instance [sta::network_leaf_instances] {
+    set name [get_full_name $instance]
+    set master [get_property $instance ref_name]
+    if {![dict exists $memories $master]} {
+        dict set memories $master [get_property [get_lib_cells -of_objects $instance] is_memory]
+    }
+    if {[dict get $memories $master]} {
+        set group macro
+    } else {
+        set group clock
+        foreach pin [get_pins -of_objects $instance -filter "direction == output"] {
+            if {![sta::is_clock $pin]} {
+                set group [expr {[dict exists $registers $name] ? "sequential" : "combinational"}]
+                break
+            }
+        }
+    }
+    lassign [sta::instance_power $instance $scene] internal switching leakage
+    puts $stream [join [list $name $master $group $internal $switching $leakage] \t]
+}
+close $stream
+
+# activity on the memories' pins
+set stream [open $out/memory_pins.tsv w]
+foreach instance [sta::network_leaf_instances] {
+    if {![dict get $memories [get_property $instance ref_name]]} {
+        continue
+    }
+    foreach pin [get_pins -of_objects $instance -filter "direction == input"] {
+        puts $stream [join [list [get_full_name $pin] [get_property $pin activity]] \t]
+    }
+}
+close $stream
