@@ -11,3 +11,9 @@ name = "mpa_part"
 lef = "build/mpa_part/views/mpa_part.lef"
 gds = "build/mpa_part/final.gds"
 lib = { slow = "build/mpa_part/views/mpa_part_slow_1p08V_125C.lib", typical = "build/mpa_part/views/mpa_part_typ_1p20V_25C.lib", fast = "build/mpa_part/views/mpa_part_fast_1p32V_m40C.lib" }
+
+# release 2.0's workload power, 5.1% below release 1.1's sign-off figure
+# (61.799 mW, with the four partitions counted at their own runs' power)
+[[goal]]
+figure = "power_mw"
+max = 58.63
