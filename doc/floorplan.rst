@@ -19,7 +19,9 @@ The routed partition must lie between 52% and 53% utilization, counting
 every placed cell except fill cells, plus the three memories, over the core.
 The netlist lacks the clock tree, repair, hold and antenna cells, which add
 10 to 12% to the cell area, so the core is sized from the routed cell area
-of the last full run, for 52.5%, the middle of the window.
+of a full layout of the same RTL, for 52.5%, the middle of the window.
+Release 2.0's core is sized from a trial layout of its RTL on release 1.1's
+core (run outline-20, runs/power-recovery.rst).
 
 .. list-table::
    :header-rows: 1
@@ -27,16 +29,18 @@ of the last full run, for 52.5%, the middle of the window.
 
    * - item
      - area
-   * - routed cells of run route-3 (fill left out)
-     - 510,652 um2
+   * - routed cells of run outline-20 (fill left out)
+     - 501,104 um2
    * - memories (2 x 784.48 x 118.78 + 784.48 x 64.36)
      - 236,850 um2
    * - core at 52.5%
-     - 1,423,813 um2
-   * - core chosen, 1,855.68 x 767.34 um (203 rows)
-     - 1,423,937 um2
+     - 1,405,622 um2
+   * - core chosen, 1,841.28 x 763.56 um (202 rows)
+     - 1,405,928 um2
 
-The partition's shape is chosen for the smallest die. With a core width
+The partition's shape is chosen for the smallest die. The table below was
+made for release 1.0's area; the same search on release 2.0's area chooses
+a core 1,841.28 um wide. With a core width
 ``w``, the core height is the area over ``w`` rounded up to whole rows
 (``h``). The top's die is then
 
@@ -97,11 +101,13 @@ width of the two tap memories and keeps the smallest die.
      - 2,420.48 x 3,630.72 um
      - 8.79 mm2
 
-With its margins the partition is 1,875.84 x 790.02 um (1.482 mm2, against
-the goal of at most 1.52 mm2). Both tap memories still stand side by side
-along the north edge, with 267 um of logic between them. After routing the
-cells and memories fill 52.42% of the core (509,649 um2 of cells, run
-outline-5, ``make check-outline``).
+With its margins the partition is 1,861.44 x 786.24 um (1.464 mm2, against
+the goal of at most 1.52 mm2), and the die 2,264.16 x 3,394.44 um
+(7.686 mm2, goal 7.8 mm2). Both tap memories still stand side by side
+along the north edge, with 252 um of logic between them. After routing the
+cells and memories fill 52.57% of the core (502,288 um2 of cells, run
+layout-20, ``make check-outline``). Release 1.1's partition was
+1,875.84 x 790.02 um and its die 7.769 mm2.
 
 Memories
 --------
@@ -253,7 +259,8 @@ north band) gives 912 nets across the worst cut.
    * - beside each partition (``u_mix3_Q`` and the ``cfg_`` request
        registers of partition Q in ``u_bridge.u_cfg_master``)
      - a column at the east side of the strip, level with the ``mix_*`` and
-       ``cfg_*`` pins of partition Q and clear of the mixer
+       ``cfg_*`` pins of partition Q and clear of the mixer, at least
+       440 um tall (``FLOW_TOP_BESIDE_HEIGHT``) and centred on those pins
    * - APB slave (``u_bridge.u_apb_slave``, with its two ``reset_sync_cell``
        and two ``sync_cell`` instances) and the two ``sync_cell`` instances
        of the core side (``u_bridge.u_cfg_master.u_request_sync`` and
@@ -264,7 +271,13 @@ north band) gives 912 nets across the worst cut.
      - south band, below the middle of the strip
 
 Each region is sized from the area of its cells so that they fill half of
-it, and at least four of its widest cells wide. A region holds its registers
+it, and at least four of its widest cells wide. The partitions' pins span
+less than 440 um, and a column only as tall as its pins came out wide, so
+that the strip's upright tracks crowded at its ends. In trial layouts of
+release 2.0 at four threads (runs/power-recovery.rst), columns of at least
+440, 480 and 520 um left 0, 6 and 0 tracks of overflow at the top's global
+route; at the flow's eight threads 440 um left 0 and 520 um left 4
+(run top-beside-1). A region holds its registers
 and the gates that serve only them, found by walking back from the
 registers' inputs through gates whose every load is already inside, because
 synthesis leaves those gates without their unit's name.
@@ -448,16 +461,24 @@ At the top, each partition's ``clk`` pin is a sink whose latency inside the
 partition is read from the partition's timing view, so the trunk along the
 west strip reaches the partition pins early by that latency. The drive
 output registers inside the partitions then arrive within the spread of the
-top's own registers.
+top's own registers. Since those registers are port registers of the top
+too, the stage then delays a partition's ``clk`` pin by one
+``sg13g2_buf_4`` at a time, at most six, while the partition's registers
+would still be at least 0.2 ns ahead of the top's mean at the slow corner
+after the buffer (``FLOW_PARTITION_DELAY_*`` in ``flow/flow.mk``). In
+release 2.0's layout (run layout-20) the partitions' registers were 0.04 to
+0.17 ns ahead of the mean at that stage, so no buffer was added.
 
 After the tree the constraints are read again, so that the port budgets
 count from the new mean arrival. Setup is repaired with a margin of 0.05 ns
 and hold at the slow and fast corners together, with a margin of 0.1 ns in
 the partition, where the memories' hold times leave little for the wires,
-and 0.05 ns at the top. ``scan_en`` is buffered as a tree of fan-out 8 by
-the placement's repair.
+and 0.12 ns at the top, whose paths into the partitions now start nearer
+their hold limit and whose sign-off hold margin must stay at release 1.1's
+0.088 ns or more. ``scan_en`` is buffered as a tree of fan-out 8 by the
+placement's repair.
 
-.. list-table::
+.. list-table:: Clock arrivals after routing, run layout-20
    :header-rows: 1
 
    * - level, clock
@@ -467,42 +488,41 @@ the placement's repair.
      - port registers from the mean
    * - ``mpa_part``, ``clk``
      - slow
-     - 1.488 to 1.780 ns, mean 1.661 ns
-     - 0.293 ns
-     - 0.094 ns at most
+     - 1.511 to 1.800 ns, mean 1.690 ns
+     - 0.289 ns
+     - 0.109 ns at most
    * - ``mpa_part``, ``clk``
      - fast
-     - 0.670 to 0.806 ns, mean 0.752 ns
-     - 0.136 ns
-     - 0.044 ns at most
+     - 0.691 to 0.799 ns, mean 0.759 ns
+     - 0.108 ns
+     - 0.040 ns at most
    * - ``mpa_top``, ``clk``
      - slow
-     - 2.148 to 2.639 ns, mean 2.319 ns
-     - 0.491 ns
-     - 0.320 ns at most
+     - 2.277 to 2.685 ns, mean 2.472 ns
+     - 0.409 ns
+     - 0.194 ns at most
    * - ``mpa_top``, ``clk``
      - fast
-     - 0.949 to 1.161 ns, mean 1.037 ns
-     - 0.211 ns
-     - 0.124 ns at most
+     - 0.982 to 1.179 ns, mean 1.072 ns
+     - 0.197 ns
+     - 0.080 ns at most
    * - ``mpa_top``, ``pclk``
      - slow
-     - 0.254 to 0.292 ns, mean 0.275 ns
-     - 0.038 ns
-     - 0.017 ns at most
+     - 0.608 to 0.645 ns, mean 0.619 ns
+     - 0.037 ns
+     - 0.026 ns at most
 
-The partition pins of the top are reached at 0.485 to 0.504 ns at the slow
-corner. With 1.664 to 1.685 ns inside, the partitions' registers arrive at
-2.149 to 2.189 ns, 0.130 to 0.170 ns before the top's mean, and 0.078 to
-0.099 ns before it at the fast corner. The port register farthest from the
-mean is the beam input register ``u_beam_input.sample_data[53]``, at
-+0.320 ns at the slow corner, over the 0.3 ns of the specification. This
-report times the router's own extraction. Sign-off, with the extractor that
-also writes the hand-off SPEF, puts the same register at +0.2999 ns
-(so-full-5), within the limit by 0.1 ps (:doc:`integration`, section Port
-budgets). The figures are those of ``reports/route_tree.rpt`` of route-11
-after routing. For the partition they differ from route-4's only because the
-wires are now extracted with the LEF's via resistance (Layout and views).
+The partition pins of the top are reached at 0.635 to 0.689 ns at the slow
+corner. With 1.688 to 1.716 ns inside, the partitions' registers arrive at
+2.323 to 2.405 ns, 0.068 to 0.149 ns before the top's mean, and 0.037 to
+0.073 ns before it at the fast corner. The beam input register now hangs
+on 24 gates of 8 bits each, with no buffer behind a gate, and its farthest
+bit is +0.194 ns from the mean at the slow corner (release 1.1: +0.320 ns
+in this report). These figures are those of ``reports/route_tree.rpt`` and
+time the router's own extraction. ``make flat-clocks``, with the extractor
+that writes the hand-off SPEF, judges every port register at every corner
+against 0.28 ns; its figures are in :doc:`integration`, section Port
+budgets.
 
 Routing
 -------

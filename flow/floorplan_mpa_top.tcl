@@ -144,8 +144,19 @@ foreach part $partitions {
       lappend pins [um [$box yMin]] [um [$box yMax]]
     }
   }
-  set bottom [snap_to_row [tcl::mathfunc::min {*}$pins] floor]
-  set top [snap_to_row [tcl::mathfunc::max {*}$pins] ceil]
+  set bottom [tcl::mathfunc::min {*}$pins]
+  set top [tcl::mathfunc::max {*}$pins]
+
+  # A short pin span would make the column wide, and the strip's vertical
+  # tracks then crowd at its ends, so the column is at least TOP_BESIDE_HEIGHT
+  # tall, centred on the pins.
+  set short [expr {$::env(TOP_BESIDE_HEIGHT) - ($top - $bottom)}]
+  if {$short > 0} {
+    set bottom [expr {$bottom - $short / 2}]
+    set top [expr {$top + $short / 2}]
+  }
+  set bottom [snap_to_row $bottom floor]
+  set top [snap_to_row $top ceil]
   if {$bottom < $mixer_top && $top > $mixer_top} {
     set bottom $mixer_top
   } elseif {$top > $mixer_bottom && $bottom < $mixer_bottom} {

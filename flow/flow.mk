@@ -77,10 +77,11 @@ $(foreach level,$(FLOW_ECO_LEVELS),$(foreach setting,$(FLOW_LEVEL_SETTINGS),\
 
 # floorplan
 # The partition's core is sized for the middle of its utilization window
-# from the routed cell area (fill and decap left out) of the last full run,
-# route-3 at commit d10f569.
+# from the routed cell area (fill and decap left out) of a trial layout of
+# release 2.0's RTL on release 1.1's core (run outline-20). Release 2.0's
+# own layout routes 502,288 um2 on it, 52.6% (run layout-20).
 FLOW_UTILIZATION := 52.5
-FLOW_PART_ROUTED_CELL_AREA := 510652
+FLOW_PART_ROUTED_CELL_AREA := 501104
 FLOW_MACRO_HALO := 10
 FLOW_CORE_MARGIN := 10
 FLOW_CAPTURE_ROW_FILL := 0.5
@@ -90,6 +91,7 @@ FLOW_TOP_BAND := 80
 FLOW_TOP_STRIP := 340
 FLOW_TOP_REGION_FILL := 0.5
 FLOW_TOP_PORT_COLUMN := 30
+FLOW_TOP_BESIDE_HEIGHT := 440
 
 # placement
 FLOW_PLACE_DENSITY := 0.65
@@ -103,12 +105,19 @@ FLOW_CTS_CLUSTER_DIAMETER := 60
 FLOW_CTS_MAX_SKEW := 0.15
 FLOW_CTS_ROOT_BUFFER := sg13g2_buf_8
 FLOW_SETUP_MARGIN := 0.05
+FLOW_PARTITION_DELAY_CELL := sg13g2_buf_4
+FLOW_PARTITION_DELAY_CELLS := 6
+FLOW_PARTITION_DELAY_STEP := 0.1
+FLOW_PARTITION_DELAY_AIM := 0.2
 
 # The partition keeps 0.1 ns of hold in hand because its memories' hold
 # times (up to 1.4 ns at the slow corner) leave little for the wires to
-# eat. The top has no memories and keeps half as much.
+# eat. The top has no memories. Its partitions' clock pins are delayed
+# (flow/cts.tcl), which brings its paths into them near their hold limit,
+# so it keeps more than the 0.05 ns of release 1.1, whose sign-off hold
+# margin of 0.088 ns it must not fall below.
 mpa_part_HOLD_MARGIN := 0.1
-mpa_top_HOLD_MARGIN := 0.05
+mpa_top_HOLD_MARGIN := 0.12
 
 # routing
 # Metal2 and Metal3 are derated most because they also carry the pin
@@ -159,6 +168,7 @@ flow_environment = \
 	TOP_STRIP=$(FLOW_TOP_STRIP) \
 	TOP_REGION_FILL=$(FLOW_TOP_REGION_FILL) \
 	TOP_PORT_COLUMN=$(FLOW_TOP_PORT_COLUMN) \
+	TOP_BESIDE_HEIGHT=$(FLOW_TOP_BESIDE_HEIGHT) \
 	MIN_ROUTING_LAYER=$($(1)_MIN_ROUTING_LAYER) \
 	MAX_ROUTING_LAYER=$($(1)_MAX_ROUTING_LAYER) \
 	IO_PLACER_H=Metal3 \
@@ -173,6 +183,10 @@ flow_environment = \
 	CTS_MAX_SKEW=$(FLOW_CTS_MAX_SKEW) \
 	CTS_ROOT_BUFFER=$(FLOW_CTS_ROOT_BUFFER) \
 	SETUP_MARGIN=$(FLOW_SETUP_MARGIN) \
+	PARTITION_DELAY_CELL=$(FLOW_PARTITION_DELAY_CELL) \
+	PARTITION_DELAY_CELLS=$(FLOW_PARTITION_DELAY_CELLS) \
+	PARTITION_DELAY_STEP=$(FLOW_PARTITION_DELAY_STEP) \
+	PARTITION_DELAY_AIM=$(FLOW_PARTITION_DELAY_AIM) \
 	HOLD_MARGIN=$($(1)_HOLD_MARGIN) \
 	LAYER_ADJUSTMENTS="$($(1)_LAYER_ADJUSTMENTS)" \
 	CELL_PADDING=$($(1)_CELL_PADDING) \
