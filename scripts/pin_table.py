@@ -57,14 +57,17 @@ def edge_of(pin, die):
     if len(pin["shapes"]) != 1:
         raise Unreadable(f"signal pin {pin['name']} has {len(pin['shapes'])} shapes")
     layer, x1, y1, x2, y2 = pin["shapes"][0]
+    # the sums of placement and shape offsets are compared within a
+    # thousandth of a database unit, as floating point can miss the edge
+    tolerance = 1e-6
     touching = []
-    if x1 <= die[0]:
+    if x1 <= die[0] + tolerance:
         touching.append(("west", (y1 + y2) / 2))
-    if x2 >= die[2]:
+    if x2 >= die[2] - tolerance:
         touching.append(("east", (y1 + y2) / 2))
-    if y1 <= die[1]:
+    if y1 <= die[1] + tolerance:
         touching.append(("south", (x1 + x2) / 2))
-    if y2 >= die[3]:
+    if y2 >= die[3] - tolerance:
         touching.append(("north", (x1 + x2) / 2))
     if len(touching) != 1:
         raise Unreadable(f"pin {pin['name']} touches {len(touching)} edges of the die")

@@ -27,7 +27,7 @@ UNITS = (
     ("u_reset_sync", "reset synchronizer",
      "two flops"),
     ("u_beam_input", "beam input register",
-     "192 data bits behind their own clock gate, valid and overrun"),
+     "192 data bits behind 24 clock gates of 8 bits each, valid and overrun"),
     ("u_mix12 u_mixer_gate", "mixer stages 1 and 2",
      "20 adders of 13 and 14 bits, four constant products by 23170 (W^1, W^3), "
      "16 adders of 15 bits, registers of cycles 1 to 3"),
