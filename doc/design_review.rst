@@ -325,7 +325,7 @@ are named by their plusargs (``test=...``) in ``design.json``.
        data bits hang behind one gate whose subtree runs the length of the
        west edge.
      - serious
-     - 24 gates of 8 bits each, with no buffer behind them; the partitions'
+     - 24 gates of 8 bits each, each with a one-buffer subtree; the partitions'
        clock pins are delayed at the top's tree until their registers are
        within 0.2 ns of the top's mean; limit 0.28 ns at every corner
      - ``make flat-clocks`` at 0.28 ns at every corner (release-2.0)
@@ -336,7 +336,7 @@ are named by their plusargs (``test=...``) in ``design.json``.
      - both runs hold the same 70 dumps, and the idle window is 38% shorter;
        every idle dump adds zero. Quiet dumps and ``A_REN`` with ``A_MEN``
        remove nearly all of it (:doc:`specification`, section Quiet dumps)
-     - memory figures and pin duties of ``make idle-power`` (power-5 for
+     - memory figures and pin duties of ``make idle-power`` (power-10 for
        release 1.1, release-2.0)
    * - R34
      - With a touched window pending and both streams stopped, the
@@ -357,7 +357,7 @@ are named by their plusargs (``test=...``) in ``design.json``.
      - serious
      - the monitor stream alone never opens the gate (R34), which the plan
        now says; the budget is from measured runs
-     - power-5 and release-2.0: the correlators take 1.01 and under 1 mW in
+     - power-10 and release-2.0: the correlators take 1.01 and under 1 mW in
        idle
    * - R36
      - A quiet dump frees the memory's cycles. A ``cfg_`` write of the
@@ -385,7 +385,7 @@ are named by their plusargs (``test=...``) in ``design.json``.
        requirement, a saving on trunks said to stay as they are).
      - minor
      - corrected from the runs' own figures
-     - the tables of :doc:`specification`, section Power (power-5,
+     - the tables of :doc:`specification`, section Power (power-10,
        release-2.0)
    * - R39
      - The open-in-reset rule covered only the coarse gates; a bank behind

@@ -197,7 +197,11 @@ cut, not by its cells, which fill about a fifth of the strip and bands.
 lie on both sides of each horizontal cut with at least one pin in the
 strip, and holds the worst cut against the vertical tracks that the global
 route gives each layer. On route-11 the worst cut lies at y = 1,505.0 um,
-46 um above the mixer's south edge, with 603 nets (run cut-2).
+46 um above the mixer's south edge, with 603 nets (run cut-2), as the
+tables below give. On release 2.0's layout-20 it lies at y = 1,925.0 um
+with 637 nets (256 other data and control, 252 mixer, 91 clock, 32 monitor
+and dwell, 6 scan), which need 288 um of the 340 um strip at 70% use (run
+cut-20).
 
 .. list-table::
    :header-rows: 1
@@ -516,7 +520,7 @@ The partition pins of the top are reached at 0.635 to 0.689 ns at the slow
 corner. With 1.688 to 1.716 ns inside, the partitions' registers arrive at
 2.323 to 2.405 ns, 0.068 to 0.149 ns before the top's mean, and 0.037 to
 0.073 ns before it at the fast corner. The beam input register now hangs
-on 24 gates of 8 bits each, with no buffer behind a gate, and its farthest
+on 24 gates of 8 bits each, with one buffer behind each gate, and its farthest
 bit is +0.194 ns from the mean at the slow corner (release 1.1: +0.320 ns
 in this report). These figures are those of ``reports/route_tree.rpt`` and
 time the router's own extraction. ``make flat-clocks``, with the extractor

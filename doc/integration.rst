@@ -1,19 +1,90 @@
 Integration
 ===========
 
-``mpa_top`` is the die of Aljezur-MPA in IHP SG13G2, 2,276.16 x 3,413.34 um.
+``mpa_top`` is the die of Aljezur-MPA in IHP SG13G2, 2,264.16 x 3,394.44 um.
 It holds four placements of the hardened partition ``mpa_part`` in a stack
 along its east edge, and its own logic (beam input register, mixer, dwell
 unit, monitor distribution and APB bridge) in a west strip and two bands.
 The chip that carries it adds the pad ring and the power grid. The partition
 can also be placed alone in another top. The ports and registers are
 specified in :doc:`interface`, the constraints are derived in
-:doc:`constraints` and the floorplan in :doc:`floorplan`. Layout figures of
-the partition are from run route-4 and those of the top from run route-11.
-Route-11 changed only the top, and its partition layout is byte for byte
-that of route-4. Sign-off figures are from run so-full-5, which signed off
-both levels of route-11. Its partition figures equal those of so-full-4.
+:doc:`constraints` and the floorplan in :doc:`floorplan`.
+
+This page describes release 2.0. Its outline, pins, clock arrivals, port
+registers, flat timing and power are from release 2.0's layout (run
+layout-20, repeated by the release run release-2.0) and its checks. Sections
+that give release 1.x figures say so (the read-back table, the IR drop and
+current density); the first section lists what changed for the chip.
 ``runs/runs.csv`` gives the commit of each run.
+
+Release 2.0 against release 1.1
+-------------------------------
+
+Release 2.0 has release 1.1's function, ports, registers, constraints and
+port budgets. For the chip:
+
+- Every view is new: GDS, LEF, netlists, Liberty, SPEF and SDC of both
+  levels, written from release 2.0's layout. The files keep their names. The
+  partition's netlist has 26,191 cells after synthesis (release 1.1:
+  27,438) and more clock gates (165 in each correlator and 31 to 32 in each
+  path equalizer, where release 1.1 had one in each).
+- Outlines: the partition is 1,861.44 x 786.24 um (release 1.1:
+  1,875.84 x 790.02 um) and the die 2,264.16 x 3,394.44 um (release 1.1:
+  2,276.16 x 3,413.34 um). Pin sides, layers and pin order are as before;
+  every pin's place moved with the outline (section Outline and pins, whose
+  tables are regenerated). The top's ``clk`` pin is at y 1,697.22 um
+  (release 1.1: 1,706.88 um) and ``pclk`` at x 191.52 um (195.36 um).
+- Supply pins: the same nets, layers, widths and pitches, over the new
+  outline (section Power).
+- Clocks: the farthest port register from its level's mean is now
+  0.2275 ns at the slow corner (release 1.1: 0.2999 ns), a partition's drive
+  register; the beam input register is 0.19 ns late by the router's
+  extraction. Insertion at the slow corner is 2.779 ns (2.729 ns) and the
+  spread 0.449 ns (0.557 ns). See section Clocks.
+- Power, standard cells, from the locked testbench's runs on the final
+  netlists (``make idle-power``, run power-14 on layout-20's netlists, the three corners in one run):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - corner
+       - workload 2.0
+       - idle 2.0
+       - workload 1.1
+       - idle 1.1
+       - memories 2.0, workload and idle
+       - memories 1.1
+     * - slow, 1.08 V, 125 C
+       - 82.791 mW
+       - 8.709 mW
+       - 93.387 mW
+       - 13.704 mW
+       - 3.061, 0.019 mW
+       - 7.146, 9.220 mW
+     * - typical, 1.20 V, 25 C
+       - 99.431 mW
+       - 10.385 mW
+       - 113.390 mW
+       - 16.515 mW
+       - 2.836, 0.010 mW
+       - 7.378, 10.653 mW
+     * - fast, 1.32 V, -40 C
+       - 121.312 mW
+       - 12.559 mW
+       - not measured
+       - not measured
+       - 3.684, 0.017 mW
+       - not measured
+
+  Release 1.1's figures are from run power-13 on its rebuilt netlists; its
+  fast corner was not run. The sign-off command's own power run, on its
+  own workload at the typical corner, gives 10.816 mW for the partition
+  (0.196 mW of it memories) and 51.381 mW for the top with the partitions
+  counted at that figure (so-20; release 1.1: 13.518 and 61.799 mW). The memories' figures rest on the Liberty's conditions
+  weighted by independent pin duties and are estimates; the memories' idle
+  draw fell because a window with no drive sample no longer reads and writes
+  the accumulator memory, and ``A_REN`` now follows ``A_MEN``
+  (:doc:`specification`, section Quiet dumps).
 
 Hand-off views
 --------------
@@ -133,7 +204,8 @@ Read back
 ~~~~~~~~~
 
 ``make views-readback`` reads the hand-off views back with the tools that
-take them. Run views-2 read those of route-11.
+take them. Run views-20 read those of layout-20 (run views-2 had read
+release 1.0's).
 
 .. list-table::
    :header-rows: 1
@@ -164,10 +236,10 @@ take them. Run views-2 read those of route-11.
 Every SDC must be self-contained. Every timing session must find no
 unconstrained endpoint. Those on the routed levels must also find every
 driver annotated and a worst slack within 50 ps of that of the sign-off run
-on the same GDS. In views-2 every check passed, and the netlists with their
-SPEFs and SDCs matched so-full-5 to 0.3 ps.
+on the same GDS. In views-20 every check passed, and the netlists with their
+SPEFs and SDCs matched so-20 to 2 ps.
 
-.. list-table:: Read back against sign-off (ns, views-2 and so-full-5)
+.. list-table:: Read back against sign-off (ns, views-20 and so-20)
    :header-rows: 1
 
    * - level
@@ -180,32 +252,32 @@ SPEFs and SDCs matched so-full-5 to 0.3 ps.
      - func
      - slow
      - setup
-     - 0.7362
-     - 0.7362
+     - 0.6776
+     - 0.6781
    * - ``mpa_part``
      - func
      - slow
      - hold
-     - 0.2404
-     - 0.2406
+     - 0.2733
+     - 0.2738
    * - ``mpa_top``
      - func
      - slow
      - setup
-     - 0.8339
-     - 0.8339
+     - 0.7509
+     - 0.7509
    * - ``mpa_top``
      - func
      - fast
      - hold
-     - 0.0876
-     - 0.0876
+     - 0.0970
+     - 0.0970
    * - ``mpa_top``
      - shift
      - slow
      - setup
-     - 16.2620
-     - 16.2620
+     - 16.6428
+     - 16.6448
 
 The read-back leaves out the typical SPEFs (only ``make idle-power`` and
 ``make flat-clocks`` read them), the partition's typical timing view (only
@@ -225,11 +297,11 @@ Outline and pins
      - core margin
      - signal pin layers
    * - ``mpa_part``
-     - 1,875.84 x 790.02 um (1.482 mm2)
+     - 1,861.44 x 786.24 um (1.464 mm2)
      - 10.08 um east and west, 11.34 um north and south
      - Metal3 on the west and east edges
    * - ``mpa_top``
-     - 2,276.16 x 3,413.34 um (7.769 mm2)
+     - 2,264.16 x 3,394.44 um (7.686 mm2)
      - 10.08 um east and west, 11.34 um north and south
      - Metal3 on the west and east edges, Metal2 on the north and south
        edges
@@ -246,20 +318,20 @@ channels of 22.68 um between them.
      - origin (um)
      - paths
    * - ``u_part0``
-     - 360.00, 2,532.60
+     - 362.40, 2,521.26
      - 0, 1
    * - ``u_part1``
-     - 360.00, 1,719.90
+     - 362.40, 1,712.34
      - 2, 3
    * - ``u_part2``
-     - 360.00, 907.20
+     - 362.40, 903.42
      - 4, 5
    * - ``u_part3``
      - 360.00, 94.50
      - 6, 7
 
 The tables below and the supply pin tables are generated by
-``scripts/pin_table.py`` from the routed DEFs of run route-11, with this
+``scripts/pin_table.py`` from the routed DEFs of run layout-20, with this
 command:
 
 .. code-block:: text
@@ -283,92 +355,92 @@ length inside the place given, and it can move with the next layout.
    * - west
      - ``mix_data[63:0]``
      - Metal3
-     - y 616.14 to 490.14
+     - y 565.74 to 490.98
      - unordered
    * - west
      - ``mix_switch``
      - Metal3
-     - y 570.78
+     - y 549.78
      -
    * - west
      - ``mix_valid``
      - Metal3
-     - y 557.34
+     - y 532.14
      -
    * - west
      - ``dwell_index[6:0]``
      - Metal3
-     - y 548.10 to 541.38
+     - y 481.74 to 474.18
      - unordered
    * - west
      - ``dwell_strobe``
      - Metal3
-     - y 540.54
+     - y 476.70
      -
    * - west
      - ``scan_en``
      - Metal3
-     - y 435.54
+     - y 425.46
      -
-   * - west
-     - ``cfg_rdata[31:0]``
-     - Metal3
-     - y 416.22 to 298.62
-     - unordered
-   * - west
-     - ``clk``
-     - Metal3
-     - y 395.22
-     -
-   * - west
-     - ``cfg_addr[10:0]``
-     - Metal3
-     - y 387.66 to 267.54
-     - unordered
    * - west
      - ``cfg_wdata[31:0]``
      - Metal3
-     - y 380.94 to 175.98
+     - y 423.78 to 374.22
      - unordered
    * - west
-     - ``test_mode``
+     - ``cfg_addr[10:0]``
      - Metal3
-     - y 356.58
-     -
+     - y 411.18 to 336.42
+     - unordered
    * - west
-     - ``rst_n``
+     - ``cfg_write``
      - Metal3
-     - y 354.90
-     -
-   * - west
-     - ``cfg_ack``
-     - Metal3
-     - y 311.22
-     -
-   * - west
-     - ``cfg_err``
-     - Metal3
-     - y 294.42
+     - y 396.90
      -
    * - west
      - ``cfg_req``
      - Metal3
-     - y 255.78
+     - y 396.06
      -
    * - west
-     - ``cfg_write``
+     - ``cfg_rdata[31:0]``
      - Metal3
-     - y 249.06
+     - y 395.22 to 332.22
+     - unordered
+   * - west
+     - ``clk``
+     - Metal3
+     - y 393.12
+     -
+   * - west
+     - ``cfg_ack``
+     - Metal3
+     - y 371.70
+     -
+   * - west
+     - ``cfg_err``
+     - Metal3
+     - y 328.86
+     -
+   * - west
+     - ``test_mode``
+     - Metal3
+     - y 306.18
+     -
+   * - west
+     - ``rst_n``
+     - Metal3
+     - y 305.34
      -
    * - west
      - ``monitor_valid``
      - Metal3
-     - y 237.30
+     - y 266.70
      -
    * - west
      - ``monitor_data[23:0]``
      - Metal3
-     - y 235.62 to 201.18
+     - y 254.10 to 218.82
      - unordered
    * - west
      - ``scan_out[7:0]``
@@ -383,12 +455,12 @@ length inside the place given, and it can move with the next layout.
    * - east
      - ``drive_valid``
      - Metal3
-     - y 638.82
+     - y 635.04
      -
    * - east
      - ``drive_data[47:0]``
      - Metal3
-     - y 627.48 to 97.02
+     - y 623.70 to 97.02
      - 0 to 47
 
 In the partition, ``clk`` is at the middle of the west edge and the scan
@@ -408,22 +480,22 @@ the tap and accumulator memories, ``drive_valid`` at the north end.
    * - west
      - ``beam_data[191:0]``
      - Metal3
-     - y 1953.00 to 1460.34
+     - y 1945.44 to 1449.00
      - 0 to 23 interleaved with 96 to 119, then 48 to 71 interleaved with 144 to 167, then 24 to 47 interleaved with 120 to 143, then 72 to 95 interleaved with 168 to 191
    * - west
      - ``beam_valid``
      - Metal3
-     - y 1711.50
+     - y 1702.26
      -
    * - west
      - ``clk``
      - Metal3
-     - y 1706.88
+     - y 1697.22
      -
    * - west
      - ``rst_n``
      - Metal3
-     - y 1701.84
+     - y 1692.18
      -
    * - north
      - ``apb_penable``
@@ -431,99 +503,99 @@ the tap and accumulator memories, ``drive_valid`` at the north end.
      - x 11.04
      -
    * - north
-     - ``presetn``
+     - ``apb_pready``
      - Metal2
-     - x 145.44
+     - x 169.44
      -
    * - north
      - ``apb_psel``
      - Metal2
-     - x 163.68
-     -
-   * - north
-     - ``apb_pready``
-     - Metal2
-     - x 165.60
+     - x 170.40
      -
    * - north
      - ``apb_pslverr``
      - Metal2
-     - x 168.48
+     - x 174.24
+     -
+   * - north
+     - ``apb_pwrite``
+     - Metal2
+     - x 178.08
      -
    * - north
      - ``apb_prdata[31:0]``
      - Metal2
-     - x 176.16 to 254.88
-     - unordered
-   * - north
-     - ``apb_pwrite``
-     - Metal2
-     - x 181.92
-     -
-   * - north
-     - ``pclk``
-     - Metal2
-     - x 195.36
-     -
-   * - north
-     - ``apb_pwdata[31:0]``
-     - Metal2
-     - x 207.84 to 279.84
+     - x 181.92 to 246.24
      - unordered
    * - north
      - ``apb_paddr[15:0]``
      - Metal2
-     - x 210.72 to 257.76
+     - x 187.68 to 252.00
      - unordered
+   * - north
+     - ``pclk``
+     - Metal2
+     - x 191.52
+     -
+   * - north
+     - ``apb_pwdata[31:0]``
+     - Metal2
+     - x 203.04 to 269.28
+     - unordered
+   * - north
+     - ``presetn``
+     - Metal2
+     - x 234.72
+     -
    * - east
      - ``drive_valid[3:0]``
      - Metal3
-     - y 3171.42 to 733.32
+     - y 3156.30 to 729.54
      - 0 to 3
    * - east
      - ``drive_data[191:0]``
      - Metal3
-     - y 3160.08 to 191.52
+     - y 3144.96 to 191.52
      - 0 to 191
    * - south
-     - ``dwell_index[6:0]``
+     - ``scan_en``
      - Metal2
-     - x 162.72 to 179.04
-     - unordered
+     - x 150.24
+     -
    * - south
      - ``dwell_strobe``
      - Metal2
-     - x 184.80
+     - x 151.20
      -
+   * - south
+     - ``dwell_index[6:0]``
+     - Metal2
+     - x 158.88 to 175.20
+     - unordered
    * - south
      - ``monitor_data[23:0]``
      - Metal2
-     - x 190.56 to 233.76
-     - unordered
-   * - south
-     - ``scan_in[36:0]``
-     - Metal2
-     - x 214.56 to 374.88
-     - unordered
-   * - south
-     - ``scan_out[36:0]``
-     - Metal2
-     - x 215.52 to 390.24
+     - x 200.16 to 239.52
      - unordered
    * - south
      - ``monitor_valid``
      - Metal2
-     - x 224.16
+     - x 211.68
      -
    * - south
-     - ``scan_en``
+     - ``scan_in[36:0]``
      - Metal2
-     - x 238.56
-     -
+     - x 222.24 to 377.76
+     - unordered
+   * - south
+     - ``scan_out[36:0]``
+     - Metal2
+     - x 223.20 to 393.12
+     - unordered
    * - south
      - ``test_mode``
      - Metal2
-     - x 276.96
+     - x 313.44
      -
 
 At the top, ``beam_data`` enters in the order of the mixer's stage-1 pairs
@@ -562,14 +634,14 @@ pin tables, centres are across the straps and extents along them.
      - 2.20
      - 75.60
      - x 61.48 to 1800.28
-     - y 11.12 to 779.31
+     - y 11.12 to 775.12
    * - ``VSS``
      - TopMetal1
      - 25
      - 2.20
      - 75.60
      - x 23.68 to 1838.08
-     - y 10.71 to 778.90
+     - y 10.71 to 775.53
 
 .. list-table:: ``mpa_top`` supply pins
    :header-rows: 1
@@ -585,16 +657,16 @@ pin tables, centres are across the straps and extents along them.
      - TopMetal2
      - 45
      - 2.20
-     - 75.60
-     - y 62.74 to 3389.14
-     - x 10.08 to 2266.08
+     - 20.46, 75.60
+     - y 62.74 to 3334.00
+     - x 10.08 to 2254.08
    * - ``VSS``
      - TopMetal2
      - 45
      - 2.20
      - 75.60
      - y 24.94 to 3351.34
-     - x 10.08 to 2266.08
+     - x 10.08 to 2254.08
 
 In the partition, Metal1 rails follow the rows, and TopMetal1 straps 2.2 um
 wide run north to south over them, ``VSS`` and ``VDD`` alternating every
@@ -611,36 +683,39 @@ TopMetal1 pins wherever the same net crosses. The TopMetal2 straps are the
 top's supply pins (``flow/pdn_mpa_top.tcl``).
 
 The top's abstract gives each supply net as 45 rectangles on TopMetal2, 2.2
-um wide and running from x = 10.08 um to x = 2,266.08 um, with no other
+um wide and running from x = 10.08 um to x = 2,254.08 um, with no other
 supply shape. Its obstruction covers every layer from Metal1 to TopMetal2
-over the whole outline (0 to 2,276.16 um by 0 to 3,413.34 um), so it also
+over the whole outline (0 to 2,264.16 um by 0 to 3,394.44 um), so it also
 covers the pin straps and the 10.08 um margins at their ends. TopMetal2 is
 the kit's highest metal, and TopMetal1 below it is closed. The chip's grid
 can therefore reach a strap only on TopMetal2, at one of its ends, and no
 wire of the chip can cross ``mpa_top``. The straps lie at ``VSS`` y = 24.94
-+ 75.6 n um and ``VDD`` y = 62.74 + 75.6 n um (n = 0 to 44) above the die's
-south edge. An extension from a strap's end to the die edge crosses the
++ 75.6 n um (n = 0 to 44) and ``VDD`` y = 62.74 + 75.6 n um (n = 0 to 43)
+and y = 3,334.00 um above the die's south edge. An extension from a strap's end to the die edge crosses the
 margin, which holds no TopMetal1 or TopMetal2 of the top in the routed DEF
-of route-11 but lies under the abstract's obstruction. The chip's grid tool
+of layout-20 but lies under the abstract's obstruction. The chip's grid tool
 must therefore be allowed to draw these extensions over the obstruction. The
 beam router abuts the west edge, and the straps can be fed there only where
 the router leaves TopMetal2 free.
 
 The specification's static drop of 3% a rail is shared as 1.5% in the
 partition and 1.5% at the top, and the chip's grid, pad ring and package
-come on top of it. so-full-5 measured 0.060% in the partition and 0.197%
-(2.364 mV) at the top, at 1.2 V with each supply ideal along the whole length
-of each pin strap. The top's figure counts each partition as one load of
-13.52 mW, from the partition's run, and is an estimate on that account. Fed
-only at its two ends, a strap adds the drop along itself. A strap is 2,256
-um of TopMetal2, 2.2 um wide, at 0.0145 ohm a square (14.9 ohm), and carries
-a 45th of the 51.5 mA that the 61.80 mW of so-full-5's grid run draws at
-1.2 V. With that current spread evenly along it, the drop at its middle is
-I R / 8 = 2.1 mV, or 0.18% (estimate). Fed from one end only it is I R / 2,
-or 0.71%. Added to the 0.197% of the grid run, these give 0.37% and 0.91%
-(estimates), both within the top's 1.5%. The current density of both nets
-at both levels is at most 0.287 of the kit's DC limit, at the Metal1 supply
-pin of a buffer at the top (density-2, on the grid runs of so-full-5).
+come on top of it. so-20 measured 0.037% in the partition and 0.373%
+(4.48 mV) at the top, at 1.2 V with each supply ideal along the whole length
+of each pin strap (release 1.1: 0.060% and 0.197%). The top's peak is on
+the west edge at y = 1,950 um, where the clock root, the mixer's gate and
+the beam input register's 24 gates stand together. The top's figure counts
+each partition as one load of 10.82 mW, from the partition's run, and is an
+estimate on that account. Fed only at its two ends, a strap adds the drop
+along itself. A strap is 2,244 um of TopMetal2, 2.2 um wide, at 0.0145 ohm
+a square (14.8 ohm), and carries a 45th of the 42.8 mA that the 51.38 mW of
+so-20's grid run draws at 1.2 V. With that current spread evenly along it,
+the drop at its middle is I R / 8 = 1.8 mV, or 0.15% (estimate). Fed from
+one end only it is I R / 2, or 0.59%. Added to the 0.373% of the grid run,
+these give 0.52% and 0.96% (estimates), both within the top's 1.5%. The
+current density of both nets at both levels is at most 0.340 of the kit's
+DC limit, at the Metal1 supply pin of a clock leaf buffer at the top's west
+edge (density-20, on the grid runs of so-20; release 1.1: 0.287).
 
 Blockages
 ---------
@@ -685,77 +760,70 @@ Clocks
      - shift
      - reaches
    * - ``clk``
-     - west edge, y 1,706.88 um, Metal3
+     - west edge, y 1,697.22 um, Metal3
      - 7.272 ns (137.5 MHz)
      - 40 ns (25 MHz)
-     - 16,764 registers, 14,808 of them in the partitions, and the 12
-       memories (clocks-6)
+     - 16,800 registers, 14,844 of them in the partitions, and the 12
+       memories (layout-20)
    * - ``pclk``
-     - north edge, x 195.36 um, Metal2
+     - north edge, x 191.52 um, Metal2
      - 20 ns (50 MHz), asynchronous to ``clk``
      - 40 ns (25 MHz)
-     - 100 registers on the APB side of the bridge (clocks-6)
+     - 100 registers on the APB side of the bridge (layout-20)
 
 In the shift mode the same two ports carry the shift clocks. The two clocks
 need no phase relation, because no chain mixes them and the paths between
 them are bounded to one ``clk`` period in each mode with the hold check cut.
 The scan shift testbench runs them in phase. Inside the top a trunk runs
 from ``clk`` along the west strip to each partition's ``clk`` pin at the
-middle of its west edge (y 395.22 um in the partition). The tree reads each
+middle of its west edge (y 393.12 um in the partition). The tree reads each
 partition's internal latency from its timing view and reaches the partition
 pins early by that much. The partitions' registers then arrive with the
 top's (:doc:`floorplan`, section Clock tree).
 
-.. list-table:: Clock arrivals, func mode (ns, run clocks-6)
+.. list-table:: Clock arrivals, func mode (ns, ``make flat-clocks`` on layout-20)
    :header-rows: 1
 
    * - clock
      - corner
-     - at the port
      - earliest register
      - insertion
      - spread
      - memories
    * - ``clk``
      - slow
-     - 0.089
-     - 2.172
-     - 2.729
-     - 0.557
-     - 2.087 to 2.160
+     - 2.330
+     - 2.779
+     - 0.449
+     - 2.261 to 2.389
    * - ``clk``
      - typical
-     - 0.056
-     - 1.368
-     - 1.693
-     - 0.325
-     - 1.312 to 1.355
+     - 1.465
+     - 1.738
+     - 0.273
+     - 1.425 to 1.495
    * - ``clk``
      - fast
-     - 0.036
-     - 0.913
-     - 1.104
-     - 0.192
-     - 0.875 to 0.901
+     - 0.952
+     - 1.137
+     - 0.186
+     - 0.948 to 0.988
    * - ``pclk``
      - slow
-     - 0.091
-     - 0.269
-     - 0.307
+     - 0.641
+     - 0.680
      - 0.038
      -
    * - ``pclk``
      - typical
-     - 0.059
-     - 0.171
-     - 0.194
+     - 0.397
+     - 0.421
      - 0.024
      -
    * - ``pclk``
      - fast
-     - 0.040
-     - 0.113
-     - 0.128
+     - 0.262
+     - 0.278
      - 0.016
      -
 
@@ -764,20 +832,19 @@ design, with each level's SPEF of the corner (the partition's read into each
 instance), one corner a session, with propagated clocks, the top's
 constraints and their 5% late derate. Times count from the ideal edge at the
 input of the ``sg13g2_buf_4`` that the constraints place on each clock port,
-and the column "at the port" is that driver's share, which the chip's tree
-replaces. Insertion is the latest arrival at any register, and spread is the
-latest less the earliest over every register of the clock, not only over
-those that exchange data. Memory clock pins are listed apart. The latest
-``clk`` register is the beam input register
-``u_beam_input.sample_data[53]`` at the slow and typical corners and
-``u_beam_input.sample_data[138]`` at the fast one. The earliest is
-``u_part3/monitor_valid_q`` at the slow corner, ``u_part0/monitor_valid_q``
-at the typical one and ``u_part0/drive_valid`` at the fast one. Run clocks-6
-timed the hand-off views of route-11. The specification's limits are 5.1 ns
-of insertion and 0.7 ns of skew at the slow corner.
+whose share the chip's tree replaces. Insertion is the latest arrival at any
+register, and spread is the latest less the earliest over every register of
+the clock, not only over those that exchange data. Memory clock pins are
+listed apart. The latest ``clk`` register is the mixer's
+``u_mix12.add_q[3][1]``, behind ``u_mixer_gate``, at every corner. The
+earliest is ``u_part0/drive_data[11]`` at the slow corner and
+``u_monitor.u_pipe_part0.g_stage[2].data[13]`` at the typical and fast ones.
+The latest ``pclk`` register is ``u_bridge.u_apb_slave.apb_prdata[23]``. The
+specification's limits are 5.1 ns of insertion and 0.7 ns of skew at the
+slow corner. Release 1.1 (run clocks-6) had 2.729 ns and 0.557 ns.
 
-``make flat-clocks`` also holds every register on a port path to 0.3 ns of
-the mean clock arrival of its level, at every corner (:doc:`specification`,
+``make flat-clocks`` also holds every register on a port path to 0.28 ns of
+the mean clock arrival of its level, at every corner (0.3 ns in release 1.x) (:doc:`specification`,
 section Sizes and margins). A register is on a port path when a path from an
 input with a budget ends at it or a path to an output starts at it. At the
 top the mean is taken over the top's own registers, as sign-off takes it
@@ -785,7 +852,7 @@ with the partitions read as macros, and the registers behind the top's ports
 include each partition's drive and scan registers. In a partition the mean
 is taken over that instance's registers. Memories are left out of every mean.
 
-.. list-table:: Port registers from the mean clock arrival (ns, ``clk``, release 1.0's views)
+.. list-table:: Port registers from the mean clock arrival (ns, ``clk``, layout-20)
    :header-rows: 1
 
    * - corner
@@ -795,40 +862,42 @@ is taken over that instance's registers. Memories are left out of every mean.
      - register
    * - slow
      - ``mpa_top``
-     - 2.299
-     - +0.2999
-     - ``u_beam_input.sample_data[53]``
+     - 2.447
+     - -0.2275
+     - ``u_part0/drive_data[11]``
    * - typical
      - ``mpa_top``
-     - 1.442
-     - +0.1708
-     - ``u_beam_input.sample_data[53]``
+     - 1.525
+     - -0.1234
+     - ``u_part0/drive_data[11]``
    * - fast
      - ``mpa_top``
-     - 0.958
-     - +0.0935
-     - ``u_beam_input.sample_data[138]``
+     - 0.996
+     - -0.0630
+     - ``u_part0/drive_data[11]``
    * - slow
      - ``mpa_part``
-     - 2.163
-     - -0.0899
-     - ``u_part1/monitor_valid_q``
+     - 2.361
+     - -0.1073
+     - ``u_part2/drive_data[11]``
    * - typical
      - ``mpa_part``
-     - 1.369
-     - -0.0649
-     - ``u_part1/monitor_valid_q``
+     - 1.513
+     - -0.0636
+     - ``u_part1/drive_data[11]``
    * - fast
      - ``mpa_part``
-     - 0.925
-     - -0.0455
-     - ``u_part3/drive_valid``
+     - 0.996
+     - -0.0380
+     - ``u_part1/drive_data[11]``
 
-The ``pclk`` registers lie within 0.02 ns of their mean. The partitions'
-registers arrive about 0.11 ns before the top's own, so against a mean over
-every register of the die the beam input register would be 0.412 ns late at
-the slow corner. The hand-off constraints name reference registers at the
-top's own mean, and the budgets count from that mean.
+The ``pclk`` registers lie within 0.03 ns of their mean. Release 1.1's
+farthest register was the beam input register, +0.2999 ns at the slow
+corner. Against a mean over every register of the die (2.379 ns at the slow
+corner) the beam input register ``u_beam_input.sample_data[126]`` is
+0.257 ns late (release 1.1: 0.412 ns); this figure is printed and not
+judged. The hand-off constraints name reference registers at the top's own
+mean, and the budgets count from that mean.
 
 The port budgets below count from the mean clock arrival at the registers,
 which lies between the earliest and the latest arrival above. The chip's
@@ -836,11 +905,12 @@ tree should therefore bring the registers that launch into and capture from
 ``mpa_top``'s ports to that mean, not to the clock pin.
 
 ``make flat-timing`` times the same netlists and SPEFs as one design in both
-modes at the slow and fast corners. Run flat-5 gave the worst slacks below.
-The worst setup slack of a path between the top and a partition is 0.860 ns
-(func mode, slow corner).
+modes at the slow and fast corners. On layout-20 it gave the worst slacks
+below (release 1.1: setup +0.736 ns, hold +0.069 ns). The worst setup slack
+of a path between the top and a partition is 0.860 ns (func mode, slow
+corner), and the worst hold slack of such a path 0.158 ns (fast corner).
 
-.. list-table:: Flat timing (ns, run flat-5)
+.. list-table:: Flat timing (ns, layout-20)
    :header-rows: 1
 
    * - mode
@@ -850,19 +920,19 @@ The worst setup slack of a path between the top and a partition is 0.860 ns
    * - func
      - slow
      - 0.736
-     - 0.144
+     - 0.284
    * - func
      - fast
-     - 2.515
-     - 0.069
+     - 2.452
+     - 0.088
    * - shift
      - slow
-     - 16.262
-     - 0.144
+     - 16.645
+     - 0.284
    * - shift
      - fast
-     - 18.549
-     - 0.069
+     - 18.652
+     - 0.088
 
 Port budgets
 ------------
@@ -952,10 +1022,12 @@ port's clock in the mode.
      - ``sg13g2_buf_4``
 
 Every register on a port path must arrive within 0.3 ns of the mean
-(:doc:`specification`, section Sizes and margins). In so-full-5 the farthest
-is the beam input register ``u_beam_input.sample_data[53]`` at the slow
-corner, 0.2999 ns late (2.599 ns against a mean of 2.299 ns). It meets the
-limit by 0.1 ps only, and ``make flat-clocks`` checks it on every layout.
+(:doc:`specification`, section Sizes and margins), and within 0.28 ns from
+release 2.0. On layout-20 the farthest is a partition's drive register,
+``u_part0/drive_data[11]``, 0.2275 ns early at the slow corner (2.220 ns
+against a mean of 2.447 ns), and ``make flat-clocks`` checks every such
+register at every corner on every layout. In release 1.1 it was the beam
+input register, 0.2999 ns late.
 An input delay is the time after the reference edge by which the input has
 settled at the pin, and an output delay is the time that the outside takes
 from the pin to its capture. The functional ports keep their func budgets
@@ -1020,10 +1092,9 @@ Mux-D scan flops replace all flops except the first stage (``meta_q``) of
 each ``sync_cell`` and ``reset_sync_cell``. Each chain shifts on one clock,
 and the clock gates' test enable is ``scan_en``, which keeps the chains
 clocked while they shift. Chain lengths are those that the layout flow
-stitched, in route-4 for the partition and in route-11 for the top. The
-shift simulation (``make scan-shift``) traced and shifted all 8 chains of
-the partition and all 37 of the top on the placed levels of route-11 (run
-scan-5).
+stitched in layout-20. The shift simulation (``make scan-shift``) traced and
+shifted all 8 chains of the partition and all 37 of the top on the placed
+levels of layout-20 (run scan-20).
 
 .. list-table::
    :header-rows: 1
@@ -1035,7 +1106,7 @@ scan-5).
    * - ``scan_in[8Q+k]``, ``scan_out[8Q+k]``, Q = 0 to 3, k = 0 to 7
      - chain k of ``u_partQ`` (its ports ``scan_in[k]``, ``scan_out[k]``)
      - ``clk``
-     - 462 or 463
+     - 463 or 464
    * - ``scan_in[35:32]``, ``scan_out[35:32]``
      - the top's four ``clk`` chains
      - ``clk``
@@ -1083,11 +1154,12 @@ phase. ``apb_pready`` is high for the completing cycle only, and
 Not covered by sign-off
 -----------------------
 
-Both levels of route-11 gave SIGNOFF PASS in so-full-5, the partition with
+Both levels of layout-20 gave SIGNOFF PASS in so-20, the partition with
 29 checks and the top with 30, the levels and goals included. Beyond the
 sign-off command, the kit's stricter antenna deck was run on the top's final
-GDS with the partitions merged and found no marker (antenna-strict-1, 14 min
-41 s and 2.8 GB). These items were not checked, or rest on a model that is
+GDS with the partitions merged and found no marker in 31 rules (release
+2.0: antenna-strict-3, 19 min 53 s and 2.6 GB; releases 1.0 and 1.1:
+antenna-strict-1 and -2). These items were not checked, or rest on a model that is
 coarser than the layout.
 
 - The DRC deck's density rules were not run, and neither GDS contains metal
@@ -1099,11 +1171,12 @@ coarser than the layout.
   top's figure counts each partition as one load (estimate). No dynamic drop
   was analyzed.
 - Power figures rest on activity from a run without cell delays, so glitch
-  power is not counted. The idle and full-load figures of power-6 count the
-  standard cells only.
+  power is not counted. The idle and full-load figures of ``make idle-power``
+  count the standard cells; the memories beside them rest on the Liberty's
+  conditions weighted by independent pin duties (estimates).
 - The sign-off command holds port registers to 0.5 ns of the mean clock
-  arrival. ``make flat-clocks`` judges the specification's 0.3 ns on the
-  hand-off views (Clocks).
+  arrival. ``make flat-clocks`` judges release 2.0's 0.28 ns (the
+  specification's limit is 0.3 ns) on the hand-off views (Clocks).
 - Only the shift mode is timed for test. A capture cycle with ``test_mode``
   high was not timed as a separate mode, and no test patterns or fault
   coverage are delivered.

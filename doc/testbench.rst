@@ -228,8 +228,10 @@ holds the bench's ``PASS`` line and no ``FAIL``. The target is part of
 Each was seen to fail on a bad copy of the RTL (run unit-1): with
 ``cfg_go`` not held off by ``quiet_slot`` in ``acc_ctrl``, ``quiet_dump``
 fails on all three seeds; with ``snap_live`` tied to 0 in ``correlator``,
-``clean_snapshot`` fails on all three seeds. The other bench passes in each
-case.
+or with the term ``touched & ~corr_en`` (the wipe of a touched window) taken
+out of the correlator's gate enable, ``clean_snapshot`` fails on all three
+seeds, the second with a non-zero word in a window that should be empty.
+The other bench passes in each case.
 
 Mutants
 -------
@@ -278,6 +280,30 @@ pointing into that copy, and the target failed.
    * - loader gate without ``~rst_n``
      - ``pins_low_in_reset``
      - 10 of 10, at the power-up reset in every partition
+
+Survivors of release 2.0's control draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's control draw of release 2.0 (run so-20) left two survivors,
+18 of 20 caught. ``~quiet_slot`` held at 1 in the accumulator controller's
+``cfg_go`` lets a ``cfg_`` access go in the cycles that a quiet dump frees;
+no run of the locked bench meets that timing, and ``make unit-tests``
+(``quiet_dump``) fails on exactly this change on all three seeds (run
+unit-1). The loader's gate enable with ``cfg_req`` held at 1 opens the
+loader's clock gate in more cycles and changes no output. It is a power
+enable, so it is left to the command's proof, which did not settle it; it
+is not argued equivalent here and stays a survivor.
+
+The top's control draw (so-20) left two survivors, 18 of 20 caught, both in
+a partition: ``any_step`` inverted in the correlator's ``snapshot_dirty``
+(``touched | any_step``), which marks snapshots clean or live wrongly, and
+``~quiet_step[0]`` held at 0 in the accumulator controller's
+``quiet_slot``, which lets ``cfg_`` accesses meet the read cycles of a
+quiet dump. The locked bench passes both. Each was made in a copy of the
+RTL and run with ``make unit-tests`` (run unit-2): ``clean_snapshot`` fails
+on the first and ``quiet_dump`` on the second, on all three seeds. The
+top's general draw left one survivor, ``response_error`` left out of the
+gate on ``apb_prdata``, argued equivalent below.
 
 Mutants argued equivalent
 ~~~~~~~~~~~~~~~~~~~~~~~~~

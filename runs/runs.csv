@@ -114,3 +114,27 @@ release-1.1,4072d33,all,make signoff (clean checkout),,,,,,,,exit 0 in 81 min 0 
 release-1.1,4072d33,mpa_part_eco1,signoff --release,0.736,0,0.058,,0,509750,27438,SIGNOFF PASS; 31 checks with lock frozen goals and record; extra DRC rules left out at a release over 10000 cells
 release-1.1,4072d33,mpa_top_eco1,signoff --release,0.834,0,0.088,,0,218031,7337,SIGNOFF PASS; 32 checks; make release on all four configurations exit 0 in 28 min 21 s (mpa_part 30 and mpa_top 31 checks pass too)
 ci-8,4072d33,all,.ci/run (clean clone),,,,,,,,passed in 19 min 39 s with an empty HOME; run at low priority beside release-1.1
+ci-9,3340b64,all,.ci/run (clean clone),,,,,,,,passed in 9 min 46 s with an empty HOME; the lock check is N/A in the clone; in the working tree the lock passes and the bench passes 15 of 15 (top) and 14 of 14 (partition)
+power-10,4072d33,mpa_top,idle power by unit,,,,,,,,release 1.1's final netlists split by unit and class: 14.67% (13.706 of 93.391 mW) at slow; memories 9.221 idle and 7.146 workload; tables in the specification's section Power
+power-11,,mpa_top,idle power (trial),,,,,,,,uncommitted tree; first trial of the power plan on release 1.1's core with the beam register on 8 gates: 10.64% (8.84 of 83.05 mW) at slow; memories 3.06 and 0.02 mW; files not kept
+outline-20,,mpa_part,route (trial),,,,,,501104,,trial layout of an uncommitted tree of release 2.0's RTL at 4 threads on release 1.1's core; its routed cell area sizes release 2.0's core
+top-beside-1,eca25f4,mpa_top,global route,,,,0,,,,beside columns at least 440 um: 0 tracks over; at 520 um 4 tracks; both at 8 threads with the beam register on 24 gates
+unit-1,6f780be,mpa_part,unit benches,,,,,,,,quiet_dump and clean_snapshot pass 3 seeds each; fail on bad copies (cfg_go without quiet_slot; snap_live tied 0; wipe term out of the correlator's gate enable)
+layout-20,eca25f4,mpa_part,route,0.645,0,0.067,,0,502288,30960,router's extraction; utilization 52.57%; core 1841.28 x 763.56 um
+layout-20,eca25f4,mpa_top,route,0.552,0,0.095,0,0,219985,11556,router's extraction; die 2264.16 x 3394.44 um; a second build in another folder gave the same DEF
+power-12,eca25f4,mpa_top,idle power,,,,,,,,layout-20: 10.52% (8.709 of 82.791 mW) at slow; 10.44% (10.385 of 99.431 mW) at typical; memories 3.061 and 0.019 mW at slow; PASS
+power-13,4072d33,mpa_top,idle power,,,,,,,,release 1.1 rebuilt: 14.67% (13.704 of 93.387 mW) at slow; FAIL on all three release 2.0 limits (check seen to fail)
+clocks-20,eca25f4,mpa_top,flat clocks,,,,,,,,layout-20: skew 0.449 insertion 2.779 ns at slow; farthest port register 0.2275 ns (u_part0/drive_data[11]); PASS at 0.28 ns
+flat-20,eca25f4,mpa_top,flat timing,0.736,,0.088,,,,,layout-20: func and shift at slow and fast; crossing setup 0.860 hold 0.158; PASS
+scan-20,eca25f4,all,scan shift,,,,,,,,layout-20: 8 partition chains (463 or 464 flops) and 37 top chains pass
+cut-20,eca25f4,mpa_top,cut demand,,,,,,,,layout-20: worst cut y 1925.0 um with 637 nets; 288 um of strip needed at 70% use
+so-20,eca25f4,mpa_part,signoff --record,0.678,0,0.067,,0,502288,26191,SIGNOFF PASS; 29 checks with goals (power_mw 10.816 standard cells 10.621); mutants 27/30 18/20; coverage 100/100; IR 0.037%
+so-20,eca25f4,mpa_top,signoff --record,0.751,0,0.097,,0,219985,7262,SIGNOFF PASS; 30 checks with levels and goals (power_mw 51.381); mutants 29/30 18/20; coverage 98.6/98.5; IR 0.373% at the west edge y 1950 um
+so-20,eca25f4,mpa_top_sky130,signoff scope and early run,1.181,,0.034,,,,89464,SIGNOFF PARTIAL by design; bench 15 of 15 gatesim 22 of 22; timing estimate at 80 MHz from make sky130-timing
+density-20,eca25f4,all,current density,,,,,,,,so-20: 0.340 of the limit at worst (Metal1 pin of a clock leaf buffer at the top's west edge); PASS
+views-20,eca25f4,all,views readback,,,,,,,,layout-20 views against so-20: every view reads back; slacks equal within 2 ps; PASS
+clocks-21,4072d33,mpa_top,flat clocks,,,,,,,,release 1.1's views rebuilt: beam input register +0.2999 ns at slow against 0.28 ns; FAIL (check seen to fail)
+ir-21,4072d33,mpa_top,signoff --only ir,,,,,,,,release 1.1's top run again for the drop map: 0.197% VDD at a beam gate's leaf buffer (14.4 1957.6); 0.151% VSS
+unit-2,6f780be,mpa_part,unit benches on mutants,,,,,,,,the top's two control survivors made in RTL copies: clean_snapshot fails on any_step inverted in snapshot_dirty and quiet_dump on ~quiet_step[0] held at 0; 3 seeds each
+power-14,eca25f4,mpa_top,idle power (three corners),,,,,,,,layout-20 with the fast corner added: fast 10.35% (12.559 of 121.312 mW) memories 3.684 and 0.017 mW; slow and typical equal power-12
+antenna-strict-3,eca25f4,mpa_top,strict antenna deck,,,,,0,,,the kit's antenna deck without diode credit through higher metal on layout-20's top GDS with the partitions merged; 0 markers in 31 rules; 19 min 53 s and 2.6 GB
