@@ -341,7 +341,12 @@ exactly as before, and a write to the free bank in the cycle of the last
 write still waits and then fails against the new integrating bank.
 
 The memories' ``A_REN`` is driven only with ``A_MEN``, since the macros draw
-read-mode clock power on every edge with ``A_REN`` high and no access.
+read-mode clock power on every edge with ``A_REN`` high and no access. It is
+a gate of the ``A_MEN`` and ``A_WEN`` registers in the memory wrappers, both
+reset synchronously, so no reset moves it between clock edges either; the
+reset-structure check of ``make ci`` walks each memory pin's cone back to
+its registers and fails on a port, a reset or an asynchronously reset
+register in it.
 
 Power
 ~~~~~

@@ -138,3 +138,5 @@ ir-21,4072d33,mpa_top,signoff --only ir,,,,,,,,release 1.1's top run again for t
 unit-2,6f780be,mpa_part,unit benches on mutants,,,,,,,,the top's two control survivors made in RTL copies: clean_snapshot fails on any_step inverted in snapshot_dirty and quiet_dump on ~quiet_step[0] held at 0; 3 seeds each
 power-14,eca25f4,mpa_top,idle power (three corners),,,,,,,,layout-20 with the fast corner added: fast 10.35% (12.559 of 121.312 mW) memories 3.684 and 0.017 mW; slow and typical equal power-12
 antenna-strict-3,eca25f4,mpa_top,strict antenna deck,,,,,0,,,the kit's antenna deck without diode credit through higher metal on layout-20's top GDS with the partitions merged; 0 markers in 31 rules; 19 min 53 s and 2.6 GB
+ci-10,7a98ea3,all,.ci/run (clean clone),,,,,,,,FAIL in ci-structure: the three memories' A_REN is a gate of the A_MEN and A_WEN registers and the check took only buffers; run niced beside release-2.0's first try
+structure-20,7a98ea3,mpa_part,reset structure,,,,,,,,the check now walks each memory pin's cone through logic: 220 registers 0 misses on ci-10's placed netlist; fails on copies with rst_n on A_REN's gate and with an asynchronously reset register in its cone

@@ -3,10 +3,16 @@
 
 check_reset_structure.py NETLIST --level mpa_part|mpa_top
 
-Every register that drives a memory pin, through buffers and inverters, must
-take no asynchronous reset, and at the top neither may the APB request's
-address, data and direction registers. A register's asynchronous reset is
-its RESET_B pin; a tie-high cell on that pin means it has none.
+Every memory pin must be driven by registers, through buffers, inverters
+and logic gates whose every input comes from a register or a tie cell, and
+none of those registers may take an asynchronous reset. At the top neither
+may the APB request's address, data and direction registers. A register's
+asynchronous reset is its RESET_B pin; a tie-high cell on that pin means it
+has none. Release 2.0 drives A_REN from the A_MEN and A_WEN registers
+through a gate (specification, section Quiet dumps), so a gate is allowed,
+but a port, an undriven net or a net from a memory or a partition anywhere
+in the cone is a miss, as a reset could then reach the pin without a
+register.
 """
 
 import argparse
@@ -71,17 +77,34 @@ def main():
                 return None
         return None
 
-    def source_register(net):
+    outputs = ("X", "Y", "L_HI", "L_LO")
+
+    def source_registers(net):
+        # the registers in the fan-in cone of a net, back through
+        # combinational cells; None if the cone reaches anything else
+        found = {}
+        stack = [net]
         seen = set()
-        while net in driver and net not in seen:
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
             seen.add(net)
+            if re.fullmatch(r"\d+'[bh][0-9a-fA-F]+", net):
+                continue
+            if net not in driver:
+                return None
             kind, name, pins = driver[net]
             if "Q" in pins:
-                return kind, name, pins
-            if set(pins) not in ({"A", "X"}, {"A", "Y"}):
+                found[name] = (kind, name, pins)
+                continue
+            if "L_HI" in pins or "L_LO" in pins:
+                continue
+            inputs = [value for pin, value in pins.items() if pin not in outputs]
+            if not inputs:
                 return None
-            net = pins["A"]
-        return None
+            stack.extend(inputs)
+        return list(found.values()) or None
 
     misses = []
     checked = 0
@@ -101,13 +124,14 @@ def main():
         for pin, net in pins.items():
             if not pin.startswith(MEMORY_PINS) or net.startswith(("1'b", "0'b")):
                 continue
-            found = source_register(net)
-            if found is None:
-                if constant(net) is not None or re.fullmatch(r"\d+'[bh][0-9a-fA-F]+", net):
-                    continue
-                misses.append(f"MISS: {memory}/{pin} is not driven by a register through buffers")
+            if constant(net) is not None or re.fullmatch(r"\d+'[bh][0-9a-fA-F]+", net):
                 continue
-            registers[found[1]] = (found, f"drives {memory}/{pin}")
+            found = source_registers(net)
+            if found is None:
+                misses.append(f"MISS: {memory}/{pin} is not driven by registers through logic alone")
+                continue
+            for register in found:
+                registers.setdefault(register[1], (register, f"drives {memory}/{pin}"))
     if args.level == "mpa_top":
         for kind, name, pins in cells:
             if "Q" in pins and REQUEST.search(name):
