@@ -140,3 +140,9 @@ power-14,eca25f4,mpa_top,idle power (three corners),,,,,,,,layout-20 with the fa
 antenna-strict-3,eca25f4,mpa_top,strict antenna deck,,,,,0,,,the kit's antenna deck without diode credit through higher metal on layout-20's top GDS with the partitions merged; 0 markers in 31 rules; 19 min 53 s and 2.6 GB
 ci-10,7a98ea3,all,.ci/run (clean clone),,,,,,,,FAIL in ci-structure: the three memories' A_REN is a gate of the A_MEN and A_WEN registers and the check took only buffers; run niced beside release-2.0's first try
 structure-20,7a98ea3,mpa_part,reset structure,,,,,,,,the check now walks each memory pin's cone through logic: 220 registers 0 misses on ci-10's placed netlist; fails on copies with rst_n on A_REN's gate and with an asynchronously reset register in its cone
+release-2.0,5e7d501,mpa_part,make signoff (clean checkout),0.678,0,0.067,,0,502288,26191,SIGNOFF PASS; 30 checks with lock goals and record; routed DEF equals layout-20's; power_mw 10.816
+release-2.0,5e7d501,mpa_top,make signoff (clean checkout),0.751,0,0.097,0,0,219985,7262,SIGNOFF PASS; 31 checks with lock levels goals and record; routed DEF equals layout-20's; power_mw 51.381
+release-2.0,5e7d501,mpa_top_sky130,make signoff (clean checkout),1.181,,0.034,,,,89464,SIGNOFF PARTIAL by design; scope and early run pass on the buffered netlist; timing estimates from make sky130-timing
+release-2.0,5e7d501,all,make signoff (clean checkout),,,,,,,,exit 0 in 76 min 45 s; every project check passes; idle 10.52% (8.709 of 82.791 mW) at slow; flat 0.736/0.088; port register 0.2275 ns; utilization 52.57%
+release-2.0,5e7d501,mpa_part,signoff --release,0.678,0,0.067,,0,502288,26191,SIGNOFF PASS; 30 checks with lock goals and record; extra DRC rules left out at a release over 10000 cells
+release-2.0,5e7d501,mpa_top,signoff --release,0.751,0,0.097,,0,219985,7262,SIGNOFF PASS; 31 checks; make release exit 0 in 22 min 38 s

@@ -28,11 +28,12 @@ of the plan is `doc/design_review.rst`.
 
 ## Targets and results
 
-The release 2.0 figures are from the working runs of release 2.0's layout
-(layout-20, with its sign-off runs so-20 and its power run power-12),
-repeated by the release run release-2.0 (`runs/release-2.0.rst`), which
-rebuilt every level with `make signoff` from a clean checkout with an empty
-`build/` and HOME. The release 1.1 figures are from release-1.1 at commit
+The release 2.0 figures are from the release run release-2.0 at commit
+5e7d501 (`runs/release-2.0.rst`), which rebuilt every level with `make
+signoff` from a clean checkout with an empty `build/` and HOME. Its routed
+layouts equal those of the working run layout-20 byte for byte, and every
+figure repeated those of layout-20's sign-off runs (so-20) and power run
+(power-12), which the run column names where they came first. The release 1.1 figures are from release-1.1 at commit
 4072d33 (`runs/release-1.1.rst`), unless another run is named.
 `runs/runs.csv` gives the commit of every run.
 
@@ -117,11 +118,11 @@ the specification's section Size by unit.
 
 ## What is closed and what is open
 
-Release 2.0 is signed off on the working runs of its layout (so-20): `mpa_part` and `mpa_top`
+Release 2.0 is commit 5e7d501 and is signed off (release-2.0): `mpa_part` and `mpa_top`
 give SIGNOFF PASS with their goals (workload `power_mw` at both levels and
 the partition's standard-cell power) and recorded figures, the sky130
 reference passes its scope, every project check passes, and the release
-bars are judged by the release run (release-2.0). `signoff/pending` is empty. Every
+bars pass on both levels. `signoff/pending` is empty. Every
 target of release 2.0 is met: idle standard-cell power, workload power and
 the idle share at the slow corner are judged by `make idle-power`, which
 fails on release 1.1's netlists (power-13), and the port registers by
@@ -268,15 +269,23 @@ command's DRC and LVS of the same files.
 
 | release | commit | rebuilt by | run |
 |---|---|---|---|
-| 2.0 | the head | `make signoff`, then `make release`, in a clean checkout | release-2.0 (`runs/release-2.0.rst`) |
+| 2.0 | 5e7d501 | `make signoff`, then `make release`, in a clean checkout | release-2.0 (`runs/release-2.0.rst`) |
 | 1.1 | 4072d33 | `make signoff` in a clean checkout (it rebuilds release 1.0 too) | release-1.1 (`runs/release-1.1.rst`) |
 | 1.0 | c344225, and 4072d33 as above | `make signoff` in a clean checkout | release-1 (`runs/release-1.rst`) |
 
 ### Release 2.0
 
-Release 2.0 is built from the head by `make signoff` in a clean checkout
-with an empty `build/` and HOME, and its release bars by `make release`.
-The release run and its figures are in `runs/release-2.0.rst`.
+Release 2.0 is commit 5e7d501, the power recovery on release 1.1's function.
+From a clean checkout with an empty `build/` and an empty `HOME`, `make
+signoff` rebuilt every level and exited 0 after 76 min 45 s (release-2.0):
+`mpa_part` (30 checks) and `mpa_top` (31) gave SIGNOFF PASS with the lock,
+their goals and their recorded figures compared, the sky130 reference's
+scope and early run passed, and every project check and report passed.
+`make release` then ran the release bars on both levels: SIGNOFF PASS for `mpa_part` (30 checks) and `mpa_top` (31), the lock and record included, exit 0 after 22 min 38 s. The
+run, its report lines and what it did not cover are in
+`runs/release-2.0.rst`, and the console output of its sign-off runs is in
+`runs/signoff/release-2.0/`. The commits after 5e7d501 change only docs and
+run records.
 
 ### Release 1.1
 
