@@ -128,8 +128,9 @@ of the partition and 37 of the top), ``four-state``, ``memory-checks``
 ``current-density``, ``views-readback`` (every view, slacks within 2 ps of
 the sign-off runs) and ``sky130-timing``, with the reports
 ``worst-paths``, ``cut-demand`` (637 nets, 288 um of strip), ``unit-table``
-and ``port-record``. The reset-structure check of ``make ci`` passed on the
-same commit in CI.
+and ``port-record``. The reset-structure check of ``make ci`` passed in CI run
+ci-11 (``.ci/run`` on a clean clone of 55a745f, which changes only docs and
+records after 5e7d501, with an empty ``HOME``: passed in 15 min 30 s).
 
 Not covered
 -----------

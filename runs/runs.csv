@@ -146,3 +146,4 @@ release-2.0,5e7d501,mpa_top_sky130,make signoff (clean checkout),1.181,,0.034,,,
 release-2.0,5e7d501,all,make signoff (clean checkout),,,,,,,,exit 0 in 76 min 45 s; every project check passes; idle 10.52% (8.709 of 82.791 mW) at slow; flat 0.736/0.088; port register 0.2275 ns; utilization 52.57%
 release-2.0,5e7d501,mpa_part,signoff --release,0.678,0,0.067,,0,502288,26191,SIGNOFF PASS; 30 checks with lock goals and record; extra DRC rules left out at a release over 10000 cells
 release-2.0,5e7d501,mpa_top,signoff --release,0.751,0,0.097,,0,219985,7262,SIGNOFF PASS; 31 checks; make release exit 0 in 22 min 38 s
+ci-11,55a745f,all,.ci/run (clean clone),,,,,,,,passed in 15 min 30 s with an empty HOME; the lock check is N/A in the clone; reset structure 220 and 49 registers 0 misses

@@ -122,7 +122,7 @@ Release 2.0 is commit 5e7d501 and is signed off (release-2.0): `mpa_part` and `m
 give SIGNOFF PASS with their goals (workload `power_mw` at both levels and
 the partition's standard-cell power) and recorded figures, the sky130
 reference passes its scope, every project check passes, and the release
-bars pass on both levels. `signoff/pending` is empty. Every
+bars pass on both levels. No item is pending (there is no `signoff/pending`). Every
 target of release 2.0 is met: idle standard-cell power, workload power and
 the idle share at the slow corner are judged by `make idle-power`, which
 fails on release 1.1's netlists (power-13), and the port registers by
@@ -285,7 +285,8 @@ scope and early run passed, and every project check and report passed.
 run, its report lines and what it did not cover are in
 `runs/release-2.0.rst`, and the console output of its sign-off runs is in
 `runs/signoff/release-2.0/`. The commits after 5e7d501 change only docs and
-run records.
+run records. CI (`.ci/run`) passed on a clean clone of 55a745f with an
+empty `HOME` in 15 min 30 s (ci-11).
 
 ### Release 1.1
 
