@@ -442,6 +442,197 @@ buffer to its port, and no later repair adds a cell to it. Any further cell
 would find a row only in a channel or a band, and the bus would leave in a
 detour. Hold at the drive ports is held by the partition's own margin.
 
+Spare cells
+-----------
+
+Every build from release 2.1 on carries spare gates and flops, so that a
+fault found after tape-out can be fixed on metal and via masks alone. The
+mix follows the fixes that a block of this kind gets: a status or control
+bit added to the register map (address decode, a read-data term and a
+sticky flop), a missing or wrong term in a control enable (AND-OR logic), a
+sign or saturation fix in a datapath (XOR and a 2:1 mux), a polarity fix (an
+inverter), and a weak driver or a hold miss after the fix (a buffer). A
+cluster holds all of them, so that most fixes find every kind within one
+cluster pitch.
+
+.. list-table:: One cluster
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - cell
+     - count
+     - use
+   * - ``sg13g2_nand2_1``, ``sg13g2_nand2_2``
+     - 2, 1
+     - decode and enable terms; the stronger one drives a longer net
+   * - ``sg13g2_nor2_1``, ``sg13g2_nor2_2``
+     - 2, 1
+     - zero tests and enable terms
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 1, 1
+     - non-inverting terms without an extra inverter
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 2, 1
+     - sign, parity and equality tests
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a changed select, or a bypass of an old term
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 2, 1
+     - set and clear terms of a status bit in one gate
+   * - ``sg13g2_inv_1``
+     - 2
+     - polarity
+   * - ``sg13g2_buf_4``
+     - 1
+     - a net to a far cluster or register, or a delay against hold
+   * - ``sg13g2_dfrbpq_1``
+     - 2
+     - a status bit or a pipeline stage, with asynchronous reset
+   * - ``sg13g2_tielo``
+     - 6
+     - holds the 41 spare inputs, at most 7 on each
+
+Drive strength 1 serves most fixes, which stay within one cluster and load
+a few pins. A cluster's far end lies up to 560 um from a cell (below), so
+each cluster also has a stronger NAND2 and NOR2 and a 4x buffer. Flops are
+a tenth of the cluster because the partition is register-heavy (3,711 of
+25,436 cells after synthesis are flops, release 2.0). The cluster is 74.4 um
+of cells plus 11.5 um of tie cells, 325 um2 in all.
+
+Count and grid
+~~~~~~~~~~~~~~
+
+The core is cut into a grid, and each grid cell that holds enough of the
+level's own standard cells after global placement gets one cluster at the
+mean place of those cells. The legalizer then finds it free sites nearby.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - grid
+     - least cells for a cluster
+     - clusters
+     - spare gates and flops
+     - share of the level's cells
+   * - ``mpa_part``
+     - 6 x 3 (307 x 255 um)
+     - 200
+     - 16
+     - 320 (32 flops)
+     - 1.0% of 31,508 placed cells
+   * - ``mpa_top``
+     - 12 x 8 (187 x 421 um)
+     - 150
+     - 10
+     - 200 (20 flops)
+     - 1.7% of 12,094 placed cells
+
+Figures of the grid are from run layout-21. In the partition the two grid
+cells at the south corners hold under 200 cells (the accumulator memory
+fills the east one), so they get none. At the top the 187 um columns split
+the west strip in two. The western column holds the beam input register and
+the mixer column, whose two grid cells at mid-height get clusters. The
+eastern one holds the stage-3 columns beside the partitions and the ends of
+the bands, and all eight of its grid cells get one. The other columns hold
+only the partitions. The core of the partition is sized for 18
+clusters (``FLOW_PART_ROUTED_CELL_AREA`` in ``flow/flow.mk`` adds 5,850 um2
+to release 2.0's routed cells), so that the routed utilization stays inside
+the window of 52% to 53%.
+
+A grid cell is at most 307 + 255 = 562 um across in the partition and
+187 + 421 = 608 um at the top, so no standard cell lies further than that
+from its own cluster. At the slow corner
+a ``sg13g2_nand2_1`` driving 560 um of wire (97 fF at the flow's 0.173 fF/um
+and 2.07 ohm/um) takes 0.82 ns and the wire 0.06 ns more, 12% of the 7.272 ns
+period; through the cluster's ``sg13g2_buf_4`` it is 0.33 + 0.06 ns, 5%.
+At 300 um the NAND2 takes 0.51 ns. These delays were read with the static
+timing analyzer on the slow Liberty (run spare-est-1). ``make spare-report``
+measures the distances on the routed layout.
+
+Tie-offs and protection
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every spare input is on a ``sg13g2_tielo`` of its own cluster, never on a
+rail, so that the ECO cuts a short tie wire on Metal1 or Metal2 instead of a
+power strap. Each tie cell holds at most 7 inputs, one below the kit's
+fanout limit of 8, so that a fix can hang one more input on it, such as the
+unused input of a spare A21OI that stands in for a NAND2. Outputs stay open.
+Spare gates, tie cells and tie nets are ``dont_touch`` from the moment they
+are placed, so repair never resizes, buffers or removes them.
+
+Clock and reset of the spare flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three choices were weighed for the spare flops' clock:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - clock
+     - effect
+   * - free clock (chosen)
+     - the flop is a plain sink of the tree, balanced by the tree builder; an
+       ECO never touches a clock net. Each flop draws 6.25 uW at the slow
+       corner from its clock pin (run spare-est-1), 0.20 mW in a partition,
+       about 0.9 mW on the chip with the top's
+   * - a gated branch
+     - the clock gate's enable would be held low by a tie cell, which makes
+       the flops unclocked for the timing analyzer until an ECO; the branch
+       still draws the gate's clock power
+   * - clock pin tied, joined by the ECO
+     - no power, but the ECO rewires a clock leaf net and adds a sink to it.
+       Leaves already hold up to 8 sinks, the kit's fanout limit, and the
+       new sink's arrival is not balanced
+
+The free clock is chosen because it keeps every ECO off the clock tree,
+and its cost fits the idle target: about 0.9 mW of the 2.2 mW between release
+2.0's idle power and its limit of 10.9 mW. A flop takes the free clock of the
+first clock port of the level (``clk``), and at the top the cluster nearest
+the registers that ``pclk`` drives straight (the APB bridge in the north
+band) takes ``pclk`` for its flops instead. The tree builder stops on
+a ``dont_touch`` sink, so the flops are made ``dont_touch`` right after the
+tree is built.
+
+``D`` and ``RESET_B`` are on the cluster's tie cell, so an unused spare flop
+sits in reset at 0. An ECO joins ``RESET_B`` to the level's reset net beside
+it and ``D`` to its logic.
+
+Scan
+~~~~
+
+Spare flops stay off the scan chains. The chains are stitched by location
+before the spares exist, a spare that captures a constant adds nothing to
+test, and an ECO then never reorders a chain. A flop that an ECO brings into
+use is not scanned, and the ECO's record gives that count.
+
+Stage
+~~~~~
+
+``flow/spares.tcl`` places the spares in the placement stage, after global
+placement and the scan stitch and before the port buffers, repair and
+detailed placement. Every build therefore carries them, and their clock
+pins join the tree like any other sink.
+
+How sign-off sees them
+~~~~~~~~~~~~~~~~~~~~~~
+
+* Equivalence: no spare drives a register, port or memory, so none is a
+  compare point. A spare flop holds 0 in reset and drives nothing.
+* Structure: the reset-structure check reads a spare flop's ``RESET_B`` on a
+  tie cell, not on the reset tree. The scan check finds the chains as
+  before.
+* Cell count: spares and their tie cells are cells of the level and are
+  counted, 416 in each partition.
+* Power: the power runs count the spares' leakage and the spare flops'
+  clock power at every corner.
+* ``make spare-report`` lists the spares by kind and level with their area,
+  leakage and clock power and the distance table, on the routed layouts. It
+  fails where a cluster lacks a kind, a spare input is not on a tie cell, or
+  a spare has lost ``dont_touch``.
+
 Clock tree
 ----------
 

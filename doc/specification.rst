@@ -502,6 +502,11 @@ Path 0 runs west to east in the northern half of the logic and path 1 in the
 southern half. Inputs enter on the west edge and the drive bus leaves on the
 east edge, path 2Q at the north end.
 
+Both levels carry clusters of spare gates and flops from release 2.1 on, so
+that a fix after tape-out can be made on metal masks alone. Their mix,
+count, places, tie-offs and clocks are planned in ``doc/floorplan.rst``,
+section Spare cells.
+
 Partitions route on Metal1 to Metal5, with power straps on Metal5 (horizontal,
 crossing the memories' Metal4 supply pins) and TopMetal1 (vertical, the block
 pins). The top routes signals up to TopMetal1 in the strip, bands and
