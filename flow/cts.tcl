@@ -65,6 +65,17 @@ foreach clock [all_clocks] {
   }
 }
 
+# spare flops
+# They joined the tree as plain sinks, and are kept from repair from here on.
+set spare_flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "spare flops kept: $spare_flops"
+
 # constraints again
 # The port budgets count from the registers' mean arrival, which exists only
 # now that the tree is built.
@@ -72,35 +83,6 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# partition clock pins
-# A partition's drive registers are port registers of the top too, so each
-# partition's clock pin is delayed, a buffer at a time, while its registers'
-# mean arrival from the timing view stays PARTITION_DELAY_AIM ahead of the
-# top's own mean at the slow corner after the buffer. This stage's estimate
-# puts the top's own registers 0.1 to 0.2 ns later than routing does, more
-# than it does the partitions, and registers left a little early keep hold
-# buffers off the partitions' inputs.
-foreach block [macros_of mpa_part] {
-  set name [$block getName]
-  set pin [get_pins $name/clk]
-  set inside [block_clock_latency $pin slow]
-  set added 0
-  set step $::env(PARTITION_DELAY_STEP)
-  set early [expr {[mean_clock_arrival clk slow] - [clock_arrival_at $pin [get_clocks clk] slow] - $inside}]
-  puts [format "partition %s: registers %+.3f ns from the top's mean" $name [expr {-$early}]]
-  while {$early - $step >= $::env(PARTITION_DELAY_AIM) && $added < $::env(PARTITION_DELAY_CELLS)} {
-    insert_buffer -buffer_cell $::env(PARTITION_DELAY_CELL) -load_pins [list $name/clk] \
-      -buffer_name ${name}_clk_delay -net_name ${name}_clk_delay
-    detailed_placement
-    estimate_parasitics -placement
-    incr added
-    set before $early
-    set early [expr {[mean_clock_arrival clk slow] - [clock_arrival_at $pin [get_clocks clk] slow] - $inside}]
-    set step [expr {$before - $early}]
-  }
-  puts [format "partition %s: %d delay cells, registers %+.3f ns from the top's mean" $name $added [expr {-$early}]]
-}
 
 report_clock_tree cts_tree
 

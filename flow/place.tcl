@@ -32,6 +32,8 @@ if {$stitched != $scan_flops} {
   fail "$stitched of $scan_flops scan flops stitched"
 }
 
+source [file join [file dirname [info script]] spares.tcl]
+
 # port buffers
 # Every port that switches meets a buffer first, so that the level above
 # sees one known load or driver. At the top the drive bus then keeps to
