@@ -80,10 +80,10 @@ $(foreach level,$(FLOW_ECO_LEVELS),$(foreach setting,$(FLOW_LEVEL_SETTINGS),\
 # from the routed cell area (fill and decap left out) of a trial layout of
 # release 2.0's RTL on release 1.1's core (run outline-20). Release 2.0's
 # own layout routes 502,288 um2 on it, 52.6% (run layout-20).
-# Release 2.1 adds the spare cells of up to 18 clusters of 325 um2 each
-# (doc/floorplan.rst, section Spare cells), 5,850 um2 in all.
+# Release 2.1 adds the spare cells of up to 18 clusters of 332 um2 each
+# (doc/floorplan.rst, section Spare cells), 5,977 um2 in all.
 FLOW_UTILIZATION := 52.5
-FLOW_PART_ROUTED_CELL_AREA := 506954
+FLOW_PART_ROUTED_CELL_AREA := 507081
 FLOW_MACRO_HALO := 10
 FLOW_CORE_MARGIN := 10
 FLOW_CAPTURE_ROW_FILL := 0.5
@@ -102,12 +102,13 @@ FLOW_PLACE_REPAIR_TIMING := 1
 FLOW_MAX_WIRE_LENGTH := 600
 
 # spare cells
-# Each cluster holds twenty gates and flops with their tie cells. The tie
+# Each cluster holds 21 gates, flops and a spare constant 1, with their tie
+# cells. The tie
 # fanout stays one below the kit's limit of 8, so that a fix can hang one
 # more input on a tie net.
 FLOW_SPARE_CELLS := sg13g2_nand2_1 2 sg13g2_nand2_2 1 sg13g2_nor2_1 2 sg13g2_nor2_2 1 \
 	sg13g2_and2_1 1 sg13g2_or2_1 1 sg13g2_xor2_1 2 sg13g2_xnor2_1 1 sg13g2_mux2_1 1 \
-	sg13g2_a21oi_1 2 sg13g2_o21ai_1 1 sg13g2_inv_1 2 sg13g2_buf_4 1 sg13g2_dfrbpq_1 2
+	sg13g2_a21oi_1 2 sg13g2_o21ai_1 1 sg13g2_inv_1 2 sg13g2_buf_4 1 sg13g2_dfrbpq_1 2 sg13g2_tiehi 1
 FLOW_SPARE_TIE_CELL := sg13g2_tielo
 FLOW_SPARE_TIE_FANOUT := 7
 mpa_part_SPARE_GRID := 6 3
@@ -123,13 +124,17 @@ FLOW_CTS_CLUSTER_DIAMETER := 60
 FLOW_CTS_MAX_SKEW := 0.15
 FLOW_CTS_ROOT_BUFFER := sg13g2_buf_8
 FLOW_SETUP_MARGIN := 0.05
+FLOW_PARTITION_DELAY_CELL := sg13g2_buf_4
+FLOW_PARTITION_DELAY_CELLS := 6
+FLOW_PARTITION_DELAY_STEP := 0.1
+FLOW_PARTITION_DELAY_AIM := -0.15
 
 # The partition keeps 0.1 ns of hold in hand because its memories' hold
 # times (up to 1.4 ns at the slow corner) leave little for the wires to
-# eat. The top has no memories, but its partitions' registers are clocked
-# up to 0.16 ns before the top's own (run layout-21), which brings its paths
-# into them near their hold limit, so it keeps more than the 0.05 ns of
-# release 1.1, whose sign-off hold margin of 0.088 ns it must not fall below.
+# eat. The top has no memories. Its partitions' clock pins are delayed
+# (flow/grt.tcl), which brings its paths into them near their hold limit,
+# so it keeps more than the 0.05 ns of release 1.1, whose sign-off hold
+# margin of 0.088 ns it must not fall below.
 mpa_part_HOLD_MARGIN := 0.1
 mpa_top_HOLD_MARGIN := 0.12
 
@@ -203,6 +208,10 @@ flow_environment = \
 	CTS_MAX_SKEW=$(FLOW_CTS_MAX_SKEW) \
 	CTS_ROOT_BUFFER=$(FLOW_CTS_ROOT_BUFFER) \
 	SETUP_MARGIN=$(FLOW_SETUP_MARGIN) \
+	PARTITION_DELAY_CELL=$(FLOW_PARTITION_DELAY_CELL) \
+	PARTITION_DELAY_CELLS=$(FLOW_PARTITION_DELAY_CELLS) \
+	PARTITION_DELAY_STEP=$(FLOW_PARTITION_DELAY_STEP) \
+	PARTITION_DELAY_AIM=$(FLOW_PARTITION_DELAY_AIM) \
 	HOLD_MARGIN=$($(1)_HOLD_MARGIN) \
 	LAYER_ADJUSTMENTS="$($(1)_LAYER_ADJUSTMENTS)" \
 	CELL_PADDING=$($(1)_CELL_PADDING) \

@@ -81,6 +81,39 @@ route_globally
 estimate_parasitics -global_routing
 global_route -start_incremental
 set earlier [instance_names]
+
+# partition clock pins
+# A partition's drive registers are port registers of the top too. Each
+# partition's clock pin is delayed, a buffer at a time, while its
+# registers' mean arrival, from the pin and the timing view's tree inside,
+# stays PARTITION_DELAY_AIM ahead of the top's own mean at the slow corner
+# after the buffer. The stage runs on the global routes, because at the
+# tree stage the estimate put the top's mean 0.15 ns earlier than routing
+# did and left a partition's registers 0.36 ns early (run layout-21). On
+# the global routes it is still 0.1 to 0.12 ns early (layout-22), so the
+# aim is negative: registers may stand up to 0.15 ns after the top's mean
+# by this estimate, which is about the mean once routed. Hold is repaired
+# after the stage.
+foreach block [macros_of mpa_part] {
+  set name [$block getName]
+  set pin [get_pins $name/clk]
+  set inside [block_clock_latency $pin slow]
+  set added 0
+  set step $::env(PARTITION_DELAY_STEP)
+  set early [expr {[mean_clock_arrival clk slow] - [clock_arrival_at $pin [get_clocks clk] slow] - $inside}]
+  puts [format "partition %s: registers %+.3f ns from the top's mean" $name [expr {-$early}]]
+  while {$early - $step >= $::env(PARTITION_DELAY_AIM) && $added < $::env(PARTITION_DELAY_CELLS)} {
+    insert_buffer -buffer_cell $::env(PARTITION_DELAY_CELL) -load_pins [list $name/clk] \
+      -buffer_name ${name}_clk_delay -net_name ${name}_clk_delay
+    detailed_placement
+    estimate_parasitics -global_routing
+    incr added
+    set before $early
+    set early [expr {[mean_clock_arrival clk slow] - [clock_arrival_at $pin [get_clocks clk] slow] - $inside}]
+    set step [expr {$before - $early}]
+  }
+  puts [format "partition %s: %d delay cells, registers %+.3f ns from the top's mean" $name $added [expr {-$early}]]
+}
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

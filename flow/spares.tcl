@@ -4,9 +4,10 @@
 # A grid cell gets a cluster at the mean place of its own standard cells,
 # and none if it holds fewer than SPARE_LEAST_CELLS of them. Every spare
 # input is held by a tie cell of the cluster, outputs stay open, and the
-# gates are dont_touch. The flops join the free clock as plain sinks; their
-# dont_touch is set once the tree is built (flow/cts.tcl), because the tree
-# builder stops on a dont_touch sink.
+# gates are dont_touch. The flops join the free clock as plain sinks and the
+# reset of their domain, with D tied; their dont_touch is set once the tree
+# is built (flow/cts.tcl), because the tree builder stops on a dont_touch
+# sink.
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -56,48 +57,73 @@ if {![dict size $places]} {
   fail "no spare cluster placed"
 }
 
-# clocks of the spare flops
-# Flops take the first clock port. Each further clock gives its flops to the
-# cluster nearest the mean place of the registers that it drives straight,
-# so that a fix in that domain finds spare flops too.
-set clock_of {}
+# clocks and resets of the spare flops
+# Flops take the first clock port. Each further clock takes the last flop
+# of the cluster nearest the mean place of the registers that it drives
+# straight, so that a fix in that domain finds a spare flop too. A flop's
+# reset is that of the nearest register on its clock, joined before repair
+# buffers the reset nets, so that an ECO never adds a load to a reset leaf.
+proc driven_by_tie {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match *tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set domain {}
 foreach port $::env(SPARE_CLOCKS) {
   set bterm [$block findBTerm $port]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     fail "no clock port $port"
   }
-  set net [$bterm getNet]
-  if {![dict size $clock_of]} {
-    foreach prefix [dict keys $places] {
-      dict set clock_of $prefix $net
-    }
-    continue
-  }
-  set sum_x 0.0
-  set sum_y 0.0
-  set count 0
-  foreach iterm [$net getITerms] {
+  set registers {}
+  foreach iterm [[$bterm getNet] getITerms] {
     set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm GATE] eq "NULL" && ![[$inst getMaster] isBlock]} {
+    set reset [$inst findITerm RESET_B]
+    if {[[$iterm getMTerm] getName] ne "CLK" || $reset eq "NULL" || [$reset getNet] eq "NULL"} {
+      continue
+    }
+    if {![driven_by_tie [$reset getNet]]} {
       lassign [$inst getLocation] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      incr count
+      lappend registers [list $x $y [$reset getNet]]
     }
   }
-  if {!$count} {
-    fail "no register on clock port $port"
+  if {![llength $registers]} {
+    fail "no register with a reset on clock port $port"
   }
+  dict set domain $port [list [$bterm getNet] $registers]
+}
+
+proc nearest_reset {x y registers} {
+  set least inf
+  foreach entry $registers {
+    lassign $entry register_x register_y net
+    set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+    if {$distance < $least} {
+      set least $distance
+      set nearest $net
+    }
+  }
+  return $nearest
+}
+
+set last_clock {}
+foreach port [lrange $::env(SPARE_CLOCKS) 1 end] {
+  set registers [lindex [dict get $domain $port] 1]
+  set mean_x [expr {[tcl::mathop::+ {*}[lmap entry $registers {lindex $entry 0}]] / double([llength $registers])}]
+  set mean_y [expr {[tcl::mathop::+ {*}[lmap entry $registers {lindex $entry 1}]] / double([llength $registers])}]
   set least inf
   dict for {prefix place} $places {
     lassign $place x y
-    set distance [expr {abs($x - $sum_x / $count) + abs($y - $sum_y / $count)}]
+    set distance [expr {abs($x - $mean_x) + abs($y - $mean_y)}]
     if {$distance < $least} {
       set least $distance
       set nearest $prefix
     }
   }
-  dict set clock_of $nearest $net
+  dict set last_clock $nearest $port
 }
 
 # clusters
@@ -106,7 +132,7 @@ set spares 0
 set ties 0
 dict for {prefix place} $places {
   lassign $place x y count
-  set clock_net [dict get $clock_of $prefix]
+  set flops {}
 
   # gates and flops
   set inputs {}
@@ -128,16 +154,30 @@ dict for {prefix place} $places {
         if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
           continue
         }
-        if {$flop && [$mterm getName] eq "CLK"} {
-          $iterm connect $clock_net
-        } else {
+        if {!$flop || [$mterm getName] eq "D"} {
           lappend inputs $iterm
         }
       }
-      if {!$flop} {
+      if {$flop} {
+        lappend flops $inst
+      } else {
         lappend gates $inst
       }
     }
+  }
+
+  # flop clocks and resets
+  set ports {}
+  foreach flop $flops {
+    lappend ports [lindex $::env(SPARE_CLOCKS) 0]
+  }
+  if {[dict exists $last_clock $prefix] && [llength $flops]} {
+    lset ports end [dict get $last_clock $prefix]
+  }
+  foreach flop $flops port $ports {
+    lassign [dict get $domain $port] clock_net registers
+    [$flop findITerm CLK] connect $clock_net
+    [$flop findITerm RESET_B] connect [nearest_reset $x $y $registers]
   }
 
   # tie cells, each holding at most SPARE_TIE_FANOUT inputs
@@ -146,7 +186,7 @@ dict for {prefix place} $places {
     set tie [odb::dbInst_create $block $tie_master ${prefix}_tie_$tie_index]
     $tie setLocation $x $y
     $tie setPlacementStatus PLACED
-    set net [odb::dbNet_create $block ${prefix}_tie_$tie_index]
+    set net [odb::dbNet_create $block ${prefix}_low_$tie_index]
     foreach iterm [$tie getITerms] {
       if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [[$iterm getMTerm] getIoType] eq "OUTPUT"} {
         $iterm connect $net
@@ -165,6 +205,6 @@ dict for {prefix place} $places {
   }
   incr clusters
   puts [format "spare cluster %s: %d cells of its grid cell, at (%.1f, %.1f), flops on %s" \
-    $prefix $count [um $x] [um $y] [$clock_net getName]]
+    $prefix $count [um $x] [um $y] [join $ports " and "]]
 }
 puts "spare cells: $clusters clusters, $spares gates and flops, $ties tie cells"
