@@ -65,6 +65,22 @@ port-record:
 		--sky130 build/mpa_top_sky130/synth/netlist.v \
 		$(addprefix --liberty ,$(PORT_RECORD_LIBS))
 
+# spare cells on the routed layouts
+SPARE_REPORT_LEVELS ?= mpa_part mpa_top
+SPARE_REPORT_OUT ?= build/spare-report
+SPARE_REPORT_BUILD ?= build
+
+.PHONY: spare-report
+spare-report:
+	@mkdir -p $(SPARE_REPORT_OUT)
+	@$(foreach level,$(SPARE_REPORT_LEVELS),echo "spare report: $(level)"; rm -f $(SPARE_REPORT_OUT)/$(level).json; \
+		$(call flow_environment,$(level)) RESULTS_DIR=$(SPARE_REPORT_BUILD)/$(level) SPARE_REPORT_LEVEL=$(level) \
+		SPARE_REPORT_JSON=$(SPARE_REPORT_OUT)/$(level).json $(PNR) scripts/spare_report.tcl > $(SPARE_REPORT_OUT)/$(level).log 2>&1 || \
+		echo "spare report: $(level) failed, see $(SPARE_REPORT_OUT)/$(level).log";)
+	$(PYTHON) scripts/spare_report.py --out $(SPARE_REPORT_OUT) --build $(SPARE_REPORT_BUILD) --levels $(SPARE_REPORT_LEVELS) \
+		--cells $(FLOW_SPARE_CELLS) --tie-cell $(FLOW_SPARE_TIE_CELL) --tie-fanout $(FLOW_SPARE_TIE_FANOUT) \
+		--liberty $(call FLOW_CELL_LIB,slow_1p08V_125C) --wire-rc $(PLATFORM_DIR)/setRC.tcl --sta "$(STA)"
+
 # unplaced database of the sky130 reference, for the sign-off checks on its netlist
 SKY130_LIBS_REF = $(PDK_ROOT)/sky130A/libs.ref
 SKY130_LEFS = $(SKY130_LIBS_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
@@ -120,7 +136,7 @@ memory-checks:
 	@status=0; runs=0; \
 	while read -r args; do \
 		runs=$$((runs + 1)); \
-		name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+		name=$$(echo "$$args" | sed 's/^+//; s|=[^ ]*/|=|g; s/ +/,/g'); \
 		log=$(MEMORY_CHECKS_OUT)/$$name.log; \
 		$(SIM) $(MEMORY_CHECKS_OUT)/defines.v $(MEMORY_CHECKS_MODELS) \
 			$(patsubst rtl/%,$(MEMORY_CHECKS_RTL)/%,$(DESIGN_FILES)) $$($(DESIGN_BENCH) files) \
@@ -139,18 +155,28 @@ memory-checks:
 	[ $$runs -gt 0 ] || { echo "memory-checks: $(CHECKS_DESIGN) lists no runs"; status=1; }; \
 	exit $$status
 
-# unit testbenches of the accumulator controller's quiet dumps and of the
-# correlator's clean snapshots, three seeds each; UNIT_TESTS_RTL points at a
-# modified copy
+# unit testbenches of the accumulator controller's quiet dumps, the
+# correlator's clean snapshots and the loader's clock gate, three seeds
+# each; UNIT_TESTS_RTL points at a modified copy, and an ECO's copy adds its
+# own benches
 UNIT_TESTS_RTL ?= rtl
 UNIT_TESTS_OUT ?= build/unit-tests
 UNIT_TESTS_SEEDS ?= 1 2 3
-UNIT_TESTS = quiet_dump clean_snapshot
+UNIT_TESTS = quiet_dump clean_snapshot loader_gate
 UNIT_TESTS_COMMON = mpa_pkg.sv check_arm.sv ihp/clock_gate.sv
 UNIT_FILES_quiet_dump = $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
 	$(addprefix $(UNIT_TESTS_RTL)/,$(UNIT_TESTS_COMMON) ihp/acc_ram.sv acc_ctrl.sv)
 UNIT_FILES_clean_snapshot = $(addprefix $(UNIT_TESTS_RTL)/,$(UNIT_TESTS_COMMON) correlator.sv)
+UNIT_FILES_clip_clear = $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	$(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+	$(addprefix $(UNIT_TESTS_RTL)/,$(UNIT_TESTS_COMMON) ihp/tap_ram.sv ihp/acc_ram.sv ihp/sync_cell.sv \
+	part_regs.sv cfg_loader.sv path_eq.sv correlator.sv acc_ctrl.sv mpa_part.sv)
+UNIT_TESTS_BENCHES ?= tests/units
+UNIT_FILES_loader_gate = $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	$(addprefix $(UNIT_TESTS_RTL)/,$(UNIT_TESTS_COMMON) ihp/tap_ram.sv cfg_loader.sv)
 
 .PHONY: unit-tests
 unit-tests:
@@ -162,7 +188,7 @@ unit-tests:
 		log=$(UNIT_TESTS_OUT)/$(bench)_$$seed.log; \
 		label=$$(echo $(bench) | tr 'a-z_' 'A-Z '); \
 		$(SIM) $(UNIT_TESTS_OUT)/defines.v tests/models/sg13g2_slgcp_1.v $(UNIT_FILES_$(bench)) \
-			tests/units/$(bench)_tb.sv +seed=$$seed < /dev/null > $$log 2>&1; \
+			$(UNIT_TESTS_BENCHES)/$(bench)_tb.sv +seed=$$seed < /dev/null > $$log 2>&1; \
 		code=$$?; \
 		if [ $$code -eq 0 ] && grep -q "^$$label PASS " $$log && ! grep -q "$$label FAIL" $$log; then \
 			echo "unit-tests: $(bench) seed $$seed passed: $$(grep "^$$label PASS " $$log)"; \
@@ -347,7 +373,7 @@ sky130-timing:
 # because a whole run times only an extracted layout.
 SIGNOFF_SKY130_CHECKS = lock,design,bench,size,gatesim,equiv,rtl,structure,crossings
 PROJECT_CHECKS = scan-shift four-state memory-checks unit-tests flat-timing flat-clocks check-outline idle-power current-density \
-	views-readback sky130-timing
+	views-readback sky130-timing spare-report
 SIGNOFF_REPORTS = worst-paths cut-demand unit-table port-record
 
 # release bars on the SG13G2 levels of both releases, on the databases of make signoff
