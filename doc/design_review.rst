@@ -8,8 +8,9 @@ covers it. Rows R16 to R20 come from a second reading of the plan, R23 to R26
 from a reading of the outline change at RTL freeze, R27 to R30 from a
 reading of functional ECO 1 (release 1.1), R31 to R33 from a reading of
 release 1.1 for its power, R34 to R39 from a reading of the power plan of
-release 2.0, and the other later rows from changes to the plan's
-architecture. Bench runs
+release 2.0, R41 to R44 from a reading of release 2.0 for its hand-off, R45
+to R55 from a reading of the spare-cell plan of release 2.1, and the other
+later rows from changes to the plan's architecture. Bench runs
 are named by their plusargs (``test=...``) in ``design.json``.
 
 .. list-table::
@@ -407,3 +408,119 @@ are named by their plusargs (``test=...``) in ``design.json``.
        the registers stay at least 0.2 ns early by that stage's estimate
        (:doc:`floorplan`)
      - ``make flat-clocks`` (release-2.0)
+   * - R41
+     - Release 2.0 has no spare cells, so any fix after tape-out needs a
+       full mask set.
+     - serious
+     - spare clusters at both levels from release 2.1 on (:doc:`floorplan`,
+       section Spare cells), proved by ECO 2 on metal masks alone
+     - ``make spare-report`` (release-2.1), ``mpa_part_eco2`` (release-2.2)
+   * - R42
+     - The loader's gate enable with ``cfg_req`` held at 1 opens the gate in
+       every cycle and changes no output, and no test failed on it.
+     - minor
+     - a unit bench counts the loader's gated clock edges while no
+       ``cfg_`` request and no dwell strobe is open
+     - ``make unit-tests`` (``loader_gate``, run unit-3)
+   * - R43
+     - The partition clock-pin delay stage of the top's tree placed no cell
+       in release 2.0. It acted only where a partition's registers arrived
+       more than 0.3 ns (its aim of 0.2 ns plus one buffer step) before the
+       top's mean at the slow corner by the tree stage's estimate; release
+       2.0 had at most 0.169 ns and layout-21 0.158 ns.
+     - minor
+     - the tree stage's estimate was too far off for the stage to act; in
+       release 2.1's first layout (layout-21) a partition's drive register
+       then arrived 0.359 ns before the top's mean. The stage moved to the
+       global routes with an aim of 0.15 ns behind the mean by that
+       estimate, and there adds one buffer to each partition (layout-22)
+     - ``make flat-clocks`` (layout-22, release-2.1)
+   * - R44
+     - The partition's worst setup path ends at the answer register
+       ``u_regs.cfg_rdata[9]``, 973 um from its pin, although the RTL
+       comment places the answer registers beside the pins.
+     - minor
+     - :doc:`floorplan`, section Placement, states what holds them: the
+       placer pulls them toward the read sources, and no fence or region
+       ties them to the pins
+     - ``make worst-paths`` (release-2.1)
+   * - R45
+     - Sizing the core for the spares and keeping release 2.0's outline
+       give different floorplans; kept, the routed partition would sit
+       within 0.1 point of the 53% limit.
+     - serious
+     - the core is resized for 18 clusters and the top redone on the new
+       die (1,867.20 x 790.02 um, 7.754 mm2), stated in the plan
+     - ``make check-outline`` (release-2.1)
+   * - R46
+     - The idle budget used the 10.9 mW limit, while the 12.5% share binds
+       first (at most 1.87 mW of added cost), and it left out the tree
+       branches to the spare flops.
+     - serious
+     - the whole cost, tree included, is measured by the idle and workload
+       runs, with one flop a cluster as the fallback
+     - ``make idle-power`` (release-2.1)
+   * - R47
+     - The distance budget counted one wire at nominal capacitance; a fix
+       runs to the cluster and back, about 1.9 ns at 560 um at the slow
+       corner.
+     - minor
+     - budget restated for two runs at slow extraction; the ECO record
+       gives each changed register's slack
+     - ``make spare-report``, ECO record (release-2.2)
+   * - R48
+     - Joining a used spare flop's ``RESET_B`` to the reset leaf beside it
+       makes a ninth load on a leaf at the fanout limit, and at the top
+       could join a ``pclk`` flop to the core reset.
+     - serious
+     - each spare flop joins its own domain's reset when it is placed,
+       before repair
+     - ``make spare-report``, sign-off ``electrical`` and ``crossings``
+       (release-2.1)
+   * - R49
+     - A spare flop in a memory pin's cone must not reset asynchronously,
+       and no constant 1 was at hand to hold its ``RESET_B``.
+     - minor
+     - one ``sg13g2_tiehi`` a cluster, and the rule stated in the plan
+     - ``make spare-report`` (release-2.1)
+   * - R50
+     - ``make spare-report`` as planned would fail on every database after
+       an ECO, whose spares lose their tie cells.
+     - minor
+     - spares in use are listed apart and judged for ``dont_touch`` only
+     - ``make spare-report`` on the ECO (release-2.2)
+   * - R51
+     - Nothing kept an ECO metal-only: the route stage as built inserts
+       diodes, repairs and places fill again.
+     - serious
+     - an ECO stage of its own that only reconnects spares and routes the
+       changed nets, and a sign-off configuration that keeps
+       ``base_layers``
+     - ``mpa_part_eco2`` ``frozen`` (release-2.2)
+   * - R52
+     - Both flops of the north-band cluster were on ``pclk``, leaving no
+       ``clk`` flop within a grid pitch of the top's registers there.
+     - minor
+     - that cluster has one flop on each clock
+     - ``make spare-report`` (release-2.1)
+   * - R53
+     - The scan rule named only the synchronizers' first stages as
+       unscanned flops; a used spare could not be told from a missed scan
+       replacement.
+     - minor
+     - spare flops named as the second exception; a spare keeps its
+       ``spare_`` name through an ECO
+     - ``make scan-shift`` (release-2.1, release-2.2)
+   * - R54
+     - Figures of the plan disagreed with its own data (flop share, the
+       top's cell count, the accumulator memory's share of its grid cell).
+     - minor
+     - restated from release 2.0's synthesis and layout-21
+     - :doc:`floorplan` (layout-21)
+   * - R55
+     - The requirements ask that every cell serve the function; the spares
+       serve none until an ECO.
+     - minor
+     - the specification gives the reason: they keep the function
+       repairable and drive nothing until used
+     - :doc:`specification`, section Floorplan

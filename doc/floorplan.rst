@@ -162,6 +162,19 @@ The scan pins sit in pairs (``scan_in[k]``, ``scan_out[k]``) at the south end
 of the west edge, nearest the top's scan ports. The other west pins are
 placed by wire length below the tap memories. Signal pins are on Metal3.
 
+The answer registers of the register block (``u_regs.cfg_ack``,
+``cfg_err`` and ``cfg_rdata``) are not held beside their ``cfg_`` pins,
+although the RTL's label calls them that: it names their role, the last
+registers before the pins. Nothing in the floorplan ties them to the west
+edge, no fence, region or placement bound, so the placer puts them by wire
+length between their pins and what they read, the read data of the loader
+and the accumulator controller and the register block's own fields, which
+lie in the middle of the partition. In layout-21 the 34 answer registers
+stand 821 to 1,001 um from the west edge. Holding them at the edge would
+move the same wire from the port path, which has the output budget of 70%
+of the period, onto the paths that load them. Release 2.1 keeps the
+placer's choice, and ``make worst-paths`` names each level's worst path.
+
 Partition power grid
 --------------------
 
@@ -446,14 +459,15 @@ Spare cells
 -----------
 
 Every build from release 2.1 on carries spare gates and flops, so that a
-fault found after tape-out can be fixed on metal and via masks alone. The
-mix follows the fixes that a block of this kind gets: a status or control
-bit added to the register map (address decode, a read-data term and a
-sticky flop), a missing or wrong term in a control enable (AND-OR logic), a
-sign or saturation fix in a datapath (XOR and a 2:1 mux), a polarity fix (an
-inverter), and a weak driver or a hold miss after the fix (a buffer). A
-cluster holds all of them, so that most fixes find every kind within one
-cluster pitch.
+fault found after tape-out can be fixed on metal and via masks alone. They
+serve the function in that way only: none drives a register, memory or
+port until an ECO connects it. The mix follows the fixes that a block of
+this kind gets: a status or control bit added to the register map (address
+decode, a read-data term and a sticky flop), a missing or wrong term in a
+control enable (AND-OR logic), a sign or saturation fix in a datapath (XOR
+and a 2:1 mux), a polarity fix (an inverter), and a weak driver or a hold
+miss after the fix (a buffer). A cluster holds all of them, so that most
+fixes find every kind within one cluster pitch.
 
 .. list-table:: One cluster
    :header-rows: 1
@@ -489,16 +503,22 @@ cluster pitch.
    * - ``sg13g2_dfrbpq_1``
      - 2
      - a status bit or a pipeline stage, with asynchronous reset
+   * - ``sg13g2_tiehi``
+     - 1
+     - a constant 1, for a flop whose reset an ECO takes off the reset net
+       (a register that drives a memory pin must not be cleared ahead of
+       the others, section Clocks, modes and resets of the specification)
+       or for an unused gate input
    * - ``sg13g2_tielo``
      - 6
-     - holds the 41 spare inputs, at most 7 on each
+     - holds the 39 spare inputs, at most 7 on each
 
 Drive strength 1 serves most fixes, which stay within one cluster and load
-a few pins. A cluster's far end lies up to 560 um from a cell (below), so
-each cluster also has a stronger NAND2 and NOR2 and a 4x buffer. Flops are
-a tenth of the cluster because the partition is register-heavy (3,711 of
-25,436 cells after synthesis are flops, release 2.0). The cluster is 74.4 um
-of cells plus 11.5 um of tie cells, 325 um2 in all.
+a few pins. A fix can lie up to 600 um from its cluster (below), so each
+cluster also has a stronger NAND2 and NOR2 and a 4x buffer. Flops are a
+tenth of the cluster because the partition is register-heavy (3,711 of
+26,194 cells of release 2.0's synthesis are flops, 14%). The cluster is
+76.3 um of cells plus 11.5 um of tie cells, 332 um2 in all.
 
 Count and grid
 ~~~~~~~~~~~~~~
@@ -506,6 +526,8 @@ Count and grid
 The core is cut into a grid, and each grid cell that holds enough of the
 level's own standard cells after global placement gets one cluster at the
 mean place of those cells. The legalizer then finds it free sites nearby.
+The count is about 1% of the partition's cells and 2% of the top's, whose
+own logic is spread along a long strip.
 
 .. list-table::
    :header-rows: 1
@@ -515,41 +537,81 @@ mean place of those cells. The legalizer then finds it free sites nearby.
      - least cells for a cluster
      - clusters
      - spare gates and flops
-     - share of the level's cells
+     - share of the level's routed cells
    * - ``mpa_part``
-     - 6 x 3 (307 x 255 um)
+     - 6 x 3 (308 x 256 um)
      - 200
      - 16
-     - 320 (32 flops)
-     - 1.0% of 31,508 placed cells
+     - 336 (32 flops)
+     - 1.1% of 31,458
    * - ``mpa_top``
      - 12 x 8 (187 x 421 um)
      - 150
      - 10
-     - 200 (20 flops)
-     - 1.7% of 12,094 placed cells
+     - 210 (20 flops)
+     - 1.9% of 11,346
 
-Figures of the grid are from run layout-21. In the partition the two grid
-cells at the south corners hold under 200 cells (the accumulator memory
-fills the east one), so they get none. At the top the 187 um columns split
-the west strip in two. The western column holds the beam input register and
-the mixer column, whose two grid cells at mid-height get clusters. The
-eastern one holds the stage-3 columns beside the partitions and the ends of
-the bands, and all eight of its grid cells get one. The other columns hold
-only the partitions. The core of the partition is sized for 18
-clusters (``FLOW_PART_ROUTED_CELL_AREA`` in ``flow/flow.mk`` adds 5,850 um2
-to release 2.0's routed cells), so that the routed utilization stays inside
-the window of 52% to 53%.
+Figures of the grid are from run layout-21. In the partition the grid cells
+at the south-west and south-east corners hold under 200 cells (the east one
+has the accumulator memory in its south third), so they get none. At the
+top the 187 um columns split the west strip in two. The western column
+holds the beam input register and the mixer column, whose two grid cells at
+mid-height get clusters. The eastern one holds the stage-3 columns beside
+the partitions and the ends of the bands, and all eight of its grid cells
+get one. The other columns hold only the partitions.
 
-A grid cell is at most 307 + 255 = 562 um across in the partition and
-187 + 421 = 608 um at the top, so no standard cell lies further than that
-from its own cluster. At the slow corner
-a ``sg13g2_nand2_1`` driving 560 um of wire (97 fF at the flow's 0.173 fF/um
-and 2.07 ohm/um) takes 0.82 ns and the wire 0.06 ns more, 12% of the 7.272 ns
-period; through the cluster's ``sg13g2_buf_4`` it is 0.33 + 0.06 ns, 5%.
-At 300 um the NAND2 takes 0.51 ns. These delays were read with the static
-timing analyzer on the slow Liberty (run spare-est-1). ``make spare-report``
-measures the distances on the routed layout.
+The spares change the outline. The partition's core is sized for 18
+clusters, since ``FLOW_PART_ROUTED_CELL_AREA`` in ``flow/flow.mk`` adds
+5,977 um2 to release 2.0's routed cells, and keeping release 2.0's core
+would leave the routed partition within 0.1 point of the 53% limit. The
+core grows to 1,847.04 x 767.34 um, the partition to 1,867.20 x 790.02 um
+(1.475 mm2) and the die to 2,274.24 x 3,409.56 um (7.754 mm2). Every layout
+of the top is redone on that die.
+
+Distance and wire
+~~~~~~~~~~~~~~~~~
+
+A grid cell is at most 308 + 256 = 564 um across in the partition and
+187 + 421 = 608 um at the top. A cell in a corner grid cell without a
+cluster lies up to one more grid cell away. ``make spare-report`` measures
+the distance from each standard cell to the nearest full cluster on the
+routed layout (run spare-report-1 on layout-21):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - largest
+     - 95th percentile
+     - port buffers, largest
+   * - ``mpa_part``
+     - 30,161 logic cells
+     - 560 um
+     - 218 um
+     - 595 um (245 buffers)
+   * - ``mpa_top``
+     - 9,523 logic cells
+     - 410 um
+     - 286 um
+     - 2,292 um (565 buffers)
+
+The top's port buffers of the drive bus stand in the port column on the
+east edge, beside the partitions and up to 2.3 mm from the strip. They hold
+no logic, and a fix of a top output is made in the strip ahead of them, so
+the plan puts no cluster in that column.
+
+A fix wires from its source to the cluster and back to its sink, and the
+source is an existing cell that the ECO cannot resize. At the slow corner,
+with the wire capacitance of 0.173 fF/um raised by the slow extraction's
+1.12 (108 fF for 560 um) and 2.07 ohm/um, a drive-1 source takes about
+0.90 ns on one such run and the wire 0.06 ns more. Two runs cost about
+1.9 ns, a quarter of the 7.272 ns period; with the cluster's
+``sg13g2_buf_4`` driving the return run, about 1.45 ns. At 300 um the two
+runs take about 1.0 ns. These delays come from the static timing analyzer
+on the slow Liberty (run spare-est-1). A fix on a path with less slack than
+that must use the nearest cluster or a path with slack, which the ECO
+record states for each changed register.
 
 Tie-offs and protection
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -576,8 +638,8 @@ Three choices were weighed for the spare flops' clock:
    * - free clock (chosen)
      - the flop is a plain sink of the tree, balanced by the tree builder; an
        ECO never touches a clock net. Each flop draws 6.25 uW at the slow
-       corner from its clock pin (run spare-est-1), 0.20 mW in a partition,
-       about 0.9 mW on the chip with the top's
+       corner from its clock pin (run spare-est-1), plus its share of the
+       leaf buffers and wires that reach it
    * - a gated branch
      - the clock gate's enable would be held low by a tie cell, which makes
        the flops unclocked for the timing analyzer until an ECO; the branch
@@ -587,26 +649,35 @@ Three choices were weighed for the spare flops' clock:
        Leaves already hold up to 8 sinks, the kit's fanout limit, and the
        new sink's arrival is not balanced
 
-The free clock is chosen because it keeps every ECO off the clock tree,
-and its cost fits the idle target: about 0.9 mW of the 2.2 mW between release
-2.0's idle power and its limit of 10.9 mW. A flop takes the free clock of the
-first clock port of the level (``clk``), and at the top the cluster nearest
-the registers that ``pclk`` drives straight (the APB bridge in the north
-band) takes ``pclk`` for its flops instead. The tree builder stops on
-a ``dont_touch`` sink, so the flops are made ``dont_touch`` right after the
-tree is built.
+The free clock is chosen because it keeps every ECO off the clock tree.
+Its cost is judged against the idle share, which binds before the idle
+power itself: with release 2.0's 8.709 mW idle and 82.791 mW workload, the
+share of 12.5% leaves at most 1.87 mW for a cost that adds to both. The
+148 spare flops of the chip draw 0.93 mW at their clock pins; the tree
+branches to them come on top and are measured by the idle and workload
+power runs (``make idle-power``), which hold the whole cost. Should it pass
+1.87 mW, the plan is one flop for each cluster.
 
-``D`` and ``RESET_B`` are on the cluster's tie cell, so an unused spare flop
-sits in reset at 0. An ECO joins ``RESET_B`` to the level's reset net beside
-it and ``D`` to its logic.
+A spare flop takes the level's first clock port (``clk``). At the top the
+cluster nearest the registers that ``pclk`` drives straight (the APB
+bridge in the north band) has one flop on ``clk`` and one on ``pclk``. Each
+flop's ``RESET_B`` joins the reset net of the nearest register of its own
+clock when the spare is placed, before repair buffers the reset nets, so
+that an ECO never adds a load to a reset leaf and never joins a ``pclk``
+flop to the core reset. ``D`` is on the cluster's tie cell, so an unused
+spare flop captures 0. The tree builder stops on a ``dont_touch`` sink, so
+the flops are made ``dont_touch`` right after the tree is built.
 
 Scan
 ~~~~
 
-Spare flops stay off the scan chains. The chains are stitched by location
-before the spares exist, a spare that captures a constant adds nothing to
-test, and an ECO then never reorders a chain. A flop that an ECO brings into
-use is not scanned, and the ECO's record gives that count.
+Spare flops stay off the scan chains and are, after the synchronizers'
+first stages, the second kind of flop that is not replaced by a scan flop.
+The chains are stitched by location before the spares exist, a spare that
+captures a constant adds nothing to test, and an ECO then never reorders a
+chain. A spare keeps its ``spare_`` name through an ECO, so a flop that an
+ECO brings into use is told apart from a missed scan replacement; it is not
+scanned, and the ECO's record gives that count.
 
 Stage
 ~~~~~
@@ -616,22 +687,35 @@ placement and the scan stitch and before the port buffers, repair and
 detailed placement. Every build therefore carries them, and their clock
 pins join the tree like any other sink.
 
+ECOs on the spares
+~~~~~~~~~~~~~~~~~~
+
+An ECO stage on a routed release only reconnects spare pins, destroys the
+wires of the nets whose pins changed and routes those nets again, with
+every other net held. It adds, removes, moves or resizes no cell, inserts
+no diode or buffer, and leaves the fill as it is. Its sign-off
+configuration keeps ``base_layers`` (cells, places and fill) and names the
+metal and via layers that may change. Fixes route on Metal1 to Metal4 and
+Via1 to Via3, so that Metal5, TopMetal1, TopMetal2 and every base layer
+keep their masks. An antenna on a rerouted net is cured by moving its wire
+up a layer within that range, never by a diode.
+
 How sign-off sees them
 ~~~~~~~~~~~~~~~~~~~~~~
 
 * Equivalence: no spare drives a register, port or memory, so none is a
-  compare point. A spare flop holds 0 in reset and drives nothing.
-* Structure: the reset-structure check reads a spare flop's ``RESET_B`` on a
-  tie cell, not on the reset tree. The scan check finds the chains as
-  before.
+  compare point. A spare flop holds 0 and drives nothing.
+* Structure: the reset-structure check finds no spare in a memory pin's
+  cone. The scan check finds the chains as before.
 * Cell count: spares and their tie cells are cells of the level and are
-  counted, 416 in each partition.
+  counted, 432 in each partition and 270 at the top.
 * Power: the power runs count the spares' leakage and the spare flops'
-  clock power at every corner.
+  clock power, tree branches included, at every corner.
 * ``make spare-report`` lists the spares by kind and level with their area,
   leakage and clock power and the distance table, on the routed layouts. It
-  fails where a cluster lacks a kind, a spare input is not on a tie cell, or
-  a spare has lost ``dont_touch``.
+  fails where a cluster lacks a kind, an unused spare input is not on a tie
+  cell, or a spare has lost ``dont_touch``. After an ECO it lists the
+  spares in use, which keep ``dont_touch`` and may have any input net.
 
 Clock tree
 ----------
@@ -657,12 +741,19 @@ partition is read from the partition's timing view, so the trunk along the
 west strip reaches the partition pins early by that latency. The drive
 output registers inside the partitions then arrive within the spread of the
 top's own registers. Since those registers are port registers of the top
-too, the stage then delays a partition's ``clk`` pin by one
-``sg13g2_buf_4`` at a time, at most six, while the partition's registers
-would still be at least 0.2 ns ahead of the top's mean at the slow corner
-after the buffer (``FLOW_PARTITION_DELAY_*`` in ``flow/flow.mk``). In
-release 2.0's layout (run layout-20) the partitions' registers were 0.04 to
-0.17 ns ahead of the mean at that stage, so no buffer was added.
+too, the global-route stage (``flow/grt.tcl``) delays a partition's ``clk``
+pin by one ``sg13g2_buf_4`` at a time, at most six, while the partition's
+registers would still be no more than 0.15 ns behind the top's mean at the
+slow corner after the buffer (``FLOW_PARTITION_DELAY_*`` in
+``flow/flow.mk``). The aim lies behind the mean because the global routes
+put the top's mean 0.10 to 0.12 ns earlier than the routed layout does. The
+stage first ran at the tree stage, whose estimate was 0.15 ns further off:
+it added no buffer in release 2.0 (run layout-20) or in release 2.1's first
+layout (layout-21), where a partition's drive register then arrived
+0.359 ns before the top's mean and failed the limit of 0.28 ns. On the
+global routes it adds one buffer to each partition (layout-22), and the
+routed partitions' registers arrive 0.008 to 0.045 ns before the top's mean
+at the slow corner.
 
 After the tree the constraints are read again, so that the port budgets
 count from the new mean arrival. Setup is repaired with a margin of 0.05 ns

@@ -475,7 +475,8 @@ Scan
 ----
 
 Mux-D scan flops replace every flop except the synchronizers' first stages,
-which end no chain. Chains never mix clocks. A partition has eight chains,
+which end no chain, and the spare flops (section Floorplan), which stay off
+the chains. Chains never mix clocks. A partition has eight chains,
 stitched by location. The top has four ``clk`` chains and one ``pclk`` chain
 of its own, and its scan ports carry the partitions' chains. Shift runs at
 25 MHz, timed at 40 ns.
@@ -503,7 +504,9 @@ southern half. Inputs enter on the west edge and the drive bus leaves on the
 east edge, path 2Q at the north end.
 
 Both levels carry clusters of spare gates and flops from release 2.1 on, so
-that a fix after tape-out can be made on metal masks alone. Their mix,
+that a fix after tape-out can be made on metal masks alone. The
+requirements ask that every cell serve the function; the spares serve it
+by keeping it repairable, and drive nothing until an ECO connects them. Their mix,
 count, places, tie-offs and clocks are planned in ``doc/floorplan.rst``,
 section Spare cells.
 

@@ -199,8 +199,9 @@ although the controller replaces its data with zero.
 Unit benches of the quiet dumps
 -------------------------------
 
-Two power changes of release 2.0 (specification, section Clock gating) are
-invisible at the ports by design, so the bench cannot see them fail.
+Two power changes of release 2.0 and the loader's clock gate (specification,
+section Clock gating) are invisible at the ports by design, so the bench
+cannot see them fail.
 ``make unit-tests`` runs a bench of its own for each, on three seeds, in the
 project's simulator; ``UNIT_TESTS_RTL`` names a copy of the RTL to run instead
 of ``rtl``. A run passes when the simulator exits without error and the log
@@ -224,6 +225,15 @@ holds the bench's ``PASS`` line and no ``FAIL``. The target is part of
      - the correlator on random monitor and drive traffic with quiet spells:
        every snapshot marked clean must be all zero, and a bench model of the
        lag products says which snapshots must be live.
+   * - ``tests/units/loader_gate_tb.sv``
+     - the loader on random ``cfg_`` reads and writes of both tap memories,
+       dwell strobes and core resets, with idle gaps of up to 300 cycles:
+       its gated clock must have no rising edge in a cycle with no reset, no
+       strobe within the last five cycles and no request open (from
+       ``cfg_req`` to its ``cfg_done``), and must have edges in every
+       request and strobe. Answers and pending dwell outputs are checked
+       against a bench model, and each seed must see at least 50 idle
+       windows.
 
 Each was seen to fail on a bad copy of the RTL (run unit-1): with
 ``cfg_go`` not held off by ``quiet_slot`` in ``acc_ctrl``, ``quiet_dump``
@@ -231,7 +241,10 @@ fails on all three seeds; with ``snap_live`` tied to 0 in ``correlator``,
 or with the term ``touched & ~corr_en`` (the wipe of a touched window) taken
 out of the correlator's gate enable, ``clean_snapshot`` fails on all three
 seeds, the second with a non-zero word in a window that should be empty.
-The other bench passes in each case.
+The other bench passes in each case. ``loader_gate`` fails on all three
+seeds on a copy with ``cfg_req`` held at 1 in the loader's gate enable, the
+surviving mutant below, with a gated edge in every idle cycle, and passes
+on ``rtl`` (run unit-3).
 
 Mutants
 -------
@@ -290,9 +303,10 @@ The partition's control draw of release 2.0 (run so-20) left two survivors,
 no run of the locked bench meets that timing, and ``make unit-tests``
 (``quiet_dump``) fails on exactly this change on all three seeds (run
 unit-1). The loader's gate enable with ``cfg_req`` held at 1 opens the
-loader's clock gate in more cycles and changes no output. It is a power
-enable, so it is left to the command's proof, which did not settle it; it
-is not argued equivalent here and stays a survivor.
+loader's clock gate in more cycles and changes no output. The command's
+proof did not settle it, and it stays a survivor of the command's draw;
+``make unit-tests`` (``loader_gate``) fails on exactly this change on all
+three seeds (run unit-3).
 
 The top's control draw (so-20) left two survivors, 18 of 20 caught, both in
 a partition: ``any_step`` inverted in the correlator's ``snapshot_dirty``
