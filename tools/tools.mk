@@ -29,3 +29,10 @@ SYNTH_VERSION := $(shell $(GATESYN) --version 2>/dev/null)
 PNR_VERSION := $(shell $(LAYPNR) --version 2>/dev/null)
 EQUIV_VERSION := $(shell $(EQCHECK) --version 2>/dev/null)
 SIM_VERSION := $(shell $(POPPY) --version 2>/dev/null)
+
+# $(PATCH_SYNTH) -o OUT.v SOURCE: an ECO's patch, ECO_NAME_patch, mapped
+# onto the cells of ECO_PATCH_CELLS alone
+PATCH_LIB = $(call FLOW_CELL_LIB,slow_1p08V_125C)
+PATCH_LIB_CELLS = $(shell grep -o '^ *cell *. *"*sg13g2_[a-z0-9_]*' $(PATCH_LIB) | grep -o 'sg13g2_[a-z0-9_]*')
+PATCH_SYNTH = $(GATESYN) --top $(ECO_NAME)_patch --lib $(PATCH_LIB) --same-polarity \
+	$(addprefix --dont-use ,$(filter-out $(ECO_PATCH_CELLS),$(PATCH_LIB_CELLS)))
