@@ -17,7 +17,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-SOURCES = ["rtl", "model", "tests", "tb", "designs", "design.json"]
+SOURCES = ["rtl", "model", "tests", "tb", "designs", "design.json", "doc"]
 
 
 def patched_paths(patch):
