@@ -376,8 +376,8 @@ PROJECT_CHECKS = scan-shift four-state memory-checks unit-tests flat-timing flat
 	views-readback sky130-timing spare-report
 SIGNOFF_REPORTS = worst-paths cut-demand unit-table port-record
 
-# release bars on the SG13G2 levels of both releases, on the databases of make signoff
-RELEASE_LEVELS ?= mpa_part mpa_top
+# release bars on the SG13G2 levels and the ECO's, on the databases of make signoff
+RELEASE_LEVELS ?= mpa_part mpa_top $(if $(SIGNOFF_ECO),mpa_part_$(SIGNOFF_ECO) mpa_top_$(SIGNOFF_ECO))
 
 .PHONY: release
 release:
@@ -403,9 +403,13 @@ endef
 failures = if [ -s $(1) ]; then echo "$(2): failed: $$(tr '\n' ' ' < $(1))"; exit 1; fi; echo "$(2): no step failed"
 
 # A sign-off run takes four to five cores, so the SG13G2 levels and then the
-# sky130 reference run in one lane, and the project checks in another on
-# CHECK_THREADS. A check that reads a sign-off run waits for it. The layout
-# keeps CI_THREADS, because the router's result depends on its thread count.
+# sky130 reference run in one lane, the ECO's layout, levels and checks in a
+# second, and the project checks in a third on CHECK_THREADS. A check that
+# reads a sign-off run waits for it. The layouts keep CI_THREADS, because the
+# router's result depends on its thread count. SIGNOFF_ECO names the ECO
+# that the release carries beside its base, if any.
+SIGNOFF_ECO ?= eco2
+SIGNOFF_ECO_UNIT_TESTS ?= clip_clear
 SIGNOFF_FAILED = build/signoff-failed.txt
 CHECK_THREADS ?= 6
 RUN_CHECKS = current-density views-readback worst-paths
@@ -417,13 +421,23 @@ SKY130_SIGNOFF = $(MAKE) THREADS=$(CI_THREADS) database-sky130 && \
 	$(SIGNOFF) run signoff/mpa_top_sky130.toml --only $(SIGNOFF_SKY130_CHECKS) --out build/signoff/mpa_top_sky130
 SKY130_EARLY = $(SIGNOFF) run signoff/mpa_top_sky130.toml --early $(FLOW_SKY130_NETLIST) --out build/signoff/mpa_top_sky130.early
 
-.PHONY: signoff signoff-runs signoff-runs-sky130 signoff-checks signoff-checks-runs
+.PHONY: signoff signoff-runs signoff-runs-sky130 signoff-checks signoff-checks-runs signoff-eco
 
 signoff:
 	$(MAKE) THREADS=$(CI_THREADS) synth layout views
 	rm -f $(SIGNOFF_FAILED)
-	$(MAKE) -j2 --output-sync=line THREADS=$(CHECK_THREADS) signoff-runs-sky130 signoff-checks-runs
+	$(MAKE) -j3 --output-sync=line THREADS=$(CHECK_THREADS) signoff-runs-sky130 signoff-checks-runs \
+		$(if $(SIGNOFF_ECO),signoff-eco)
 	@$(call failures,$(SIGNOFF_FAILED),signoff)
+
+# the ECO's layout on the base's routed partition, its levels and its checks
+signoff-eco:
+	$(call signoff_step,layout-$(SIGNOFF_ECO),$(MAKE) THREADS=$(CI_THREADS) ECO_NAME=$(SIGNOFF_ECO) \
+		synth-part-eco layout-eco views-eco)
+	$(call signoff_run,mpa_part_$(SIGNOFF_ECO))
+	$(call signoff_run,mpa_top_$(SIGNOFF_ECO))
+	$(call signoff_step,checks-$(SIGNOFF_ECO),$(MAKE) --no-print-directory ECO_NAME=$(SIGNOFF_ECO) \
+		ECO_UNIT_TESTS="$(SIGNOFF_ECO_UNIT_TESTS)" eco-checks)
 
 signoff-runs:
 	$(call signoff_run,mpa_part)
