@@ -172,8 +172,12 @@ def main():
             continue
         cluster = (int(match.group(1)), int(match.group(2)))
         kind = function(master)
+        # A constant 1 whose output is on no net is left out of the netlist
+        # that sign-off reads from the start layout, so taking it into use
+        # would count as an added cell; it serves only once it has a net.
         if kind == "tiehi":
-            constant_one[cluster] = name
+            if (name, "L_HI") in pins:
+                constant_one[cluster] = name
             continue
         output = [pin for pin, direction in directions[master].items() if direction == "OUTPUT"]
         if any((name, pin) in pins for pin in output):
@@ -277,7 +281,7 @@ def main():
             connections.append((spare, pin_map[pin], net_of(net)))
         for pin in held:
             cluster = spares[spare][1]
-            connections.append((spare, pin, f"{constant_one[cluster]}_high"))
+            connections.append((spare, pin, pins[(constant_one[cluster], "L_HI")]))
     registers = []
     for port, (role, instance, pin, net) in sorted(ports.items()):
         if role != "d-new":
@@ -300,7 +304,8 @@ def main():
             out.write(f"  {{{word(instance)} {pin} {word(net)}}}\n")
         out.write("}\nset eco_constants {\n")
         for cluster in sorted(used_one):
-            out.write(f"  {{{word(constant_one[cluster])} {word(constant_one[cluster] + '_high')}}}\n")
+            name = constant_one[cluster]
+            out.write(f"  {{{word(name)} {word(pins[(name, 'L_HI')])}}}\n")
         out.write("}\n")
 
     # the RTL's register that each patch flop stands for, under its spare's name
