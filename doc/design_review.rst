@@ -9,7 +9,8 @@ from a reading of the outline change at RTL freeze, R27 to R30 from a
 reading of functional ECO 1 (release 1.1), R31 to R33 from a reading of
 release 1.1 for its power, R34 to R39 from a reading of the power plan of
 release 2.0, R41 to R44 from a reading of release 2.0 for its hand-off, R45
-to R55 from a reading of the spare-cell plan of release 2.1, and the other
+to R55 from a reading of the spare-cell plan of release 2.1, R56 and R57
+from ECO 2, and the other
 later rows from changes to the plan's architecture. Bench runs
 are named by their plusargs (``test=...``) in ``design.json``.
 
@@ -524,3 +525,21 @@ are named by their plusargs (``test=...``) in ``design.json``.
      - the specification gives the reason: they keep the function
        repairable and drive nothing until used
      - :doc:`specification`, section Floorplan
+   * - R56
+     - A spare constant 1 whose output is on no net is left out of the
+       netlist that sign-off reads from the start layout, so an ECO that
+       took it into use counted six cells added (eco2 record run).
+     - minor
+     - an ECO takes a constant 1 only from a spare whose output already has
+       a net, so ECO 2 uses none; the next base is to give each spare
+       constant an output net
+     - ``mpa_part_eco2`` ``goals`` (release-2.2)
+   * - R57
+     - ECO 2's range tests of two 19-bit gain sums need 32 NOR2 against 3
+       in a cluster; the patch spread over 12 of 16 clusters, with NOR2 up
+       to 723 um from their first places.
+     - minor
+     - the changed registers keep +1.03 ns of setup at worst, so the plan's
+       mix stands for release 2.1; a wider datapath fix would want more
+       two-input NAND and NOR a cluster
+     - ECO record ``runs/eco-2.rst`` (eco2-route-5)
