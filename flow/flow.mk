@@ -277,6 +277,13 @@ build/$(1)/route_small.png: build/$(1)/route.odb flow/picture.tcl
 	@$(call flow_environment,$(1)) PICTURE_DEF=build/$(1)/route.def PICTURE_PNG=$$@ PICTURE_PIXELS=640 \
 		$$(OPENROAD) flow/picture.tcl > build/$(1)/logs/picture_route_small.log 2>&1
 
+# the routed level with its spare cells marked, and at an ECO level the
+# flight lines of the ECO's new nets
+build/$(1)/route_spares.png: build/$(1)/route.odb flow/picture.tcl
+	@$(call flow_environment,$(1)) PICTURE_DEF=build/$(1)/route.def PICTURE_PNG=$$@ \
+		PICTURE_MARK="spare_*" $(if $(filter $(ECO_PART),$(1)),PICTURE_NETS="$(ECO_NAME)_*") \
+		$$(OPENROAD) flow/picture.tcl > build/$(1)/logs/picture_route_spares.log 2>&1
+
 # timing of a stage in one mode
 build/$(1)/reports/%_func.rpt build/$(1)/reports/%_shift.rpt: build/$(1)/%.odb flow/timing.tcl flow/common.tcl
 	@$$(call flow_run,$(1),timing_$$*_func,flow/timing.tcl,TIMING_STAGE=$$* SIGNOFF_MODE=func)
