@@ -1,7 +1,7 @@
 Integration
 ===========
 
-``mpa_top`` is the die of Aljezur-MPA in IHP SG13G2, 2,264.16 x 3,394.44 um.
+``mpa_top`` is the die of Aljezur-MPA in IHP SG13G2, 2,274.24 x 3,409.56 um.
 It holds four placements of the hardened partition ``mpa_part`` in a stack
 along its east edge, and its own logic (beam input register, mixer, dwell
 unit, monitor distribution and APB bridge) in a west strip and two bands.
@@ -10,12 +10,68 @@ can also be placed alone in another top. The ports and registers are
 specified in :doc:`interface`, the constraints are derived in
 :doc:`constraints` and the floorplan in :doc:`floorplan`.
 
-This page describes release 2.0. Its outline, pins, clock arrivals, port
-registers, flat timing and power are from release 2.0's layout (run
-layout-20, repeated by the release run release-2.0) and its checks. Sections
-that give release 1.x figures say so (the read-back table, the IR drop and
-current density); the first section lists what changed for the chip.
-``runs/runs.csv`` gives the commit of each run.
+This page describes release 2.1 and release 2.2. Release 2.1 has release
+2.0's function with spare cells at both levels; release 2.2 is release 2.1
+with ECO 2 (the clip status ``PCLIP``) made on metal masks alone. The
+outline, pins and partition origins are from release 2.1's layout (run
+layout-22); the first section lists what changed for the chip at each
+release. The later sections keep release 2.0's clock, timing and power
+tables (run layout-20), and say so; ``README.md`` gives release 2.1's and
+2.2's figures with their runs. ``runs/runs.csv`` gives the commit of each
+run.
+
+Releases 2.1 and 2.2 against release 2.0
+----------------------------------------
+
+Release 2.1 has release 2.0's function, ports, registers, constraints and
+port budgets. For the chip:
+
+- Every view is new, written from release 2.1's layout, under the same file
+  names. Each partition carries 336 spare gates and flops with 96 tie cells
+  in 16 clusters, and the top 210 with 60 in 10 clusters
+  (:doc:`floorplan`, section Spare cells). They drive nothing; the netlists
+  list them as cells named ``spare_*``.
+- Outlines: the partition's core is sized for the spares, so the partition
+  is 1,867.20 x 790.02 um (release 2.0: 1,861.44 x 786.24 um) and the die
+  2,274.24 x 3,409.56 um (release 2.0: 2,264.16 x 3,394.44 um). Pin sides,
+  layers and order are as before; the places moved with the outline
+  (section Outline and pins). The top's ``clk`` pin is at y 1,704.78 um
+  (release 2.0: 1,697.22 um) and ``pclk`` at x 196.32 um (191.52 um).
+- Clocks: each partition's ``clk`` pin at the top is delayed by one
+  ``sg13g2_buf_4`` (cells ``u_part*_clk_delay``), so that the partitions'
+  drive registers arrive at the top's mean. The farthest port register from
+  its level's mean is 0.168 ns at the slow corner (release 2.0: 0.2275 ns);
+  flat skew 0.345 ns and insertion 2.560 ns (0.449 and 2.779 ns).
+- Power: the 148 spare flops are clocked in every cycle. Idle standard-cell
+  power at the slow corner is 10.499 mW of 84.871 mW under the workload,
+  12.37% (release 2.0: 8.709 of 82.791 mW, 10.52%), and at the typical
+  corner 12.597 of 101.961 mW, 12.35% (release 2.0: 10.44%), run power-15
+  (``make idle-power`` on layout-22; the fast corner was not run). The
+  spare flops and their tree branches are most of the rise. Sign-off's
+  ``power_mw`` (typical) is 11.430 mW a partition and 53.736 mW for the top
+  (release 2.0: 10.816 and 51.381 mW).
+
+Release 2.2 changes the partition alone, on release 2.1's masks:
+
+- Function: ``PCLIP`` at 0x1810 (:doc:`interface` of the ECO's copy,
+  ``build/eco2/src/doc``); 0x1810 leaves the unlisted set, so it no longer
+  answers with ``pslverr``. Every other behaviour is release 2.1's.
+- Masks: Metal1 to Metal5 and Via1 to Via4 of the partition change.
+  TopVia1, TopMetal1, TopVia2, TopMetal2 and every base layer (wells,
+  diffusion, poly, contacts, implants) are release 2.1's, and no cell is
+  added, removed, moved or resized (``runs/eco-2.rst``).
+- Views: the partition's GDS, LEF, netlist, Liberty and SPEF are new; its
+  LEF abstract, pins and outline are unchanged. The top's own layout and
+  GDS top cell are release 2.1's (``make eco-top-unchanged``), so the top is
+  re-timed with the new partition views and its GDS merges the new
+  partition.
+
+A receiver takes the metal-only update by replacing the partition's GDS
+and views from ``build/handoff-eco2/mpa_part`` and the top's from
+``build/handoff-eco2/mpa_top``, and by ordering new masks for the layers
+above only; base-layer masks and wafers held before Metal1 stay usable. The
+top's netlist gains no port; the chip's timing is read again with the new
+partition Liberty and SPEF.
 
 Release 2.0 against release 1.1
 -------------------------------
@@ -32,7 +88,7 @@ port budgets. For the chip:
   1,875.84 x 790.02 um) and the die 2,264.16 x 3,394.44 um (release 1.1:
   2,276.16 x 3,413.34 um). Pin sides, layers and pin order are as before;
   every pin's place moved with the outline (section Outline and pins, whose
-  tables are regenerated). The top's ``clk`` pin is at y 1,697.22 um
+  tables are regenerated in release 2.1). The top's ``clk`` pin was at y 1,697.22 um
   (release 1.1: 1,706.88 um) and ``pclk`` at x 191.52 um (195.36 um).
 - Supply pins: the same nets, layers, widths and pitches, over the new
   outline (section Power).
@@ -297,11 +353,11 @@ Outline and pins
      - core margin
      - signal pin layers
    * - ``mpa_part``
-     - 1,861.44 x 786.24 um (1.464 mm2)
+     - 1,867.20 x 790.02 um (1.475 mm2)
      - 10.08 um east and west, 11.34 um north and south
      - Metal3 on the west and east edges
    * - ``mpa_top``
-     - 2,264.16 x 3,394.44 um (7.686 mm2)
+     - 2,274.24 x 3,409.56 um (7.754 mm2)
      - 10.08 um east and west, 11.34 um north and south
      - Metal3 on the west and east edges, Metal2 on the north and south
        edges
@@ -318,20 +374,20 @@ channels of 22.68 um between them.
      - origin (um)
      - paths
    * - ``u_part0``
-     - 362.40, 2,521.26
+     - 366.72, 2,532.60
      - 0, 1
    * - ``u_part1``
-     - 362.40, 1,712.34
+     - 366.72, 1,719.90
      - 2, 3
    * - ``u_part2``
-     - 362.40, 903.42
+     - 366.72, 907.20
      - 4, 5
    * - ``u_part3``
-     - 360.00, 94.50
+     - 366.72, 94.50
      - 6, 7
 
 The tables below and the supply pin tables are generated by
-``scripts/pin_table.py`` from the routed DEFs of run layout-20, with this
+``scripts/pin_table.py`` from the routed DEFs of run layout-22, with this
 command:
 
 .. code-block:: text
@@ -355,92 +411,92 @@ length inside the place given, and it can move with the next layout.
    * - west
      - ``mix_data[63:0]``
      - Metal3
-     - y 565.74 to 490.98
+     - y 564.06 to 468.30
      - unordered
    * - west
      - ``mix_switch``
      - Metal3
-     - y 549.78
+     - y 554.82
      -
    * - west
      - ``mix_valid``
      - Metal3
-     - y 532.14
+     - y 522.90
      -
    * - west
      - ``dwell_index[6:0]``
      - Metal3
-     - y 481.74 to 474.18
+     - y 506.94 to 493.50
      - unordered
    * - west
      - ``dwell_strobe``
      - Metal3
-     - y 476.70
-     -
-   * - west
-     - ``scan_en``
-     - Metal3
-     - y 425.46
+     - y 501.06
      -
    * - west
      - ``cfg_wdata[31:0]``
      - Metal3
-     - y 423.78 to 374.22
+     - y 427.14 to 290.22
      - unordered
    * - west
      - ``cfg_addr[10:0]``
      - Metal3
-     - y 411.18 to 336.42
+     - y 422.94 to 326.34
      - unordered
    * - west
-     - ``cfg_write``
+     - ``scan_en``
      - Metal3
-     - y 396.90
-     -
-   * - west
-     - ``cfg_req``
-     - Metal3
-     - y 396.06
+     - y 417.90
      -
    * - west
      - ``cfg_rdata[31:0]``
      - Metal3
-     - y 395.22 to 332.22
+     - y 412.02 to 335.58
      - unordered
    * - west
      - ``clk``
      - Metal3
-     - y 393.12
+     - y 395.22
      -
    * - west
      - ``cfg_ack``
      - Metal3
-     - y 371.70
+     - y 391.02
+     -
+   * - west
+     - ``cfg_req``
+     - Metal3
+     - y 360.78
      -
    * - west
      - ``cfg_err``
      - Metal3
-     - y 328.86
+     - y 342.30
+     -
+   * - west
+     - ``cfg_write``
+     - Metal3
+     - y 315.42
      -
    * - west
      - ``test_mode``
      - Metal3
-     - y 306.18
+     - y 309.54
      -
    * - west
      - ``rst_n``
      - Metal3
-     - y 305.34
+     - y 307.86
      -
    * - west
      - ``monitor_valid``
      - Metal3
-     - y 266.70
+     - y 263.34
      -
    * - west
      - ``monitor_data[23:0]``
      - Metal3
-     - y 254.10 to 218.82
+     - y 252.42 to 217.14
      - unordered
    * - west
      - ``scan_out[7:0]``
@@ -455,12 +511,12 @@ length inside the place given, and it can move with the next layout.
    * - east
      - ``drive_valid``
      - Metal3
-     - y 635.04
+     - y 638.82
      -
    * - east
      - ``drive_data[47:0]``
      - Metal3
-     - y 623.70 to 97.02
+     - y 627.48 to 97.02
      - 0 to 47
 
 In the partition, ``clk`` is at the middle of the west edge and the scan
@@ -480,22 +536,22 @@ the tap and accumulator memories, ``drive_valid`` at the north end.
    * - west
      - ``beam_data[191:0]``
      - Metal3
-     - y 1945.44 to 1449.00
+     - y 1949.22 to 1460.34
      - 0 to 23 interleaved with 96 to 119, then 48 to 71 interleaved with 144 to 167, then 24 to 47 interleaved with 120 to 143, then 72 to 95 interleaved with 168 to 191
    * - west
      - ``beam_valid``
      - Metal3
-     - y 1702.26
+     - y 1709.82
      -
    * - west
      - ``clk``
      - Metal3
-     - y 1697.22
+     - y 1704.78
      -
    * - west
      - ``rst_n``
      - Metal3
-     - y 1692.18
+     - y 1699.74
      -
    * - north
      - ``apb_penable``
@@ -503,99 +559,99 @@ the tap and accumulator memories, ``drive_valid`` at the north end.
      - x 11.04
      -
    * - north
+     - ``presetn``
+     - Metal2
+     - x 156.96
+     -
+   * - north
      - ``apb_pready``
      - Metal2
-     - x 169.44
+     - x 175.20
      -
    * - north
      - ``apb_psel``
      - Metal2
-     - x 170.40
+     - x 176.16
      -
    * - north
      - ``apb_pslverr``
      - Metal2
-     - x 174.24
+     - x 180.00
      -
    * - north
      - ``apb_pwrite``
      - Metal2
-     - x 178.08
+     - x 185.76
      -
    * - north
      - ``apb_prdata[31:0]``
      - Metal2
-     - x 181.92 to 246.24
-     - unordered
-   * - north
-     - ``apb_paddr[15:0]``
-     - Metal2
-     - x 187.68 to 252.00
+     - x 189.60 to 245.28
      - unordered
    * - north
      - ``pclk``
      - Metal2
-     - x 191.52
+     - x 196.32
      -
+   * - north
+     - ``apb_paddr[15:0]``
+     - Metal2
+     - x 200.16 to 250.08
+     - unordered
    * - north
      - ``apb_pwdata[31:0]``
      - Metal2
-     - x 203.04 to 269.28
+     - x 216.48 to 271.20
      - unordered
-   * - north
-     - ``presetn``
-     - Metal2
-     - x 234.72
-     -
    * - east
      - ``drive_valid[3:0]``
      - Metal3
-     - y 3156.30 to 729.54
+     - y 3171.42 to 733.32
      - 0 to 3
    * - east
      - ``drive_data[191:0]``
      - Metal3
-     - y 3144.96 to 191.52
+     - y 3160.08 to 191.52
      - 0 to 191
    * - south
      - ``scan_en``
      - Metal2
-     - x 150.24
-     -
-   * - south
-     - ``dwell_strobe``
-     - Metal2
-     - x 151.20
+     - x 137.76
      -
    * - south
      - ``dwell_index[6:0]``
      - Metal2
-     - x 158.88 to 175.20
+     - x 158.88 to 176.16
      - unordered
+   * - south
+     - ``dwell_strobe``
+     - Metal2
+     - x 177.12
+     -
    * - south
      - ``monitor_data[23:0]``
      - Metal2
-     - x 200.16 to 239.52
+     - x 190.56 to 238.56
      - unordered
-   * - south
-     - ``monitor_valid``
-     - Metal2
-     - x 211.68
-     -
    * - south
      - ``scan_in[36:0]``
      - Metal2
-     - x 222.24 to 377.76
+     - x 209.76 to 381.60
      - unordered
    * - south
      - ``scan_out[36:0]``
      - Metal2
-     - x 223.20 to 393.12
+     - x 210.72 to 396.96
      - unordered
+   * - south
+     - ``monitor_valid``
+     - Metal2
+     - x 221.28
+     -
    * - south
      - ``test_mode``
      - Metal2
-     - x 313.44
+     - x 294.24
      -
 
 At the top, ``beam_data`` enters in the order of the mixer's stage-1 pairs
@@ -634,14 +690,14 @@ pin tables, centres are across the straps and extents along them.
      - 2.20
      - 75.60
      - x 61.48 to 1800.28
-     - y 11.12 to 775.12
+     - y 11.12 to 779.31
    * - ``VSS``
      - TopMetal1
      - 25
      - 2.20
      - 75.60
      - x 23.68 to 1838.08
-     - y 10.71 to 775.53
+     - y 10.71 to 778.90
 
 .. list-table:: ``mpa_top`` supply pins
    :header-rows: 1
@@ -657,16 +713,16 @@ pin tables, centres are across the straps and extents along them.
      - TopMetal2
      - 45
      - 2.20
-     - 20.46, 75.60
-     - y 62.74 to 3334.00
-     - x 10.08 to 2254.08
+     - 75.60
+     - y 62.74 to 3389.14
+     - x 10.08 to 2264.16
    * - ``VSS``
      - TopMetal2
      - 45
      - 2.20
      - 75.60
      - y 24.94 to 3351.34
-     - x 10.08 to 2254.08
+     - x 10.08 to 2264.16
 
 In the partition, Metal1 rails follow the rows, and TopMetal1 straps 2.2 um
 wide run north to south over them, ``VSS`` and ``VDD`` alternating every
@@ -760,13 +816,13 @@ Clocks
      - shift
      - reaches
    * - ``clk``
-     - west edge, y 1,697.22 um, Metal3
+     - west edge, y 1,704.78 um, Metal3
      - 7.272 ns (137.5 MHz)
      - 40 ns (25 MHz)
      - 16,800 registers, 14,844 of them in the partitions, and the 12
        memories (layout-20)
    * - ``pclk``
-     - north edge, x 191.52 um, Metal2
+     - north edge, x 196.32 um, Metal2
      - 20 ns (50 MHz), asynchronous to ``clk``
      - 40 ns (25 MHz)
      - 100 registers on the APB side of the bridge (layout-20)
