@@ -549,9 +549,9 @@ own logic is spread along a long strip.
      - 150
      - 10
      - 210 (20 flops)
-     - 1.9% of 11,346
+     - 1.8% of 11,413
 
-Figures of the grid are from run layout-21. In the partition the grid cells
+Figures of the grid are from runs layout-21 and layout-22. In the partition the grid cells
 at the south-west and south-east corners hold under 200 cells (the east one
 has the accumulator memory in its south third), so they get none. At the
 top the 187 um columns split the west strip in two. The western column
@@ -575,7 +575,8 @@ A grid cell is at most 308 + 256 = 564 um across in the partition and
 187 + 421 = 608 um at the top. A cell in a corner grid cell without a
 cluster lies up to one more grid cell away. ``make spare-report`` measures
 the distance from each standard cell to the nearest full cluster on the
-routed layout (run spare-report-1 on layout-21):
+routed layout (run spare-report-3 on layout-22, which repeats spare-report-1
+on layout-21 but for the top's cell count):
 
 .. list-table::
    :header-rows: 1
@@ -591,7 +592,7 @@ routed layout (run spare-report-1 on layout-21):
      - 218 um
      - 595 um (245 buffers)
    * - ``mpa_top``
-     - 9,523 logic cells
+     - 9,590 logic cells
      - 410 um
      - 286 um
      - 2,292 um (565 buffers)
