@@ -27,13 +27,13 @@ mpa_part_eco2,core_area_um2,1.41731e+06
 mpa_part_eco2,die_area_um2,1.47513e+06
 mpa_part_eco2,excepted_endpoints,0
 mpa_part_eco2,exceptions,4
-mpa_part_eco2,hold_slack_ns,0.02272
+mpa_part_eco2,hold_slack_ns,0.022592
 mpa_part_eco2,period_ns,7.272
-mpa_part_eco2,power_mw,11.5063
-mpa_part_eco2,setup_slack_ns,0.494946
-mpa_part_eco2,standard_cell_power_mw,11.3114
+mpa_part_eco2,power_mw,11.484
+mpa_part_eco2,setup_slack_ns,0.732562
+mpa_part_eco2,standard_cell_power_mw,11.2892
 mpa_part_eco2,synth_cells,26141
-mpa_part_eco2,wire_length_um,1.58193e+06
+mpa_part_eco2,wire_length_um,1.57632e+06
 mpa_top,bench_clocks_per_sample,2
 mpa_top,bench_latency_cycles,14
 mpa_top,bench_latency_spread_cycles,0
@@ -62,10 +62,10 @@ mpa_top_eco2,core_area_um2,7.6343e+06
 mpa_top_eco2,die_area_um2,7.75416e+06
 mpa_top_eco2,excepted_endpoints,1228
 mpa_top_eco2,exceptions,12
-mpa_top_eco2,hold_slack_ns,0.091055
+mpa_top_eco2,hold_slack_ns,0.088912
 mpa_top_eco2,max_delays_ns,67.272
 mpa_top_eco2,period_ns,7.272
-mpa_top_eco2,power_mw,8.01519
-mpa_top_eco2,setup_slack_ns,0.490035
+mpa_top_eco2,power_mw,53.9533
+mpa_top_eco2,setup_slack_ns,0.653559
 mpa_top_eco2,synth_cells,7262
 mpa_top_eco2,wire_length_um,1.28249e+06

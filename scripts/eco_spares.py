@@ -22,17 +22,20 @@ from pathlib import Path
 SPARE = re.compile(r"^spare_(\d+)_(\d+)_(.+)_(\d+)$")
 
 # function of a patch cell -> spare masters that can do it:
-# (master, patch pin -> spare pin, spare pins held at 1)
-# Spare pins that the patch leaves out stay on their tie cell, at 0.
+# (master, patch pin -> spare pin or pins, spare pins held at 1)
+# Spare pins that the patch leaves out stay on their tie cell, at 0; a
+# patch pin on two spare pins drives both (A21OI with A1 = A2 is a NOR2).
 CHOICES = {
     "nand2": [("nand2", {"A": "A", "B": "B", "Y": "Y"}, []),
               ("a21oi", {"A": "A1", "B": "A2", "Y": "Y"}, []),
               ("o21ai", {"A": "A1", "B": "B1", "Y": "Y"}, [])],
     "nor2": [("nor2", {"A": "A", "B": "B", "Y": "Y"}, []),
+             ("a21oi", {"A": ("A1", "A2"), "B": "B1", "Y": "Y"}, []),
              ("a21oi", {"A": "A1", "B": "B1", "Y": "Y"}, ["A2"]),
              ("o21ai", {"A": "A1", "B": "A2", "Y": "Y"}, ["B1"])],
     "inv": [("inv", {"A": "A", "Y": "Y"}, []),
             ("nor2", {"A": "A", "Y": "Y"}, []),
+            ("nand2", {"A": ("A", "B"), "Y": "Y"}, []),
             ("xnor2", {"A": "A", "Y": "Y"}, []),
             ("nand2", {"A": "A", "Y": "Y"}, ["B"])],
     "and2": [("and2", {"A": "A", "B": "B", "X": "X"}, [])],
@@ -278,7 +281,9 @@ def main():
         for pin, net in sorted(cell_pins.items()):
             if pin in ("CLK", "RESET_B"):
                 continue
-            connections.append((spare, pin_map[pin], net_of(net)))
+            targets = pin_map[pin] if isinstance(pin_map[pin], tuple) else (pin_map[pin],)
+            for target in targets:
+                connections.append((spare, target, net_of(net)))
         for pin in held:
             cluster = spares[spare][1]
             connections.append((spare, pin, pins[(constant_one[cluster], "L_HI")]))

@@ -32,6 +32,7 @@ max = 0
 [[macro]]
 name = "mpa_part"
 lef = "build/mpa_part_eco2/views/mpa_part.lef"
+report = "build/signoff/mpa_part_eco2/report.json"
 gds = "build/mpa_part_eco2/final.gds"
 lib = { slow = "build/mpa_part_eco2/views/mpa_part_slow_1p08V_125C.lib", typical = "build/mpa_part_eco2/views/mpa_part_typ_1p20V_25C.lib", fast = "build/mpa_part_eco2/views/mpa_part_fast_1p32V_m40C.lib" }
 
