@@ -536,10 +536,10 @@ are named by their plusargs (``test=...``) in ``design.json``.
      - ``mpa_part_eco2`` ``goals`` (release-2.2)
    * - R57
      - ECO 2's range tests of two 19-bit gain sums need 32 NOR2 against 3
-       in a cluster; the patch spread over 12 of 16 clusters, with NOR2 up
-       to 723 um from their first places.
+       in a cluster; mapped on NOR2 alone they reached 723 um from their
+       first places and took the partition's setup slack to +0.495 ns.
      - minor
-     - the changed registers keep +1.03 ns of setup at worst, so the plan's
-       mix stands for release 2.1; a wider datapath fix would want more
-       two-input NAND and NOR a cluster
-     - ECO record ``runs/eco-2.rst`` (eco2-route-5)
+     - an A21OI with A1 and A2 joined stands in for a NOR2: 13 of 16
+       clusters, 539 um at most, setup +0.733 ns; a wider datapath fix
+       would want more two-input NAND and NOR a cluster
+     - ECO record ``runs/eco-2.rst`` (eco2-route-6, eco2-route-5)

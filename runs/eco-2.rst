@@ -43,8 +43,10 @@ Stages
 2. ``scripts/eco_spares.py`` maps each gate onto a free spare that can do
    its function and each flop onto a spare flop, nearest the mean place of
    what it connects, the most anchored first. A spare of another kind
-   stands in where one of its inputs held at 0 by its tie cell gives the
-   function (an A21OI or O21AI as a NAND2, a NOR2 or XNOR2 as an inverter).
+   stands in where one of its inputs held at 0 by its tie cell, or two of
+   its inputs on one net, give the function (an A21OI or O21AI as a NAND2,
+   an A21OI with A1 and A2 joined as a NOR2, a NOR2, NAND2 or XNOR2 as an
+   inverter).
    A constant 1 is taken only from a spare constant whose output already
    has a net (R56), so in release 2.1 none is used.
 3. ``flow/eco_spares.tcl`` reconnects the spare pins and the three changed
@@ -64,19 +66,22 @@ each patch cell with its spare.
    * - kind
      - used
    * - ``nor2``
-     - 32
-   * - ``nand2`` (as NAND2)
-     - 19
-   * - ``a21oi`` (9), ``o21ai`` (6), ``and2`` (4), ``or2`` (1), ``mux2`` (1)
-     - 21
+     - 22
+   * - ``nand2``
+     - 20
+   * - ``a21oi`` (16, most as NOR2), ``o21ai`` (8), ``and2`` (4), ``or2``
+       (1), ``mux2`` (1)
+     - 30
    * - ``inv``
      - 7
    * - ``dfrbpq`` (``u_path0.clip``, ``u_path1.clip``, ``PCLIP[1:0]``)
      - 4
 
-The 83 patch cells lie on 12 of the 16 clusters. The patch needs 32 NOR2
-against 3 a cluster, so its NOR2 reach up to 723 um from their first places;
-the range tests of the two gain sums are most of it. The spare flops are
+The 83 patch cells lie on 13 of the 16 clusters, none more than 539 um from
+its first place. The patch's synthesis asks for 32 NOR2 against 3 a
+cluster; the range tests of the two gain sums are most of it. Before the
+A21OI stood in for a NOR2, the NOR2 reached up to 723 um and the partition's
+setup slack fell to +0.495 ns (eco2-route-6); with it, +0.733 ns. The spare flops are
 not on the scan chains, as planned, so the four flops that ECO 2 brings into
 use are not scanned.
 
@@ -107,10 +112,10 @@ Three other ways were tried:
        Metal5 wires just the same; 64 held nets moved
    * - eco2-route-5 (the stage)
      - ``dont_touch`` hold, every changed net routed anew
-     - clean: 185 changed nets (83 new), 77 held nets with moved segments,
+     - clean: 186 changed nets (83 new), 69 held nets with moved segments,
        0 violations, 0 antenna violations
 
-The changed nets' old wires reached Metal5 on 12 nets, and 8 of the moved
+The changed nets' old wires reached Metal5 on 12 nets, and 5 of the moved
 nets have a Metal5 or Via4 segment moved, so ECO 2 changes Metal1 to Metal5
 and Via1 to Via4: nine masks. TopVia1, TopMetal1, TopVia2, TopMetal2 and
 every base layer are unchanged (sign-off ``frozen``). The aim of leaving
@@ -131,8 +136,9 @@ Verification
   ``apb_map``) passes on the ECO's RTL, synthesized netlist and final
   netlist; ``clip_clear`` (``tests/units`` in the patch) checks the clip in
   the clearing cycle at every offset and fails on a copy where clear wins.
-- Changed registers' slack at the flow's extraction: setup +1.034 ns (slow)
-  and hold +0.221 ns (fast) at worst, both on the clip flags and ``PCLIP``.
+- Changed registers' slack at the flow's extraction: setup +1.532 ns (slow)
+  on ``u_path0.clip`` and hold +0.211 ns (fast) on ``PCLIP[0]`` at worst;
+  ``cfg_err`` and ``cfg_rdata[1:0]`` keep +1.783 ns and +0.332 ns or more.
 
 The sign-off figures of both ECO levels, mutants, coverage, four-state, scan
 shift and every target before and after the ECO are in
