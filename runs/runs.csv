@@ -147,3 +147,25 @@ release-2.0,5e7d501,all,make signoff (clean checkout),,,,,,,,exit 0 in 76 min 45
 release-2.0,5e7d501,mpa_part,signoff --release,0.678,0,0.067,,0,502288,26191,SIGNOFF PASS; 30 checks with lock goals and record; extra DRC rules left out at a release over 10000 cells
 release-2.0,5e7d501,mpa_top,signoff --release,0.751,0,0.097,,0,219985,7262,SIGNOFF PASS; 31 checks; make release exit 0 in 22 min 38 s
 ci-11,55a745f,all,.ci/run (clean clone),,,,,,,,passed in 15 min 30 s with an empty HOME; the lock check is N/A in the clone; reset structure 220 and 49 registers 0 misses
+spare-est-1,efef12a,none,static timing of a two-cell netlist,,,,,,,,slow Liberty: sg13g2_nand2_1 0.512 ns at 55 fF and 0.817 ns at 100 fF; sg13g2_buf_4 0.273 and 0.331 ns; a free-clock sg13g2_dfrbpq_1 draws 6.25 uW at 137.5 MHz
+layout-21,efef12a,mpa_part,route,0.829,0,0.046,0,0,509159,31458,spares placed (16 clusters); partition delay stage at the tree stage added no cell; working tree between efef12a and b19c1d9
+layout-21,efef12a,mpa_top,route,0.783,0,0.088,0,0,218278,11346,10 spare clusters; make flat-clocks failed: u_part3 drive_data[17] 0.3586 ns before the top's mean (limit 0.28)
+spare-report-1,efef12a,all,make spare-report,,,,,,,,passes on layout-21; partition largest distance 595 um (560 without port buffers); top 2292 um at the east port column (410 without port buffers)
+spare-report-2,efef12a,mpa_part,make spare-report on a bad copy,,,,,,,,fails as it should: a spare without dont_touch; an input moved to a logic net; a cluster short of one inv_1
+layout-22,b19c1d9,mpa_part,route,0.829,0,0.046,0,0,509159,31458,equal to layout-21's partition byte for byte
+layout-22,b19c1d9,mpa_top,route,0.648,0,0.093,0,0,218835,11413,partition clock-pin delay stage on the global routes adds one buf_4 to each partition; partitions 0.008 to 0.045 ns before the top's mean once routed
+so-21,0f7011c,mpa_part,signoff,0.730,0,0.022,,0,509159,26191,layout-22; SIGNOFF FAIL on record alone before runs/signoff.csv was rewritten by --record; every other check passes; power_mw 11.430
+so-21,0f7011c,mpa_top,signoff,0.654,0,0.099,,0,218835,7262,layout-22; every check passes but levels (the partition's run had failed its record); power_mw 53.736; worst setup u_part1 to scan_out[14]
+power-15,0f7011c,all,make idle-power,,,,,,,,layout-22: idle 10.499 of 84.871 mW at slow (12.37%); typical 12.597 of 101.961 mW (12.35%); fast not run
+spare-report-3,0f7011c,all,make spare-report,,,,,,,,layout-22: partition 336 spares with 96 ties in 16 full clusters; top 210 with 60 in 10; largest distance 595 and 2292 um (port buffers); 560 and 410 um without them
+unit-3,410bda7,mpa_part,make unit-tests,,,,,,,,loader_gate passes on rtl for seeds 1 to 3 and fails on all three with cfg_req held at 1 in the loader's gate enable
+eco2-route-1,7283060,mpa_part_eco2,eco route,0.825,0,0.046,0,0,509159,31458,dont_touch hold; 191 nets routed again; 35 held nets moved; Metal5 and Via4 changed on 12 nets; O21AI mapped as NAND2 with A2 held at 1 (wrong)
+eco2-equiv-1,7283060,mpa_part_eco2,signoff --only frozen equiv,,,,,,,,equiv fails: PCLIP under RTL names has no partner among the spare flops; frozen fails with Via4 and Metal5 held
+eco2-equiv-2,7283060,mpa_part_eco2,signoff --only frozen equiv,,,,,,,,equiv fails on cfg_err cfg_rdata[1:0] and PCLIP: the mapper held an O21AI's A2 at 1 where a NAND2 needs 0; fixed in the mapping table
+eco2-route-2,7283060,mpa_part_eco2,eco route in a scratch session,,,,,16,,,every held net FIXED: no held wire moved; 16 violations left after 13 min at three spare clusters
+eco2-route-3,7283060,mpa_part_eco2,eco route in a scratch session,,,,,15,,,FIXED hold and the wires of nets that only gained pins kept: 15 violations; stopped
+eco2-route-4,7283060,mpa_part_eco2,eco route,,,,0,0,,,dont_touch hold and wires of nets that only gained pins kept: the router routed them in whole; 64 held nets moved; Metal5 changed on 17 nets
+eco2-route-6,15ce088,mpa_part_eco2,eco route,0.608,0,0.046,0,0,509159,31458,no constant 1 used; NOR2 up to 723 um from first places; sign-off record setup 0.495 ns
+eco2-route-5,4279327,mpa_part_eco2,eco route,0.810,0,0.046,0,0,509159,31458,the stage: 83 patch cells on 13 clusters; 186 changed nets (83 new); 69 held nets with moved segments; 0 violations; 0 antenna violations
+so-eco2,4279327,mpa_part_eco2,signoff --record (partial),0.733,0,0.023,,,509159,26141,frozen equiv goals slack power lvs antenna pass; cells added removed moved resized 0; 262 nets with other wires; power_mw 11.484
+so-eco2,4279327,mpa_top_eco2,signoff --record (partial),0.654,0,0.089,,,218835,7262,frozen slack power pass; levels fails on the partial partition run; power_mw 53.953
