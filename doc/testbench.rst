@@ -398,6 +398,39 @@ in nine of its eleven runs, every mismatch being an expected 0x800 seen as
 0x801. The target that showed this, ``make eco1-bench-r10``, is part of
 commit 4072d33 (run bench-r10-1, ``runs/eco-1.rst``).
 
+ECO 2 runs
+----------
+
+ECO 2 (``PCLIP``, release 2.2) is carried as patches in ``eco/eco2/``. Its
+``testbench.patch`` changes the model, the case generator and the design
+files of the copy in ``build/eco2/src``, so that the locked bench reads the
+copy's cases and runs twelve runs there, the most that sign-off takes. The
+model keeps a ``PCLIP`` state for each partition: a rounded gain sum outside
+-2047 to +2047 in I or Q sets the path's bit, a write clears the bits
+written with 1, and a core reset clears both. A clip counts from its
+sample in the model, while the RTL sets the bit about 14 cycles later, so
+the cases read or clear ``PCLIP`` only with no sample in flight, or while
+every sample of a stream clips.
+
+- ``test=clip_status`` (``tests/gen_clip.py`` in the patch): each path
+  clipping alone in I and then in Q, both paths, sums exactly on +-2047
+  (no clip), far past the limits, a clipping beam dropped as an overrun,
+  clearing each bit alone and both, writes of 0, clearing during a stream in
+  which every sample clips, core reset, the APB reset alone (bits kept), and
+  reads of the partition's other registers while bits are set.
+- ``test=apb_map`` no longer lists 0x1810 among the unlisted addresses and
+  reads and writes it without ``pslverr``.
+- ``tests/units/clip_clear_tb.sv`` (in the patch, run by
+  ``make unit-tests`` with ``UNIT_TESTS_BENCHES`` on the copy) places one
+  clipping sample at every offset from -24 to +6 cycles from a read and from
+  a clearing write, and checks that the write never loses a clip that a
+  read at that offset would see. It fails on a copy in which the clear wins
+  over the set, which the locked bench cannot see.
+
+On the head's RTL the new ``apb_map`` and ``clip_status`` fail (12 and 292
+errors), and on the ECO's RTL every run passes, in the simulator and in
+sign-off's bench.
+
 Known weaknesses
 ----------------
 
