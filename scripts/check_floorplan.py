@@ -367,7 +367,9 @@ def main():
         pins = macros.get(comp["master"], {"pins": {}})["pins"]
         if "SCD" in pins and name not in stitched:
             misses.append(f"scan flop {name} is on no chain")
-        elif "CLK" in pins and "D" in pins and "SCD" not in pins and "meta_q" not in name:
+        elif "CLK" in pins and "D" in pins and "SCD" not in pins and "meta_q" not in name \
+                and not name.startswith("spare_"):
+            # synchronizers' first stages and spare flops stay off the chains
             misses.append(f"flop {name} was not replaced by a scan flop")
 
     for miss in misses[:50]:
