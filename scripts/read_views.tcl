@@ -216,14 +216,22 @@ proc read_timing {} {
         incr counted $count
       } elseif {[regexp {^ (\S+)$} $line - driver]} {
         incr listed
-        set net [get_nets -quiet -of_objects [get_pins -quiet $driver]]
-        if {![llength $net]} {
+        # a pin on no net, such as a spare cell's open output, is dangling
+        set pin [get_pins -quiet $driver]
+        if {[llength $pin]} {
+          set net [get_nets -quiet -of_objects $pin]
+          if {$net eq "NULL"} {
+            set net {}
+          }
+        } else {
           set net [get_nets -quiet $driver]
         }
         set loads 1
         if {$section eq "none" && [llength $net]} {
           set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
           incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+        } elseif {$section eq "none" && [llength $pin]} {
+          set loads 0
         }
         if {$loads} {
           result unannotated $driver
