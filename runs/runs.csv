@@ -169,3 +169,7 @@ eco2-route-6,15ce088,mpa_part_eco2,eco route,0.608,0,0.046,0,0,509159,31458,no c
 eco2-route-5,4279327,mpa_part_eco2,eco route,0.810,0,0.046,0,0,509159,31458,the stage: 83 patch cells on 13 clusters; 186 changed nets (83 new); 69 held nets with moved segments; 0 violations; 0 antenna violations
 so-eco2,4279327,mpa_part_eco2,signoff --record (partial),0.733,0,0.023,,,509159,26141,frozen equiv goals slack power lvs antenna pass; cells added removed moved resized 0; 262 nets with other wires; power_mw 11.484
 so-eco2,4279327,mpa_top_eco2,signoff --record (partial),0.654,0,0.089,,,218835,7262,frozen slack power pass; levels fails on the partial partition run; power_mw 53.953
+release-2.1,0f7011c,all,make signoff (clean checkout),,,,,,,,exit 2 after 107 min 49 s: every sign-off run passes (mpa_part 30 checks and mpa_top 31 with lock goals and record); every project check passes but views-readback (a NULL net looked up for each spare's open output)
+readback-21,aa2f9b7,all,make views-readback on release-2.1's databases,,,,,,,,passes with spare outputs counted as dangling
+ci-12,e56387f,all,.ci/run (clean clone),,,,,,,,failed in check-floorplan-mpa_part after 22 min 23 s: 32 spare flops taken as flops missed by scan replacement
+ci-13,afbb4ce,all,.ci/run (clean clone),,,,,,,,passed in 33 min 45 s with an empty HOME beside two release runs (niced)

@@ -10,135 +10,163 @@ reads over APB. It is built for IHP SG13G2 at 137.5 MHz as one partition
 (`mpa_part`, placed four times) and a top (`mpa_top`), with a synthesis-only
 sky130 reference at 80 MHz (`mpa_top_sky130`).
 
-Release 2.0 is a power recovery with release 1.1's function: release 1.1's
-drive clamp (-2047..+2047, functional ECO 1) is now in the sources, and the
-new implementation cuts idle standard-cell power at the slow corner from
-13.70 to 8.71 mW and full-load power from 93.39 to 82.79 mW
-(`runs/power-recovery.rst`).
+Release 2.1 is release 2.0's function with spare cells at both levels, so
+that a fault found after tape-out can be fixed on metal masks alone.
+Release 2.2 proves them: ECO 2 adds the partition register `PCLIP` (0x1810,
+the drive clip status) on release 2.1's routed partition with 83 spare
+cells, no cell added, removed, moved or resized, and every base layer and
+the top metals unchanged (`runs/eco-2.rst`). Release 2.0 was the power
+recovery (`runs/power-recovery.rst`).
 
-![routed top, 2,264 x 3,394 um](runs/mpa_top_small.png)
+![routed top, 2,274 x 3,410 um](runs/mpa_top_small.png)
 
 The specification is `doc/specification.rst` (its section Clock gating holds
 the power plan), the ports and registers are in `doc/interface.rst`, the
-constraints are derived in `doc/constraints.rst`, the floorplan in
-`doc/floorplan.rst`, chip integration and the hand-off views in
-`doc/integration.rst`, the cells remapped between the kits in
+constraints are derived in `doc/constraints.rst`, the floorplan and the
+spare-cell plan in `doc/floorplan.rst`, chip integration and the hand-off
+views in `doc/integration.rst`, the cells remapped between the kits in
 `doc/port_record.rst`, the testbench in `doc/testbench.rst`, and the review
-of the plan is `doc/design_review.rst`.
+of the plan is `doc/design_review.rst`. ECO 2's changes to the RTL,
+specification, interface, model and cases are patches in `eco/eco2/`.
 
 ## Targets and results
 
-The release 2.0 figures are from the release run release-2.0 at commit
-5e7d501 (`runs/release-2.0.rst`), which rebuilt every level with `make
-signoff` from a clean checkout with an empty `build/` and HOME. Its routed
-layouts equal those of the working run layout-20 byte for byte, and every
-figure repeated those of layout-20's sign-off runs (so-20) and power run
-(power-12), which the run column names where they came first. The release 1.1 figures are from release-1.1 at commit
-4072d33 (`runs/release-1.1.rst`), unless another run is named.
-`runs/runs.csv` gives the commit of every run.
+Release 2.1's figures are from its layout run layout-22, its sign-off runs
+(so-21) and checks (power-15, spare-report-3), which the release run
+release-2.1 repeated from a clean checkout with the same routed layouts
+(`runs/release-2.1.rst`). Release 2.2's are from the ECO's runs
+(eco2-route-5 and its sign-off records, so-eco2), repeated by release-2.2
+(`runs/release-2.2.rst`); where release 2.2 leaves a figure as release
+2.1's, the column says "as 2.1". Release 2.0's are from release-2.0
+(`runs/release-2.0.rst`). `runs/runs.csv` gives the commit of every run.
 
-| target | specification | release 2.0 | release 1.1 | run (2.0) |
-|---|---|---|---|---|
-| function | the model's outputs on every path, from the locked top-level testbench | eleven runs pass on the RTL and on the synthesized and final netlists of both levels (bench 15 of 15 and 14 of 14, gatesim 22 of 22) | the same | so-20 |
-| throughput | one sample a path every two clocks | 2.000 clocks a sample | 2.000 | so-20 |
-| latency, beam register to drive register | at most 20 clocks, equal on all paths | 14 on every path, spread 0 | 14, spread 0 | so-20 |
-| core clock, slow corner with 5% OCV | 137.5 MHz (7.272 ns), setup uncertainty 0.22 ns | setup slack +0.678 ns (partition), +0.751 ns (top) | +0.736 ns, +0.834 ns | so-20 |
-| hold, fast corner | uncertainty 50 ps | hold slack +0.067 ns (partition), +0.097 ns (top) | +0.058 ns, +0.088 ns | so-20 |
-| APB clock and scan shift | 50 MHz asynchronous, 25 MHz | met in both modes at every corner | met | so-20 |
-| port budgets | beam 2.6 ns, monitor and dwell 3.3 ns, APB 8 ns in and out, drive 3.6 ns out | met; the partition's ports at 30% and 70% of the period | met | so-20 |
-| flat timing across the hierarchy | no negative slack, slow and fast, func and shift | setup +0.736 ns, hold +0.088 ns | +0.736 ns, +0.069 ns | `make flat-timing` on layout-20 |
-| skew and insertion delay | 0.7 ns, 5.1 ns | 0.449 ns and 2.779 ns at slow (flat) | 0.557 ns and 2.729 ns | `make flat-clocks` on layout-20 |
-| port registers from the mean clock | 0.3 ns at every corner; release 2.0's target 0.28 ns | 0.2275 ns at slow, 0.123 ns typical, 0.063 ns fast (a partition's drive register, early) | 0.2999, 0.171, 0.094 ns (the beam input register, late) | `make flat-clocks` on layout-20 |
-| idle standard-cell power, beams off | at most 15% of full load at the slow corner; release 2.0's target 12.5% | 10.52% (8.709 of 82.791 mW); typical 10.44% | 14.67% (13.704 of 93.387 mW) | power-12; power-13 for 1.1 |
-| idle standard-cell power, slow corner | release 2.0's target: at most 10.9 mW | 8.709 mW | 13.704 mW | power-12 |
-| workload standard-cell power, slow corner | release 2.0's target: at most 88.6 mW | 82.791 mW | 93.387 mW | power-12 |
-| memory power, workload and idle, slow corner | reported beside, its cause explained | 3.061 and 0.019 mW (estimates) | 7.146 and 9.220 mW | power-12 |
-| sign-off power run (`power_mw`, typical) | release 2.0's goals: partition 12.83 mW (standard cells 11.93 mW), top 58.63 mW | partition 10.816 mW (standard cells 10.621 mW), top 51.381 mW | 13.518 mW (12.573 mW), 61.799 mW | so-20 |
-| static IR drop | 1.5% a level (3% a rail in the requirement) | 0.037% (partition), 0.373% (top) | 0.060%, 0.197% | so-20 |
-| DC current density | the kit's limits in the technology LEF | 0.340 of the limit at worst | 0.287 | `make current-density` |
-| partition utilization, routed | 53% (52% to 53%) | 52.57% | 52.43% | `make check-outline` on layout-20 |
-| channels between partitions | at most 30 um | 22.68 um | 22.68 um | `make check-outline` |
-| partition outline | at most 1.52 mm2 | 1,861.44 x 786.24 um (1.464 mm2) | 1,875.84 x 790.02 um (1.482 mm2) | so-20 |
-| die | 3:2, at most 7.8 mm2 | 2,264.16 x 3,394.44 um (7.686 mm2) | 2,276.16 x 3,413.34 um (7.769 mm2) | so-20 |
-| pin sides | beam west, drive east in path order, monitor and dwell south, APB north | as specified; places moved with the outline | as specified | so-20; `make check-floorplan` in `make ci` |
-| routing layers | partition Metal1 to Metal5 with its grid on Metal5 and TopMetal1; top through TopMetal1 with TopMetal2 for power | as specified | as specified | so-20 |
-| top global route | no overflow | 0 tracks over the derated capacity | 0 (release 1.0's layout) | layout-20 |
-| DRC, LVS, antennas | clean, no waiver | clean at both levels | clean | so-20 |
-| partition size | about 16,000 cells (estimate) | 26,191 cells after synthesis at TAPS 3 | 27,438 | so-20 |
-| top's own size | about 12,000 cells (estimate) | 7,262 cells after synthesis | 7,337 | so-20 |
-| TAPS | 3 to 6, nearest 16,000 cells | 3 | 3 | syn-taps3, 515e0c5 |
-| memories | 12 | 12 (three a partition) | 12 | `make port-record` |
-| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 and 18 of 20 (partition), 29 of 30 and 18 of 20 (top) | 27 of 30 and 20 of 20, 29 of 30 and 20 of 20 | so-20 |
-| coverage | 90% of lines and branches | 100% and 100% (partition), 98.6% and 98.5% (top) | 100/100, 98.5/98.5 | so-20 |
-| sky130 reference | passes the top-level testbench at 80 MHz | every testbench run passes on the RTL and on its buffered netlist (bench 15 of 15, gatesim 22 of 22), 89,464 cells | bench 13 of 13, gatesim 18 of 18, 89,959 cells | so-20 |
-| sky130 reference timing at 80 MHz | met at the corner of its synthesis | setup +1.181 ns, hold +0.034 ns (estimate: ss_100C_1v60, typical memory view, ideal clocks, no wires) | setup +1.448 ns, hold +0.034 ns | `make sky130-timing` |
+| target | specification | release 2.2 | release 2.1 | release 2.0 | run (2.1, 2.2) |
+|---|---|---|---|---|---|
+| function | the model's outputs on every path, from the locked top-level testbench | the locked bench with ECO 2's runs (12) passes on the ECO's RTL and on its synthesized and final netlists; `clip_clear` unit bench passes | eleven runs pass on the RTL and on the synthesized and final netlists of both levels (bench 15 of 15 and 14 of 14, gatesim 22 of 22) | the same | so-21, release-2.2 |
+| throughput | one sample a path every two clocks | 2.000 | 2.000 | 2.000 | so-21, so-eco2 |
+| latency | at most 20 clocks, equal on all paths | 14, spread 0 | 14, spread 0 | 14, spread 0 | so-21, so-eco2 |
+| core clock, slow corner with 5% OCV | 137.5 MHz (7.272 ns) | setup +0.733 ns (partition), +0.654 ns (top) | +0.730 ns, +0.654 ns | +0.678 ns, +0.751 ns | so-21, so-eco2 |
+| hold, fast corner | uncertainty 50 ps | +0.023 ns (partition), +0.089 ns (top) | +0.022 ns, +0.099 ns | +0.067 ns, +0.097 ns | so-21, so-eco2 |
+| flat timing across the hierarchy | no negative slack | as 2.1 outside the partition; see release-2.2 | setup +0.664 ns, hold +0.088 ns | +0.736 ns, +0.088 ns | `make flat-timing` on layout-22 |
+| skew and insertion delay | 0.7 ns, 5.1 ns | as 2.1 (clock tree frozen) | 0.345 ns and 2.560 ns at slow (flat) | 0.449 ns, 2.779 ns | `make flat-clocks` on layout-22 |
+| port registers from the mean clock | 0.28 ns at every corner | as 2.1 | 0.168 ns slow, 0.089 ns typical, 0.088 ns fast | 0.2275, 0.123, 0.063 ns | `make flat-clocks` on layout-22 |
+| idle share of full load, slow corner | at most 12.5% | see release-2.2 | 12.37% (10.499 of 84.871 mW); typical 12.35% | 10.52% | power-15 |
+| idle standard-cell power, spares counted | at most 10.9 mW | see release-2.2 | 10.499 mW | 8.709 mW | power-15 |
+| workload standard-cell power | at most 88.6 mW | see release-2.2 | 84.871 mW | 82.791 mW | power-15 |
+| memory power, workload and idle | reported | as 2.1 | 3.061 and 0.019 mW (estimates) | 3.061, 0.019 mW | power-15 |
+| sign-off `power_mw` (typical) | partition 12.83 mW (standard cells 11.93), top 58.63 mW | 11.484 mW (11.289), 53.953 mW | 11.430 mW (11.235), 53.736 mW | 10.816 mW (10.621), 51.381 mW | so-21, so-eco2 |
+| static IR drop | 1.5% a level | see release-2.2 | 0.057% (partition), 0.252% (top) | 0.037%, 0.373% | so-21 |
+| DC current density | the kit's limits | see release-2.2 | 0.362 of the limit at worst | 0.340 | `make current-density` (so-21) |
+| partition utilization, routed, spares counted | 52% to 53% | 52.64% (no cell changed) | 52.64% | 52.57% | `make check-outline` on layout-22 |
+| partition outline, die | at most 1.52 mm2 and 7.8 mm2, 3:2 | as 2.1 | 1,867.20 x 790.02 um (1.475 mm2), 2,274.24 x 3,409.56 um (7.754 mm2) | 1.464 mm2, 7.686 mm2 | so-21 |
+| channels between partitions | at most 30 um | as 2.1 | 22.68 um | 22.68 um | `make check-outline` |
+| pin sides, layers | as specified | as 2.1 (pins frozen) | as specified | as specified | so-21 |
+| DRC, LVS, antennas | clean, no waiver | see release-2.2 | clean at both levels | clean | so-21 |
+| spare cells | about 1% to 2% of a level's cells, in clusters on a grid | 83 used in the partition (13 clusters), 253 free | 336 gates and flops with 96 tie cells in 16 clusters (partition), 210 with 60 in 10 clusters (top) | none | spare-report-3, eco2-route-5 |
+| ECO 2 on metal alone | no cell added, removed, moved or resized; base layers, pins, outline and clock tree kept | 0 added, removed, moved, resized; 262 nets with other wires; Metal1 to Metal5 and Via1 to Via4 changed | | | so-eco2 |
+| partition size | about 16,000 cells (estimate) | 26,141 cells after the ECO RTL's synthesis | 26,191 after synthesis | 26,191 | so-21, so-eco2 |
+| top's own size | about 12,000 cells (estimate) | as 2.1 | 7,262 | 7,262 | so-21 |
+| mutants | 85% of 30, 70% of 20 in control logic | see release-2.2 | 27 of 30 and 18 of 20 (partition), 29 of 30 and 18 of 20 (top) | the same | so-21 |
+| coverage | 90% of lines and branches | see release-2.2 | 100% and 100%, 98.6% and 98.5% | the same | so-21 |
+| sky130 reference | passes the top-level testbench at 80 MHz | as 2.1 | bench 15 of 15, gatesim 22 of 22, 89,464 cells; setup +1.181 ns, hold +0.034 ns at 80 MHz (estimate) | the same | release-2.1 |
 
-Margins that are thinner than release 1.1's, with their reasons (details
-in `runs/power-recovery.rst`, section Sign-off of layout-20):
+Margins thinner than release 2.0's, with their causes (details in
+`runs/release-2.1.rst` and `runs/eco-2.rst`):
 
-- Partition setup, +0.678 ns against +0.736 ns. The worst path is now the
-  register block's answer register `u_regs.cfg_rdata[9]` to its output
-  `cfg_rdata[9]`, a port path: the register sits 973 um from its pin on the
-  west edge, near the units that it reads, and the answer takes 1.01 ns
-  through two repeaters on the way.
-- Top setup, +0.751 ns against +0.834 ns, and flat insertion at the slow
-  corner, 2.779 ns against 2.729 ns (2.32 ns under the limit). Both come
-  from one late branch of the mixer's gated subtree, a `sg13g2_buf_4`
-  driving 149 fF, which launches the worst path 0.455 ns after its capture
-  register and holds the latest register of the die. The spread of all
-  registers fell from 0.557 to 0.449 ns.
-- IR drop at the top, 0.373% against 0.197% (limit 1.5%), and current
-  density, 0.340 against 0.287 of the kit's limit. Both peak where release
-  1.1's drop peaked, on the west edge at y = 1,950 um, where the clock
-  root, the mixer's gate and the beam input register's gates stand
-  together; the beam register's 24 gates and their buffers replace one gate
-  there, and the peak rose from 2.36 to 4.48 mV (release 1.1's top run
-  again, run ir-21).
-- Mutants in control logic, 18 of 20 at both levels against 20 of 20, over
-  the 70% bar; every survivor is listed below with the test that catches it
-  or the reason it stands.
+- Idle share, 12.37% against 10.52% (limit 12.5%), and idle power, 10.499
+  against 8.709 mW (limit 10.9 mW). The 148 spare flops are clocked in every
+  cycle, as planned (`doc/floorplan.rst`, section Spare cells); they and
+  their tree branches add about 1.8 mW at the slow corner, within the plan's
+  budget of 1.87 mW. The spare flops of each partition alone draw about
+  0.8 mW there. This leaves 0.13 points of the share target.
+- Partition hold at the fast corner, +0.022 ns against +0.067 ns. The path is
+  release 2.0's: `scan_in[7]` into the loader's capture register
+  `u_loader.capture[2]`, an input port path whose minimum input delay is 0.
+  The flow's repair keeps 0.1 ns by its own estimate and reads +0.046 ns
+  after routing; sign-off's extraction reads 0.024 ns less.
+- Top setup, +0.654 ns against +0.751 ns, now on `u_part1` to the top's
+  `scan_out[14]` in func mode. Each partition's clock pin now has one
+  `sg13g2_buf_4` (the partition clock-pin delay stage, which brings the
+  drive registers to the top's mean), so the partitions' outputs launch
+  about 0.1 ns later. Flat setup, +0.664 ns against +0.736 ns, is the same
+  path.
+- Partition IR drop, 0.057% against 0.037% (limit 1.5%); its spot was not
+  traced. Current density, 0.362 against 0.340 of the kit's limit, peaks on
+  a Metal1 rail of the top's clock buffer `clkbuf_11_3__f_clk` on the west
+  edge, the spot of release 2.0's peak. Top IR drop fell from 0.373% to
+  0.252%.
+- Top hold in release 2.2, +0.089 ns against 2.1's +0.099 ns, over the ECO
+  partition's new timing view; release 1.1's floor of 0.088 ns holds.
 
-The thinnest margins of the sign-off runs of release 2.0 (`make
-worst-paths`):
+Every other margin is equal or better: partition setup +0.730 ns, top hold
++0.099 ns, port registers 0.168 ns, skew 0.345 ns, insertion 2.560 ns.
+
+The thinnest margins of release 2.1's sign-off runs (`make worst-paths`):
 
 | level | check | slack | startpoint | endpoint | corner, mode |
 |---|---|---|---|---|---|
-| `mpa_part` | setup | +0.678 ns | `u_regs.cfg_rdata[9]` | output `cfg_rdata[9]` | slow, func |
-| `mpa_part` | hold | +0.067 ns | `scan_in[7]` | `u_loader.capture[1]` | fast, func |
-| `mpa_top` | setup | +0.751 ns | `u_mix12.pre1_q[1]` | `u_mix12.word_q[5][13]` | slow, func |
-| `mpa_top` | hold | +0.097 ns | `u_dwell.u_pipe_part0.valid[2]` | `u_bridge.u_cfg_master.response_rdata[24]` | fast, func |
+| `mpa_part` | setup | +0.730 ns | `mix_valid_q` | `u_path0.fir_high[2][23]` | slow, func |
+| `mpa_part` | hold | +0.022 ns | `scan_in[7]` | `u_loader.capture[2]` | fast, func |
+| `mpa_top` | setup | +0.654 ns | `u_part1` | output `scan_out[14]` | slow, func |
+| `mpa_top` | hold | +0.099 ns | `scan_in[30]` | `u_part3` | fast, func |
 
-Release 1.1's were `mix_valid_q` to `u_path0.fir_low[0][23]` (+0.736 ns)
-and `scan_in[7]` to `u_loader.capture[1]` (+0.058 ns) in the partition, and
-`u_mix12.pre3_i[1]` to `u_mix12.word_i[7][13]` (+0.834 ns) and a dwell pipe
-register to `u_mix3_1.even_q[4]` (+0.088 ns) at the top.
+The partition's answer registers (`u_regs.cfg_rdata` and the rest) are not
+held beside their pins; `doc/floorplan.rst` (section Partition pins) says
+what places them.
 
-The size by unit, and why it differs from the requirement's estimates, is in
-the specification's section Size by unit.
+## Spare cells and ECO 2
+
+Each partition carries 16 clusters of 21 spare gates and flops (NAND2,
+NOR2, AND2, OR2, XOR2, XNOR2, MUX2, A21OI, O21AI, inverters, a 4x buffer,
+two flops with reset and a spare constant 1) with six tie cells each, and
+the top 10 clusters, placed after global placement by `flow/spares.tcl`.
+Every spare input is on a tie cell, outputs are open, and every spare is
+`dont_touch`. The spare flops are on the free clock and their domain's
+reset and off the scan chains. `make spare-report` lists them by kind and
+level with their area, leakage and clock power and the distance from each
+cell to a full cluster, and fails on a short cluster, an untied input or a
+lost `dont_touch` (seen to fail on a bad copy, spare-report-2). The plan,
+its review and the measured distances are in `doc/floorplan.rst`.
+
+ECO 2 is made by the stages of `flow/eco.mk` (`ECO_NAME=eco2`): the patch
+`eco/eco2/patch.sv`, written over release 2.1's nets, is synthesized onto
+the spares' kinds, mapped onto free spares by kind and distance, rewired,
+and only the changed nets are routed again on Metal2 to Metal4. It uses
+83 spares on 13 clusters and adds, removes, moves or resizes no cell.
+The masks that change are Metal1 to Metal5 and Via1 to Via4 of the
+partition. TopVia1, TopMetal1, TopVia2, TopMetal2 and every base layer are
+release 2.1's (sign-off `frozen` of `mpa_part_eco2`), and the top's own
+layout is unchanged (`make eco-top-unchanged`).
 
 ## What is closed and what is open
 
-Release 2.0 is commit 5e7d501 and is signed off (release-2.0): `mpa_part` and `mpa_top`
-give SIGNOFF PASS with their goals (workload `power_mw` at both levels and
-the partition's standard-cell power) and recorded figures, the sky130
-reference passes its scope, every project check passes, and the release
-bars pass on both levels. No item is pending (there is no `signoff/pending`). Every
-target of release 2.0 is met: idle standard-cell power, workload power and
-the idle share at the slow corner are judged by `make idle-power`, which
-fails on release 1.1's netlists (power-13), and the port registers by
-`make flat-clocks` at 0.28 ns at every corner, which fails on release 1.1's
-beam input register (0.2999 ns, run clocks-21).
+RELEASE_STATUS
 
-The three findings on release 1.1 are closed in `doc/design_review.rst`
-(R31 to R33), and the review of the power plan gave R34 to R39, each with
-the test or run that covers it. Release 1.1's memory power was higher in
-idle than under the workload because both runs hold the same 70 dumps over
-an idle window 38% shorter, every idle dump reading and writing all 32
-accumulator words to add zeros, and the tap memories drew read-mode clock
-energy on every edge with `A_REN` high; quiet dumps and `A_REN` with
-`A_MEN` remove both (specification, section Quiet dumps).
+Open, and listed here with what limits it:
+
+- ECO 2 aims to leave Metal5 unchanged and misses: twelve changed nets
+  had old wires on Metal5 that are taken off when the net is routed again,
+  and 5 held nets have a Metal5 or Via4 segment moved, so the ECO needs nine
+  masks instead of seven. The router routes a net with changed pins in
+  whole and moves held neighbours where a new wire finds no track; holding
+  every other wire as fixed left 15 to 16 violations (eco2-route-2 and -3),
+  and keeping the wires of nets that only gained pins changed nothing
+  (eco2-route-4). Best figure: 69 held nets with moved segments, Metal5 and
+  Via4 changed, no base layer or top metal changed (eco2-route-5).
+- The stage holds every other net with `dont_touch`, but the router still
+  moved segments of 69 of them on Metal1 to Metal5 to make way (above), so
+  "every other wire held" is not met in full; sign-off counts 262 nets with
+  other wires.
+- A spare constant 1 whose output has no net can't be taken into use
+  without sign-off counting an added cell (R56); ECO 2 uses none. The next
+  base should give each spare constant an output net.
+- The four flops that ECO 2 takes into use are not on the scan chains.
+- ECO 2's patch is written by hand over the release's nets; its
+  correctness rests on the equivalence check against the synthesized ECO
+  RTL, which passes, with the four new registers named after their spares.
 
 The sky130 reference is synthesis-only, so its verdict is SIGNOFF PARTIAL by
+
 design. Its high-fanout nets are buffered on the unplaced netlist
 (`flow/buffer_sky130.tcl`, `runs/sky130-buffer.rst`). `make signoff` judges
 the buffered netlist through a database written from it with no layout,
@@ -151,12 +179,12 @@ wrapper layer (`rtl/sky130/`) of its own.
 Weaknesses that remain within the limits:
 
 - Power figures rest on activity from a run without cell delays, so glitch
-  power is counted in neither release. The margin from 10.52% to the
-  target of 12.5% is what is left for it. The memories' figures weight the
-  Liberty's conditions by independent pin duties and are estimates.
-- Partition setup is +0.678 ns, 0.058 ns thinner than release 1.1's, on a
-  port path (see above). Partition hold at the fast corner is +0.067 ns,
-  from a scan input into a memory capture register.
+  power is counted in no release. The margin from 12.37% to the target of
+  12.5% is what is left for it, thinner than release 2.0's (above). The
+  memories' figures weight the Liberty's conditions by independent pin
+  duties and are estimates.
+- Partition hold at the fast corner is +0.022 ns, from a scan input into a
+  memory capture register (above).
 - The timing views are written over the router's own extraction, which
   gives a little more wire capacitance than the hand-off SPEF, so their arcs
   are a little slow. The top is built and signed off with these views.
@@ -168,17 +196,17 @@ Weaknesses that remain within the limits:
   held at 1 in the accumulator controller's `cfg_go` changes no run of the
   locked bench, and `make unit-tests` (`quiet_dump`) fails on exactly that
   change. The loader's gate enable with `cfg_req` held at 1 opens a clock
-  gate more often and changes no output; as a power enable it is left to
-  the command's proof, which did not settle it, and it stays a survivor.
-  At the top, 29 of 30 and 18 of 20 are caught. The general survivor,
-  `response_error` left out of the gate on `apb_prdata`, is argued
-  equivalent in `doc/testbench.rst`. The two control survivors
+  gate more often and changes no output; `make unit-tests` (`loader_gate`)
+  now fails on exactly that change (unit-3), and it stays a survivor of the
+  command's own draw. At the top, 29 of 30 and 18 of 20 are caught. The
+  general survivor, `response_error` left out of the gate on `apb_prdata`,
+  is argued equivalent in `doc/testbench.rst`. The two control survivors
   (`any_step` inverted in the correlator's `snapshot_dirty`, and
   `~quiet_step[0]` held at 0 in `quiet_slot`) pass the locked bench, and
   `make unit-tests` fails on each (run unit-2).
-- The command's equivalence rests 458 of 12,058 compare points in the
-  partition and 25 of 7,022 at the top on 20,000 random cycles, not on a
-  proof (as in release 1.1).
+- The command's `rtl` check rests 459 of 12,058 compare points in the
+  partition on 20,000 random cycles, not on a proof (as in releases 1.1 and
+  2.0).
 - Current density holds via currents as mA per cut.
 - The sky130 reference's reset crossing from `rst_n` is listed as `other`
   with a reason, because the crossing search counts a redundant term of its
@@ -188,7 +216,8 @@ Weaknesses that remain within the limits:
 - Not run: the DRC deck's density rules, which are left to the chip's fill.
   The kit's stricter antenna deck is not part of `make signoff`; it was run
   on release 2.0's top GDS with the partitions merged and found no marker
-  (antenna-strict-3), as on releases 1.0 and 1.1 (antenna-strict-1 and -2).
+  (antenna-strict-3), as on releases 1.0 and 1.1, and was not run on
+  releases 2.1 and 2.2.
 
 ## Tools
 
@@ -206,7 +235,7 @@ The test command, which CI runs from `.ci/run`, is:
     make ci
 
 It runs the testbench with its mutants, the memory-pin checks and the unit
-benches of the quiet dumps (`make unit-tests`), the partition's layout flow through placement with its floorplan check, the
+benches (`make unit-tests`), the partition's layout flow through placement with its floorplan check, the
 equivalence of the placed partition netlist with the RTL, the
 reset-structure check, and the early sign-off of every level.
 
@@ -217,16 +246,19 @@ Other targets:
 | `make layout` | both SG13G2 levels from the RTL to GDS, a database after each stage |
 | `make views` | the hand-off views under `build/handoff/` (listed in `doc/integration.rst`) |
 | `make views-readback` | reads every hand-off view back with the tool that takes it |
-| `make unit-tests` | the unit benches of the quiet dumps and clean snapshots, three seeds each (`UNIT_TESTS_RTL` runs them on a copy of the RTL) |
+| `make unit-tests` | the unit benches of the quiet dumps, clean snapshots and the loader's clock gate, three seeds each (`UNIT_TESTS_RTL` runs them on a copy of the RTL) |
+| `make spare-report` | the spare cells of the routed layouts by kind and level, their distance table, and the checks on their ties and `dont_touch` |
 | `make idle-power` | the locked testbench's workload and idle runs on the final netlists: power by unit and class at the slow and typical corners, judged against release 2.0's targets |
-| `make signoff` | rebuilds every level, runs the sign-off command on each and every project check and report |
-| `make release` | the sign-off command with the release bars on both SG13G2 levels (`RELEASE_LEVELS` narrows it), on the databases of `make signoff` |
+| `make signoff` | rebuilds every level and ECO 2 on the rebuilt partition, runs the sign-off command on each and every project check and report (`SIGNOFF_ECO=` leaves the ECO out) |
+| `make release` | the sign-off command with the release bars on both SG13G2 levels and both ECO levels (`RELEASE_LEVELS` narrows it), on the databases of `make signoff` |
 
-An ECO on the routed partition is named by `ECO_NAME`, with its patches in
-`eco/ECO_NAME/` and the registers whose fan-in cones it replaces in
-`ECO_REGISTERS` (`flow/eco.mk`). `make ECO_NAME=N ECO_REGISTERS=.. layout-eco
-views-eco eco-checks` then builds and checks `mpa_part_N` and `mpa_top_N`,
-which need sign-off configurations of their own.
+A metal-only ECO on the routed partition is named by `ECO_NAME`, with its
+patches, its patch module `patch.sv` and the nets it names in
+`patch_pins.txt` in `eco/ECO_NAME/` (`flow/eco.mk`). `make ECO_NAME=N
+synth-part-eco layout-eco views-eco eco-checks` then builds and checks
+`mpa_part_N` and `mpa_top_N`, which need sign-off configurations of their
+own; `make ECO_NAME=N build/mpa_part_N/route_spares.png` draws its nets
+over the spare clusters.
 
 A stage is redone when the content of its inputs changes. `THREADS` pins
 the thread count (`make signoff` uses 8), and the layout repeats exactly
@@ -239,12 +271,13 @@ GDS, LEF abstract, gate netlist, Liberty and SPEF at the slow, typical and
 fast corners and the constraints of the func and shift modes, and for
 `mpa_top_sky130` its buffered netlist and func constraints. Each corner's
 Liberty is written in a session of its own. At the head these are release
-2.0's views. Against release 1.1 every view of both levels is new, with the
-same file names, ports, pin sides and pin order; outlines and pin places
-moved with the smaller partition and die, and the power at each corner
-fell (`doc/integration.rst`, section Release 2.0 against release 1.1).
-Release 1.1's views are rebuilt at commit 4072d33 under
-`build/handoff-eco1/`. They are built, never committed;
+2.1's views, and `make ECO_NAME=eco2 views-eco` writes release 2.2's under
+`build/handoff-eco2/`: a new partition GDS, netlist, Liberty and SPEF with
+the LEF, pins and outline unchanged, and the top's views re-timed with them.
+Against release 2.0 every view of both levels is new, with the same file
+names, ports, pin sides and pin order; outlines and pin places moved with
+the core sized for the spares (`doc/integration.rst`, section Releases 2.1
+and 2.2 against release 2.0). They are built, never committed;
 `doc/integration.rst` lists every file. `make views-readback` reads them
 back, and other steps read some of them too:
 
@@ -269,6 +302,8 @@ command's DRC and LVS of the same files.
 
 | release | commit | rebuilt by | run |
 |---|---|---|---|
+| 2.2 | 4279327 | `make signoff`, then `make release`, in a clean checkout (it rebuilds release 2.1 too) | release-2.2 (`runs/release-2.2.rst`) |
+| 2.1 | 0f7011c | `make signoff` with `SIGNOFF_ECO=` at a later commit, or at 0f7011c as it stands, then `make release` | release-2.1 (`runs/release-2.1.rst`) |
 | 2.0 | 5e7d501 | `make signoff`, then `make release`, in a clean checkout | release-2.0 (`runs/release-2.0.rst`) |
 | 1.1 | 4072d33 | `make signoff` in a clean checkout (it rebuilds release 1.0 too) | release-1.1 (`runs/release-1.1.rst`) |
 | 1.0 | c344225, and 4072d33 as above | `make signoff` in a clean checkout | release-1 (`runs/release-1.rst`) |
