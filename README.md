@@ -140,7 +140,16 @@ layout is unchanged (`make eco-top-unchanged`).
 
 ## What is closed and what is open
 
-RELEASE_STATUS
+Release 2.1 (spare cells): in release-2.1, at commit 0f7011c, every
+sign-off run passed (`mpa_part` 30 checks, `mpa_top` 31, with the lock,
+goals and recorded figures) and every project check but the views
+read-back, which failed on the spares' open outputs; fixed at aa2f9b7 and
+passed on the same databases (readback-21). Every target of release 2.0
+stays met at the slow corner. Release 2.2 (ECO 2) is rebuilt from a clean
+checkout at aa2f9b7 by release-2.2 (`runs/release-2.2.rst`). No item is
+pending (there is no `signoff/pending`). The findings on release 2.0 and
+the spare-cell plan's review are R41 to R57 in `doc/design_review.rst`,
+each with its test or run.
 
 Open, and listed here with what limits it:
 
