@@ -33,6 +33,7 @@ mpa_part_eco2,power_mw,11.484
 mpa_part_eco2,setup_slack_ns,0.732562
 mpa_part_eco2,standard_cell_power_mw,11.2892
 mpa_part_eco2,synth_cells,26141
+mpa_part_eco2,timed_endpoints,21754
 mpa_part_eco2,wire_length_um,1.57632e+06
 mpa_top,bench_clocks_per_sample,2
 mpa_top,bench_latency_cycles,14
@@ -68,4 +69,5 @@ mpa_top_eco2,period_ns,7.272
 mpa_top_eco2,power_mw,53.9533
 mpa_top_eco2,setup_slack_ns,0.653559
 mpa_top_eco2,synth_cells,7262
+mpa_top_eco2,timed_endpoints,10824
 mpa_top_eco2,wire_length_um,1.28249e+06
