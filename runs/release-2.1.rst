@@ -17,10 +17,12 @@ each spare cell's open output, got a NULL net and warned, and the check
 fails on any warning. The fix (commit aa2f9b7) counts a driver pin on no
 net as dangling, like a driver whose net has no load. ``make
 views-readback`` at aa2f9b7 on this run's databases then passed
-(readback-21). Commit aa2f9b7 changes no design file, and the base levels
+(readback-21). A first rerun in the clone ran the old script by mistake,
+since the clone did not yet hold aa2f9b7, and failed the same way. Commit aa2f9b7 changes no design file, and the base levels
 of release-2.2's ``make signoff`` at aa2f9b7 rebuild the same layouts (see
 ``runs/release-2.2.rst``). ``make release`` ran at 0f7011c on the same
-databases.
+databases, and passed its bars on both levels, the lock and record
+included; it exited 0 after 42 min 11 s.
 
 Verdicts
 --------
@@ -33,7 +35,8 @@ Verdicts
    SIGNOFF PARTIAL mpa_top_sky130 (not signed off): 4 passed; not applicable: placement; not run: design, ...
    signoff: failed: views-readback
    views-readback: PASS   (readback-21, aa2f9b7, same databases)
-   RELEASE_VERDICTS
+   SIGNOFF PASS mpa_part: 30 passed; not applicable: frozen, rebuilt, levels, faults   (--release)
+   SIGNOFF PASS mpa_top: 31 passed; not applicable: frozen, rebuilt, faults           (--release)
 
 The routed DEFs of both levels equal layout-22's byte for byte, so every
 figure below equals so-21's, power-15's and spare-report-3's. The console

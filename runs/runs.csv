@@ -170,6 +170,13 @@ eco2-route-5,4279327,mpa_part_eco2,eco route,0.810,0,0.046,0,0,509159,31458,the 
 so-eco2,4279327,mpa_part_eco2,signoff --record (partial),0.733,0,0.023,,,509159,26141,frozen equiv goals slack power lvs antenna pass; cells added removed moved resized 0; 262 nets with other wires; power_mw 11.484
 so-eco2,4279327,mpa_top_eco2,signoff --record (partial),0.654,0,0.089,,,218835,7262,frozen slack power pass; levels fails on the partial partition run; power_mw 53.953
 release-2.1,0f7011c,all,make signoff (clean checkout),,,,,,,,exit 2 after 107 min 49 s: every sign-off run passes (mpa_part 30 checks and mpa_top 31 with lock goals and record); every project check passes but views-readback (a NULL net looked up for each spare's open output)
-readback-21,aa2f9b7,all,make views-readback on release-2.1's databases,,,,,,,,passes with spare outputs counted as dangling
+readback-21,aa2f9b7,all,make views-readback on release-2.1's databases,,,,,,,,passes with spare outputs counted as dangling (67 s in the release clone; a first rerun there ran the old script and failed)
 ci-12,e56387f,all,.ci/run (clean clone),,,,,,,,failed in check-floorplan-mpa_part after 22 min 23 s: 32 spare flops taken as flops missed by scan replacement
 ci-13,afbb4ce,all,.ci/run (clean clone),,,,,,,,passed in 33 min 45 s with an empty HOME beside two release runs (niced)
+release-2.1,0f7011c,mpa_part,signoff --release,0.730,0,0.022,,0,509159,26191,SIGNOFF PASS; 30 checks with lock goals and record
+release-2.1,0f7011c,mpa_top,signoff --release,0.654,0,0.099,,0,218835,7262,SIGNOFF PASS; 31 checks; make release exit 0 in 42 min 11 s
+release-2.2,aa2f9b7,mpa_part,make signoff (clean checkout),0.730,0,0.022,,0,509159,26191,SIGNOFF PASS; 30 checks; release 2.1's layout byte for byte
+release-2.2,aa2f9b7,mpa_top,make signoff (clean checkout),0.654,0,0.099,,0,218835,7262,SIGNOFF PASS; 31 checks
+release-2.2,aa2f9b7,mpa_part_eco2,make signoff (clean checkout),0.733,0,0.023,,0,509159,26141,SIGNOFF FAIL on record alone (timed_endpoints not recorded); frozen equiv drc lvs mutants 28/30 18/20 coverage 100/100 pass; 255 nets with other wires
+release-2.2,aa2f9b7,mpa_top_eco2,make signoff (clean checkout),0.654,0,0.089,,0,218835,7262,SIGNOFF FAIL on levels and record (the same missing figure); every other check passes; power_mw 53.953
+release-2.2-eco,c16bd6f,mpa_part_eco2,signoff --release,0.733,0,0.023,,0,509159,26141,SIGNOFF PASS 31 checks with the record fixed; on the working build whose ECO layout equals release-2.2's byte for byte

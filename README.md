@@ -55,19 +55,19 @@ release-2.1 repeated from a clean checkout with the same routed layouts
 | workload standard-cell power | at most 88.6 mW | see release-2.2 | 84.871 mW | 82.791 mW | power-15 |
 | memory power, workload and idle | reported | as 2.1 | 3.061 and 0.019 mW (estimates) | 3.061, 0.019 mW | power-15 |
 | sign-off `power_mw` (typical) | partition 12.83 mW (standard cells 11.93), top 58.63 mW | 11.484 mW (11.289), 53.953 mW | 11.430 mW (11.235), 53.736 mW | 10.816 mW (10.621), 51.381 mW | so-21, so-eco2 |
-| static IR drop | 1.5% a level | see release-2.2 | 0.057% (partition), 0.252% (top) | 0.037%, 0.373% | so-21 |
+| static IR drop | 1.5% a level | 0.055% (partition); 0.252% (top) | 0.057% (partition), 0.252% (top) | 0.037%, 0.373% | so-21 |
 | DC current density | the kit's limits | see release-2.2 | 0.362 of the limit at worst | 0.340 | `make current-density` (so-21) |
 | partition utilization, routed, spares counted | 52% to 53% | 52.64% (no cell changed) | 52.64% | 52.57% | `make check-outline` on layout-22 |
 | partition outline, die | at most 1.52 mm2 and 7.8 mm2, 3:2 | as 2.1 | 1,867.20 x 790.02 um (1.475 mm2), 2,274.24 x 3,409.56 um (7.754 mm2) | 1.464 mm2, 7.686 mm2 | so-21 |
 | channels between partitions | at most 30 um | as 2.1 | 22.68 um | 22.68 um | `make check-outline` |
 | pin sides, layers | as specified | as 2.1 (pins frozen) | as specified | as specified | so-21 |
-| DRC, LVS, antennas | clean, no waiver | see release-2.2 | clean at both levels | clean | so-21 |
+| DRC, LVS, antennas | clean, no waiver | clean in the ECO partition; clean at the top | clean at both levels | clean | so-21 |
 | spare cells | about 1% to 2% of a level's cells, in clusters on a grid | 83 used in the partition (13 clusters), 253 free | 336 gates and flops with 96 tie cells in 16 clusters (partition), 210 with 60 in 10 clusters (top) | none | spare-report-3, eco2-route-5 |
 | ECO 2 on metal alone | no cell added, removed, moved or resized; base layers, pins, outline and clock tree kept | 0 added, removed, moved, resized; 262 nets with other wires; Metal1 to Metal5 and Via1 to Via4 changed | | | so-eco2 |
 | partition size | about 16,000 cells (estimate) | 26,141 cells after the ECO RTL's synthesis | 26,191 after synthesis | 26,191 | so-21, so-eco2 |
 | top's own size | about 12,000 cells (estimate) | as 2.1 | 7,262 | 7,262 | so-21 |
-| mutants | 85% of 30, 70% of 20 in control logic | see release-2.2 | 27 of 30 and 18 of 20 (partition), 29 of 30 and 18 of 20 (top) | the same | so-21 |
-| coverage | 90% of lines and branches | see release-2.2 | 100% and 100%, 98.6% and 98.5% | the same | so-21 |
+| mutants | 85% of 30, 70% of 20 in control logic | 28 of 30 and 18 of 20 on the ECO's RTL (partition); 29 of 30 and 18 of 20 (top) | 27 of 30 and 18 of 20 (partition), 29 of 30 and 18 of 20 (top) | the same | so-21 |
+| coverage | 90% of lines and branches | 100% and 100% on the ECO's RTL (partition); 98.6% and 98.5% (top) | 100% and 100%, 98.6% and 98.5% | the same | so-21 |
 | sky130 reference | passes the top-level testbench at 80 MHz | as 2.1 | bench 15 of 15, gatesim 22 of 22, 89,464 cells; setup +1.181 ns, hold +0.034 ns at 80 MHz (estimate) | the same | release-2.1 |
 
 Margins thinner than release 2.0's, with their causes (details in
