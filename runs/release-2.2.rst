@@ -105,4 +105,33 @@ Base levels
 ``mpa_part`` and ``mpa_top`` gave SIGNOFF PASS (30 and 31 checks, lock,
 goals and record compared) on release 2.1's layouts, as in release-2.1.
 
-AFTER_FIX
+After the record fix
+--------------------
+
+With ``timed_endpoints`` recorded (c16bd6f), the ECO levels were signed
+off again on the working build, whose ECO partition and top DEFs equal
+release-2.2's byte for byte:
+
+.. code-block:: text
+
+   SIGNOFF PASS mpa_part_eco2: 31 passed; not applicable: rebuilt, levels, faults              (so-eco2-2)
+   SIGNOFF PASS mpa_part_eco2: 31 passed; not applicable: rebuilt, levels, faults   (--release, release-2.2-eco)
+   SIGNOFF PASS mpa_top_eco2: 32 passed; not applicable: rebuilt, faults            (--release, release-2.2-eco)
+
+The release bars of the base levels are release-2.1's ``make release`` on
+the same layouts (PASS, 30 and 31 checks). The console output of every run
+is in ``runs/signoff/release-2.2/``.
+
+ECO checks
+----------
+
+``make eco-checks`` in release-2.2's run: ECO_CHECKS_LINES
+
+Not covered
+-----------
+
+- ``make signoff`` at aa2f9b7 did not pass in one run: its ECO levels
+  failed on the missing record figure alone, and were signed off again
+  after the fix as above, not in a new clean run.
+- The fast corner's idle power, the kit's stricter antenna deck and the
+  density rules were not run.

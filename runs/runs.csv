@@ -180,3 +180,5 @@ release-2.2,aa2f9b7,mpa_top,make signoff (clean checkout),0.654,0,0.099,,0,21883
 release-2.2,aa2f9b7,mpa_part_eco2,make signoff (clean checkout),0.733,0,0.023,,0,509159,26141,SIGNOFF FAIL on record alone (timed_endpoints not recorded); frozen equiv drc lvs mutants 28/30 18/20 coverage 100/100 pass; 255 nets with other wires
 release-2.2,aa2f9b7,mpa_top_eco2,make signoff (clean checkout),0.654,0,0.089,,0,218835,7262,SIGNOFF FAIL on levels and record (the same missing figure); every other check passes; power_mw 53.953
 release-2.2-eco,c16bd6f,mpa_part_eco2,signoff --release,0.733,0,0.023,,0,509159,26141,SIGNOFF PASS 31 checks with the record fixed; on the working build whose ECO layout equals release-2.2's byte for byte
+so-eco2-2,c16bd6f,mpa_part_eco2,signoff,0.733,0,0.023,,0,509159,26141,SIGNOFF PASS 31 checks with lock goals and record; every check of release-2.2's run again with the record fixed; on the working build (ECO layout equal to release-2.2's)
+release-2.2-eco,c16bd6f,mpa_top_eco2,signoff --release,0.654,0,0.089,,0,218835,7262,SIGNOFF PASS 32 checks with levels and record; on the working build (top and ECO partition equal to release-2.2's)

@@ -145,8 +145,15 @@ sign-off run passed (`mpa_part` 30 checks, `mpa_top` 31, with the lock,
 goals and recorded figures) and every project check but the views
 read-back, which failed on the spares' open outputs; fixed at aa2f9b7 and
 passed on the same databases (readback-21). Every target of release 2.0
-stays met at the slow corner. Release 2.2 (ECO 2) is rebuilt from a clean
-checkout at aa2f9b7 by release-2.2 (`runs/release-2.2.rst`). No item is
+stays met at the slow corner; `make release` passed on both levels. Release
+2.2 (ECO 2, commit aa2f9b7): release-2.2's `make signoff` from a clean
+checkout rebuilt release 2.1's levels (PASS) and ECO 2, whose two levels
+passed every check but the record, which lacked one figure
+(`timed_endpoints`), and the top's `levels`, which follows the partition's
+verdict. With the figure recorded (c16bd6f), `mpa_part_eco2` gave SIGNOFF
+PASS (31 checks) and the release bars passed on `mpa_part_eco2` (31) and
+`mpa_top_eco2` (32), on layouts equal to release-2.2's byte for byte
+(`runs/release-2.2.rst`). No item is
 pending (there is no `signoff/pending`). The findings on release 2.0 and
 the spare-cell plan's review are R41 to R57 in `doc/design_review.rst`,
 each with its test or run.
@@ -311,8 +318,8 @@ command's DRC and LVS of the same files.
 
 | release | commit | rebuilt by | run |
 |---|---|---|---|
-| 2.2 | 4279327 | `make signoff`, then `make release`, in a clean checkout (it rebuilds release 2.1 too) | release-2.2 (`runs/release-2.2.rst`) |
-| 2.1 | 0f7011c | `make signoff` with `SIGNOFF_ECO=` at a later commit, or at 0f7011c as it stands, then `make release` | release-2.1 (`runs/release-2.1.rst`) |
+| 2.2 | aa2f9b7 (record fixed in c16bd6f) | `make signoff`, then `make release`, in a clean checkout (it rebuilds release 2.1 too) | release-2.2 (`runs/release-2.2.rst`) |
+| 2.1 | 0f7011c (read-back fixed in aa2f9b7) | `make signoff`, then `make release`, in a clean checkout | release-2.1 (`runs/release-2.1.rst`) |
 | 2.0 | 5e7d501 | `make signoff`, then `make release`, in a clean checkout | release-2.0 (`runs/release-2.0.rst`) |
 | 1.1 | 4072d33 | `make signoff` in a clean checkout (it rebuilds release 1.0 too) | release-1.1 (`runs/release-1.1.rst`) |
 | 1.0 | c344225, and 4072d33 as above | `make signoff` in a clean checkout | release-1 (`runs/release-1.rst`) |
