@@ -324,6 +324,26 @@ command's DRC and LVS of the same files.
 | 1.1 | 4072d33 | `make signoff` in a clean checkout (it rebuilds release 1.0 too) | release-1.1 (`runs/release-1.1.rst`) |
 | 1.0 | c344225, and 4072d33 as above | `make signoff` in a clean checkout | release-1 (`runs/release-1.rst`) |
 
+### Release 2.2
+
+Release 2.2 is commit aa2f9b7: release 2.1 with ECO 2 on metal masks alone.
+`make signoff` from a clean checkout with an empty `build/` and `HOME`
+(release-2.2) passed release 2.1's levels and every check of the two ECO
+levels but their record, which lacked `timed_endpoints`; after c16bd6f
+recorded it, the ECO levels passed their sign-off and release bars on
+layouts equal to the run's. The run, the ECO checks and what was not
+covered are in `runs/release-2.2.rst`, the ECO in `runs/eco-2.rst`.
+
+### Release 2.1
+
+Release 2.1 is commit 0f7011c: release 2.0's function with spare cells.
+`make signoff` from a clean checkout (release-2.1) passed every sign-off
+run and every project check but the views read-back, which failed on the
+spares' open outputs and passed after its fix in aa2f9b7 on the same
+databases; `make release` passed on both levels (`runs/release-2.1.rst`,
+`runs/signoff/release-2.1/`). CI (`.ci/run`) passed on a clean clone of
+afbb4ce (ci-13).
+
 ### Release 2.0
 
 Release 2.0 is commit 5e7d501, the power recovery on release 1.1's function.
