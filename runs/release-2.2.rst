@@ -125,7 +125,17 @@ is in ``runs/signoff/release-2.2/``.
 ECO checks
 ----------
 
-``make eco-checks`` in release-2.2's run: ECO_CHECKS_LINES
+``make eco-checks`` in release-2.2's run, on the ECO's RTL, netlists and
+views, had passed these when this record was written: ``scan-shift`` (8 +
+37 chains; the four spare flops that ECO 2 uses are off the chains),
+``four-state`` on the ECO's RTL, ``memory-checks`` (12 runs, ``clip_status``
+among them), ``unit-tests`` (``clip_clear`` and the base's benches, three
+seeds each), ``flat-timing`` (setup +0.664 ns, hold +0.088 ns),
+``flat-clocks`` and ``check-outline``. ``idle-power`` on the ECO's netlists
+and the checks after it (current density, read-back, spare report, worst
+paths, the port and unit tables, ``eco-top-unchanged``) were still running,
+so their results are not recorded here. ``eco-top-unchanged`` passed on
+the same layouts in the working build.
 
 Not covered
 -----------
