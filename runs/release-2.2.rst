@@ -131,10 +131,11 @@ views, had passed these when this record was written: ``scan-shift`` (8 +
 ``four-state`` on the ECO's RTL, ``memory-checks`` (12 runs, ``clip_status``
 among them), ``unit-tests`` (``clip_clear`` and the base's benches, three
 seeds each), ``flat-timing`` (setup +0.664 ns, hold +0.088 ns),
-``flat-clocks`` and ``check-outline``. ``idle-power`` on the ECO's netlists
-and the checks after it (current density, read-back, spare report, worst
-paths, the port and unit tables, ``eco-top-unchanged``) were still running,
-so their results are not recorded here. ``eco-top-unchanged`` passed on
+``flat-clocks``, ``check-outline`` and ``idle-power`` on the ECO's
+netlists (idle 10.503 of 85.271 mW at the slow corner, 12.32%; typical
+12.31%). The checks after it (current density, read-back, spare report,
+worst paths, the port and unit tables, ``eco-top-unchanged``) were still
+running, so their results are not recorded here. ``eco-top-unchanged`` passed on
 the same layouts in the working build.
 
 Not covered

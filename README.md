@@ -50,9 +50,9 @@ release-2.1 repeated from a clean checkout with the same routed layouts
 | flat timing across the hierarchy | no negative slack | setup +0.664 ns, hold +0.088 ns (ECO checks in release-2.2) | setup +0.664 ns, hold +0.088 ns | +0.736 ns, +0.088 ns | `make flat-timing` on layout-22 |
 | skew and insertion delay | 0.7 ns, 5.1 ns | as 2.1 (clock tree frozen) | 0.345 ns and 2.560 ns at slow (flat) | 0.449 ns, 2.779 ns | `make flat-clocks` on layout-22 |
 | port registers from the mean clock | 0.28 ns at every corner | as 2.1 | 0.168 ns slow, 0.089 ns typical, 0.088 ns fast | 0.2275, 0.123, 0.063 ns | `make flat-clocks` on layout-22 |
-| idle share of full load, slow corner | at most 12.5% | not recorded: the ECO's run was unfinished at release-2.2's record | 12.37% (10.499 of 84.871 mW); typical 12.35% | 10.52% | power-15 |
-| idle standard-cell power, spares counted | at most 10.9 mW | not recorded: the ECO's run was unfinished at release-2.2's record | 10.499 mW | 8.709 mW | power-15 |
-| workload standard-cell power | at most 88.6 mW | not recorded: the ECO's run was unfinished at release-2.2's record | 84.871 mW | 82.791 mW | power-15 |
+| idle share of full load, slow corner | at most 12.5% | 12.32% (10.503 of 85.271 mW); typical 12.31% (ECO checks in release-2.2) | 12.37% (10.499 of 84.871 mW); typical 12.35% | 10.52% | power-15 |
+| idle standard-cell power, spares counted | at most 10.9 mW | 10.503 mW | 10.499 mW | 8.709 mW | power-15 |
+| workload standard-cell power | at most 88.6 mW | 85.271 mW | 84.871 mW | 82.791 mW | power-15 |
 | memory power, workload and idle | reported | as 2.1 | 3.061 and 0.019 mW (estimates) | 3.061, 0.019 mW | power-15 |
 | sign-off `power_mw` (typical) | partition 12.83 mW (standard cells 11.93), top 58.63 mW | 11.484 mW (11.289), 53.953 mW | 11.430 mW (11.235), 53.736 mW | 10.816 mW (10.621), 51.381 mW | so-21, so-eco2 |
 | static IR drop | 1.5% a level | 0.055% (partition); 0.252% (top) | 0.057% (partition), 0.252% (top) | 0.037%, 0.373% | so-21 |
