@@ -97,8 +97,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# constraints, in the func mode
+# constraints, in the func mode at the fast grade's core period, at which the
+# layout closes
 set env(SIGNOFF_MODE) func
+set env(CORE_PERIOD) 6.250
 read_sdc -read_dir /opt/signoff $sdc
 
 # hand-placed clock gates stay, enabled or not
