@@ -5,8 +5,17 @@ set mode layout
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 }
+# The core clock's period is a speed grade's: 7.272 ns in the standard grade
+# (137.5 MHz), or CORE_PERIOD where set, 6.250 ns in the fast grade (160 MHz).
+# The flow closes the layout at the fast grade's period, and both grades are
+# signed off on that layout (doc/constraints.rst, section Speed grades).
+set core_period 7.272
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+}
 switch -- $mode {
-    func - layout { set period 7.272 }
+    func { set period $core_period }
+    layout { set period 6.250 }
     shift { set period 40.0 }
     default { error "mpa_part.sdc: unknown mode $mode" }
 }

@@ -5,9 +5,21 @@ set mode layout
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 }
+# The core clock's period is a speed grade's: 7.272 ns in the standard grade
+# (137.5 MHz), or CORE_PERIOD where set, 6.250 ns in the fast grade (160 MHz).
+# The flow closes the layout at the fast grade's period, and both grades are
+# signed off on that layout (doc/constraints.rst, section Speed grades).
+set core_period 7.272
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+}
 switch -- $mode {
-    func - layout {
-        set clk_period 7.272
+    func {
+        set clk_period $core_period
+        set pclk_period 20.0
+    }
+    layout {
+        set clk_period 6.250
         set pclk_period 20.0
     }
     shift {

@@ -1,11 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/mpa_part.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/mpa_part.sdc"]
-
 # boundary: inputs arrive and outputs leave within 30% of the period
 [[timing.port]]
 name = "*"

@@ -1,4 +1,4 @@
-include = ["signoff/mpa_part.limits.toml", "signoff/mpa_part.common.toml"]
+include = ["signoff/mpa_part.limits.toml", "signoff/mpa_part.common.toml", "signoff/mpa_part.modes.toml"]
 design = "build/eco2/src/designs/mpa_part.json"
 
 # files.synth is the synthesized ECO RTL with its four new registers under

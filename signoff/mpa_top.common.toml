@@ -1,11 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/mpa_top.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/mpa_top.sdc"]
-
 # the functional ports keep their budgets while the chains shift
 [[timing.port]]
 name = "beam_*"
