@@ -162,7 +162,7 @@ memory-checks:
 UNIT_TESTS_RTL ?= rtl
 UNIT_TESTS_OUT ?= build/unit-tests
 UNIT_TESTS_SEEDS ?= 1 2 3
-UNIT_TESTS = quiet_dump clean_snapshot loader_gate
+UNIT_TESTS = quiet_dump clean_snapshot loader_gate clip_clear
 UNIT_TESTS_COMMON = mpa_pkg.sv check_arm.sv ihp/clock_gate.sv
 UNIT_FILES_quiet_dump = $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \

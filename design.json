@@ -72,7 +72,8 @@
       "+test=bursts",
       "+test=swap",
       "+test=collisions",
-      "+test=clamp"
+      "+test=clamp",
+      "+test=clip_status"
     ],
     "timescale": "1ns/1ps"
   },

@@ -60,7 +60,8 @@
       "+test=bursts",
       "+test=swap",
       "+test=collisions",
-      "+test=clamp"
+      "+test=clamp",
+      "+test=clip_status"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_part0"

@@ -277,6 +277,19 @@ Partition registers
      - ``WINDOWS1``
      - RO
      - the same for bank 1
+   * - 0x1810
+     - ``PCLIP``
+     - RW1C
+     - bit 0 path 2Q, bit 1 path 2Q+1: the drive clamp acted on the I or Q
+       part of a sample of that path; sticky, cleared by writing 1
+
+The clamp acts on a part whose rounded gain sum lies outside -2047 to +2047,
+a sum of -2048 included. The other bits of ``PCLIP`` read 0, writes of 0
+have no effect, and a core reset clears both bits. Seen at the partition
+ports, the bit is set from the cycle in which ``drive_valid`` is high with
+the clamped sample, or from one cycle earlier when the clamp acted on the I
+part. A read with ``cfg_req`` in cycle t returns the bits as they are in
+cycle t+1, and a write with ``cfg_req`` in cycle t clears from cycle t+2.
 
 Tap memories
 ------------
@@ -418,3 +431,6 @@ Collisions
      - the later write wins; ``CONTROL`` reads back the top's copy
    * - beam or monitor overrun
      - the extra sample is dropped, the sticky bit set
+   * - ``PCLIP`` write of 1 to a bit with ``cfg_req`` in cycle t, and a
+       clamp that sets the same bit in cycle t+2
+     - the bit stays set, so no clamp is lost

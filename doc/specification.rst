@@ -244,6 +244,27 @@ the flag is held until the open access has ended with ``apb_pslverr``. An
 acknowledge is accepted only if that flag is still clear one ``pclk`` cycle
 later. The core side accepts no request until every partition has left reset.
 
+Clip status
+~~~~~~~~~~~
+
+Each path equalizer has a clip flag (``clip``). It is a register on the free
+clock, high for one cycle after the drive clamp has acted on the I or the Q
+part of a sample. In the cycles in which ``out_i`` and ``out_q`` load
+(``valid_at[11]`` and ``valid_at[12]``) it takes the range test of the gain
+sum register bits that the clamp reads (``gain_sum[32:14]``), and 0 in every
+other cycle. Their value lies outside -2047 to +2047 when bits 32:25 are
+not all equal, or when it is exactly -2048. The register block keeps the
+flag of ``u_path0`` (path 2Q) in bit 0 of ``PCLIP`` and that of ``u_path1``
+(path 2Q+1) in bit 1.
+
+``PCLIP`` came as functional ECO 2 on release 2.2's metal masks and is part
+of the RTL from release 3.0, where the clip flags and the ``PCLIP`` bits are
+ordinary registers on the scan chains. Word 0x604 is decoded on its own beside
+``reg_select``, so its error is masked from the existing error term and its
+read data enter through the branch that loads the memories' read data, as in
+release 2.2; release 3.0's netlist is proven equal to release 2.2's ECO RTL
+(``runs/release-3.0.rst``).
+
 Clock gating
 ------------
 

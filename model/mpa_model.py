@@ -3,6 +3,14 @@
 A cycle number is the edge at which an input register captures its input.
 The correlator is evaluated for every latency in LATENCIES at once, because
 the testbench measures the design's latency and picks the matching sums.
+
+A sample whose rounded gain sum lies outside the drive clamp's range sets its
+partition's PCLIP bit at the sample's own cycle. The design sets the bit when
+the sample reaches the drive clamp, about fourteen cycles later, and an APB
+access meets it only after the bridge's crossing, so a read or a clearing
+write that meets a sample in flight may come before or after its clip. The generator reads
+and clears PCLIP only while no sample is in flight, or where every sample of
+the stream clips, and masks bits 1:0 of other reads during traffic.
 """
 
 import copy
@@ -29,6 +37,7 @@ PART_PCONTROL = 0x1800
 PART_PSTATUS = 0x1804
 PART_WINDOWS0 = 0x1808
 PART_WINDOWS1 = 0x180C
+PART_PCLIP = 0x1810
 
 SWITCH_DELAY = 8
 IGNORE_SPAN = 16
@@ -127,8 +136,8 @@ class Config:
         return cls(fields[:taps], field16(word1, 0), field16(word1, 1), index)
 
 
-def equalize(history, config, taps):
-    """history: newest first, complex 16-bit samples of the path."""
+def gain_sums(history, config, taps):
+    """Rounded I and Q before the drive clamp; history: newest first, complex 16-bit samples of the path."""
     acc_i = acc_q = 0
     for k in range(taps):
         h = config.taps[k] if k < len(config.taps) else 0
@@ -138,7 +147,11 @@ def equalize(history, config, taps):
     y_q = saturate((acc_q + 8192) >> 14, 16)
     z_i = y_i * config.gain_i - y_q * config.gain_q
     z_q = y_i * config.gain_q + y_q * config.gain_i
-    return (clamp_drive((z_i + 8192) >> 14), clamp_drive((z_q + 8192) >> 14))
+    return (z_i + 8192) >> 14, (z_q + 8192) >> 14
+
+
+def clipped(sums):
+    return any(abs(value) > DRIVE_LIMIT for value in sums)
 
 
 def pack_drive(outputs):
@@ -237,6 +250,7 @@ class Model:
         self.active = [zero] * 8
         self.integ = np.zeros((self.nlat, 4, 32), dtype=np.int64)
         self.count = [0] * 4
+        self.clips = [0] * 4
         self.tap_hold = [[None, None] for _ in range(4)]
         self.acc_hold = [None] * 4
         self.acc_latch = [None] * 4
@@ -300,7 +314,10 @@ class Model:
                 outputs = []
                 for path in range(8):
                     self.history[path] = [paths[path]] + self.history[path][:5]
-                    outputs.append(equalize(self.history[path], self.active[path], self.taps))
+                    sums = gain_sums(self.history[path], self.active[path], self.taps)
+                    if clipped(sums):
+                        self.clips[path // 2] |= 1 << (path % 2)
+                    outputs.append(tuple(clamp_drive(value) for value in sums))
                 self.drives.append((t, pack_drive(outputs), self.active[0].index))
                 self.sign_i[t] = [sign(v[0]) for v in outputs]
                 self.sign_q[t] = [sign(v[1]) for v in outputs]
@@ -436,6 +453,11 @@ class Model:
                 index = self.active[2 * q].index
                 return banks.integrating[q] | (banks.swap_pending[q] << 1) | (index << 8), False
             return banks.windows[q][(offset - PART_WINDOWS0) // 4], False
+        if offset == PART_PCLIP:
+            if write:
+                self.clips[q] &= ~data
+                return 0, False
+            return self.clips[q], False
         return 0, True
 
     def _top(self, write, addr, data):

@@ -114,6 +114,8 @@ module mpa_part (
   logic        swap_request;
   logic [6:0]  active_index0;
   logic [6:0]  active_index1;
+  logic        clip0;
+  logic        clip1;
 
   part_regs u_regs (
     .clk              (clk),
@@ -135,6 +137,7 @@ module mpa_part (
     .active_index     (active_index0),
     .windows0         (windows0),
     .windows1         (windows1),
+    .clip             ({clip1, clip0}),
     .corr_en          (corr_en),
     .swap_request     (swap_request),
     .cfg_ack          (cfg_ack),
@@ -197,7 +200,8 @@ module mpa_part (
     .out_valid    (out_valid0),
     .out_i        (out_i0),
     .out_q        (out_q0),
-    .active_index (active_index0)
+    .active_index (active_index0),
+    .clip         (clip0)
   );
 
   path_eq u_path1 (
@@ -215,7 +219,8 @@ module mpa_part (
     .out_valid    (out_valid1),
     .out_i        (out_i1),
     .out_q        (out_q1),
-    .active_index (active_index1)
+    .active_index (active_index1),
+    .clip         (clip1)
   );
 
   // drive output register, cycle 14

@@ -18,6 +18,7 @@ module part_regs (
   input  logic [6:0]  active_index,
   input  logic [31:0] windows0,
   input  logic [31:0] windows1,
+  input  logic [1:0]  clip,
   output logic        corr_en,
   output logic        swap_request,
   output logic        cfg_ack,
@@ -70,6 +71,28 @@ module part_regs (
     end
   end
 
+  // clip status PCLIP, word 0x604 (byte 0x1810), write 1 to clear
+  // The word answers beside reg_select: reg_fail stays 1 there, cfg_err is
+  // masked, and the flags reach cfg_rdata[1:0] on the path of the tap and
+  // accumulator answers.
+  logic        pclip_select;
+  logic [1:0]  pclip_clear;
+  logic [1:0]  pclip;
+  logic [31:0] pclip_rdata;
+
+  assign pclip_select = (addr == 11'h604);
+  assign pclip_clear = {2{reg_access & pclip_select & write}} & wdata;
+  assign pclip_rdata = {30'd0, pclip & {2{reg_access & pclip_select & ~write}}};
+
+  // a clip in the cycle of a clearing write sets the bit
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pclip <= '0;
+    end else begin
+      pclip <= (pclip & ~pclip_clear) | clip;
+    end
+  end
+
   // answer registers beside the pins
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -78,13 +101,13 @@ module part_regs (
       cfg_rdata <= '0;
     end else begin
       cfg_ack <= reg_access | tap_done | acc_done;
-      cfg_err <= (reg_access & reg_fail) | (acc_done & acc_fail);
+      cfg_err <= (reg_access & reg_fail & ~pclip_select) | (acc_done & acc_fail);
       // read data stands only beside cfg_ack, so it is cleared after that
       // cycle and held otherwise
       if (reg_access && !reg_fail && !write) begin
         cfg_rdata <= reg_rdata;
       end else if (reg_access | tap_done | acc_done | cfg_ack) begin
-        cfg_rdata <= tap_rdata | acc_rdata;
+        cfg_rdata <= tap_rdata | acc_rdata | pclip_rdata;
       end
     end
   end

@@ -13,7 +13,8 @@ module path_eq (
   output logic                          out_valid,
   output logic signed [11:0]            out_i,
   output logic signed [11:0]            out_q,
-  output logic [6:0]                    active_index
+  output logic [6:0]                    active_index,
+  output logic                          clip
 );
 
   localparam int TAPS = mpa_pkg::TAPS;
@@ -266,6 +267,22 @@ module path_eq (
     end
     if (valid_at[12]) begin
       out_q <= gain_out;
+    end
+  end
+
+  // clip flag, cycle 12 for I and 13 for Q
+  // It tests the gain sum bits that saturate12 reads: a rounded sum outside
+  // the drive clamp's range sets it, -2048 included (doc/interface.rst,
+  // register PCLIP).
+  logic gain_clipped;
+
+  assign gain_clipped = ~((&gain_sum[32:25]) | ~(|gain_sum[32:25])) | (gain_sum[25] & ~(|gain_sum[24:14]));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clip <= 1'b0;
+    end else begin
+      clip <= (valid_at[11] | valid_at[12]) & gain_clipped;
     end
   end
 

@@ -694,6 +694,9 @@ def run_apb_map(name):
             case.read(part(q, offset))
             case.write(part(q, offset), 0xFFFFFFFF, expect=True)
             case.read(part(q, offset))
+        case.read(part(q, mm.PART_PCLIP))
+        case.write(part(q, mm.PART_PCLIP), 0xFFFFFFFF, expect=False)
+        case.read(part(q, mm.PART_PCLIP))
 
     # tap memories: both halves, the held low half, the first and last words
     for q in range(4):
@@ -770,7 +773,7 @@ def run_apb_map(name):
     errors = [0x0014, 0x0018, 0x0020, 0x00FC, 0x0100, 0x4000, 0x7FFC, 0xFFFC,
               0x0001, 0x0002, 0x0007, 0x8001, 0x8802, 0x9003, 0x9806]
     for q in range(4):
-        errors += [part(q, 0x1200), part(q, 0x17FC), part(q, 0x1810), part(q, 0x18FC),
+        errors += [part(q, 0x1200), part(q, 0x17FC), part(q, 0x1814), part(q, 0x18FC),
                    part(q, 0x1900), part(q, 0x1FFC)]
     for addr in errors:
         case.read(addr)
@@ -1018,6 +1021,11 @@ def run_clamp(name):
     gen_clamp.run_clamp(name)
 
 
+def run_clip_status(name):
+    import gen_clip
+    gen_clip.run_clip_status(name)
+
+
 RUNS = {
     "workload": run_workload,
     "idle": run_idle,
@@ -1030,6 +1038,7 @@ RUNS = {
     "swap": run_swap,
     "collisions": run_collisions,
     "clamp": run_clamp,
+    "clip_status": run_clip_status,
 }
 
 
