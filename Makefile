@@ -78,7 +78,8 @@ spare-report:
 		SPARE_REPORT_JSON=$(SPARE_REPORT_OUT)/$(level).json $(PNR) scripts/spare_report.tcl > $(SPARE_REPORT_OUT)/$(level).log 2>&1 || \
 		echo "spare report: $(level) failed, see $(SPARE_REPORT_OUT)/$(level).log";)
 	$(PYTHON) scripts/spare_report.py --out $(SPARE_REPORT_OUT) --build $(SPARE_REPORT_BUILD) --levels $(SPARE_REPORT_LEVELS) \
-		--cells $(FLOW_SPARE_CELLS) --tie-cell $(FLOW_SPARE_TIE_CELL) --tie-fanout $(FLOW_SPARE_TIE_FANOUT) \
+		--cells $(FLOW_SPARE_CELLS) $(FLOW_SPARE_CLOCK_GATE) 1 --tie-cell $(FLOW_SPARE_TIE_CELL) \
+		--tie-fanout $(FLOW_SPARE_TIE_FANOUT) --constant-cell sg13g2_tiehi --clock-gate $(FLOW_SPARE_CLOCK_GATE) \
 		--liberty $(call FLOW_CELL_LIB,slow_1p08V_125C) --wire-rc $(PLATFORM_DIR)/setRC.tcl --sta "$(STA)"
 
 # unplaced database of the sky130 reference, for the sign-off checks on its netlist

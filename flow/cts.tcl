@@ -66,7 +66,8 @@ foreach clock [all_clocks] {
 }
 
 # spare flops
-# They joined the tree as plain sinks, and are kept from repair from here on.
+# They and the spare clock gates joined the tree as plain sinks and gates,
+# and are kept from repair from here on.
 set spare_flops 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match spare_* [$inst getName]] && ![$inst isDoNotTouch]} {

@@ -3,11 +3,19 @@
 # global placement, so that a later fix can be made on metal masks alone.
 # A grid cell gets a cluster at the mean place of its own standard cells,
 # and none if it holds fewer than SPARE_LEAST_CELLS of them. Every spare
-# input is held by a tie cell of the cluster, outputs stay open, and the
-# gates are dont_touch. The flops join the free clock as plain sinks and the
-# reset of their domain, with D tied; their dont_touch is set once the tree
-# is built (flow/cts.tcl), because the tree builder stops on a dont_touch
-# sink.
+# input is held by a tie cell of the cluster: the first SPARE_TIE_FANOUT
+# gate inputs by the cluster's spare constant 1, so that it has an output
+# net, and the rest by tie cells low. Outputs stay open, and the gates are
+# dont_touch. The flops take the reset of their domain, with D tied low. On
+# the first clock they sit behind the cluster's spare clock gate
+# (SPARE_CLOCK_GATE), whose enable is the Q of flop 0: that flop resets to 0
+# and is clocked only through the gate, so the gate stays shut after reset
+# and the flops take no clock power, while timing still sees a clocked
+# branch. An ECO opens the gate by moving its enable to the constant 1. The
+# gate's test enable is scan_en, as on every other gate. Flops on a further
+# clock join it as plain sinks. The flops' and the gate's dont_touch is set
+# once the tree is built (flow/cts.tcl), because the tree builder stops on a
+# dont_touch sink (doc/floorplan.rst, section Spare cells).
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -17,6 +25,14 @@ set tie_master [[ord::get_db] findMaster $::env(SPARE_TIE_CELL)]
 set tie_fanout $::env(SPARE_TIE_FANOUT)
 if {$tie_master eq "NULL"} {
   fail "no tie cell $::env(SPARE_TIE_CELL)"
+}
+set gate_master [[ord::get_db] findMaster $::env(SPARE_CLOCK_GATE)]
+if {$gate_master eq "NULL"} {
+  fail "no clock gate $::env(SPARE_CLOCK_GATE)"
+}
+set scan_enable_port [$block findBTerm $::env(SPARE_SCAN_ENABLE)]
+if {$scan_enable_port eq "NULL" || [$scan_enable_port getNet] eq "NULL"} {
+  fail "no scan enable port $::env(SPARE_SCAN_ENABLE)"
 }
 
 # standard cells by grid cell
@@ -136,7 +152,9 @@ dict for {prefix place} $places {
 
   # gates and flops
   set inputs {}
+  set high_inputs {}
   set gates {}
+  set constant {}
   foreach {master_name number} $::env(SPARE_CELLS) {
     set master [[ord::get_db] findMaster $master_name]
     if {$master eq "NULL"} {
@@ -154,7 +172,13 @@ dict for {prefix place} $places {
         if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
           continue
         }
-        if {!$flop || [$mterm getName] eq "D"} {
+        if {$flop} {
+          if {[$mterm getName] eq "D"} {
+            lappend inputs $iterm
+          }
+        } elseif {[llength $high_inputs] < $tie_fanout} {
+          lappend high_inputs $iterm
+        } else {
           lappend inputs $iterm
         }
       }
@@ -162,6 +186,9 @@ dict for {prefix place} $places {
         lappend flops $inst
       } else {
         lappend gates $inst
+      }
+      if {[$inst findITerm L_HI] ne "NULL"} {
+        set constant $inst
       }
     }
   }
@@ -174,11 +201,44 @@ dict for {prefix place} $places {
   if {[dict exists $last_clock $prefix] && [llength $flops]} {
     lset ports end [dict get $last_clock $prefix]
   }
+  # the spare clock gate on the first clock, shut by flop 0
+  set gate [odb::dbInst_create $block $gate_master ${prefix}_[string map {sg13g2_ ""} [$gate_master getName]]_0]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  incr spares
+  set first_clock [lindex [dict get $domain [lindex $::env(SPARE_CLOCKS) 0]] 0]
+  [$gate findITerm CLK] connect $first_clock
+  [$gate findITerm SCE] connect [$scan_enable_port getNet]
+  set gated [odb::dbNet_create $block ${prefix}_gclk]
+  [$gate findITerm GCLK] connect $gated
   foreach flop $flops port $ports {
     lassign [dict get $domain $port] clock_net registers
-    [$flop findITerm CLK] connect $clock_net
+    if {$clock_net eq $first_clock} {
+      [$flop findITerm CLK] connect $gated
+    } else {
+      [$flop findITerm CLK] connect $clock_net
+    }
     [$flop findITerm RESET_B] connect [nearest_reset $x $y $registers]
   }
+  set holder [lindex $flops 0]
+  if {$holder eq "" || [[$holder findITerm CLK] getNet] ne $gated} {
+    fail "$prefix: no flop on the first clock to hold the spare clock gate shut"
+  }
+  set hold [odb::dbNet_create $block ${prefix}_gate_hold]
+  [$holder findITerm Q] connect $hold
+  [$gate findITerm GATE] connect $hold
+  $hold setDoNotTouch 1
+
+  # the spare constant 1 holds the first gate inputs
+  if {$constant eq ""} {
+    fail "$prefix: no spare constant 1"
+  }
+  set net [odb::dbNet_create $block ${prefix}_high_0]
+  [$constant findITerm L_HI] connect $net
+  foreach iterm $high_inputs {
+    $iterm connect $net
+  }
+  $net setDoNotTouch 1
 
   # tie cells, each holding at most SPARE_TIE_FANOUT inputs
   set tie_index 0

@@ -44,12 +44,25 @@ def read_level(out, build, level):
     return data, power
 
 
-def judge(data, power, planned, tie_cell, tie_fanout):
+def judge(data, power, planned, tie_cell, tie_fanout, constant_cell, clock_gate):
     failures = []
     nets = data["nets"]
     clusters = defaultdict(list)
     used = []
     tie_nets = {}
+    # A cluster's clock gate is shut while its enable is the Q of a spare
+    # flop of the same cluster; that flop's only load is then the gate.
+    hold_nets = {}
+    for spare in data["spares"]:
+        if spare["master"] != clock_gate:
+            continue
+        pins = {pin["pin"]: pin for pin in spare["pins"]}
+        hold = pins.get("GATE", {}).get("net")
+        cluster = SPARE_NAME.fullmatch(spare["name"])
+        holders = [inst for inst, master in (nets[hold]["drivers"] if hold else [])
+                   if cluster and inst.startswith(cluster[1] + "_")]
+        if hold and holders and nets[hold]["loads"] == 1:
+            hold_nets[hold] = spare["name"]
     for spare in data["spares"]:
         name = spare["name"]
         match = SPARE_NAME.fullmatch(name)
@@ -62,7 +75,7 @@ def judge(data, power, planned, tie_cell, tie_fanout):
         pins = {pin["pin"]: pin for pin in spare["pins"]}
         outputs = [pin["net"] for pin in spare["pins"] if pin["direction"] == "OUTPUT"]
         flop = "CLK" in pins
-        if match[2] == "tie":
+        if spare["master"] in (tie_cell, constant_cell):
             for net in outputs:
                 if net:
                     tie_nets[net] = name
@@ -74,7 +87,14 @@ def judge(data, power, planned, tie_cell, tie_fanout):
         for pin in FLOP_NETS if flop else ():
             if pin in pins and not pins[pin]["net"]:
                 failures.append(f"{name}: spare flop with {pin} on no net")
-        if any(net and nets[net]["loads"] for net in outputs):
+        if spare["master"] == clock_gate:
+            for pin in ("CLK", "SCE", "GCLK"):
+                if not pins.get(pin, {}).get("net"):
+                    failures.append(f"{name}: spare clock gate with {pin} on no net")
+            if pins.get("GATE", {}).get("net") not in hold_nets:
+                used.append(spare)
+            continue
+        if any(net and nets[net]["loads"] and net not in hold_nets for net in outputs):
             used.append(spare)
             continue
         for pin in spare["pins"]:
@@ -82,7 +102,7 @@ def judge(data, power, planned, tie_cell, tie_fanout):
                 continue
             net = pin["net"]
             drivers = nets[net]["drivers"] if net else []
-            if [master for inst, master in drivers] != [tie_cell]:
+            if [master for inst, master in drivers] not in ([tie_cell], [constant_cell]):
                 failures.append(f"{name}: input {pin['pin']} on {net or 'no net'}, which no tie cell drives")
 
     for net, tie in sorted(tie_nets.items()):
@@ -131,9 +151,9 @@ def kind_table(data, power, planned, tie_cell):
     return lines
 
 
-def level_report(out, build, level, planned, tie_cell, tie_fanout):
+def level_report(out, build, level, planned, tie_cell, tie_fanout, constant_cell, clock_gate):
     data, power = read_level(out, build, level)
-    clusters, full, used, failures = judge(data, power, planned, tie_cell, tie_fanout)
+    clusters, full, used, failures = judge(data, power, planned, tie_cell, tie_fanout, constant_cell, clock_gate)
     lines = kind_table(data, power, planned, tie_cell)
     lines.append(f"clusters: {len(clusters)}, full: {len(full)}")
     farthest = None
@@ -209,6 +229,8 @@ def main():
     parser.add_argument("--cells", nargs="+", required=True)
     parser.add_argument("--tie-cell", required=True)
     parser.add_argument("--tie-fanout", type=int, required=True)
+    parser.add_argument("--constant-cell", required=True)
+    parser.add_argument("--clock-gate", required=True)
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--wire-rc", required=True)
     parser.add_argument("--sta", required=True)
@@ -224,7 +246,7 @@ def main():
         report += ["", f"== {level}"]
         try:
             lines, found, length, period = level_report(out, Path(args.build), level, planned, args.tie_cell,
-                                                        args.tie_fanout)
+                                                        args.tie_fanout, args.constant_cell, args.clock_gate)
         except Failure as error:
             lines, found, length = [], [str(error)], None
         except (KeyError, TypeError, ValueError) as error:
