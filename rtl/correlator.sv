@@ -19,8 +19,9 @@ module correlator (
 
   // A monitor sample in mon_* was captured 5 cycles earlier, so lag l lies at
   // drive history ages 5+2l and 6+2l. The update reads the history one cycle
-  // later, at ages 6+2l and 7+2l, and the oldest entry needed is 21.
-  localparam int DEPTH = 7 + 2 * (LAGS - 1);
+  // later, at ages 6+2l and 7+2l. The lag registers below take those entries
+  // one edge early, from ages 5+2l and 6+2l, so the oldest entry needed is 20.
+  localparam int DEPTH = 6 + 2 * (LAGS - 1);
 
   // window control
   logic       accept;
@@ -63,7 +64,7 @@ module correlator (
       if (close) begin
         snapshot_dirty <= touched | any_step;
       end
-      history_busy <= drv_valid | (|history_valid[DEPTH-1:1]);
+      history_busy <= drv_valid | (|history_valid);
       snap_valid <= close;
     end
   end
@@ -115,14 +116,33 @@ module correlator (
   end
 
   // references per lag
+  // A lag's mark and signs are those of history entries 6+2l and 7+2l. They
+  // are registered beside the history, from the entries that shift into
+  // those places at the same edge, so that the integrators' add starts from a
+  // register and not from the OR of two history entries with their fanout
+  // (doc/constraints.rst, section Speed grades). They hold the same values
+  // as the history entries at every edge, since both load at every edge of
+  // the gated clock.
   logic [LAGS-1:0] lag_valid;
   logic [3:0]      lag_sign [LAGS];
   logic [LAGS-1:0] step;
 
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lag_valid <= '0;
+      for (int l = 0; l < LAGS; l++) begin
+        lag_sign[l] <= '0;
+      end
+    end else begin
+      for (int l = 0; l < LAGS; l++) begin
+        lag_valid[l] <= history_valid[5+2*l] | history_valid[6+2*l];
+        lag_sign[l] <= history_sign[5+2*l] | history_sign[6+2*l];
+      end
+    end
+  end
+
   always_comb begin
     for (int l = 0; l < LAGS; l++) begin
-      lag_valid[l] = history_valid[6+2*l] | history_valid[7+2*l];
-      lag_sign[l] = history_sign[6+2*l] | history_sign[7+2*l];
       step[l] = update & lag_valid[l];
     end
   end

@@ -46,8 +46,12 @@ module mpa_part (
   assign part_rst_n = test_mode ? rst_n : reset_sync_n;
 
   // input registers, cycle 5
-  logic        mix_valid_q;
-  logic        mix_switch_q;
+  // Each path equalizer takes its own copy of the valid and switch marks:
+  // in_valid selects the operands of every FIR product, and one register for
+  // both paths drove about 200 mux selects (doc/constraints.rst, section
+  // Speed grades).
+  logic [1:0]  mix_valid_q;
+  logic [1:0]  mix_switch_q;
   logic [63:0] mix_data_q;
   logic        dwell_strobe_q;
   logic [6:0]  dwell_index_q;
@@ -60,8 +64,8 @@ module mpa_part (
 
   always_ff @(posedge clk or negedge part_rst_n) begin
     if (!part_rst_n) begin
-      mix_valid_q <= 1'b0;
-      mix_switch_q <= 1'b0;
+      mix_valid_q <= '0;
+      mix_switch_q <= '0;
       mix_data_q <= '0;
       dwell_strobe_q <= 1'b0;
       dwell_index_q <= '0;
@@ -72,8 +76,8 @@ module mpa_part (
       cfg_addr_q <= '0;
       cfg_wdata_q <= '0;
     end else begin
-      mix_valid_q <= mix_valid;
-      mix_switch_q <= mix_switch;
+      mix_valid_q <= {2{mix_valid}};
+      mix_switch_q <= {2{mix_switch}};
       if (mix_valid) begin
         mix_data_q <= mix_data;
       end
@@ -189,8 +193,8 @@ module mpa_part (
     .clk          (clk),
     .rst_n        (part_rst_n),
     .scan_en      (scan_en),
-    .in_valid     (mix_valid_q),
-    .in_switch    (mix_switch_q),
+    .in_valid     (mix_valid_q[0]),
+    .in_switch    (mix_switch_q[0]),
     .in_i         (mix_data_q[15:0]),
     .in_q         (mix_data_q[31:16]),
     .pend_taps    (pend_taps0),
@@ -208,8 +212,8 @@ module mpa_part (
     .clk          (clk),
     .rst_n        (part_rst_n),
     .scan_en      (scan_en),
-    .in_valid     (mix_valid_q),
-    .in_switch    (mix_switch_q),
+    .in_valid     (mix_valid_q[1]),
+    .in_switch    (mix_switch_q[1]),
     .in_i         (mix_data_q[47:32]),
     .in_q         (mix_data_q[63:48]),
     .pend_taps    (pend_taps1),

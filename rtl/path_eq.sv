@@ -51,6 +51,13 @@ module path_eq (
   logic [8:6]  switch_at;
   logic        gate_hold;
 
+  // copies of valid_at[9] and valid_at[10] for the gain stage's operand
+  // selects and its add or subtract, so that these selects do not hang on
+  // the valid pipe (doc/constraints.rst, section Speed grades)
+  logic        gain_first_sample;
+  logic        gain_first_gain;
+  logic        gain_minus;
+
   // the pipe holds only zeros with nothing in flight, so it loads only while busy
   logic pipe_busy;
 
@@ -61,10 +68,16 @@ module path_eq (
       valid_at <= '0;
       switch_at <= '0;
       gate_hold <= 1'b0;
+      gain_first_sample <= 1'b0;
+      gain_first_gain <= 1'b0;
+      gain_minus <= 1'b0;
     end else if (pipe_busy) begin
       valid_at <= {valid_at[12:6], in_valid};
       switch_at <= {switch_at[7:6], in_valid & in_switch};
       gate_hold <= in_valid | (|valid_at[11:6]);
+      gain_first_sample <= valid_at[8];
+      gain_first_gain <= valid_at[8];
+      gain_minus <= valid_at[9];
     end
   end
 
@@ -156,22 +169,37 @@ module path_eq (
     end
   end
 
-  // fir sum, cycle 7
-  // The halves of every product go into one sum, so no product is ever
-  // carried out on its own.
-  logic signed [SUM_WIDTH-1:0] fir_total;
+  // fir sum, cycles 7 and 8
+  // Cycle 7 adds the high halves of the products with the rounding constant,
+  // and the low halves, into two partial sums; cycle 8 adds the two and
+  // rounds. No product is ever carried out on its own. In one cycle the sum
+  // of all halves was too long for the fast grade (doc/constraints.rst,
+  // section Speed grades); the sum is the same modulo its width. The high
+  // halves' sum has eight low bits of zero and the low halves' sum fits
+  // LOW_WIDTH bits, so only the other bits are registered.
+  localparam int LOW_WIDTH = 25 + $clog2(TAPS);
+
+  logic signed [SUM_WIDTH-1:0] fir_high_total;
+  logic signed [LOW_WIDTH-1:0] fir_low_total;
+  logic signed [SUM_WIDTH-9:0] fir_high_sum;
+  logic signed [LOW_WIDTH-1:0] fir_low_sum;
   logic signed [SUM_WIDTH-1:0] fir_sum;
 
   always_comb begin
-    fir_total = SUM_WIDTH'(8192);
+    fir_high_total = SUM_WIDTH'(8192);
+    fir_low_total = '0;
     for (int k = 0; k < TAPS; k++) begin
-      fir_total = fir_total + (SUM_WIDTH'(fir_high[k]) <<< 8) + SUM_WIDTH'(fir_low[k]);
+      fir_high_total = fir_high_total + (SUM_WIDTH'(fir_high[k]) <<< 8);
+      fir_low_total = fir_low_total + LOW_WIDTH'(fir_low[k]);
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    fir_sum <= fir_total;
+    fir_high_sum <= fir_high_total[SUM_WIDTH-1:8];
+    fir_low_sum <= fir_low_total;
   end
+
+  assign fir_sum = SUM_WIDTH'({fir_high_sum, 8'd0}) + SUM_WIDTH'(fir_low_sum);
 
   // fir rounding and saturation, cycle 8
   logic signed [15:0] fir_out;
@@ -210,17 +238,15 @@ module path_eq (
   end
 
   // gain operands: I products (yI gI, yQ gQ) first, then Q products (yI gQ, yQ gI)
-  logic               gain_first;
   logic signed [15:0] left_sample;
   logic signed [15:0] left_gain;
   logic signed [15:0] right_sample;
   logic signed [15:0] right_gain;
 
-  assign gain_first = valid_at[9];
   assign left_sample = held_i;
-  assign left_gain = gain_first ? gain_i : gain_q;
-  assign right_sample = gain_first ? fir_out : held_q;
-  assign right_gain = gain_first ? gain_q : gain_i;
+  assign left_gain = gain_first_gain ? gain_i : gain_q;
+  assign right_sample = gain_first_sample ? fir_out : held_q;
+  assign right_gain = gain_first_gain ? gain_q : gain_i;
 
   // gain partial products, cycle 10 for I and 11 for Q
   logic signed [24:0] left_low;
@@ -245,7 +271,7 @@ module path_eq (
   assign right_product = (33'(right_high) <<< 8) + 33'(right_low);
 
   always_comb begin
-    if (valid_at[10]) begin
+    if (gain_minus) begin
       gain_total = left_product - right_product + 33'(8192);
     end else begin
       gain_total = left_product + right_product + 33'(8192);
