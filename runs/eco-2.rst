@@ -32,6 +32,9 @@ and below its power straps on Metal5, so that Metal5, the top metals and
 every base layer could stay. The ECO's sign-off configuration
 (``signoff/mpa_part_eco2.toml``) keeps ``base_layers``, pins, pin order,
 outline and clock tree, and holds TopVia1, TopMetal1, TopVia2 and TopMetal2.
+Up to release 3.0 its ``[frozen]`` reason also named Metal5 as unchanged,
+which the ECO missed (below); the reason was corrected after release 2.2
+and now names Metal1 to Metal5 and Via1 to Via4 as changed.
 
 Stages
 ------

@@ -17,7 +17,7 @@ gds = "build/mpa_part_eco2/final.gds"
 start = "build/mpa_part/route.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "metal-only ECO 2: the clip status on spare cells, with Metal5, TopMetal1, TopMetal2 and the base layers unchanged"
+reason = "metal-only ECO 2: the clip status on spare cells, with TopMetal1, TopMetal2 and the base layers unchanged; Metal1 to Metal5 and Via1 to Via4 change"
 
 [[goal]]
 figure = "cells_added"

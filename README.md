@@ -63,7 +63,7 @@ release-2.1 repeated from a clean checkout with the same routed layouts
 | pin sides, layers | as specified | as 2.1 (pins frozen) | as specified | as specified | so-21 |
 | DRC, LVS, antennas | clean, no waiver | clean in the ECO partition; clean at the top | clean at both levels | clean | so-21 |
 | spare cells | about 1% to 2% of a level's cells, in clusters on a grid | 83 used in the partition (13 clusters), 253 free | 336 gates and flops with 96 tie cells in 16 clusters (partition), 210 with 60 in 10 clusters (top) | none | spare-report-3, eco2-route-5 |
-| ECO 2 on metal alone | no cell added, removed, moved or resized; base layers, pins, outline and clock tree kept | 0 added, removed, moved, resized; 262 nets with other wires; Metal1 to Metal5 and Via1 to Via4 changed | | | so-eco2 |
+| ECO 2 on metal alone | no cell added, removed, moved or resized; base layers, pins, outline and clock tree kept | 0 added, removed, moved, resized; 255 nets with other wires; Metal1 to Metal5 and Via1 to Via4 changed | | | so-eco2 |
 | partition size | about 16,000 cells (estimate) | 26,141 cells after the ECO RTL's synthesis | 26,191 after synthesis | 26,191 | so-21, so-eco2 |
 | top's own size | about 12,000 cells (estimate) | as 2.1 | 7,262 | 7,262 | so-21 |
 | mutants | 85% of 30, 70% of 20 in control logic | 28 of 30 and 18 of 20 on the ECO's RTL (partition); 29 of 30 and 18 of 20 (top) | 27 of 30 and 18 of 20 (partition), 29 of 30 and 18 of 20 (top) | the same | so-21 |
@@ -171,7 +171,7 @@ Open, and listed here with what limits it:
   Via4 changed, no base layer or top metal changed (eco2-route-5).
 - The stage holds every other net with `dont_touch`, but the router still
   moved segments of 69 of them on Metal1 to Metal5 to make way (above), so
-  "every other wire held" is not met in full; sign-off counts 262 nets with
+  "every other wire held" is not met in full; sign-off counts 255 nets with
   other wires.
 - A spare constant 1 whose output has no net can't be taken into use
   without sign-off counting an added cell (R56); ECO 2 uses none. The next
