@@ -118,6 +118,14 @@ def main():
         "report_json: report.json",
         "log_file: eqcheck.log",
     ]
+    # A retimed netlist has registers with no partner in the reference, so
+    # its states relate to the reference's only from a reset: EQUIV_RESET
+    # names it (such as rst_n=0) and EQUIV_RESET_CYCLES its length.
+    reset = os.environ.get("EQUIV_RESET")
+    if reset:
+        name, value = reset.split("=")
+        job.append(f"reset: {{{name}: {value}}}")
+        job.append(f"reset_cycles: {os.environ.get('EQUIV_RESET_CYCLES', '4')}")
     # Free registers leave the asynchronous sets and clears without partners,
     # so the guard against pulses on them cannot be kept. Every such pin is
     # driven by the one reset net behind the synchronizer's bypass mux.
