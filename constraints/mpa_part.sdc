@@ -89,6 +89,16 @@ set_input_delay {*}$outside -min 0 $control
 set_output_delay {*}$outside -max $leave [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
 
+# In the flow's own mode every input's hold requirement is 0.05 ns above
+# sign-off's, so that hold repair keeps 0.15 ns on the port paths: release
+# 2.1's worst hold at sign-off was scan_in[7] into the loader, 0.078 ns
+# below the flow's aim of 0.1 ns (doc/constraints.rst, section Speed grades).
+if {$mode eq "layout"} {
+    set_input_delay {*}$outside -min -0.05 $stream
+    set_input_delay {*}$outside -min -0.05 $request
+    set_input_delay {*}$outside -min -0.05 $control
+}
+
 # The flow's own mode leaves scan_en free so that hold repair sees the shift
 # paths. scan_en is static in func and moves only at the shift period, so it
 # gets no input budget at the func period.

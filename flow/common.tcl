@@ -856,3 +856,201 @@ proc net_driver {net} {
   }
   return ""
 }
+
+# constant pins of the memories
+# Repair gives every tied input its own tie cell. A memory has about 200
+# constant pins (BIST port, write mask, delay selects) along its pin edge,
+# so the cells of each memory pin that is the only load of its tie are
+# merged into one tie for up to TIE_FANOUT neighbouring pins of the same
+# constant within TIE_SPAN um, placed at the middle pin's tie. The kept ties
+# and their nets are dont_touch, so that later repair does not split them
+# again.
+proc share_memory_ties {masters fanout span} {
+  set block [ord::get_db_block]
+  set span_dbu [expr {round($span * [dbu])}]
+  set kept 0
+  set removed 0
+  set memories {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $masters} {
+      lappend memories $inst
+    }
+  }
+  foreach inst $memories {
+    set tied {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [llength [$net getBTerms]]} {
+        continue
+      }
+      set drivers {}
+      set loads 0
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          lappend drivers [$other getInst]
+        } else {
+          incr loads
+        }
+      }
+      if {[llength $drivers] != 1 || $loads != 1} {
+        continue
+      }
+      set tie [lindex $drivers 0]
+      set tie_master [[$tie getMaster] getName]
+      if {![string match sg13g2_tie* $tie_master] || [$tie isDoNotTouch]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      dict lappend tied $tie_master [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}] $iterm $tie $net]
+    }
+    dict for {tie_master entries} $tied {
+      set entries [lsort -integer -index 0 [lsort -integer -index 1 $entries]]
+      set groups {}
+      set group {}
+      foreach entry $entries {
+        if {[llength $group] && ([llength $group] >= $fanout ||
+            abs([lindex $entry 0] - [lindex $group 0 0]) > $span_dbu ||
+            abs([lindex $entry 1] - [lindex $group 0 1]) > $span_dbu)} {
+          lappend groups $group
+          set group {}
+        }
+        lappend group $entry
+      }
+      if {[llength $group]} {
+        lappend groups $group
+      }
+      foreach group $groups {
+        set middle [lindex $group [expr {[llength $group] / 2}]]
+        lassign $middle x y keep_iterm keep_tie keep_net
+        foreach entry $group {
+          lassign $entry x y iterm tie net
+          if {$tie eq $keep_tie} {
+            continue
+          }
+          $iterm disconnect
+          $iterm connect $keep_net
+          odb::dbInst_destroy $tie
+          odb::dbNet_destroy $net
+          incr removed
+        }
+        $keep_tie setDoNotTouch 1
+        $keep_net setDoNotTouch 1
+        incr kept
+      }
+    }
+  }
+  puts "memory constant pins: $kept tie cells kept, $removed merged into them"
+}
+
+# scan enable tree
+# Repair buffers the scan enable by fan-out and wire length alone, which gave
+# the partition 881 buffers in up to 18 levels for 4,188 pins. This builds a
+# tree before repair instead: the loads are cut by recursive bisection of
+# their places into groups of at most FANOUT, each group gets a buffer at
+# its centre, and the buffers are grouped the same way up to the port.
+proc split_by_place {items fanout} {
+  if {[llength $items] <= $fanout} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $items]
+  set groups [expr {int(ceil([llength $items] / double($fanout)))}]
+  set half [expr {int(ceil($groups / 2.0)) * $fanout}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $fanout] \
+    [split_by_place [lrange $sorted $half end] $fanout]]
+}
+
+proc build_enable_tree {port master fanout} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port] getNet]
+  set buffer_master [[ord::get_db] findMaster $master]
+
+  # Timing-driven placement has already buffered the net with inverters and
+  # buffers. They are taken out first, and every load returns to the port's
+  # net; a load behind an odd number of inverters stops the step.
+  set removed {}
+  set leaves {}
+  set stack [list [list $net 0]]
+  while {[llength $stack]} {
+    lassign [lindex $stack end] branch parity
+    set stack [lrange $stack 0 end-1]
+    foreach iterm [$branch getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+        lappend removed $inst
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend stack [list [$output getNet] [expr {$parity ^ [string match sg13g2_inv_* $master]}]]
+          }
+        }
+      } elseif {$parity} {
+        fail "$port: [$inst getName] is behind an odd number of inverters"
+      } else {
+        lappend leaves $iterm
+      }
+    }
+  }
+  foreach iterm $leaves {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  foreach inst $removed {
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        odb::dbNet_destroy [$output getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  set removed [llength $removed]
+
+  set items {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend items [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  set level 0
+  set buffers 0
+  while {[llength $items] > $fanout} {
+    incr level
+    set next {}
+    set index 0
+    foreach group [split_by_place $items $fanout] {
+      set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]))}]
+      set name ${port}_tree_${level}_$index
+      set buffer [odb::dbInst_create $block $buffer_master $name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set branch [odb::dbNet_create $block $name]
+      foreach item $group {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm isOutputSignal]} {
+          $iterm connect $branch
+        } elseif {[$iterm isInputSignal]} {
+          $iterm connect $net
+          lappend next [list $iterm $x $y]
+        }
+      }
+      incr index
+      incr buffers
+    }
+    set items $next
+  }
+  puts "$port tree: $removed buffers taken out, $buffers buffers in $level levels"
+}

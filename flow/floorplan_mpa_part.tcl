@@ -199,4 +199,36 @@ set_io_pin_constraint -pin_names [lsearch -all -inline -not -regexp $west {^(clk
   -region left:$core_bottom-$logic_top
 place_pins -hor_layers $pin_layer -ver_layers $::env(IO_PLACER_V)
 
+# answer rows
+# The answer registers (u_regs.cfg_ack, cfg_err and cfg_rdata) are fenced
+# beside their pins on the west edge. Placed by wire length they stood about
+# 1 mm inside, where the port path, with 30% of the period, set the
+# partition's worst slack while the paths that load them kept 1.7 ns at
+# the fast grade (doc/floorplan.rst, section Partition pins).
+set answer_pins {}
+set answers {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^cfg_(ack|err|rdata\[\d+\])$} [$bterm getName]]} {
+    lappend answer_pins $bterm
+  }
+}
+foreach inst [$block getInsts] {
+  # the database keeps the bus brackets of a name escaped
+  set name [string map {\\ ""} [$inst getName]]
+  if {[regexp {^u_regs\.cfg_(ack|err|rdata\[\d+\])\$} $name] && [$inst findITerm CLK] ne "NULL"} {
+    lappend answers $inst
+  }
+}
+if {[llength $answers] != [llength $answer_pins] || ![llength $answers]} {
+  fail "[llength $answers] answer registers for [llength $answer_pins] answer pins"
+}
+set pin_ys [lmap bterm $answer_pins {
+  set box [$bterm getBBox]
+  um [expr {([$box yMin] + [$box yMax]) / 2}]
+}]
+set span_bottom [snap_to_row [expr {max($core_bottom, [tcl::mathfunc::min {*}$pin_ys] - 2 * $row_height)}] floor]
+set span_top [snap_to_row [expr {min($logic_top, [tcl::mathfunc::max {*}$pin_ys] + 2 * $row_height)}] ceil]
+set answer_width [expr {max(20.0, ceil([area_with_scan $answers] / $::env(CAPTURE_ROW_FILL) / ($span_top - $span_bottom)))}]
+fence answer_rows [list $core_left $span_bottom [expr {$core_left + $answer_width}] $span_top] $answers
+
 save_stage floorplan

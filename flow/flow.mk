@@ -71,7 +71,7 @@ $(ECO_TOP)_FAST_LIBS := $(call FLOW_CELL_LIB,fast_1p32V_m40C) build/$(ECO_PART)/
 $(ECO_TOP)_GDS := build/$(ECO_PART)/final.gds
 endif
 FLOW_LEVEL_SETTINGS := NETLIST SDC LEFS LIBS FAST_LIBS GDS SCAN_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-	SUPPLY_PIN_LAYER HOLD_MARGIN LAYER_ADJUSTMENTS CELL_PADDING REGION_JOIN
+	SUPPLY_PIN_LAYER HOLD_MARGIN LAYER_ADJUSTMENTS CELL_PADDING REGION_JOIN TIE_MACROS ENABLE_TREE_PORT
 $(foreach level,$(FLOW_ECO_LEVELS),$(foreach setting,$(FLOW_LEVEL_SETTINGS),\
 	$(eval $(level)_$(setting) ?= $$($($(level)_DESIGN)_$(setting)))))
 
@@ -103,20 +103,37 @@ FLOW_MAX_WIRE_LENGTH := 600
 
 # spare cells
 # Each cluster holds 21 gates, flops and a spare constant 1, with their tie
-# cells. The tie
-# fanout stays one below the kit's limit of 8, so that a fix can hang one
-# more input on a tie net.
+# cells, and a spare clock gate that keeps its flops off the clock until an
+# ECO opens it (doc/floorplan.rst, section Spare cells). The tie fanout stays
+# one below the kit's limit of 8, so that a fix can hang one more input on a
+# tie net.
 FLOW_SPARE_CELLS := sg13g2_nand2_1 2 sg13g2_nand2_2 1 sg13g2_nor2_1 2 sg13g2_nor2_2 1 \
 	sg13g2_and2_1 1 sg13g2_or2_1 1 sg13g2_xor2_1 2 sg13g2_xnor2_1 1 sg13g2_mux2_1 1 \
 	sg13g2_a21oi_1 2 sg13g2_o21ai_1 1 sg13g2_inv_1 2 sg13g2_buf_4 1 sg13g2_dfrbpq_1 2 sg13g2_tiehi 1
 FLOW_SPARE_TIE_CELL := sg13g2_tielo
 FLOW_SPARE_TIE_FANOUT := 7
+FLOW_SPARE_CLOCK_GATE := sg13g2_slgcp_1
 mpa_part_SPARE_GRID := 6 3
 mpa_part_SPARE_LEAST_CELLS := 200
 mpa_part_SPARE_CLOCKS := clk
 mpa_top_SPARE_GRID := 12 8
 mpa_top_SPARE_LEAST_CELLS := 150
 mpa_top_SPARE_CLOCKS := clk pclk
+
+# constant pins of the memories share tie cells, up to the kit's fanout
+# limit of 8 within 100 um (flow/common.tcl, share_memory_ties); release 2.1
+# had one tie cell for each of 616 pins, 4,470 um2 of the partition
+mpa_part_TIE_MACROS := $(FLOW_MEMORIES)
+mpa_top_TIE_MACROS :=
+FLOW_TIE_FANOUT := 8
+FLOW_TIE_SPAN := 100
+
+# the partition's scan enable gets a tree of its own before repair
+# (flow/common.tcl, build_enable_tree)
+mpa_part_ENABLE_TREE_PORT := scan_en
+mpa_top_ENABLE_TREE_PORT :=
+FLOW_ENABLE_TREE_CELL := sg13g2_buf_2
+FLOW_ENABLE_TREE_FANOUT := 8
 
 # clock tree and repair
 FLOW_CTS_CLUSTER_SIZE := 8
@@ -131,7 +148,10 @@ FLOW_PARTITION_DELAY_AIM := -0.15
 
 # The partition keeps 0.1 ns of hold in hand because its memories' hold
 # times (up to 1.4 ns at the slow corner) leave little for the wires to
-# eat. The top has no memories. Its partitions' clock pins are delayed
+# eat. Its port paths keep 0.05 ns more through the layout mode's input
+# delays (constraints/mpa_part.sdc): release 2.1 repaired to 0.1 ns and
+# sign-off read 0.022 ns on scan_in[7] into the loader. The top has no
+# memories. Its partitions' clock pins are delayed
 # (flow/grt.tcl), which brings its paths into them near their hold limit,
 # so it keeps more than the 0.05 ns of release 1.1, whose sign-off hold
 # margin of 0.088 ns it must not fall below.
@@ -199,7 +219,15 @@ flow_environment = \
 	SCAN_CHAINS="$($(1)_SCAN_CHAINS)" \
 	SPARE_CELLS="$(FLOW_SPARE_CELLS)" \
 	SPARE_TIE_CELL=$(FLOW_SPARE_TIE_CELL) \
+	TIE_MACROS="$($(1)_TIE_MACROS)" \
+	TIE_FANOUT=$(FLOW_TIE_FANOUT) \
+	TIE_SPAN=$(FLOW_TIE_SPAN) \
+	ENABLE_TREE_PORT=$($(1)_ENABLE_TREE_PORT) \
+	ENABLE_TREE_CELL=$(FLOW_ENABLE_TREE_CELL) \
+	ENABLE_TREE_FANOUT=$(FLOW_ENABLE_TREE_FANOUT) \
 	SPARE_TIE_FANOUT=$(FLOW_SPARE_TIE_FANOUT) \
+	SPARE_CLOCK_GATE=$(FLOW_SPARE_CLOCK_GATE) \
+	SPARE_SCAN_ENABLE=scan_en \
 	SPARE_GRID="$($(1)_SPARE_GRID)" \
 	SPARE_LEAST_CELLS=$($(1)_SPARE_LEAST_CELLS) \
 	SPARE_CLOCKS="$($(1)_SPARE_CLOCKS)" \
@@ -259,7 +287,7 @@ build/$(1)/logs/congestion.log: build/$(1)/place.odb flow/congestion.tcl flow/co
 	@$$(call flow_run,$(1),congestion,flow/congestion.tcl)
 
 $(foreach stage,$(FLOW_STAGES),$(1)-$(stage)): $(1)-%: build/$(1)/%.odb
-$(1)-timing: build/$(1)/reports/place_func.rpt
+$(1)-timing: build/$(1)/reports/place_func.rpt build/$(1)/reports/place_func_f160.rpt
 $(1)-congestion: build/$(1)/logs/congestion.log
 $(1)-picture: build/$(1)/place.png
 endef
@@ -288,6 +316,11 @@ build/$(1)/route_spares.png: build/$(1)/route.odb flow/picture.tcl
 build/$(1)/reports/%_func.rpt build/$(1)/reports/%_shift.rpt: build/$(1)/%.odb flow/timing.tcl flow/common.tcl
 	@$$(call flow_run,$(1),timing_$$*_func,flow/timing.tcl,TIMING_STAGE=$$* SIGNOFF_MODE=func)
 	@$$(call flow_run,$(1),timing_$$*_shift,flow/timing.tcl,TIMING_STAGE=$$* SIGNOFF_MODE=shift)
+
+# and in the func mode at the fast grade's core period
+build/$(1)/reports/%_func_f160.rpt: build/$(1)/%.odb flow/timing.tcl flow/common.tcl
+	@$$(call flow_run,$(1),timing_$$*_func_f160,flow/timing.tcl,TIMING_STAGE=$$* SIGNOFF_MODE=func CORE_PERIOD=6.250 \
+		TIMING_NAME=func_f160)
 
 # GDS, the cells' and memories' layouts merged into the routed DEF
 $(FLOW_STAMPS)/$(1).gds: build/$(1)/route.odb $$($(1)_GDS) FORCE
@@ -352,18 +385,21 @@ $(foreach level,$(FLOW_ROUTED_LEVELS),$(foreach corner,$(FLOW_CORNERS),$(eval $(
 flow_corner_libs = $(foreach corner,$(FLOW_CORNERS),$(corner) {$(call FLOW_CELL_LIB,$(corner)) $(call $(1)_CORNER_LIBS,$(corner))})
 flow_corner_spefs = $(foreach corner,$(FLOW_CORNERS),$(corner) $(call flow_views,$(1))_$(corner).spef)
 
-# $(call flow_mode_view,LEVEL,MODE)
+# $(call flow_mode_view,LEVEL,MODE[,NAME,VARIABLES]): NAME and VARIABLES
+# give a grade's view of a mode, such as the func mode at the fast grade's
+# core period
 define flow_mode_view
-$(call flow_views,$(1))_$(2).sdc: $(FLOW_STAMPS)/$(1).views $$($(1)_SDC) \
+$(call flow_views,$(1))_$(or $(3),$(2)).sdc: $(FLOW_STAMPS)/$(1).views $$($(1)_SDC) \
 		$(foreach corner,$(FLOW_CORNERS),$(call flow_views,$(1))_$(corner).spef) \
 		$(foreach corner,$(FLOW_CORNERS),$(call FLOW_CELL_LIB,$(corner)) $(call $(1)_CORNER_LIBS,$(corner)))
-	@$$(call flow_run,$(1),views_sdc_$(2),flow/views.tcl,VIEWS_SDC=$$@ SIGNOFF_MODE=$(2) \
+	@$$(call flow_run,$(1),views_sdc_$(or $(3),$(2)),flow/views.tcl,VIEWS_SDC=$$@ SIGNOFF_MODE=$(2) $(4) \
 		VIEWS_CORNER_LIBS="$(call flow_corner_libs,$(1))" VIEWS_CORNER_SPEFS="$(call flow_corner_spefs,$(1))")
 endef
 
 FLOW_MODES := func shift
 
 $(foreach level,$(FLOW_ROUTED_LEVELS),$(foreach mode,$(FLOW_MODES),$(eval $(call flow_mode_view,$(level),$(mode)))))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_mode_view,$(level),func,func_f160,CORE_PERIOD=6.250)))
 
 # hand-off views
 FLOW_HANDOFF_VIEWS = final.gds $(addprefix views/$(call flow_design,$(1)),.lef .v \
@@ -380,6 +416,19 @@ $(call flow_handoff_dir,$(1))/.done: $(addprefix build/$(1)/,$(call FLOW_HANDOFF
 endef
 
 $(foreach level,$(FLOW_ROUTED_LEVELS),$(eval $(call flow_handoff,$(level))))
+
+# the fast grade's hand-off: the same views, with the func constraints at
+# its core period
+define flow_handoff_f160
+build/handoff-f160/$(1)/.done: build/handoff/$(1)/.done $(call flow_views,$(1))_func_f160.sdc
+	rm -rf $$(@D)
+	mkdir -p $$(@D)
+	cp build/handoff/$(1)/* $$(@D)/
+	cp $(call flow_views,$(1))_func_f160.sdc $$(@D)/$(call flow_design,$(1))_func.sdc
+	touch $$@
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_handoff_f160,$(level))))
 
 # The sky130 reference is handed off as its buffered netlist with the func
 # constraints, written from a session on that netlist. The constraint reader
@@ -450,7 +499,7 @@ cut-demand: build/mpa_top/grt.odb
 
 layout-place: $(foreach level,$(FLOW_LEVELS),$(level)-place $(level)-timing $(level)-picture)
 layout: $(foreach level,$(FLOW_LEVELS),$(level)-gds)
-views: $(foreach level,$(FLOW_LEVELS),build/handoff/$(level)/.done)
+views: $(foreach level,$(FLOW_LEVELS),build/handoff/$(level)/.done build/handoff-f160/$(level)/.done)
 
 .PHONY: $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES) congestion picture timing timing-route gds views,$(level)-$(stage))) \
 	check-floorplan check-floorplan-mpa_part check-floorplan-mpa_top cut-demand layout-place layout views

@@ -34,6 +34,10 @@ if {$stitched != $scan_flops} {
 
 source [file join [file dirname [info script]] spares.tcl]
 
+if {$::env(ENABLE_TREE_PORT) ne ""} {
+  build_enable_tree $::env(ENABLE_TREE_PORT) $::env(ENABLE_TREE_CELL) $::env(ENABLE_TREE_FANOUT)
+}
+
 # port buffers
 # Every port that switches meets a buffer first, so that the level above
 # sees one known load or driver. At the top the drive bus then keeps to
@@ -47,6 +51,9 @@ keep_block_outputs
 # lets a single buffer drive a net across the whole top.
 estimate_parasitics -placement
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+if {$::env(TIE_MACROS) ne ""} {
+  share_memory_ties $::env(TIE_MACROS) $::env(TIE_FANOUT) $::env(TIE_SPAN)
+}
 if {$::env(PLACE_REPAIR_TIMING)} {
   repair_timing -setup
 }
