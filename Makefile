@@ -272,23 +272,30 @@ CHECKS_OUT = build/signoff-scripts
 FINAL_DIR ?= build/handoff
 STA ?= sta -threads $(THREADS) -no_init -no_splash -exit
 
-.PHONY: flat-timing flat-clocks check-outline idle-power
+.PHONY: flat-timing flat-clocks check-outline idle-power flat-timing-f160 flat-clocks-f160 idle-power-f160
+
+# the fast grade's core period; the standard grade's is the constraints' default
+GRADE_PERIOD_f160 = 6.250
 
 # flat timing, one session for each mode and corner
 # With several corners in one session the clock latencies mix, so each
 # corner is read alone.
 FLAT_MODES = func shift
 FLAT_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+FLAT_CLOCK_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 FLAT_NETLISTS = $(FINAL_DIR)/mpa_top/mpa_top.v $(FINAL_DIR)/mpa_part/mpa_part.v
 FLAT_LIBS = $(call FLOW_CELL_LIB,$(1)) \
 	$(foreach memory,$(FLOW_MEMORIES),$(PLATFORM_DIR)/lib/$(memory)_$(call FLOW_MEMORY_CORNER,$(1)).lib)
 
+# $(call flat_session,MODE,CORNER[,GRADE]): GRADE f160 times the func mode at
+# the fast grade's core period
 define flat_session
-$(CHECKS_OUT)/flat/$(1)_$(2)/summary.txt: scripts/flat_timing.tcl $(mpa_top_SDC) $(FLAT_NETLISTS) \
+$(CHECKS_OUT)/flat/$(1)$(if $(3),_$(3))_$(2)/summary.txt: scripts/flat_timing.tcl $(mpa_top_SDC) $(FLAT_NETLISTS) \
 		$(FINAL_DIR)/mpa_top/mpa_top_$(2).spef $(FINAL_DIR)/mpa_part/mpa_part_$(2).spef
 	@mkdir -p $$(@D)
-	@echo "flat timing: $(1) mode at $(2)"
-	@SIGNOFF_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$$(@D) FLAT_LIBS="$(call FLAT_LIBS,$(2))" \
+	@echo "flat timing: $(1) mode at $(2)$(if $(3), in grade $(3))"
+	@$(if $(3),CORE_PERIOD=$(GRADE_PERIOD_$(3))) \
+		SIGNOFF_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$$(@D) FLAT_LIBS="$(call FLAT_LIBS,$(2))" \
 		FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_TOP=mpa_top FLAT_PARTITION=mpa_part \
 		FLAT_TOP_SPEF=$(FINAL_DIR)/mpa_top/mpa_top_$(2).spef \
 		FLAT_PARTITION_SPEF=$(FINAL_DIR)/mpa_part/mpa_part_$(2).spef FLAT_SDC=$(mpa_top_SDC) \
@@ -296,21 +303,30 @@ $(CHECKS_OUT)/flat/$(1)_$(2)/summary.txt: scripts/flat_timing.tcl $(mpa_top_SDC)
 endef
 
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_session,$(mode),$(corner)))))
+$(foreach corner,$(FLAT_CLOCK_CORNERS),$(eval $(call flat_session,func,$(corner),f160)))
 
 FLAT_SESSIONS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS_OUT)/flat/$(mode)_$(corner)))
+FLAT_SESSIONS_f160 = $(foreach corner,$(FLAT_CORNERS),$(CHECKS_OUT)/flat/func_f160_$(corner) $(CHECKS_OUT)/flat/shift_$(corner))
 
 flat-timing: $(addsuffix /summary.txt,$(FLAT_SESSIONS))
 	$(PYTHON) scripts/flat_timing.py $(FLAT_SESSIONS)
 
+# the fast grade: the func mode at 6.250 ns; the shift mode is the same in both grades
+flat-timing-f160: $(addsuffix /summary.txt,$(FLAT_SESSIONS_f160))
+	$(PYTHON) scripts/flat_timing.py $(FLAT_SESSIONS_f160)
+
 # clock arrivals in the func mode at all three corners, for the chip's clock
 # plan, and each port register's distance from its level's mean arrival; the
 # typical session is read by flat-clocks only
-FLAT_CLOCK_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 $(eval $(call flat_session,func,typ_1p20V_25C))
 FLAT_CLOCK_SESSIONS = $(foreach corner,$(FLAT_CLOCK_CORNERS),$(CHECKS_OUT)/flat/func_$(corner))
+FLAT_CLOCK_SESSIONS_f160 = $(foreach corner,$(FLAT_CLOCK_CORNERS),$(CHECKS_OUT)/flat/func_f160_$(corner))
 
 flat-clocks: $(addsuffix /summary.txt,$(FLAT_CLOCK_SESSIONS))
 	$(PYTHON) scripts/flat_clocks.py $(FLAT_CLOCK_SESSIONS)
+
+flat-clocks-f160: $(addsuffix /summary.txt,$(FLAT_CLOCK_SESSIONS_f160))
+	$(PYTHON) scripts/flat_clocks.py $(FLAT_CLOCK_SESSIONS_f160)
 
 # partition utilization and channels, from the routed DEFs
 OUTLINE_PARTITION_DEF ?= build/mpa_part/route.def
@@ -323,20 +339,28 @@ check-outline:
 # idle over full-load power of the standard cells, from the testbench's runs on the final netlists
 # The limit is judged at the first corner, the slow one. The typical figure
 # is printed beside it.
-POWER_CORNERS = slow_1p08V_125C typ_1p20V_25C
+POWER_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 POWER_CORNER_ARGS = $(foreach corner,$(POWER_CORNERS),--corner $(corner) $(FINAL_DIR)/mpa_top/mpa_top_$(corner).spef \
 	$(FINAL_DIR)/mpa_part/mpa_part_$(corner).spef $(call FLAT_LIBS,$(corner)))
 POWER_MEMORY_MODELS = $(foreach memory,$(FLOW_MEMORIES),$(PLATFORM_DIR)/verilog/$(memory).v) \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-idle-power:
-	$(PYTHON) scripts/idle_power.py --out $(CHECKS_OUT)/power --netlists $(FLAT_NETLISTS) $(POWER_CORNER_ARGS) \
+IDLE_POWER = $(PYTHON) scripts/idle_power.py --netlists $(FLAT_NETLISTS) $(POWER_CORNER_ARGS) \
 		--sdc $(mpa_top_SDC) --cell-lib $(call FLOW_CELL_LIB,$(firstword $(POWER_CORNERS))) \
 		--memory-models $(POWER_MEMORY_MODELS) --own-models tests/models/sg13g2_slgcp_1.v \
 		--bench $(shell $(DESIGN_BENCH) files) --window tests/power/power_window.sv --sta "$(STA)" --threads $(THREADS)
 
-# current density of the supply nets against the kit's DC limits, from each level's sign-off IR run
-DENSITY_LEVELS ?= build/signoff/mpa_part build/signoff/mpa_top
+idle-power:
+	$(IDLE_POWER) --out $(CHECKS_OUT)/power
+
+# the fast grade's limits are release 2.0's targets scaled by 160/137.5
+idle-power-f160:
+	$(IDLE_POWER) --out $(CHECKS_OUT)/power_f160 --period-ns $(GRADE_PERIOD_f160) --max-idle-mw 12.68 \
+		--max-workload-mw 103.1
+
+# current density of the supply nets against the kit's DC limits, from each level's sign-off IR run at
+# both grades
+DENSITY_LEVELS ?= build/signoff/mpa_part build/signoff/mpa_top build/signoff/mpa_part_f160 build/signoff/mpa_top_f160
 
 .PHONY: current-density
 current-density:
@@ -345,12 +369,19 @@ current-density:
 		--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(mpa_part_LEFS) $(FINAL_DIR)/mpa_part/mpa_part.lef
 
 # hand-off views read back by the tools that take them, with the slack of
-# each mode against the sign-off run of the same layout
+# each mode against the sign-off run of the same layout; the fast grade's
+# views differ in their func constraints alone
 READBACK_ARGS ?=
+READBACK_OUT ?= $(CHECKS_OUT)/views_readback
 
-.PHONY: views-readback
+.PHONY: views-readback views-readback-f160
+views-readback-f160:
+	$(MAKE) --no-print-directory views-readback FINAL_DIR=build/handoff-f160 READBACK_OUT=$(CHECKS_OUT)/views_readback_f160 \
+		READBACK_ARGS="--sky130-handoff build/handoff --run mpa_part build/signoff/mpa_part_f160 build/mpa_part/final.gds \
+		--run mpa_top build/signoff/mpa_top_f160 build/mpa_top/final.gds"
+
 views-readback:
-	$(PYTHON) scripts/read_views.py --handoff $(FINAL_DIR) --out $(CHECKS_OUT)/views_readback \
+	$(PYTHON) scripts/read_views.py --handoff $(FINAL_DIR) --out $(READBACK_OUT) \
 		--sta "$(STA)" --openroad "$(OPENROAD)" --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 		$(foreach corner,$(FLOW_CORNERS),--corner $(corner) $(call FLAT_LIBS,$(corner))) \
 		--setup-corner slow_1p08V_125C --hold-corner fast_1p32V_m40C --modes $(FLOW_MODES) \
@@ -374,11 +405,12 @@ sky130-timing:
 # because a whole run times only an extracted layout.
 SIGNOFF_SKY130_CHECKS = lock,design,bench,size,gatesim,equiv,rtl,structure,crossings
 PROJECT_CHECKS = scan-shift four-state memory-checks unit-tests flat-timing flat-clocks check-outline idle-power current-density \
-	views-readback sky130-timing spare-report
+	views-readback sky130-timing spare-report flat-timing-f160 flat-clocks-f160 idle-power-f160 views-readback-f160
 SIGNOFF_REPORTS = worst-paths cut-demand unit-table port-record
 
-# release bars on the SG13G2 levels and the ECO's, on the databases of make signoff
-RELEASE_LEVELS ?= mpa_part mpa_top $(if $(SIGNOFF_ECO),mpa_part_$(SIGNOFF_ECO) mpa_top_$(SIGNOFF_ECO))
+# release bars on the SG13G2 levels of both grades and an ECO's, on the databases of make signoff
+GRADE_LEVELS = mpa_part mpa_top mpa_part_f160 mpa_top_f160
+RELEASE_LEVELS ?= $(GRADE_LEVELS) $(if $(SIGNOFF_ECO),mpa_part_$(SIGNOFF_ECO) mpa_top_$(SIGNOFF_ECO))
 
 .PHONY: release
 release:
@@ -388,8 +420,8 @@ release:
 	done; \
 	exit $$status
 
-# worst setup and hold path of each level's sign-off run
-WORST_PATHS_RUNS ?= build/signoff/mpa_part build/signoff/mpa_top
+# worst setup and hold path of each level's sign-off run at both grades
+WORST_PATHS_RUNS ?= build/signoff/mpa_part build/signoff/mpa_top build/signoff/mpa_part_f160 build/signoff/mpa_top_f160
 
 .PHONY: worst-paths
 worst-paths:
@@ -403,17 +435,18 @@ define keep_going
 endef
 failures = if [ -s $(1) ]; then echo "$(2): failed: $$(tr '\n' ' ' < $(1))"; exit 1; fi; echo "$(2): no step failed"
 
-# A sign-off run takes four to five cores, so the SG13G2 levels and then the
-# sky130 reference run in one lane, the ECO's layout, levels and checks in a
+# A sign-off run takes four to five cores, so the standard grade's levels and
+# then the sky130 reference run in one lane, the fast grade's levels in a
 # second, and the project checks in a third on CHECK_THREADS. A check that
-# reads a sign-off run waits for it. The layouts keep CI_THREADS, because the
-# router's result depends on its thread count. SIGNOFF_ECO names the ECO
-# that the release carries beside its base, if any.
-SIGNOFF_ECO ?= eco2
-SIGNOFF_ECO_UNIT_TESTS ?= clip_clear
+# reads a sign-off run waits for both grades' runs. The layouts keep
+# CI_THREADS, because the router's result depends on its thread count.
+# SIGNOFF_ECO names an ECO that a release carries beside its base, if any,
+# with its own lane.
+SIGNOFF_ECO ?=
+SIGNOFF_ECO_UNIT_TESTS ?=
 SIGNOFF_FAILED = build/signoff-failed.txt
 CHECK_THREADS ?= 6
-RUN_CHECKS = current-density views-readback worst-paths
+RUN_CHECKS = current-density views-readback views-readback-f160 worst-paths
 LAYOUT_CHECKS = $(filter-out $(RUN_CHECKS),$(PROJECT_CHECKS) $(SIGNOFF_REPORTS))
 signoff_step = $(call keep_going,$(SIGNOFF_FAILED),$(1),$(2))
 signoff_run = $(call signoff_step,$(1),$(SIGNOFF) run signoff/$(1).toml --out build/signoff/$(1))
@@ -422,16 +455,16 @@ SKY130_SIGNOFF = $(MAKE) THREADS=$(CI_THREADS) database-sky130 && \
 	$(SIGNOFF) run signoff/mpa_top_sky130.toml --only $(SIGNOFF_SKY130_CHECKS) --out build/signoff/mpa_top_sky130
 SKY130_EARLY = $(SIGNOFF) run signoff/mpa_top_sky130.toml --early $(FLOW_SKY130_NETLIST) --out build/signoff/mpa_top_sky130.early
 
-.PHONY: signoff signoff-runs signoff-runs-sky130 signoff-checks signoff-checks-runs signoff-eco
+.PHONY: signoff signoff-runs signoff-runs-f160 signoff-runs-sky130 signoff-checks signoff-checks-runs signoff-eco
 
 signoff:
 	$(MAKE) THREADS=$(CI_THREADS) synth layout views
 	rm -f $(SIGNOFF_FAILED)
-	$(MAKE) -j3 --output-sync=line THREADS=$(CHECK_THREADS) signoff-runs-sky130 signoff-checks-runs \
+	$(MAKE) -j4 --output-sync=line THREADS=$(CHECK_THREADS) signoff-runs-sky130 signoff-runs-f160 signoff-checks-runs \
 		$(if $(SIGNOFF_ECO),signoff-eco)
 	@$(call failures,$(SIGNOFF_FAILED),signoff)
 
-# the ECO's layout on the base's routed partition, its levels and its checks
+# an ECO's layout on the base's routed partition, its levels and its checks
 signoff-eco:
 	$(call signoff_step,layout-$(SIGNOFF_ECO),$(MAKE) THREADS=$(CI_THREADS) ECO_NAME=$(SIGNOFF_ECO) \
 		synth-part-eco layout-eco views-eco)
@@ -444,6 +477,11 @@ signoff-runs:
 	$(call signoff_run,mpa_part)
 	$(call signoff_run,mpa_top)
 
+# the top's fast grade reads the partition's fast-grade run
+signoff-runs-f160:
+	$(call signoff_run,mpa_part_f160)
+	$(call signoff_run,mpa_top_f160)
+
 signoff-runs-sky130: signoff-runs
 	$(call signoff_step,mpa_top_sky130,$(SKY130_SIGNOFF))
 	$(call signoff_step,mpa_top_sky130.early,$(SKY130_EARLY))
@@ -451,7 +489,7 @@ signoff-runs-sky130: signoff-runs
 signoff-checks:
 	$(call signoff_checks,$(LAYOUT_CHECKS))
 
-signoff-checks-runs: signoff-runs signoff-checks
+signoff-checks-runs: signoff-runs signoff-runs-f160 signoff-checks
 	$(call signoff_checks,$(RUN_CHECKS))
 
 include flow/eco.mk

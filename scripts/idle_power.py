@@ -11,7 +11,9 @@ from pathlib import Path
 
 from unit_table import InputError, Netlist, read_liberty
 
-# release 2.0's targets at the judged corner; the requirement's share is 15%
+# release 2.0's targets at the judged corner for the standard grade; the
+# requirement's share is 15%. The fast grade scales the powers by 160/137.5
+# (--max-idle-mw, --max-workload-mw).
 MAX_RATIO = 0.125
 MAX_IDLE_MW = 10.9
 MAX_WORKLOAD_MW = 88.6
@@ -153,7 +155,7 @@ class Corner:
 
 
 def power(args, out, corner, saif):
-    env = dict(os.environ, SIGNOFF_MODE="func", POWER_LIBS=" ".join(corner.libs),
+    env = dict(os.environ, SIGNOFF_MODE="func", CORE_PERIOD=args.period_ns, POWER_LIBS=" ".join(corner.libs),
                POWER_NETLISTS=" ".join(args.netlists), POWER_TOP=args.top, POWER_PARTITION=args.partition,
                POWER_TOP_SPEF=corner.top_spef, POWER_PARTITION_SPEF=corner.partition_spef,
                POWER_SDC=need(args.sdc), POWER_SAIF=str(saif), POWER_SCOPE=f"{Path(args.window).stem}/bench/dut",
@@ -567,6 +569,8 @@ def main():
     parser.add_argument("--bench", nargs="+", required=True)
     parser.add_argument("--window", required=True)
     parser.add_argument("--period-ns", default="7.272")
+    parser.add_argument("--max-idle-mw", type=float, default=MAX_IDLE_MW)
+    parser.add_argument("--max-workload-mw", type=float, default=MAX_WORKLOAD_MW)
     parser.add_argument("--sta", default="sta -no_init -no_splash -exit")
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
@@ -618,7 +622,7 @@ def main():
     if ratios[judged] > MAX_RATIO:
         misses.append(f"idle standard-cell power at {judged} is {100 * ratios[judged]:.2f}% of full load "
                       f"(limit {100 * MAX_RATIO:g}%)")
-    for test, limit in (("idle", MAX_IDLE_MW), ("workload", MAX_WORKLOAD_MW)):
+    for test, limit in (("idle", args.max_idle_mw), ("workload", args.max_workload_mw)):
         figure = 1e3 * results[judged, test]
         print(f"{test} standard cells, {judged}: {figure:.3f} mW (limit {limit:g} mW)")
         if figure > limit:
