@@ -1033,7 +1033,8 @@ proc build_enable_tree {port master fanout} {
       set buffer [odb::dbInst_create $block $buffer_master $name]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
-      set branch [odb::dbNet_create $block $name]
+      # a net must not share its buffer's name, which netlist simulators refuse
+      set branch [odb::dbNet_create $block ${name}_out]
       foreach item $group {
         set iterm [lindex $item 0]
         $iterm disconnect
