@@ -36,3 +36,6 @@ PATCH_LIB = $(call FLOW_CELL_LIB,slow_1p08V_125C)
 PATCH_LIB_CELLS = $(shell grep -o '^ *cell *. *"*sg13g2_[a-z0-9_]*' $(PATCH_LIB) | grep -o 'sg13g2_[a-z0-9_]*')
 PATCH_SYNTH = $(GATESYN) --top $(ECO_NAME)_patch --lib $(PATCH_LIB) --same-polarity \
 	$(addprefix --dont-use ,$(filter-out $(ECO_PATCH_CELLS),$(PATCH_LIB_CELLS)))
+
+# options of the router's own tree builder, sourced by flow/cts.tcl
+FLOW_CTS_HOOK = tools/cts_hook.tcl
