@@ -33,15 +33,17 @@ if {[llength $gates]} {
 
 # tree
 # The kit's fanout limit of 8 binds clock nets too, so the leaf clusters
-# hold at most 8 sinks. The skew bound keeps the builder from spending skew
-# on data paths, which would move port registers off the mean arrival. The
-# builder places its buffers at its own spacing, because a fixed one of
-# 150 um made paths of over 20 cells.
-clock_tree_synthesis \
+# hold at most 8 sinks. The builder places its buffers at its own spacing,
+# because a fixed one of 150 um made paths of over 20 cells. Options that
+# only the router's own tree builder takes, such as a skew bound, come from
+# its hook (CTS_HOOK).
+set tree_options [list \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -max_skew $::env(CTS_MAX_SKEW) \
-  -no_gate_clones
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)]
+if {$::env(CTS_HOOK) ne ""} {
+  source $::env(CTS_HOOK)
+}
+clock_tree_synthesis {*}$tree_options
 
 # A clock of a few registers can be left without a tree, and then its port
 # drives the registers straight. One buffer at the port mends that.

@@ -71,7 +71,7 @@ $(ECO_TOP)_FAST_LIBS := $(call FLOW_CELL_LIB,fast_1p32V_m40C) build/$(ECO_PART)/
 $(ECO_TOP)_GDS := build/$(ECO_PART)/final.gds
 endif
 FLOW_LEVEL_SETTINGS := NETLIST SDC LEFS LIBS FAST_LIBS GDS SCAN_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-	SUPPLY_PIN_LAYER HOLD_MARGIN LAYER_ADJUSTMENTS CELL_PADDING REGION_JOIN TIE_MACROS ENABLE_TREE_PORT
+	SUPPLY_PIN_LAYER HOLD_MARGIN LAYER_ADJUSTMENTS CELL_PADDING REGION_JOIN TIE_MACROS ENABLE_TREE_PORT CTS_NO_TIMING
 $(foreach level,$(FLOW_ECO_LEVELS),$(foreach setting,$(FLOW_LEVEL_SETTINGS),\
 	$(eval $(level)_$(setting) ?= $$($($(level)_DESIGN)_$(setting)))))
 
@@ -139,6 +139,10 @@ FLOW_ENABLE_TREE_FANOUT := 8
 FLOW_CTS_CLUSTER_SIZE := 8
 FLOW_CTS_CLUSTER_DIAMETER := 60
 FLOW_CTS_MAX_SKEW := 0.15
+# The top's tree is built without regard to its data paths, which at
+# 6.250 ns drew its registers' arrivals 0.88 ns apart (layout-30).
+mpa_part_CTS_NO_TIMING := 0
+mpa_top_CTS_NO_TIMING := 1
 FLOW_CTS_ROOT_BUFFER := sg13g2_buf_8
 FLOW_SETUP_MARGIN := 0.05
 FLOW_PARTITION_DELAY_CELL := sg13g2_buf_4
@@ -234,6 +238,8 @@ flow_environment = \
 	CTS_CLUSTER_SIZE=$(FLOW_CTS_CLUSTER_SIZE) \
 	CTS_CLUSTER_DIAMETER=$(FLOW_CTS_CLUSTER_DIAMETER) \
 	CTS_MAX_SKEW=$(FLOW_CTS_MAX_SKEW) \
+	CTS_HOOK=$(FLOW_CTS_HOOK) \
+	CTS_NO_TIMING=$($(1)_CTS_NO_TIMING) \
 	CTS_ROOT_BUFFER=$(FLOW_CTS_ROOT_BUFFER) \
 	SETUP_MARGIN=$(FLOW_SETUP_MARGIN) \
 	PARTITION_DELAY_CELL=$(FLOW_PARTITION_DELAY_CELL) \
@@ -279,7 +285,7 @@ $(call flow_stage,$(1),floorplan,flow/floorplan_$(1).tcl,flow/scan.tcl,$$($(1)_N
 $(call flow_stage,$(1),scan,flow/scan_replace.tcl,flow/scan.tcl,build/$(1)/floorplan.odb)
 $(call flow_stage,$(1),pdn,flow/pdn_$(1).tcl,,build/$(1)/scan.odb)
 $(call flow_stage,$(1),place,flow/place.tcl,flow/scan.tcl flow/spares.tcl,build/$(1)/pdn.odb)
-$(call flow_stage,$(1),cts,flow/cts.tcl,,build/$(1)/place.odb)
+$(call flow_stage,$(1),cts,flow/cts.tcl,$(FLOW_CTS_HOOK),build/$(1)/place.odb)
 $(call flow_stage,$(1),grt,flow/grt.tcl,,build/$(1)/cts.odb)
 $(call flow_stage,$(1),route,flow/route.tcl,,build/$(1)/grt.odb)
 
