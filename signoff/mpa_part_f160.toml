@@ -19,6 +19,10 @@ synth = "build/mpa_part/synth/netlist.v"
 def = "build/mpa_part/route.def"
 gds = "build/mpa_part/final.gds"
 
+# the workload runs the core clock at the grade's period
+[power]
+workload = "test=workload +period_ns=6.25"
+
 [[goal]]
 figure = "period_ns"
 max = 6.25

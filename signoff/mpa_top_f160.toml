@@ -25,6 +25,10 @@ gds = "build/mpa_part/final.gds"
 report = "build/signoff/mpa_part_f160/report.json"
 lib = { slow = "build/mpa_part/views/mpa_part_slow_1p08V_125C.lib", typical = "build/mpa_part/views/mpa_part_typ_1p20V_25C.lib", fast = "build/mpa_part/views/mpa_part_fast_1p32V_m40C.lib" }
 
+# the workload runs the core clock at the grade's period
+[power]
+workload = "test=workload +period_ns=6.25"
+
 [[goal]]
 figure = "period_ns"
 max = 6.25
