@@ -157,18 +157,21 @@ memory-checks:
 	exit $$status
 
 # unit testbenches of the accumulator controller's quiet dumps, the
-# correlator's clean snapshots and the loader's clock gate, three seeds
-# each; UNIT_TESTS_RTL points at a modified copy, and an ECO's copy adds its
-# own benches
+# correlator's clean snapshots, the loader's clock gate, the clip status's
+# clearing writes and the fast grade's retimed units against release 2.2's,
+# three seeds each; UNIT_TESTS_RTL points at a modified copy, and an ECO's
+# copy adds its own benches
 UNIT_TESTS_RTL ?= rtl
 UNIT_TESTS_OUT ?= build/unit-tests
 UNIT_TESTS_SEEDS ?= 1 2 3
-UNIT_TESTS = quiet_dump clean_snapshot loader_gate clip_clear
+UNIT_TESTS = quiet_dump clean_snapshot loader_gate clip_clear retime_lockstep
 UNIT_TESTS_COMMON = mpa_pkg.sv check_arm.sv ihp/clock_gate.sv
 UNIT_FILES_quiet_dump = $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
 	$(addprefix $(UNIT_TESTS_RTL)/,$(UNIT_TESTS_COMMON) ihp/acc_ram.sv acc_ctrl.sv)
 UNIT_FILES_clean_snapshot = $(addprefix $(UNIT_TESTS_RTL)/,$(UNIT_TESTS_COMMON) correlator.sv)
+UNIT_FILES_retime_lockstep = $(addprefix $(UNIT_TESTS_RTL)/,$(UNIT_TESTS_COMMON) path_eq.sv correlator.sv) \
+	tests/units/reference/path_eq_r22.sv tests/units/reference/correlator_r22.sv
 UNIT_FILES_clip_clear = $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
 	$(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
@@ -387,6 +390,15 @@ views-readback:
 		--setup-corner slow_1p08V_125C --hold-corner fast_1p32V_m40C --modes $(FLOW_MODES) \
 		--sky130-libs $(FLOW_SKY130_LIBS) --signoff build/signoff $(READBACK_ARGS)
 
+# the kit's antenna deck with diodes counted only at the layers where they
+# join a net, on the top's GDS with the partitions merged
+ANTENNA_STRICT_GDS ?= build/mpa_top/final.gds
+
+.PHONY: antenna-strict
+antenna-strict:
+	$(PYTHON) scripts/antenna_strict.py --gds $(ANTENNA_STRICT_GDS) --top mpa_top --out $(CHECKS_OUT)/antenna_strict \
+		--threads $(THREADS)
+
 # setup and hold of the handed-off sky130 reference at the corner of its
 # synthesis, with ideal clocks and no wires
 SKY130_TIMING_NETLIST ?= $(FINAL_DIR)/mpa_top_sky130/mpa_top_sky130.v
@@ -405,7 +417,8 @@ sky130-timing:
 # because a whole run times only an extracted layout.
 SIGNOFF_SKY130_CHECKS = lock,design,bench,size,gatesim,equiv,rtl,structure,crossings
 PROJECT_CHECKS = scan-shift four-state memory-checks unit-tests flat-timing flat-clocks check-outline idle-power current-density \
-	views-readback sky130-timing spare-report flat-timing-f160 flat-clocks-f160 idle-power-f160 views-readback-f160
+	views-readback sky130-timing spare-report flat-timing-f160 flat-clocks-f160 idle-power-f160 views-readback-f160 \
+	antenna-strict
 SIGNOFF_REPORTS = worst-paths cut-demand unit-table port-record
 
 # release bars on the SG13G2 levels of both grades and an ECO's, on the databases of make signoff
