@@ -27,10 +27,14 @@ endmodule
 // Out of reset, the accumulator memory is enabled only for a write that the
 // controller asked for in the cycle before, or for a read that it asked for
 // in the cycle before and whose data reach the dump's write or the cfg_
-// answer two cycles later.
+// answer two cycles later. Its address and write data move only with the
+// enable, so the memory's pins are quiet while it is not selected; the
+// synchronous clear of the edge after a reset is not judged.
 module accumulator_enable_checks (
-  input logic clk,
-  input logic rst_n,
+  input logic        clk,
+  input logic        rst_n,
+  input logic [5:0]  address,
+  input logic [63:0] write_data,
   input logic enable,
   input logic write_enable,
   input logic read_now,
@@ -60,6 +64,9 @@ module accumulator_enable_checks (
   enabled_for_taken_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     enable && !write_enable |-> $past(read_now || cfg_mem_read) ##2 (write_now || cfg_read_c2));
 
+  idle_pins_quiet: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !enable && $past(rst_n) === 1'b1 |-> $stable(address) && $stable(write_data));
+
   final
     $display("MEMORY CHECKS %m: %0d reads, %0d writes", reads, writes);
 
@@ -84,6 +91,8 @@ bind acc_ctrl memory_reset_checks #(.MEMORIES(1)) u_memory_reset_checks (
 bind acc_ctrl accumulator_enable_checks u_accumulator_enable_checks (
   .clk           (clk),
   .rst_n         (rst_n),
+  .address       (ram_addr),
+  .write_data    (ram_wdata),
   .enable        (ram_cs),
   .write_enable  (ram_we),
   .read_now      (read_now),
