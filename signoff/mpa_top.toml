@@ -6,10 +6,14 @@ synth = "build/mpa_top/synth/netlist.v"
 def = "build/mpa_top/route.def"
 gds = "build/mpa_top/final.gds"
 
+# The partition's run at this grade gives its power and level verdict.
+# Without the report named, the top took the latest run of the same layout,
+# which was the fast grade's.
 [[macro]]
 name = "mpa_part"
 lef = "build/mpa_part/views/mpa_part.lef"
 gds = "build/mpa_part/final.gds"
+report = "build/signoff/mpa_part/report.json"
 lib = { slow = "build/mpa_part/views/mpa_part_slow_1p08V_125C.lib", typical = "build/mpa_part/views/mpa_part_typ_1p20V_25C.lib", fast = "build/mpa_part/views/mpa_part_fast_1p32V_m40C.lib" }
 
 # release 2.0's workload power, 5.1% below release 1.1's sign-off figure
