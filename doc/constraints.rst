@@ -34,9 +34,9 @@ by 0.476 ns on these test-only paths).
    * - ``func``
      - 0
      - 0
-     - 7.272 ns
+     - 7.272 ns, or ``CORE_PERIOD``
      - 20 ns
-     - synthesis, sign-off
+     - synthesis (at 6.250 ns), sign-off
    * - ``shift``
      - 1
      - 1
@@ -46,7 +46,7 @@ by 0.476 ns on these test-only paths).
    * - ``layout``
      - free
      - 0
-     - 7.272 ns
+     - 6.250 ns
      - 20 ns
      - the layout flow
 
@@ -62,6 +62,178 @@ limited to 8, as the IHP library already requires.
 The partition's timing views are written with the environment variable
 ``TIMING_VIEW`` set, which leaves out the input drivers. A driver's delay
 would otherwise count into every arc of the view.
+
+Speed grades
+------------
+
+One layout is signed off at two core periods (``doc/specification.rst``,
+section Speed grades). The SDC files read the core period from the variable
+``CORE_PERIOD`` in the ``func`` mode, 7.272 ns where it is unset; the
+``layout`` mode always takes the fast grade's 6.250 ns, and synthesis reads
+``func`` at 6.250 ns. Sign-off levels ``mpa_part`` and ``mpa_top`` judge the
+standard grade and ``mpa_part_f160`` and ``mpa_top_f160`` the fast grade,
+with the same files, ``CORE_PERIOD`` = 6.250 as a mode variable, the locked
+limits of their level and a goal ``period_ns`` of at most 6.25, so that the
+fast grade cannot pass at a slower clock. The partition's port budgets are
+shares of the period, so they scale with the grade, and the top reads a view
+of the partition written for its own grade. The shift mode is the same in
+both grades.
+
+Measurement
+~~~~~~~~~~~
+
+Run m625-1 timed release 2.2's routed layouts (the ECO partition and release
+2.1's top) with sign-off's extraction and the core clock at 6.250 ns, slow
+corner. The partition missed on 108 of 8,013 endpoints, worst -0.289 ns; the
+top on 3 of 4,771, worst -0.207 ns, and on the partition view's minimum
+period (6.615 ns, its own worst internal path). Hold is unchanged by the
+period.
+
+.. list-table:: Failing endpoints at 6.250 ns (run m625-1)
+   :header-rows: 1
+   :widths: 30 8 10 52
+
+   * - from, to
+     - count
+     - worst ns
+     - cause
+   * - ``mix_valid_q``, ``mix_switch_q`` to ``u_path*.fir_high``, ``fir_low``
+     - 27
+     - -0.289
+     - fanout: one input register selects the operands of every FIR product
+       in both paths (about 200 mux selects), through a buffer tree and an
+       ``a22oi_1`` that took 0.78 ns at 0.88 ns slew, then the 16x8 product
+   * - ``u_path*.valid_at`` to the gain products and ``gain_sum``
+     - 23
+     - -0.216
+     - fanout: ``valid_at[9]`` selects all 48 gain operand bits besides its
+       place in the valid pipe, and ``valid_at[10]`` the 33-bit add or
+       subtract
+   * - ``u_corr.history_sign``, ``stage_sum``, ``stage_difference`` to
+       ``u_corr.snapshot``, ``integrator``
+     - 48
+     - -0.216
+     - logic depth and fanout: each lag's sign is the OR of two history
+       entries, whose Q carries 55 fF, ahead of the sign select, the negate
+       and the 20-bit add
+   * - ``u_path*.fir_high``, ``fir_low`` to ``fir_sum``; ``left_high``,
+       ``fir_out`` to the gain stage
+     - 9
+     - -0.109
+     - logic depth: six product halves and the rounding constant in one
+       34-bit sum; the gain sum of four halves
+   * - ``u_acc.armed_c2`` to ``u_acc.ram_wdata``
+     - 1
+     - -0.032
+     - memory write-data select
+   * - top: ``u_mix12.pre1_q`` to ``u_mix12.word_q[5]``
+     - 3
+     - -0.207
+     - logic depth: the constant product by 23170 and its rounding in one
+       cycle
+   * - top: the partition view's minimum period
+     - 4
+     - -0.365
+     - the partition's own worst path, as above
+
+No failing path starts or ends at a memory or a port. The answer registers
+(``cfg_rdata``) and ``scan_out[14]``, which an estimate from release 2.2's
+slack had put on the list, pass at 6.250 ns.
+
+Changes
+~~~~~~~
+
+Each change removes the cause found above without a new pipeline stage, so
+the latency stays 14 cycles on every path:
+
+- ``rtl/mpa_part.sv``: each path equalizer gets its own copy of the
+  ``mix_valid`` and ``mix_switch`` input registers, which halves the select
+  fanout of each.
+- ``rtl/path_eq.sv``: the FIR sum is split into two partial sums in cycle 7
+  (high halves with the rounding constant, low halves), which cycle 8 adds
+  before it rounds and saturates. The sum is the same modulo its width, and
+  only the partial sums' live bits are registered (26 and 27 of 34). The
+  gain stage's operand selects and its add or subtract take three registers
+  of their own, loaded with ``valid_at[8]`` and ``valid_at[9]`` at the edge
+  that loads ``valid_at[9]`` and ``valid_at[10]``.
+- ``rtl/correlator.sv``: each lag's mark and signs are registers, loaded
+  from the history entries that move into the lag's place at the same edge,
+  so the integrators' add starts from a register. The history is one entry
+  shorter.
+- The memory write-data path, the gain sum, the correlator's
+  ``stage_sum`` and ``stage_difference`` paths and the top's constant
+  product are left to the layout flow's repair at 6.250 ns, as are the
+  undersized cells on the paths above. Sign-off at 6.250 ns gives their
+  slack (``make worst-paths``).
+
+The select copies and the lag registers equal the registers that they stand
+beside at every edge. The FIR's partial sums are new state. Release 3.0's
+partition netlist is therefore compared with release 2.2's function from the
+reset, with registers free, by a sequential equivalence run against the RTL
+that merged ECO 2 (run equiv-30). The locked bench, sign-off's equivalence
+of the netlists with the RTL, and the unit benches of the correlator
+(``clean_snapshot``) and the clip flags (``clip_clear``) run on the new RTL
+too. The sky130 reference shares the RTL and keeps its 12.5 ns clock.
+
+Acceptance before routing: timing of the placed partition and top in the
+func mode at 6.250 ns (``place_func_f160.rpt``), slow corner, with scan
+flops, clock gates, OCV and uncertainty in, within 5% of the period
+(-0.3125 ns or better). The layout mode reads worse there, because it also
+times ``scan_en`` at the core period, and is not used to judge. A placement
+that passes only admits the layout to routing: the grade stands on sign-off
+of the routed layout at 6.250 ns, and the standard grade is the same layout
+at 7.272 ns.
+
+Hold repair
+~~~~~~~~~~~
+
+Release 2.1's partition hold at sign-off was +0.022 ns, on ``scan_in[7]``
+into ``u_loader.capture[2]``: the flow had repaired to 0.1 ns at global
+route, read 0.046 ns after routing, and sign-off's extraction read 0.024 ns
+less. In the layout mode every partition input now has an input delay of
+-0.05 ns for hold, so the flow repairs port paths to 0.15 ns while every
+other path keeps the margin of 0.1 ns. A margin of 0.15 ns on every path
+gave +0.073 ns at sign-off (timing-23) with 2,000 um2 more of hold buffers
+and delay cells than the input delays, which gave +0.072 ns (timing-25), and
+the utilization window could not take that area.
+
+Area
+~~~~
+
+Release 3.0 keeps release 2.1's outline, whose 53% edge leaves about
+4,700 um2 above release 2.1's routed cells. The new registers, the spare
+clock gates and the repair at 6.250 ns took more than that, so the layout
+found area of its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - change
+     - partition utilization
+     - run
+   * - the RTL at 6.250 ns, as planned
+     - 53.9%
+     - layout-23
+   * - answer fence, FIR partial sums trimmed
+     - 53.5%
+     - layout-24
+   * - the memories' constant pins share tie cells (616 to 138), port hold
+       by input delay
+     - 53.04%
+     - layout-25
+   * - ties shared within 100 um (81)
+     - 53.03%
+     - layout-26
+   * - synthesis at 7.272 ns instead of 6.250 ns
+     - 53.3%, not taken
+     - layout-27
+   * - ``scan_en`` without setup in the layout mode
+     - 53.2%, not taken
+     - layout-28
+   * - a scan-enable tree of 601 buffers before repair
+     - 52.95%
+     - layout-29, layout-30
 
 Top ports
 ---------

@@ -10,7 +10,8 @@ reading of functional ECO 1 (release 1.1), R31 to R33 from a reading of
 release 1.1 for its power, R34 to R39 from a reading of the power plan of
 release 2.0, R41 to R44 from a reading of release 2.0 for its hand-off, R45
 to R55 from a reading of the spare-cell plan of release 2.1, R56 and R57
-from ECO 2, and the other
+from ECO 2, R58 to R63 from a reading of releases 2.1 and 2.2, R64 to R72
+from a reading of the speed-grade plan of release 3.0, and the other
 later rows from changes to the plan's architecture. Bench runs
 are named by their plusargs (``test=...``) in ``design.json``.
 
@@ -543,3 +544,127 @@ are named by their plusargs (``test=...``) in ``design.json``.
        clusters, 539 um at most, setup +0.733 ns; a wider datapath fix
        would want more two-input NAND and NOR a cluster
      - ECO record ``runs/eco-2.rst`` (eco2-route-6, eco2-route-5)
+   * - R58
+     - The 148 spare flops are clocked every cycle: 1.8 mW at the slow
+       corner in power-15, a fifth of the idle power, leaving 0.13 points of
+       the 12.5% idle share, and the fast grade raises every clock figure by
+       16%.
+     - serious
+     - each cluster's flops sit behind a spare clock gate that its flop 0
+       holds shut after reset; an ECO opens it with a metal change
+       (:doc:`floorplan`, section Spare cells)
+     - ``make idle-power`` and ``make idle-power-f160`` (release-3.0)
+   * - R59
+     - A spare constant 1 whose output has no net can't be used without
+       sign-off counting an added cell (R56).
+     - minor
+     - every spare constant 1 holds the first seven spare gate inputs of its
+       cluster, so its output has a net
+     - ``make spare-report`` (release-3.0)
+   * - R60
+     - ECO 2's four registers sit on spare flops off the scan chains.
+     - minor
+     - ECO 2 is merged into the RTL, where ``PCLIP`` and the clip flags are
+       ordinary registers on the chains; spare flops stay off the chains,
+       with the reason in :doc:`floorplan`, section Scan
+     - ``make scan-shift`` (release-3.0)
+   * - R61
+     - The ``[frozen]`` reason of ``mpa_part_eco2`` said Metal5 was
+       unchanged, and ECO 2 changed it.
+     - minor
+     - corrected in the file, ``runs/eco-2.rst`` and the README (52f5061)
+       before the head dropped the ECO 2 levels
+     - ``runs/eco-2.rst``
+   * - R62
+     - Partition hold at the fast corner was +0.022 ns on ``scan_in[7]``
+       into ``u_loader.capture[2]``: the flow repairs to 0.1 ns and
+       sign-off's extraction read 0.078 ns less on that port path.
+     - serious
+     - the layout mode gives every partition input 0.05 ns more hold
+       requirement, so port paths are repaired to 0.15 ns and the rest to
+       0.1 ns (:doc:`constraints`, section Speed grades)
+     - ``mpa_part`` ``slack`` (release-3.0)
+   * - R63
+     - Releases 2.1 and 2.2 did not run the kit's stricter antenna deck,
+       idle power at the fast corner, or current density of the ECO
+       partition.
+     - minor
+     - the stricter deck on the top GDS with the partitions merged, idle
+       power at the fast corner in both grades, and current density of
+       release 2.2's ECO partition
+     - ``runs/release-3.0.rst`` (antenna-strict-30, release-3.0,
+       density-eco2)
+   * - R64
+     - The layout mode at 6.250 ns still times ``scan_en`` at the core
+       period with no input budget, so the top's placed slack in that mode
+       reads -0.68 ns to -1.15 ns and can't judge the plan's acceptance.
+     - minor
+     - acceptance is judged in the func mode at 6.250 ns
+       (``place_func_f160.rpt``); the layout mode still closes after the
+       tree and route
+     - ``make mpa_part-timing mpa_top-timing`` (layout-29)
+   * - R65
+     - A placement within 5% of the period (-0.3125 ns) also passes a
+       layout that then fails at sign-off by 0.289 ns.
+     - serious
+     - the 5% rule only admits a layout to routing; the grade is released
+       on sign-off of the routed layout at 6.250 ns, and the placed func
+       slack of the released layout is recorded
+     - ``mpa_part_f160``, ``mpa_top_f160`` ``slack`` (release-3.0)
+   * - R66
+     - Release 2.1's core leaves 4,674 um2 below the 53% edge, less than
+       the plan's new registers, clock gates and repair at 6.250 ns; the
+       die can't take another row.
+     - serious
+     - area found in the layout: the memories' constant pins share tie
+       cells (about 3,900 um2), the scan enable gets a tree of its own
+       before repair (about 1,100 um2), and the FIR partial sums keep only
+       their live bits; synthesis at 7.272 ns was tried and cost area
+     - ``make check-outline`` (release-3.0)
+   * - R67
+     - The plan leaves the gain sum of four halves, the correlator's
+       ``stage_sum`` and ``stage_difference`` paths and the halved mix
+       select fanout to repair without a figure.
+     - minor
+     - timing of the routed layout at 6.250 ns gives their slack; each meets
+       with the other changes and the flow's repair
+     - ``mpa_part_f160`` ``slack`` and ``make worst-paths`` (release-3.0)
+   * - R68
+     - The fast-grade levels include the locked limits, whose power goals
+       would fail at 160 MHz.
+     - none
+     - the locked limit files hold no power goal; the power goals are in
+       the level files, and the fast grade's are scaled by 160/137.5
+     - ``signoff/mpa_part_f160.toml``, ``signoff/mpa_top_f160.toml``
+   * - R69
+     - The spare clock gate would be ``dont_touch`` from placement, which
+       stops the tree builder, and its GATE and SCE pins are not on tie
+       cells, so the spare report would fail every cluster.
+     - minor
+     - the gate is made ``dont_touch`` with the flops after the tree, and
+       the spare report judges its pins as those of a shut gate
+     - ``make spare-report`` (release-3.0)
+   * - R70
+     - The FIR's partial sums are registers that release 2.2 did not have,
+       so the claim that the changed registers hold the old values is false
+       for them, and sign-off's equivalence only compares 3.0's netlist
+       with 3.0's RTL.
+     - serious
+     - a sequential equivalence run of release 3.0's partition netlist
+       against the merged RTL of release 2.2's function, from the reset,
+       with registers free
+     - ``runs/release-3.0.rst`` (equiv-30)
+   * - R71
+     - Figures disagreed: the hold target, and the die of release 2.0
+       against release 2.1's.
+     - minor
+     - one hold figure in :doc:`constraints` and the flow settings; the die
+       of each release named as such in :doc:`floorplan`
+     - :doc:`floorplan`, :doc:`constraints`
+   * - R72
+     - The answer registers' reason for the fence quoted a margin that the
+       partition's own port rule does not give at 6.250 ns.
+     - minor
+     - restated from the fast grade's own timing of an unfenced layout
+       (timing-23)
+     - :doc:`floorplan`, section Partition pins

@@ -163,17 +163,16 @@ of the west edge, nearest the top's scan ports. The other west pins are
 placed by wire length below the tap memories. Signal pins are on Metal3.
 
 The answer registers of the register block (``u_regs.cfg_ack``,
-``cfg_err`` and ``cfg_rdata``) are not held beside their ``cfg_`` pins,
-although the RTL's label calls them that: it names their role, the last
-registers before the pins. Nothing in the floorplan ties them to the west
-edge, no fence, region or placement bound, so the placer puts them by wire
-length between their pins and what they read, the read data of the loader
-and the accumulator controller and the register block's own fields, which
-lie in the middle of the partition. In layout-21 the 34 answer registers
-stand 821 to 1,001 um from the west edge. Holding them at the edge would
-move the same wire from the port path, which has the output budget of 70%
-of the period, onto the paths that load them. Release 2.1 keeps the
-placer's choice, and ``make worst-paths`` names each level's worst path.
+``cfg_err`` and ``cfg_rdata``) are fenced beside their ``cfg_`` pins from
+release 3.0, in rows at the west edge that span the pins' height and hold
+the 34 registers at half fill (59 x 76 um in layout-24). Up to release 2.2
+nothing held them, and the placer put them by wire length between their pins
+and the read data of the loader and the accumulator controller, about 1 mm
+inside the west edge. Their port path, which has 30% of the period, then set
+the partition's worst setup slack at the standard grade (+0.733 ns in
+release 2.2), and at 6.250 ns it was within 0.14 ns of failing while the
+paths that load the registers kept 1.7 ns (run timing-23). The fence moves that
+wire onto the loading paths.
 
 Partition power grid
 --------------------
@@ -197,9 +196,11 @@ level with the partition pin that feeds it, and the rest is the partitions'
 keep-out. Channels between partitions are rounded up to whole rows from
 20 um, to 22.68 um. The stack is 4 x 790.02 + 3 x 22.68 = 3,228.12 um tall,
 and with bands of 79.4 um above and below it sets the height, and through
-the aspect ratio the width. The die is 2,276.16 x 3,413.34 um (7.77 mm2,
-against the goal of at most 7.8 mm2), and the west strip beside the stack is
-340.2 um wide.
+the aspect ratio the width. Release 2.0's die was 2,276.16 x 3,413.34 um
+(7.77 mm2, against the goal of at most 7.8 mm2), with a west strip of
+340.2 um beside the stack. From release 2.1 the partition is 790.02 um
+tall and the die 2,274.24 x 3,409.56 um (7.754 mm2), as section Spare cells
+derives; release 3.0 keeps that die and outline.
 
 West strip
 ~~~~~~~~~~
@@ -507,11 +508,17 @@ fixes find every kind within one cluster pitch.
      - 1
      - a constant 1, for a flop whose reset an ECO takes off the reset net
        (a register that drives a memory pin must not be cleared ahead of
-       the others, section Clocks, modes and resets of the specification)
-       or for an unused gate input
+       the others, section Clocks, modes and resets of the specification),
+       for an unused gate input, or to open the cluster's clock gate; from
+       release 3.0 it holds the first 7 spare gate inputs, so that its
+       output has a net
+   * - ``sg13g2_slgcp_1``
+     - 1
+     - from release 3.0: the clock gate of the cluster's flops, shut until
+       an ECO opens it (`Clock and reset of the spare flops`_)
    * - ``sg13g2_tielo``
-     - 6
-     - holds the 39 spare inputs, at most 7 on each
+     - 5
+     - holds the other spare inputs, at most 7 on each
 
 Drive strength 1 serves most fixes, which stay within one cluster and load
 a few pins. A fix can lie up to 600 um from its cluster (below), so each
@@ -617,9 +624,13 @@ record states for each changed register.
 Tie-offs and protection
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Every spare input is on a ``sg13g2_tielo`` of its own cluster, never on a
-rail, so that the ECO cuts a short tie wire on Metal1 or Metal2 instead of a
-power strap. Each tie cell holds at most 7 inputs, one below the kit's
+Every spare input is on a tie cell of its own cluster, never on a rail, so
+that the ECO cuts a short tie wire on Metal1 or Metal2 instead of a power
+strap. From release 3.0 the cluster's spare constant 1 holds the first 7
+gate inputs and ``sg13g2_tielo`` cells the rest, so that every spare
+constant has an output net: in release 2.1 the constant's output had none,
+and an ECO could not use it without sign-off counting it as an added cell
+(finding R56). Each tie cell holds at most 7 inputs, one below the kit's
 fanout limit of 8, so that a fix can hang one more input on it, such as the
 unused input of a spare A21OI that stands in for a NAND2. Outputs stay open.
 Spare gates, tie cells and tie nets are ``dont_touch`` from the moment they
@@ -636,28 +647,46 @@ Three choices were weighed for the spare flops' clock:
 
    * - clock
      - effect
-   * - free clock (chosen)
+   * - free clock (releases 2.1 and 2.2)
      - the flop is a plain sink of the tree, balanced by the tree builder; an
        ECO never touches a clock net. Each flop draws 6.25 uW at the slow
        corner from its clock pin (run spare-est-1), plus its share of the
        leaf buffers and wires that reach it
-   * - a gated branch
+   * - a gated branch held by a tie cell
      - the clock gate's enable would be held low by a tie cell, which makes
-       the flops unclocked for the timing analyzer until an ECO; the branch
+       the flops unclocked for the timing analyzer until an ECO, and the
+       sign-off's check of unclocked registers would fail; the branch
        still draws the gate's clock power
+   * - a gated branch held by its own flop (chosen from release 3.0)
+     - one ``sg13g2_slgcp_1`` for each cluster on the first clock; its
+       enable is the Q of spare flop 0, which is behind the same gate,
+       resets to 0 and has D tied low. After reset the gate is shut and
+       stays shut, while timing still sees a register on the enable and a
+       clocked branch. The test enable is ``scan_en``, as on every gate.
+       An ECO opens the gate by moving its enable onto the spare constant 1,
+       a metal change inside the cluster, and then has both flops
    * - clock pin tied, joined by the ECO
      - no power, but the ECO rewires a clock leaf net and adds a sink to it.
        Leaves already hold up to 8 sinks, the kit's fanout limit, and the
        new sink's arrival is not balanced
 
-The free clock is chosen because it keeps every ECO off the clock tree.
-Its cost is judged against the idle share, which binds before the idle
-power itself: with release 2.0's 8.709 mW idle and 82.791 mW workload, the
-share of 12.5% leaves at most 1.87 mW for a cost that adds to both. The
-148 spare flops of the chip draw 0.93 mW at their clock pins; the tree
-branches to them come on top and are measured by the idle and workload
-power runs (``make idle-power``), which hold the whole cost. Should it pass
-1.87 mW, the plan is one flop for each cluster.
+Releases 2.1 and 2.2 chose the free clock because it keeps every ECO off
+the clock tree. Its cost was judged against the idle share, which binds
+before the idle power itself: with release 2.0's 8.709 mW idle and 82.791 mW
+workload, the share of 12.5% leaves at most 1.87 mW for a cost that adds to
+both. The 148 spare flops of the chip cost 1.8 mW in run power-15, a fifth
+of the idle power, leaving 0.13 points of the share target; the fast grade
+raises every clock figure by 16%.
+
+Release 3.0 therefore puts each cluster's flops behind a shut gate. The
+kit's slow-corner Liberty, at 0.1 ns of clock slew, gives a flop's clock pin
+0.0167 pJ a cycle with D and Q low, and the gate's clock pin 0.0108 pJ with
+its enable low: a cluster's two flops take 0.033 pJ of internal energy a
+cycle against the gate's 0.011, and the leaf nets carry one clock pin of
+the cluster instead of two. The gate keeps the ECO off the clock tree, since
+only the enable moves. The cost of the choice is one flop of each cluster
+that an ECO can use only after it has opened the gate, and one more cell a
+cluster (32 um2). The figure of release 3.0 is its idle-power run.
 
 A spare flop takes the level's first clock port (``clk``). At the top the
 cluster nearest the registers that ``pclk`` drives straight (the APB
@@ -676,7 +705,11 @@ Spare flops stay off the scan chains and are, after the synchronizers'
 first stages, the second kind of flop that is not replaced by a scan flop.
 The chains are stitched by location before the spares exist, a spare that
 captures a constant adds nothing to test, and an ECO then never reorders a
-chain. A spare keeps its ``spare_`` name through an ECO, so a flop that an
+chain. Release 3.0 keeps this: a spare flop on a chain would need a scan
+flop (15 um2 more each), the spares placed before the stitch, and an ECO
+would then rewire a chain as well as the function. The cost is that a
+register which an ECO puts on a spare flop is not scanned, as ECO 2's four
+were until release 3.0 took them into the RTL. A spare keeps its ``spare_`` name through an ECO, so a flop that an
 ECO brings into use is told apart from a missed scan replacement; it is not
 scanned, and the ECO's record gives that count.
 

@@ -46,13 +46,16 @@ Clocks, modes and resets
      - shift period
      - reaches
    * - ``clk``
-     - 7.272 ns
+     - 7.272 ns (standard grade), 6.250 ns (fast grade)
      - 40 ns
      - top core logic and every partition
    * - ``pclk``
      - 20 ns, asynchronous to ``clk``
      - 40 ns
      - APB side of the bridge
+
+From release 3.0 one layout is binned in two speed grades, which differ only
+in the core clock's period (`Speed grades`_).
 
 The modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift``
 (``scan_en`` = 1, ``test_mode`` = 1). The only clock-domain crossing is inside
@@ -66,6 +69,65 @@ could turn a write in progress into a clean write of another word. The
 partitions resynchronize the reset through two registers of their own, so
 recovery and removal paths stay inside one level. The APB reset is asserted
 asynchronously and released through two ``pclk`` registers.
+
+Speed grades
+~~~~~~~~~~~~
+
+Release 3.0 is one layout of both levels, on release 2.1's die and outline,
+signed off in two grades. Only the core clock's period differs between them.
+The fast grade serves a wider-band variant of the payload at 80 MS/s a path.
+Its power limits are release 2.0's targets scaled by 160/137.5, so that a
+sample costs no more energy than in the standard grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - target
+     - standard grade, 137.5 MHz
+     - fast grade, 160 MHz
+   * - core clock, slow corner (1.08 V, 125 C, 5% OCV)
+     - 7.272 ns, setup uncertainty 0.22 ns
+     - 6.250 ns, setup uncertainty 0.22 ns
+   * - hold, fast corner
+     - uncertainty 50 ps
+     - uncertainty 50 ps
+   * - APB, scan shift
+     - 50 MHz, 25 MHz
+     - 50 MHz, 25 MHz
+   * - top port budgets
+     - beam 2.6 ns, monitor and dwell 3.3 ns, APB 8 ns in and out, drive 3.6 ns out
+     - the same, in ns
+   * - skew, insertion (flat)
+     - 0.7 ns, 5.1 ns
+     - 0.7 ns, 5.1 ns
+   * - port registers from their level's mean clock, every corner
+     - at most 0.28 ns
+     - at most 0.28 ns
+   * - latency, throughput
+     - at most 20 clocks, equal on every path; two clocks a sample
+     - the same
+   * - idle over workload standard-cell power, slow corner
+     - at most 12.5%
+     - at most 12.5%
+   * - idle, workload standard-cell power, slow corner
+     - at most 10.9 mW, 88.6 mW
+     - at most 12.68 mW, 103.1 mW
+   * - sign-off ``power_mw`` (typical)
+     - partition 12.83 mW (standard cells 11.93), top 58.63 mW
+     - partition 14.93 mW (13.88), top 68.22 mW
+   * - outline, die, utilization, channels
+     - at most 1.52 mm2 and 7.8 mm2, 3:2; 52% to 53%; at most 30 um
+     - the same layout
+   * - IR drop, current density, DRC, LVS, antennas
+     - 1.5% a level, the kit's limits, clean, no waiver
+     - the same layout
+
+The latency stays 14 cycles in both grades (`Latency`_): the fast grade's
+changes retime logic between existing registers and add no stage. A part is
+binned by running its test at the grade's core period; the method is in
+``doc/constraints.rst``, section Speed grades, and the test clocks in
+``doc/integration.rst``.
 
 Datapath
 --------
@@ -151,7 +213,8 @@ of cycles, equal on every path and at most 20.
      - 3, 4
    * - partition input register
      - 5
-   * - FIR products (two stages), sum and rounding
+   * - FIR products (two stages), sum (two partial sums, then their sum
+       with rounding)
      - 6 to 9
    * - I and Q alignment, gain products (two stages)
      - 10 to 12
@@ -262,8 +325,10 @@ of the RTL from release 3.0, where the clip flags and the ``PCLIP`` bits are
 ordinary registers on the scan chains. Word 0x604 is decoded on its own beside
 ``reg_select``, so its error is masked from the existing error term and its
 read data enter through the branch that loads the memories' read data, as in
-release 2.2; release 3.0's netlist is proven equal to release 2.2's ECO RTL
-(``runs/release-3.0.rst``).
+release 2.2. The merged RTL was proven equal to release 2.2's ECO RTL, both
+synthesized, in both directions (run merge-equiv-1), and the units that
+release 3.0 retimes run in lockstep with the merged ones in
+``tests/units/retime_lockstep_tb.sv`` (``runs/release-3.0.rst``).
 
 Clock gating
 ------------
@@ -527,9 +592,10 @@ east edge, path 2Q at the north end.
 Both levels carry clusters of spare gates and flops from release 2.1 on, so
 that a fix after tape-out can be made on metal masks alone. The
 requirements ask that every cell serve the function; the spares serve it
-by keeping it repairable, and drive nothing until an ECO connects them. Their mix,
-count, places, tie-offs and clocks are planned in ``doc/floorplan.rst``,
-section Spare cells.
+by keeping it repairable, and drive nothing until an ECO connects them. From
+release 3.0 each cluster's flops sit behind a spare clock gate that stays
+shut until an ECO opens it. Their mix, count, places, tie-offs and clocks
+are planned in ``doc/floorplan.rst``, section Spare cells.
 
 Partitions route on Metal1 to Metal5, with power straps on Metal5 (horizontal,
 crossing the memories' Metal4 supply pins) and TopMetal1 (vertical, the block

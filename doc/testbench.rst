@@ -196,12 +196,13 @@ from the controller's own read and write requests and its read pipeline, not
 from ``ram_cs``. A read of a word still armed to store counts as taken,
 although the controller replaces its data with zero.
 
-Unit benches of the quiet dumps
--------------------------------
+Unit benches
+------------
 
-Two power changes of release 2.0 and the loader's clock gate (specification,
-section Clock gating) are invisible at the ports by design, so the bench
-cannot see them fail.
+Two power changes of release 2.0, the loader's clock gate (specification,
+section Clock gating), the race of a clearing write with a clip and the fast
+grade's retiming are invisible at the ports, or not reached by the locked
+runs, so the bench cannot see them fail.
 ``make unit-tests`` runs a bench of its own for each, on three seeds, in the
 project's simulator; ``UNIT_TESTS_RTL`` names a copy of the RTL to run instead
 of ``rtl``. A run passes when the simulator exits without error and the log
@@ -234,6 +235,17 @@ holds the bench's ``PASS`` line and no ``FAIL``. The target is part of
        request and strobe. Answers and pending dwell outputs are checked
        against a bench model, and each seed must see at least 50 idle
        windows.
+   * - ``tests/units/clip_clear_tb.sv``
+     - the partition with one clipping sample placed at every offset from
+       -24 to +6 cycles from a ``PCLIP`` read and from a clearing write: the
+       write must never lose a clip that a read at that offset would see.
+   * - ``tests/units/retime_lockstep_tb.sv``
+     - the retimed path equalizer and correlator beside release 2.2's
+       (``tests/units/reference/``, commit efb9e07) on one random stimulus
+       with full-scale samples, taps and gains, switches and ``corr_en``
+       drops, from one reset: every output must be equal at every edge, and
+       each seed must reach the FIR saturation and the drive clamp at both
+       signs and close at least 50 windows.
 
 Each was seen to fail on a bad copy of the RTL (run unit-1): with
 ``cfg_go`` not held off by ``quiet_slot`` in ``acc_ctrl``, ``quiet_dump``
@@ -244,7 +256,10 @@ seeds, the second with a non-zero word in a window that should be empty.
 The other bench passes in each case. ``loader_gate`` fails on all three
 seeds on a copy with ``cfg_req`` held at 1 in the loader's gate enable, the
 surviving mutant below, with a gated edge in every idle cycle, and passes
-on ``rtl`` (run unit-3).
+on ``rtl`` (run unit-3). ``retime_lockstep`` fails on all three seeds on a
+copy whose ``gain_minus`` loads from ``valid_at[8]`` (``out_i`` differs from
+cycle 19 to 72) and on one whose lag signs load from history entries 6+2l
+and 7+2l (a snapshot word differs), and passes on ``rtl`` (run unit-4).
 
 Mutants
 -------
@@ -398,38 +413,28 @@ in nine of its eleven runs, every mismatch being an expected 0x800 seen as
 0x801. The target that showed this, ``make eco1-bench-r10``, is part of
 commit 4072d33 (run bench-r10-1, ``runs/eco-1.rst``).
 
-ECO 2 runs
-----------
+Clip status runs
+----------------
 
-ECO 2 (``PCLIP``, release 2.2) is carried as patches in ``eco/eco2/``. Its
-``testbench.patch`` changes the model, the case generator and the design
-files of the copy in ``build/eco2/src``, so that the locked bench reads the
-copy's cases and runs twelve runs there, the most that sign-off takes. The
-model keeps a ``PCLIP`` state for each partition: a rounded gain sum outside
--2047 to +2047 in I or Q sets the path's bit, a write clears the bits
-written with 1, and a core reset clears both. A clip counts from its
-sample in the model, while the RTL sets the bit about 14 cycles later, so
-the cases read or clear ``PCLIP`` only with no sample in flight, or while
-every sample of a stream clips.
+``PCLIP`` (specification, section Clip status) came as ECO 2 in release 2.2
+and is part of the sources from release 3.0. The model keeps a ``PCLIP``
+state for each partition: a rounded gain sum outside -2047 to +2047 in I or
+Q sets the path's bit, a write clears the bits written with 1, and a core
+reset clears both. A clip counts from its sample in the model, while the RTL
+sets the bit about 14 cycles later, so the cases read or clear ``PCLIP``
+only with no sample in flight, or while every sample of a stream clips.
 
-- ``test=clip_status`` (``tests/gen_clip.py`` in the patch): each path
-  clipping alone in I and then in Q, both paths, sums exactly on +-2047
-  (no clip), far past the limits, a clipping beam dropped as an overrun,
-  clearing each bit alone and both, writes of 0, clearing during a stream in
-  which every sample clips, core reset, the APB reset alone (bits kept), and
-  reads of the partition's other registers while bits are set.
-- ``test=apb_map`` no longer lists 0x1810 among the unlisted addresses and
+- ``test=clip_status`` (``tests/gen_clip.py``): each path clipping alone in
+  I and then in Q, both paths, sums exactly on +-2047 (no clip), far past
+  the limits, a clipping beam dropped as an overrun, clearing each bit alone
+  and both, writes of 0, clearing during a stream in which every sample
+  clips, core reset, the APB reset alone (bits kept), and reads of the
+  partition's other registers while bits are set.
+- ``test=apb_map`` does not list 0x1810 among the unlisted addresses and
   reads and writes it without ``pslverr``.
-- ``tests/units/clip_clear_tb.sv`` (in the patch, run by
-  ``make unit-tests`` with ``UNIT_TESTS_BENCHES`` on the copy) places one
-  clipping sample at every offset from -24 to +6 cycles from a read and from
-  a clearing write, and checks that the write never loses a clip that a
-  read at that offset would see. It fails on a copy in which the clear wins
-  over the set, which the locked bench cannot see.
 
-On the head's RTL the new ``apb_map`` and ``clip_status`` fail (12 and 292
-errors), and on the ECO's RTL every run passes, in the simulator and in
-sign-off's bench.
+The twelve runs are the most that sign-off takes. On release 2.1's RTL the
+new ``apb_map`` and ``clip_status`` fail (12 and 292 errors).
 
 Known weaknesses
 ----------------
