@@ -308,10 +308,13 @@ left off the scan chains like that of ``sync_cell``, and the second becomes
 Instance counts
 ---------------
 
-Counts are by instance in the synthesized and routed netlists of run ports-2
-(commit f40ba30, the databases of run route-11), and release-1 repeated
-them. The synthesized and routed netlists of each SG13G2 level hold the
-same counts. The IHP chip is the top's own logic plus four partitions.
+Counts are by instance in release 3.0's synthesized and routed netlists,
+from ``make port-record`` in run release-3.0b. The synthesized and routed
+netlists of each SG13G2 level hold the same counts, but for the spare
+clusters' clock gates, which the layout places (:doc:`floorplan`, section
+Spare cells). The IHP chip is the top's own logic plus four partitions.
+Release 1.0's counts (run ports-2) were 134 inferred gates a partition and
+30 wrapper gates at the top.
 
 .. list-table::
    :header-rows: 1
@@ -333,13 +336,13 @@ same counts. The IHP chip is the top's own logic plus four partitions.
      - 8
    * - ``clock_gate`` cells
      - 5
-     - 30
-     - 50
-     - 50
+     - 54
+     - 74
+     - 74
    * - gates inferred by synthesis
-     - 134
+     - 360
      - 0
-     - 536
+     - 1440
      - 0
    * - ``sync_cell`` registers, ``meta_q``
      - 1
@@ -361,6 +364,11 @@ same counts. The IHP chip is the top's own logic plus four partitions.
      - 2
      - 2
      - 2
+   * - spare clusters' clock gates (routed only)
+     - 16
+     - 12
+     - 76
+     - 0
 
 ``make port-record`` runs ``scripts/port_record.py`` on
 ``build/mpa_part/synth/netlist.v``, ``build/mpa_part/views/mpa_part.v``,
@@ -371,14 +379,18 @@ prints the counts and the timing table. It fails on a missing or unreadable
 file, on a statement it cannot parse, on a netlist that is not flat or has
 the wrong module, on a memory or gate of a cell that no wrapper of the kit
 uses or that lies outside the wrappers, on a count that differs between a
-level's synthesized and routed netlists, and on an expected group that is
+level's synthesized and routed netlists (the spare clusters' clock gates,
+``spare_C_R_slgcp_1_N``, which the layout places, are counted apart and
+only in the routed netlists), and on an expected group that is
 absent (memories, wrapper gates and synchronizers at every level, reset
 synchronizers at the top, and inferred gates in the partition) or present
 where none is expected. It was
 seen to fail on a copy of the routed partition with its three memories
 removed, on a copy with one unparsable line, on a copy of the routed top
 without ``u_mixer_gate``, on a missing netlist and on a memory Liberty cut
-in half.
+in half, and, from release 3.0, on a routed partition with one spare clock
+gate renamed and on a synthesized one holding a clock gate under a spare's
+name.
 
 The tied pins are taken from the wrappers and were not traced in the
 netlists. The sky130 reference has no routed netlist, and its memory figures

@@ -33,6 +33,8 @@ TAP_MACRO = re.compile(r"(^|\.)u_loader\.u_ram[01]\.u_macro(_low|_high)?$")
 ACC_MACRO = re.compile(r"(^|\.)u_acc\.u_ram\.u_macro(_low|_high)?$")
 WRAPPER_GATE = re.compile(r"\.u_cell$")
 INFERRED_GATE = re.compile(r"^clockgate\$_\d+$")
+# a spare cluster's clock gate, placed by the layout flow (flow/spares.tcl)
+SPARE_GATE = re.compile(r"^spare_\d+_\d+_\w+_\d+$")
 SYNC_STAGE = re.compile(r"(^|\.)u_\w*_sync\.(meta_q|sync_q)(\$\S*)?$")
 RESET_STAGE = re.compile(r"(^|\.)u_apb_slave\.u_(core_)?reset_sync\.(meta_q|sync_q)(\$\S*)?$")
 
@@ -45,6 +47,7 @@ GROUPS = (
     ("sync_second", "sync_cell second stage (sync_q)"),
     ("reset_first", "reset_sync_cell first stage (meta_q)"),
     ("reset_second", "reset_sync_cell second stage (sync_q)"),
+    ("spare_gate", "spare clock gate of the layout"),
 )
 
 # present, absent or either, by level
@@ -52,13 +55,13 @@ GROUPS = (
 EXPECTED = {
     "mpa_part": {"tap_ram": "present", "acc_ram": "present", "wrapper_gate": "present",
                  "inferred_gate": "present", "sync_first": "present", "sync_second": "present",
-                 "reset_first": "absent", "reset_second": "absent"},
+                 "reset_first": "absent", "reset_second": "absent", "spare_gate": "either"},
     "mpa_top": {"tap_ram": "absent", "acc_ram": "absent", "wrapper_gate": "present",
                 "inferred_gate": "absent", "sync_first": "present", "sync_second": "present",
-                "reset_first": "present", "reset_second": "present"},
+                "reset_first": "present", "reset_second": "present", "spare_gate": "either"},
     "mpa_top_sky130": {"tap_ram": "present", "acc_ram": "present", "wrapper_gate": "present",
                        "inferred_gate": "either", "sync_first": "present", "sync_second": "present",
-                       "reset_first": "present", "reset_second": "present"},
+                       "reset_first": "present", "reset_second": "present", "spare_gate": "absent"},
 }
 
 # liberty evaluation point
@@ -189,6 +192,8 @@ def classify(netlist):
                 counts["wrapper_gate", cell] += 1
             elif INFERRED_GATE.match(name):
                 counts["inferred_gate", cell] += 1
+            elif SPARE_GATE.match(name) and netlist.stage == "routed":
+                counts["spare_gate", cell] += 1
             else:
                 raise InputError(f"{where}: clock gate neither from clock_gate nor named as synthesis names its own")
         elif GATE_CELL.search(cell):
@@ -542,8 +547,11 @@ def main():
         print()
 
         # routing must keep every remapped cell of synthesis
+        # spare clock gates come from the layout, not from synthesis
         for synth, routed in (("part synth", "part routed"), ("top synth", "top routed")):
             for group, label in GROUPS:
+                if group == "spare_gate":
+                    continue
                 before = sum(count for (name, _), count in results[synth][1].items() if name == group)
                 after = sum(count for (name, _), count in results[routed][1].items() if name == group)
                 if before != after:
