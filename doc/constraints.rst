@@ -182,7 +182,8 @@ flops, clock gates, OCV and uncertainty in, within 5% of the period
 times ``scan_en`` at the core period, and is not used to judge. A placement
 that passes only admits the layout to routing: the grade stands on sign-off
 of the routed layout at 6.250 ns, and the standard grade is the same layout
-at 7.272 ns.
+at 7.272 ns. The released layout placed at +0.205 ns (partition) and
+-0.015 ns (top) in that report (layout-31).
 
 Hold repair
 ~~~~~~~~~~~

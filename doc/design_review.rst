@@ -592,8 +592,8 @@ are named by their plusargs (``test=...``) in ``design.json``.
      - the stricter deck on the top GDS with the partitions merged, idle
        power at the fast corner in both grades, and current density of
        release 2.2's ECO partition
-     - ``runs/release-3.0.rst`` (antenna-strict-30, release-3.0,
-       density-eco2)
+     - ``make antenna-strict``, ``make idle-power-f160`` and
+       ``make current-density`` in release-3.0; density-eco2
    * - R64
      - The layout mode at 6.250 ns still times ``scan_en`` at the core
        period with no input budget, so the top's placed slack in that mode
@@ -602,7 +602,8 @@ are named by their plusargs (``test=...``) in ``design.json``.
      - acceptance is judged in the func mode at 6.250 ns
        (``place_func_f160.rpt``); the layout mode still closes after the
        tree and route
-     - ``make mpa_part-timing mpa_top-timing`` (layout-29)
+     - ``make mpa_part-timing mpa_top-timing``: placed func slack at
+       6.250 ns +0.205 ns (partition) and -0.015 ns (top), layout-31
    * - R65
      - A placement within 5% of the period (-0.3125 ns) also passes a
        layout that then fails at sign-off by 0.289 ns.
@@ -652,8 +653,12 @@ are named by their plusargs (``test=...``) in ``design.json``.
      - serious
      - a sequential equivalence run of release 3.0's partition netlist
        against the merged RTL of release 2.2's function, from the reset,
-       with registers free
-     - ``runs/release-3.0.rst`` (equiv-30)
+       with registers free; it ended INCONCLUSIVE in both directions, so
+       the row stays open, and the lockstep bench ``retime_lockstep`` runs
+       the retimed path equalizer and correlator beside release 2.2's on
+       one random stimulus in its place
+     - equiv-30 (open: INCONCLUSIVE), unit-4 and ``make unit-tests``
+       (release-3.0)
    * - R71
      - Figures disagreed: the hold target, and the die of release 2.0
        against release 2.1's.

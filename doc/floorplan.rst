@@ -558,7 +558,11 @@ own logic is spread along a long strip.
      - 210 (20 flops)
      - 1.8% of 11,413
 
-Figures of the grid are from runs layout-21 and layout-22. In the partition the grid cells
+Figures of the grid are from runs layout-21 and layout-22. Release 3.0's
+layout (layout-31) has 16 clusters in the partition, 352 spare gates, flops
+and clock gates with 80 tie cells, 1.38% of its 31,209 cells, and 12 in the
+top, 264 with 60 tie cells, 2.71% of 11,938 (checks-31): the top's new
+netlist fills two more grid cells past the threshold. In the partition the grid cells
 at the south-west and south-east corners hold under 200 cells (the east one
 has the accumulator memory in its south third), so they get none. At the
 top the 187 um columns split the west strip in two. The western column

@@ -182,3 +182,38 @@ release-2.2,aa2f9b7,mpa_top_eco2,make signoff (clean checkout),0.654,0,0.089,,0,
 release-2.2-eco,c16bd6f,mpa_part_eco2,signoff --release,0.733,0,0.023,,0,509159,26141,SIGNOFF PASS 31 checks with the record fixed; on the working build whose ECO layout equals release-2.2's byte for byte
 so-eco2-2,c16bd6f,mpa_part_eco2,signoff,0.733,0,0.023,,0,509159,26141,SIGNOFF PASS 31 checks with lock goals and record; every check of release-2.2's run again with the record fixed; on the working build (ECO layout equal to release-2.2's)
 release-2.2-eco,c16bd6f,mpa_top_eco2,signoff --release,0.654,0,0.089,,0,218835,7262,SIGNOFF PASS 32 checks with levels and record; on the working build (top and ECO partition equal to release-2.2's)
+m625-1,fbe35b4,mpa_part_eco2,signoff --only timing (CORE_PERIOD 6.250),-0.289,-7.312,0.023,,,509159,,release-2.2's ECO partition at 6.250 ns: 108 of 8013 endpoints miss (27 FIR operand selects from mix_valid_q and mix_switch_q; 23 gain selects from valid_at; 48 correlator history to snapshot and integrator; 9 FIR and gain sums; 1 accumulator write data)
+m625-1,fbe35b4,mpa_top_eco2,signoff --only timing (CORE_PERIOD 6.250),-0.207,-0.292,0.089,,,218835,,3 of 4771 endpoints miss (u_mix12 pre1_q to word_q[5]); the partition view's minimum period 6.615 ns
+merge-equiv-1,efb9e07,mpa_part,equivalence of synthesized netlists,,,,,,,,ECO 2 merged into the RTL: merged netlist against release 2.2's ECO RTL and ECO netlist against the merged RTL; both EQUIVALENT (registers free from power-up; scan_en 0)
+merge-bench-1,efb9e07,mpa_part,signoff --only lock design bench gatesim coverage mutants equiv rtl,,,,,,,,merged RTL: bench 15/15 with clip_status; gatesim 12 runs on the synthesized netlist pass; coverage and mutants pass; the final-netlist items failed as expected on release 2.1's layout (no PCLIP: cfg_err and cfg_rdata[1:0] differ)
+layout-23,e0fb4a9,mpa_part,route (working tree),0.112,0,0.102,0,0,526742,32701,first layout at 6.250 ns; hold margin 0.15; utilization 53.9% over the window
+timing-23,e0fb4a9,mpa_part,signoff --only timing at both grades,0.098,0,0.073,,,526742,,layout-23: fast grade +0.098 (gain products); standard grade +0.446 on the cfg_rdata[28] port path (answer register 1 mm from its pin); loading paths of the answer registers keep 1.69 ns at 6.250 ns
+layout-24,e0fb4a9,mpa_part,route (working tree),0.216,0,0.105,0,0,521108,32159,answer registers fenced at the west edge; FIR partial sums trimmed to their live bits; 53.5%
+layout-25,e0fb4a9,mpa_part,route (working tree),0.198,0,0.070,0,0,514883,31539,memory constant pins share ties within 30 um (616 to 138); hold margin 0.1 with 0.05 ns more on input ports in the layout mode; 53.04%
+timing-25,e0fb4a9,mpa_part,signoff --only timing at both grades,0.148,0,0.072,,,514883,,layout-25: fast grade +0.148 ns setup +0.072 ns hold; standard grade +0.916 ns
+layout-26,e0fb4a9,mpa_part,route (working tree),0.132,0,0.060,0,0,514756,31452,ties shared within 100 um (81 kept); 53.03%
+layout-27,e0fb4a9,mpa_part,route (working tree),0.220,0,0.086,0,0,518131,31551,synthesis at 7.272 ns: the repair at 6.250 ns added more than synthesis saved; 53.3%; not taken
+layout-28,e0fb4a9,mpa_part,route (working tree),0.132,0,0.052,0,0,517024,31578,scan_en without setup in the layout mode: 30-level enable tree; 53.2%; not taken
+layout-29,9f26d5e,mpa_part,route,0.211,0,0.057,0,0,513658,31209,scan-enable tree of 601 buffers in 4 levels before repair (821 after it); 52.95%; scan-shift refused its netlist (a buffer and its net shared a name)
+layout-30,6a54aea,mpa_part,route,0.211,0,0.057,0,0,513658,31209,as layout-29 with the tree's nets renamed
+layout-30,6a54aea,mpa_top,route,0.645,0,0.049,0,0,225519,11941,top on layout-30's partition views
+density-eco2,fbe35b4,mpa_part_eco2,make current-density on release-2.2's ECO sign-off run,,,,,,,,worst 0.135 of the kit's limit (VSS Metal1 at clkbuf_1_0_0_clk); not run in release 2.2
+top-exp-1,6a54aea,mpa_top,cts (working tree),,,,,,,,the top's tree with no skew on purpose: the same tree as layout-30 (skew 757 ps at the tree stage)
+top-exp-2,6a54aea,mpa_top,route (working tree),0.466,0,0.073,0,0,225376,11938,the top's tree built without regard to its data paths: tree skew 565 ps; routed register spread 0.502 ns
+top-exp-3,4224e17,all,route and make flat-clocks,0.466,0,0.073,0,0,225376,11938,the same through the tree hook; the partition's tree equal byte for byte; flat clocks PASS: skew 0.514 ns; port register 0.263 ns
+layout-31,4224e17,mpa_part,route,0.211,0,0.057,0,0,513658,31209,released layout; equal to layout-29's partition byte for byte; 52.95%
+layout-31,4224e17,mpa_top,route,0.466,0,0.073,0,0,225376,11938,released layout
+rec-31,8f2c8b4,mpa_part,signoff --only design bench size placement routing power timing goals --record,0.732,0,0.054,,,513658,26646,power_mw 11.542 (standard cells 11.347); worst setup the drive_data[23] port path
+rec-31,8f2c8b4,mpa_part_f160,signoff --only ... --record,0.117,0,0.054,,,513658,26646,power_mw 12.787 (12.580); worst setup u_path0.fir_out[5] to right_high[21]
+rec-31,8f2c8b4,mpa_top,signoff --only ... --record,1.289,0,0.104,,,225376,7280,power_mw 54.315 with the partition's standard-grade run named (a first record took the fast grade's run: 59.295)
+rec-31,8f2c8b4,mpa_top_f160,signoff --only ... --record,0.507,0,0.104,,,225376,7280,power_mw 60.207
+so-31,8f2c8b4,mpa_part,signoff (clone without the lock),0.732,0,0.054,,0,513658,26646,SIGNOFF PASS 29 checks; mutants 27/30 17/20; coverage 100/100; IR 0.044%
+so-31,8f2c8b4,mpa_part_f160,signoff (clone without the lock),0.117,0,0.054,,0,513658,26646,SIGNOFF PASS 29 checks; IR 0.051%
+checks-31,8f2c8b4,all,make signoff-checks (clone),,,,,,,,scan-shift four-state memory-checks unit-tests flat-timing flat-clocks check-outline idle-power sky130-timing spare-report flat-timing-f160 flat-clocks-f160 pass; idle 10.182 of 86.288 mW 11.80%; the rest stopped for the release run
+unit-4,b8edf71,mpa_part,make unit-tests (retime_lockstep),,,,,,,,passes on seeds 1 to 3 (clamp and FIR saturation at both signs; 164 to 171 windows); fails on gain_minus from valid_at[8] and on lag signs from entries 6+2l and 7+2l
+equiv-30,4224e17,mpa_part,equivalence of 3.0's netlist with the merged RTL of efb9e07,,,,,,,,INCONCLUSIVE in both directions from the reset (budget of 3600 s); settled mode: 545 registers without a partner
+memcheck-1,a89b299,mpa_part,make memory-checks,,,,,,,,new rule on the accumulator memory's idle pins: 12 runs pass on the RTL; 9 of 12 fail with cfg_mem_write held at 1 in the address select (the control survivor of so-31)
+antenna-strict-1,b8edf71,none,make antenna-strict on a cell and on bad reports,,,,,,,,passes on sg13g2_inv_1 (31 rules, no marker); fails on a report with one Ant.b_Metal2 item and on one without items
+ci-14,68f50f1,all,.ci/run (clean clone),,,,,,,,passed in 26 min 13 s with an empty HOME beside release-3.0-try1 (niced)
+release-3.0-try1,68f50f1,all,make signoff (clean checkout),,,,,,,,cut off by a machine shutdown after about 4 h: SIGNOFF PASS on mpa_part (30 checks) mpa_part_f160 (30) mpa_top (31) mpa_top_f160 (31) and 12 project checks passed before it; its build was lost and nothing of it is counted
+release-3.0-try2,383e7c2,all,make signoff (clean checkout),,,,,,,,exit 2 after 4713 s: every sign-off run (SIGNOFF PASS mpa_part 30 mpa_part_f160 30 mpa_top 31 mpa_top_f160 31; sky130 PARTIAL by design) and project check passed but port-record which failed on the spare clock gates; layouts equal to layout-31 byte for byte
