@@ -309,7 +309,7 @@ Instance counts
 ---------------
 
 Counts are by instance in release 3.0's synthesized and routed netlists,
-from ``make port-record`` in run release-3.0b. The synthesized and routed
+from ``make port-record`` in run release-3.0. The synthesized and routed
 netlists of each SG13G2 level hold the same counts, but for the spare
 clusters' clock gates, which the layout places (:doc:`floorplan`, section
 Spare cells). The IHP chip is the top's own logic plus four partitions.

@@ -217,3 +217,9 @@ antenna-strict-1,b8edf71,none,make antenna-strict on a cell and on bad reports,,
 ci-14,68f50f1,all,.ci/run (clean clone),,,,,,,,passed in 26 min 13 s with an empty HOME beside release-3.0-try1 (niced)
 release-3.0-try1,68f50f1,all,make signoff (clean checkout),,,,,,,,cut off by a machine shutdown after about 4 h: SIGNOFF PASS on mpa_part (30 checks) mpa_part_f160 (30) mpa_top (31) mpa_top_f160 (31) and 12 project checks passed before it; its build was lost and nothing of it is counted
 release-3.0-try2,383e7c2,all,make signoff (clean checkout),,,,,,,,exit 2 after 4713 s: every sign-off run (SIGNOFF PASS mpa_part 30 mpa_part_f160 30 mpa_top 31 mpa_top_f160 31; sky130 PARTIAL by design) and project check passed but port-record which failed on the spare clock gates; layouts equal to layout-31 byte for byte
+ci-15,5fc232d,all,.ci/run (clean clone),,,,,,,,passed in 13 min 26 s with an empty HOME beside release-3.0 (niced)
+release-3.0,5fc232d,mpa_part,make signoff (clean checkout),0.732,0,0.054,,0,513658,26646,SIGNOFF PASS 30 checks; make signoff exit 0 after 3767 s with every project check passing; layouts equal to layout-31 byte for byte; mutants 28/30 18/20; IR 0.044%
+release-3.0,5fc232d,mpa_part_f160,make signoff (clean checkout),0.117,0,0.054,,0,513658,26646,SIGNOFF PASS 30 checks; IR 0.051%; power_mw 12.787
+release-3.0,5fc232d,mpa_top,make signoff (clean checkout),1.289,0,0.104,,0,225376,7280,SIGNOFF PASS 31 checks; power_mw 54.315; IR 0.290%; idle 11.80% (10.182 of 86.288 mW)
+release-3.0,5fc232d,mpa_top_f160,make signoff (clean checkout),0.507,0,0.104,,0,225376,7280,SIGNOFF PASS 31 checks; power_mw 60.207; IR 0.328%; idle 12.18% (11.806 of 96.925 mW); current density 0.381; antenna-strict 0 violations
+release-3.0,5fc232d,all,make release (four levels side by side),,,,,,,,SIGNOFF PASS with the release bars: mpa_part 761 s mpa_part_f160 790 s mpa_top 886 s mpa_top_f160 883 s

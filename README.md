@@ -10,179 +10,169 @@ reads over APB. It is built for IHP SG13G2 at 137.5 MHz as one partition
 (`mpa_part`, placed four times) and a top (`mpa_top`), with a synthesis-only
 sky130 reference at 80 MHz (`mpa_top_sky130`).
 
-Release 2.1 is release 2.0's function with spare cells at both levels, so
-that a fault found after tape-out can be fixed on metal masks alone.
-Release 2.2 proves them: ECO 2 adds the partition register `PCLIP` (0x1810,
-the drive clip status) on release 2.1's routed partition with 83 spare
-cells, no cell added, removed, moved or resized, and every base layer and
-the top metals unchanged (`runs/eco-2.rst`). Release 2.0 was the power
-recovery (`runs/power-recovery.rst`).
+Release 3.0 adds a fast grade: one new layout of both levels, on release
+2.1's die and outline, is signed off at the standard grade's 137.5 MHz and at
+160 MHz (80 MS/s a path), with only the core clock's period differing
+between the grades (`doc/specification.rst`, section Speed grades). It takes
+ECO 2, the drive clip status `PCLIP` (0x1810) of release 2.2, into the RTL,
+retimes the paths that failed at 6.250 ns without a new pipeline stage
+(`doc/constraints.rst`, section Speed grades), and puts each spare-cell
+cluster's flops behind a clock gate that stays shut until an ECO opens it.
+Release 2.2 made ECO 2 on release 2.1's routed partition with spare cells
+and metal masks alone (`runs/eco-2.rst`); release 2.1 added the spare cells,
+and release 2.0 was the power recovery (`runs/power-recovery.rst`).
 
 ![routed top, 2,274 x 3,410 um](runs/mpa_top_small.png)
 
 The specification is `doc/specification.rst` (its section Clock gating holds
-the power plan), the ports and registers are in `doc/interface.rst`, the
-constraints are derived in `doc/constraints.rst`, the floorplan and the
-spare-cell plan in `doc/floorplan.rst`, chip integration and the hand-off
-views in `doc/integration.rst`, the cells remapped between the kits in
+the power plan, and section Speed grades the two grades' targets), the ports
+and registers are in `doc/interface.rst`, the constraints and the speed-grade
+plan in `doc/constraints.rst`, the floorplan and the spare-cell plan in
+`doc/floorplan.rst`, chip integration and the hand-off views in
+`doc/integration.rst`, the cells remapped between the kits in
 `doc/port_record.rst`, the testbench in `doc/testbench.rst`, and the review
-of the plan is `doc/design_review.rst`. ECO 2's changes to the RTL,
-specification, interface, model and cases are patches in `eco/eco2/`.
+of the plan is `doc/design_review.rst`.
 
 ## Targets and results
 
-Release 2.1's figures are from its layout run layout-22, its sign-off runs
-(so-21) and checks (power-15, spare-report-3), which the release run
-release-2.1 repeated from a clean checkout with the same routed layouts
-(`runs/release-2.1.rst`). Release 2.2's are from the ECO's runs
-(eco2-route-5 and its sign-off records, so-eco2), repeated by release-2.2
-(`runs/release-2.2.rst`); where release 2.2 leaves a figure as release
-2.1's, the column says "as 2.1". Release 2.0's are from release-2.0
-(`runs/release-2.0.rst`). `runs/runs.csv` gives the commit of every run.
+Release 3.0's figures are from run release-3.0 (`runs/release-3.0.rst`):
+`make signoff` and `make release` in a clean checkout of commit 5fc232d,
+whose routed databases equal those of layout run layout-31 byte for byte,
+signed off at both grades. Release 2.2's are from its own runs
+(`runs/release-2.2.rst`). `runs/runs.csv` gives the commit of every run.
 
-| target | specification | release 2.2 | release 2.1 | release 2.0 | run (2.1, 2.2) |
+| target | specification | fast grade 3.0 (160 MHz) | standard grade 3.0 (137.5 MHz) | release 2.2 | run (3.0) |
 |---|---|---|---|---|---|
-| function | the model's outputs on every path, from the locked top-level testbench | the locked bench with ECO 2's runs (12) passes on the ECO's RTL and on its synthesized and final netlists; `clip_clear` unit bench passes | eleven runs pass on the RTL and on the synthesized and final netlists of both levels (bench 15 of 15 and 14 of 14, gatesim 22 of 22) | the same | so-21, release-2.2 |
-| throughput | one sample a path every two clocks | 2.000 | 2.000 | 2.000 | so-21, so-eco2 |
-| latency | at most 20 clocks, equal on all paths | 14, spread 0 | 14, spread 0 | 14, spread 0 | so-21, so-eco2 |
-| core clock, slow corner with 5% OCV | 137.5 MHz (7.272 ns) | setup +0.733 ns (partition), +0.654 ns (top) | +0.730 ns, +0.654 ns | +0.678 ns, +0.751 ns | so-21, so-eco2 |
-| hold, fast corner | uncertainty 50 ps | +0.023 ns (partition), +0.089 ns (top) | +0.022 ns, +0.099 ns | +0.067 ns, +0.097 ns | so-21, so-eco2 |
-| flat timing across the hierarchy | no negative slack | setup +0.664 ns, hold +0.088 ns (ECO checks in release-2.2) | setup +0.664 ns, hold +0.088 ns | +0.736 ns, +0.088 ns | `make flat-timing` on layout-22 |
-| skew and insertion delay | 0.7 ns, 5.1 ns | as 2.1 (clock tree frozen) | 0.345 ns and 2.560 ns at slow (flat) | 0.449 ns, 2.779 ns | `make flat-clocks` on layout-22 |
-| port registers from the mean clock | 0.28 ns at every corner | as 2.1 | 0.168 ns slow, 0.089 ns typical, 0.088 ns fast | 0.2275, 0.123, 0.063 ns | `make flat-clocks` on layout-22 |
-| idle share of full load, slow corner | at most 12.5% | 12.32% (10.503 of 85.271 mW); typical 12.31% (ECO checks in release-2.2) | 12.37% (10.499 of 84.871 mW); typical 12.35% | 10.52% | power-15 |
-| idle standard-cell power, spares counted | at most 10.9 mW | 10.503 mW | 10.499 mW | 8.709 mW | power-15 |
-| workload standard-cell power | at most 88.6 mW | 85.271 mW | 84.871 mW | 82.791 mW | power-15 |
-| memory power, workload and idle | reported | as 2.1 | 3.061 and 0.019 mW (estimates) | 3.061, 0.019 mW | power-15 |
-| sign-off `power_mw` (typical) | partition 12.83 mW (standard cells 11.93), top 58.63 mW | 11.484 mW (11.289), 53.953 mW | 11.430 mW (11.235), 53.736 mW | 10.816 mW (10.621), 51.381 mW | so-21, so-eco2 |
-| static IR drop | 1.5% a level | 0.055% (partition); 0.252% (top) | 0.057% (partition), 0.252% (top) | 0.037%, 0.373% | so-21 |
-| DC current density | the kit's limits | not recorded: the ECO's run was unfinished at release-2.2's record | 0.362 of the limit at worst | 0.340 | `make current-density` (so-21) |
-| partition utilization, routed, spares counted | 52% to 53% | 52.64% (no cell changed) | 52.64% | 52.57% | `make check-outline` on layout-22 |
-| partition outline, die | at most 1.52 mm2 and 7.8 mm2, 3:2 | as 2.1 | 1,867.20 x 790.02 um (1.475 mm2), 2,274.24 x 3,409.56 um (7.754 mm2) | 1.464 mm2, 7.686 mm2 | so-21 |
-| channels between partitions | at most 30 um | as 2.1 | 22.68 um | 22.68 um | `make check-outline` |
-| pin sides, layers | as specified | as 2.1 (pins frozen) | as specified | as specified | so-21 |
-| DRC, LVS, antennas | clean, no waiver | clean in the ECO partition; clean at the top | clean at both levels | clean | so-21 |
-| spare cells | about 1% to 2% of a level's cells, in clusters on a grid | 83 used in the partition (13 clusters), 253 free | 336 gates and flops with 96 tie cells in 16 clusters (partition), 210 with 60 in 10 clusters (top) | none | spare-report-3, eco2-route-5 |
-| ECO 2 on metal alone | no cell added, removed, moved or resized; base layers, pins, outline and clock tree kept | 0 added, removed, moved, resized; 255 nets with other wires; Metal1 to Metal5 and Via1 to Via4 changed | | | so-eco2 |
-| partition size | about 16,000 cells (estimate) | 26,141 cells after the ECO RTL's synthesis | 26,191 after synthesis | 26,191 | so-21, so-eco2 |
-| top's own size | about 12,000 cells (estimate) | as 2.1 | 7,262 | 7,262 | so-21 |
-| mutants | 85% of 30, 70% of 20 in control logic | 28 of 30 and 18 of 20 on the ECO's RTL (partition); 29 of 30 and 18 of 20 (top) | 27 of 30 and 18 of 20 (partition), 29 of 30 and 18 of 20 (top) | the same | so-21 |
-| coverage | 90% of lines and branches | 100% and 100% on the ECO's RTL (partition); 98.6% and 98.5% (top) | 100% and 100%, 98.6% and 98.5% | the same | so-21 |
-| sky130 reference | passes the top-level testbench at 80 MHz | as 2.1 | bench 15 of 15, gatesim 22 of 22, 89,464 cells; setup +1.181 ns, hold +0.034 ns at 80 MHz (estimate) | the same | release-2.1 |
+| function | the model's outputs on every path, from the locked top-level testbench | the locked bench's twelve runs pass on the RTL and on the synthesized and final netlists of both levels; unit benches `clip_clear` and `retime_lockstep` pass | the same layout and runs | twelve runs on the ECO's RTL and netlists | release-3.0 |
+| throughput | one sample a path every two clocks | 2.000 | 2.000 | 2.000 | release-3.0 |
+| latency | at most 20 clocks, equal on all paths | 14, spread 0 | 14, spread 0 | 14, spread 0 | release-3.0 |
+| core clock, slow corner with 5% OCV | 6.250 ns and 7.272 ns | setup +0.117 ns (partition), +0.507 ns (top) | +0.732 ns, +1.289 ns | +0.733 ns, +0.654 ns | release-3.0 |
+| hold, fast corner | uncertainty 50 ps | +0.054 ns (partition), +0.104 ns (top) | the same | +0.023 ns, +0.089 ns | release-3.0 |
+| flat timing across the hierarchy | no negative slack | setup +0.117 ns, hold +0.054 ns | setup +1.139 ns, hold +0.054 ns | +0.664 ns, +0.088 ns | release-3.0 |
+| skew and insertion delay (flat) | 0.7 ns, 5.1 ns | 0.514 ns, 2.793 ns at slow | the same | 0.345 ns, 2.560 ns | release-3.0 |
+| port registers from the mean clock | 0.28 ns at every corner | 0.263 ns slow, 0.172 ns typical, 0.112 ns fast | the same | 0.168, 0.089, 0.088 ns | release-3.0 |
+| idle share of full load, slow corner | at most 12.5% | 12.18% (typical 12.16%, fast 12.04%) | 11.80% (typical 11.77%, fast 11.66%) | 12.32% | release-3.0 |
+| idle and workload standard-cell power, slow corner | 10.9 and 88.6 mW; fast grade 12.68 and 103.1 mW | 11.806 and 96.925 mW | 10.182 and 86.288 mW | 10.503 and 85.271 mW | release-3.0 |
+| sign-off `power_mw` (typical) | partition 12.83 mW (standard cells 11.93), top 58.63 mW; fast grade 14.93 mW (13.88), 68.22 mW | 12.787 mW (12.580), 60.207 mW | 11.542 mW (11.347), 54.315 mW | 11.484 mW (11.289), 53.953 mW | release-3.0 |
+| static IR drop | 1.5% a level | 0.051% (partition), 0.328% (top) | 0.044%, 0.290% | 0.055%, 0.252% |
+| current density, worst against the kit's limit | the kit's limits | 0.119 (partition), 0.381 (top) | 0.102, 0.339 | 0.135 on the ECO partition (density-eco2), 0.362 at the top (release-2.1; release 2.2 kept release 2.1's top) | release-3.0 |
+| partition utilization, routed, spares counted | 52% to 53% | 52.95% | the same layout | 52.64% | release-3.0 |
+| partition outline, die | at most 1.52 mm2 and 7.8 mm2, 3:2 | 1,867.20 x 790.02 um (1.475 mm2), 2,274.24 x 3,409.56 um (7.754 mm2), as release 2.1 | the same | the same | release-3.0 |
+| channels between partitions | at most 30 um | 22.68 um | the same | 22.68 um | release-3.0 |
+| DRC, LVS, antennas | clean, no waiver | clean at both levels | the same layout | clean | release-3.0 |
+| spare cells | about 1% to 2% of a level's cells, in clusters on a grid | partition 16 clusters, 352 gates, flops and clock gates with 80 tie cells; top 12 clusters, 264 with 60 | the same | 336 with 96 (partition), 210 with 60 (top) | release-3.0 |
+| partition size | about 16,000 cells (estimate) | 26,646 cells after synthesis | the same | 26,141 | release-3.0 |
+| top's own size | about 12,000 cells (estimate) | 7,280 | the same | 7,262 | release-3.0 |
+| mutants | 85% of 30, 70% of 20 in control logic | 28 of 30 and 18 of 20 (partition), 29 of 30 and 18 of 20 (top) | the same | 28 of 30, 18 of 20 (partition); 29 of 30, 18 of 20 (top) | release-3.0 |
+| coverage | 90% of lines and branches | 100% and 100% (partition), 98.6% and 98.5% (top) | the same | the same | release-3.0 |
 
-Margins thinner than release 2.0's, with their causes (details in
-`runs/release-2.1.rst` and `runs/eco-2.rst`):
+## Margins and worst paths
 
-- Idle share, 12.37% against 10.52% (limit 12.5%), and idle power, 10.499
-  against 8.709 mW (limit 10.9 mW). The 148 spare flops are clocked in every
-  cycle, as planned (`doc/floorplan.rst`, section Spare cells); they and
-  their tree branches add about 1.8 mW at the slow corner, within the plan's
-  budget of 1.87 mW. The spare flops of each partition alone draw about
-  0.8 mW there. This leaves 0.13 points of the share target.
-- Partition hold at the fast corner, +0.022 ns against +0.067 ns. The path is
-  release 2.0's: `scan_in[7]` into the loader's capture register
-  `u_loader.capture[2]`, an input port path whose minimum input delay is 0.
-  The flow's repair keeps 0.1 ns by its own estimate and reads +0.046 ns
-  after routing; sign-off's extraction reads 0.024 ns less.
-- Top setup, +0.654 ns against +0.751 ns, now on `u_part1` to the top's
-  `scan_out[14]` in func mode. Each partition's clock pin now has one
-  `sg13g2_buf_4` (the partition clock-pin delay stage, which brings the
-  drive registers to the top's mean), so the partitions' outputs launch
-  about 0.1 ns later. Flat setup, +0.664 ns against +0.736 ns, is the same
-  path.
-- Partition IR drop, 0.057% against 0.037% (limit 1.5%); its spot was not
-  traced. Current density, 0.362 against 0.340 of the kit's limit, peaks on
-  a Metal1 rail of the top's clock buffer `clkbuf_11_3__f_clk` on the west
-  edge, the spot of release 2.0's peak. Top IR drop fell from 0.373% to
-  0.252%.
-- Top hold in release 2.2, +0.089 ns against 2.1's +0.099 ns, over the ECO
-  partition's new timing view; release 1.1's floor of 0.088 ns holds.
+Margins of the standard grade that are thinner than release 2.2's, with
+their causes (details in `runs/release-3.0.rst`):
 
-Every other margin is equal or better: partition setup +0.730 ns, top hold
-+0.099 ns, port registers 0.168 ns, skew 0.345 ns, insertion 2.560 ns.
+- Partition setup, +0.732 ns against +0.733 ns. The worst path is now the
+  drive output port `drive_data[23]`, whose budget is a share of the
+  period; the answer registers, which set release 2.2's figure, are fenced
+  beside their pins and keep more.
+- Flat hold, +0.054 ns against +0.088 ns. It is the partition's own hold
+  into the tap memory's `A_ADDR[3]` from `u_loader.ram_addr[3]`, which the
+  flow's repair margin of 0.1 ns leaves at this figure after extraction. The
+  partition's own hold rose from +0.023 ns to +0.054 ns.
+- Flat skew 0.514 ns and insertion 2.793 ns against 0.345 and 2.560 ns, and
+  the farthest port register 0.263 ns from the top's mean against 0.168 ns
+  (limits 0.7, 5.1 and 0.28 ns). At 6.250 ns the top's tree builder spread
+  the top's register arrivals over 0.88 ns (layout-30); built without
+  regard to the data paths, the top's tree still puts the dwell and monitor
+  pipes' first gates 0.3 ns ahead of the rest, and the beam input register
+  behind them.
+- Sign-off `power_mw`, 11.542 and 54.315 mW against 11.484 and 53.953 mW
+  (limits 12.83 and 58.63 mW): the retimed registers and the repair at
+  6.250 ns. Idle power fell (10.182 against 10.503 mW) with the spare
+  flops behind shut gates, and workload power rose (86.288 against
+  85.271 mW).
+- Utilization, 52.95% against 52.64% (window 52% to 53%): the new
+  registers, paid for by tie cells shared at the memories' constant pins
+  and the scan enable's own tree.
 
-The thinnest margins of release 2.1's sign-off runs (`make worst-paths`):
+- Top IR drop, 0.290% against 0.252% (limit 1.5%), at the top's clock
+  leaf buffers on the west edge (`clkbuf_leaf_0__00165_`), where the new
+  tree has more buffers and the top draws more power.
 
-| level | check | slack | startpoint | endpoint | corner, mode |
+Every other margin of the standard grade is equal or better: top setup
++1.289 ns, partition hold +0.054 ns, top hold +0.104 ns, flat setup
++1.139 ns, partition IR drop 0.044%, idle share 11.80%.
+
+The worst path of each level at each grade, from the sign-off runs
+(`make worst-paths`):
+
+| level | grade | check | slack | startpoint | endpoint |
 |---|---|---|---|---|---|
-| `mpa_part` | setup | +0.730 ns | `mix_valid_q` | `u_path0.fir_high[2][23]` | slow, func |
-| `mpa_part` | hold | +0.022 ns | `scan_in[7]` | `u_loader.capture[2]` | fast, func |
-| `mpa_top` | setup | +0.654 ns | `u_part1` | output `scan_out[14]` | slow, func |
-| `mpa_top` | hold | +0.099 ns | `scan_in[30]` | `u_part3` | fast, func |
+| `mpa_part` | fast | setup | +0.117 ns | `u_path0.fir_out[5]` | `u_path0.right_high[21]` |
+| `mpa_part` | standard | setup | +0.732 ns | `drive_data[23]` register | output `drive_data[23]` |
+| `mpa_part` | both | hold | +0.054 ns | `u_loader.ram_addr[3]` | `u_loader.u_ram0` `A_ADDR[3]` |
+| `mpa_top` | fast | setup | +0.507 ns | `u_bridge.u_cfg_master.command_addr[5]` | `u_bridge.u_cfg_master.cfg_wdata[125]` |
+| `mpa_top` | standard | setup | +1.289 ns | `u_part1` (`scan_out[6]`) | output `scan_out[14]` |
+| `mpa_top` | both | hold | +0.104 ns | `u_dwell.u_pipe_part1.g_stage[0].data[4]` | `u_dwell.u_pipe_part1.g_stage[1].data[4]` |
 
-The partition's answer registers (`u_regs.cfg_rdata` and the rest) are not
-held beside their pins; `doc/floorplan.rst` (section Partition pins) says
-what places them.
-
-## Spare cells and ECO 2
+## Spare cells
 
 Each partition carries 16 clusters of 21 spare gates and flops (NAND2,
 NOR2, AND2, OR2, XOR2, XNOR2, MUX2, A21OI, O21AI, inverters, a 4x buffer,
-two flops with reset and a spare constant 1) with six tie cells each, and
-the top 10 clusters, placed after global placement by `flow/spares.tcl`.
-Every spare input is on a tie cell, outputs are open, and every spare is
-`dont_touch`. The spare flops are on the free clock and their domain's
-reset and off the scan chains. `make spare-report` lists them by kind and
-level with their area, leakage and clock power and the distance from each
-cell to a full cluster, and fails on a short cluster, an untied input or a
-lost `dont_touch` (seen to fail on a bad copy, spare-report-2). The plan,
-its review and the measured distances are in `doc/floorplan.rst`.
+two flops with reset and a spare constant 1) and a spare clock gate, with
+five tie cells each, and the top 12 clusters, placed after global placement
+by `flow/spares.tcl`. The cluster's flops sit behind its clock gate, whose
+enable is the Q of flop 0: after reset the gate is shut and the flops take
+no clock power, and an ECO opens it by moving the enable onto the spare
+constant 1. The constant holds the first seven spare gate inputs, so its
+output has a net; tie cells low hold the rest. Outputs are open, every
+spare is `dont_touch`, and the flops are off the scan chains.
+`make spare-report` lists the spares by kind and level with their area,
+leakage and clock power and the distance from each cell to a full cluster,
+and fails on a short cluster, an untied input, a gate that is not held shut
+or a lost `dont_touch`. The plan and its figures are in `doc/floorplan.rst`.
 
-ECO 2 is made by the stages of `flow/eco.mk` (`ECO_NAME=eco2`): the patch
-`eco/eco2/patch.sv`, written over release 2.1's nets, is synthesized onto
-the spares' kinds, mapped onto free spares by kind and distance, rewired,
-and only the changed nets are routed again on Metal2 to Metal4. It uses
-83 spares on 13 clusters and adds, removes, moves or resizes no cell.
-The masks that change are Metal1 to Metal5 and Via1 to Via4 of the
-partition. TopVia1, TopMetal1, TopVia2, TopMetal2 and every base layer are
-release 2.1's (sign-off `frozen` of `mpa_part_eco2`), and the top's own
-layout is unchanged (`make eco-top-unchanged`).
+ECO 2 (release 2.2) was made by the metal-only stages of `flow/eco.mk` on
+release 2.1's routed partition; `runs/eco-2.rst` records it. Its function
+is part of the sources from release 3.0, and the stages stay for the next
+ECO on release 3.0.
 
 ## What is closed and what is open
 
-Release 2.1 (spare cells): in release-2.1, at commit 0f7011c, every
-sign-off run passed (`mpa_part` 30 checks, `mpa_top` 31, with the lock,
-goals and recorded figures) and every project check but the views
-read-back, which failed on the spares' open outputs; fixed at aa2f9b7 and
-passed on the same databases (readback-21). Every target of release 2.0
-stays met at the slow corner; `make release` passed on both levels. Release
-2.2 (ECO 2, commit aa2f9b7): release-2.2's `make signoff` from a clean
-checkout rebuilt release 2.1's levels (PASS) and ECO 2, whose two levels
-passed every check but the record, which lacked one figure
-(`timed_endpoints`), and the top's `levels`, which follows the partition's
-verdict. With the figure recorded (c16bd6f), `mpa_part_eco2` gave SIGNOFF
-PASS (31 checks) and the release bars passed on `mpa_part_eco2` (31) and
-`mpa_top_eco2` (32), on layouts equal to release-2.2's byte for byte
-(`runs/release-2.2.rst`). No item is
-pending (there is no `signoff/pending`). The findings on release 2.0 and
-the spare-cell plan's review are R41 to R57 in `doc/design_review.rst`,
-each with its test or run.
+Release 3.0 is signed off at both grades, and every target of both is
+met: in a clean checkout of 5fc232d (release-3.0), `make signoff` gave
+SIGNOFF PASS on `mpa_part` (30 checks), `mpa_part_f160` (30), `mpa_top`
+(31) and `mpa_top_f160` (31), the sky130 scope passed as far as a
+synthesis-only level reaches, and every project check passed, in
+62 min 47 s; `make release` then gave SIGNOFF PASS with the release bars on
+all four levels (at most 14 min 46 s a level, side by side).
+
+Findings on releases 2.1 and 2.2 and the speed-grade plan's review are R58
+to R72 in `doc/design_review.rst`, each with its test or run. There is no
+`signoff/pending`.
 
 Open, and listed here with what limits it:
 
-- ECO 2 aims to leave Metal5 unchanged and misses: twelve changed nets
-  had old wires on Metal5 that are taken off when the net is routed again,
-  and 5 held nets have a Metal5 or Via4 segment moved, so the ECO needs nine
-  masks instead of seven. The router routes a net with changed pins in
-  whole and moves held neighbours where a new wire finds no track; holding
-  every other wire as fixed left 15 to 16 violations (eco2-route-2 and -3),
-  and keeping the wires of nets that only gained pins changed nothing
-  (eco2-route-4). Best figure: 69 held nets with moved segments, Metal5 and
-  Via4 changed, no base layer or top metal changed (eco2-route-5).
-- The stage holds every other net with `dont_touch`, but the router still
-  moved segments of 69 of them on Metal1 to Metal5 to make way (above), so
-  "every other wire held" is not met in full; sign-off counts 255 nets with
-  other wires.
-- A spare constant 1 whose output has no net can't be taken into use
-  without sign-off counting an added cell (R56); ECO 2 uses none. The next
-  base should give each spare constant an output net.
-- The four flops that ECO 2 takes into use are not on the scan chains.
-- ECO 2's patch is written by hand over the release's nets; its
-  correctness rests on the equivalence check against the synthesized ECO
-  RTL, which passes, with the four new registers named after their spares.
+- The retimed partition is not proven equal to release 2.2's function by a
+  sequential equivalence run: the checker found no relation between the
+  registers from the reset within its budget, in either direction
+  (equiv-30), and in its settled mode left 545 registers without a partner.
+  The lockstep unit bench `retime_lockstep` stands in: the retimed path
+  equalizer and correlator run beside release 2.2's on random full-scale
+  stimulus and agree at every edge (unit-4). Sign-off's own equivalence
+  proves the netlists equal to release 3.0's RTL.
+- The top's farthest port register is 0.263 ns from its level's mean at
+  the slow corner, against the limit of 0.28 ns (above).
+- Partition and top pins moved: 180 of the partition's 249 pins and 128 of
+  the top's 589 changed places within their edges, layers and sides
+  (`doc/integration.rst`).
+- The floorplan check reads the partition's planned routed cell area of
+  release 2.1 (52.49%), which sizes the unchanged outline; the routed
+  figure of 52.95% is judged by `make check-outline`.
+- ECO 2's record stays as release 2.2 left it: nine masks changed where the
+  aim was seven, and 69 held nets moved (`runs/eco-2.rst`).
 
 The sky130 reference is synthesis-only, so its verdict is SIGNOFF PARTIAL by
-
 design. Its high-fanout nets are buffered on the unplaced netlist
 (`flow/buffer_sky130.tcl`, `runs/sky130-buffer.rst`). `make signoff` judges
 the buffered netlist through a database written from it with no layout,
@@ -195,45 +185,37 @@ wrapper layer (`rtl/sky130/`) of its own.
 Weaknesses that remain within the limits:
 
 - Power figures rest on activity from a run without cell delays, so glitch
-  power is counted in no release. The margin from 12.37% to the target of
-  12.5% is what is left for it, thinner than release 2.0's (above). The
-  memories' figures weight the Liberty's conditions by independent pin
-  duties and are estimates.
-- Partition hold at the fast corner is +0.022 ns, from a scan input into a
-  memory capture register (above).
+  power is counted in no release. The memories' figures weight the
+  Liberty's conditions by independent pin duties and are estimates.
 - The timing views are written over the router's own extraction, which
   gives a little more wire capacitance than the hand-off SPEF, so their arcs
   are a little slow. The top is built and signed off with these views.
-- Three mutants survive in the partition's general draw and two in its
-  control draw. Two of the general ones (the accumulator memory enabled in
-  every cycle, the loader's gate left closed in reset) change no port, and
-  `make memory-checks` catches both. `history_busy` without its reset is
-  argued equivalent in `doc/testbench.rst`. In the control draw, `~quiet_slot`
-  held at 1 in the accumulator controller's `cfg_go` changes no run of the
-  locked bench, and `make unit-tests` (`quiet_dump`) fails on exactly that
-  change. The loader's gate enable with `cfg_req` held at 1 opens a clock
-  gate more often and changes no output; `make unit-tests` (`loader_gate`)
-  now fails on exactly that change (unit-3), and it stays a survivor of the
-  command's own draw. At the top, 29 of 30 and 18 of 20 are caught. The
-  general survivor, `response_error` left out of the gate on `apb_prdata`,
-  is argued equivalent in `doc/testbench.rst`. The two control survivors
-  (`any_step` inverted in the correlator's `snapshot_dirty`, and
-  `~quiet_step[0]` held at 0 in `quiet_slot`) pass the locked bench, and
-  `make unit-tests` fails on each (run unit-2).
-- The command's `rtl` check rests 459 of 12,058 compare points in the
-  partition on 20,000 random cycles, not on a proof (as in releases 1.1 and
-  2.0).
+- Two mutants survive in the partition's general draw and two in its
+  control draw (release-3.0). In the general draw, the loader's gate left
+  closed in reset changes no port and `make memory-checks` catches it, and
+  `history_busy` without its reset is argued equivalent in
+  `doc/testbench.rst`. In the control draw, `~quiet_slot` held at 1 in
+  `cfg_go` is caught by `make unit-tests` (`quiet_dump`), and the loader's
+  gate enable with `cfg_req` held at 1 by `make unit-tests`
+  (`loader_gate`). The command's draws differ between runs of the same
+  RTL: so-31 also kept bit 0 of the shifted high halves in the FIR's high
+  partial sum, inverted, and so-31 and release-3.0-try2 kept
+  `cfg_mem_write` held at 1 in the accumulator memory's address select,
+  which release-3.0 set aside by its rule on idle memory pins; `make
+  memory-checks` catches that one (its rule on quiet idle pins, new in
+  release 3.0). Why the draws differ was not traced. Each survivor stays a
+  survivor of the command's own draw.
+- The command's `rtl` check rests 419 of 12,349 compare points in the
+  partition on 20,000 random cycles, not on a proof (release-3.0).
 - Current density holds via currents as mA per cut.
 - The sky130 reference's reset crossing from `rst_n` is listed as `other`
   with a reason, because the crossing search counts a redundant term of its
   reset select as a path; the loads of `rst_n` were traced by hand. Its
   memories' address pins stay over their 0.04 ns slew limit, which its scope
   does not judge.
-- Not run: the DRC deck's density rules, which are left to the chip's fill.
-  The kit's stricter antenna deck is not part of `make signoff`; it was run
-  on release 2.0's top GDS with the partitions merged and found no marker
-  (antenna-strict-3), as on releases 1.0 and 1.1, and was not run on
-  releases 2.1 and 2.2.
+- Not run: the DRC deck's density rules, which are left to the chip's fill,
+  and, in `make release`, the kit's extra DRC rules, which the command
+  leaves out for a release of over 10,000 cells.
 
 ## Tools
 
@@ -260,13 +242,15 @@ Other targets:
 | command | what it does |
 |---|---|
 | `make layout` | both SG13G2 levels from the RTL to GDS, a database after each stage |
-| `make views` | the hand-off views under `build/handoff/` (listed in `doc/integration.rst`) |
-| `make views-readback` | reads every hand-off view back with the tool that takes it |
-| `make unit-tests` | the unit benches of the quiet dumps, clean snapshots and the loader's clock gate, three seeds each (`UNIT_TESTS_RTL` runs them on a copy of the RTL) |
+| `make views` | the hand-off views of the standard grade under `build/handoff/` and of the fast grade under `build/handoff-f160/` (listed in `doc/integration.rst`) |
+| `make views-readback`, `make views-readback-f160` | reads every hand-off view of a grade back with the tool that takes it |
+| `make unit-tests` | the unit benches of the quiet dumps, clean snapshots, the loader's clock gate, the clip status's clearing writes and the retimed units against release 2.2's, three seeds each (`UNIT_TESTS_RTL` runs them on a copy of the RTL) |
 | `make spare-report` | the spare cells of the routed layouts by kind and level, their distance table, and the checks on their ties and `dont_touch` |
-| `make idle-power` | the locked testbench's workload and idle runs on the final netlists: power by unit and class at the slow and typical corners, judged against release 2.0's targets |
-| `make signoff` | rebuilds every level and ECO 2 on the rebuilt partition, runs the sign-off command on each and every project check and report (`SIGNOFF_ECO=` leaves the ECO out) |
-| `make release` | the sign-off command with the release bars on both SG13G2 levels and both ECO levels (`RELEASE_LEVELS` narrows it), on the databases of `make signoff` |
+| `make idle-power`, `make idle-power-f160` | the locked testbench's workload and idle runs on the final netlists at a grade's period: power by unit and class at the slow, typical and fast corners, judged at the slow corner against the grade's targets |
+| `make flat-timing-f160`, `make flat-clocks-f160` | flat timing and clock arrivals of both levels with the core clock at 6.250 ns |
+| `make antenna-strict` | the kit's antenna deck with diodes counted only at the layers where they join a net, on the top's GDS with the partitions merged |
+| `make signoff` | rebuilds every level, runs the sign-off command on both levels at both grades and on the sky130 reference, and every project check and report (`SIGNOFF_ECO=N` adds an ECO's lane) |
+| `make release` | the sign-off command with the release bars on both levels at both grades (`RELEASE_LEVELS` narrows it), on the databases of `make signoff` |
 
 A metal-only ECO on the routed partition is named by `ECO_NAME`, with its
 patches, its patch module `patch.sv` and the nets it names in
@@ -286,16 +270,14 @@ only at the same count. `build/` may be a link to a cache folder.
 GDS, LEF abstract, gate netlist, Liberty and SPEF at the slow, typical and
 fast corners and the constraints of the func and shift modes, and for
 `mpa_top_sky130` its buffered netlist and func constraints. Each corner's
-Liberty is written in a session of its own. At the head these are release
-2.1's views, and `make ECO_NAME=eco2 views-eco` writes release 2.2's under
-`build/handoff-eco2/`: a new partition GDS, netlist, Liberty and SPEF with
-the LEF, pins and outline unchanged, and the top's views re-timed with them.
-Against release 2.0 every view of both levels is new, with the same file
-names, ports, pin sides and pin order; outlines and pin places moved with
-the core sized for the spares (`doc/integration.rst`, section Releases 2.1
-and 2.2 against release 2.0). They are built, never committed;
-`doc/integration.rst` lists every file. `make views-readback` reads them
-back, and other steps read some of them too:
+Liberty is written in a session of its own. The fast grade's views under
+`build/handoff-f160/` are the same files but for the func constraints,
+written with the core clock at 6.250 ns. Against release 2.2 every view of
+both levels is new, with the same file names, ports, pin sides and layers;
+pin places moved (`doc/integration.rst`, section Release 3.0 against release
+2.2). They are built, never committed; `doc/integration.rst` lists every
+file. `make views-readback` and `make views-readback-f160` read them back,
+and other steps read some of them too:
 
 | view | read back by |
 |---|---|
@@ -318,11 +300,25 @@ command's DRC and LVS of the same files.
 
 | release | commit | rebuilt by | run |
 |---|---|---|---|
-| 2.2 | aa2f9b7 (record fixed in c16bd6f) | `make signoff`, then `make release`, in a clean checkout (it rebuilds release 2.1 too) | release-2.2 (`runs/release-2.2.rst`) |
+| 3.0 | 5fc232d (records and documents in the commits after it) | `make signoff`, then `make release`, in a clean checkout (both grades) | release-3.0 (`runs/release-3.0.rst`) |
+| 2.2 | fbe35b4, the last commit before release 3.0's work (release 2.2 at aa2f9b7, record fixed in c16bd6f) | `make signoff`, then `make release`, in a clean checkout (it rebuilds release 2.1 too) | release-2.2 (`runs/release-2.2.rst`) |
 | 2.1 | 0f7011c (read-back fixed in aa2f9b7) | `make signoff`, then `make release`, in a clean checkout | release-2.1 (`runs/release-2.1.rst`) |
 | 2.0 | 5e7d501 | `make signoff`, then `make release`, in a clean checkout | release-2.0 (`runs/release-2.0.rst`) |
 | 1.1 | 4072d33 | `make signoff` in a clean checkout (it rebuilds release 1.0 too) | release-1.1 (`runs/release-1.1.rst`) |
 | 1.0 | c344225, and 4072d33 as above | `make signoff` in a clean checkout | release-1 (`runs/release-1.rst`) |
+
+### Release 3.0
+
+Release 3.0 is commit 5fc232d: ECO 2's function in the sources, the paths
+that failed at 6.250 ns retimed, spare flops behind shut clock gates, and
+one new layout on release 2.1's die, signed off at 137.5 MHz and 160 MHz.
+`make signoff` from a clean checkout with an empty `build/` and `HOME`
+(release-3.0) rebuilt layout-31's databases byte for byte and passed every
+sign-off run and project check; `make release` then passed the release bars
+on the four levels. A try at 383e7c2 had failed only `make port-record`,
+on the spare clock gates, which 5fc232d counts. The run, its verdicts and
+what was not covered are in `runs/release-3.0.rst`, the plan's record of
+the fixed paths in `runs/speed-grade.rst`.
 
 ### Release 2.2
 
