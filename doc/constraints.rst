@@ -185,6 +185,40 @@ of the routed layout at 6.250 ns, and the standard grade is the same layout
 at 7.272 ns. The released layout placed at +0.205 ns (partition) and
 -0.015 ns (top) in that report (layout-31).
 
+Derivative T512
+~~~~~~~~~~~~~~~
+
+The derivative's levels (``doc/specification.rst``, section Derivative T512)
+use the same SDC files, modes and variables, and the same grades: levels
+``mpa_part_t512`` and ``mpa_top_t512`` at 7.272 ns and ``mpa_part_t512_f160``
+and ``mpa_top_t512_f160`` with ``CORE_PERIOD`` = 6.250. The 512x64 memory
+has the same setup and hold on its address pins as the 256x64 one in the
+kit's Liberty, so the loader's memory pin registers, their synchronous reset
+and the capture row keep release 3.0's plan. Paths that change:
+
+- one set of memory pin registers drives one memory, so the address,
+  enable and write-data nets fan out to one macro instead of two;
+- the capture row takes one memory's read data, and each word goes on to
+  the pending registers of one path, selected by the read's tag, in the
+  cycle after capture, as release 3.0's capture-to-pending paths;
+- hold into the new memory's pins is repaired with the partition's margin of
+  0.1 ns, like release 3.0's into ``A_ADDR[3]``; the run record gives the
+  new figure with the margin it used.
+
+Acceptance before routing: placed timing of ``mpa_part_t512`` at 6.250 ns,
+slow corner, with scan flops, clock gates, 5% OCV and the setup uncertainty,
+comes within 5% of the period (worst slack no worse than -0.313 ns).
+
+Port registers at the derivative's top. The top's farthest port register was
+0.263 ns from the level's mean arrival in release 3.0, set by the builder's
+general result: the first gates of the dwell and monitor pipes were reached
+0.3 ns early. The derivative's top is a new layout, so its tree build plans
+their arrival: after the tree, a step of the derivative's top moves the
+clock pin of each gate that clocks top port registers to within an aim of
+the mean arrival of the top's registers (slow corner, placement parasitics),
+with delay cells at the gate's clock input sized from the measured
+difference; the base's tree is not rebuilt.
+
 Hold repair
 ~~~~~~~~~~~
 

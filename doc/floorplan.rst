@@ -185,6 +185,63 @@ of the memory (``VDD!``, ``VDDARRAY!``, ``VSS!``) and meet the TopMetal1
 straps. ``VDD!`` and ``VDDARRAY!`` are tied to ``VDD``. Signals route on
 Metal2 to Metal5. Metal1 holds the rails and the cells' own pins.
 
+Derivative T512
+---------------
+
+The derivative (``doc/specification.rst``, section Derivative T512) has one
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` (784.48 x 191.34 um) in place of the two
+256x64 tap memories, beside the same 64x64 accumulator memory. By the kit's
+abstracts the partition's memory area falls from 236,850 um2 to 200,592 um2.
+The outline follows the method of section Partition outline: the core is
+sized for 52.5% routed utilization, spares counted, from the routed cell area
+of a trial layout of the derivative's RTL, and its width is the one that
+gives the smallest 3:2 die by the die formula above, stepped over whole sites
+from the width of the one tap memory and its keep-outs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - figure (estimate, before the trial layout)
+   * - routed cells: release 3.0's sizing area less the second capture row
+       and memory pin registers (about 140 flops) and the second memory's
+       tie cells
+     - about 501,000 um2
+   * - memories (784.48 x 191.34 + 784.48 x 64.36)
+     - 200,592 um2
+   * - core at 52.5%
+     - about 1,336,000 um2
+   * - core by the search (width, rows)
+     - about 1,794.7 x 744.7 um
+   * - partition with margins
+     - about 1,814.9 x 767.3 um, 1.393 mm2
+   * - die, 3:2
+     - about 2,215 x 3,323 um, 7.36 mm2
+
+The trial layout replaces the estimate: the level files' die goals are the
+figures that the search gives on its measured routed area, and the layout's
+own outline is the one that the floorplan script computes from the same
+figure (variable ``FLOW_T512_ROUTED_CELL_AREA`` in ``flow/flow.mk``).
+
+Macros are placed for the data flow. The tap memory stands at the west end of
+the north edge in R0, pins facing south, where release 3.0's memory of path
+0 stood: the loader's requests and the strobe enter on the west edge, and the
+FIR operand registers of both paths, which take the pending taps, sit at the
+west end of their paths, right after the partition input registers. Its
+read-capture row lies along its pin edge, outside the 10 um keep-out, and the
+pending registers between it and both paths' operand registers. The
+accumulator memory keeps the south edge's east end, mirrored (MX), beside
+the correlator. Both keep the abstract's pin side and a keep-out of 10 um.
+
+Pin sides are release 3.0's: inputs, scan and the answer bus on the west
+edge, the drive bus on the east edge in path order, with the same layers and
+order of every pin; only positions move with the shorter edges. At the top
+the beam bus enters on the west, the drive bus leaves on the east in path
+order, monitor and dwell on the south and APB on the north; channels between
+partitions stay 22.68 um (at most 30 um). The partition's grid is on Metal5
+and TopMetal1 and the top's power on TopMetal2, as in release 3.0.
+
 Top outline
 -----------
 

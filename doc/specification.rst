@@ -129,6 +129,125 @@ binned by running its test at the grade's core period; the method is in
 ``doc/constraints.rst``, section Speed grades, and the test clocks in
 ``doc/integration.rst``.
 
+Derivative T512
+~~~~~~~~~~~~~~~
+
+T512 is a cost-down derivative of release 3.0, built from the same sources
+beside it. Each partition's two 256x64 tap memories become one
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` that holds both paths' 128 dwell
+configurations; the 64x64 accumulator memory stays, so the chip has eight
+SRAMs instead of twelve. Function, ports, register map, ``ID`` value and
+timing at the ports are release 3.0's to the cycle: latency 14 equal on
+every path, one sample a path every two clocks, the switch on the first
+sample at s + 8 or later (`Dwell switching`_), strobe replacement and the
+blackout. Software can't tell the parts apart. The base stays release 3.0.
+
+Selection. The design files select the derivative: ``design_t512.json`` (top)
+and ``designs/mpa_part_t512.json`` (partition) define ``MPA_T512``, and the
+base's design files define nothing. Only ``rtl/mpa_part.sv`` reads the
+define, to instantiate ``cfg_loader_t512`` in place of ``cfg_loader`` under
+the same instance name ``u_loader``, so the base elaborates to release 3.0's
+names and netlists. The derivative's loader uses the wrapper ``tap_ram_512``,
+which each kit's wrapper folder provides. The sky130 wrapper does not build
+the 512-word memory: it instantiates a module named
+``t512_tap_memory_not_built_for_sky130``, so that elaborating the derivative
+for sky130 stops with an error that names it. The sky130 reference stays the
+base's.
+
+Memory map. Word ``256 p + 2d + w`` of the tap memory holds word ``2d + w``
+of path ``p`` in release 3.0's layout (``doc/interface.rst``, section Tap
+memories), so the register map's tap-memory address (``cfg_addr[9]`` the path,
+``cfg_addr[8:1]`` the word) is the memory address as it stands. One holding
+register for the low half stays per path.
+
+Loader schedule. The loader sees an accepted strobe in cycle t, five cycles
+after the dwell input register's cycle s (t = s + 5). Release 3.0 reads words
+2d and 2d+1 of both memories in cycles t and t + 1 and holds the whole dwell
+in its pending registers from cycle t + 5. The derivative reads four words
+from its one port, in the order path 0 word 2d, path 1 word 2d, path 0 word
+2d + 1, path 1 word 2d + 1, with addresses set in cycles t to t + 3. A single
+64-bit capture row takes each word in the cycle after its read, and a tag
+that travels with each read selects the pending fields that the word loads,
+one cycle after capture. The pending registers then hold the whole dwell
+from cycle t + 7 = s + 12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - event
+     - release 3.0
+     - T512
+   * - memory pins set for the strobe's reads
+     - t (both memories), t + 1 (both)
+     - t, t + 1, t + 2, t + 3
+   * - pending taps 0 to 3, path 0 / path 1
+     - from t + 4 / t + 4
+     - from t + 4 / t + 5
+   * - pending gain and taps 4 and 5, path 0 / path 1
+     - from t + 5 / t + 5
+     - from t + 6 / t + 7
+   * - pending index
+     - from t + 4
+     - from t + 4 (unchanged)
+   * - earliest copy to the active taps
+     - s + 13 = t + 8
+     - s + 13 = t + 8
+
+The earliest copy is the marked sample in the partition input register:
+the mark comes no sooner than beam input register cycle s + 8, and the
+sample reaches the partition input register five cycles later (`Latency`_),
+where the path equalizer takes the pending taps directly. T512's pending
+registers are therefore complete one cycle before the earliest copy, where
+release 3.0's are complete three cycles before it. The active configuration, the outputs and the
+pending configuration at every copy are release 3.0's.
+
+The pending registers can't equal release 3.0's at every edge. Strobes may
+be accepted two cycles apart, each replacing the last, and release 3.0 then
+loads four words every two cycles from two ports; one 64-bit port reads two.
+T512 therefore equals release 3.0's pending configuration at every edge
+outside a load, that is from cycle t + 7 of the last strobe until the next
+strobe's cycle t, and at every copy. A strobe that arrives while a load is
+in flight restarts the reads at path 0 word 2d for the new index; the
+reads already issued still land in their fields, and the new dwell's four
+words overwrite them by its own cycle t + 7.
+
+APB accesses. A tap-memory read or write waits while the strobe's reads hold
+the port, as in release 3.0, which now takes four cycles instead of two, so
+an access that meets a load is answered up to two core cycles later. The
+APB clock is asynchronous to the core and every access already waits a
+varying number of APB cycles through the crossing, so the answer's data,
+error and order are release 3.0's and software sees no difference. A write
+issued before a strobe's first read lands before the reads, and one that
+arrives during the reads lands after all four, in both parts, so the pending
+contents are equal.
+
+Reset. A core reset clears the pending registers, the tags and the capture
+row, and stops a load in flight, as in release 3.0.
+
+Levels and targets. ``mpa_part_t512`` and ``mpa_top_t512`` at 137.5 MHz, and
+``mpa_part_t512_f160`` and ``mpa_top_t512_f160`` at 160 MHz, include the
+locked limits of ``mpa_part`` or ``mpa_top`` and use the same SDC files. Every
+target of `Speed grades`_ stands at each grade; the die goal is the
+derivative's own (``doc/floorplan.rst``, section Derivative T512), below the
+base's bound. The fast levels have the goal ``period_ns`` at most 6.25. The
+derivative's top reads the derivative's partition run and views of the same
+grade. Placed timing at 6.250 ns, slow corner, with scan flops, clock gates,
+OCV and uncertainty, comes within 5% of the period (0.313 ns) before any
+route.
+
+Checks. The locked testbench and its cases run unchanged on the
+derivative's RTL and on its synthesized and final netlists at both levels,
+with the base's coverage and mutant bars. A unit bench, ``t512_lockstep``,
+runs the derivative's loader beside release 3.0's on one random stimulus,
+with replacing strobes, strobes spaced two cycles apart, tap-memory reads
+and writes of either path during a load, and resets forced often. It
+compares the active configurations of both paths at every edge (through a
+model of the copy that the path equalizers make on each marked sample), the
+pending configuration at every edge outside a load and at every copy, and
+the data and error of every answer in order. It is seen to fail on a wrong
+word order and on a lost APB write.
+
 Datapath
 --------
 
