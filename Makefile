@@ -339,6 +339,31 @@ check-outline:
 	$(PYTHON) scripts/check_outline.py --partition-def $(OUTLINE_PARTITION_DEF) --top-def $(OUTLINE_TOP_DEF) \
 		--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(mpa_part_LEFS) $(FINAL_DIR)/mpa_part/mpa_part.lef
 
+# signal pins of the routed levels against a committed pin record; mode
+# release holds every pin where the record has it, mode derivative holds
+# edge, layer and order only. DEFs and records are paired in order.
+PIN_BASE_RELEASE = 3.0
+PIN_LEVELS = mpa_part mpa_top
+PIN_CHECK_MODE ?= release
+PIN_CHECK_DEF ?= $(foreach level,$(PIN_LEVELS),build/$(level)/route.def)
+PIN_CHECK_AGAINST ?= $(foreach level,$(PIN_LEVELS),pins/release-$(PIN_BASE_RELEASE)/$(level).csv)
+
+.PHONY: pin-check pin-record
+pin-check:
+	$(PYTHON) scripts/pin_record.py $(PIN_CHECK_MODE) $(addprefix --def ,$(PIN_CHECK_DEF)) \
+		$(addprefix --against ,$(PIN_CHECK_AGAINST))
+
+# a release's pin records from its routed DEFs, for the next release's check
+PIN_RELEASE ?=
+PIN_RECORD_BUILD ?= build
+PIN_RECORD_LEVELS ?= $(PIN_LEVELS)
+
+pin-record:
+	@test -n "$(PIN_RELEASE)" || { echo "pin-record: set PIN_RELEASE, for example PIN_RELEASE=3.1"; exit 1; }
+	mkdir -p pins/release-$(PIN_RELEASE)
+	$(foreach level,$(PIN_RECORD_LEVELS),$(PYTHON) scripts/pin_record.py write $(PIN_RECORD_BUILD)/$(level)/route.def \
+		pins/release-$(PIN_RELEASE)/$(level).csv &&) true
+
 # idle over full-load power of the standard cells, from the testbench's runs on the final netlists
 # The limit is judged at the first corner, the slow one. The typical figure
 # is printed beside it.
@@ -416,9 +441,9 @@ sky130-timing:
 # unplaced database, and its constraints by an early run on the netlist,
 # because a whole run times only an extracted layout.
 SIGNOFF_SKY130_CHECKS = lock,design,bench,size,gatesim,equiv,rtl,structure,crossings
-PROJECT_CHECKS = scan-shift four-state memory-checks unit-tests flat-timing flat-clocks check-outline idle-power current-density \
-	views-readback sky130-timing spare-report flat-timing-f160 flat-clocks-f160 idle-power-f160 views-readback-f160 \
-	antenna-strict
+PROJECT_CHECKS = scan-shift four-state memory-checks unit-tests flat-timing flat-clocks check-outline pin-check \
+	idle-power current-density views-readback sky130-timing spare-report flat-timing-f160 flat-clocks-f160 \
+	idle-power-f160 views-readback-f160 antenna-strict
 SIGNOFF_REPORTS = worst-paths cut-demand unit-table port-record
 
 # release bars on the SG13G2 levels of both grades and an ECO's, on the databases of make signoff

@@ -477,6 +477,29 @@ west to east. A bus's bit order is given as its indices in that reading
 direction. Where it is "unordered", the pin placer set the order by wire
 length inside the place given, and it can move with the next layout.
 
+The signal pins of each released level are committed in
+``pins/release-N/LEVEL.csv``, written by ``scripts/pin_record.py`` from the
+level's routed DEF (``make pin-record PIN_RELEASE=N``). A row gives a pin's
+edge, layer, centre in um and rank along its edge, counted in the reading
+direction above. The first line names the DEF and its SHA-256. Supply pins
+are not recorded.
+
+Any change of a pin re-routes the chip, so ``make pin-check`` compares the
+routed DEFs of ``mpa_part`` and ``mpa_top`` with release 3.0's files and
+fails on every pin that moved, appeared, vanished or changed edge or layer.
+It is one of the project checks of ``make signoff``. A derivative keeps the
+base's edge, layer and order of every pin and may move them along the edge.
+It is checked against the base's files with:
+
+.. code-block:: text
+
+   make pin-check PIN_CHECK_MODE=derivative \
+      PIN_CHECK_DEF="build/mpa_part_t512/route.def build/mpa_top_t512/route.def"
+
+The script exits with 1 on a breach and with 2 when a DEF or pin file cannot
+be read, for example a missing file, a line it cannot parse or a pin without
+a placement.
+
 .. list-table:: ``mpa_part`` signal pins
    :header-rows: 1
    :widths: 8 22 10 22 38

@@ -248,6 +248,8 @@ Other targets:
 | `make spare-report` | the spare cells of the routed layouts by kind and level, their distance table, and the checks on their ties and `dont_touch` |
 | `make idle-power`, `make idle-power-f160` | the locked testbench's workload and idle runs on the final netlists at a grade's period: power by unit and class at the slow, typical and fast corners, judged at the slow corner against the grade's targets |
 | `make flat-timing-f160`, `make flat-clocks-f160` | flat timing and clock arrivals of both levels with the core clock at 6.250 ns |
+| `make pin-check` | the signal pins of both routed levels against release 3.0's pin files (`PIN_CHECK_MODE=derivative` with `PIN_CHECK_DEF` holds a derivative to the base's edges, layers and order) |
+| `make pin-record PIN_RELEASE=N` | writes a release's pin files in `pins/release-N/` from the routed DEFs |
 | `make antenna-strict` | the kit's antenna deck with diodes counted only at the layers where they join a net, on the top's GDS with the partitions merged |
 | `make signoff` | rebuilds every level, runs the sign-off command on both levels at both grades and on the sky130 reference, and every project check and report (`SIGNOFF_ECO=N` adds an ECO's lane) |
 | `make release` | the sign-off command with the release bars on both levels at both grades (`RELEASE_LEVELS` narrows it), on the databases of `make signoff` |
