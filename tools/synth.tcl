@@ -11,11 +11,21 @@ set_thread_count $threads
 # level
 set blackboxes {}
 set coarse_gated {}
+set defines {}
+set sdc constraints/$level.sdc
+set tap_memory RM_IHPSG13_1P_256x64_c2_bm_bist
 switch -- $level {
     mpa_part {
         set kit ihp
         set top mpa_part
         set coarse_gated {}
+    }
+    mpa_part_t512 {
+        set kit ihp
+        set top mpa_part
+        set defines MPA_T512
+        set sdc constraints/mpa_part.sdc
+        set tap_memory RM_IHPSG13_1P_512x64_c2_bm_bist
     }
     mpa_top {
         set kit ihp
@@ -32,14 +42,13 @@ switch -- $level {
         error "synth.tcl: unknown level $level"
     }
 }
-set sdc constraints/$level.sdc
 
 # kit, slow corner
 set pdk $env(PDK_ROOT)
 if {$kit eq "ihp"} {
     set cells $pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell
     set sram $pdk/ihp-sg13g2/libs.ref/sg13g2_sram
-    set macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+    set macros [list $tap_memory RM_IHPSG13_1P_64x64_c2_bm_bist]
     set libraries [list $cells/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
     set lefs [list $cells/lef/sg13g2_tech.lef $cells/lef/sg13g2_stdcell.lef]
     foreach macro $macros {
@@ -89,6 +98,9 @@ set_tie_cells -high $tie_high -low $tie_low
 set rtl_options [list -top $top]
 foreach box $blackboxes {
     lappend rtl_options -blackbox $box
+}
+foreach define $defines {
+    lappend rtl_options -define $define
 }
 read_rtl {*}$rtl_options {*}$files
 
