@@ -160,16 +160,25 @@ memories), so the register map's tap-memory address (``cfg_addr[9]`` the path,
 ``cfg_addr[8:1]`` the word) is the memory address as it stands. One holding
 register for the low half stays per path.
 
-Loader schedule. The loader sees an accepted strobe in cycle t, five cycles
-after the dwell input register's cycle s (t = s + 5). Release 3.0 reads words
-2d and 2d+1 of both memories in cycles t and t + 1 and holds the whole dwell
-in its pending registers from cycle t + 5. The derivative reads four words
-from its one port, in the order path 0 word 2d, path 1 word 2d, path 0 word
-2d + 1, path 1 word 2d + 1, with addresses set in cycles t to t + 3. A single
-64-bit capture row takes each word in the cycle after its read, and a tag
-that travels with each read selects the pending fields that the word loads,
-one cycle after capture. The pending registers then hold the whole dwell
-from cycle t + 7 = s + 12.
+Memory timing. The 512x64 memory reads in 6.42 to 6.56 ns at the slow
+corner by the kit's Liberty, against 5.16 to 5.30 ns for the 256x64 one, so
+its read data can't be captured in the next cycle at either grade. The
+derivative captures each read two cycles after the memory's read edge and
+never reads the memory in the cycle between, which an assertion in the
+loader checks in every simulation; the constraints give the memory's read
+data two cycles (``doc/constraints.rst``, section Derivative T512). The
+pending registers and the answer register take the read data straight from
+the memory, without a capture row.
+
+Loader schedule. Release 3.0's loader sees an accepted strobe in cycle t,
+five cycles after the dwell input register's cycle s (t = s + 5), from the
+partition input register, and reads words 2d and 2d+1 of both memories in
+cycles t and t + 1. The derivative's loader takes the strobe and its index
+from the partition's ports, one cycle earlier (cycle t - 1), and reads four
+words, each in a cycle of its own followed by a cycle without a read, in the
+order path 0 word 2d, path 1 word 2d, path 0 word 2d + 1, path 1 word 2d + 1.
+A tag that travels with each read selects the pending fields that the word
+loads.
 
 .. list-table::
    :header-rows: 1
@@ -177,53 +186,79 @@ from cycle t + 7 = s + 12.
 
    * - event
      - release 3.0
-     - T512
+     - T512, no access waiting
    * - memory pins set for the strobe's reads
      - t (both memories), t + 1 (both)
-     - t, t + 1, t + 2, t + 3
-   * - pending taps 0 to 3, path 0 / path 1
+     - t - 1, t + 1, t + 3, t + 5
+   * - pending taps, path 0 / path 1
      - from t + 4 / t + 4
-     - from t + 4 / t + 5
-   * - pending gain and taps 4 and 5, path 0 / path 1
+     - from t + 3 / t + 5
+   * - pending gain, path 0 / path 1
      - from t + 5 / t + 5
-     - from t + 6 / t + 7
+     - from t + 7 / t + 9
    * - pending index
      - from t + 4
-     - from t + 4 (unchanged)
-   * - earliest copy to the active taps
+     - from t + 4
+   * - copy of the pending taps, earliest
      - s + 13 = t + 8
      - s + 13 = t + 8
+   * - copy of the pending gain and index, earliest
+     - s + 16 = t + 11
+     - s + 16 = t + 11
 
-The earliest copy is the marked sample in the partition input register:
+The earliest tap copy is the marked sample in the partition input register:
 the mark comes no sooner than beam input register cycle s + 8, and the
-sample reaches the partition input register five cycles later (`Latency`_),
-where the path equalizer takes the pending taps directly. T512's pending
-registers are therefore complete one cycle before the earliest copy, where
-release 3.0's are complete three cycles before it. The active configuration, the outputs and the
-pending configuration at every copy are release 3.0's.
+sample reaches the partition input register five cycles later
+(`Latency`_), where the path equalizer takes the pending taps directly. It
+takes the pending gain and index three cycles later. The derivative reads
+the taps first, and every tap lies in word 2d while ``TAPS`` is at most 4;
+the derivative is built for ``TAPS`` of 4 or fewer and does not elaborate
+with more. The pending taps are complete three cycles before their earliest
+copy and the gains two cycles before theirs, where release 3.0 has four and
+six. The pending gains can therefore change after the tap copy, in the same
+dwell, so the path equalizer's check that the pending configuration holds
+from the tap copy to the gain copy covers the taps and the index alone.
 
-The pending registers can't equal release 3.0's at every edge. Strobes may
-be accepted two cycles apart, each replacing the last, and release 3.0 then
-loads four words every two cycles from two ports; one 64-bit port reads two.
-T512 therefore equals release 3.0's pending configuration at every edge
-outside a load, that is from cycle t + 7 of the last strobe until the next
-strobe's cycle t, and at every copy. A strobe that arrives while a load is
-in flight restarts the reads at path 0 word 2d for the new index; the
-reads already issued still land in their fields, and the new dwell's four
-words overwrite them by its own cycle t + 7.
+Port priority. A tap-memory access that waits is served in exactly the
+cycle in which release 3.0 would serve it, the first cycle that is not t or
+t + 1 of a strobe, ahead of the loader's reads, which slip behind it. The
+one exception is a read that would follow another read in the next cycle:
+it is served one cycle later. So every write lands in the same cycle as in
+release 3.0, and every read is answered in the same cycle or one later. An
+access takes the port for one cycle, and a read keeps the loader's next read
+off it for one more, so a load slips by at most two cycles. APB transfers
+take at least seven APB cycles (19 core cycles), so at most one access meets
+any load, and with that slip the pending gains are still complete by cycle
+t + 11.
 
-APB accesses. A tap-memory read or write waits while the strobe's reads hold
-the port, as in release 3.0, which now takes four cycles instead of two, so
-an access that meets a load is answered up to two core cycles later. The
-APB clock is asynchronous to the core and every access already waits a
-varying number of APB cycles through the crossing, so the answer's data,
-error and order are release 3.0's and software sees no difference. A write
-issued before a strobe's first read lands before the reads, and one that
-arrives during the reads lands after all four, in both parts, so the pending
-contents are equal.
+Because release 3.0 reads all four words in cycles t and t + 1 and T512
+reads the last two at t + 3 and t + 5, a write that lands at t + 2 to t + 4
+to path p's word 2d + 1 of the dwell being loaded is seen by T512's load
+and not by release 3.0's. Rewriting a dwell that a strobe can select is
+forbidden (``doc/interface.rst``, section Collisions), and both parts still
+take whole words. A strobe that replaces a waiting one restarts the reads at
+path 0 word 2d for the new index; reads already issued still land in their
+fields, and the new dwell's words overwrite them.
 
-Reset. A core reset clears the pending registers, the tags and the capture
-row, and stops a load in flight, as in release 3.0.
+Pending registers at every edge. The pending configuration can't equal
+release 3.0's at every edge: strobes may be accepted two cycles apart, each
+replacing the last, and release 3.0 then loads four words every two cycles
+from two ports, where one port read every other cycle gives one. T512 equals
+release 3.0's pending configuration at every edge outside a load, that is
+from cycle t + 11 of the last strobe until the next strobe, and at every
+copy, and its active configuration at every edge.
+
+APB. An access that meets a load waits no longer than in release 3.0, but
+for the one cycle of a read that follows another read; the APB clock is
+asynchronous to the core, so software sees no difference. A tap-memory
+read is answered in the cycle after the read data is taken, two cycles
+after the memory's read edge, which is the cycle of release 3.0's answer.
+
+Reset. A core reset clears the pending registers, the tags and the answer,
+and stops a load in flight, as in release 3.0. A read that waited one cycle
+behind another read and meets a core reset in its last cycle is lost, where
+release 3.0 answered it in that cycle; a core reset during a transfer is
+answered by the top in either part (section Resets of ``doc/interface.rst``).
 
 Levels and targets. ``mpa_part_t512`` and ``mpa_top_t512`` at 137.5 MHz, and
 ``mpa_part_t512_f160`` and ``mpa_top_t512_f160`` at 160 MHz, include the
@@ -240,13 +275,14 @@ Checks. The locked testbench and its cases run unchanged on the
 derivative's RTL and on its synthesized and final netlists at both levels,
 with the base's coverage and mutant bars. A unit bench, ``t512_lockstep``,
 runs the derivative's loader beside release 3.0's on one random stimulus,
-with replacing strobes, strobes spaced two cycles apart, tap-memory reads
-and writes of either path during a load, and resets forced often. It
-compares the active configurations of both paths at every edge (through a
-model of the copy that the path equalizers make on each marked sample), the
-pending configuration at every edge outside a load and at every copy, and
-the data and error of every answer in order. It is seen to fail on a wrong
-word order and on a lost APB write.
+with replacing strobes, strobes spaced two to four cycles apart, trains of
+strobes, tap-memory reads and writes of either path during a load, and resets
+forced often. It compares the active configurations of both paths at every
+edge (through a model of the copy that the path equalizers make on each
+marked sample), the pending configuration at every edge outside a load and
+at every copy, the cycle of every write, and the data of every answer in
+order, with each answer at most one cycle after release 3.0's. It is seen to
+fail on a wrong word order and on a lost APB write.
 
 Datapath
 --------

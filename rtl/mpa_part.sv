@@ -53,8 +53,10 @@ module mpa_part (
   logic [1:0]  mix_valid_q;
   logic [1:0]  mix_switch_q;
   logic [63:0] mix_data_q;
+`ifndef MPA_T512
   logic        dwell_strobe_q;
   logic [6:0]  dwell_index_q;
+`endif
   logic        monitor_valid_q;
   logic [23:0] monitor_data_q;
   logic        cfg_req_q;
@@ -67,8 +69,10 @@ module mpa_part (
       mix_valid_q <= '0;
       mix_switch_q <= '0;
       mix_data_q <= '0;
+`ifndef MPA_T512
       dwell_strobe_q <= 1'b0;
       dwell_index_q <= '0;
+`endif
       monitor_valid_q <= 1'b0;
       monitor_data_q <= '0;
       cfg_req_q <= 1'b0;
@@ -81,10 +85,12 @@ module mpa_part (
       if (mix_valid) begin
         mix_data_q <= mix_data;
       end
+`ifndef MPA_T512
       dwell_strobe_q <= dwell_strobe;
       if (dwell_strobe) begin
         dwell_index_q <= dwell_index;
       end
+`endif
       monitor_valid_q <= monitor_valid;
       if (monitor_valid) begin
         monitor_data_q <= monitor_data;
@@ -158,12 +164,23 @@ module mpa_part (
   logic [15:0]        pend_gain_q1;
   logic [6:0]         pend_index;
 
+  // The derivative T512's loader takes the strobe from the ports, a cycle
+  // earlier, because it reads its one tap memory four times.
+`ifdef MPA_T512
+  cfg_loader_t512 u_loader (
+    .clk          (clk),
+    .rst_n        (part_rst_n),
+    .scan_en      (scan_en),
+    .dwell_strobe (dwell_strobe),
+    .dwell_index  (dwell_index),
+`else
   cfg_loader u_loader (
     .clk          (clk),
     .rst_n        (part_rst_n),
     .scan_en      (scan_en),
     .dwell_strobe (dwell_strobe_q),
     .dwell_index  (dwell_index_q),
+`endif
     .cfg_req      (tap_req),
     .cfg_write    (cfg_write_q),
     .cfg_memory   (cfg_addr_q[9]),

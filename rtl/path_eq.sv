@@ -321,10 +321,12 @@ module path_eq (
     .armed (checks_armed)
   );
 
-  // pending configuration must hold from the tap copy to the gain copy
+  // pending taps and index must hold from the tap copy to the gain copy
+  // The derivative T512 loads the pending gain of the same dwell as late as
+  // the gain copy's cycle, so the gain is left out.
   pending_stable : assert property (
     @(posedge clk) disable iff (checks_armed !== 1'b1)
-    (|switch_at) |-> ($stable(pend_taps) && $stable(pend_gain_i) && $stable(pend_gain_q) && $stable(pend_index))
+    (|switch_at) |-> ($stable(pend_taps) && $stable(pend_index))
   );
 
 endmodule
