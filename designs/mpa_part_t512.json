@@ -6,11 +6,9 @@
     "rtl/path_eq.sv",
     "rtl/correlator.sv",
     "rtl/acc_ctrl.sv",
-    "rtl/cfg_loader.sv",
     "rtl/cfg_loader_t512.sv",
     "rtl/part_regs.sv",
     "rtl/mpa_part.sv",
-    "rtl/ihp/tap_ram.sv",
     "rtl/ihp/tap_ram_512.sv",
     "rtl/ihp/acc_ram.sv",
     "rtl/ihp/clock_gate.sv",

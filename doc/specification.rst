@@ -219,17 +219,18 @@ six. The pending gains can therefore change after the tap copy, in the same
 dwell, so the path equalizer's check that the pending configuration holds
 from the tap copy to the gain copy covers the taps and the index alone.
 
-Port priority. A tap-memory access that waits is served in exactly the
-cycle in which release 3.0 would serve it, the first cycle that is not t or
-t + 1 of a strobe, ahead of the loader's reads, which slip behind it. The
-one exception is a read that would follow another read in the next cycle:
-it is served one cycle later. So every write lands in the same cycle as in
-release 3.0, and every read is answered in the same cycle or one later. An
-access takes the port for one cycle, and a read keeps the loader's next read
-off it for one more, so a load slips by at most two cycles. APB transfers
-take at least seven APB cycles (19 core cycles), so at most one access meets
-any load, and with that slip the pending gains are still complete by cycle
-t + 11.
+Port priority. A waiting tap-memory write is served in exactly the cycle in
+which release 3.0 would serve it, the first cycle that is not t or t + 1 of
+a strobe, and a waiting read as soon as the cycle before it held no read.
+Both go ahead of the loader's reads, which slip behind them. A read of a
+load that a new strobe replaces is dropped, so the new strobe's first read
+never waits. So every write lands in the same cycle as in release 3.0, and a
+read is answered at most two cycles after release 3.0's answer, or earlier
+where release 3.0 waits for a strobe's reads. An access takes the port for
+one cycle, and a read keeps the loader's next read off it for one more, so a
+load slips by at most two cycles. APB transfers take at least seven APB
+cycles (19 core cycles), so at most one access meets any load, and with that
+slip the pending gains are still complete by cycle t + 11.
 
 Because release 3.0 reads all four words in cycles t and t + 1 and T512
 reads the last two at t + 3 and t + 5, a write that lands at t + 2 to t + 4
@@ -237,8 +238,8 @@ to path p's word 2d + 1 of the dwell being loaded is seen by T512's load
 and not by release 3.0's. Rewriting a dwell that a strobe can select is
 forbidden (``doc/interface.rst``, section Collisions), and both parts still
 take whole words. A strobe that replaces a waiting one restarts the reads at
-path 0 word 2d for the new index; reads already issued still land in their
-fields, and the new dwell's words overwrite them.
+path 0 word 2d for the new index; reads already taken stay in their fields
+until the new dwell's words overwrite them.
 
 Pending registers at every edge. The pending configuration can't equal
 release 3.0's at every edge: strobes may be accepted two cycles apart, each
@@ -248,17 +249,17 @@ release 3.0's pending configuration at every edge outside a load, that is
 from cycle t + 11 of the last strobe until the next strobe, and at every
 copy, and its active configuration at every edge.
 
-APB. An access that meets a load waits no longer than in release 3.0, but
-for the one cycle of a read that follows another read; the APB clock is
-asynchronous to the core, so software sees no difference. A tap-memory
+APB. A write is answered in the cycle of release 3.0's answer, and a read
+at most two cycles after it or earlier. The APB clock is asynchronous to the
+core, so software sees no difference. A tap-memory
 read is answered in the cycle after the read data is taken, two cycles
 after the memory's read edge, which is the cycle of release 3.0's answer.
 
 Reset. A core reset clears the pending registers, the tags and the answer,
-and stops a load in flight, as in release 3.0. A read that waited one cycle
-behind another read and meets a core reset in its last cycle is lost, where
-release 3.0 answered it in that cycle; a core reset during a transfer is
-answered by the top in either part (section Resets of ``doc/interface.rst``).
+and stops a load in flight, as in release 3.0. A read that waits behind another read and meets a core reset in
+that wait is lost where release 3.0 may already have answered it; a core
+reset during a transfer is answered by the top in either part (section
+Resets of ``doc/interface.rst``).
 
 Levels and targets. ``mpa_part_t512`` and ``mpa_top_t512`` at 137.5 MHz, and
 ``mpa_part_t512_f160`` and ``mpa_top_t512_f160`` at 160 MHz, include the
@@ -281,7 +282,7 @@ forced often. It compares the active configurations of both paths at every
 edge (through a model of the copy that the path equalizers make on each
 marked sample), the pending configuration at every edge outside a load and
 at every copy, the cycle of every write, and the data of every answer in
-order, with each answer at most one cycle after release 3.0's. It is seen to
+order, with each read answer at most two cycles after release 3.0's. It is seen to
 fail on a wrong word order and on a lost APB write.
 
 Datapath

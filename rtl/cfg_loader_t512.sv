@@ -101,10 +101,13 @@ module cfg_loader_t512 (
   end
 
   // port schedule
-  // A waiting cfg_ access goes in the cycle in which release 3.0's loader
-  // would take it, the first one that is not a strobe read there, ahead of
-  // the strobe reads, which slip. The memory is never read in the cycle after
-  // a read, because read data is taken two cycles after the read edge.
+  // A waiting cfg_ write goes in the cycle in which release 3.0's loader
+  // would take it, the first one that is not a strobe read there, and a
+  // waiting read as soon as the port allows; both go ahead of the strobe
+  // reads, which slip. The memory is not read in the cycle after a read,
+  // because read data is taken two cycles after the read edge, unless the
+  // earlier read belongs to a load that a new strobe replaces: its data is
+  // then dropped.
   logic       ram_read;
   logic       base_busy;
   logic       cfg_go;
@@ -112,6 +115,7 @@ module cfg_loader_t512 (
   logic       cfg_mem_write;
   logic       cfg_hold_write;
   logic       fetch_go;
+  logic       replace_read;
   logic [1:0] fetch_word;
   logic [6:0] fetch_index;
   logic [1:0] next_word;
@@ -120,13 +124,14 @@ module cfg_loader_t512 (
 
   assign ram_read = ram_cs & ~ram_we;
   assign base_busy = strobe_d1 | strobe_d2;
-  assign cfg_go = cfg_pending & ~base_busy & (cfg_write | ~ram_read);
+  assign cfg_go = cfg_pending & (cfg_write ? ~base_busy : ~ram_read);
   assign cfg_mem_read = cfg_go & ~cfg_write;
   assign cfg_mem_write = cfg_go & cfg_write & cfg_high;
   assign cfg_hold_write = cfg_go & cfg_write & ~cfg_high;
   assign next_word = dwell_strobe ? 2'd0 : fetch_word;
   assign next_index = dwell_strobe ? dwell_index : fetch_index;
-  assign fetch_go = (dwell_strobe | fetch_busy) & ~cfg_mem_read & ~cfg_mem_write & ~ram_read;
+  assign replace_read = dwell_strobe & ram_read & pin_tag[1];
+  assign fetch_go = (dwell_strobe | fetch_busy) & ~cfg_mem_read & ~cfg_mem_write & (~ram_read | replace_read);
 
   // words left of the load
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -190,7 +195,7 @@ module cfg_loader_t512 (
     end else begin
       pin_tag <= fetch_go ? {1'b1, next_word[0]} : {1'b0, cfg_mem_read};
       pin_second <= next_word[1];
-      read_tag <= pin_tag;
+      read_tag <= replace_read ? 2'd0 : pin_tag;
       read_second <= pin_second;
       take_tag <= read_tag;
       take_second <= read_second;
@@ -284,7 +289,8 @@ module cfg_loader_t512 (
   // checks
   // The read data is timed over two cycles, so no read may follow a read.
   strobe_spacing: assert property (@(posedge clk) disable iff (checks_armed !== 1'b1) dwell_strobe |-> !strobe_d1);
-  read_spacing: assert property (@(posedge clk) disable iff (checks_armed !== 1'b1) ram_read |=> !ram_read);
+  read_spacing: assert property (@(posedge clk) disable iff (checks_armed !== 1'b1)
+    ram_read |=> !ram_read || read_tag == 2'd0);
   load_in_time: assert property (@(posedge clk) disable iff (checks_armed !== 1'b1)
     (load_age == 4'd12) |-> !fetch_busy && !read_tag[1] && !take_tag[1]);
 
