@@ -9,9 +9,10 @@ STAMPS = build/stamps
 # sources
 PKG = rtl/mpa_pkg.sv
 PART_RTL = $(addprefix rtl/,mpa_part.sv part_regs.sv cfg_loader.sv path_eq.sv correlator.sv acc_ctrl.sv check_arm.sv)
-TOP_RTL = $(filter-out $(PKG) $(PART_RTL),$(wildcard rtl/*.sv))
-IHP_WRAPPERS = $(sort $(wildcard rtl/ihp/*.sv))
-SKY130_WRAPPERS = $(sort $(wildcard rtl/sky130/*.sv))
+TOP_RTL = $(filter-out $(PKG) $(PART_RTL) rtl/cfg_loader_t512.sv,$(wildcard rtl/*.sv))
+T512_WRAPPERS = rtl/ihp/tap_ram_512.sv rtl/sky130/tap_ram_512.sv
+IHP_WRAPPERS = $(filter-out $(T512_WRAPPERS),$(sort $(wildcard rtl/ihp/*.sv)))
+SKY130_WRAPPERS = $(filter-out $(T512_WRAPPERS),$(sort $(wildcard rtl/sky130/*.sv)))
 
 # files of each level's synthesis; the top reads the partition as a black box
 FILES_mpa_part = $(PKG) $(PART_RTL) $(IHP_WRAPPERS)
@@ -19,7 +20,12 @@ FILES_mpa_top = $(PKG) $(TOP_RTL) rtl/check_arm.sv rtl/mpa_part.sv $(IHP_WRAPPER
 FILES_mpa_top_sky130 = $(PKG) $(TOP_RTL) $(PART_RTL) $(SKY130_WRAPPERS)
 LEVELS = mpa_part mpa_top mpa_top_sky130
 
-.PHONY: synth synth-part synth-top synth-sky130 equiv-part bench early $(addprefix early-,$(LEVELS)) FORCE
+# the derivative T512's partition; its top is the released top's netlist,
+# which holds the partition as a black box
+FILES_mpa_part_t512 = $(PKG) $(PART_RTL) rtl/cfg_loader_t512.sv $(IHP_WRAPPERS) rtl/ihp/tap_ram_512.sv
+SYNTH_SDC_mpa_part_t512 = constraints/mpa_part.sdc
+
+.PHONY: synth synth-part synth-top synth-sky130 synth-t512 equiv-part bench early $(addprefix early-,$(LEVELS)) FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(STAMPS)/%.synth build/%/synth/netlist.v
 
@@ -28,9 +34,10 @@ synth: synth-part synth-top synth-sky130
 synth-part: build/mpa_part/synth/netlist.v
 synth-top: build/mpa_top/synth/netlist.v
 synth-sky130: build/mpa_top_sky130/synth/netlist.v
+synth-t512: build/mpa_part_t512/synth/netlist.v
 
 $(STAMPS)/%.synth: FORCE
-	@$(STAMP) $@ --text "$(SYNTH_VERSION) $(PDK_ROOT)" $(SYNTH_SCRIPT) constraints/$*.sdc /opt/signoff/sdc.tcl $(FILES_$*)
+	@$(STAMP) $@ --text "$(SYNTH_VERSION) $(PDK_ROOT)" $(SYNTH_SCRIPT) $(or $(SYNTH_SDC_$*),constraints/$*.sdc) /opt/signoff/sdc.tcl $(FILES_$*)
 
 build/%/synth/netlist.v: $(STAMPS)/%.synth
 	rm -rf $(@D)
@@ -62,7 +69,7 @@ PORT_RECORD_TOP ?= build/mpa_top/synth/netlist.v build/mpa_top/views/mpa_top.v
 .PHONY: port-record
 port-record:
 	$(PYTHON) scripts/port_record.py --part $(PORT_RECORD_PART) --top $(PORT_RECORD_TOP) \
-		--sky130 build/mpa_top_sky130/synth/netlist.v \
+		--sky130 build/mpa_top_sky130/synth/netlist.v $(PORT_RECORD_ARGS) \
 		$(addprefix --liberty ,$(PORT_RECORD_LIBS))
 
 # spare cells on the routed layouts
@@ -115,6 +122,7 @@ bench:
 # CHECKS_DESIGN at the design file of its testbench
 MEMORY_CHECKS_RTL ?= rtl
 CHECKS_DESIGN ?= design.json
+CHECKS_DEFINES ?=
 MEMORY_CHECKS_OUT ?= build/memory-checks
 KIT_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 MEMORY_CHECKS_MODELS = $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -126,13 +134,13 @@ DESIGN_BENCH = $(PYTHON) -c 'import json, sys; print(*json.load(open("$(CHECKS_D
 DESIGN_PERIOD = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(CHECKS_DESIGN)"))["clocks"][0]["period_ns"])')
 
 # four partitions with three checkers each
-MEMORY_CHECKERS = 12
+MEMORY_CHECKERS ?= 12
 
 .PHONY: memory-checks
 memory-checks:
 	rm -rf $(MEMORY_CHECKS_OUT)
 	mkdir -p $(MEMORY_CHECKS_OUT)
-	printf '`define FUNCTIONAL\n' > $(MEMORY_CHECKS_OUT)/defines.v
+	printf '`define FUNCTIONAL\n$(foreach define,$(CHECKS_DEFINES),`define $(define)\n)' > $(MEMORY_CHECKS_OUT)/defines.v
 	$(DESIGN_BENCH) plusargs > $(MEMORY_CHECKS_OUT)/runs.txt
 	@status=0; runs=0; \
 	while read -r args; do \
@@ -271,7 +279,8 @@ scan-shift:
 	$(PYTHON) scripts/scan_shift.py --openroad "$(OPENROAD)" --threads $(THREADS) --out $(SCAN_SHIFT_OUT) $(SCAN_SHIFT_ARGS)
 
 # project checks beside sign-off, on the routed levels and their hand-off views
-CHECKS_OUT = build/signoff-scripts
+CHECKS_OUT ?= build/signoff-scripts
+CHECKS_MEMORY_LEFS ?= $(mpa_part_LEFS)
 FINAL_DIR ?= build/handoff
 STA ?= sta -threads $(THREADS) -no_init -no_splash -exit
 
@@ -337,7 +346,7 @@ OUTLINE_TOP_DEF ?= build/mpa_top/route.def
 
 check-outline:
 	$(PYTHON) scripts/check_outline.py --partition-def $(OUTLINE_PARTITION_DEF) --top-def $(OUTLINE_TOP_DEF) \
-		--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(mpa_part_LEFS) $(FINAL_DIR)/mpa_part/mpa_part.lef
+		--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(CHECKS_MEMORY_LEFS) $(FINAL_DIR)/mpa_part/mpa_part.lef
 
 # signal pins of the routed levels against a committed pin record; mode
 # release holds every pin where the record has it, mode derivative holds
@@ -394,7 +403,7 @@ DENSITY_LEVELS ?= build/signoff/mpa_part build/signoff/mpa_top build/signoff/mpa
 current-density:
 	$(PYTHON) scripts/current_density.py --out $(CHECKS_OUT)/current_density --levels $(DENSITY_LEVELS) \
 		--tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
-		--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(mpa_part_LEFS) $(FINAL_DIR)/mpa_part/mpa_part.lef
+		--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(CHECKS_MEMORY_LEFS) $(FINAL_DIR)/mpa_part/mpa_part.lef
 
 # hand-off views read back by the tools that take them, with the slack of
 # each mode against the sign-off run of the same layout; the fast grade's
@@ -403,10 +412,13 @@ READBACK_ARGS ?=
 READBACK_OUT ?= $(CHECKS_OUT)/views_readback
 
 .PHONY: views-readback views-readback-f160
+READBACK_F160_DIR ?= build/handoff-f160
+READBACK_F160_RUNS ?= --run mpa_part build/signoff/mpa_part_f160 build/mpa_part/final.gds \
+	--run mpa_top build/signoff/mpa_top_f160 build/mpa_top/final.gds
+
 views-readback-f160:
-	$(MAKE) --no-print-directory views-readback FINAL_DIR=build/handoff-f160 READBACK_OUT=$(CHECKS_OUT)/views_readback_f160 \
-		READBACK_ARGS="--sky130-handoff build/handoff --run mpa_part build/signoff/mpa_part_f160 build/mpa_part/final.gds \
-		--run mpa_top build/signoff/mpa_top_f160 build/mpa_top/final.gds"
+	$(MAKE) --no-print-directory views-readback FINAL_DIR=$(READBACK_F160_DIR) READBACK_OUT=$(CHECKS_OUT)/views_readback_f160 \
+		READBACK_ARGS="--sky130-handoff build/handoff $(READBACK_F160_RUNS)"
 
 views-readback:
 	$(PYTHON) scripts/read_views.py --handoff $(FINAL_DIR) --out $(READBACK_OUT) \
@@ -448,7 +460,8 @@ SIGNOFF_REPORTS = worst-paths cut-demand unit-table port-record
 
 # release bars on the SG13G2 levels of both grades and an ECO's, on the databases of make signoff
 GRADE_LEVELS = mpa_part mpa_top mpa_part_f160 mpa_top_f160
-RELEASE_LEVELS ?= $(GRADE_LEVELS) $(if $(SIGNOFF_ECO),mpa_part_$(SIGNOFF_ECO) mpa_top_$(SIGNOFF_ECO))
+T512_LEVELS = mpa_part_t512 mpa_top_t512 mpa_part_t512_f160 mpa_top_t512_f160
+RELEASE_LEVELS ?= $(GRADE_LEVELS) $(T512_LEVELS) $(if $(SIGNOFF_ECO),mpa_part_$(SIGNOFF_ECO) mpa_top_$(SIGNOFF_ECO))
 
 .PHONY: release
 release:
@@ -496,10 +509,10 @@ SKY130_EARLY = $(SIGNOFF) run signoff/mpa_top_sky130.toml --early $(FLOW_SKY130_
 .PHONY: signoff signoff-runs signoff-runs-f160 signoff-runs-sky130 signoff-checks signoff-checks-runs signoff-eco
 
 signoff:
-	$(MAKE) THREADS=$(CI_THREADS) synth layout views
+	$(MAKE) THREADS=$(CI_THREADS) synth synth-t512 layout layout-t512 views views-t512
 	rm -f $(SIGNOFF_FAILED)
-	$(MAKE) -j4 --output-sync=line THREADS=$(CHECK_THREADS) signoff-runs-sky130 signoff-runs-f160 signoff-checks-runs \
-		$(if $(SIGNOFF_ECO),signoff-eco)
+	$(MAKE) -j6 --output-sync=line THREADS=$(CHECK_THREADS) signoff-runs-sky130 signoff-runs-f160 signoff-checks-runs \
+		signoff-checks-runs-t512 $(if $(SIGNOFF_ECO),signoff-eco)
 	@$(call failures,$(SIGNOFF_FAILED),signoff)
 
 # an ECO's layout on the base's routed partition, its levels and its checks
@@ -529,5 +542,53 @@ signoff-checks:
 
 signoff-checks-runs: signoff-runs signoff-runs-f160 signoff-checks
 	$(call signoff_checks,$(RUN_CHECKS))
+
+# the derivative T512: its four levels in two lanes, and the project's
+# checks on its layouts, views and sign-off runs in a third, with each
+# check's settings pointed at the derivative
+T512_RUNS = build/signoff/mpa_part_t512 build/signoff/mpa_top_t512 build/signoff/mpa_part_t512_f160 \
+	build/signoff/mpa_top_t512_f160
+T512_CHECK_SETTINGS = FINAL_DIR=build/handoff-t512 CHECKS_OUT=build/signoff-scripts-t512 \
+	FLOW_MEMORIES="$(FLOW_T512_MEMORIES)" CHECKS_MEMORY_LEFS="$(mpa_part_t512_LEFS)" \
+	CHECKS_DESIGN=design_t512.json CHECKS_DEFINES=MPA_T512 MEMORY_CHECKS_OUT=build/memory-checks-t512 \
+	MEMORY_CHECKERS=8 OUTLINE_PARTITION_DEF=build/mpa_part_t512/route.def \
+	OUTLINE_TOP_DEF=build/mpa_top_t512/route.def DENSITY_LEVELS="$(T512_RUNS)" WORST_PATHS_RUNS="$(T512_RUNS)" \
+	SPARE_REPORT_LEVELS="mpa_part_t512 mpa_top_t512" SPARE_REPORT_OUT=build/spare-report-t512 \
+	ANTENNA_STRICT_GDS=build/mpa_top_t512/final.gds PIN_CHECK_MODE=derivative \
+	PIN_CHECK_DEF="build/mpa_part_t512/route.def build/mpa_top_t512/route.def" \
+	PORT_RECORD_PART="build/mpa_part_t512/synth/netlist.v build/mpa_part_t512/views/mpa_part.v" \
+	PORT_RECORD_TOP="build/mpa_top/synth/netlist.v build/mpa_top_t512/views/mpa_top.v" \
+	PORT_RECORD_ARGS="--tap-memory RM_IHPSG13_1P_512x64_c2_bm_bist" \
+	READBACK_ARGS="--sky130-handoff build/handoff --run mpa_part build/signoff/mpa_part_t512 build/mpa_part_t512/final.gds \
+	--run mpa_top build/signoff/mpa_top_t512 build/mpa_top_t512/final.gds" \
+	READBACK_F160_DIR=build/handoff-t512-f160 \
+	READBACK_F160_RUNS="--run mpa_part build/signoff/mpa_part_t512_f160 build/mpa_part_t512/final.gds \
+	--run mpa_top build/signoff/mpa_top_t512_f160 build/mpa_top_t512/final.gds"
+T512_LAYOUT_CHECKS = memory-checks flat-timing flat-clocks check-outline idle-power spare-report flat-timing-f160 \
+	flat-clocks-f160 idle-power-f160 antenna-strict pin-check port-record
+T512_RUN_CHECKS = current-density views-readback views-readback-f160 worst-paths
+t512_checks = $(foreach check,$(1),$(call signoff_step,$(check)-t512,$(MAKE) --no-print-directory $(T512_CHECK_SETTINGS) $(check)))
+
+.PHONY: signoff-runs-t512 signoff-runs-t512-f160 signoff-checks-t512 signoff-checks-runs-t512 checks-t512
+
+signoff-runs-t512:
+	$(call signoff_run,mpa_part_t512)
+	$(call signoff_run,mpa_top_t512)
+
+signoff-runs-t512-f160:
+	$(call signoff_run,mpa_part_t512_f160)
+	$(call signoff_run,mpa_top_t512_f160)
+
+signoff-checks-t512:
+	$(call t512_checks,$(T512_LAYOUT_CHECKS))
+
+signoff-checks-runs-t512: signoff-runs-t512 signoff-runs-t512-f160 signoff-checks-t512
+	$(call t512_checks,$(T512_RUN_CHECKS))
+
+# the same checks alone, on layouts and sign-off runs already made
+checks-t512:
+	rm -f $(SIGNOFF_FAILED)
+	$(call t512_checks,$(T512_LAYOUT_CHECKS) $(T512_RUN_CHECKS))
+	@$(call failures,$(SIGNOFF_FAILED),checks-t512)
 
 include flow/eco.mk

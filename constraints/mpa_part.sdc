@@ -105,3 +105,13 @@ if {$mode eq "layout"} {
 if {$mode eq "layout"} {
     set_input_delay {*}$outside -max 0 [get_ports scan_en]
 }
+
+# The derivative T512's tap memory reads in more than a period, so its read
+# data is taken two cycles after the read edge, and the loader never reads it
+# in the cycle between (assertion read_spacing of cfg_loader_t512). Release
+# 3.0's partition has no such cell.
+set tap_memory [get_cells -quiet {u_loader/u_ram/u_macro u_loader.u_ram.u_macro}]
+if {[llength $tap_memory]} {
+    set_multicycle_path -setup 2 -from $tap_memory
+    set_multicycle_path -hold 1 -from $tap_memory
+}

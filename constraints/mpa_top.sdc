@@ -139,6 +139,15 @@ set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
+# The derivative T512's tap memories are read over two cycles inside each
+# partition (constraints/mpa_part.sdc). They are cells only where the
+# partitions' netlists are read with the top's, as in flat timing.
+set tap_memories [get_cells -quiet {u_part*/u_loader.u_ram.u_macro}]
+if {[llength $tap_memories]} {
+    set_multicycle_path -setup 2 -from $tap_memories
+    set_multicycle_path -hold 1 -from $tap_memories
+}
+
 # The flow's own mode leaves scan_en free so that hold repair sees the shift
 # paths. scan_en is static in func and moves only at the shift period, so it
 # gets no input budget at the func period.

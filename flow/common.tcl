@@ -1055,3 +1055,69 @@ proc build_enable_tree {port master fanout} {
   }
   puts "$port tree: $removed buffers taken out, $buffers buffers in $level levels"
 }
+
+# signal pins placed as a pin record of the level that this one derives from,
+# on the same edge and layer, with each coordinate along the edge scaled by
+# the dies' ratio, so that every pin keeps its order
+proc place_recorded_pins {record die_width die_height} {
+  set in [open $record]
+  set header [gets $in]
+  if {![regexp {die ([0-9.]+) x ([0-9.]+) um} $header -> record_width record_height]} {
+    fail "$record: no die size in its first line"
+  }
+  gets $in
+  set placed 0
+  while {[gets $in line] >= 0} {
+    lassign [split $line ,] name edge layer x y
+    if {[[ord::get_db_block] findBTerm $name] eq "NULL"} {
+      fail "$record: $name is not a port of this level"
+    }
+    switch -- $edge {
+      west { set location [list 0 [expr {$y * $die_height / $record_height}]] }
+      east { set location [list $die_width [expr {$y * $die_height / $record_height}]] }
+      south { set location [list [expr {$x * $die_width / $record_width}] 0] }
+      north { set location [list [expr {$x * $die_width / $record_width}] $die_height] }
+      default { fail "$record: $name has no edge" }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    incr placed
+  }
+  close $in
+  puts "pins placed from $record: $placed"
+  return $placed
+}
+
+# the clock gate that a register's clock passes last on its way from the port
+proc clock_gate_behind {inst} {
+  set iterm [$inst findITerm CLK]
+  for {set level 0} {$level < 64 && $iterm ne "NULL"} {incr level} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[[$driver getMaster] getName] eq "sg13g2_slgcp_1"} {
+      return $driver
+    }
+    set iterm [$driver findITerm A]
+  }
+  return ""
+}
+
+# mean arrival of the core clock at a list of pins, empty if it reaches none
+proc mean_arrival_of {pins corner} {
+  set times {}
+  foreach pin $pins {
+    set time [clock_arrival_at $pin [get_clocks clk] $corner]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  if {![llength $times]} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}

@@ -35,12 +35,12 @@ set core_area [expr {($routed_area + $macro_area) / $utilization}]
 
 # outline
 # The width is the one that gives the smallest 3:2 die around a stack of four
-# partitions, the west strip, the port column and the bands. Both tap memories
-# must still fit side by side along the north edge.
-set taps [macros_of RM_IHPSG13_1P_256x64_c2_bm_bist]
+# partitions, the west strip, the port column and the bands. The tap
+# memories must still fit side by side along the north edge.
+set taps [macros_of $::env(TAP_MEMORY)]
 set accumulator [macros_of RM_IHPSG13_1P_64x64_c2_bm_bist]
-if {[llength $taps] != 2 || [llength $accumulator] != 1} {
-  fail "expected two tap memories and one accumulator memory"
+if {[llength $taps] != $::env(TAP_MEMORIES) || [llength $accumulator] != 1} {
+  fail "expected $::env(TAP_MEMORIES) tap memories and one accumulator memory"
 }
 set tap_width [um [[[lindex $taps 0] getMaster] getWidth]]
 set tap_height [um [[[lindex $taps 0] getMaster] getHeight]]
@@ -54,9 +54,9 @@ set channel [expr {ceil($::env(PARTITION_CHANNEL) / $row_height) * $row_height}]
 set aspect $::env(TOP_ASPECT)
 set beside [expr {$::env(TOP_STRIP) + $halo + $::env(TOP_PORT_COLUMN) + 4 * $margin_x}]
 set above [expr {3 * $channel + 2 * $::env(TOP_BAND) + 2 * $margin_y + 8 * $margin_y}]
-set least_sites [expr {int(ceil((2 * $tap_width + 2 * $halo) / $site_width))}]
+set least_sites [expr {int(ceil(([llength $taps] * $tap_width + 2 * $halo) / $site_width))}]
 set best_die 0
-for {set sites $least_sites} {$sites < 2 * $least_sites} {incr sites} {
+for {set sites $least_sites} {$sites < 4 * $least_sites} {incr sites} {
   set width [expr {$sites * $site_width}]
   set height [expr {ceil($core_area / $width / $row_height) * $row_height}]
   set die_side [expr {max($width + $beside, (4 * $height + $above) / $aspect)}]
@@ -88,14 +88,16 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # memories
 # All pins are on the bottom edge in R0. The tap memories keep R0 at the
 # north edge and the accumulator memory is mirrored (MX) at the south edge,
-# so that every pin faces the logic.
+# so that every pin faces the logic. A single tap memory for both paths
+# stands at the west end, near the inputs and both paths' FIR operands.
 set core_left $margin_x
 set core_right [expr {$margin_x + $core_width}]
 set core_bottom $margin_y
 set core_top [expr {$margin_y + $core_height}]
-set place_tap [list \
-  [lindex $taps 0] $core_left \
-  [lindex $taps 1] [expr {$core_right - $tap_width}]]
+set place_tap [list [lindex $taps 0] $core_left]
+if {[llength $taps] == 2} {
+  lappend place_tap [lindex $taps 1] [expr {$core_right - $tap_width}]
+}
 foreach {tap x} $place_tap {
   place_macro -macro_name [$tap getName] -location [list $x [expr {$core_top - $tap_height}]] -orientation R0 -exact
 }
@@ -169,35 +171,41 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-set pin_layer $::env(IO_PLACER_H)
-place_pin -pin_name clk -layer $pin_layer -location [list 0 [expr {$die_height / 2}]] -force_to_die_boundary
-
-set drive_ports [list drive_valid]
-for {set bit 0} {$bit < [llength $east] - 1} {incr bit} {
-  lappend drive_ports "drive_data\[$bit\]"
-}
 set logic_top [expr {$core_top - $tap_height - $halo}]
 set logic_bottom [expr {$core_bottom + $accumulator_height + $halo}]
-set pitch [expr {($logic_top - $logic_bottom) / ([llength $drive_ports] + 1)}]
-set y $logic_top
-foreach port $drive_ports {
-  set y [expr {$y - $pitch}]
-  place_pin -pin_name $port -layer $pin_layer -location [list $die_width $y] -force_to_die_boundary
-}
 
-# Each chain's scan_in and scan_out sit together at the south end of the
-# west edge, nearest the top's scan ports. The scan stage gives the pairs
-# their bands of flops in the same order.
-set chains [llength [lsearch -all $west {scan_in*}]]
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set y [expr {$core_bottom + 10 * $chain + 5}]
-  place_pin -pin_name "scan_in\[$chain\]" -layer $pin_layer -location [list 0 $y] -force_to_die_boundary
-  place_pin -pin_name "scan_out\[$chain\]" -layer $pin_layer -location [list 0 [expr {$y + 4}]] -force_to_die_boundary
-}
+# A derivative takes the pins of the level it derives from (PIN_RECORD).
+if {$::env(PIN_RECORD) ne ""} {
+  place_recorded_pins $::env(PIN_RECORD) $die_width $die_height
+} else {
+  set pin_layer $::env(IO_PLACER_H)
+  place_pin -pin_name clk -layer $pin_layer -location [list 0 [expr {$die_height / 2}]] -force_to_die_boundary
 
-set_io_pin_constraint -pin_names [lsearch -all -inline -not -regexp $west {^(clk|scan_in.*|scan_out.*)$}] \
-  -region left:$core_bottom-$logic_top
-place_pins -hor_layers $pin_layer -ver_layers $::env(IO_PLACER_V)
+  set drive_ports [list drive_valid]
+  for {set bit 0} {$bit < [llength $east] - 1} {incr bit} {
+    lappend drive_ports "drive_data\[$bit\]"
+  }
+  set pitch [expr {($logic_top - $logic_bottom) / ([llength $drive_ports] + 1)}]
+  set y $logic_top
+  foreach port $drive_ports {
+    set y [expr {$y - $pitch}]
+    place_pin -pin_name $port -layer $pin_layer -location [list $die_width $y] -force_to_die_boundary
+  }
+
+  # Each chain's scan_in and scan_out sit together at the south end of the
+  # west edge, nearest the top's scan ports. The scan stage gives the pairs
+  # their bands of flops in the same order.
+  set chains [llength [lsearch -all $west {scan_in*}]]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set y [expr {$core_bottom + 10 * $chain + 5}]
+    place_pin -pin_name "scan_in\[$chain\]" -layer $pin_layer -location [list 0 $y] -force_to_die_boundary
+    place_pin -pin_name "scan_out\[$chain\]" -layer $pin_layer -location [list 0 [expr {$y + 4}]] -force_to_die_boundary
+  }
+
+  set_io_pin_constraint -pin_names [lsearch -all -inline -not -regexp $west {^(clk|scan_in.*|scan_out.*)$}] \
+    -region left:$core_bottom-$logic_top
+  place_pins -hor_layers $pin_layer -ver_layers $::env(IO_PLACER_V)
+}
 
 # answer rows
 # The answer registers (u_regs.cfg_ack, cfg_err and cfg_rdata) are fenced

@@ -233,77 +233,82 @@ foreach bterm [$block getBTerms] {
   dict lappend pins_of [lindex $found 0] $name
 }
 
-set horizontal $::env(IO_PLACER_H)
-set vertical $::env(IO_PLACER_V)
-place_pin -pin_name clk -layer $horizontal -location [list 0 [expr {$die_height / 2}]] -force_to_die_boundary
-place_pin -pin_name rst_n -layer $horizontal -location [list 0 [expr {$die_height / 2 - 5}]] -force_to_die_boundary
+# A derivative takes the pins of the level it derives from (PIN_RECORD).
+if {$::env(PIN_RECORD) ne ""} {
+  place_recorded_pins $::env(PIN_RECORD) $die_width $die_height
+} else {
+  set horizontal $::env(IO_PLACER_H)
+  set vertical $::env(IO_PLACER_V)
+  place_pin -pin_name clk -layer $horizontal -location [list 0 [expr {$die_height / 2}]] -force_to_die_boundary
+  place_pin -pin_name rst_n -layer $horizontal -location [list 0 [expr {$die_height / 2 - 5}]] -force_to_die_boundary
 
-# Each drive pin lies level with the partition pin that feeds it, found back
-# through any port buffers, so the drive bus leaves in path order with no turns.
-proc partition_pin_behind {net} {
-  for {set step 0} {$step < 4} {incr step} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
+  # Each drive pin lies level with the partition pin that feeds it, found back
+  # through any port buffers, so the drive bus leaves in path order with no turns.
+  proc partition_pin_behind {net} {
+    for {set step 0} {$step < 4} {incr step} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
       }
+      if {$driver eq ""} {
+        return ""
+      }
+      set inst [$driver getInst]
+      if {[[$inst getMaster] isBlock]} {
+        return $driver
+      }
+      set input [$inst findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        return ""
+      }
+      set net [$input getNet]
     }
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {[[$inst getMaster] isBlock]} {
-      return $driver
-    }
-    set input [$inst findITerm A]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      return ""
-    }
-    set net [$input getNet]
+    return ""
   }
-  return ""
-}
 
-foreach port [dict get $pins_of right] {
-  set pin [partition_pin_behind [[$block findBTerm $port] getNet]]
-  if {$pin eq ""} {
-    fail "no partition pin drives $port"
+  foreach port [dict get $pins_of right] {
+    set pin [partition_pin_behind [[$block findBTerm $port] getNet]]
+    if {$pin eq ""} {
+      fail "no partition pin drives $port"
+    }
+    set box [$pin getBBox]
+    place_pin -pin_name $port -layer $horizontal \
+      -location [list $die_width [um [expr {([$box yMin] + [$box yMax]) / 2}]]] -force_to_die_boundary
   }
-  set box [$pin getBBox]
-  place_pin -pin_name $port -layer $horizontal \
-    -location [list $die_width [um [expr {([$box yMin] + [$box yMax]) / 2}]]] -force_to_die_boundary
-}
 
-# Beam words enter in the order of stage 1's pairs (n, n+4), taken in
-# bit-reversed order so that stage 2's pairs (n, n+2) are neighbours too, and
-# the two words of a pair are interleaved bit by bit. Stage 1 then adds
-# bits that enter side by side.
-set beam_order {}
-foreach {first second} {0 4 2 6 1 5 3 7} {
-  for {set bit 0} {$bit < 24} {incr bit} {
-    lappend beam_order [expr {24 * $first + $bit}] [expr {24 * $second + $bit}]
+  # Beam words enter in the order of stage 1's pairs (n, n+4), taken in
+  # bit-reversed order so that stage 2's pairs (n, n+2) are neighbours too, and
+  # the two words of a pair are interleaved bit by bit. Stage 1 then adds
+  # bits that enter side by side.
+  set beam_order {}
+  foreach {first second} {0 4 2 6 1 5 3 7} {
+    for {set bit 0} {$bit < 24} {incr bit} {
+      lappend beam_order [expr {24 * $first + $bit}] [expr {24 * $second + $bit}]
+    }
   }
-}
-set beam_pitch [expr {($beam_top - $beam_bottom - 20.0) / [llength $beam_order]}]
-set centre [expr {$die_height / 2}]
-set index 0
-foreach bit $beam_order {
-  if {$index < 96} {
-    set y [expr {$centre + 10.0 + (95 - $index + 0.5) * $beam_pitch}]
-  } else {
-    set y [expr {$centre - 10.0 - ($index - 96 + 0.5) * $beam_pitch}]
+  set beam_pitch [expr {($beam_top - $beam_bottom - 20.0) / [llength $beam_order]}]
+  set centre [expr {$die_height / 2}]
+  set index 0
+  foreach bit $beam_order {
+    if {$index < 96} {
+      set y [expr {$centre + 10.0 + (95 - $index + 0.5) * $beam_pitch}]
+    } else {
+      set y [expr {$centre - 10.0 - ($index - 96 + 0.5) * $beam_pitch}]
+    }
+    place_pin -pin_name "beam_data\[$bit\]" -layer $horizontal -location [list 0 $y] -force_to_die_boundary
+    incr index
   }
-  place_pin -pin_name "beam_data\[$bit\]" -layer $horizontal -location [list 0 $y] -force_to_die_boundary
-  incr index
-}
-place_pin -pin_name beam_valid -layer $horizontal -location [list 0 [expr {$centre + 5}]] -force_to_die_boundary
-set_io_pin_constraint -pin_names [dict get $pins_of bottom] -region bottom:*
-foreach {clock first count} $::env(SCAN_CHAINS) {
-  for {set port $first} {$port < $first + $count} {incr port} {
-    set_io_pin_constraint -pin_names [list "scan_in\[$port\]" "scan_out\[$port\]"] -group
+  place_pin -pin_name beam_valid -layer $horizontal -location [list 0 [expr {$centre + 5}]] -force_to_die_boundary
+  set_io_pin_constraint -pin_names [dict get $pins_of bottom] -region bottom:*
+  foreach {clock first count} $::env(SCAN_CHAINS) {
+    for {set port $first} {$port < $first + $count} {incr port} {
+      set_io_pin_constraint -pin_names [list "scan_in\[$port\]" "scan_out\[$port\]"] -group
+    }
   }
+  set_io_pin_constraint -pin_names [dict get $pins_of top] -region top:$core_left-$strip_right
+  place_pins -hor_layers $horizontal -ver_layers $vertical
 }
-set_io_pin_constraint -pin_names [dict get $pins_of top] -region top:$core_left-$strip_right
-place_pins -hor_layers $horizontal -ver_layers $vertical
 
 save_stage floorplan

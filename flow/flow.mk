@@ -18,7 +18,7 @@ build/flow_views/%.lib: $(PLATFORM_DIR)/lib/%.lib
 	mkdir -p $(@D)
 	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@
 
-FLOW_MEMORY_LIBS = $(foreach memory,$(FLOW_MEMORIES),build/flow_views/$(memory)_$(call FLOW_MEMORY_CORNER,$(1)).lib)
+FLOW_MEMORY_LIBS = $(foreach memory,$(or $(2),$(FLOW_MEMORIES)),build/flow_views/$(memory)_$(call FLOW_MEMORY_CORNER,$(1)).lib)
 FLOW_CHECK_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 FLOW_CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 FLOW_LAYER_MAP = $(PLATFORM_DIR)/sg13g2.map
@@ -35,6 +35,10 @@ mpa_part_SCAN_CHAINS := clk 0 8
 mpa_part_MIN_ROUTING_LAYER := Metal2
 mpa_part_MAX_ROUTING_LAYER := Metal5
 mpa_part_SUPPLY_PIN_LAYER := TopMetal1
+mpa_part_TAP_MEMORY := RM_IHPSG13_1P_256x64_c2_bm_bist
+mpa_part_TAP_MEMORIES := 2
+mpa_part_PIN_RECORD :=
+mpa_part_PORT_CLOCK_AIM :=
 
 # top, with the partition from its routed views
 mpa_top_NETLIST ?= build/mpa_top/synth/netlist.v
@@ -47,6 +51,10 @@ mpa_top_SCAN_CHAINS := clk 32 4 pclk 36 1
 mpa_top_MIN_ROUTING_LAYER := Metal2
 mpa_top_MAX_ROUTING_LAYER := TopMetal1
 mpa_top_SUPPLY_PIN_LAYER :=
+mpa_top_TAP_MEMORY :=
+mpa_top_TAP_MEMORIES := 0
+mpa_top_PIN_RECORD :=
+mpa_top_PORT_CLOCK_AIM :=
 
 # ECO levels
 # An ECO partition is the released routed partition after the stages of
@@ -58,7 +66,8 @@ ECO_NAME ?=
 ECO_PART := $(if $(ECO_NAME),mpa_part_$(ECO_NAME))
 ECO_TOP := $(if $(ECO_NAME),mpa_top_$(ECO_NAME))
 FLOW_ECO_LEVELS := $(ECO_PART) $(ECO_TOP)
-FLOW_ROUTED_LEVELS := $(FLOW_LEVELS) $(FLOW_ECO_LEVELS)
+FLOW_ROUTED_LEVELS := $(FLOW_LEVELS) $(FLOW_ECO_LEVELS) mpa_part_t512 mpa_top_t512
+FLOW_GRADE_LEVELS := $(FLOW_LEVELS) mpa_part_t512 mpa_top_t512
 ifneq ($(ECO_NAME),)
 $(ECO_PART)_DESIGN := mpa_part
 $(ECO_PART)_HANDOFF := build/handoff-$(ECO_NAME)/mpa_part
@@ -70,9 +79,44 @@ $(ECO_TOP)_LIBS := $(call FLOW_CELL_LIB,slow_1p08V_125C) build/$(ECO_PART)/views
 $(ECO_TOP)_FAST_LIBS := $(call FLOW_CELL_LIB,fast_1p32V_m40C) build/$(ECO_PART)/views/mpa_part_fast_1p32V_m40C.lib
 $(ECO_TOP)_GDS := build/$(ECO_PART)/final.gds
 endif
+# derivative T512
+# Its partition has one 512x64 tap memory for both paths and its own
+# outline; its top is the released top's netlist on that partition's views.
+# Both keep the cell names of the levels they derive from.
+FLOW_T512_LEVELS := mpa_part_t512 mpa_top_t512
+FLOW_T512_MEMORIES := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+mpa_part_t512_DESIGN := mpa_part
+mpa_part_t512_HANDOFF := build/handoff-t512/mpa_part
+mpa_part_t512_HANDOFF_F160 := build/handoff-t512-f160/mpa_part
+mpa_part_t512_NETLIST := build/mpa_part_t512/synth/netlist.v
+mpa_part_t512_LEFS := $(foreach memory,$(FLOW_T512_MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)
+mpa_part_t512_LIBS := $(call FLOW_CELL_LIB,slow_1p08V_125C) $(call FLOW_MEMORY_LIBS,slow_1p08V_125C,$(FLOW_T512_MEMORIES))
+mpa_part_t512_FAST_LIBS := $(call FLOW_CELL_LIB,fast_1p32V_m40C) $(call FLOW_MEMORY_LIBS,fast_1p32V_m40C,$(FLOW_T512_MEMORIES))
+mpa_part_t512_GDS := $(foreach memory,$(FLOW_T512_MEMORIES),$(PLATFORM_DIR)/gds/$(memory).gds)
+mpa_part_t512_TIE_MACROS := $(FLOW_T512_MEMORIES)
+mpa_part_t512_TAP_MEMORY := RM_IHPSG13_1P_512x64_c2_bm_bist
+mpa_part_t512_TAP_MEMORIES := 1
+mpa_part_t512_PIN_RECORD := pins/release-3.0/mpa_part.csv
+mpa_top_t512_PIN_RECORD := pins/release-3.0/mpa_top.csv
+# the top's port registers get a planned clock arrival (flow/grt.tcl), at most
+# 0.05 ns before the top's mean by the global routes' estimate
+mpa_top_t512_PORT_CLOCK_AIM := 0.05
+# routed cell area of the derivative's first layout (run outline-t512), on
+# an outline sized from release 3.0's area less the 12,768 um2 of standard
+# cells that the derivative's synthesis saves
+mpa_part_t512_ROUTED_CELL_AREA := 499537
+mpa_top_t512_DESIGN := mpa_top
+mpa_top_t512_HANDOFF := build/handoff-t512/mpa_top
+mpa_top_t512_HANDOFF_F160 := build/handoff-t512-f160/mpa_top
+mpa_top_t512_LEFS := build/mpa_part_t512/views/mpa_part.lef
+mpa_top_t512_LIBS := $(call FLOW_CELL_LIB,slow_1p08V_125C) build/mpa_part_t512/views/mpa_part_slow_1p08V_125C.lib
+mpa_top_t512_FAST_LIBS := $(call FLOW_CELL_LIB,fast_1p32V_m40C) build/mpa_part_t512/views/mpa_part_fast_1p32V_m40C.lib
+mpa_top_t512_GDS := build/mpa_part_t512/final.gds
+
 FLOW_LEVEL_SETTINGS := NETLIST SDC LEFS LIBS FAST_LIBS GDS SCAN_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-	SUPPLY_PIN_LAYER HOLD_MARGIN LAYER_ADJUSTMENTS CELL_PADDING REGION_JOIN TIE_MACROS ENABLE_TREE_PORT CTS_NO_TIMING
-$(foreach level,$(FLOW_ECO_LEVELS),$(foreach setting,$(FLOW_LEVEL_SETTINGS),\
+	SUPPLY_PIN_LAYER HOLD_MARGIN LAYER_ADJUSTMENTS CELL_PADDING REGION_JOIN TIE_MACROS ENABLE_TREE_PORT CTS_NO_TIMING \
+	TAP_MEMORY TAP_MEMORIES PIN_RECORD PORT_CLOCK_AIM ROUTED_CELL_AREA SPARE_GRID SPARE_LEAST_CELLS SPARE_CLOCKS
+$(foreach level,$(FLOW_ECO_LEVELS) $(FLOW_T512_LEVELS),$(foreach setting,$(FLOW_LEVEL_SETTINGS),\
 	$(eval $(level)_$(setting) ?= $$($($(level)_DESIGN)_$(setting)))))
 
 # floorplan
@@ -84,6 +128,8 @@ $(foreach level,$(FLOW_ECO_LEVELS),$(foreach setting,$(FLOW_LEVEL_SETTINGS),\
 # (doc/floorplan.rst, section Spare cells), 5,977 um2 in all.
 FLOW_UTILIZATION := 52.5
 FLOW_PART_ROUTED_CELL_AREA := 507081
+mpa_part_ROUTED_CELL_AREA := $(FLOW_PART_ROUTED_CELL_AREA)
+mpa_top_ROUTED_CELL_AREA := $(FLOW_PART_ROUTED_CELL_AREA)
 FLOW_MACRO_HALO := 10
 FLOW_CORE_MARGIN := 10
 FLOW_CAPTURE_ROW_FILL := 0.5
@@ -201,7 +247,11 @@ flow_environment = \
 	REPORTS_DIR=build/$(1)/reports \
 	PLACE_SITE=CoreSite \
 	CORE_UTILIZATION=$(FLOW_UTILIZATION) \
-	PART_ROUTED_CELL_AREA=$(FLOW_PART_ROUTED_CELL_AREA) \
+	PART_ROUTED_CELL_AREA=$($(1)_ROUTED_CELL_AREA) \
+	TAP_MEMORY=$($(1)_TAP_MEMORY) \
+	TAP_MEMORIES=$($(1)_TAP_MEMORIES) \
+	PIN_RECORD=$($(1)_PIN_RECORD) \
+	PORT_CLOCK_AIM=$($(1)_PORT_CLOCK_AIM) \
 	CORE_MARGIN=$(FLOW_CORE_MARGIN) \
 	MACRO_HALO=$(FLOW_MACRO_HALO) \
 	CAPTURE_ROW_FILL=$(FLOW_CAPTURE_ROW_FILL) \
@@ -281,9 +331,9 @@ build/$(1)/$(2).odb: $(FLOW_STAMPS)/$(1).$(2)
 endef
 
 define flow_level
-$(call flow_stage,$(1),floorplan,flow/floorplan_$(1).tcl,flow/scan.tcl,$$($(1)_NETLIST))
+$(call flow_stage,$(1),floorplan,flow/floorplan_$(call flow_design,$(1)).tcl,flow/scan.tcl $($(1)_PIN_RECORD),$$($(1)_NETLIST))
 $(call flow_stage,$(1),scan,flow/scan_replace.tcl,flow/scan.tcl,build/$(1)/floorplan.odb)
-$(call flow_stage,$(1),pdn,flow/pdn_$(1).tcl,,build/$(1)/scan.odb)
+$(call flow_stage,$(1),pdn,flow/pdn_$(call flow_design,$(1)).tcl,,build/$(1)/scan.odb)
 $(call flow_stage,$(1),place,flow/place.tcl,flow/scan.tcl flow/spares.tcl,build/$(1)/pdn.odb)
 $(call flow_stage,$(1),cts,flow/cts.tcl,$(FLOW_CTS_HOOK),build/$(1)/place.odb)
 $(call flow_stage,$(1),grt,flow/grt.tcl,,build/$(1)/cts.odb)
@@ -360,7 +410,7 @@ $(1)-gds: build/$(1)/final.gds build/$(1)/route.png
 $(1)-views: $(call flow_views,$(1)).lef $(foreach corner,$(FLOW_CORNERS),$(call flow_views,$(1))_$(corner).lib)
 endef
 
-$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+$(foreach level,$(FLOW_GRADE_LEVELS),$(eval $(call flow_level,$(level))))
 $(foreach level,$(FLOW_ROUTED_LEVELS),$(eval $(call flow_outputs,$(level))))
 
 # $(call flow_view,LEVEL,CORNER)
@@ -384,6 +434,8 @@ ifneq ($(ECO_NAME),)
 $(ECO_PART)_CORNER_LIBS = $(call mpa_part_CORNER_LIBS,$(1))
 $(ECO_TOP)_CORNER_LIBS = build/$(ECO_PART)/views/mpa_part_$(1).lib
 endif
+mpa_part_t512_CORNER_LIBS = $(call FLOW_MEMORY_LIBS,$(1),$(FLOW_T512_MEMORIES))
+mpa_top_t512_CORNER_LIBS = build/mpa_part_t512/views/mpa_part_$(1).lib
 
 $(foreach level,$(FLOW_ROUTED_LEVELS),$(foreach corner,$(FLOW_CORNERS),$(eval $(call flow_view,$(level),$(corner)))))
 
@@ -405,7 +457,7 @@ endef
 FLOW_MODES := func shift
 
 $(foreach level,$(FLOW_ROUTED_LEVELS),$(foreach mode,$(FLOW_MODES),$(eval $(call flow_mode_view,$(level),$(mode)))))
-$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_mode_view,$(level),func,func_f160,CORE_PERIOD=6.250)))
+$(foreach level,$(FLOW_GRADE_LEVELS),$(eval $(call flow_mode_view,$(level),func,func_f160,CORE_PERIOD=6.250)))
 
 # hand-off views
 FLOW_HANDOFF_VIEWS = final.gds $(addprefix views/$(call flow_design,$(1)),.lef .v \
@@ -425,16 +477,18 @@ $(foreach level,$(FLOW_ROUTED_LEVELS),$(eval $(call flow_handoff,$(level))))
 
 # the fast grade's hand-off: the same views, with the func constraints at
 # its core period
+flow_handoff_f160_dir = $(or $($(1)_HANDOFF_F160),build/handoff-f160/$(1))
+
 define flow_handoff_f160
-build/handoff-f160/$(1)/.done: build/handoff/$(1)/.done $(call flow_views,$(1))_func_f160.sdc
+$(call flow_handoff_f160_dir,$(1))/.done: $(call flow_handoff_dir,$(1))/.done $(call flow_views,$(1))_func_f160.sdc
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
-	cp build/handoff/$(1)/* $$(@D)/
+	cp $(call flow_handoff_dir,$(1))/* $$(@D)/
 	cp $(call flow_views,$(1))_func_f160.sdc $$(@D)/$(call flow_design,$(1))_func.sdc
 	touch $$@
 endef
 
-$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_handoff_f160,$(level))))
+$(foreach level,$(FLOW_GRADE_LEVELS),$(eval $(call flow_handoff_f160,$(level))))
 
 # The sky130 reference is handed off as its buffered netlist with the func
 # constraints, written from a session on that netlist. The constraint reader
@@ -507,8 +561,12 @@ layout-place: $(foreach level,$(FLOW_LEVELS),$(level)-place $(level)-timing $(le
 layout: $(foreach level,$(FLOW_LEVELS),$(level)-gds)
 views: $(foreach level,$(FLOW_LEVELS),build/handoff/$(level)/.done build/handoff-f160/$(level)/.done)
 
-.PHONY: $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES) congestion picture timing timing-route gds views,$(level)-$(stage))) \
-	check-floorplan check-floorplan-mpa_part check-floorplan-mpa_top cut-demand layout-place layout views
+# the derivative's layout and views
+layout-t512: $(foreach level,$(FLOW_T512_LEVELS),$(level)-gds)
+views-t512: $(foreach level,$(FLOW_T512_LEVELS),$(call flow_handoff_dir,$(level))/.done $(call flow_handoff_f160_dir,$(level))/.done)
+
+.PHONY: $(foreach level,$(FLOW_GRADE_LEVELS),$(foreach stage,$(FLOW_STAGES) congestion picture timing timing-route gds views,$(level)-$(stage))) \
+	layout-t512 views-t512 check-floorplan check-floorplan-mpa_part check-floorplan-mpa_top cut-demand layout-place layout views
 .PRECIOUS: build/%.odb build/%.png
 
 # The ECO top's database is a copy of the released one, made once the ECO

@@ -114,6 +114,45 @@ foreach block [macros_of mpa_part] {
   }
   puts [format "partition %s: %d delay cells, registers %+.3f ns from the top's mean" $name $added [expr {-$early}]]
 }
+# port register gates
+# Where PORT_CLOCK_AIM is set, each clock gate that clocks port registers is
+# delayed, a buffer at a time, while the mean arrival of those registers
+# stays PORT_CLOCK_AIM ahead of the top's own mean at the slow corner after
+# the buffer. Release 3.0's top left these gates to the tree builder, which
+# reached the first gates of the dwell and monitor pipes about 0.3 ns early.
+if {$::env(PORT_CLOCK_AIM) ne ""} {
+  set gate_pins {}
+  dict for {name inst} [port_registers] {
+    set gate [clock_gate_behind $inst]
+    if {$gate ne ""} {
+      dict lappend gate_pins [$gate getName] \
+        [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"]
+    }
+  }
+  dict for {gate pins} $gate_pins {
+    set added 0
+    set step $::env(PARTITION_DELAY_STEP)
+    set arrival [mean_arrival_of $pins slow]
+    if {$arrival eq ""} {
+      continue
+    }
+    set early [expr {[mean_clock_arrival clk slow] - $arrival}]
+    puts [format "port gate %s: %d port registers %+.3f ns from the top's mean" $gate [llength $pins] [expr {-$early}]]
+    while {$early - $step >= $::env(PORT_CLOCK_AIM) && $added < $::env(PARTITION_DELAY_CELLS)} {
+      set name [string map {\\ "" . _ [ _ ] _} $gate]_clk_delay_$added
+      insert_buffer -buffer_cell $::env(PARTITION_DELAY_CELL) -load_pins [get_pins -of_objects [get_cells $gate] -filter "name == CLK"] \
+        -buffer_name $name -net_name $name
+      detailed_placement
+      estimate_parasitics -global_routing
+      incr added
+      set before $early
+      set early [expr {[mean_clock_arrival clk slow] - [mean_arrival_of $pins slow]}]
+      set step [expr {max(0.01, $before - $early)}]
+    }
+    puts [format "port gate %s: %d delay cells, port registers %+.3f ns from the top's mean" $gate $added [expr {-$early}]]
+  }
+}
+
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

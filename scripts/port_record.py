@@ -24,12 +24,13 @@ GATE_CELL = re.compile(r"(^|_)s?l?gcp_|dlclkp_")
 # clock and driven inputs of each memory, whose other inputs are tied
 MEMORY_PINS = {
     "RM_IHPSG13_1P_256x64_c2_bm_bist": ("A_CLK", {"A_MEN", "A_WEN", "A_REN", "A_ADDR", "A_DIN"}),
+    "RM_IHPSG13_1P_512x64_c2_bm_bist": ("A_CLK", {"A_MEN", "A_WEN", "A_REN", "A_ADDR", "A_DIN"}),
     "RM_IHPSG13_1P_64x64_c2_bm_bist": ("A_CLK", {"A_MEN", "A_WEN", "A_REN", "A_ADDR", "A_DIN"}),
     "sky130_sram_1kbyte_1rw1r_32x256_8": ("clk0", {"csb0", "web0", "addr0", "din0"}),
 }
 
 # instance names inside the wrappers
-TAP_MACRO = re.compile(r"(^|\.)u_loader\.u_ram[01]\.u_macro(_low|_high)?$")
+TAP_MACRO = re.compile(r"(^|\.)u_loader\.u_ram[01]?\.u_macro(_low|_high)?$")
 ACC_MACRO = re.compile(r"(^|\.)u_acc\.u_ram\.u_macro(_low|_high)?$")
 WRAPPER_GATE = re.compile(r"\.u_cell$")
 INFERRED_GATE = re.compile(r"^clockgate\$_\d+$")
@@ -499,7 +500,12 @@ def main():
     parser.add_argument("--top", nargs=2, required=True, metavar=("SYNTH", "ROUTED"))
     parser.add_argument("--sky130", required=True, metavar="SYNTH")
     parser.add_argument("--liberty", action="append", required=True, metavar="MEMORY_LIB")
+    parser.add_argument("--tap-memory", default=KIT_CELLS["ihp"]["tap_ram"],
+                        help="the IHP cell behind tap_ram, RM_IHPSG13_1P_512x64_c2_bm_bist for the derivative T512")
     options = parser.parse_args()
+    KIT_CELLS["ihp"]["tap_ram"] = options.tap_memory
+    if options.tap_memory not in MEMORY_PINS:
+        sys.exit(f"port_record: no pin list for tap memory {options.tap_memory}")
 
     errors = []
     columns = (
@@ -536,7 +542,8 @@ def main():
             timings.append(memory_timing(path))
         except InputError as error:
             errors.append(str(error))
-    for name in sorted(set(MEMORY_PINS) - {timing["cell"] for timing in timings}):
+    in_use = {cell for cells in KIT_CELLS.values() for cell in cells.values() if cell in MEMORY_PINS}
+    for name in sorted(in_use - {timing["cell"] for timing in timings}):
         errors.append(f"no Liberty read for {name}")
 
     if len(results) == len(columns):

@@ -1,4 +1,4 @@
-include = ["signoff/mpa_part.limits.toml", "signoff/mpa_part.common.toml", "signoff/mpa_part.modes.toml"]
+include = ["signoff/mpa_part.limits.toml", "signoff/mpa_part.common.toml", "signoff/mpa_part.memories.toml", "signoff/mpa_part.modes.toml"]
 design = "designs/mpa_part.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = ["signoff/mpa_part.limits.toml", "signoff/mpa_part.common.toml"]
+include = ["signoff/mpa_part.limits.toml", "signoff/mpa_part.common.toml", "signoff/mpa_part.memories.toml"]
 design = "designs/mpa_part.json"
 
 # The fast grade, 160 MHz: mpa_part's layout and constraints with the core

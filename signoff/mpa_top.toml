@@ -1,4 +1,4 @@
-include = ["signoff/mpa_top.limits.toml", "signoff/mpa_top.common.toml", "signoff/mpa_top.modes.toml"]
+include = ["signoff/mpa_top.limits.toml", "signoff/mpa_top.common.toml", "signoff/mpa_top.memories.toml", "signoff/mpa_top.modes.toml"]
 design = "design.json"
 
 [files]

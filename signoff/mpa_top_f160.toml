@@ -1,4 +1,4 @@
-include = ["signoff/mpa_top.limits.toml", "signoff/mpa_top.common.toml"]
+include = ["signoff/mpa_top.limits.toml", "signoff/mpa_top.common.toml", "signoff/mpa_top.memories.toml"]
 design = "design.json"
 
 # The fast grade, 160 MHz: mpa_top's layout and constraints with the core

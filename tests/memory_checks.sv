@@ -101,3 +101,11 @@ bind acc_ctrl accumulator_enable_checks u_accumulator_enable_checks (
   .cfg_mem_write (cfg_mem_write),
   .cfg_read_c2   (cfg_read_c2)
 );
+
+// tap memory of the derivative T512, one for both paths
+bind cfg_loader_t512 memory_reset_checks #(.MEMORIES(1)) u_memory_reset_checks (
+  .clk          (clk),
+  .rst_n        (rst_n),
+  .enable       (ram_cs),
+  .write_enable (ram_we)
+);
