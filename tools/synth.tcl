@@ -38,6 +38,12 @@ switch -- $level {
         set top mpa_top
         set coarse_gated {u_mix12 u_mix3_* u_part*.u_path0 u_part*.u_path1 u_part*.u_corr}
     }
+    mpa_top_sky130_t512 {
+        set kit sky130
+        set top mpa_top
+        set defines MPA_T512
+        set sdc constraints/mpa_top_sky130.sdc
+    }
     default {
         error "synth.tcl: unknown level $level"
     }
