@@ -45,6 +45,25 @@ build/%/synth/netlist.v: $(STAMPS)/%.synth
 	$(SYNTH) $* $(@D) $(FILES_$*) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/counts.txt
 
+# The derivative T512 has no sky130 build: its elaboration for sky130 must
+# stop at the wrapper module that says so. SKY130_T512_WRAPPER points at
+# another wrapper to see the check fail.
+SKY130_T512_WRAPPER ?= rtl/sky130/tap_ram_512.sv
+
+.PHONY: sky130-t512-stops
+sky130-t512-stops:
+	rm -rf build/sky130-t512
+	mkdir -p build/sky130-t512
+	@if $(SYNTH) mpa_top_sky130_t512 build/sky130-t512 $(PKG) $(filter-out rtl/cfg_loader.sv,$(TOP_RTL) $(PART_RTL)) \
+			rtl/cfg_loader_t512.sv $(filter-out rtl/sky130/tap_ram.sv,$(SKY130_WRAPPERS)) $(SKY130_T512_WRAPPER) \
+			> build/sky130-t512/synth.log 2>&1; then \
+		echo "sky130-t512-stops: the derivative elaborated for sky130"; exit 1; \
+	elif grep -q t512_tap_memory_not_built_for_sky130 build/sky130-t512/synth.log; then \
+		echo "sky130-t512-stops: elaboration stopped at $$(grep -m1 t512_tap_memory_not_built_for_sky130 build/sky130-t512/synth.log)"; \
+	else \
+		tail -5 build/sky130-t512/synth.log; echo "sky130-t512-stops: synthesis failed without naming the missing wrapper"; exit 1; \
+	fi
+
 # cells, flops and area of each unit
 # The tables describe a named synthesis run, so the netlists are read as
 # they stand and not rebuilt first.
@@ -453,7 +472,7 @@ sky130-timing:
 # unplaced database, and its constraints by an early run on the netlist,
 # because a whole run times only an extracted layout.
 SIGNOFF_SKY130_CHECKS = lock,design,bench,size,gatesim,equiv,rtl,structure,crossings
-PROJECT_CHECKS = scan-shift four-state memory-checks unit-tests flat-timing flat-clocks check-outline pin-check \
+PROJECT_CHECKS = scan-shift four-state memory-checks unit-tests flat-timing flat-clocks check-outline pin-check sky130-t512-stops \
 	idle-power current-density views-readback sky130-timing spare-report flat-timing-f160 flat-clocks-f160 \
 	idle-power-f160 views-readback-f160 antenna-strict
 SIGNOFF_REPORTS = worst-paths cut-demand unit-table port-record

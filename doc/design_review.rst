@@ -11,7 +11,9 @@ release 1.1 for its power, R34 to R39 from a reading of the power plan of
 release 2.0, R41 to R44 from a reading of release 2.0 for its hand-off, R45
 to R55 from a reading of the spare-cell plan of release 2.1, R56 and R57
 from ECO 2, R58 to R63 from a reading of releases 2.1 and 2.2, R64 to R72
-from a reading of the speed-grade plan of release 3.0, and the other
+from a reading of the speed-grade plan of release 3.0, R73 to R78 from a
+reading of the plan of the derivative T512 before its RTL, R79 to R83 from
+findings on release 3.0 taken up in release 3.1, and the other
 later rows from changes to the plan's architecture. Bench runs
 are named by their plusargs (``test=...``) in ``design.json``.
 
@@ -673,3 +675,91 @@ are named by their plusargs (``test=...``) in ``design.json``.
      - restated from the fast grade's own timing of an unfenced layout
        (timing-23)
      - :doc:`floorplan`, section Partition pins
+   * - R73
+     - The plan kept release 3.0's capture rows for T512, but the 512x64
+       memory reads in 6.42 to 6.56 ns at the slow corner (5.16 to 5.30 ns
+       for the 256x64), so a read captured in the next cycle fails by about
+       0.6 ns at 6.250 ns before any wire and has about 0.1 ns at 7.272 ns.
+     - serious
+     - the derivative reads every other cycle and takes the read data two
+       cycles after the read edge, straight into the pending and answer
+       registers; the constraints give the memory two cycles, and the
+       assertion ``read_spacing`` forbids a read in the cycle between; the
+       loader takes the strobe from the ports a cycle early so the taps
+       are complete three cycles before the earliest copy
+     - ``t512_lockstep`` and the locked bench on the derivative; placed and
+       signed-off timing of ``mpa_part_t512`` and ``mpa_part_t512_f160``
+       (release-3.1)
+   * - R74
+     - Strobe A, then strobe B four cycles later that replaces it, with a
+       high-half write to B's word 2d waiting from A's t + 2: release 3.0
+       lands the write at A's t + 2, before B's reads, and T512 with a busy
+       port until A's t + 7 lands it after them, so path 0 filters dwell
+       B with old taps.
+     - serious
+     - a waiting write is served in exactly release 3.0's cycle, ahead of
+       the loader's reads, which slip
+     - ``t512_lockstep``: the cycle of every write compared, pending and
+       active configurations compared
+   * - R75
+     - Strobes accepted every three or four cycles keep T512's port busy,
+       so a tap-memory access waits for the whole train where release 3.0
+       answers in two cycles.
+     - moderate
+     - waiting reads go as soon as the port allows, and a read of a
+       replaced load is dropped; a read answer comes at most two cycles
+       after release 3.0's, or earlier
+     - ``t512_lockstep``: trains of 50 strobes with an access inside
+   * - R76
+     - A write waiting in T512's extra busy cycles is lost to a core reset
+       that release 3.0's loader met after the write had landed.
+     - moderate
+     - writes never wait longer than in release 3.0 (R74); a read that
+       waits behind another read and meets a reset is lost, as
+       :doc:`specification` states
+     - ``t512_lockstep``: resets in loads and in accesses
+   * - R77
+     - The area estimate of the derivative's outline did not take off the
+       registers it named, so an outline from it would miss the
+       utilization window.
+     - minor
+     - the outline is sized from the routed cell area of the derivative's
+       first layout (outline-t512), not from the estimate
+     - ``make check-outline`` on the derivative (release-3.1)
+   * - R78
+     - The die formula and the stated base die disagree by 1.24 um in
+       height, and the rounding rule is not stated.
+     - minor
+     - :doc:`floorplan` states the rule that the top's floorplan script
+       applies: the core width rounded up to whole sites, the height from
+       the aspect ratio rounded to the nearest whole row
+     - ``make check-floorplan`` and ``make check-outline``
+   * - R81
+     - Release 3.0 moved 128 of the top's 589 pins and 180 of the
+       partition's, and nothing recorded or checked pin positions between
+       releases.
+     - serious
+     - every released level's pin positions are committed under ``pins/``,
+       written from the routed DEF by ``scripts/pin_record.py``; ``make
+       pin-check`` fails on any pin moved against the previous release, and
+       on the derivative on any pin off the base's edge, layer or order
+     - ``make pin-check`` (release-3.1), seen to fail on a moved pin and on
+       a swapped pair
+   * - R82
+     - The top's farthest port register was 0.263 ns from the mean against
+       0.28 ns, set by the tree builder's general result, with the dwell
+       and monitor pipes' first gates 0.3 ns early.
+     - moderate
+     - at the derivative's top the gates that clock port registers are
+       delayed after global route until their registers stand within
+       0.05 ns before the top's mean (``flow/grt.tcl``); the base's tree is
+       not rebuilt
+     - ``make flat-clocks`` on the derivative (release-3.1)
+   * - R83
+     - The flat hold margin is +0.054 ns into the tap memory's
+       ``A_ADDR[3]`` from ``u_loader.ram_addr[3]``, and the derivative
+       changes that path.
+     - minor
+     - the derivative repairs hold into its memory's pins with the
+       partition's margin of 0.1 ns; the run record gives its figure
+     - release-3.1 (``runs/release-3.1.rst``)

@@ -219,6 +219,12 @@ from the width of the one tap memory and its keep-outs.
    * - die, 3:2
      - about 2,215 x 3,323 um, 7.36 mm2
 
+The top's floorplan script rounds the core width up to whole sites and takes
+the core height from the aspect ratio, rounded to the nearest whole row, so
+a die stands within half a row (1.89 um) of 3:2; release 2.1's die height of
+3,409.56 um is 1.80 um short of 1.5 times its width for that reason, and its
+bands take the difference.
+
 The trial layout replaces the estimate: the level files' die goals are the
 figures that the search gives on its measured routed area, and the layout's
 own outline is the one that the floorplan script computes from the same
