@@ -233,9 +233,9 @@ cycles (19 core cycles), so at most one access meets any load, and with that
 slip the pending gains are still complete by cycle t + 11.
 
 Because release 3.0 reads all four words in cycles t and t + 1 and T512
-reads the last two at t + 3 and t + 5, a write that lands at t + 2 to t + 4
-to path p's word 2d + 1 of the dwell being loaded is seen by T512's load
-and not by release 3.0's. Rewriting a dwell that a strobe can select is
+reads the last two at t + 3 and t + 5, a write to word 2d + 1 of the dwell
+being loaded that lands at t + 2 or t + 3 (path 0) or at t + 2 to t + 5
+(path 1) is seen by T512's load and not by release 3.0's. Rewriting a dwell that a strobe can select is
 forbidden (``doc/interface.rst``, section Collisions), and both parts still
 take whole words. A strobe that replaces a waiting one restarts the reads at
 path 0 word 2d for the new index; reads already taken stay in their fields
