@@ -153,7 +153,7 @@ DESIGN_BENCH = $(PYTHON) -c 'import json, sys; print(*json.load(open("$(CHECKS_D
 DESIGN_PERIOD = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(CHECKS_DESIGN)"))["clocks"][0]["period_ns"])')
 
 # four partitions with three checkers each
-MEMORY_CHECKERS ?= 12
+MEMORY_CHECKERS = 12
 
 .PHONY: memory-checks
 memory-checks:
@@ -570,7 +570,7 @@ T512_RUNS = build/signoff/mpa_part_t512 build/signoff/mpa_top_t512 build/signoff
 T512_CHECK_SETTINGS = FINAL_DIR=build/handoff-t512 CHECKS_OUT=build/signoff-scripts-t512 \
 	FLOW_MEMORIES="$(FLOW_T512_MEMORIES)" CHECKS_MEMORY_LEFS="$(mpa_part_t512_LEFS)" \
 	CHECKS_DESIGN=design_t512.json CHECKS_DEFINES=MPA_T512 MEMORY_CHECKS_OUT=build/memory-checks-t512 \
-	MEMORY_CHECKERS=8 OUTLINE_PARTITION_DEF=build/mpa_part_t512/route.def \
+	OUTLINE_PARTITION_DEF=build/mpa_part_t512/route.def \
 	OUTLINE_TOP_DEF=build/mpa_top_t512/route.def DENSITY_LEVELS="$(T512_RUNS)" WORST_PATHS_RUNS="$(T512_RUNS)" \
 	SPARE_REPORT_LEVELS="mpa_part_t512 mpa_top_t512" SPARE_REPORT_OUT=build/spare-report-t512 \
 	ANTENNA_STRICT_GDS=build/mpa_top_t512/final.gds PIN_CHECK_MODE=derivative \
