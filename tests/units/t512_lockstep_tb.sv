@@ -6,8 +6,7 @@ module t512_lockstep_tb;
   localparam int ANSWER_TIMEOUT = 200;
   localparam int MAX_REPORTS = 8;
 
-  // answers more than this many cycles after release 3.0's fail, unless a
-  // restarted load explains the wait (allowed_late)
+  // the derivative's answers may come a few cycles after release 3.0's
   localparam int MAX_LATE = 4;
 
   // the derivative's pending registers are complete at t + 7
@@ -37,14 +36,30 @@ module t512_lockstep_tb;
   always @(posedge clk)
     rst_n <= ~reset_hold;
 
-  logic        dwell_strobe = 1'b0;
-  logic [6:0]  dwell_index = '0;
+  logic        port_strobe = 1'b0;
+  logic [6:0]  port_index = '0;
   logic        cfg_req = 1'b0;
   logic        cfg_write = 1'b0;
   logic        cfg_memory = 1'b0;
   logic [7:0]  cfg_word = '0;
   logic        cfg_high = 1'b0;
   logic [31:0] cfg_wdata = '0;
+
+  // The partition connects the derivative's loader to its dwell ports and
+  // release 3.0's to the input register a cycle later. The bench counts
+  // strobe cycles t at release 3.0's loader.
+  logic        strobe_q;
+  logic [6:0]  index_q;
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      strobe_q <= 1'b0;
+      index_q <= '0;
+    end else begin
+      strobe_q <= port_strobe;
+      if (port_strobe)
+        index_q <= port_index;
+    end
 
   // loader outputs, index 0 release 3.0 and index 1 the derivative
   logic [1:0]               done;
@@ -61,8 +76,8 @@ module t512_lockstep_tb;
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (1'b0),
-    .dwell_strobe (dwell_strobe),
-    .dwell_index  (dwell_index),
+    .dwell_strobe (strobe_q),
+    .dwell_index  (index_q),
     .cfg_req      (cfg_req),
     .cfg_write    (cfg_write),
     .cfg_memory   (cfg_memory),
@@ -84,8 +99,8 @@ module t512_lockstep_tb;
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (1'b0),
-    .dwell_strobe (dwell_strobe),
-    .dwell_index  (dwell_index),
+    .dwell_strobe (port_strobe),
+    .dwell_index  (port_index),
     .cfg_req      (cfg_req),
     .cfg_write    (cfg_write),
     .cfg_memory   (cfg_memory),
@@ -124,7 +139,7 @@ module t512_lockstep_tb;
   int cycles = 40000;
   int cycle = 0;
   bit trace = 0;
-  bit strict = 0;
+  bit old_or_new = 0;
   int failures = 0;
   int first_failure = -1;
 
@@ -142,8 +157,7 @@ module t512_lockstep_tb;
   int resets_mid_load = 0;
   int resets = 0;
   int pending_checks = 0;
-  int held_answers = 0;
-  int reordered_loads = 0;
+  int unchecked_loads = 0;
   int latest = -1000;
   int earliest = 1000;
 
@@ -165,9 +179,8 @@ module t512_lockstep_tb;
   int          gain_copy_at = -1;
   int          active_equal_from = 0;
 
-  // set when a write lands before the last strobe's reads in one part and
-  // after them in the other (write_reordered)
-  bit          load_reordered = 0;
+  // set when a write of the last strobe's dwell lands during its load
+  bit          load_unchecked = 0;
 
   // cfg_ access, one at a time and to both loaders in the same cycle
   bit          fill = 1;
@@ -178,8 +191,6 @@ module t512_lockstep_tb;
   bit          access_fetched = 0;
   int          answer_cycle [2];
   logic [31:0] answer_data [2];
-  int          go_cycle [2];
-  int          port_until [2];
   int          next_access = 0;
 
   // resets
@@ -241,14 +252,9 @@ module t512_lockstep_tb;
     if (cycle >= active_equal_from)
       compare_config("active configuration", active[0], active[1]);
 
-    if (!load_in_flight()) begin
-      if (!load_reordered) begin
-        compare_config("pending configuration outside a load", pending[0], pending[1]);
-        pending_checks++;
-      end else if (strict) begin
-        fail($sformatf("the load of cycle %0d met a write that lands before its reads in one part and after them in the other",
-                       last_strobe));
-      end
+    if (!load_in_flight() && !load_unchecked) begin
+      compare_config("pending configuration outside a load", pending[0], pending[1]);
+      pending_checks++;
     end
 
     // the pending configuration must not move while a marked sample is copied
@@ -289,8 +295,7 @@ module t512_lockstep_tb;
     if (port_busy())
       access_collided = 1;
 
-    if (answer_cycle[0] >= 0 && answer_cycle[1] < 0 && go_cycle[1] >= 0 &&
-        cycle - answer_cycle[0] > allowed_late()) begin
+    if (answer_cycle[0] >= 0 && answer_cycle[1] < 0 && cycle - answer_cycle[0] > MAX_LATE) begin
       fail($sformatf("T512 has not answered the access of cycle %0d, %0d cycles after release 3.0",
                      access_cycle, cycle - answer_cycle[0]));
       close_access();
@@ -302,63 +307,33 @@ module t512_lockstep_tb;
     end
   endtask
 
-  // Both parts hold an access while a strobe's reads take the port, release
-  // 3.0 for two cycles and T512 for four. A strobe that comes while T512
-  // still waits can hold T512 far longer than release 3.0, so the bound on
-  // lateness grows by the model's difference of go cycles.
-  function automatic int allowed_late();
-    int held;
-    held = go_cycle[1] - go_cycle[0] - 2;
-    if (strict || held <= 0)
-      return MAX_LATE;
-    return MAX_LATE + held;
-  endfunction
-
-  // go cycles of the access in each part, after the strobe of this cycle
-  task automatic model_port();
-    for (int unit = 0; unit < 2; unit++)
-      if (access_open && go_cycle[unit] < 0 && cycle > access_cycle && !dwell_strobe &&
-          cycle > port_until[unit])
-        go_cycle[unit] = cycle;
-  endtask
-
   task automatic close_access();
     access_open = 0;
     next_access = cycle + 1;
   endtask
 
-  // a high-half write lands at the end of the cycle after its go, and the
-  // last strobe's read of the same word at the end of cycle t + 1 + slot
-  function automatic bit write_reordered();
-    bit lands_first [2];
-    int slot [2];
-    if (!cfg_write || !cfg_high || !strobe_seen || cfg_word[7:1] != last_index)
+  // A high-half write lands at the end of the cycle of its answer. With
+  // +old_or_new, a load whose dwell is written while it reads is not
+  // compared, because the interface lets such a load take the old or the
+  // new words.
+  function automatic bit write_meets_load();
+    if (!old_or_new || !cfg_write || !cfg_high || !strobe_seen || cfg_word[7:1] != last_index)
       return 0;
-    slot[0] = cfg_word[0];
-    slot[1] = 2 * cfg_word[0] + cfg_memory;
     for (int unit = 0; unit < 2; unit++)
-      lands_first[unit] = go_cycle[unit] + 1 < last_strobe + 1 + slot[unit];
-    return lands_first[0] != lands_first[1];
+      if (answer_cycle[unit] >= last_strobe - 1 && answer_cycle[unit] < last_strobe + LOAD_DEPTH)
+        return 1;
+    return 0;
   endfunction
 
   task automatic finish_access();
     int late;
-    int expected;
-
-    // the model must give release 3.0's answer cycle
-    expected = go_cycle[0] + (cfg_write ? 1 : 4);
-    if (answer_cycle[0] != expected)
-      fail($sformatf("release 3.0 answered the access of cycle %0d at cycle %0d, the port model gives %0d",
-                     access_cycle, answer_cycle[0], expected));
 
     late = answer_cycle[1] - answer_cycle[0];
-    if (late > allowed_late())
+    if (late > MAX_LATE)
       fail($sformatf("T512 answered the access of cycle %0d %0d cycles after release 3.0", access_cycle, late));
     if (!fill) begin
       latest = (late > latest) ? late : latest;
       earliest = (late < earliest) ? late : earliest;
-      if (late > MAX_LATE)
-        held_answers++;
     end
 
     if (!cfg_write && answer_data[1] !== answer_data[0])
@@ -366,13 +341,13 @@ module t512_lockstep_tb;
                      cfg_high ? "high" : "low", cfg_memory, cfg_word, access_cycle,
                      answer_data[1], answer_data[0]));
 
-    if (write_reordered()) begin
-      if (!load_reordered)
-        reordered_loads++;
-      load_reordered = 1;
+    if (write_meets_load()) begin
+      if (!load_unchecked)
+        unchecked_loads++;
+      load_unchecked = 1;
       if (trace)
-        $display("%0d: the write of cycle %0d lands on either side of the reads of cycle %0d",
-                 cycle, access_cycle, last_strobe);
+        $display("%0d: the write of cycle %0d lands during the load of cycle %0d", cycle, access_cycle,
+                 last_strobe);
     end
 
     if (!fill) begin
@@ -413,16 +388,16 @@ module t512_lockstep_tb;
     next_index = pick_dwell();
     copy_at = -1;
     if (kind < 20) begin
-      next_strobe = cycle + STROBE_SPACING;
+      next_strobe = last_strobe + STROBE_SPACING;
     end else if (kind < 35) begin
-      next_strobe = cycle + $urandom_range(LOAD_DEPTH, STROBE_SPACING + 1);
+      next_strobe = last_strobe + $urandom_range(LOAD_DEPTH, STROBE_SPACING + 1);
     end else if (kind < 45) begin
-      next_strobe = cycle + $urandom_range(40, LOAD_DEPTH + 1);
+      next_strobe = last_strobe + $urandom_range(40, LOAD_DEPTH + 1);
     end else begin
       case ($urandom_range(9))
-        0, 1, 2, 3, 4: copy_at = cycle + COPY_AFTER_STROBE;
-        5, 6, 7: copy_at = cycle + COPY_AFTER_STROBE + $urandom_range(3, 1);
-        default: copy_at = cycle + COPY_AFTER_STROBE + $urandom_range(40, 4);
+        0, 1, 2, 3, 4: copy_at = last_strobe + COPY_AFTER_STROBE;
+        5, 6, 7: copy_at = last_strobe + COPY_AFTER_STROBE + $urandom_range(3, 1);
+        default: copy_at = last_strobe + COPY_AFTER_STROBE + $urandom_range(40, 4);
       endcase
       case ($urandom_range(9))
         0, 1, 2: next_strobe = copy_at + BLACKOUT;
@@ -432,24 +407,23 @@ module t512_lockstep_tb;
     end
   endtask
 
-  task automatic start_strobe();
+  // a strobe at the ports, which release 3.0's loader sees in cycle t
+  task automatic start_strobe(int t);
     if (switch_waiting) begin
       replaced++;
-      if (cycle - last_strobe == STROBE_SPACING)
+      if (t - last_strobe == STROBE_SPACING)
         replaced_two++;
-      if (cycle - last_strobe < LOAD_DEPTH)
+      if (t - last_strobe < LOAD_DEPTH)
         replaced_in_flight++;
     end
-    dwell_strobe = 1'b1;
-    dwell_index = next_index;
+    port_strobe = 1'b1;
+    port_index = next_index;
     if (trace)
-      $display("%0d: strobe dwell %0d", cycle, next_index);
+      $display("%0d: strobe dwell %0d", t, next_index);
     strobes++;
-    port_until[0] = cycle + 1;
-    port_until[1] = cycle + 3;
-    load_reordered = 0;
+    load_unchecked = 0;
     strobe_seen = 1;
-    last_strobe = cycle;
+    last_strobe = t;
     last_index = next_index;
     switch_waiting = 1;
     plan_after_strobe();
@@ -461,7 +435,7 @@ module t512_lockstep_tb;
       copied[unit] = pending_of(unit);
       active[unit].taps = copied[unit].taps;
     end
-    if (!load_reordered) begin
+    if (!load_unchecked) begin
       compare_config("pending configuration at a copy", copied[0], copied[1]);
       pending_checks++;
       if (active_equal_from > cycle)
@@ -515,13 +489,11 @@ module t512_lockstep_tb;
     access_fetched = cfg_write && cfg_high && load_in_flight() && cfg_word[7:1] == last_index;
     answer_cycle[0] = -1;
     answer_cycle[1] = -1;
-    go_cycle[0] = -1;
-    go_cycle[1] = -1;
   endtask
 
   // inputs of the cycle
   task automatic drive_cycle();
-    dwell_strobe = 1'b0;
+    port_strobe = 1'b0;
     cfg_req = 1'b0;
 
     // Resets start only with no access open, because one that drops a
@@ -542,9 +514,7 @@ module t512_lockstep_tb;
     // nothing goes in during a reset or in the cycle that starts one
     if (!rst_n || reset_hold) begin
       strobe_seen = 0;
-      load_reordered = 0;
-      port_until[0] = -1000;
-      port_until[1] = -1000;
+      load_unchecked = 0;
       switch_waiting = 0;
       copy_at = -1;
       last_copy = -1000;
@@ -554,21 +524,19 @@ module t512_lockstep_tb;
 
     if (switch_waiting && cycle == copy_at && cycle - last_strobe >= COPY_AFTER_STROBE)
       start_copy();
-    else if (!fill && cycle >= next_strobe && cycle - last_copy >= BLACKOUT &&
-             (!strobe_seen || cycle - last_strobe >= STROBE_SPACING))
-      start_strobe();
+    else if (!fill && cycle + 1 >= next_strobe && cycle + 1 - last_copy >= BLACKOUT &&
+             (!strobe_seen || cycle + 1 - last_strobe >= STROBE_SPACING))
+      start_strobe(cycle + 1);
 
     if (!access_open && cycle >= next_access)
       start_access();
-
-    model_port();
   endtask
 
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cycles=%d", cycles));
     trace = $test$plusargs("trace");
-    strict = $test$plusargs("strict");
+    old_or_new = $test$plusargs("old_or_new");
     process::self().srandom(seed);
 
     hot[0] = 7'd0;
@@ -579,8 +547,6 @@ module t512_lockstep_tb;
     for (int unit = 0; unit < 2; unit++) begin
       active[unit] = '0;
       answer_cycle[unit] = -1;
-      go_cycle[unit] = -1;
-      port_until[unit] = -1000;
     end
 
     // reset for 4 edges, then the fill, then random traffic
@@ -606,10 +572,9 @@ module t512_lockstep_tb;
       $fatal(1, "t512 lockstep bench failed");
     end
 
-    $display("T512 LOCKSTEP PASS seed %0d, %0d cycles: %0d strobes, %0d replaced (%0d two cycles apart, %0d in flight), %0d copies, %0d cfg reads, %0d cfg writes (after %0d fill writes), %0d collisions with loads (%0d writes of words in flight), %0d resets mid-load of %0d, %0d pending checks, T512 answers %0d to %0d cycles after release 3.0 (%0d held by a restart), %0d loads not compared after a write on either side of their reads",
+    $display("T512 LOCKSTEP PASS seed %0d, %0d cycles: %0d strobes, %0d replaced (%0d two cycles apart, %0d in flight), %0d copies, %0d cfg reads, %0d cfg writes (after %0d fill writes), %0d collisions with loads (%0d writes of words in flight), %0d resets mid-load of %0d, %0d pending checks, T512 answers %0d to %0d cycles after release 3.0, %0d loads not compared after a write of their dwell",
              seed, cycles, strobes, replaced, replaced_two, replaced_in_flight, copies, reads, writes, fill_writes,
-             collisions, fetched_writes, resets_mid_load, resets, pending_checks, earliest, latest, held_answers,
-             reordered_loads);
+             collisions, fetched_writes, resets_mid_load, resets, pending_checks, earliest, latest, unchecked_loads);
     $finish;
   end
 
