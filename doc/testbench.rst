@@ -246,6 +246,14 @@ holds the bench's ``PASS`` line and no ``FAIL``. The target is part of
        drops, from one reset: every output must be equal at every edge, and
        each seed must reach the FIR saturation and the drive clamp at both
        signs and close at least 50 windows.
+   * - ``tests/units/t512_lockstep_tb.sv``
+     - the T512 loader beside release 3.0's on one random stimulus with
+       replacing strobes, ``cfg_`` accesses that meet loads and resets in
+       the middle of a load: the active configurations, the pending
+       configuration outside a load and at every copy, and every read
+       answer must be equal. Each seed must reach at least 20 strobes
+       replaced two cycles apart, 100 copies, 100 accesses that meet a
+       load, 10 writes of a dwell in flight and 10 resets in a load.
 
 Each was seen to fail on a bad copy of the RTL (run unit-1): with
 ``cfg_go`` not held off by ``quiet_slot`` in ``acc_ctrl``, ``quiet_dump``
@@ -260,6 +268,38 @@ on ``rtl`` (run unit-3). ``retime_lockstep`` fails on all three seeds on a
 copy whose ``gain_minus`` loads from ``valid_at[8]`` (``out_i`` differs from
 cycle 19 to 72) and on one whose lag signs load from history entries 6+2l
 and 7+2l (a snapshot word differs), and passes on ``rtl`` (run unit-4).
+
+The stimulus of ``t512_lockstep`` keeps the top's rules as the loader sees
+them. Strobes are at least two cycles apart, a marked sample comes no sooner
+than eight cycles after the last strobe, and no strobe follows it within 16
+cycles. The derivative's loader takes the strobe from the partition's
+ports, as ``mpa_part`` connects it under ``MPA_T512``, and release 3.0's
+from the input register a cycle later. Every cycle above is counted at
+release 3.0's loader. The bench
+first fills both memories with ``cfg_`` writes of every word of both paths.
+After that a strobe is often replaced two to seven cycles later or while its
+switch waits, and half of the accesses go to the words of the dwell in
+flight or of the next strobe. Each access is issued to both loaders in the
+same cycle, and the next only after both have answered. Resets start only
+with no access open, because a reset that drops a waiting write would leave
+the two memories with different words.
+
+The copy of the path equalizers is modelled. The active taps take the
+pending taps on the marked sample in cycle c, the active gains and index
+take theirs in cycle c + 3, and the pending configuration of each loader
+must not change from c to c + 3. The pending configuration is compared from
+t + 7 of the last strobe until the next strobe and at every copy, and T512
+may answer at most four cycles after release 3.0. With ``+old_or_new`` a
+load whose dwell is written while it reads is left out of the comparison
+and counted, as the interface allows either the old or the new words
+there. ``+trace`` lists strobes, copies, accesses and answers.
+
+The bench passes on all three seeds with release 3.0's loader, behind a
+one-cycle strobe register, in place of the derivative's. It fails on all
+three seeds on a copy of that loader that reads word 2d + 1 before word 2d
+(the pending configuration differs at the first load), and on a copy in
+which a tap write that goes two cycles after a strobe never reaches the
+memory (a later read answer or load differs).
 
 Mutants
 -------
