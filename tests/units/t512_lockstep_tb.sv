@@ -274,7 +274,7 @@ module t512_lockstep_tb;
     end
   endtask
 
-  // answers, and the port model's go cycles
+  // answers
   task automatic check_answers();
     for (int unit = 0; unit < 2; unit++) begin
       if (done[unit] === 1'b1) begin
