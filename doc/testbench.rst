@@ -248,12 +248,11 @@ holds the bench's ``PASS`` line and no ``FAIL``. The target is part of
        signs and close at least 50 windows.
    * - ``tests/units/t512_lockstep_tb.sv``
      - the T512 loader beside release 3.0's on one random stimulus with
-       replacing strobes, ``cfg_`` accesses that meet loads and resets in
-       the middle of a load: the active configurations, the pending
-       configuration outside a load and at every copy, and every read
-       answer must be equal. Each seed must reach at least 20 strobes
-       replaced two cycles apart, 100 copies, 100 accesses that meet a
-       load, 10 writes of a dwell in flight and 10 resets in a load.
+       replacing strobes, trains of strobes, ``cfg_`` accesses that meet
+       loads and resets in the middle of a load or an access. Each seed must
+       reach at least 20 strobes replaced two cycles apart, 20 replaced three
+       or four apart, 3 trains with an access, 100 copies, 100 accesses that
+       meet a load, 10 writes of a dwell in flight and 10 resets in a load.
 
 Each was seen to fail on a bad copy of the RTL (run unit-1): with
 ``cfg_go`` not held off by ``quiet_slot`` in ``acc_ctrl``, ``quiet_dump``
@@ -272,34 +271,66 @@ and 7+2l (a snapshot word differs), and passes on ``rtl`` (run unit-4).
 The stimulus of ``t512_lockstep`` keeps the top's rules as the loader sees
 them. Strobes are at least two cycles apart, a marked sample comes no sooner
 than eight cycles after the last strobe, and no strobe follows it within 16
-cycles. The derivative's loader takes the strobe from the partition's
-ports, as ``mpa_part`` connects it under ``MPA_T512``, and release 3.0's
-from the input register a cycle later. Every cycle above is counted at
-release 3.0's loader. The bench
-first fills both memories with ``cfg_`` writes of every word of both paths.
-After that a strobe is often replaced two to seven cycles later or while its
-switch waits, and half of the accesses go to the words of the dwell in
-flight or of the next strobe. Each access is issued to both loaders in the
-same cycle, and the next only after both have answered. Resets start only
-with no access open, because a reset that drops a waiting write would leave
-the two memories with different words.
+cycles. The derivative's loader takes the strobe from the partition's ports,
+as ``mpa_part`` connects it under ``MPA_T512``, and release 3.0's from the
+input register a cycle later. Every cycle t below is counted at release
+3.0's loader. The bench first fills both memories with ``cfg_`` writes of
+every word of both paths. After that a strobe is often replaced two, three
+or four cycles later, and trains of 50 strobes every three or four cycles
+carry one access near their middle. Half of the accesses are aimed at a load
+(requested from t - 2 to t + 7), and half go to the words of the dwell in
+flight or of the next strobe.
+
+Requests to a partition are whole APB transfers apart. The acknowledge of
+an answer in cycle D leaves ``cfg_master`` at D + 2, crosses two ``pclk``
+flops, and the next transfer toggles the request five ``pclk`` edges after
+the first of them. The core side needs four more edges to raise ``cfg_req``
+and the partition one to register it. With ``pclk`` at 19.1 ns and ``clk``
+at 6.25 ns, the next request reaches the loader no sooner than D + 23, which
+is 25 cycles after a write request and 28 after a read. The bench never
+issues a request sooner than 23 cycles after the later of the two answers.
 
 The copy of the path equalizers is modelled. The active taps take the
 pending taps on the marked sample in cycle c, the active gains and index
-take theirs in cycle c + 3, and the pending configuration of each loader
-must not change from c to c + 3. The pending configuration is compared from
-t + 7 of the last strobe until the next strobe and at every copy, and T512
-may answer at most four cycles after release 3.0. With ``+old_or_new`` a
-load whose dwell is written while it reads is left out of the comparison
-and counted, as the interface allows either the old or the new words
-there. ``+trace`` lists strobes, copies, accesses and answers.
+take theirs in cycle c + 3, and the pending taps and index of each loader
+must not change from c to c + 3. The bench compares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - what
+     - when
+   * - pending taps and index
+     - from t + 7 of the last strobe, and at every copy
+   * - whole pending configuration
+     - from t + 11 of the last strobe until the next strobe
+   * - pending gains and index
+     - at every gain copy (c + 3)
+   * - active configuration
+     - every edge
+   * - ``cfg_done`` of a write
+     - must rise in the same cycle in both loaders
+   * - read answer
+     - equal data, at most one cycle after release 3.0's
+
+A high-half write of word 2d + 1 of the dwell being loaded that is served
+in t + 2 to t + 4 may or may not reach T512's load, so the gain of that path
+may hold either the old word or the written one. The bench tracks the
+holding registers, accepts either gain there and counts the case. A reset
+drops an access that neither loader has answered. The bench forces a reset,
+in three of ten cases, in the cycle after release 3.0 answers a read that
+T512 still holds, and accepts the loss of T512's answer there. ``+trace``
+lists strobes, copies, accesses, answers and resets.
 
 The bench passes on all three seeds with release 3.0's loader, behind a
 one-cycle strobe register, in place of the derivative's. It fails on all
 three seeds on a copy of that loader that reads word 2d + 1 before word 2d
 (the pending configuration differs at the first load), and on a copy in
 which a tap write that goes two cycles after a strobe never reaches the
-memory (a later read answer or load differs).
+memory (a later read answer or load differs). On copies of the derivative's
+loader, a swapped word order fails all three seeds at the first load after
+the fill (taps differ at t + 7), and a write dropped while a load is in
+flight fails seeds 2 and 3 ahead of the derivative's own first mismatch.
 
 Mutants
 -------

@@ -6,20 +6,40 @@ module t512_lockstep_tb;
   localparam int ANSWER_TIMEOUT = 200;
   localparam int MAX_REPORTS = 8;
 
-  // the derivative's answers may come a few cycles after release 3.0's
-  localparam int MAX_LATE = 4;
+  // a read that would follow a read goes a cycle later in the derivative
+  localparam int MAX_LATE = 1;
 
-  // the derivative's pending registers are complete at t + 7
-  localparam int LOAD_DEPTH = 7;
+  // pending taps and index are complete by t + 7, gains by t + 11
+  localparam int TAPS_DEPTH = 7;
+  localparam int LOAD_DEPTH = 11;
 
   // the top's rules at the loader
   localparam int STROBE_SPACING = 2;
   localparam int COPY_AFTER_STROBE = 8;
   localparam int BLACKOUT = 16;
   localparam int GAIN_COPY = 3;
+  localparam int TRAIN_LENGTH = 50;
+
+  // Requests to one partition are whole APB transfers apart. A write answered
+  // in cycle D toggles cfg_master's acknowledge at D + 2. The APB side sees it
+  // through two pclk flops, goes through CHECK and raises pready, and the next
+  // transfer's setup edge toggles the request, five pclk edges after the first
+  // one that saw the acknowledge. The core side then takes four more edges to
+  // issue cfg_req and the partition one to register it. With pclk down to
+  // 19.1 ns and clk at 6.25 ns, five pclk periods are 15.3 clk periods, so the
+  // next request reaches the loader at D + 23 at the earliest: 25 cycles after
+  // a write request, 28 after a read.
+  localparam int ACCESS_GAP = 23;
+
+  // A high-half write of word 2d + 1 served in t + 2 to t + 4 may or may not
+  // reach the derivative's load of dwell d, so its gain may take either word.
+  localparam int RACE_FIRST = 2;
+  localparam int RACE_LAST = 4;
 
   // minimum counts for a run that tested something
   localparam int MIN_REPLACED_TWO = 20;
+  localparam int MIN_REPLACED_CLOSE = 20;
+  localparam int MIN_TRAINS = 3;
   localparam int MIN_COPIES = 100;
   localparam int MIN_COLLISIONS = 100;
   localparam int MIN_FETCHED_WRITES = 10;
@@ -136,10 +156,9 @@ module t512_lockstep_tb;
   endfunction
 
   int unsigned seed = 1;
-  int cycles = 40000;
+  int cycles = 150000;
   int cycle = 0;
   bit trace = 0;
-  bit old_or_new = 0;
   int failures = 0;
   int first_failure = -1;
 
@@ -147,19 +166,28 @@ module t512_lockstep_tb;
   int strobes = 0;
   int replaced = 0;
   int replaced_two = 0;
+  int replaced_close = 0;
   int replaced_in_flight = 0;
+  int trains = 0;
+  int train_accesses = 0;
   int copies = 0;
   int reads = 0;
   int writes = 0;
   int fill_writes = 0;
   int collisions = 0;
   int fetched_writes = 0;
+  int race_writes = 0;
+  int race_new = 0;
   int resets_mid_load = 0;
+  int resets_mid_access = 0;
   int resets = 0;
+  int dropped = 0;
+  int lost_reads = 0;
   int pending_checks = 0;
-  int unchecked_loads = 0;
+  int tap_checks = 0;
   int latest = -1000;
   int earliest = 1000;
+  int shortest_gap = 1000;
 
   // strobes and copies
   bit          strobe_seen = 0;
@@ -170,6 +198,8 @@ module t512_lockstep_tb;
   int          next_strobe = 0;
   logic [6:0]  next_index = '0;
   int          copy_at = -1;
+  int          train_left = 0;
+  bit          train_access = 0;
   logic [6:0]  hot [4];
 
   // the path equalizers' copies: taps at the marked sample, gains and index
@@ -179,19 +209,25 @@ module t512_lockstep_tb;
   int          gain_copy_at = -1;
   int          active_equal_from = 0;
 
-  // set when a write of the last strobe's dwell lands during its load
-  bit          load_unchecked = 0;
+  // gains of a racing write, per path, that the derivative may hold instead
+  // of release 3.0's
+  bit [1:0]         pending_race = '0;
+  logic [1:0][31:0] pending_race_word;
+  bit [1:0]         active_race = '0;
+  logic [1:0][31:0] active_race_word;
+  logic [1:0][31:0] hold_low = '0;
 
   // cfg_ access, one at a time and to both loaders in the same cycle
   bit          fill = 1;
   int          fill_step = 0;
   bit          access_open = 0;
-  int          access_cycle = 0;
+  int          access_cycle = -1000;
   bit          access_collided = 0;
   bit          access_fetched = 0;
   int          answer_cycle [2];
   logic [31:0] answer_data [2];
   int          next_access = 0;
+  int          aim = -100;
 
   // resets
   int          reset_left = 0;
@@ -200,13 +236,17 @@ module t512_lockstep_tb;
     return $urandom_range(99) < percent;
   endfunction
 
+  function automatic string unit_name(int unit);
+    return unit == 0 ? "release 3.0" : "T512";
+  endfunction
+
   task automatic fail(string message);
     failures++;
     if (first_failure < 0)
       first_failure = cycle;
     if (failures <= MAX_REPORTS) begin
-      $display("T512 LOCKSTEP FAIL cycle %0d: %s (last strobe %0d dwell %0d, last copy %0d)",
-               cycle, message, last_strobe, last_index, last_copy);
+      $display("T512 LOCKSTEP FAIL cycle %0d: %s (last strobe %0d dwell %0d, last copy %0d, last access %0d)",
+               cycle, message, last_strobe, last_index, last_copy, access_cycle);
       $error("t512 lockstep bench failed");
     end
   endtask
@@ -217,24 +257,35 @@ module t512_lockstep_tb;
                      value.gain_i[1], value.gain_q[1]);
   endfunction
 
+  // the derivative's value with a racing write's gain taken as release 3.0's
+  function automatic config_t settle_race(config_t reference_value, config_t derivative_value,
+                                          bit [1:0] race, logic [1:0][31:0] race_word);
+    for (int path = 0; path < 2; path++)
+      if (race[path] && {derivative_value.gain_q[path], derivative_value.gain_i[path]} === race_word[path]) begin
+        derivative_value.gain_i[path] = reference_value.gain_i[path];
+        derivative_value.gain_q[path] = reference_value.gain_q[path];
+      end
+    return derivative_value;
+  endfunction
+
   task automatic compare_config(string what, config_t reference_value, config_t derivative_value);
     if (derivative_value !== reference_value)
       fail($sformatf("%s differs: release 3.0 %s, T512 %s", what, fields(reference_value),
                      fields(derivative_value)));
   endtask
 
-  function automatic bit load_in_flight();
-    return strobe_seen && cycle - last_strobe < LOAD_DEPTH;
+  function automatic int load_age();
+    return strobe_seen ? cycle - last_strobe : 1000;
   endfunction
 
-  // a strobe's reads hold the derivative's port from t to t + 3
-  function automatic bit port_busy();
-    return strobe_seen && cycle - last_strobe <= 3;
+  function automatic bit load_in_flight();
+    return load_age() < LOAD_DEPTH;
   endfunction
 
   // outputs of the cycle
   task automatic check_cycle();
     config_t pending [2];
+    config_t settled;
 
     pending[0] = pending_of(0);
     pending[1] = pending_of(1);
@@ -244,32 +295,55 @@ module t512_lockstep_tb;
         active[unit] = '0;
       gain_copy_at = -1;
       active_equal_from = 0;
+      active_race = '0;
+      pending_race = '0;
+      hold_low = '0;
+      if (access_open)
+        reset_meets_access();
       return;
     end
 
     check_answers();
 
     if (cycle >= active_equal_from)
-      compare_config("active configuration", active[0], active[1]);
+      compare_config("active configuration", active[0],
+                     settle_race(active[0], active[1], active_race, active_race_word));
 
-    if (!load_in_flight() && !load_unchecked) begin
-      compare_config("pending configuration outside a load", pending[0], pending[1]);
+    if (load_age() >= TAPS_DEPTH && load_in_flight()) begin
+      if (pending[1].taps !== pending[0].taps || pending[1].index !== pending[0].index)
+        fail($sformatf("pending taps or index differ %0d cycles after the strobe: release 3.0 %s, T512 %s",
+                       load_age(), fields(pending[0]), fields(pending[1])));
+      tap_checks++;
+    end
+
+    if (!load_in_flight()) begin
+      settled = settle_race(pending[0], pending[1], pending_race, pending_race_word);
+      compare_config("pending configuration outside a load", pending[0], settled);
       pending_checks++;
     end
 
-    // the pending configuration must not move while a marked sample is copied
+    // taps and index must hold from the copy to the gain copy
     if (gain_copy_at >= 0 && cycle > last_copy)
       for (int unit = 0; unit < 2; unit++)
-        if (pending[unit] !== copied[unit])
-          fail($sformatf("%s pending configuration moved %0d cycles after the copy",
-                         unit == 0 ? "release 3.0" : "T512", cycle - last_copy));
+        if (pending[unit].taps !== copied[unit].taps || pending[unit].index !== copied[unit].index)
+          fail($sformatf("%s pending taps or index moved %0d cycles after the copy", unit_name(unit),
+                         cycle - last_copy));
 
     if (gain_copy_at == cycle) begin
+      settled = settle_race(pending[0], pending[1], pending_race, pending_race_word);
+      if (settled.gain_i !== pending[0].gain_i || settled.gain_q !== pending[0].gain_q ||
+          settled.index !== pending[0].index)
+        fail($sformatf("pending gains or index differ at the gain copy: release 3.0 %s, T512 %s",
+                       fields(pending[0]), fields(pending[1])));
+      if (settled !== pending[1])
+        race_new++;
       for (int unit = 0; unit < 2; unit++) begin
         active[unit].gain_i = pending[unit].gain_i;
         active[unit].gain_q = pending[unit].gain_q;
         active[unit].index = pending[unit].index;
       end
+      active_race = pending_race;
+      active_race_word = pending_race_word;
       gain_copy_at = -1;
     end
   endtask
@@ -279,25 +353,32 @@ module t512_lockstep_tb;
     for (int unit = 0; unit < 2; unit++) begin
       if (done[unit] === 1'b1) begin
         if (!access_open || answer_cycle[unit] >= 0)
-          fail($sformatf("%s cfg_done with no access open", unit == 0 ? "release 3.0" : "T512"));
+          fail($sformatf("%s cfg_done with no access open", unit_name(unit)));
         answer_cycle[unit] = cycle;
         answer_data[unit] = rdata[unit];
         if (trace && !fill)
-          $display("%0d: %s answers, data %h", cycle, unit == 0 ? "release 3.0" : "T512", rdata[unit]);
+          $display("%0d: %s answers, data %h", cycle, unit_name(unit), rdata[unit]);
       end else if (done[unit] !== 1'b0) begin
-        fail($sformatf("%s cfg_done is unknown", unit == 0 ? "release 3.0" : "T512"));
+        fail($sformatf("%s cfg_done is unknown", unit_name(unit)));
       end
     end
 
     if (!access_open)
       return;
 
-    if (port_busy())
+    if (cycle - last_strobe >= -1 && cycle - last_strobe <= 7)
       access_collided = 1;
 
-    if (answer_cycle[0] >= 0 && answer_cycle[1] < 0 && cycle - answer_cycle[0] > MAX_LATE) begin
-      fail($sformatf("T512 has not answered the access of cycle %0d, %0d cycles after release 3.0",
-                     access_cycle, cycle - answer_cycle[0]));
+    if (answer_cycle[1] >= 0 && answer_cycle[0] < 0) begin
+      fail($sformatf("T512 answered the access of cycle %0d before release 3.0", access_cycle));
+      close_access();
+    end else if (cfg_write && answer_cycle[0] >= 0 && answer_cycle[1] < 0) begin
+      fail($sformatf("the %s-half write of path %0d word %0d (cycle %0d) was taken by release 3.0 in cycle %0d and not by T512",
+                     cfg_high ? "high" : "low", cfg_memory, cfg_word, access_cycle, answer_cycle[0]));
+      close_access();
+    end else if (answer_cycle[0] >= 0 && answer_cycle[1] < 0 && cycle - answer_cycle[0] >= MAX_LATE) begin
+      fail($sformatf("T512 has not answered the read of cycle %0d, %0d cycles after release 3.0",
+                     access_cycle, cycle - answer_cycle[0] + 1));
       close_access();
     end else if (cycle - access_cycle > ANSWER_TIMEOUT) begin
       fail($sformatf("no answer to the access of cycle %0d", access_cycle));
@@ -309,28 +390,52 @@ module t512_lockstep_tb;
 
   task automatic close_access();
     access_open = 0;
-    next_access = cycle + 1;
+    next_access = cycle + ACCESS_GAP;
   endtask
 
-  // A high-half write lands at the end of the cycle of its answer. With
-  // +old_or_new, a load whose dwell is written while it reads is not
-  // compared, because the interface lets such a load take the old or the
-  // new words.
-  function automatic bit write_meets_load();
-    if (!old_or_new || !cfg_write || !cfg_high || !strobe_seen || cfg_word[7:1] != last_index)
-      return 0;
-    for (int unit = 0; unit < 2; unit++)
-      if (answer_cycle[unit] >= last_strobe - 1 && answer_cycle[unit] < last_strobe + LOAD_DEPTH)
-        return 1;
-    return 0;
-  endfunction
+  // A reset drops an access that neither loader has answered. The
+  // derivative also loses a read that it would have answered a cycle after
+  // release 3.0, in the reset's first cycle.
+  task automatic reset_meets_access();
+    if (answer_cycle[0] < 0 && answer_cycle[1] < 0) begin
+      dropped++;
+    end else if (answer_cycle[1] < 0 && !cfg_write && cycle - answer_cycle[0] <= MAX_LATE) begin
+      lost_reads++;
+      if (trace)
+        $display("%0d: T512's answer to the read of cycle %0d lost to the reset", cycle, access_cycle);
+    end else begin
+      fail($sformatf("reset with the access of cycle %0d answered by one loader only", access_cycle));
+    end
+    close_access();
+  endtask
+
+  // The bench tracks the holding registers to know the word that a racing
+  // high-half write puts in the memory.
+  task automatic note_race();
+    int served;
+
+    served = answer_cycle[0] - 1;
+    if (!cfg_high) begin
+      hold_low[cfg_memory] = cfg_wdata;
+      return;
+    end
+    if (!strobe_seen || cfg_word != {last_index, 1'b1} ||
+        served - last_strobe < RACE_FIRST || served - last_strobe > RACE_LAST)
+      return;
+    pending_race[cfg_memory] = 1;
+    pending_race_word[cfg_memory] = hold_low[cfg_memory];
+    race_writes++;
+    if (trace)
+      $display("%0d: the write of cycle %0d races the load of cycle %0d", cycle, access_cycle, last_strobe);
+  endtask
 
   task automatic finish_access();
     int late;
 
     late = answer_cycle[1] - answer_cycle[0];
-    if (late > MAX_LATE)
-      fail($sformatf("T512 answered the access of cycle %0d %0d cycles after release 3.0", access_cycle, late));
+    if (late > MAX_LATE || (cfg_write && late != 0))
+      fail($sformatf("T512 answered the %s of cycle %0d %0d cycles after release 3.0",
+                     cfg_write ? "write" : "read", access_cycle, late));
     if (!fill) begin
       latest = (late > latest) ? late : latest;
       earliest = (late < earliest) ? late : earliest;
@@ -341,14 +446,8 @@ module t512_lockstep_tb;
                      cfg_high ? "high" : "low", cfg_memory, cfg_word, access_cycle,
                      answer_data[1], answer_data[0]));
 
-    if (write_meets_load()) begin
-      if (!load_unchecked)
-        unchecked_loads++;
-      load_unchecked = 1;
-      if (trace)
-        $display("%0d: the write of cycle %0d lands during the load of cycle %0d", cycle, access_cycle,
-                 last_strobe);
-    end
+    if (cfg_write)
+      note_race();
 
     if (!fill) begin
       if (cfg_write)
@@ -363,14 +462,18 @@ module t512_lockstep_tb;
     end
 
     access_open = 0;
-    if (fill)
-      next_access = cycle + 1;
-    else
+    next_access = cycle + ACCESS_GAP;
+    aim = -100;
+    if (!fill) begin
       case ($urandom_range(9))
-        0, 1, 2, 3, 4, 5: next_access = cycle + 1 + $urandom_range(2);
-        6, 7, 8: next_access = cycle + 1 + $urandom_range(10, 3);
-        default: next_access = cycle + 1 + $urandom_range(60, 11);
+        0, 1, 2, 3: next_access += $urandom_range(2);
+        4, 5, 6: next_access += $urandom_range(10, 3);
+        default: next_access += $urandom_range(60, 11);
       endcase
+      // aim half of the accesses at a load, from t - 2 to t + 7
+      if (chance(50))
+        aim = $urandom_range(9) - 2;
+    end
   endtask
 
   // the dwell that the next strobe loads
@@ -387,12 +490,23 @@ module t512_lockstep_tb;
     kind = $urandom_range(99);
     next_index = pick_dwell();
     copy_at = -1;
-    if (kind < 20) begin
+    if (train_left > 0) begin
+      train_left--;
+      next_strobe = last_strobe + $urandom_range(4, 3);
+      if (train_left == TRAIN_LENGTH / 2)
+        train_access = 1;
+      return;
+    end
+    if (kind < 1) begin
+      train_left = TRAIN_LENGTH - 1;
+      trains++;
+      next_strobe = last_strobe + $urandom_range(4, 3);
+    end else if (kind < 20) begin
       next_strobe = last_strobe + STROBE_SPACING;
     end else if (kind < 35) begin
-      next_strobe = last_strobe + $urandom_range(LOAD_DEPTH, STROBE_SPACING + 1);
+      next_strobe = last_strobe + $urandom_range(4, 3);
     end else if (kind < 45) begin
-      next_strobe = last_strobe + $urandom_range(40, LOAD_DEPTH + 1);
+      next_strobe = last_strobe + $urandom_range(40, 5);
     end else begin
       case ($urandom_range(9))
         0, 1, 2, 3, 4: copy_at = last_strobe + COPY_AFTER_STROBE;
@@ -413,6 +527,8 @@ module t512_lockstep_tb;
       replaced++;
       if (t - last_strobe == STROBE_SPACING)
         replaced_two++;
+      else if (t - last_strobe <= 4)
+        replaced_close++;
       if (t - last_strobe < LOAD_DEPTH)
         replaced_in_flight++;
     end
@@ -421,7 +537,7 @@ module t512_lockstep_tb;
     if (trace)
       $display("%0d: strobe dwell %0d", t, next_index);
     strobes++;
-    load_unchecked = 0;
+    pending_race = '0;
     strobe_seen = 1;
     last_strobe = t;
     last_index = next_index;
@@ -435,14 +551,12 @@ module t512_lockstep_tb;
       copied[unit] = pending_of(unit);
       active[unit].taps = copied[unit].taps;
     end
-    if (!load_unchecked) begin
-      compare_config("pending configuration at a copy", copied[0], copied[1]);
-      pending_checks++;
-      if (active_equal_from > cycle)
-        active_equal_from = cycle + GAIN_COPY + 1;
-    end else begin
-      active_equal_from = cycles + 1;
-    end
+    if (copied[1].taps !== copied[0].taps)
+      fail($sformatf("pending taps differ at a copy: release 3.0 %s, T512 %s", fields(copied[0]),
+                     fields(copied[1])));
+    pending_checks++;
+    if (active_equal_from > cycle)
+      active_equal_from = cycle + GAIN_COPY + 1;
     gain_copy_at = cycle + GAIN_COPY;
     last_copy = cycle;
     if (trace)
@@ -463,6 +577,17 @@ module t512_lockstep_tb;
     endcase
   endfunction
 
+  // An aimed access waits for its place in a load, or for 400 cycles.
+  function automatic bit access_due();
+    if (cycle < next_access)
+      return 0;
+    if (train_access || aim == -100 || cycle > next_access + 400)
+      return 1;
+    if (aim < 0)
+      return next_strobe == cycle + 1 - aim;
+    return strobe_seen && cycle + 1 - last_strobe == aim;
+  endfunction
+
   task automatic start_access();
     if (fill) begin
       // both halves of every word of both paths, low half first
@@ -476,6 +601,9 @@ module t512_lockstep_tb;
       cfg_high = chance(50);
       cfg_memory = 1'($urandom);
       cfg_word = pick_word();
+      if (train_access && train_left > 0)
+        train_accesses++;
+      train_access = 0;
     end
     cfg_wdata = $urandom;
     cfg_req = 1'b1;
@@ -483,6 +611,8 @@ module t512_lockstep_tb;
       $display("%0d: %s of the %s half of path %0d word %0d, data %h", cycle, cfg_write ? "write" : "read",
                cfg_high ? "high" : "low", cfg_memory, cfg_word, cfg_wdata);
 
+    if (cycle - access_cycle < shortest_gap && !fill)
+      shortest_gap = cycle - access_cycle;
     access_open = 1;
     access_cycle = cycle;
     access_collided = 0;
@@ -493,29 +623,36 @@ module t512_lockstep_tb;
 
   // inputs of the cycle
   task automatic drive_cycle();
+    bit lose_read;
+
     port_strobe = 1'b0;
     cfg_req = 1'b0;
 
-    // Resets start only with no access open, because one that drops a
-    // write in flight may leave the two memories with different words.
+    // A reset right after release 3.0 answers a read that the derivative
+    // still holds is forced often, as the derivative loses that answer.
+    lose_read = access_open && !cfg_write && answer_cycle[0] == cycle && answer_cycle[1] < 0;
     if (reset_left > 0) begin
       reset_left--;
-    end else if (rst_n && !reset_hold && !access_open && !fill &&
-                 ((load_in_flight() && cycle > last_strobe && chance(2)) || $urandom_range(999) == 0)) begin
+    end else if (rst_n && !reset_hold && !fill && train_left == 0 &&
+                 ((lose_read && chance(30)) || (load_in_flight() && cycle > last_strobe && chance(2)) ||
+                  (access_open && chance(1)) || $urandom_range(999) == 0)) begin
       reset_left = $urandom_range(4, 1);
       resets++;
       if (trace)
         $display("%0d: reset for %0d cycles", cycle, reset_left);
       if (load_in_flight())
         resets_mid_load++;
+      if (access_open)
+        resets_mid_access++;
     end
     reset_hold = reset_left > 0;
 
     // nothing goes in during a reset or in the cycle that starts one
     if (!rst_n || reset_hold) begin
       strobe_seen = 0;
-      load_unchecked = 0;
       switch_waiting = 0;
+      train_left = 0;
+      train_access = 0;
       copy_at = -1;
       last_copy = -1000;
       next_strobe = cycle + $urandom_range(12, 1);
@@ -528,7 +665,7 @@ module t512_lockstep_tb;
              (!strobe_seen || cycle + 1 - last_strobe >= STROBE_SPACING))
       start_strobe(cycle + 1);
 
-    if (!access_open && cycle >= next_access)
+    if (!access_open && access_due())
       start_access();
   endtask
 
@@ -536,7 +673,6 @@ module t512_lockstep_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cycles=%d", cycles));
     trace = $test$plusargs("trace");
-    old_or_new = $test$plusargs("old_or_new");
     process::self().srandom(seed);
 
     hot[0] = 7'd0;
@@ -561,20 +697,24 @@ module t512_lockstep_tb;
 
     if (failures == 0 && fill)
       fail("the fill of the memories did not finish");
-    if (failures == 0 && (replaced_two < MIN_REPLACED_TWO || copies < MIN_COPIES ||
+    if (failures == 0 && (replaced_two < MIN_REPLACED_TWO || replaced_close < MIN_REPLACED_CLOSE ||
+                          trains < MIN_TRAINS || train_accesses < MIN_TRAINS || copies < MIN_COPIES ||
                           collisions < MIN_COLLISIONS || fetched_writes < MIN_FETCHED_WRITES ||
                           resets_mid_load < MIN_RESETS))
-      fail($sformatf("too few cases: %0d strobes replaced two cycles apart, %0d copies, %0d collisions, %0d writes of words in flight, %0d resets mid-load",
-                     replaced_two, copies, collisions, fetched_writes, resets_mid_load));
+      fail($sformatf("too few cases: %0d strobes replaced two cycles apart, %0d three or four apart, %0d trains with %0d accesses, %0d copies, %0d collisions, %0d writes of words in flight, %0d resets mid-load",
+                     replaced_two, replaced_close, trains, train_accesses, copies, collisions, fetched_writes,
+                     resets_mid_load));
 
     if (failures > 0) begin
       $display("T512 LOCKSTEP FAIL seed %0d: %0d mismatches, the first at cycle %0d", seed, failures, first_failure);
       $fatal(1, "t512 lockstep bench failed");
     end
 
-    $display("T512 LOCKSTEP PASS seed %0d, %0d cycles: %0d strobes, %0d replaced (%0d two cycles apart, %0d in flight), %0d copies, %0d cfg reads, %0d cfg writes (after %0d fill writes), %0d collisions with loads (%0d writes of words in flight), %0d resets mid-load of %0d, %0d pending checks, T512 answers %0d to %0d cycles after release 3.0, %0d loads not compared after a write of their dwell",
-             seed, cycles, strobes, replaced, replaced_two, replaced_in_flight, copies, reads, writes, fill_writes,
-             collisions, fetched_writes, resets_mid_load, resets, pending_checks, earliest, latest, unchecked_loads);
+    $display("T512 LOCKSTEP PASS seed %0d, %0d cycles: %0d strobes, %0d replaced (%0d two cycles apart, %0d three or four, %0d in flight), %0d trains of %0d with %0d accesses, %0d copies, %0d cfg reads, %0d cfg writes (after %0d fill writes, requests at least %0d cycles apart), %0d collisions with loads (%0d writes of words in flight, %0d racing writes, %0d taken by T512), %0d resets (%0d mid-load, %0d mid-access, %0d accesses dropped, %0d T512 reads lost), %0d tap checks, %0d pending checks, T512 answers %0d to %0d cycles after release 3.0",
+             seed, cycles, strobes, replaced, replaced_two, replaced_close, replaced_in_flight, trains, TRAIN_LENGTH,
+             train_accesses, copies, reads, writes, fill_writes, shortest_gap, collisions, fetched_writes, race_writes,
+             race_new, resets, resets_mid_load, resets_mid_access, dropped, lost_reads, tap_checks, pending_checks,
+             earliest, latest);
     $finish;
   end
 
