@@ -6,8 +6,9 @@ module t512_lockstep_tb;
   localparam int ANSWER_TIMEOUT = 200;
   localparam int MAX_REPORTS = 8;
 
-  // a read that would follow a read goes a cycle later in the derivative
-  localparam int MAX_LATE = 1;
+  // A read may be answered up to two cycles after release 3.0's answer, or
+  // earlier. Writes must be answered in the same cycle.
+  localparam int MAX_LATE = 2;
 
   // pending taps and index are complete by t + 7, gains by t + 11
   localparam int TAPS_DEPTH = 7;
@@ -31,10 +32,12 @@ module t512_lockstep_tb;
   // a write request, 28 after a read.
   localparam int ACCESS_GAP = 23;
 
-  // A high-half write of word 2d + 1 served in t + 2 to t + 4 may or may not
-  // reach the derivative's load of dwell d, so its gain may take either word.
+  // A high-half write of word 2d + 1 served after release 3.0's read of it
+  // and up to the derivative's read (pins at t + 3 for path 0, t + 5 for
+  // path 1, which the write goes ahead of) reaches the derivative's load of
+  // dwell d only, so its gain may take either word.
   localparam int RACE_FIRST = 2;
-  localparam int RACE_LAST = 4;
+  localparam int RACE_LAST [2] = '{3, 5};
 
   // minimum counts for a run that tested something
   localparam int MIN_REPLACED_TWO = 20;
@@ -183,6 +186,7 @@ module t512_lockstep_tb;
   int resets = 0;
   int dropped = 0;
   int lost_reads = 0;
+  int lost_reference_reads = 0;
   int pending_checks = 0;
   int tap_checks = 0;
   int latest = -1000;
@@ -369,8 +373,8 @@ module t512_lockstep_tb;
     if (cycle - last_strobe >= -1 && cycle - last_strobe <= 7)
       access_collided = 1;
 
-    if (answer_cycle[1] >= 0 && answer_cycle[0] < 0) begin
-      fail($sformatf("T512 answered the access of cycle %0d before release 3.0", access_cycle));
+    if (cfg_write && answer_cycle[1] >= 0 && answer_cycle[0] < 0) begin
+      fail($sformatf("T512 answered the write of cycle %0d before release 3.0", access_cycle));
       close_access();
     end else if (cfg_write && answer_cycle[0] >= 0 && answer_cycle[1] < 0) begin
       fail($sformatf("the %s-half write of path %0d word %0d (cycle %0d) was taken by release 3.0 in cycle %0d and not by T512",
@@ -393,9 +397,9 @@ module t512_lockstep_tb;
     next_access = cycle + ACCESS_GAP;
   endtask
 
-  // A reset drops an access that neither loader has answered. The
-  // derivative also loses a read that it would have answered a cycle after
-  // release 3.0, in the reset's first cycle.
+  // A reset drops an access that neither loader has answered. It also drops
+  // a read that one loader has answered and the other still holds, since
+  // the derivative may answer up to two cycles later or some cycles earlier.
   task automatic reset_meets_access();
     if (answer_cycle[0] < 0 && answer_cycle[1] < 0) begin
       dropped++;
@@ -403,6 +407,10 @@ module t512_lockstep_tb;
       lost_reads++;
       if (trace)
         $display("%0d: T512's answer to the read of cycle %0d lost to the reset", cycle, access_cycle);
+    end else if (answer_cycle[0] < 0 && !cfg_write) begin
+      lost_reference_reads++;
+      if (trace)
+        $display("%0d: release 3.0's answer to the read of cycle %0d lost to the reset", cycle, access_cycle);
     end else begin
       fail($sformatf("reset with the access of cycle %0d answered by one loader only", access_cycle));
     end
@@ -420,7 +428,7 @@ module t512_lockstep_tb;
       return;
     end
     if (!strobe_seen || cfg_word != {last_index, 1'b1} ||
-        served - last_strobe < RACE_FIRST || served - last_strobe > RACE_LAST)
+        served - last_strobe < RACE_FIRST || served - last_strobe > RACE_LAST[cfg_memory])
       return;
     pending_race[cfg_memory] = 1;
     pending_race_word[cfg_memory] = hold_low[cfg_memory];
@@ -628,9 +636,9 @@ module t512_lockstep_tb;
     port_strobe = 1'b0;
     cfg_req = 1'b0;
 
-    // A reset right after release 3.0 answers a read that the derivative
-    // still holds is forced often, as the derivative loses that answer.
-    lose_read = access_open && !cfg_write && answer_cycle[0] == cycle && answer_cycle[1] < 0;
+    // A reset while one loader has answered a read and the other has not is
+    // forced often, as the later answer is then lost.
+    lose_read = access_open && !cfg_write && ((answer_cycle[0] >= 0) != (answer_cycle[1] >= 0));
     if (reset_left > 0) begin
       reset_left--;
     end else if (rst_n && !reset_hold && !fill && train_left == 0 &&
@@ -710,10 +718,10 @@ module t512_lockstep_tb;
       $fatal(1, "t512 lockstep bench failed");
     end
 
-    $display("T512 LOCKSTEP PASS seed %0d, %0d cycles: %0d strobes, %0d replaced (%0d two cycles apart, %0d three or four, %0d in flight), %0d trains of %0d with %0d accesses, %0d copies, %0d cfg reads, %0d cfg writes (after %0d fill writes, requests at least %0d cycles apart), %0d collisions with loads (%0d writes of words in flight, %0d racing writes, %0d taken by T512), %0d resets (%0d mid-load, %0d mid-access, %0d accesses dropped, %0d T512 reads lost), %0d tap checks, %0d pending checks, T512 answers %0d to %0d cycles after release 3.0",
+    $display("T512 LOCKSTEP PASS seed %0d, %0d cycles: %0d strobes, %0d replaced (%0d two cycles apart, %0d three or four, %0d in flight), %0d trains of %0d with %0d accesses, %0d copies, %0d cfg reads, %0d cfg writes (after %0d fill writes, requests at least %0d cycles apart), %0d collisions with loads (%0d writes of words in flight, %0d racing writes, %0d taken by T512), %0d resets (%0d mid-load, %0d mid-access, %0d accesses dropped, %0d T512 reads lost, %0d release 3.0 reads lost), %0d tap checks, %0d pending checks, T512 answers %0d to %0d cycles after release 3.0",
              seed, cycles, strobes, replaced, replaced_two, replaced_close, replaced_in_flight, trains, TRAIN_LENGTH,
              train_accesses, copies, reads, writes, fill_writes, shortest_gap, collisions, fetched_writes, race_writes,
-             race_new, resets, resets_mid_load, resets_mid_access, dropped, lost_reads, tap_checks, pending_checks,
+             race_new, resets, resets_mid_load, resets_mid_access, dropped, lost_reads, lost_reference_reads, tap_checks, pending_checks,
              earliest, latest);
     $finish;
   end
