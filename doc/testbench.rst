@@ -246,6 +246,13 @@ holds the bench's ``PASS`` line and no ``FAIL``. The target is part of
        drops, from one reset: every output must be equal at every edge, and
        each seed must reach the FIR saturation and the drive clamp at both
        signs and close at least 50 windows.
+   * - ``tests/units/t512_lockstep_tb.sv``
+     - the T512 loader beside release 3.0's on one random stimulus with
+       replacing strobes, trains of strobes, ``cfg_`` accesses that meet
+       loads and resets in the middle of a load or an access. Each seed must
+       reach at least 20 strobes replaced two cycles apart, 20 replaced three
+       or four apart, 3 trains with an access, 100 copies, 100 accesses that
+       meet a load, 10 writes of a dwell in flight and 10 resets in a load.
 
 Each was seen to fail on a bad copy of the RTL (run unit-1): with
 ``cfg_go`` not held off by ``quiet_slot`` in ``acc_ctrl``, ``quiet_dump``
@@ -260,6 +267,74 @@ on ``rtl`` (run unit-3). ``retime_lockstep`` fails on all three seeds on a
 copy whose ``gain_minus`` loads from ``valid_at[8]`` (``out_i`` differs from
 cycle 19 to 72) and on one whose lag signs load from history entries 6+2l
 and 7+2l (a snapshot word differs), and passes on ``rtl`` (run unit-4).
+
+The stimulus of ``t512_lockstep`` keeps the top's rules as the loader sees
+them. Strobes are at least two cycles apart, a marked sample comes no sooner
+than eight cycles after the last strobe, and no strobe follows it within 16
+cycles. The derivative's loader takes the strobe from the partition's ports,
+as ``mpa_part`` connects it under ``MPA_T512``, and release 3.0's from the
+input register a cycle later. Every cycle t below is counted at release
+3.0's loader. The bench first fills both memories with ``cfg_`` writes of
+every word of both paths. After that a strobe is often replaced two, three
+or four cycles later, and trains of 50 strobes every three or four cycles
+carry one access near their middle. Half of the accesses are aimed at a load
+(requested from t - 2 to t + 7), and half go to the words of the dwell in
+flight or of the next strobe.
+
+Requests to a partition are whole APB transfers apart. The acknowledge of
+an answer in cycle D leaves ``cfg_master`` at D + 2, crosses two ``pclk``
+flops, and the next transfer toggles the request five ``pclk`` edges after
+the first of them. The core side needs four more edges to raise ``cfg_req``
+and the partition one to register it. With ``pclk`` at 19.1 ns and ``clk``
+at 6.25 ns, the next request reaches the loader no sooner than D + 23, which
+is 25 cycles after a write request and 28 after a read. The bench never
+issues a request sooner than 23 cycles after the later of the two answers.
+
+The copy of the path equalizers is modelled. The active taps take the
+pending taps on the marked sample in cycle c, the active gains and index
+take theirs in cycle c + 3, and the pending taps and index of each loader
+must not change from c to c + 3. The bench compares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - what
+     - when
+   * - pending taps and index
+     - from t + 7 of the last strobe, and at every copy
+   * - whole pending configuration
+     - from t + 11 of the last strobe until the next strobe
+   * - pending gains and index
+     - at every gain copy (c + 3)
+   * - active configuration
+     - every edge
+   * - ``cfg_done`` of a write
+     - must rise in the same cycle in both loaders
+   * - read answer
+     - equal data, at most two cycles after release 3.0's or earlier
+
+A high-half write of word 2d + 1 of the dwell being loaded that is served
+after release 3.0's read of that word and no later than T512's (from t + 2
+to t + 3 for path 0 and to t + 5 for path 1) reaches T512's load only,
+because a waiting write goes ahead of the loader's read. The gain of that
+path may then hold either the old word or the written one. The bench tracks
+the holding registers, accepts either gain there and counts the case. A
+reset drops an access that neither loader has answered. The bench forces a
+reset, in three of ten cases, while one loader has answered a read and the
+other has not, and accepts the loss of the later answer there. ``+trace``
+lists strobes, copies, accesses, answers and resets.
+
+The bench passes on all three seeds with release 3.0's loader, behind a
+one-cycle strobe register, in place of the derivative's. It fails on all
+three seeds on a copy of that loader that reads word 2d + 1 before word 2d
+(the pending configuration differs at the first load), and on a copy in
+which a tap write that goes two cycles after a strobe never reaches the
+memory (a later read answer or load differs). The derivative's loader passes all three
+seeds, with read answers from five cycles before to two cycles after release
+3.0's. On copies of it, a swapped word order fails all three seeds at the
+first load after the fill (taps differ at t + 7), and a write dropped while
+a load is in flight fails all three seeds at the next load of the written
+dwell or outside a load.
 
 Mutants
 -------
