@@ -200,24 +200,40 @@ from the width of the one tap memory and its keep-outs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 40 30 30
 
    * - item
-     - figure (estimate, before the trial layout)
-   * - routed cells: release 3.0's sizing area less the second capture row
-       and memory pin registers (about 140 flops) and the second memory's
-       tie cells
-     - about 501,000 um2
+     - estimate, from release 3.0
+     - from the first layout (outline-t512)
+   * - routed cells (fill and decap left out, spares counted)
+     - 494,313 um2 (507,081 less the 12,768 um2 of standard cells that
+       synthesis saves)
+     - 499,537 um2
    * - memories (784.48 x 191.34 + 784.48 x 64.36)
      - 200,592 um2
+     - 200,592 um2
    * - core at 52.5%
-     - about 1,336,000 um2
+     - 1,323,719 um2
+     - 1,333,665 um2
    * - core by the search (width, rows)
-     - about 1,794.7 x 744.7 um
+     - 1,785.6 um, 196 rows
+     - 1,790.88 x 744.66 um (197 rows)
    * - partition with margins
-     - about 1,814.9 x 767.3 um, 1.393 mm2
-   * - die, 3:2
-     - about 2,215 x 3,323 um, 7.36 mm2
+     - 1,805.8 x 763.6 um
+     - 1,811.04 x 767.34 um, 1,389,693 um2
+   * - die by the formula, 3:2
+     - 7.32 mm2
+     - 7,348,621 um2 (2,213.76 x 3,318.84 um as laid out, 7,347,128 um2)
+
+The level files' die goals are the derivation's figures on the measured
+area: 1,389,700 um2 for the partition and 7,348,700 um2 for the die, against
+the locked bounds of 1.52 mm2 and 7.8 mm2 and release 3.0's 1.475 mm2 and
+7.754 mm2. The first layout's die search still stepped the core width only
+up to twice the smallest width, which with one tap memory stopped at
+1,606.56 um; the search now steps up to four times it, which leaves release
+3.0's choice unchanged. With the final RTL the routed cells are 496,128 um2,
+52.24% of the core (layout-t512-2, ``make check-outline``), inside the
+window, so the outline was not sized again.
 
 The top's floorplan script rounds the core width up to whole sites and takes
 the core height from the aspect ratio, rounded to the nearest whole row, so
@@ -225,10 +241,9 @@ a die stands within half a row (1.89 um) of 3:2; release 2.1's die height of
 3,409.56 um is 1.80 um short of 1.5 times its width for that reason, and its
 bands take the difference.
 
-The trial layout replaces the estimate: the level files' die goals are the
-figures that the search gives on its measured routed area, and the layout's
-own outline is the one that the floorplan script computes from the same
-figure (variable ``FLOW_T512_ROUTED_CELL_AREA`` in ``flow/flow.mk``).
+The layout's outline is the one that the floorplan script computes from
+the measured figure (variable ``mpa_part_t512_ROUTED_CELL_AREA`` in
+``flow/flow.mk``).
 
 Macros are placed for the data flow. The tap memory stands at the west end of
 the north edge in R0, pins facing south, where release 3.0's memory of path

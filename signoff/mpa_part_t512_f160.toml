@@ -42,4 +42,4 @@ max = 13.88
 # trial layout's routed area (doc/floorplan.rst, section Derivative T512)
 [[goal]]
 figure = "die_area_um2"
-max = 1400000
+max = 1389700

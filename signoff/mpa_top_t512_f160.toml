@@ -41,4 +41,4 @@ max = 68.22
 # the derivative's own die (doc/floorplan.rst, section Derivative T512)
 [[goal]]
 figure = "die_area_um2"
-max = 7420000
+max = 7348700
