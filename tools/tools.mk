@@ -39,3 +39,7 @@ PATCH_SYNTH = $(GATESYN) --top $(ECO_NAME)_patch --lib $(PATCH_LIB) --same-polar
 
 # options of the router's own tree builder, sourced by flow/cts.tcl
 FLOW_CTS_HOOK = tools/cts_hook.tcl
+
+# $(UNIT_EQUIV) OUT --golden-top T --golden FILE.. --candidate-top T --candidate FILE.. [options]
+UNIT_EQUIV_SCRIPT = tools/eqcheck/unit_job.py
+UNIT_EQUIV = EQCHECK=$(EQCHECK) GATESYN=$(GATESYN) THREADS=$(THREADS) python3 $(UNIT_EQUIV_SCRIPT)
