@@ -204,6 +204,32 @@ unit-tests:
 	done;) \
 	exit $$status
 
+# unit proofs, each with its own wall-clock budget
+UNIT_EQUIV_OUT ?= build/unit-equiv
+UNIT_EQUIV_BUDGET ?= 1200
+UNIT_EQUIV_COMMON = $(addprefix rtl/,mpa_pkg.sv check_arm.sv ihp/clock_gate.sv)
+
+.PHONY: fir-mutant-equiv
+
+# so-31's survivor, bit 0 of every shifted high half in the FIR's high
+# partial sum inverted, against rtl/path_eq.sv in both directions from any
+# start state; FIR_MUTANT_TERM=256 inverts bit 8 instead, which must fail
+FIR_MUTANT_TERM ?= 1
+FIR_MUTANT_OUT ?= build/fir-mutant
+
+fir-mutant-equiv:
+	rm -rf $(FIR_MUTANT_OUT)
+	mkdir -p $(FIR_MUTANT_OUT)
+	sed "s/(SUM_WIDTH'(fir_high\[k\]) <<< 8)/((SUM_WIDTH'(fir_high[k]) <<< 8) ^ SUM_WIDTH'($(FIR_MUTANT_TERM)))/" \
+		rtl/path_eq.sv > $(FIR_MUTANT_OUT)/path_eq.sv
+	@! cmp -s rtl/path_eq.sv $(FIR_MUTANT_OUT)/path_eq.sv || { echo "fir-mutant-equiv: no shifted high half in rtl/path_eq.sv"; exit 1; }
+	$(UNIT_EQUIV) $(FIR_MUTANT_OUT)/forward --budget $(UNIT_EQUIV_BUDGET) --mode replace \
+		--golden-top path_eq --golden $(UNIT_EQUIV_COMMON) rtl/path_eq.sv \
+		--candidate-top path_eq --candidate $(UNIT_EQUIV_COMMON) $(FIR_MUTANT_OUT)/path_eq.sv
+	$(UNIT_EQUIV) $(FIR_MUTANT_OUT)/backward --budget $(UNIT_EQUIV_BUDGET) --mode replace \
+		--golden-top path_eq --golden $(UNIT_EQUIV_COMMON) $(FIR_MUTANT_OUT)/path_eq.sv \
+		--candidate-top path_eq --candidate $(UNIT_EQUIV_COMMON) rtl/path_eq.sv
+
 # constraints of every level, on the placed design where the flow gives one,
 # else on the synthesized netlist
 EARLY_mpa_part ?= build/mpa_part/synth/netlist.v

@@ -151,11 +151,19 @@ the latency stays 14 cycles on every path:
   fanout of each.
 - ``rtl/path_eq.sv``: the FIR sum is split into two partial sums in cycle 7
   (high halves with the rounding constant, low halves), which cycle 8 adds
-  before it rounds and saturates. The sum is the same modulo its width, and
-  only the partial sums' live bits are registered (26 and 27 of 34). The
-  gain stage's operand selects and its add or subtract take three registers
-  of their own, loaded with ``valid_at[8]`` and ``valid_at[9]`` at the edge
-  that loads ``valid_at[9]`` and ``valid_at[10]``.
+  before it rounds and saturates. The sum is the same modulo its width. The
+  high partial sum registers bits 33 to 8 (26 of 34), since its eight low
+  bits are zero. The low partial sum registers 27 bits, but only bits 26 to 8
+  are live. The high partial sum adds zero to bits 7 to 0 of the sum, so
+  nothing carries out of them into the rounded bits, and synthesis drops
+  their registers (45 live bits in all). Whatever reaches the eight low bits
+  of the high total is lost in the same way while it stays under 256. Bit 0
+  of the shifted high halves inverted, a survivor of so-31, adds at most 3
+  there (one for each tap) and changes no output (``make fir-mutant-equiv``,
+  run mutant-fir-2). The gain stage's operand selects and its add or
+  subtract take three registers of their own, loaded with ``valid_at[8]``
+  and ``valid_at[9]`` at the edge that loads ``valid_at[9]`` and
+  ``valid_at[10]``.
 - ``rtl/correlator.sv``: each lag's mark and signs are registers, loaded
   from the history entries that move into the lag's place at the same edge,
   so the integrators' add starts from a register. The history is one entry

@@ -356,6 +356,21 @@ a broadcast. ``apb_prdata`` therefore loads zero in an error answer with the
 gate or without it. An assertion of this rule placed in a copy of the RTL held
 in every run and was reached in four of them.
 
+Mutants proved equivalent
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bit 0 of the shifted high halves in the FIR's high partial sum inverted
+(so-31). The shifted high halves and the rounding constant are zero in bits
+7 to 0, so the fault adds 1 for each tap there, at most 3, and bits 33 to 8
+of the high total, the only ones registered, do not change
+(:doc:`constraints`, section Speed grades). The locked bench and the unit
+benches pass on a copy of the RTL with this change (run mutant-fir-1), and
+``make fir-mutant-equiv`` proves the mutated ``path_eq`` equal to
+``rtl/path_eq.sv`` in both directions from any start state, with the fault
+on every tap and on tap 0 alone (runs mutant-fir-2 and mutant-fir-3). With
+``FIR_MUTANT_TERM=256`` the fault moves to bit 8, and the target fails
+(run mutant-fir-4).
+
 Drive clamp
 -----------
 

@@ -223,3 +223,7 @@ release-3.0,5fc232d,mpa_part_f160,make signoff (clean checkout),0.117,0,0.054,,0
 release-3.0,5fc232d,mpa_top,make signoff (clean checkout),1.289,0,0.104,,0,225376,7280,SIGNOFF PASS 31 checks; power_mw 54.315; IR 0.290%; idle 11.80% (10.182 of 86.288 mW)
 release-3.0,5fc232d,mpa_top_f160,make signoff (clean checkout),0.507,0,0.104,,0,225376,7280,SIGNOFF PASS 31 checks; power_mw 60.207; IR 0.328%; idle 12.18% (11.806 of 96.925 mW); current density 0.381; antenna-strict 0 violations
 release-3.0,5fc232d,all,make release (four levels side by side),,,,,,,,SIGNOFF PASS with the release bars: mpa_part 761 s mpa_part_f160 790 s mpa_top 886 s mpa_top_f160 883 s
+mutant-fir-1,5ca2395,mpa_part,make memory-checks and make unit-tests on a copy with bit 0 of the shifted high halves inverted,,,,,,,,every run passed: 12 of 12 bench runs and 15 of 15 unit bench runs
+mutant-fir-2,b576380,path_eq,make fir-mutant-equiv,,,,,,,,equivalent in both directions from any start state (1.5 s each)
+mutant-fir-3,b576380,path_eq,make fir-mutant-equiv FIR_MUTANT_TERM='k == 0',,,,,,,,equivalent in both directions with the fault on tap 0 alone
+mutant-fir-4,b576380,path_eq,make fir-mutant-equiv FIR_MUTANT_TERM=256,,,,,,,,not equivalent with the fault on bit 8 (40 points differ); the target failed
