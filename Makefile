@@ -208,12 +208,34 @@ unit-tests:
 UNIT_EQUIV_OUT ?= build/unit-equiv
 UNIT_EQUIV_BUDGET ?= 1200
 UNIT_EQUIV_COMMON = $(addprefix rtl/,mpa_pkg.sv check_arm.sv ihp/clock_gate.sv)
+RETIME_UNITS = path_eq correlator
 
-.PHONY: fir-mutant-equiv
+.PHONY: retime-equiv $(addprefix retime-equiv-,$(RETIME_UNITS)) fir-mutant-equiv
+
+# release 3.0's retimed units against release 2.2's, both from a reset of two
+# clocks, with registers free and every output compared in the same cycle;
+# RETIME_EQUIV_RTL points at a modified copy
+# The second proof reads release 3.0's unit as synthesized, so the first
+# proves that netlist equal to its own RTL. Synthesis gives the same netlist
+# from the same inputs, which the cmp confirms.
+RETIME_EQUIV_RTL ?= rtl
+
+retime-equiv: $(addprefix retime-equiv-,$(RETIME_UNITS))
+
+$(addprefix retime-equiv-,$(RETIME_UNITS)): retime-equiv-%:
+	$(UNIT_EQUIV) $(UNIT_EQUIV_OUT)/synthesis_$* --budget $(UNIT_EQUIV_BUDGET) --mode replace \
+		--golden-top $* --golden $(UNIT_EQUIV_COMMON) $(RETIME_EQUIV_RTL)/$*.sv \
+		--candidate-top $* --candidate $(UNIT_EQUIV_COMMON) $(RETIME_EQUIV_RTL)/$*.sv
+	$(UNIT_EQUIV) $(UNIT_EQUIV_OUT)/retime_$* --budget $(UNIT_EQUIV_BUDGET) --mode reset --reset rst_n=0 --reset-cycles 2 \
+		--golden-top $*_r22 --golden $(UNIT_EQUIV_COMMON) tests/units/reference/$*_r22.sv \
+		--candidate-top $* --candidate $(UNIT_EQUIV_COMMON) $(RETIME_EQUIV_RTL)/$*.sv
+	cmp $(UNIT_EQUIV_OUT)/synthesis_$*/in/candidate/netlist.v $(UNIT_EQUIV_OUT)/retime_$*/in/candidate/netlist.v
 
 # so-31's survivor, bit 0 of every shifted high half in the FIR's high
 # partial sum inverted, against rtl/path_eq.sv in both directions from any
 # start state; FIR_MUTANT_TERM=256 inverts bit 8 instead, which must fail
+# Each direction reads the other unit as synthesized. Both synthesize to the
+# same netlist, so the two proofs tie the RTL and the mutant to one netlist.
 FIR_MUTANT_TERM ?= 1
 FIR_MUTANT_OUT ?= build/fir-mutant
 
@@ -229,6 +251,7 @@ fir-mutant-equiv:
 	$(UNIT_EQUIV) $(FIR_MUTANT_OUT)/backward --budget $(UNIT_EQUIV_BUDGET) --mode replace \
 		--golden-top path_eq --golden $(UNIT_EQUIV_COMMON) $(FIR_MUTANT_OUT)/path_eq.sv \
 		--candidate-top path_eq --candidate $(UNIT_EQUIV_COMMON) rtl/path_eq.sv
+	cmp $(FIR_MUTANT_OUT)/forward/in/candidate/netlist.v $(FIR_MUTANT_OUT)/backward/in/candidate/netlist.v
 
 # constraints of every level, on the placed design where the flow gives one,
 # else on the synthesized netlist

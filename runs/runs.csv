@@ -227,3 +227,7 @@ mutant-fir-1,5ca2395,mpa_part,make memory-checks and make unit-tests on a copy w
 mutant-fir-2,b576380,path_eq,make fir-mutant-equiv,,,,,,,,equivalent in both directions from any start state (1.5 s each)
 mutant-fir-3,b576380,path_eq,make fir-mutant-equiv FIR_MUTANT_TERM='k == 0',,,,,,,,equivalent in both directions with the fault on tap 0 alone
 mutant-fir-4,b576380,path_eq,make fir-mutant-equiv FIR_MUTANT_TERM=256,,,,,,,,not equivalent with the fault on bit 8 (40 points differ); the target failed
+equiv-units-1,b576380,path_eq,release 2.2's unit against release 3.0's from a reset of two clocks (registers free),,,,,,,,equivalent in 1051 s of a 1200 s budget; 7177 s of processor time (not pinned)
+equiv-units-1,b576380,correlator,release 2.2's unit against release 3.0's from a reset of two clocks (registers free),,,,,,,,equivalent in 7.2 s on four cores; 642 outputs
+equiv-units-2,b576380,path_eq,make retime-equiv on four cores,,,,,,,,inconclusive: budget of 1200 s ran out (1195 s) with no relation found for release 2.2's fir_sum; netlist against its RTL equivalent in 1.5 s
+equiv-units-2,b576380,correlator,make retime-equiv-correlator on four cores,,,,,,,,equivalent in 6.5 s; netlist against its RTL equivalent in 1.9 s; a copy with lag signs from entry 5+2l alone fails (81 points differ)

@@ -55,3 +55,77 @@ carries out of them. ``doc/constraints.rst`` gave the registered widths
 Not covered: the so-31 draw's own mutated netlist is not kept, so the tap on
 which it planted the fault is not known. The proofs cover the fault on every
 tap and on tap 0 alone, and the argument above holds for any set of taps.
+
+Retimed units against release 2.2
+----------------------------------
+
+Release 3.0 registers the path equalizer's FIR sum as two partial sums and
+the correlator's lag marks and signs one edge early. Neither change adds a
+stage, so the outputs of each unit should equal release 2.2's in the same
+cycle. The one earlier attempt, equiv-30, compared the whole partition from
+the reset and ended inconclusive in both directions. This attempt takes one
+unit at a time. Release 2.2's unit (``tests/units/reference``) is the
+golden, and release 3.0's unit, synthesized alone, is the candidate. Both
+start from two clocks with ``rst_n`` at 0, registers are free, so the
+checker finds its own relation between them, ``scan_en`` is left free, and
+every output is compared in every cycle, with no latency offset. A first
+job proves the synthesized unit equal to its own RTL from any start state,
+and ``cmp`` confirms that the second job reads the same netlist. ``make retime-equiv`` runs both jobs for both
+units, each with a budget of 1,200 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 36 30
+
+   * - run
+     - unit
+     - result
+     - time
+   * - equiv-30
+     - partition
+     - inconclusive in both directions, 545 registers without a partner
+       in the settled mode
+     - budget of 3,600 s
+   * - equiv-units-1
+     - ``path_eq``
+     - equivalent
+     - 1,051 s, 7,177 s of processor time, not pinned
+   * - equiv-units-1
+     - ``correlator``
+     - equivalent, 642 outputs
+     - 7.2 s on four cores
+   * - equiv-units-2
+     - ``path_eq``
+     - inconclusive: the budget ran out, no relation found for release
+       2.2's ``fir_sum``
+     - 1,195 s on four cores, load average about 10
+   * - equiv-units-2
+     - ``correlator``
+     - equivalent, and its netlist equal to its RTL
+     - 6.5 s and 1.9 s on four cores
+   * - equiv-units-2
+     - ``path_eq`` netlist against its RTL
+     - equivalent
+     - 1.5 s
+
+The correlator is proved in seconds. A copy whose lag signs load from entry 5+2l
+alone fails the same job (81 points differ, 70 s).
+
+The path equalizer was proved once, in equiv-units-1, by the same command
+that ``make retime-equiv-path_eq`` runs as its second job, and the netlist
+it read is byte for byte the one proved equal to the RTL in equiv-units-2.
+That run was not pinned, and the checker used about seven cores for its
+four threads. Pinned to four cores on a loaded machine, equiv-units-2 ended
+inconclusive at the end of its budget. What limits the proof is release
+2.2's 34-bit ``fir_sum``: it has no register partner in release 3.0, whose
+partial sums relate to it only through an adder, and the checker lists its
+bits among the registers without a partner until it finds that relation.
+The hint ladder, which reads release 3.0's synthesis only, ran out of its
+share of the budget in every run. The proof therefore stands, but it does
+not repeat within 20 minutes on four cores, and ``make retime-equiv`` can
+end inconclusive on a busy machine.
+
+Not covered: the clock gates are the kit's cells, compared at their pins.
+The select copies in ``rtl/mpa_part.sv`` lie outside both units, so the
+partition as a whole is still compared with release 2.2 only by equiv-30 and
+the lockstep bench.
