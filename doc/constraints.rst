@@ -178,14 +178,15 @@ The select copies and the lag registers equal the registers that they stand
 beside at every edge. The FIR's partial sums are new state. Release 3.0's
 partition netlist is therefore compared with release 2.2's function from the
 reset, with registers free, by a sequential equivalence run against the RTL
-that merged ECO 2 (run equiv-30). Unit by unit, release 3.0's correlator is proved
-equal to release 2.2's from the reset, with every output in the same cycle,
-and the path equalizer was proved once in the same way but does not repeat
-within the budget of 20 minutes on four cores (``make retime-equiv``, runs
-equiv-units-1 and equiv-units-2, ``runs/unit-proofs.rst``). The locked bench, sign-off's equivalence
-of the netlists with the RTL, and the unit benches of the correlator
-(``clean_snapshot``) and the clip flags (``clip_clear``) run on the new RTL
-too. The sky130 reference shares the RTL and keeps its 12.5 ns clock.
+that merged ECO 2 (run equiv-30). Unit by unit, release 3.0's correlator is
+proved equal to release 2.2's from the reset, with every output in the same
+cycle, and the path equalizer was proved once in the same way but does not
+repeat within the budget of 20 minutes on four cores (``make retime-equiv``,
+runs equiv-units-1 and equiv-units-2, ``runs/unit-proofs.rst``). The locked
+bench, sign-off's equivalence of the netlists with the RTL, and the unit
+benches of the correlator (``clean_snapshot``) and the clip flags
+(``clip_clear``) run on the new RTL too. The sky130 reference shares the RTL
+and keeps its 12.5 ns clock.
 
 Acceptance before routing: timing of the placed partition and top in the
 func mode at 6.250 ns (``place_func_f160.rpt``), slow corner, with scan
