@@ -659,8 +659,8 @@ are named by their plusargs (``test=...``) in ``design.json``.
        the row stays open, and the lockstep bench ``retime_lockstep`` runs
        the retimed path equalizer and correlator beside release 2.2's on
        one random stimulus in its place
-     - equiv-30 (open: INCONCLUSIVE), unit-4 and ``make unit-tests``
-       (release-3.0)
+     - equiv-30 (INCONCLUSIVE), unit-4 and ``make unit-tests``
+       (release-3.0); the second attempt is R80
    * - R71
      - Figures disagreed: the hold target, and the die of release 2.0
        against release 2.1's.
@@ -734,6 +734,31 @@ are named by their plusargs (``test=...``) in ``design.json``.
        applies: the core width rounded up to whole sites, the height from
        the aspect ratio rounded to the nearest whole row
      - ``make check-floorplan`` and ``make check-outline``
+   * - R79
+     - Run so-31's draw kept a mutant, bit 0 of the shifted high halves in
+       the FIR's high partial sum inverted, that no one had traced, and the
+       record said that the partial sums held only live bits.
+     - minor
+     - the mutant was run by hand (the locked bench's twelve runs and the
+       unit benches pass on it) and proved equivalent to the RTL in both
+       directions, since the shifted halves and the rounding constant are
+       zero in bits 7 to 0 and only bits 33 to 8 of the sum are kept; the
+       record of live bits in :doc:`constraints` is corrected (45 bits)
+     - ``make fir-mutant-equiv`` (mutant-fir-1, mutant-fir-2; fails on a
+       fault in a live bit, mutant-fir-4; ``runs/unit-proofs.rst``)
+   * - R80
+     - R70 rested on one attempt, the whole partition from reset, which
+       ended inconclusive.
+     - serious
+     - a second attempt unit by unit, from reset with registers free and
+       outputs compared in the same cycle: the correlator is proved equal
+       to release 2.2's; the path equalizer was proved equal once, in
+       1,051 s on about seven cores, and a repeat held to four cores ended
+       undecided at its 20-minute budget, limited by release 2.2's 34-bit
+       sum, which has no register partner in release 3.0; the lockstep
+       bench ``retime_lockstep`` still runs in ``make unit-tests``
+     - ``make retime-equiv`` (equiv-units-1: both units EQUIVALENT;
+       equiv-units-2: correlator EQUIVALENT, path equalizer INCONCLUSIVE)
    * - R81
      - Release 3.0 moved 128 of the top's 589 pins and 180 of the
        partition's, and nothing recorded or checked pin positions between
