@@ -306,13 +306,21 @@ FORCE:
 CI_THREADS ?= 8
 LAYOUT_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
-.PHONY: ci ci-function ci-layout ci-equiv ci-early ci-structure
+.PHONY: ci ci-function ci-t512 ci-layout ci-equiv ci-early ci-structure
 
-ci: ci-function ci-layout ci-equiv ci-structure ci-early
+ci: ci-function ci-t512 ci-layout ci-equiv ci-structure ci-early
 
 ci-function:
 	$(SIGNOFF) run signoff/mpa_top.toml --only lock,design,bench,mutants --out build/ci/function
 	$(MAKE) THREADS=4 memory-checks unit-tests
+
+# the derivative T512: the locked bench and the memory checks on its RTL, and
+# its stop on the sky130 wrappers
+ci-t512:
+	$(SIGNOFF) run signoff/mpa_top_t512.toml --only design,bench --out build/ci/t512
+	$(MAKE) THREADS=4 memory-checks CHECKS_DESIGN=design_t512.json CHECKS_DEFINES=MPA_T512 \
+		MEMORY_CHECKS_OUT=build/memory-checks-t512 FLOW_MEMORIES="$(FLOW_T512_MEMORIES)"
+	$(MAKE) THREADS=4 sky130-t512-stops
 
 ci-layout:
 	$(MAKE) THREADS=$(CI_THREADS) mpa_part-place mpa_part-timing check-floorplan-mpa_part
@@ -526,7 +534,8 @@ sky130-timing:
 # unplaced database, and its constraints by an early run on the netlist,
 # because a whole run times only an extracted layout.
 SIGNOFF_SKY130_CHECKS = lock,design,bench,size,gatesim,equiv,rtl,structure,crossings
-PROJECT_CHECKS = scan-shift four-state memory-checks unit-tests flat-timing flat-clocks check-outline pin-check sky130-t512-stops \
+PROJECT_CHECKS = scan-shift four-state memory-checks unit-tests fir-mutant-equiv retime-equiv-correlator flat-timing flat-clocks \
+	check-outline pin-check sky130-t512-stops \
 	idle-power current-density views-readback sky130-timing spare-report flat-timing-f160 flat-clocks-f160 \
 	idle-power-f160 views-readback-f160 antenna-strict
 SIGNOFF_REPORTS = worst-paths cut-demand unit-table port-record
