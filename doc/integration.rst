@@ -18,6 +18,55 @@ later sections keep release 2.0's clock, timing and power tables (run
 layout-20), and say so; ``README.md`` gives release 3.0's figures with their
 runs. ``runs/runs.csv`` gives the commit of each run.
 
+Derivative T512 against release 3.0
+-----------------------------------
+
+T512 is a cost-down derivative of release 3.0 and a new footprint: the same
+function, ports, register map, ``ID`` value and port timing, signed off in
+both grades, with one 512x64 tap memory per partition in place of two
+256x64 ones, so the chip holds eight SRAMs instead of twelve
+(:doc:`specification`, section Derivative T512). Software sees nothing new:
+the tap memories keep their addresses, a tap-memory write is answered in
+the same core cycle as in release 3.0 and a read at most two core cycles
+later or earlier, which the asynchronous APB crossing hides. Its views are
+under ``build/handoff-t512/`` (standard grade) and
+``build/handoff-t512-f160/`` (fast grade), with the cell names ``mpa_part``
+and ``mpa_top`` of release 3.0, so a chip takes one part's views or the
+other's, never both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - T512
+     - release 3.0
+   * - die, ``mpa_top``
+     - 2,213.76 x 3,318.84 um (7.347 mm2)
+     - 2,274.24 x 3,409.56 um (7.754 mm2)
+   * - partition, ``mpa_part``
+     - 1,811.04 x 767.34 um (1.390 mm2)
+     - 1,867.20 x 790.02 um (1.475 mm2)
+   * - partition origins (R0), ``u_part0`` to ``u_part3``
+     - x 362.40 um; y 2,464.56, 1,674.54, 884.52 and 94.50 um
+     - x 366.72 um; y 2,532.60, 1,719.90, 907.20 and 94.50 um
+   * - channels
+     - 22.68 um
+     - 22.68 um
+   * - memories a partition
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (``u_loader.u_ram.u_macro``) at
+       the north edge's west end, ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+       (``u_acc.u_ram.u_macro``) as in release 3.0
+     - two ``RM_IHPSG13_1P_256x64_c2_bm_bist`` and one
+       ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+
+Every signal pin of both levels keeps release 3.0's edge, layer and order
+along its edge; positions are release 3.0's scaled by the ratio of the dies
+along the edge, since the floorplans place them from release 3.0's pin
+records (``pins/release-3.0/``). ``make pin-check`` with
+``PIN_CHECK_MODE=derivative`` holds them to that, and the derivative's own
+positions are recorded in ``pins/release-3.1/``. The power grid, supply pins
+and blockages follow release 3.0's rules on the smaller outlines.
+
 Release 3.0 against release 2.2
 -------------------------------
 

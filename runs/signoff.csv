@@ -35,6 +35,44 @@ mpa_part_f160,standard_cell_power_mw,12.5798
 mpa_part_f160,synth_cells,26646
 mpa_part_f160,timed_endpoints,22276
 mpa_part_f160,wire_length_um,1.56297e+06
+mpa_part_t512,bench_clocks_per_sample,2
+mpa_part_t512,bench_latency_cycles,14
+mpa_part_t512,bench_latency_spread_cycles,0
+mpa_part_t512,bench_window_end_ns,130299
+mpa_part_t512,bench_window_start_ns,23598
+mpa_part_t512,cell_area_um2,496128
+mpa_part_t512,core_area_um2,1.3336e+06
+mpa_part_t512,die_area_um2,1.38968e+06
+mpa_part_t512,excepted_endpoints,768
+mpa_part_t512,exceptions,6
+mpa_part_t512,hold_slack_ns,0.067722
+mpa_part_t512,multicycles,3
+mpa_part_t512,period_ns,7.272
+mpa_part_t512,power_mw,11.405
+mpa_part_t512,setup_slack_ns,1.00242
+mpa_part_t512,standard_cell_power_mw,11.2103
+mpa_part_t512,synth_cells,26315
+mpa_part_t512,timed_endpoints,21060
+mpa_part_t512,wire_length_um,1.44254e+06
+mpa_part_t512_f160,bench_clocks_per_sample,2
+mpa_part_t512_f160,bench_latency_cycles,14
+mpa_part_t512_f160,bench_latency_spread_cycles,0
+mpa_part_t512_f160,bench_window_end_ns,130299
+mpa_part_t512_f160,bench_window_start_ns,23598
+mpa_part_t512_f160,cell_area_um2,496128
+mpa_part_t512_f160,core_area_um2,1.3336e+06
+mpa_part_t512_f160,die_area_um2,1.38968e+06
+mpa_part_t512_f160,excepted_endpoints,768
+mpa_part_t512_f160,exceptions,6
+mpa_part_t512_f160,hold_slack_ns,0.067722
+mpa_part_t512_f160,multicycles,3
+mpa_part_t512_f160,period_ns,6.25
+mpa_part_t512_f160,power_mw,12.624
+mpa_part_t512_f160,setup_slack_ns,0.230966
+mpa_part_t512_f160,standard_cell_power_mw,12.4169
+mpa_part_t512_f160,synth_cells,26315
+mpa_part_t512_f160,timed_endpoints,21060
+mpa_part_t512_f160,wire_length_um,1.44254e+06
 mpa_top,bench_clocks_per_sample,2
 mpa_top,bench_latency_cycles,14
 mpa_top,bench_latency_spread_cycles,0
