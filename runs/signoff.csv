@@ -109,3 +109,39 @@ mpa_top_f160,setup_slack_ns,0.50699
 mpa_top_f160,synth_cells,7280
 mpa_top_f160,timed_endpoints,10852
 mpa_top_f160,wire_length_um,1.35554e+06
+mpa_top_t512,bench_clocks_per_sample,2
+mpa_top_t512,bench_latency_cycles,14
+mpa_top_t512,bench_latency_spread_cycles,0
+mpa_top_t512,bench_window_end_ns,130299
+mpa_top_t512,bench_window_start_ns,23598
+mpa_top_t512,cell_area_um2,227136
+mpa_top_t512,core_area_um2,7.23046e+06
+mpa_top_t512,die_area_um2,7.34712e+06
+mpa_top_t512,excepted_endpoints,1234
+mpa_top_t512,exceptions,12
+mpa_top_t512,hold_slack_ns,0.104637
+mpa_top_t512,max_delays_ns,67.272
+mpa_top_t512,period_ns,7.272
+mpa_top_t512,power_mw,53.7166
+mpa_top_t512,setup_slack_ns,1.18334
+mpa_top_t512,synth_cells,7280
+mpa_top_t512,timed_endpoints,10852
+mpa_top_t512,wire_length_um,1.30254e+06
+mpa_top_t512_f160,bench_clocks_per_sample,2
+mpa_top_t512_f160,bench_latency_cycles,14
+mpa_top_t512_f160,bench_latency_spread_cycles,0
+mpa_top_t512_f160,bench_window_end_ns,130299
+mpa_top_t512_f160,bench_window_start_ns,23598
+mpa_top_t512_f160,cell_area_um2,227136
+mpa_top_t512_f160,core_area_um2,7.23046e+06
+mpa_top_t512_f160,die_area_um2,7.34712e+06
+mpa_top_t512_f160,excepted_endpoints,1234
+mpa_top_t512_f160,exceptions,12
+mpa_top_t512_f160,hold_slack_ns,0.104637
+mpa_top_t512_f160,max_delays_ns,66.25
+mpa_top_t512_f160,period_ns,6.25
+mpa_top_t512_f160,power_mw,59.4948
+mpa_top_t512_f160,setup_slack_ns,0.161344
+mpa_top_t512_f160,synth_cells,7280
+mpa_top_t512_f160,timed_endpoints,10852
+mpa_top_t512_f160,wire_length_um,1.30254e+06
