@@ -186,12 +186,13 @@ memory-checks:
 # unit testbenches of the accumulator controller's quiet dumps, the
 # correlator's clean snapshots, the loader's clock gate, the clip status's
 # clearing writes, the fast grade's retimed units against release 2.2's and
-# the T512 loader against release 3.0's, three seeds each; UNIT_TESTS_RTL
+# the T512 loader against release 3.0's and the T512 loader's clock gate,
+# three seeds each; UNIT_TESTS_RTL
 # points at a modified copy, and an ECO's copy adds its own benches
 UNIT_TESTS_RTL ?= rtl
 UNIT_TESTS_OUT ?= build/unit-tests
 UNIT_TESTS_SEEDS ?= 1 2 3
-UNIT_TESTS = quiet_dump clean_snapshot loader_gate clip_clear retime_lockstep t512_lockstep
+UNIT_TESTS = quiet_dump clean_snapshot loader_gate clip_clear retime_lockstep t512_lockstep t512_gate
 UNIT_TESTS_COMMON = mpa_pkg.sv check_arm.sv ihp/clock_gate.sv
 UNIT_FILES_quiet_dump = $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
@@ -213,6 +214,9 @@ UNIT_FILES_t512_lockstep = $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core
 	$(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
 	$(addprefix $(UNIT_TESTS_RTL)/,$(UNIT_TESTS_COMMON) ihp/tap_ram_512.sv cfg_loader_t512.sv \
 	ihp/tap_ram.sv cfg_loader.sv)
+UNIT_FILES_t512_gate = $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	$(addprefix $(UNIT_TESTS_RTL)/,$(UNIT_TESTS_COMMON) ihp/tap_ram_512.sv cfg_loader_t512.sv)
 
 .PHONY: unit-tests
 unit-tests:

@@ -253,6 +253,14 @@ holds the bench's ``PASS`` line and no ``FAIL``. The target is part of
        reach at least 20 strobes replaced two cycles apart, 20 replaced three
        or four apart, 3 trains with an access, 100 copies, 100 accesses that
        meet a load, 10 writes of a dwell in flight and 10 resets in a load.
+   * - ``tests/units/t512_gate_tb.sv``
+     - the T512 loader on the stimulus of ``loader_gate``, with requests at
+       least 23 cycles after the previous answer. Its gated clock must have
+       an edge in every reset cycle, edges in every request and strobe, and
+       no edge outside them. A strobe in cycle u allows edges up to the end
+       of cycle u + 9, or u + 11 if a request is open during the load. The
+       pending configuration is checked at u + 12, and each seed must see at
+       least 50 loads met by an access.
 
 Each was seen to fail on a bad copy of the RTL (run unit-1): with
 ``cfg_go`` not held off by ``quiet_slot`` in ``acc_ctrl``, ``quiet_dump``
@@ -336,6 +344,11 @@ first load after the fill (taps differ at t + 7), and a write dropped while
 a load is in flight fails all three seeds at the next load of the written
 dwell or outside a load.
 
+The bounds of ``t512_gate`` are exact on ``rtl``. With the quiet window
+starting at u + 9, seed 1 fails on a gated edge at the end of u + 9, and with
+a slip of one cycle the gains of path 1 are not yet loaded at u + 11 on all
+three seeds (run mut-t512).
+
 Mutants
 -------
 
@@ -408,6 +421,42 @@ RTL and run with ``make unit-tests`` (run unit-2): ``clean_snapshot`` fails
 on the first and ``quiet_dump`` on the second, on all three seeds. The
 top's general draw left one survivor, ``response_error`` left out of the
 gate on ``apb_prdata``, argued equivalent below.
+
+Survivors of the T512 draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The command's draw on the derivative left four survivors in
+``cfg_loader_t512``. Each was made in a copy of the RTL under ``build/mut``
+and run with ``make unit-tests`` and with the memory checks as ``ci-t512``
+runs them (run mut-t512). Only ``t512_lockstep`` and ``t512_gate`` read the
+derivative's loader, so the other benches cannot change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - mutation (line)
+     - caught by
+     - first failure
+   * - ``~rst_n`` taken as 0 in ``gate_enable`` (65)
+     - ``t512_lockstep``, ``t512_gate``, memory checks
+     - pending taps of path 1 zero 7 cycles after a strobe, no gated edge
+       in reset, ``pins_low_in_reset`` in 12 of 12 runs
+   * - ``strobe_d3`` inverted in ``gate_enable`` (64)
+     - ``t512_gate``
+     - gated edge in the first idle cycle after an answer
+   * - ``ram_read`` inverted in ``replace_read`` (133)
+     - ``t512_lockstep``, ``t512_gate``
+     - gains of path 1 differ outside a load, ``load_in_time``, gated edge
+       at u + 10
+   * - ``load_second[1]`` taken as 1 (231)
+     - ``t512_lockstep``, ``t512_gate``
+     - gains of path 1 unknown after the first access
+
+Every row fails on all three seeds. The inverted ``strobe_d3`` only keeps the
+gate open, so it changes no output and no memory pin, and ``t512_lockstep``
+and the memory checks pass it. The memory checks also pass the last two rows,
+because neither moves a memory pin out of its rules.
 
 Mutants argued equivalent
 ~~~~~~~~~~~~~~~~~~~~~~~~~
