@@ -597,7 +597,7 @@ SKY130_EARLY = $(SIGNOFF) run signoff/mpa_top_sky130.toml --early $(FLOW_SKY130_
 signoff:
 	$(MAKE) THREADS=$(CI_THREADS) synth synth-t512 layout layout-t512 views views-t512
 	rm -f $(SIGNOFF_FAILED)
-	$(MAKE) -j6 --output-sync=line THREADS=$(CHECK_THREADS) signoff-runs-sky130 signoff-runs-f160 signoff-checks-runs \
+	$(MAKE) -j4 --output-sync=line THREADS=$(CHECK_THREADS) signoff-runs-sky130 signoff-runs-f160 signoff-checks-runs \
 		signoff-checks-runs-t512 $(if $(SIGNOFF_ECO),signoff-eco)
 	@$(call failures,$(SIGNOFF_FAILED),signoff)
 
@@ -657,15 +657,18 @@ t512_checks = $(foreach check,$(1),$(call signoff_step,$(check)-t512,$(MAKE) --n
 
 .PHONY: signoff-runs-t512 signoff-runs-t512-f160 signoff-checks-t512 signoff-checks-runs-t512 checks-t512
 
-signoff-runs-t512:
+# The derivative's levels follow the base's in the same lanes, and its checks
+# follow the base's: with six lanes at once release-3.1-try1 ran out of
+# memory and lost a sign-off run.
+signoff-runs-t512: signoff-runs-sky130
 	$(call signoff_run,mpa_part_t512)
 	$(call signoff_run,mpa_top_t512)
 
-signoff-runs-t512-f160:
+signoff-runs-t512-f160: signoff-runs-f160
 	$(call signoff_run,mpa_part_t512_f160)
 	$(call signoff_run,mpa_top_t512_f160)
 
-signoff-checks-t512:
+signoff-checks-t512: signoff-checks-runs
 	$(call t512_checks,$(T512_LAYOUT_CHECKS))
 
 signoff-checks-runs-t512: signoff-runs-t512 signoff-runs-t512-f160 signoff-checks-t512
