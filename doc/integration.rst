@@ -59,6 +59,59 @@ other's, never both.
      - two ``RM_IHPSG13_1P_256x64_c2_bm_bist`` and one
        ``RM_IHPSG13_1P_64x64_c2_bm_bist``
 
+Power at each grade and corner, the whole top with its four partitions,
+from the locked bench's workload and idle runs on the derivative's final
+netlists (``make checks-t512``, its steps ``idle-power`` and
+``idle-power-f160``, run release-3.1). The memories' figures are beside the
+standard cells'; the idle share is judged at the slow corner only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade, corner
+     - workload, standard cells
+     - idle, standard cells
+     - idle share
+     - memories, workload and idle (release 3.0)
+   * - standard, slow (1.08 V, 125 C)
+     - 86.208 mW
+     - 9.649 mW
+     - 11.19%
+     - 3.062 mW, 0.022 mW (3.061, 0.019)
+   * - standard, typical (1.20 V, 25 C)
+     - 103.455 mW
+     - 11.487 mW
+     - 11.10%
+     - 2.837 mW, 0.014 mW (2.836, 0.010)
+   * - standard, fast (1.32 V, -40 C)
+     - 126.167 mW
+     - 13.809 mW
+     - 10.94%
+     - 3.686 mW, 0.025 mW (3.684, 0.017)
+   * - fast, slow
+     - 96.808 mW
+     - 11.185 mW
+     - 11.55%
+     - 3.322 mW, 0.024 mW (3.321, 0.020)
+   * - fast, typical
+     - 116.188 mW
+     - 13.334 mW
+     - 11.48%
+     - 3.090 mW, 0.016 mW (3.089, 0.011)
+   * - fast, fast
+     - 141.689 mW
+     - 16.024 mW
+     - 11.31%
+     - 4.019 mW, 0.028 mW (4.017, 0.020)
+
+The four 512x64 tap memories take 0.014 mW of the workload's memory power
+at the slow corner of the standard grade (0.004 mW of it dynamic) and the
+accumulator memories the rest, since the tap memories are read only on
+strobes and accesses. In the idle run, whose strobes and accesses go on,
+the tap memories take 0.021 mW. Sign-off's ``power_mw`` (typical corner, its own workload) is
+11.405 mW a partition (memories 0.195 mW) and 53.717 mW for the top at the
+standard grade, and 12.624 mW (0.207 mW) and 59.495 mW at the fast grade.
+
 Every signal pin of both levels keeps release 3.0's edge, layer and order
 along its edge; positions are release 3.0's scaled by the ratio of the dies
 along the edge, since the floorplans place them from release 3.0's pin

@@ -231,3 +231,15 @@ equiv-units-1,b576380,path_eq,release 2.2's unit against release 3.0's from a re
 equiv-units-1,b576380,correlator,release 2.2's unit against release 3.0's from a reset of two clocks (registers free),,,,,,,,equivalent in 7.2 s on four cores; 642 outputs
 equiv-units-2,b576380,path_eq,make retime-equiv on four cores,,,,,,,,inconclusive: budget of 1200 s ran out (1195 s) with no relation found for release 2.2's fir_sum; netlist against its RTL equivalent in 1.5 s
 equiv-units-2,b576380,correlator,make retime-equiv-correlator on four cores,,,,,,,,equivalent in 6.5 s; netlist against its RTL equivalent in 1.9 s; a copy with lag signs from entry 5+2l alone fails (81 points differ)
+t512-bench-1,a54f9b2,cfg_loader_t512,make unit-tests UNIT_TESTS=t512_lockstep on the first derivative RTL,,,,,,,,failed on all three seeds: a strobe right after a read slipped its load (gains at t+12) and a read waited three cycles in a strobe train; the bench's word-order and lost-write copies failed as meant
+outline-t512,a54f9b2,mpa_part_t512,route (first layout; outline from release 3.0's area less 12768 um2),0.000,0.00,0.054,,,499537,30889,routed cells 499537 um2 at 52.9% on a 1606.56 um core that the search bounded at twice one memory's width chose; the area sizes the outline from then on
+layout-t512-1,a54f9b2,mpa_part_t512,route (measured area; search to four widths),0.000,0.00,0.064,,,496071,31062,core 1790.88 x 744.66 um; 52.2%; pins placed from release 3.0's record pass the derivative pin check
+layout-t512-2,8ab910d,mpa_part_t512,place and route (final RTL),0.000,0.00,0.065,0,0,496128,30674,placed worst setup +0.221 ns at 6.250 ns with scan flops clock gates OCV and uncertainty; routed setup +0.288 ns in the layout mode; 52.24%
+layout-t512-2,8ab910d,mpa_top_t512,route,0.000,0.00,0.102,0,0,227136,12036,die 2213.76 x 3318.84 um; port gate step added no delay cell (worst port gate -0.148 ns from the mean by the global routes' estimate)
+t512-bench-2,0d0dd08,cfg_loader_t512,make unit-tests UNIT_TESTS=t512_lockstep,,,,,,,,passed on all three seeds (150000 cycles each); reads answered -5 to +2 cycles against release 3.0; writes in the same cycle
+so-t512-1,8ab910d,mpa_part_t512 mpa_part_t512_f160 mpa_top_t512 mpa_top_t512_f160,signoff run on layout-t512-2,,,,,,,,29 and 29 checks passed on the partitions and 29 and 29 on the tops; failed record (no rows yet) and at the tops levels
+rec-t512,041896e,mpa_part_t512 mpa_part_t512_f160 mpa_top_t512 mpa_top_t512_f160,signoff run --record on layout-t512-2,,,,,,,,SIGNOFF PASS 29 29 30 30; rows committed in 2d5d728 and the commit before it
+checks-t512-1,8ab910d,mpa_part_t512 mpa_top_t512,make signoff-checks-t512 and checks-t512 on layout-t512-2,,,,,,,,every check passed but memory-checks which expected 8 checkers where the derivative has 12 like the base (fixed in e6b641b); antenna-strict stopped unfinished
+hold-t512,2d5d728,mpa_part_t512,hold into the tap memory's pins at the fast corner from the hand-off netlist and SPEF,,,0.114,,,,,u_loader.ram_wdata[63] to A_DIN[63] with the hold repair margin of 0.1 ns
+t512-gate-1,2771c2e,cfg_loader_t512,make unit-tests UNIT_TESTS=t512_gate and copies with the four survivors of the T512 draws,,,,,,,,passes on the RTL for three seeds; fails on each survivor; the strobe_d3 gate survivor was caught by no earlier test
+release-3.1-try1,2d5d728,all,make signoff in a clean checkout,,,,,,,,stopped after 43 min: six lanes at once ran out of memory and lost the sign-off run of mpa_part_t512_f160; base layouts equal release 3.0's byte for byte

@@ -22,7 +22,19 @@ Release 2.2 made ECO 2 on release 2.1's routed partition with spare cells
 and metal masks alone (`runs/eco-2.rst`); release 2.1 added the spare cells,
 and release 2.0 was the power recovery (`runs/power-recovery.rst`).
 
+Release 3.1 adds the block's first derivative, T512, built from the same
+sources beside release 3.0: each partition's two 256x64 tap memories become
+one 512x64 memory that holds both paths' dwell configurations, so the chip
+has eight SRAMs instead of twelve and a die of 7.347 mm2 instead of
+7.754 mm2, with release 3.0's function, ports, register map and port timing
+(`doc/specification.rst`, section Derivative T512). The design define
+`MPA_T512` in its design files selects it, and its levels are
+`mpa_part_t512` and `mpa_top_t512` at 137.5 MHz and `mpa_part_t512_f160` and
+`mpa_top_t512_f160` at 160 MHz. The base stays release 3.0, rebuilt byte for
+byte.
+
 ![routed top, 2,274 x 3,410 um](runs/mpa_top_small.png)
+![routed top of T512, 2,214 x 3,319 um](runs/mpa_top_t512_small.png)
 
 The specification is `doc/specification.rst` (its section Clock gating holds
 the power plan, and section Speed grades the two grades' targets), the ports
@@ -35,38 +47,86 @@ of the plan is `doc/design_review.rst`.
 
 ## Targets and results
 
-Release 3.0's figures are from run release-3.0 (`runs/release-3.0.rst`):
-`make signoff` and `make release` in a clean checkout of commit 5fc232d,
-whose routed databases equal those of layout run layout-31 byte for byte,
-signed off at both grades. Release 2.2's are from its own runs
-(`runs/release-2.2.rst`). `runs/runs.csv` gives the commit of every run.
+Release 3.1's figures are from run release-3.1 (`runs/release-3.1.rst`):
+`make signoff` and `make release` in a clean checkout of the release's
+commit, which rebuilt release 3.0's databases byte for byte and signed off
+the derivative T512 at both grades. Release 3.0's figures are from its own
+run, release-3.0 (`runs/release-3.0.rst`), which release-3.1 repeats.
+`runs/runs.csv` gives the commit of every run.
 
-| target | specification | fast grade 3.0 (160 MHz) | standard grade 3.0 (137.5 MHz) | release 2.2 | run (3.0) |
-|---|---|---|---|---|---|
-| function | the model's outputs on every path, from the locked top-level testbench | the locked bench's twelve runs pass on the RTL and on the synthesized and final netlists of both levels; unit benches `clip_clear` and `retime_lockstep` pass | the same layout and runs | twelve runs on the ECO's RTL and netlists | release-3.0 |
-| throughput | one sample a path every two clocks | 2.000 | 2.000 | 2.000 | release-3.0 |
-| latency | at most 20 clocks, equal on all paths | 14, spread 0 | 14, spread 0 | 14, spread 0 | release-3.0 |
-| core clock, slow corner with 5% OCV | 6.250 ns and 7.272 ns | setup +0.117 ns (partition), +0.507 ns (top) | +0.732 ns, +1.289 ns | +0.733 ns, +0.654 ns | release-3.0 |
-| hold, fast corner | uncertainty 50 ps | +0.054 ns (partition), +0.104 ns (top) | the same | +0.023 ns, +0.089 ns | release-3.0 |
-| flat timing across the hierarchy | no negative slack | setup +0.117 ns, hold +0.054 ns | setup +1.139 ns, hold +0.054 ns | +0.664 ns, +0.088 ns | release-3.0 |
-| skew and insertion delay (flat) | 0.7 ns, 5.1 ns | 0.514 ns, 2.793 ns at slow | the same | 0.345 ns, 2.560 ns | release-3.0 |
-| port registers from the mean clock | 0.28 ns at every corner | 0.263 ns slow, 0.172 ns typical, 0.112 ns fast | the same | 0.168, 0.089, 0.088 ns | release-3.0 |
-| idle share of full load, slow corner | at most 12.5% | 12.18% (typical 12.16%, fast 12.04%) | 11.80% (typical 11.77%, fast 11.66%) | 12.32% | release-3.0 |
-| idle and workload standard-cell power, slow corner | 10.9 and 88.6 mW; fast grade 12.68 and 103.1 mW | 11.806 and 96.925 mW | 10.182 and 86.288 mW | 10.503 and 85.271 mW | release-3.0 |
-| sign-off `power_mw` (typical) | partition 12.83 mW (standard cells 11.93), top 58.63 mW; fast grade 14.93 mW (13.88), 68.22 mW | 12.787 mW (12.580), 60.207 mW | 11.542 mW (11.347), 54.315 mW | 11.484 mW (11.289), 53.953 mW | release-3.0 |
-| static IR drop | 1.5% a level | 0.051% (partition), 0.328% (top) | 0.044%, 0.290% | 0.055%, 0.252% |
-| current density, worst against the kit's limit | the kit's limits | 0.119 (partition), 0.381 (top) | 0.102, 0.339 | 0.135 on the ECO partition (density-eco2), 0.362 at the top (release-2.1; release 2.2 kept release 2.1's top) | release-3.0 |
-| partition utilization, routed, spares counted | 52% to 53% | 52.95% | the same layout | 52.64% | release-3.0 |
-| partition outline, die | at most 1.52 mm2 and 7.8 mm2, 3:2 | 1,867.20 x 790.02 um (1.475 mm2), 2,274.24 x 3,409.56 um (7.754 mm2), as release 2.1 | the same | the same | release-3.0 |
-| channels between partitions | at most 30 um | 22.68 um | the same | 22.68 um | release-3.0 |
-| DRC, LVS, antennas | clean, no waiver | clean at both levels | the same layout | clean | release-3.0 |
-| spare cells | about 1% to 2% of a level's cells, in clusters on a grid | partition 16 clusters, 352 gates, flops and clock gates with 80 tie cells; top 12 clusters, 264 with 60 | the same | 336 with 96 (partition), 210 with 60 (top) | release-3.0 |
-| partition size | about 16,000 cells (estimate) | 26,646 cells after synthesis | the same | 26,141 | release-3.0 |
-| top's own size | about 12,000 cells (estimate) | 7,280 | the same | 7,262 | release-3.0 |
-| mutants | 85% of 30, 70% of 20 in control logic | 28 of 30 and 18 of 20 (partition), 29 of 30 and 18 of 20 (top) | the same | 28 of 30, 18 of 20 (partition); 29 of 30, 18 of 20 (top) | release-3.0 |
-| coverage | 90% of lines and branches | 100% and 100% (partition), 98.6% and 98.5% (top) | the same | the same | release-3.0 |
+| target | specification | T512, 160 MHz | T512, 137.5 MHz | release 3.0, 160 MHz | release 3.0, 137.5 MHz | run |
+|---|---|---|---|---|---|---|
+| function | the model's outputs on every path, from the locked top-level testbench | the locked bench's twelve runs pass on the derivative's RTL and on the synthesized and final netlists of both levels; unit benches `t512_lockstep` and `t512_gate` pass | the same layout and runs | the twelve runs on release 3.0's RTL and netlists; `clip_clear` and `retime_lockstep` | the same | release-3.1 |
+| throughput | one sample a path every two clocks | 2.000 | 2.000 | 2.000 | 2.000 | release-3.1 |
+| latency | at most 20 clocks, equal on all paths | 14, spread 0 | 14, spread 0 | 14, spread 0 | 14, spread 0 | release-3.1 |
+| core clock, slow corner with 5% OCV | 6.250 ns and 7.272 ns | setup +0.231 ns (partition), +0.161 ns (top) | +1.002 ns, +1.183 ns | +0.117 ns, +0.507 ns | +0.732 ns, +1.289 ns | release-3.1 |
+| hold, fast corner | uncertainty 50 ps | +0.068 ns (partition), +0.105 ns (top) | the same | +0.054 ns, +0.104 ns | the same | release-3.1 |
+| flat timing across the hierarchy | no negative slack | setup +0.163 ns, hold +0.068 ns | setup +1.185 ns, hold +0.068 ns | +0.117 ns, +0.054 ns | +1.139 ns, +0.054 ns | release-3.1 |
+| skew and insertion delay (flat) | 0.7 ns, 5.1 ns | 0.439 ns, 2.825 ns at slow | the same | 0.514 ns, 2.793 ns | the same | release-3.1 |
+| port registers from the mean clock | 0.28 ns at every corner | 0.231 ns slow, 0.132 ns typical, 0.080 ns fast | the same | 0.263, 0.172, 0.112 ns | the same | release-3.1 |
+| idle share of full load, slow corner | at most 12.5% | 11.55% (typical 11.48%, fast 11.31%) | 11.19% (typical 11.10%, fast 10.94%) | 12.18% | 11.80% | release-3.1 |
+| idle and workload standard-cell power, slow corner | 10.9 and 88.6 mW; fast grade 12.68 and 103.1 mW | 11.185 and 96.808 mW | 9.649 and 86.208 mW | 11.806 and 96.925 mW | 10.182 and 86.288 mW | release-3.1 |
+| sign-off `power_mw` (typical) | partition 12.83 mW (standard cells 11.93), top 58.63 mW; fast grade 14.93 mW (13.88), 68.22 mW | 12.624 mW (12.417), 59.495 mW | 11.405 mW (11.210), 53.717 mW | 12.787 mW (12.580), 60.207 mW | 11.542 mW (11.347), 54.315 mW | release-3.1 |
+| static IR drop | 1.5% a level | 0.052% (partition), 0.497% (top) | 0.045%, 0.438% | 0.051%, 0.328% | 0.044%, 0.290% | release-3.1 |
+| current density, worst against the kit's limit | the kit's limits | 0.111 (partition), 0.512 (top) | 0.096, 0.447 | 0.119, 0.381 | 0.102, 0.339 | release-3.1 |
+| partition utilization, routed, spares counted | 52% to 53% | 52.24% | the same layout | 52.95% | the same layout | release-3.1 |
+| partition outline, die | at most 1.52 mm2 and 7.8 mm2, 3:2; T512's own goals 1,389,700 and 7,348,700 um2 | 1,811.04 x 767.34 um (1.390 mm2), 2,213.76 x 3,318.84 um (7.347 mm2) | the same | 1,867.20 x 790.02 um (1.475 mm2), 2,274.24 x 3,409.56 um (7.754 mm2) | the same | release-3.1 |
+| channels between partitions | at most 30 um | 22.68 um | the same | 22.68 um | the same | release-3.1 |
+| DRC, LVS, antennas | clean, no waiver; the stricter antenna deck on the top with partitions merged | clean at both levels | the same layout | clean | the same layout | release-3.1 |
+| memories | 12 SRAMs; T512 8 | 4 x 512x64, 4 x 64x64 | the same | 8 x 256x64, 4 x 64x64 | the same | release-3.1 |
+| spare cells | about 1% to 2% of a level's cells, in clusters on a grid | partition 17 clusters, 374 gates, flops and clock gates with 85 tie cells; top 11 clusters, 242 with 55 | the same | 16 clusters, 352 with 80; 12 clusters, 264 with 60 | the same | release-3.1 |
+| partition size | about 16,000 cells (estimate) | 26,315 cells after synthesis | the same | 26,646 | the same | release-3.1 |
+| top's own size | about 12,000 cells (estimate) | 7,280 | the same | 7,280 | the same | release-3.1 |
+| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 and 19 of 20 (partition), 28 of 30 and 17 of 20 (top) | the same RTL | 28 of 30 and 18 of 20, 29 of 30 and 18 of 20 | the same | release-3.1 |
+| coverage | 90% of lines and branches | 100% and 100% (partition), 98.6% and 98.6% (top) | the same | 100% and 100%, 98.6% and 98.5% | the same | release-3.1 |
 
 ## Margins and worst paths
+
+The base's figures are release 3.0's, rebuilt byte for byte, so none of its
+margins moved. The derivative's margins that are thinner than release
+3.0's, with their causes (details in `runs/release-3.1.rst`):
+
+- Top setup at 160 MHz, +0.161 ns against +0.507 ns, and flat setup
+  +0.163 ns against +0.117 ns: the path from the top's core reset
+  synchronizer to the reset synchronizer of `u_part0`, the partition
+  farthest from it on the smaller die, timed over one period.
+- Top IR drop, 0.438% and 0.497% against 0.290% and 0.328% (limit 1.5%),
+  and current density, 0.447 and 0.512 of the kit's limit against 0.339 and
+  0.381: the same west-edge clock buffers as release 3.0
+  (`clkbuf_4_1__f__00137_`), on a grid 2.7% narrower.
+- Utilization, 52.24% against 52.95% (window 52% to 53%): the outline is
+  sized for 52.5% from the first layout's routed area, and the final RTL
+  routes 3,409 um2 less.
+- Control mutants of the top's draw, 17 of 20 against 18 of 20: one of the
+  three survivors is in the derivative's loader, which `t512_lockstep` and
+  `t512_gate` catch, and the other two are release 2.0's known survivors,
+  which `clean_snapshot` and `quiet_dump` catch (`doc/testbench.rst`). The
+  partition's general draw kept the loader's gate enable with `strobe_d3`
+  inverted, a power fault that no test caught until `t512_gate`.
+
+Every other margin of the derivative is equal or better: partition setup
++0.231 and +1.002 ns, top setup +1.183 ns at 137.5 MHz, hold +0.068 and
++0.105 ns, skew 0.439 ns, farthest port register 0.231 ns, idle share
+11.55% and 11.19%, power, outline and die.
+
+The worst path of each derivative level at each grade, from the sign-off
+runs (`make checks-t512`, step `worst-paths`):
+
+| level | grade | check | slack | startpoint | endpoint |
+|---|---|---|---|---|---|
+| `mpa_part_t512` | fast | setup | +0.231 ns | `mix_valid_q[1]` | `u_path1.fir_low[1][23]` |
+| `mpa_part_t512` | standard | setup | +1.002 ns | `u_loader.pend_first[80]` | output `scan_out[7]` |
+| `mpa_part_t512` | both | hold | +0.068 ns | `drive_data[33]` register | `u_path1.out_q[0]` |
+| `mpa_top_t512` | fast | setup | +0.161 ns | `u_core_reset_sync.sync_q` | `u_part0` (`rst_n`) |
+| `mpa_top_t512` | standard | setup | +1.183 ns | `u_core_reset_sync.sync_q` | `u_part0` (`rst_n`) |
+| `mpa_top_t512` | both | hold | +0.105 ns | `u_mix12.switch2` | `u_mix12.half_i[7][3]` |
+
+The derivative's hold into its tap memory's pins is +0.114 ns at the fast
+corner (`u_loader.ram_wdata[63]` to `A_DIN[63]`), repaired with the
+partition's margin of 0.1 ns, against +0.054 ns into `A_ADDR[3]` in release
+3.0.
+
+### Release 3.0
 
 Margins of the standard grade that are thinner than release 2.2's, with
 their causes (details in `runs/release-3.0.rst`):
@@ -139,33 +199,56 @@ ECO on release 3.0.
 
 ## What is closed and what is open
 
-Release 3.0 is signed off at both grades, and every target of both is
-met: in a clean checkout of 5fc232d (release-3.0), `make signoff` gave
-SIGNOFF PASS on `mpa_part` (30 checks), `mpa_part_f160` (30), `mpa_top`
-(31) and `mpa_top_f160` (31), the sky130 scope passed as far as a
-synthesis-only level reaches, and every project check passed, in
-62 min 47 s; `make release` then gave SIGNOFF PASS with the release bars on
-all four levels (at most 14 min 46 s a level, side by side).
+Release 3.1 signs off the derivative T512 at both grades beside release
+3.0, and every target of both is met: in a clean checkout (release-3.1),
+`make signoff` gave SIGNOFF PASS on the eight SG13G2 levels, the sky130
+scope passed as far as a synthesis-only level reaches, and every project
+check passed on the base and on the derivative; `make release` then gave
+SIGNOFF PASS with the release bars on all eight levels
+(`runs/release-3.1.rst`).
 
-Findings on releases 2.1 and 2.2 and the speed-grade plan's review are R58
-to R72 in `doc/design_review.rst`, each with its test or run. There is no
+The derivative's plan was read before its RTL, and its faults are R73 to
+R78 in `doc/design_review.rst`; the findings on release 3.0 taken up in
+release 3.1 are R79 to R83. Each row has its test or run. There is no
 `signoff/pending`.
+
+Closed in release 3.1:
+
+- Pin positions of every released level are committed under `pins/`
+  (`scripts/pin_record.py`), and `make pin-check` fails on any pin that
+  moved against the previous release, or on a derivative's pin off the
+  base's edge, layer or order. No base pin moved; the derivative's pins
+  keep release 3.0's edges, layers and order (R81).
+- The FIR mutant that so-31's draw kept is proved equivalent to the RTL
+  in both directions, and the record of the FIR's live bits is corrected
+  (R79, `make fir-mutant-equiv`).
+- The derivative's top plans its port registers' clock arrival after
+  global route (`flow/grt.tcl`); its farthest port register is 0.231 ns
+  from the mean (R82).
 
 Open, and listed here with what limits it:
 
-- The retimed partition is not proven equal to release 2.2's function by a
-  sequential equivalence run: the checker found no relation between the
-  registers from the reset within its budget, in either direction
-  (equiv-30), and in its settled mode left 545 registers without a partner.
-  The lockstep unit bench `retime_lockstep` stands in: the retimed path
-  equalizer and correlator run beside release 2.2's on random full-scale
-  stimulus and agree at every edge (unit-4). Sign-off's own equivalence
-  proves the netlists equal to release 3.0's RTL.
-- The top's farthest port register is 0.263 ns from its level's mean at
-  the slow corner, against the limit of 0.28 ns (above).
-- Partition and top pins moved: 180 of the partition's 249 pins and 128 of
-  the top's 589 changed places within their edges, layers and sides
-  (`doc/integration.rst`).
+- R70 and R80: release 3.0's retimed units against release 2.2's. The
+  whole partition from reset ended undecided (equiv-30). Unit by unit, the
+  correlator is proved equal from reset in seconds, and the path equalizer
+  was proved equal once (equiv-units-1, 1,051 s on about seven cores) but a
+  repeat held to four cores ended undecided at its 20-minute budget
+  (equiv-units-2), limited by release 2.2's 34-bit FIR sum, which has no
+  register partner in release 3.0; a third try under the release run's load
+  was stopped unfinished. `make signoff` runs the correlator's proof; the
+  path equalizer's is `make retime-equiv-path_eq`, and the lockstep bench
+  `retime_lockstep` still runs in `make unit-tests`.
+- Release 3.0's top keeps its farthest port register 0.263 ns from its
+  level's mean (limit 0.28 ns), since its tree is not rebuilt.
+- Release 3.0's pins stay where release 3.0 moved them (180 of the
+  partition's and 128 of the top's against release 2.2); from release 3.1
+  on, every move is caught.
+- The derivative's pending registers equal release 3.0's only outside a
+  load and at every copy, and a tap-memory read may be answered up to two
+  core cycles later or earlier than in release 3.0
+  (`doc/specification.rst`, section Derivative T512). A write to the dwell
+  being loaded in a stated window of cycles reaches the derivative's load
+  and not release 3.0's; rewriting such a dwell is forbidden to software.
 - The floorplan check reads the partition's planned routed cell area of
   release 2.1 (52.49%), which sizes the unchanged outline; the routed
   figure of 52.95% is judged by `make check-outline`.
@@ -233,9 +316,11 @@ The test command, which CI runs from `.ci/run`, is:
     make ci
 
 It runs the testbench with its mutants, the memory-pin checks and the unit
-benches (`make unit-tests`), the partition's layout flow through placement with its floorplan check, the
-equivalence of the placed partition netlist with the RTL, the
-reset-structure check, and the early sign-off of every level.
+benches (`make unit-tests`), the testbench and memory-pin checks on the
+derivative's RTL with its sky130 stop (`make ci-t512`), the partition's
+layout flow through placement with its floorplan check, the equivalence of
+the placed partition netlist with the RTL, the reset-structure check, and
+the early sign-off of every level.
 
 Other targets:
 
@@ -244,15 +329,19 @@ Other targets:
 | `make layout` | both SG13G2 levels from the RTL to GDS, a database after each stage |
 | `make views` | the hand-off views of the standard grade under `build/handoff/` and of the fast grade under `build/handoff-f160/` (listed in `doc/integration.rst`) |
 | `make views-readback`, `make views-readback-f160` | reads every hand-off view of a grade back with the tool that takes it |
-| `make unit-tests` | the unit benches of the quiet dumps, clean snapshots, the loader's clock gate, the clip status's clearing writes and the retimed units against release 2.2's, three seeds each (`UNIT_TESTS_RTL` runs them on a copy of the RTL) |
+| `make unit-tests` | the unit benches of the quiet dumps, clean snapshots, the loader's clock gate, the clip status's clearing writes, the retimed units against release 2.2's, and the derivative's loader against release 3.0's and its clock gate, three seeds each (`UNIT_TESTS_RTL` runs them on a copy of the RTL) |
 | `make spare-report` | the spare cells of the routed layouts by kind and level, their distance table, and the checks on their ties and `dont_touch` |
 | `make idle-power`, `make idle-power-f160` | the locked testbench's workload and idle runs on the final netlists at a grade's period: power by unit and class at the slow, typical and fast corners, judged at the slow corner against the grade's targets |
 | `make flat-timing-f160`, `make flat-clocks-f160` | flat timing and clock arrivals of both levels with the core clock at 6.250 ns |
 | `make pin-check` | the signal pins of both routed levels against release 3.0's pin files (`PIN_CHECK_MODE=derivative` with `PIN_CHECK_DEF` holds a derivative to the base's edges, layers and order) |
 | `make pin-record PIN_RELEASE=N` | writes a release's pin files in `pins/release-N/` from the routed DEFs |
 | `make antenna-strict` | the kit's antenna deck with diodes counted only at the layers where they join a net, on the top's GDS with the partitions merged |
-| `make signoff` | rebuilds every level, runs the sign-off command on both levels at both grades and on the sky130 reference, and every project check and report (`SIGNOFF_ECO=N` adds an ECO's lane) |
-| `make release` | the sign-off command with the release bars on both levels at both grades (`RELEASE_LEVELS` narrows it), on the databases of `make signoff` |
+| `make layout-t512`, `make views-t512` | the derivative T512's levels from its RTL to GDS, and its views under `build/handoff-t512/` and `build/handoff-t512-f160/` |
+| `make checks-t512` | the project checks on the derivative's layouts, views and sign-off runs: memory checks, flat timing and clocks, outline, idle power at both grades, spare report, antennas, pins against release 3.0's, port record, current density, views read-back and worst paths |
+| `make sky130-t512-stops` | elaborates the derivative on the sky130 wrappers and passes only if it stops at the wrapper that names the missing 512-word memory |
+| `make fir-mutant-equiv`, `make retime-equiv` | the FIR mutant's proof, and release 3.0's retimed units against release 2.2's, each with its own budget |
+| `make signoff` | rebuilds every level, runs the sign-off command on both levels of the base and the derivative at both grades and on the sky130 reference, and every project check and report (`SIGNOFF_ECO=N` adds an ECO's lane) |
+| `make release` | the sign-off command with the release bars on the eight SG13G2 levels (`RELEASE_LEVELS` narrows it), on the databases of `make signoff` |
 
 A metal-only ECO on the routed partition is named by `ECO_NAME`, with its
 patches, its patch module `patch.sv` and the nets it names in
@@ -302,12 +391,26 @@ command's DRC and LVS of the same files.
 
 | release | commit | rebuilt by | run |
 |---|---|---|---|
+| 3.1 | 1b134f8 (records and documents in the commits after it) | `make signoff`, then `make release`, in a clean checkout (release 3.0 and the derivative T512, both grades) | release-3.1 (`runs/release-3.1.rst`) |
 | 3.0 | 5fc232d (records and documents in the commits after it) | `make signoff`, then `make release`, in a clean checkout (both grades) | release-3.0 (`runs/release-3.0.rst`) |
 | 2.2 | fbe35b4, the last commit before release 3.0's work (release 2.2 at aa2f9b7, record fixed in c16bd6f) | `make signoff`, then `make release`, in a clean checkout (it rebuilds release 2.1 too) | release-2.2 (`runs/release-2.2.rst`) |
 | 2.1 | 0f7011c (read-back fixed in aa2f9b7) | `make signoff`, then `make release`, in a clean checkout | release-2.1 (`runs/release-2.1.rst`) |
 | 2.0 | 5e7d501 | `make signoff`, then `make release`, in a clean checkout | release-2.0 (`runs/release-2.0.rst`) |
 | 1.1 | 4072d33 | `make signoff` in a clean checkout (it rebuilds release 1.0 too) | release-1.1 (`runs/release-1.1.rst`) |
 | 1.0 | c344225, and 4072d33 as above | `make signoff` in a clean checkout | release-1 (`runs/release-1.rst`) |
+
+### Release 3.1
+
+Release 3.1 is commit 1b134f8: the derivative T512 beside release 3.0, with
+pin records and their check, the FIR mutant's proof and the unit proofs
+against release 2.2. `make signoff` from a clean checkout with an empty
+`build/` and `HOME` (release-3.1) rebuilt release 3.0's databases byte for
+byte and signed off the derivative's four levels; `make release` then
+passed the release bars on all eight. A first try (release-3.1-try1, at
+2d5d728) ran six lanes at once and lost the sign-off run of
+`mpa_part_t512_f160` to the memory limit; 1b134f8 runs the derivative's
+levels in the base's lanes. The run and what was not covered are in
+`runs/release-3.1.rst`.
 
 ### Release 3.0
 
