@@ -206,31 +206,44 @@ use the same SDC files, modes and variables, and the same grades: levels
 ``mpa_part_t512`` and ``mpa_top_t512`` at 7.272 ns and ``mpa_part_t512_f160``
 and ``mpa_top_t512_f160`` with ``CORE_PERIOD`` = 6.250. The 512x64 memory
 has the same setup and hold on its address pins as the 256x64 one in the
-kit's Liberty, so the loader's memory pin registers, their synchronous reset
-and the capture row keep release 3.0's plan. Paths that change:
+kit's Liberty, but reads in 6.42 to 6.56 ns at the slow corner, against 5.16
+to 5.30 ns. A read taken in the next cycle would miss by about 0.6 ns at
+6.250 ns before any wire, so the derivative takes each read two cycles after
+the memory's read edge:
 
-- one set of memory pin registers drives one memory, so the address,
-  enable and write-data nets fan out to one macro instead of two;
-- the capture row takes one memory's read data, and each word goes on to
-  the pending registers of one path, selected by the read's tag, in the
-  cycle after capture, as release 3.0's capture-to-pending paths;
-- hold into the new memory's pins is repaired with the partition's margin of
-  0.1 ns, like release 3.0's into ``A_ADDR[3]``; the run record gives the
-  new figure with the margin it used.
+- both SDC files give every path from the derivative's tap memory
+  (``u_loader.u_ram.u_macro``) two cycles for setup and one for hold; the
+  cell exists only in the derivative, so release 3.0's timing is unchanged;
+- the loader never reads the memory in the cycle between a read and its
+  capture, except to read for a strobe that replaces the load the earlier
+  read belongs to, whose data is then dropped; the assertion
+  ``read_spacing`` in ``rtl/cfg_loader_t512.sv`` checks this in every
+  simulation of the derivative (the locked bench, ``t512_lockstep`` and
+  ``t512_gate``), which the sign-off command's exceptions check asks of a
+  multicycle path;
+- the pending and answer registers take the read data straight from the
+  memory, with no capture row, and their load enables come from registers.
+
+Hold into the new memory's pins is repaired with the partition's margin of
+0.1 ns, like release 3.0's into ``A_ADDR[3]``; it is +0.114 ns at the fast
+corner (``A_DIN[63]``, run hold-t512).
 
 Acceptance before routing: placed timing of ``mpa_part_t512`` at 6.250 ns,
 slow corner, with scan flops, clock gates, 5% OCV and the setup uncertainty,
-comes within 5% of the period (worst slack no worse than -0.313 ns).
+comes within 5% of the period (worst slack no worse than -0.313 ns). It was
++0.221 ns (layout-t512-2).
 
 Port registers at the derivative's top. The top's farthest port register was
 0.263 ns from the level's mean arrival in release 3.0, set by the builder's
 general result: the first gates of the dwell and monitor pipes were reached
-0.3 ns early. The derivative's top is a new layout, so its tree build plans
-their arrival: after the tree, a step of the derivative's top moves the
-clock pin of each gate that clocks top port registers to within an aim of
-the mean arrival of the top's registers (slow corner, placement parasitics),
-with delay cells at the gate's clock input sized from the measured
-difference; the base's tree is not rebuilt.
+0.3 ns early. The derivative's top is a new layout, so its flow plans their
+arrival: after global route (``flow/grt.tcl``), each gate that clocks top
+port registers is delayed a buffer at a time while its registers' mean
+arrival stays more than ``PORT_CLOCK_AIM`` (0.05 ns) before the top's mean
+at the slow corner; the base's tree is not rebuilt. On the derivative every
+such gate already stood within a buffer's step of the aim, the monitor
+input's gate farthest at -0.148 ns, so no delay cell was added, and the flat
+figure is 0.231 ns at a partition's drive register (release-3.1).
 
 Hold repair
 ~~~~~~~~~~~

@@ -249,9 +249,11 @@ Macros are placed for the data flow. The tap memory stands at the west end of
 the north edge in R0, pins facing south, where release 3.0's memory of path
 0 stood: the loader's requests and the strobe enter on the west edge, and the
 FIR operand registers of both paths, which take the pending taps, sit at the
-west end of their paths, right after the partition input registers. Its
-read-capture row lies along its pin edge, outside the 10 um keep-out, and the
-pending registers between it and both paths' operand registers. The
+west end of their paths, right after the partition input registers.  The
+registers that take its read data, the pending and answer registers, are
+fenced in rows along its pin edge, outside the 10 um keep-out, as release
+3.0's capture rows are (the fence follows the memory's ``A_DOUT`` pins
+through at most three gates). The
 accumulator memory keeps the south edge's east end, mirrored (MX), beside
 the correlator. Both keep the abstract's pin side and a keep-out of 10 um.
 
