@@ -238,8 +238,9 @@ layout-t512-2,8ab910d,mpa_part_t512,place and route (final RTL),0.000,0.00,0.065
 layout-t512-2,8ab910d,mpa_top_t512,route,0.000,0.00,0.102,0,0,227136,12036,die 2213.76 x 3318.84 um; port gate step added no delay cell (worst port gate -0.148 ns from the mean by the global routes' estimate)
 t512-bench-2,0d0dd08,cfg_loader_t512,make unit-tests UNIT_TESTS=t512_lockstep,,,,,,,,passed on all three seeds (150000 cycles each); reads answered -5 to +2 cycles against release 3.0; writes in the same cycle
 so-t512-1,8ab910d,mpa_part_t512 mpa_part_t512_f160 mpa_top_t512 mpa_top_t512_f160,signoff run on layout-t512-2,,,,,,,,29 and 29 checks passed on the partitions and 29 and 29 on the tops; failed record (no rows yet) and at the tops levels
-rec-t512,041896e,mpa_part_t512 mpa_part_t512_f160 mpa_top_t512 mpa_top_t512_f160,signoff run --record on layout-t512-2,,,,,,,,SIGNOFF PASS 29 29 30 30; rows committed in 2d5d728 and the commit before it
+rec-t512,041896e,mpa_part_t512 mpa_part_t512_f160 mpa_top_t512 mpa_top_t512_f160,signoff run --record on layout-t512-2,,,,,,,,SIGNOFF PASS 29 29 30 30; rows committed in e6af36e and 2d5d728
 checks-t512-1,8ab910d,mpa_part_t512 mpa_top_t512,make signoff-checks-t512 and checks-t512 on layout-t512-2,,,,,,,,every check passed but memory-checks which expected 8 checkers where the derivative has 12 like the base (fixed in e6b641b); antenna-strict stopped unfinished
 hold-t512,2d5d728,mpa_part_t512,hold into the tap memory's pins at the fast corner from the hand-off netlist and SPEF,,,0.114,,,,,u_loader.ram_wdata[63] to A_DIN[63] with the hold repair margin of 0.1 ns
 t512-gate-1,2771c2e,cfg_loader_t512,make unit-tests UNIT_TESTS=t512_gate and copies with the four survivors of the T512 draws,,,,,,,,passes on the RTL for three seeds; fails on each survivor; the strobe_d3 gate survivor was caught by no earlier test
 release-3.1-try1,2d5d728,all,make signoff in a clean checkout,,,,,,,,stopped after 43 min: six lanes at once ran out of memory and lost the sign-off run of mpa_part_t512_f160; base layouts equal release 3.0's byte for byte
+ci-16,d87a478,all,.ci/run in a clean clone with an empty HOME,,,,,,,,passed in 963 s beside release-3.1
