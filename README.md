@@ -203,9 +203,12 @@ Release 3.1 signs off the derivative T512 at both grades beside release
 3.0, and every target of both is met: in a clean checkout (release-3.1),
 `make signoff` gave SIGNOFF PASS on the eight SG13G2 levels, the sky130
 scope passed as far as a synthesis-only level reaches, and every project
-check passed on the base and on the derivative; `make release` then gave
-SIGNOFF PASS with the release bars on all eight levels
-(`runs/release-3.1.rst`).
+check of the base and of the derivative passed but one, the derivative's
+idle power, whose step was killed by hand by mistake; run alone on the same
+build it passed (idle-power-t512-rerun). `make release` then gave SIGNOFF
+PASS with the release bars on all eight levels (`runs/release-3.1.rst`). A
+single pass of `make signoff` with every step passing was therefore not
+made for release 3.1.
 
 The derivative's plan was read before its RTL, and its faults are R73 to
 R78 in `doc/design_review.rst`; the findings on release 3.0 taken up in
@@ -405,8 +408,10 @@ Release 3.1 is commit 1b134f8: the derivative T512 beside release 3.0, with
 pin records and their check, the FIR mutant's proof and the unit proofs
 against release 2.2. `make signoff` from a clean checkout with an empty
 `build/` and `HOME` (release-3.1) rebuilt release 3.0's databases byte for
-byte and signed off the derivative's four levels; `make release` then
-passed the release bars on all eight. A first try (release-3.1-try1, at
+byte and signed off the derivative's four levels, with every project check
+passing but the derivative's idle power, which a mistaken kill stopped and
+which passed when run alone on the same build; `make release` then passed
+the release bars on all eight. A first try (release-3.1-try1, at
 2d5d728) ran six lanes at once and lost the sign-off run of
 `mpa_part_t512_f160` to the memory limit; 1b134f8 runs the derivative's
 levels in the base's lanes. The run and what was not covered are in
