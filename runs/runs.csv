@@ -244,3 +244,6 @@ hold-t512,2d5d728,mpa_part_t512,hold into the tap memory's pins at the fast corn
 t512-gate-1,2771c2e,cfg_loader_t512,make unit-tests UNIT_TESTS=t512_gate and copies with the four survivors of the T512 draws,,,,,,,,passes on the RTL for three seeds; fails on each survivor; the strobe_d3 gate survivor was caught by no earlier test
 release-3.1-try1,2d5d728,all,make signoff in a clean checkout,,,,,,,,stopped after 43 min: six lanes at once ran out of memory and lost the sign-off run of mpa_part_t512_f160; base layouts equal release 3.0's byte for byte
 ci-16,d87a478,all,.ci/run in a clean clone with an empty HOME,,,,,,,,passed in 963 s beside release-3.1
+checks-t512-early,1b134f8,mpa_part_t512 mpa_top_t512,make checks-t512 on release-3.1's build to other output folders,,,,,,,,stopped by hand at its idle power step after memory checks flat timing flat clocks and outline passed; the command that stopped it also killed release-3.1's own idle-power-t512 step
+idle-power-t512-rerun,1b134f8,mpa_top_t512,make checks-t512 T512_LAYOUT_CHECKS=idle-power on release-3.1's build,,,,,,,,PASS in 755 s: idle 9.649 of workload 86.208 mW (11.19%); typical 11.10% and fast 10.94%
+release-3.1,1b134f8,all,make signoff then make release in a clean checkout with an empty HOME,,,,,,,,make signoff exited 2 after 9159 s on the killed idle-power-t512 step alone; SIGNOFF PASS on the eight SG13G2 levels; make release SIGNOFF PASS on all eight; base layouts equal release 3.0's byte for byte
