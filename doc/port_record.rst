@@ -395,3 +395,20 @@ name.
 The tied pins are taken from the wrappers and were not traced in the
 netlists. The sky130 reference has no routed netlist, and its memory figures
 rest on a typical-only view.
+
+Derivative T512
+---------------
+
+The derivative's partition puts one ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+behind the wrapper ``tap_ram_512`` (``u_loader.u_ram.u_macro``) in place of
+release 3.0's two ``RM_IHPSG13_1P_256x64_c2_bm_bist``, with the same tied
+pins (BIST port off, full write mask, ``A_DLY`` high) and ``A_REN`` falling
+with ``A_MEN``. Its accumulator memory, clock gates and synchronizers are
+release 3.0's kinds. ``make checks-t512`` runs the port record on the
+derivative's netlists with ``--tap-memory RM_IHPSG13_1P_512x64_c2_bm_bist``;
+in run release-3.1 it counted, a partition, one tap memory and one
+accumulator memory, 5 ``clock_gate`` cells and 337 gates inferred by
+synthesis (26,317 instances synthesized), and four of each memory on the
+chip. The sky130 wrapper has no 512-word memory, and ``make
+sky130-t512-stops`` shows that elaborating the derivative for sky130 stops
+at the module that says so.

@@ -369,7 +369,9 @@ Liberty is written in a session of its own. The fast grade's views under
 written with the core clock at 6.250 ns. Against release 2.2 every view of
 both levels is new, with the same file names, ports, pin sides and layers;
 pin places moved (`doc/integration.rst`, section Release 3.0 against release
-2.2). They are built, never committed; `doc/integration.rst` lists every
+2.2). The derivative T512's views have the same files and cell
+names under `build/handoff-t512/` and `build/handoff-t512-f160/`, read back
+by `make checks-t512`. They are built, never committed; `doc/integration.rst` lists every
 file. `make views-readback` and `make views-readback-f160` read them back,
 and other steps read some of them too:
 
