@@ -304,9 +304,9 @@ $(addprefix early-,$(LEVELS)): early-%: $$(EARLY_$$*)
 
 FORCE:
 
-# continuous integration: function and the memory-pin checks, the
-# partition's flow through placement, equivalence of its placed netlist,
-# early sign-off of every level, and the floorplan check
+# continuous integration: function with mutants and coverage, the
+# memory-pin checks, the partition's flow through placement, equivalence of
+# its placed netlist, early sign-off of every level, and the floorplan check
 CI_THREADS ?= 8
 LAYOUT_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
@@ -315,13 +315,13 @@ LAYOUT_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_std
 ci: ci-function ci-t512 ci-layout ci-equiv ci-structure ci-early
 
 ci-function:
-	$(SIGNOFF) run signoff/mpa_top.toml --only lock,design,bench,mutants --out build/ci/function
+	$(SIGNOFF) run signoff/mpa_top.toml --only lock,design,bench,mutants,coverage --out build/ci/function
 	$(MAKE) THREADS=4 memory-checks unit-tests
 
-# the derivative T512: the locked bench and the memory checks on its RTL, and
-# its stop on the sky130 wrappers
+# the derivative T512: the locked bench with its coverage and the memory
+# checks on its RTL, and its stop on the sky130 wrappers
 ci-t512:
-	$(SIGNOFF) run signoff/mpa_top_t512.toml --only design,bench --out build/ci/t512
+	$(SIGNOFF) run signoff/mpa_top_t512.toml --only design,bench,coverage --out build/ci/t512
 	$(MAKE) THREADS=4 memory-checks CHECKS_DESIGN=design_t512.json CHECKS_DEFINES=MPA_T512 \
 		MEMORY_CHECKS_OUT=build/memory-checks-t512 FLOW_MEMORIES="$(FLOW_T512_MEMORIES)"
 	$(MAKE) THREADS=4 sky130-t512-stops

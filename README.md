@@ -318,9 +318,11 @@ The test command, which CI runs from `.ci/run`, is:
 
     make ci
 
-It runs the testbench with its mutants, the memory-pin checks and the unit
-benches (`make unit-tests`), the testbench and memory-pin checks on the
-derivative's RTL with its sky130 stop (`make ci-t512`), the partition's
+It runs the testbench with its mutants and its coverage check (90% of the
+RTL's lines and branches), the memory-pin checks and the unit benches
+(`make unit-tests`), the testbench with its coverage check and the
+memory-pin checks on the derivative's RTL with its sky130 stop
+(`make ci-t512`), the partition's
 layout flow through placement with its floorplan check, the equivalence of
 the placed partition netlist with the RTL, the reset-structure check, and
 the early sign-off of every level.
