@@ -1321,9 +1321,11 @@ the ports, alone and together and with an access open, is given in
    * - ``rst_n``
      - asserted and released through two ``clk`` registers at the top
        (``sync_cell`` ``u_core_reset_sync``) and two more in each partition
-       (``sync_cell`` ``u_reset_sync``), so a reset takes effect two to three
-       cycles after the fall and ends at the partitions three to four
-       cycles after the rise
+       (``sync_cell`` ``u_reset_sync``); counting the first ``clk`` edge
+       that samples ``rst_n`` low as edge 1, the top is in reset from edge 2
+       and the partitions from edge 4; counting the first edge that samples
+       it high as edge 1, the top captures inputs again from edge 3 and the
+       partitions leave reset at edge 4
      - three cycles of a running ``clk``
      - ``drive_valid`` and ``drive_data`` are zero, beam, monitor and dwell
        inputs are ignored, and an APB access that starts completes with
@@ -1405,10 +1407,12 @@ full in :doc:`interface`, section Address map.
 
 An unaligned or unmapped access completes with ``apb_pslverr`` and has no
 effect. The bridge carries one access at a time across to ``clk``. It starts
-on ``apb_psel`` and does not read ``apb_penable``, because it answers no
-earlier than the seventh ``pclk`` cycle of a transfer, always in its access
-phase. ``apb_pready`` is high for the completing cycle only, and
-``apb_prdata`` is zero outside it.
+on ``apb_psel`` and does not read ``apb_penable``, because it never answers in
+the cycle in which a transfer starts, so every answer falls in an access
+phase. An access that the core side serves takes at least seven ``pclk``
+cycles. One that is refused because of a core reset can end with
+``apb_pslverr`` from the second cycle. ``apb_pready`` is high for the
+completing cycle only, and ``apb_prdata`` is zero outside it.
 
 Not covered by sign-off
 -----------------------

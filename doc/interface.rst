@@ -85,7 +85,8 @@ register.
    * - ``apb_prdata[31:0]``
      - out
      - ``pclk``
-     - read data in the completing cycle of a read, zero in every other cycle
+     - read data in the completing cycle of a read that succeeds, zero in
+       every other cycle
    * - ``apb_pready``
      - out
      - ``pclk``
@@ -238,7 +239,10 @@ Top registers
      - ``DWELL_STATUS``
      - RO
      - bits 6:0 index of the last accepted strobe, bit 8 a switch is waiting
-       for a sample, bit 9 a marked sample is in flight
+       for a sample, bit 9 a marked sample is in flight: bit 8 in cycles
+       s + 1 to m, bit 9 in cycles m + 1 to m + 15, for a strobe accepted at
+       s and its marked sample at m (:doc:`specification`, section Dwell
+       switching)
    * - 0x10
      - ``DWELL_IGNORED``
      - RW
@@ -348,10 +352,13 @@ Resets
 ``rst_n`` resets the core domain: the whole of ``clk`` logic at the top and in
 the partitions. Its assertion and its release are both synchronized to
 ``clk`` through two registers at the top, and each partition passes it through
-two more, so a core reset takes effect two to three cycles after ``rst_n``
-falls and ends three to four cycles after it rises at the partitions. It must
-be held low for at least three cycles of a running ``clk``; a shorter pulse
-either resets the whole core domain or none of it. While the core domain is in
+two more. Counting the first ``clk`` edge that samples ``rst_n`` low as
+edge 1, the top is in reset from edge 2 and the partitions from edge 4, from
+which ``drive_valid`` and ``drive_data`` are zero. Counting the first edge
+that samples ``rst_n`` high as edge 1, the top captures inputs again from
+edge 3, and the partitions leave reset at edge 4. It must be held low for at
+least three cycles of a running ``clk``; a shorter pulse either resets the
+whole core domain or none of it. While the core domain is in
 reset, ``drive_valid`` and ``drive_data`` are zero, beam, monitor and dwell
 inputs are ignored, and
 the integrators, banks' window counts, control and status registers return to
@@ -377,7 +384,9 @@ With ``test_mode`` high, both synchronizers are bypassed.
      - APB keeps working; an access that starts while the core domain is in
        reset completes with ``apb_pslverr`` and has no effect; an access whose
        setup phase starts five or more ``pclk`` cycles after ``rst_n`` rises
-       is served normally
+       is served normally; one whose setup phase starts sooner after the rise
+       either completes with ``apb_pslverr`` and has no effect, or is served
+       normally
    * - ``rst_n`` alone, access open
      - an access that the core had not answered when its reset took effect
        completes with ``apb_pslverr``, and a write so answered may or may not
@@ -427,6 +436,10 @@ Collisions
        access rules change after the last of the old window's 32 writes
    * - swap request while ``CORR_EN`` is 0
      - the swap takes place at once, after any dump in progress
+   * - ``CORR_EN`` changes while a swap is pending
+     - the swap is made after the last write of the first window that closes
+       while it is pending, or at once in a cycle in which ``CORR_EN`` is 0
+       and no dump is in progress
    * - ``CONTROL`` write and a partition's own ``PCONTROL`` write
      - the later write wins; ``CONTROL`` reads back the top's copy
    * - beam or monitor overrun

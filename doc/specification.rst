@@ -228,9 +228,9 @@ never waits. So every write lands in the same cycle as in release 3.0, and a
 read is answered at most two cycles after release 3.0's answer, or earlier
 where release 3.0 waits for a strobe's reads. An access takes the port for
 one cycle, and a read keeps the loader's next read off it for one more, so a
-load slips by at most two cycles. APB transfers take at least seven APB
-cycles (19 core cycles), so at most one access meets any load, and with that
-slip the pending gains are still complete by cycle t + 11.
+load slips by at most two cycles. APB accesses that reach the core side take
+at least seven APB cycles (19 core cycles), so at most one access meets any
+load, and with that slip the pending gains are still complete by cycle t + 11.
 
 Because release 3.0 reads all four words in cycles t and t + 1 and T512
 reads the last two at t + 3 and t + 5, a write to word 2d + 1 of the dwell

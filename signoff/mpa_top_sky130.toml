@@ -91,7 +91,7 @@ reason = "held from the answer tag's change until the next request; the APB answ
 [[allow]]
 what = "unread_input"
 names = ["apb_penable"]
-reason = "the bridge answers no earlier than the seventh pclk cycle of a transfer, always inside its access phase, so it needs only apb_psel to start and never reads apb_penable"
+reason = "the bridge never answers in a transfer's first cycle, so every answer falls in its access phase; it needs only apb_psel to start and never reads apb_penable"
 
 # the reference has no scan chains
 [[allow]]
