@@ -248,3 +248,4 @@ checks-t512-early,1b134f8,mpa_part_t512 mpa_top_t512,make checks-t512 on release
 idle-power-t512-rerun,1b134f8,mpa_top_t512,make checks-t512 T512_LAYOUT_CHECKS=idle-power on release-3.1's build,,,,,,,,PASS in 755 s: idle 9.649 of workload 86.208 mW (11.19%); typical 11.10% and fast 10.94%
 release-3.1,1b134f8,all,make signoff then make release in a clean checkout with an empty HOME,,,,,,,,make signoff exited 2 after 9159 s on the killed idle-power-t512 step alone; SIGNOFF PASS on the eight SG13G2 levels; make release SIGNOFF PASS on all eight; base layouts equal release 3.0's byte for byte
 ci-17,a1b5491,all,.ci/run in a clean clone with an empty HOME,,,,,,,,passed in 770 s; coverage judged on the locked bench of mpa_top (lines 98.601% and branches 98.547%) and mpa_top_t512 (98.619% and 98.596%) against 90%; console output of both runs in runs/signoff/ci-17.txt
+ci-18,36837ca,all,.ci/run in a clean clone with an empty HOME,,,,,,,,passed in 656 s on a tree that differs from 36837ca's only in the first lines of runs/signoff/ci-17.txt (its header and a lock line since left out); coverage judged as in ci-17 with the same figures (mpa_top 98.601% and 98.547%; mpa_top_t512 98.619% and 98.596%)
