@@ -43,3 +43,9 @@ FLOW_CTS_HOOK = tools/cts_hook.tcl
 # $(UNIT_EQUIV) OUT --golden-top T --golden FILE.. --candidate-top T --candidate FILE.. [options]
 UNIT_EQUIV_SCRIPT = tools/eqcheck/unit_job.py
 UNIT_EQUIV = EQCHECK=$(EQCHECK) GATESYN=$(GATESYN) THREADS=$(THREADS) python3 $(UNIT_EQUIV_SCRIPT)
+
+# $(call SIM_RANDOM_START,SEED,MODULE): every register and memory bit of
+# MODULE's instances starts at a two-state value drawn from SEED; the
+# assertions inside MODULE are left out (doc/testbench.rst, section Power-up
+# runs), the bench's own checks stay
+SIM_RANDOM_START = --two-state=random:$(1) --two-state-module $(2) --two-state-no-assert
