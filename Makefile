@@ -317,13 +317,16 @@ ci: ci-function ci-t512 ci-layout ci-equiv ci-structure ci-early
 ci-function:
 	$(SIGNOFF) run signoff/mpa_top.toml --only lock,design,bench,mutants,coverage --out build/ci/function
 	$(MAKE) THREADS=4 memory-checks unit-tests
+	$(MAKE) THREADS=1 POWER_UP_JOBS=4 power-up
 
-# the derivative T512: the locked bench with its coverage and the memory
-# checks on its RTL, and its stop on the sky130 wrappers
+# the derivative T512: the locked bench with its coverage, the memory checks
+# and the power-up runs on its RTL, and its stop on the sky130 wrappers
 ci-t512:
 	$(SIGNOFF) run signoff/mpa_top_t512.toml --only design,bench,coverage --out build/ci/t512
 	$(MAKE) THREADS=4 memory-checks CHECKS_DESIGN=design_t512.json CHECKS_DEFINES=MPA_T512 \
 		MEMORY_CHECKS_OUT=build/memory-checks-t512 FLOW_MEMORIES="$(FLOW_T512_MEMORIES)"
+	$(MAKE) THREADS=1 POWER_UP_JOBS=4 power-up CHECKS_DESIGN=design_t512.json CHECKS_DEFINES=MPA_T512 \
+		POWER_UP_OUT=build/power-up-t512 FLOW_MEMORIES="$(FLOW_T512_MEMORIES)"
 	$(MAKE) THREADS=4 sky130-t512-stops
 
 ci-layout:
@@ -354,6 +357,22 @@ FOUR_STATE_OUT ?= build/four_state
 .PHONY: four-state
 four-state:
 	$(PYTHON) scripts/four_state.py --sim "$(SIM)" --rtl $(FOUR_STATE_RTL) --out $(FOUR_STATE_OUT)
+
+# the testbench's power_up run from random start states of every register
+# and memory of the design, one per seed (doc/testbench.rst, section Power-up
+# runs); POWER_UP_RTL points at a modified copy, and CHECKS_DESIGN,
+# CHECKS_DEFINES and FLOW_MEMORIES select the derivative as for memory-checks
+POWER_UP_RTL ?= rtl
+POWER_UP_OUT ?= build/power-up
+POWER_UP_SEEDS ?= 1-64
+POWER_UP_JOBS ?= 4
+
+.PHONY: power-up
+power-up:
+	rm -rf $(POWER_UP_OUT)
+	$(PYTHON) scripts/power_up.py --sim "$(SIM)" --start "$(call SIM_RANDOM_START,{seed},mpa_top)" \
+		--design $(CHECKS_DESIGN) --defines "$(CHECKS_DEFINES)" --rtl $(POWER_UP_RTL) \
+		--models "$(MEMORY_CHECKS_MODELS)" --seeds "$(POWER_UP_SEEDS)" --jobs $(POWER_UP_JOBS) --out $(POWER_UP_OUT)
 
 # scan shift through every chain of the placed partition and top
 SCAN_SHIFT_ARGS ?=
@@ -538,7 +557,7 @@ sky130-timing:
 # unplaced database, and its constraints by an early run on the netlist,
 # because a whole run times only an extracted layout.
 SIGNOFF_SKY130_CHECKS = lock,design,bench,size,gatesim,equiv,rtl,structure,crossings
-PROJECT_CHECKS = scan-shift four-state memory-checks unit-tests fir-mutant-equiv retime-equiv-correlator flat-timing flat-clocks \
+PROJECT_CHECKS = scan-shift four-state power-up memory-checks unit-tests fir-mutant-equiv retime-equiv-correlator flat-timing flat-clocks \
 	check-outline pin-check sky130-t512-stops \
 	idle-power current-density views-readback sky130-timing spare-report flat-timing-f160 flat-clocks-f160 \
 	idle-power-f160 views-readback-f160 antenna-strict
@@ -637,6 +656,7 @@ T512_RUNS = build/signoff/mpa_part_t512 build/signoff/mpa_top_t512 build/signoff
 T512_CHECK_SETTINGS = FINAL_DIR=build/handoff-t512 CHECKS_OUT=build/signoff-scripts-t512 \
 	FLOW_MEMORIES="$(FLOW_T512_MEMORIES)" CHECKS_MEMORY_LEFS="$(mpa_part_t512_LEFS)" \
 	CHECKS_DESIGN=design_t512.json CHECKS_DEFINES=MPA_T512 MEMORY_CHECKS_OUT=build/memory-checks-t512 \
+	POWER_UP_OUT=build/power-up-t512 \
 	OUTLINE_PARTITION_DEF=build/mpa_part_t512/route.def \
 	OUTLINE_TOP_DEF=build/mpa_top_t512/route.def DENSITY_LEVELS="$(T512_RUNS)" WORST_PATHS_RUNS="$(T512_RUNS)" \
 	SPARE_REPORT_LEVELS="mpa_part_t512 mpa_top_t512" SPARE_REPORT_OUT=build/spare-report-t512 \
@@ -650,7 +670,7 @@ T512_CHECK_SETTINGS = FINAL_DIR=build/handoff-t512 CHECKS_OUT=build/signoff-scri
 	READBACK_F160_DIR=build/handoff-t512-f160 \
 	READBACK_F160_RUNS="--run mpa_part build/signoff/mpa_part_t512_f160 build/mpa_part_t512/final.gds \
 	--run mpa_top build/signoff/mpa_top_t512_f160 build/mpa_top_t512/final.gds"
-T512_LAYOUT_CHECKS = memory-checks flat-timing flat-clocks check-outline idle-power spare-report flat-timing-f160 \
+T512_LAYOUT_CHECKS = memory-checks power-up flat-timing flat-clocks check-outline idle-power spare-report flat-timing-f160 \
 	flat-clocks-f160 idle-power-f160 antenna-strict pin-check port-record
 T512_RUN_CHECKS = current-density views-readback views-readback-f160 worst-paths
 t512_checks = $(foreach check,$(1),$(call signoff_step,$(check)-t512,$(MAKE) --no-print-directory $(T512_CHECK_SETTINGS) $(check)))

@@ -575,6 +575,53 @@ only with no sample in flight, or while every sample of a stream clips.
 The twelve runs are the most that sign-off takes. On release 2.1's RTL the
 new ``apb_map`` and ``clip_status`` fail (12 and 292 errors).
 
+Power-up runs
+-------------
+
+``make power-up`` plays ``test=power_up`` from 64 start states, seeds 1 to
+64, in which every register and memory bit of ``mpa_top`` starts at a random
+0 or 1 drawn from the seed, as in silicon at power-on. The bench is the
+unchanged ``tb/mpa_tb.sv``, which holds both resets low for the first eight
+``clk`` cycles and judges the ports from the release on (section Checks). The
+rules are those of :doc:`interface`, section Resets: the reset alone decides
+every output, so each start must give the same ports. ``test=power_up``
+(``tests/gen_cases.py``, run ``power_up``) is not one of the twelve sign-off
+runs: beams from the first command on (every path drives zeros until the
+first dwell switch), the control, status and window registers as the reset
+leaves them, then a dwell switch and 200 cycles of beams and monitor at full
+rate with the correlator on, and both banks checked. A seed passes when the
+simulator exits 0, a line reads ``BENCH PASS`` and none reads ``BENCH FAIL``;
+the target fails if any seed fails. ``POWER_UP_RTL`` names a copy of the RTL
+to run instead of ``rtl``, and ``CHECKS_DESIGN``, ``CHECKS_DEFINES`` and
+``FLOW_MEMORIES`` select the derivative as for ``make memory-checks``.
+``make ci`` runs it on the base and on the derivative, and ``make signoff``
+among the project's checks.
+
+The four-state runs can't show a register that the reset leaves at its start
+value when that value reaches only conditions: an unknown condition takes the
+``else`` branch, so the unknown is dropped. With the reset of ``mix_valid_q``
+removed from ``rtl/mpa_part.sv`` (the input register of both path
+equalizers' valid), every run of ``make ci`` passed, ``make four-state``
+included. From a random start the register keeps its start value while its
+partition is in reset, and where that is 1 the path equalizer takes a sample
+at the first edge after the release: a drive sample with no beam sample
+behind it, at the ports of ``mpa_top``. That shows only in starts where the
+partition's reset synchronizer holds reset from power-up until the top's
+registers are already in reset, which run ``power-up-mutant-1`` found in 6
+of the 64 starts (seeds 6, 9, 15, 42, 55 and 57), on the base and on the
+derivative alike; the unchanged RTL passes all 64 on both (run
+``power-up-1``). The seeds are fixed, so the target repeats exactly.
+
+The design's assertions are left out of these runs (``SIM_RANDOM_START`` in
+``tools/tools.mk``). With them kept, the unchanged RTL failed at 50 of the
+64 seeds (run ``power-up-asserts-1``), with no ``BENCH FAIL``: 276 assertion
+failures in ``cfg_master``, ``cfg_loader``, ``acc_ctrl``, ``dwell_unit``,
+``correlator``, ``mpa_part`` and ``path_eq``, every one at the first ``clk``
+edge. Where a unit's reset is low at power-on and rises at that edge, the
+edge both resets the unit and arms its assertions through ``check_arm``, and
+the attempts begun at that edge read the start state. The assertions are
+judged in the four-state and sign-off runs only.
+
 Known weaknesses
 ----------------
 
@@ -588,6 +635,11 @@ Known weaknesses
   already low, so the unclocked registers hold the right value. A reset that
   arrived in a cycle with a tap memory access at the pins would show it, and
   none of the runs has one.
+- A register left out of the reset shows in ``make power-up`` only in the
+  start states that keep its start value to the ports, about one start in
+  ten for ``mix_valid_q``. The 64 seeds are a sample of the start states,
+  not all of them, and the design's assertions are not judged from a random
+  start (section Power-up runs).
 - The link-time bound is the only check on the three cycles of steady link
   that the APB side waits for. In simulation both synchronizers settle in the
   same cycle, so the metastability that the wait guards against is never

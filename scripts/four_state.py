@@ -9,6 +9,8 @@ import shlex
 import subprocess
 import sys
 
+from design_sources import design_sources
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BENCH = "tests/four_state_tb.sv"
 
@@ -39,11 +41,7 @@ def main():
     with open(os.path.join(ROOT, "design.json")) as handle:
         design = json.load(handle)
     rtl = os.path.abspath(os.path.join(ROOT, args.rtl))
-    sources = []
-    for name in design["files"]:
-        if name.startswith("rtl/"):
-            name = os.path.join(rtl, name[len("rtl/"):])
-        sources.append(os.path.join(ROOT, name))
+    sources = design_sources(design, rtl)
 
     out = os.path.join(ROOT, args.out)
     os.makedirs(out, exist_ok=True)

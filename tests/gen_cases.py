@@ -1016,6 +1016,36 @@ def run_collisions(name):
     case.finish()
 
 
+def run_power_up(name):
+    """A short run for make power-up, which plays it from random start states
+    of every register and memory of the design: the power-up reset alone must
+    decide every output, so a register that the reset leaves at its start
+    value shows at the ports. Not one of the bench's sign-off runs."""
+    case = Case(name, 1601)
+    index = 9
+
+    # beams from the first command on: every path drives zeros until the
+    # first dwell switch, and one drive sample follows each beam sample
+    case.stream(beams_at(case, 60, range(0, 60, 2)), tail=30)
+
+    # control and status as the reset leaves them
+    for addr in (TOP_CONTROL, TOP_OVERRUN, TOP_DWELL_STATUS, TOP_DWELL_IGNORED):
+        case.read(addr)
+    for q in range(4):
+        for offset in (mm.PART_PCONTROL, mm.PART_PSTATUS, mm.PART_WINDOWS0, mm.PART_WINDOWS1):
+            case.read(part(q, offset))
+
+    # a dwell switch and beams and monitor at full rate with the correlator
+    # on: the delay lines and the armed banks start from the reset as well
+    case.random_dwell(index)
+    case.write(TOP_CONTROL, 1)
+    case.stream(full_rate(case, 2 * 200, strobes={0: index}))
+    case.write(TOP_CONTROL, 0)
+    case.idle(200)
+    case.acc_check()
+    case.finish()
+
+
 def run_clamp(name):
     import gen_clamp
     gen_clamp.run_clamp(name)
@@ -1039,6 +1069,7 @@ RUNS = {
     "collisions": run_collisions,
     "clamp": run_clamp,
     "clip_status": run_clip_status,
+    "power_up": run_power_up,
 }
 
 

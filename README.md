@@ -319,10 +319,10 @@ The test command, which CI runs from `.ci/run`, is:
     make ci
 
 It runs the testbench with its mutants and its coverage check (90% of the
-RTL's lines and branches), the memory-pin checks and the unit benches
-(`make unit-tests`), the testbench with its coverage check and the
-memory-pin checks on the derivative's RTL with its sky130 stop
-(`make ci-t512`), the partition's
+RTL's lines and branches), the memory-pin checks, the unit benches
+(`make unit-tests`) and the power-up runs (`make power-up`), the testbench
+with its coverage check, the memory-pin checks and the power-up runs on the
+derivative's RTL with its sky130 stop (`make ci-t512`), the partition's
 layout flow through placement with its floorplan check, the equivalence of
 the placed partition netlist with the RTL, the reset-structure check, and
 the early sign-off of every level.
@@ -335,6 +335,7 @@ Other targets:
 | `make views` | the hand-off views of the standard grade under `build/handoff/` and of the fast grade under `build/handoff-f160/` (listed in `doc/integration.rst`) |
 | `make views-readback`, `make views-readback-f160` | reads every hand-off view of a grade back with the tool that takes it |
 | `make unit-tests` | the unit benches of the quiet dumps, clean snapshots, the loader's clock gate, the clip status's clearing writes, the retimed units against release 2.2's, and the derivative's loader against release 3.0's and its clock gate, three seeds each (`UNIT_TESTS_RTL` runs them on a copy of the RTL) |
+| `make power-up` | the testbench's `power_up` run from 64 random start states of every register and memory bit of the design, one per seed, which must all pass (`POWER_UP_RTL` runs it on a copy of the RTL; `doc/testbench.rst`, section Power-up runs) |
 | `make spare-report` | the spare cells of the routed layouts by kind and level, their distance table, and the checks on their ties and `dont_touch` |
 | `make idle-power`, `make idle-power-f160` | the locked testbench's workload and idle runs on the final netlists at a grade's period: power by unit and class at the slow, typical and fast corners, judged at the slow corner against the grade's targets |
 | `make flat-timing-f160`, `make flat-clocks-f160` | flat timing and clock arrivals of both levels with the core clock at 6.250 ns |
@@ -342,7 +343,7 @@ Other targets:
 | `make pin-record PIN_RELEASE=N` | writes a release's pin files in `pins/release-N/` from the routed DEFs |
 | `make antenna-strict` | the kit's antenna deck with diodes counted only at the layers where they join a net, on the top's GDS with the partitions merged |
 | `make layout-t512`, `make views-t512` | the derivative T512's levels from its RTL to GDS, and its views under `build/handoff-t512/` and `build/handoff-t512-f160/` |
-| `make checks-t512` | the project checks on the derivative's layouts, views and sign-off runs: memory checks, flat timing and clocks, outline, idle power at both grades, spare report, antennas, pins against release 3.0's, port record, current density, views read-back and worst paths |
+| `make checks-t512` | the project checks on the derivative's layouts, views and sign-off runs: memory checks, power-up runs, flat timing and clocks, outline, idle power at both grades, spare report, antennas, pins against release 3.0's, port record, current density, views read-back and worst paths |
 | `make sky130-t512-stops` | elaborates the derivative on the sky130 wrappers and passes only if it stops at the wrapper that names the missing 512-word memory |
 | `make fir-mutant-equiv`, `make retime-equiv` | the FIR mutant's proof, and release 3.0's retimed units against release 2.2's, each with its own budget |
 | `make signoff` | rebuilds every level, runs the sign-off command on both levels of the base and the derivative at both grades and on the sky130 reference, and every project check and report (`SIGNOFF_ECO=N` adds an ECO's lane) |
