@@ -605,11 +605,13 @@ equalizers' valid), every run of ``make ci`` passed, ``make four-state``
 included. From a random start the register keeps its start value while its
 partition is in reset, and where that is 1 the path equalizer takes a sample
 at the first edge after the release: a drive sample with no beam sample
-behind it, at the ports of ``mpa_top``. That shows only in starts where the
-partition's reset synchronizer holds reset from power-up until the top's
-registers are already in reset, which run ``power-up-mutant-1`` found in 6
-of the 64 starts (seeds 6, 9, 15, 42, 55 and 57), on the base and on the
-derivative alike; the unchanged RTL passes all 64 on both (run
+behind it, at the ports of ``mpa_top``. That shows only in starts where no
+edge loads a zero into the register before the release: the partition's
+reset synchronizer starts in reset and keeps it, or takes the partition into
+reset while the top's valid, still at its own start value, is 1. Run
+``power-up-mutant-1`` found such starts in 6 of the 64 seeds (6, 9, 15, 42,
+55 and 57), on the base and on the derivative alike, and ``make four-state``
+passed on the same copy; the unchanged RTL passes all 64 on both (run
 ``power-up-1``). The seeds are fixed, so the target repeats exactly.
 
 The design's assertions are left out of these runs (``SIM_RANDOM_START`` in

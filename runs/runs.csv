@@ -249,3 +249,7 @@ idle-power-t512-rerun,1b134f8,mpa_top_t512,make checks-t512 T512_LAYOUT_CHECKS=i
 release-3.1,1b134f8,all,make signoff then make release in a clean checkout with an empty HOME,,,,,,,,make signoff exited 2 after 9159 s on the killed idle-power-t512 step alone; SIGNOFF PASS on the eight SG13G2 levels; make release SIGNOFF PASS on all eight; base layouts equal release 3.0's byte for byte
 ci-17,a1b5491,all,.ci/run in a clean clone with an empty HOME,,,,,,,,passed in 770 s; coverage judged on the locked bench of mpa_top (lines 98.601% and branches 98.547%) and mpa_top_t512 (98.619% and 98.596%) against 90%; console output of both runs in runs/signoff/ci-17.txt
 ci-18,36837ca,all,.ci/run in a clean clone with an empty HOME,,,,,,,,passed in 656 s on a tree that differs from 36837ca's only in the first lines of runs/signoff/ci-17.txt (its header and a lock line since left out); coverage judged as in ci-17 with the same figures (mpa_top 98.601% and 98.547%; mpa_top_t512 98.619% and 98.596%)
+power-up-1,45e431a,mpa_top,make power-up in a clean clone (base and derivative),,,,,,,,PASS: 64 of 64 random start states on the base and 64 of 64 on the derivative; console output in runs/checks/power-up.txt
+power-up-mutant-1,45e431a,mpa_top,make power-up and make four-state on a copy of rtl/ without the reset of mix_valid_q (mpa_part.sv line 69),,,,,,,,power-up FAIL as it should: 58 of 64 on the base and on the derivative (seeds 6 9 15 42 55 57 show a drive sample with no beam sample behind it); make four-state PASS on the same copy; console output in runs/checks/power-up.txt
+power-up-asserts-1,45e431a,mpa_top,make power-up on the unchanged RTL with the design's assertions kept,,,,,,,,FAIL at 50 of 64 seeds with no BENCH FAIL: 276 assertion failures all at the first clk edge (3.636 ns) as check_arm arms in the step of a one-edge power-on reset; the reason the power-up runs leave the assertions out
+ci-19,45e431a,all,.ci/run in a clean clone with an empty HOME,,,,,,,,passed in 848 s with make power-up on the base and the derivative (64 of 64 start states each); coverage 98.601% and 98.547% (mpa_top) and 98.619% and 98.596% (mpa_top_t512) against 90%; mutant survivors as in ci-17

@@ -291,6 +291,12 @@ Weaknesses that remain within the limits:
   memory-checks` catches that one (its rule on quiet idle pins, new in
   release 3.0). Why the draws differ was not traced. Each survivor stays a
   survivor of the command's own draw.
+- A register left out of the core reset can pass every four-state run and
+  the sign-off bench: the removed reset of `mix_valid_q` in `mpa_part` did.
+  `make power-up` shows that fault in 6 of its 64 random start states
+  (power-up-mutant-1), so it catches such a fault only where some start
+  carries the register's start value to the ports, and it leaves the
+  design's assertions out (`doc/testbench.rst`, section Power-up runs).
 - The command's `rtl` check rests 419 of 12,349 compare points in the
   partition on 20,000 random cycles, not on a proof (release-3.0).
 - Current density holds via currents as mA per cut.
