@@ -588,8 +588,8 @@ every output, so each start must give the same ports. ``test=power_up``
 (``tests/gen_cases.py``, run ``power_up``) is not one of the twelve sign-off
 runs: beams from the first command on (every path drives zeros until the
 first dwell switch), the control, status and window registers as the reset
-leaves them, then a dwell switch and 200 cycles of beams and monitor at full
-rate with the correlator on, and both banks checked. A seed passes when the
+leaves them, then a dwell switch and 400 cycles of beams and monitor at full
+rate (200 beam samples) with the correlator on, and both banks checked. A seed passes when the
 simulator exits 0, a line reads ``BENCH PASS`` and none reads ``BENCH FAIL``;
 the target fails if any seed fails. ``POWER_UP_RTL`` names a copy of the RTL
 to run instead of ``rtl``, and ``CHECKS_DESIGN``, ``CHECKS_DEFINES`` and
@@ -599,20 +599,24 @@ among the project's checks.
 
 The four-state runs can't show a register that the reset leaves at its start
 value when that value reaches only conditions: an unknown condition takes the
-``else`` branch, so the unknown is dropped. With the reset of ``mix_valid_q``
+``else`` branch, so the unknown is dropped. A core reset during traffic
+can't show it either: the top enters reset two edges before its partitions
+(:doc:`interface`, section Resets), so such a register has loaded the top's
+zero before its own reset holds it. With the reset of ``mix_valid_q``
 removed from ``rtl/mpa_part.sv`` (the input register of both path
-equalizers' valid), every run of ``make ci`` passed, ``make four-state``
-included. From a random start the register keeps its start value while its
-partition is in reset, and where that is 1 the path equalizer takes a sample
-at the first edge after the release: a drive sample with no beam sample
-behind it, at the ports of ``mpa_top``. That shows only in starts where no
+equalizers' valid), the sign-off command's bench and coverage on
+``mpa_top`` and ``mpa_top_t512``, ``make memory-checks``, ``make unit-tests``
+and ``make four-state`` all passed (run ``mix-valid-reset-1``). From a
+random start the register keeps its start value while its partition is in
+reset, and where that is 1 the path equalizer takes a sample at the first
+edge after the release: a drive sample with no beam sample behind it, at the
+ports of ``mpa_top``. That shows only in starts where no
 edge loads a zero into the register before the release: the partition's
 reset synchronizer starts in reset and keeps it, or takes the partition into
 reset while the top's valid, still at its own start value, is 1. Run
 ``power-up-mutant-1`` found such starts in 6 of the 64 seeds (6, 9, 15, 42,
-55 and 57), on the base and on the derivative alike, and ``make four-state``
-passed on the same copy; the unchanged RTL passes all 64 on both (run
-``power-up-1``). The seeds are fixed, so the target repeats exactly.
+55 and 57), on the base and on the derivative alike; the unchanged RTL
+passes all 64 on both (run ``power-up-1``). The seeds are fixed, so the target repeats exactly.
 
 The design's assertions are left out of these runs (``SIM_RANDOM_START`` in
 ``tools/tools.mk``). With them kept, the unchanged RTL failed at 50 of the

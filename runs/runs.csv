@@ -253,3 +253,4 @@ power-up-1,45e431a,mpa_top,make power-up in a clean clone (base and derivative),
 power-up-mutant-1,45e431a,mpa_top,make power-up and make four-state on a copy of rtl/ without the reset of mix_valid_q (mpa_part.sv line 69),,,,,,,,power-up FAIL as it should: 58 of 64 on the base and on the derivative (seeds 6 9 15 42 55 57 show a drive sample with no beam sample behind it); make four-state PASS on the same copy; console output in runs/checks/power-up.txt
 power-up-asserts-1,45e431a,mpa_top,make power-up on the unchanged RTL with the design's assertions kept,,,,,,,,FAIL at 50 of 64 seeds with no BENCH FAIL: 276 assertion failures all at the first clk edge (3.636 ns) as check_arm arms in the step of a one-edge power-on reset; the reason the power-up runs leave the assertions out
 ci-19,45e431a,all,.ci/run in a clean clone with an empty HOME,,,,,,,,passed in 848 s with make power-up on the base and the derivative (64 of 64 start states each); coverage 98.601% and 98.547% (mpa_top) and 98.619% and 98.596% (mpa_top_t512) against 90%; mutant survivors as in ci-17
+mix-valid-reset-1,94186b8,mpa_top,clean clone with line 69 of rtl/mpa_part.sv (mix_valid_q <= '0;) made empty: signoff --only design bench coverage on mpa_top and mpa_top_t512; make memory-checks unit-tests four-state,,,,,,,,all passed: the tests that ran before make power-up do not show the fault

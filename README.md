@@ -292,7 +292,8 @@ Weaknesses that remain within the limits:
   release 3.0). Why the draws differ was not traced. Each survivor stays a
   survivor of the command's own draw.
 - A register left out of the core reset can pass every four-state run and
-  the sign-off bench: the removed reset of `mix_valid_q` in `mpa_part` did.
+  the sign-off bench: the removed reset of `mix_valid_q` in `mpa_part` did
+  (mix-valid-reset-1).
   `make power-up` shows that fault in 6 of its 64 random start states
   (power-up-mutant-1), so it catches such a fault only where some start
   carries the register's start value to the ports, and it leaves the
